@@ -1,0 +1,658 @@
+=========================
+Thrift-BF Specification
+=========================
+
+1 Design
+========
+
+Thrift-BF is the 128-beam commutating beamformer of the omni-sonar receiver.
+The transducer is a cylinder of 64 staves with two vertical rows each, so the
+block receives 128 channels of 16-bit two's complement samples at 50 kS/s. For
+every stave sample it forms 64 beams in a horizontal fan and 64 beams in a
+tilted fan, and sends them out as 24-bit beam values.
+
+A frame is the 128 beams formed from one stave sample. The block is hardened
+flat on IHP SG13G2 as the single level ``thrift_bf``, clocked at 117.5 MHz
+(8.51 ns), with eight RM_IHPSG13_1P_512x16_c2_bm_bist single-port SRAMs and
+about 30,000 standard cells. The compute clock gives 2,350 cycles per stave
+sample, and a frame takes 16 + 8,192/LANES + 8 cycles (section 4).
+
+LANES is the sizing parameter of the top module and the only one. It takes the
+values 4 and 8, because the fixed rotation gives every lane one bank per cycle
+only when LANES divides the eight banks. LANES is set to the value whose
+synthesized cell count lies nearest 30,000 (see the README's results table).
+
+2 Units
+=======
+
+The units are listed below in data-flow order with their module names. The
+cell figures are the first estimate at LANES = 8, before scan insertion and
+repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 48 12
+
+   * - Unit
+     - Module
+     - Function
+     - Cells
+   * - Input unpacker and write scheduler
+     - ``stave_writer``
+     - Accepts stave beats, holds one complete set in eight bank queues of
+       16 x 16 bits, writes all banks in parallel in the 16 write cycles and
+       clears the banks after reset
+     - 4,500
+   * - Delay-buffer bank (x8)
+     - ``delay_bank``
+     - SRAM behind ``bank_sram`` and the 16-bit bank output register beside
+       its data pins
+     - 400 each
+   * - Sequencer
+     - ``beam_sequencer``
+     - Beam, tap and read counters, address formation, address registers,
+       rotation select and output credit
+     - 1,200
+   * - Crossbar
+     - ``stave_crossbar``
+     - Address rotation from lanes to banks and data rotation from banks to
+       lanes
+     - 1,500
+   * - Lane (x LANES)
+     - ``beam_lane``
+     - Coefficients of its taps for both fans, lane input register,
+       interpolation, shading and lane accumulator
+     - 2,300 each
+   * - Beam adder
+     - ``beam_adder``
+     - Sum of the lane accumulators, rounding and the 24-bit result
+     - 1,500
+   * - Output FIFO
+     - ``beam_fifo``
+     - Eight entries and the AXI4-Stream master
+     - 700
+   * - Register port
+     - ``reg_port``
+     - Request/acknowledge port, handshake crossing, register decode and
+       coefficient write broadcast
+     - 900
+   * - Wrappers
+     - ``bank_sram``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - Kit SRAM, kit clock gate ``sg13g2_slgcp_1``, two-flop synchronizer and
+       reset synchronizer
+     - 300
+
+The total is about 29,000 cells. About 5,400 of them are flip-flops, of which
+2,048 form the staging array and 1,344 hold the coefficients.
+
+3 Read schedule and arithmetic
+==============================
+
+3.1 Beams, staves and taps
+--------------------------
+
+Beam b = 64 fan + k, where fan 0 is the horizontal fan, fan 1 the tilted fan
+and k = 0 to 63 the beam direction. Beam k uses the 16 staves
+s = (k - 8 + p) mod 64 for the sector positions p = 0 to 15, and both rows of
+each, so it has the 32 taps t = 2p + row. Every beam of a fan uses the same
+coefficient set on rotated staves.
+
+Stave s is stored in bank s mod 8 as channel c = 2 (s div 8) + row, at SRAM
+address 32 c + slot. Each channel keeps 32 samples of history. Sample n of a
+channel is in slot n mod 32, and a read at integer delay d takes slot
+(w - d) mod 32, where w is the slot of the newest sample. The sample d frames
+old is written x[d], so x[0] is the sample of the current set. After rst_n the
+banks are cleared, and samples older than the first set read as zero.
+
+3.2 Lane schedule
+-----------------
+
+Positions p and p + 8 always share a bank, because (k - 8 + p) mod 8 equals
+(k + p) mod 8. At LANES = 8, lane j serves positions j and j + 8 and reads
+bank (k + j) mod 8 for the whole beam, so the eight lanes read eight different
+banks in every cycle. A tap needs two reads from one bank (delays d and d + 1),
+so each lane finishes one tap every two cycles and its four taps in a beam of
+eight cycles.
+
+At LANES = 4, lane j serves positions j, j + 4, j + 8 and j + 12 and reads bank
+(k + j + 4h) mod 8, where h alternates between the two pairs of positions. A
+beam then takes 16 cycles.
+
+3.3 Arithmetic
+--------------
+
+Each tap has a coefficient for each fan, made of an integer delay d (0 to 31),
+a fraction f (0 to 15, in units of 1/16) and a shading w (12-bit two's
+complement in Q1.11, from -1 to 1 - 2^-11). The beam is computed exactly, with
+the widths below, and rounded only once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 16 18
+
+   * - Quantity
+     - Definition
+     - Width
+     - Unit
+   * - Interpolated sample v
+     - (16 - f) x[d] + f x[d + 1]
+     - 20 bits signed
+     - 1/16
+   * - Product
+     - v w
+     - 32 bits signed
+     - 2^-15
+   * - Beam sum S
+     - Sum of the 32 products of the beam
+     - 37 bits signed
+     - 2^-15
+   * - Beam value
+     - S / 2^15 rounded, then saturated
+     - 24 bits signed
+     - 1
+
+The interpolated sample lies from -2^19 to 524,272 and the product within
++-2^30. The beam value is S / 2^15 rounded to the nearest integer with ties
+away from zero, that is (S + 2^14) >> 15 for S >= 0 and -((-S + 2^14) >> 15)
+for S < 0, where >> is the arithmetic right shift. The rounded value is then
+saturated to the range -2^23 to 2^23 - 1.
+
+Because no sample exceeds 2^15 in magnitude and no shading exceeds 1, the
+rounded value lies within +-2^20, so the saturation can never change a value. The extreme 2^20 = 1,048,576 is reached
+when every sample is -32768 and every shading -2048. The RTL carries the
+rounded sum sign-extended to 24 bits. The reference model keeps the
+saturation, and the testbench asserts that the model's saturation never
+changes a value.
+
+3.4 Delay range rule
+--------------------
+
+A read at d + 1 = 32 would fall outside the 32-sample history, so d = 31 is
+allowed only with f = 0. A coefficient write with d = 31 and f > 0 is refused.
+It leaves the coefficient unchanged and sets STATUS.COEF_RANGE. A write with
+d = 31 and f = 0 is accepted. After rst_n every coefficient is zero, so every
+beam is zero until coefficients are loaded.
+
+4 Pipeline
+==========
+
+The read path has one register at the end of each stage. The table below gives
+the stages at LANES = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Stage
+     - Register at the end
+     - Path into it
+   * - S0
+     - Sequencer address register (one per lane)
+     - Counters, lane delay select and address sum
+   * - S1
+     - SRAM address capture
+     - Address rotation and the wire to the bank (hop 1)
+   * - S2
+     - Bank output register
+     - SRAM clock to A_DOUT
+   * - S3
+     - Lane input register
+     - Data rotation and the wire to the lane (hop 2)
+   * - S4 to S6
+     - Lane pipeline
+     - Interpolation, shading product and lane accumulation
+   * - S7 to S9
+     - Adder pipeline and FIFO entry
+     - Sum of the lanes and rounding
+
+The two hops stay single-cycle, because the read schedule fixes them. The
+rotation amount k mod 8 (and h at LANES = 4) travels with each read. Hop 1
+uses the copy registered beside the S0 address register, and hop 2 a copy
+delayed by two cycles, which lines up with the bank output register. A single
+rotation register for the whole beam would send the last two reads of every
+beam through the rotation of the next beam.
+
+A frame is exactly 16 + 8,192/LANES + 8 clk cycles long when beam_tready is
+held high, which is 1,048 cycles at LANES = 8 and 2,072 at LANES = 4, against
+the 2,350 cycles of one stave sample. The frame cycles are used as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Cycles
+     - Number
+     - Use
+   * - Write
+     - 16
+     - Write cycle c writes channel c of every bank at slot w + 1
+   * - Read
+     - 8,192/LANES
+     - 128 beams of 64 reads each, LANES reads issued at S0 in every cycle
+   * - Drain
+     - 8
+     - The last reads of beam 127 pass stages S1 to S6 and the lane
+       accumulators hand the beam to the adder
+
+The drain cycles belong to the frame because the lanes read the coefficients
+until the last beam has left them. The next frame starts in the cycle after
+the drain when its set is complete. The first beam_tvalid follows the start of
+a frame by about 30 cycles, and the testbench does not assert this latency
+exactly.
+
+5 Frame control and flow control
+================================
+
+5.1 Frames
+----------
+
+A frame starts when the staging array holds a complete set, no frame is
+running and no coefficient write is pending. Where a coefficient write is
+pending in the same cycle, the write is applied first and the frame starts
+afterwards, so writes are never starved by sustained traffic. At most one
+register access is applied in each gap between frames.
+
+A frame runs (STATUS.BUSY high) for exactly its cycles, from its first write
+cycle until its last beam has left the lanes. The slot w of the newest sample
+starts at 31 after rst_n, so the first set is written to slot 0, and every
+frame advances w by one. FRAME_COUNT increments by one when BUSY falls, and
+wraps at 32 bits.
+
+5.2 Stave stream
+----------------
+
+A set is 64 beats carrying staves 0 to 63 in order, with stave_tlast on beat 63
+only. Each beat carries the row 0 sample in stave_tdata[15:0] and the row 1
+sample in stave_tdata[31:16]. The staging array holds one set. stave_tready is
+high whenever the staging array does not hold a complete set, so the next set
+can be accepted while a frame runs. When a complete set is waiting and a frame
+is still running, stave_tready stays low, and it rises after the last write
+cycle of the frame that consumes the set. stave_tready is also low during
+rst_n and during the bank clear that follows it.
+
+A beat counter runs from 0 to 63. A set is discarded in two cases:
+
+* stave_tlast arrives on a beat i < 63. STATUS.FRAMING is set, and the next
+  beat is beat 0 of a new set.
+* Beat 63 arrives without stave_tlast. STATUS.FRAMING is set, and beats are
+  accepted with stave_tready high and dropped up to and including the next beat
+  with stave_tlast. The beat after that is beat 0 of a new set.
+
+A discarded set never starts a frame and never changes the bank history.
+
+5.3 Beam stream
+---------------
+
+The beams of a frame leave in the order b = 0 to 127, with beam_tuser = b and
+beam_tlast on beam 127. beam_tdata[23:0] carries the beam value and
+beam_tdata[31:24] its sign extension. The output FIFO has eight entries. The
+sequencer issues a beam only when the FIFO has room for it, counting the beams
+in flight, so backpressure on beam_tready delays beams and never drops them. A
+frame under backpressure takes longer, and BUSY stays high until its last beam
+has left the lanes.
+
+5.4 Throughput
+--------------
+
+With sets offered back to back (stave_tvalid held high with data) and
+beam_tready held high, consecutive frames follow with no idle cycle. The
+beam_tlast transfers of consecutive frames are then exactly
+16 + 8,192/LANES + 8 cycles apart.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+The block has two clocks, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 8.51 ns (117.5 MHz)
+     - Everything except the request side of the register port
+   * - reg_clk
+     - 20.0 ns (50 MHz), asynchronous to clk
+     - Register port request and acknowledge side
+
+There are two modes. Mode ``func`` is the functional mode. In mode ``shift``,
+both clock ports carry the 25 MHz (40 ns) tester clock in phase, and the
+constraints time the two clocks together.
+
+6.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through ``reset_sync``. There are three reset synchronizers: rst_n into clk,
+reg_rst_n into reg_clk, and reg_rst_n into clk for the compute side of the
+handshake. When test_mode is high, the reset pins drive the flip-flops
+directly. No port accepts a transfer while the logic behind it is in reset.
+The effect of each reset asserted alone is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect of this reset alone
+   * - rst_n
+     - The running frame stops. The staging array, FIFO, coefficients, STATUS,
+       FRAME_COUNT and w are cleared, including a coefficient written just
+       before. stave_tready and beam_tvalid are low. After release the banks
+       are cleared in 512 cycles, all banks in parallel, and then stave_tready
+       rises. The register handshake is not reset by rst_n. A request that
+       arrives during rst_n or the bank clear waits and is served after the
+       bank clear, so a read returns the cleared values and a coefficient write
+       applies.
+   * - reg_rst_n
+     - reg_ack is low and the request register is cleared. The compute side of
+       the handshake abandons a request that it has not yet applied, such as a
+       coefficient write waiting for BUSY to fall. A write that it has already
+       applied stays applied, and its acknowledge is discarded. Frames and
+       streams carry on unaffected, and the first request after release is
+       served normally.
+
+6.3 Register handshake crossing
+-------------------------------
+
+The request/acknowledge handshake is four-phase and crosses on levels. Every
+reg_* port has its register in reg_clk, and reg_req, reg_we, reg_addr and
+reg_wdata are captured on one reg_clk edge. The address, data and reg_we
+registers have no reset and load only while the request register is low, so
+they are stable whenever the request is high.
+
+The request register, reset by reg_rst_n, crosses into clk through a two-flop
+synchronizer. The compute side copies address and data on the rising
+synchronized request and applies the access whole, never in part. Its
+acknowledge level returns through a two-flop synchronizer, while its read data
+stay in a clk register. When the synchronized acknowledge rises, a 32-bit
+reg_clk register loads the read data, and reg_ack rises from a reg_clk flop one
+cycle later. The compute side loads its read data register no later than it
+raises the acknowledge level and holds it until the synchronized request
+falls, so the read data are stable whenever reg_clk loads them.
+
+The compute side of the handshake (request synchronizer, acknowledge and read
+data) is reset by reg_rst_n through the third reset synchronizer, and not by
+rst_n. A reset of the compute domain therefore only holds off service and
+cannot cut an acknowledge short. Apart from the request and acknowledge
+levels, the address, data and read data that they qualify, and the three reset
+synchronizers, nothing crosses between the domains.
+
+7 Ports and registers
+=====================
+
+Every port, its budget and every register with its bit fields are given in the
+Thrift-BF Interface, together with the outcome wherever requests can meet on
+one address or resource.
+
+8 Floorplan and clocking
+========================
+
+8.1 Outline
+-----------
+
+The outline is an L. Its bounding box is W x H with W = 1.6 H, and the
+upper-right notch of 0.4 W x 0.45 H holds the decimator, so it contains no
+cells, wires or grid. The L covers 0.82 W H. The hand-off LEF marks the L with
+OVERLAP shapes.
+
+The free area is the L less the SRAMs and their halos. It is sized for 46%
+utilization by the standard-cell area A_cell of the first synthesis. The
+quantities are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Quantity
+     - Formula
+     - Value
+   * - A_SRAM
+     - 8 x 236.8 um x 191.34 um
+     - 362,474 um^2
+   * - A_halo
+     - 8 x ((236.8 + 40)(191.34 + 40) - 236.8 x 191.34) um^2
+     - 149,805 um^2
+   * - A_free
+     - 0.82 W H - A_SRAM - A_halo = 1.312 H^2 - 512,279 um^2
+     - A_cell / 0.46
+   * - H
+     - sqrt((A_cell / 0.46 + 512,279 um^2) / 1.312)
+     - From the first synthesis
+   * - W
+     - 1.6 H
+     - From the first synthesis
+
+A_halo counts a full 20 um ring around every SRAM. Where a ring meets the core
+edge it overstates the halo, which errs toward a larger outline. The outline
+figures W and H are filled in from A_cell of the first synthesis and are fixed
+at RTL freeze, and the outline never grows afterwards. The first estimate is
+W = 2,000 um and H = 1,250 um, which corresponds to A_cell of about
+707,000 um^2.
+
+8.2 SRAM placement
+------------------
+
+The SRAMs measure 236.8 x 191.34 um, have all their pins on one long edge and
+block Metal1 to Metal4. They stand in two rows on the outer edges of the L.
+Banks 0 to 3 lie along the top edge of the left arm in orientation R0, with
+their pins facing down into the core. Banks 4 to 7 lie along the bottom edge,
+right of the pin field, in orientation MX, with their pins facing up.
+
+Every SRAM has a 20 um halo. The halo is kept at 20 um because each bank output
+register must sit within 30 um of its SRAM's A_DOUT pins. The top row holds
+four banks only while the left arm is wide enough for four macros, the two
+halos between each pair of neighbours and both core margins m:
+
+   0.6 W >= 4 x 236.8 + 6 x 20 + 2 m = 1,067.2 um + 2 m
+
+With the core margins this is about 1,100 um, so four banks fit on top while W
+is at least about 1,830 um. If the outline from the utilization is narrower,
+three banks go on top and five along the bottom edge, which is W long.
+
+8.3 Logic and pins
+------------------
+
+Logic is placed by data flow. The lanes, sequencer and crossbar lie next to the
+inside corner of the L, between the two SRAM rows. Each bank output register
+lies within 30 um of its SRAM's data pins, and each bank's staging queue lies
+beside its bank. The beam adder and FIFO lie between the lanes and the left
+edge, and the register port lies bottom left.
+
+Pins are placed by interface. The table below gives their edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Edge
+   * - stave_*
+     - Vertical inner edge of the notch
+   * - beam_*
+     - Left edge
+   * - reg_*, clk, reg_clk, rst_n, reg_rst_n, scan_*, test_mode
+     - Bottom edge, left of the bottom SRAM row
+
+8.4 Routing and power grid
+--------------------------
+
+Signals route on Metal1 to Metal5. Only Metal5, which runs horizontally,
+crosses the SRAMs. The power grid uses the following layers:
+
+* Metal1 rails along the standard-cell rows.
+* TopMetal1 vertical straps over the whole L.
+* Metal5 horizontal straps over the SRAM rows, which join the SRAMs' Metal4
+  VDD!, VDDARRAY! and VSS! pins. Their pitch leaves at least 70% of the Metal5
+  tracks over the macros to signals.
+
+The block's supply pins are on TopMetal1. TopMetal2 is left to the chip and
+carries nothing of the block. The static IR drop is at most 3% of the supply on
+each rail.
+
+Congestion is judged after global routing, which must end with no overflow.
+The crossbar region is the bounding box of the placed ``stave_crossbar`` cells
+grown by 20 um on every side, and no routing layer in it may exceed 90% usage.
+
+8.5 Clock structure
+-------------------
+
+The clock pins enter on the bottom edge. The clk tree reaches every flip-flop
+and clock gate of the compute domain and the A_CLK pins of the eight SRAMs.
+The SRAM clock is balanced with its bank output register, because the path
+from A_CLK through A_DOUT into that register is the binding path (section 9).
+The hold time of the SRAM address pins depends on the slews and reaches
+1.38 ns at the slow corner and 0.64 ns at the fast corner over the Liberty
+tables. Hop 1 must cover it with its own delay or with hold repair. The reg_clk tree serves only the reg_clk registers of the
+register port, which lie bottom left.
+
+9 Timing budget
+===============
+
+Timing is signed off at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V, -40 C for the standard cells, with the SRAM's 1.32 V, -55 C view),
+with extracted parasitics and 5% OCV on cells and nets. Setup must hold at the
+slow corner and hold at both corners. The clock figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Clock
+     - Period
+     - Setup uncertainty (3%)
+     - Hold uncertainty
+     - Left for logic
+   * - clk
+     - 8.51 ns
+     - 0.256 ns
+     - 50 ps
+     - 8.25 ns
+   * - reg_clk
+     - 20.0 ns
+     - 0.6 ns
+     - 50 ps
+     - 19.4 ns
+   * - Tester clock (``shift``)
+     - 40.0 ns
+     - 1.2 ns
+     - 50 ps
+     - 38.8 ns
+
+Every port is driven by an ``sg13g2_buf_4``. Outputs drive 10 fF, and the
+beam_* outputs 20 fF. The budget of an interface applies to its inputs as input
+delay and to its outputs as output delay. The port register stays at the pin,
+and the table gives what is left inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - Interface
+     - Clock
+     - Budget outside
+     - Left inside
+   * - stave_*
+     - clk
+     - 2.98 ns (35%, the decimator abuts the block)
+     - 5.3 ns (8.51 - 0.256 - 2.98)
+   * - beam_*
+     - clk
+     - 4.26 ns (50%, across the die)
+     - 4.0 ns (8.51 - 0.256 - 4.26)
+   * - reg_*
+     - reg_clk
+     - 9.0 ns (45% of 20 ns)
+     - 10.4 ns (20.0 - 0.6 - 9.0)
+   * - scan_in, scan_out
+     - Tester clock
+     - 16 ns (40% of 40 ns)
+     - 22.8 ns
+   * - rst_n, reg_rst_n
+     - None
+     - Asynchronous
+     - Release timed at the synchronizers
+   * - scan_en, test_mode
+     - None
+     - Static, held by case analysis
+     -
+
+The internal paths of the compute clock are estimated below against the
+8.25 ns left after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Path
+     - Estimate
+     - Note
+   * - SRAM clock to bank output register
+     - 6.9 ns (6.56 x 1.05) + 0.3 ns
+     - The binding path. The register stays beside the pins
+   * - Hop 1, address register to SRAM
+     - 0.4 + 0.8 (rotation) + 1.5 (wire) ns
+     - Address setup of the SRAM is negative
+   * - Hop 2, bank output register to lane
+     - 0.4 + 1.5 (wire) + 0.8 (rotation) + 0.2 ns
+     -
+   * - Lane product and accumulation
+     - Two to three stages
+     - 21 x 12 multiplier without full-adder cells
+
+The SRAM clock to A_DOUT delay ranges from 6.14 to 6.56 ns over the slow
+Liberty table. Every flip-flop is a scan flip-flop after insertion, which adds
+about 0.18 ns to each path at the slow corner. Every timing exception has a
+written reason in the constraints.
+
+10 Scan and clock gating
+========================
+
+The block has full scan on four balanced chains, with scan_in[3:0] and
+scan_out[3:0]. The chains are stitched by location after global placement, and
+a lockup latch (``sg13g2_dllrq_1``) is inserted where a chain passes from
+reg_clk to clk. The RTL ties scan_out low until the chains are stitched. Shift
+runs at 25 MHz in mode ``shift``.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with scan_en on SCE.
+They gate each coefficient word, each staging beat group, the lane pipeline
+stages and each FIFO entry. The SRAM enables are forced low while scan_en is
+high, so shift data never writes the history. The SRAMs' BIST inputs are tied
+inactive and A_DLY is tied high. In functional use scan_en and test_mode are
+low.
+
+11 Sign-off names
+=================
+
+The sign-off names are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level
+     - ``thrift_bf``
+   * - Configuration
+     - signoff/thrift_bf.toml, which includes the locked
+       signoff/thrift_bf.limits.toml
+   * - Modes
+     - ``func``, ``shift``
+   * - Clocks
+     - ``clk``, ``reg_clk``
+   * - Throughput figure
+     - ``bench_frame_cycles``
+
+The workload run of the testbench prints ``FIGURE frame_cycles N``, which
+becomes bench_frame_cycles. N is measured at the ports, with stave sets offered
+back to back and beam_tready held high, as the clk cycles between the
+beam_tlast transfers of two consecutive frames. The testbench asserts
+N = 16 + 8,192/LANES + 8, which is 1,048 at LANES = 8 and 2,072 at LANES = 4.
+The goal is at most 2,350.

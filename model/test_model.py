@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# test_model.py  Hand-computed checks of the reference model
+# -----------------------------------------------------------------------------
+
+import unittest
+
+from thrift_bf_model import (BEAMS, SET_BEATS, ThriftBfModel, coefficient_word,
+                             round_half_away, stave_word)
+
+
+def single_stave_set(stave, row0, row1=0):
+    beats = [0] * SET_BEATS
+    beats[stave] = stave_word(row0, row1)
+    return beats
+
+
+def coefficient_address(fan, tap):
+    return 0x40 + 32 * fan + tap
+
+
+class SingleTap(unittest.TestCase):
+
+    # Beam k = 8 is the only beam with stave 0 at sector position 0
+    def test_one_tap_one_beam(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), coefficient_word(0, 0, 1024))
+        beams = model.frame(single_stave_set(0, 1000))
+        self.assertEqual(beams[8].value, 500)
+        self.assertEqual(beams[8].total, 16 * 1000 * 1024)
+        for beam in beams:
+            if beam.index != 8:
+                self.assertEqual(beam.value, 0)
+
+    def test_row_one_and_tilted_fan(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(1, 3), coefficient_word(0, 0, 2047))
+        beams = model.frame(single_stave_set(0, 0, 16))
+
+        # Tap 3 is position 1, row 1, so stave 0 falls on it for k = 7
+        self.assertEqual(beams[64 + 7].value, 16)
+        self.assertEqual(sum(abs(beam.value) for beam in beams), 16)
+
+    def test_history_is_zero_after_reset(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), coefficient_word(1, 0, -2048))
+        self.assertEqual(model.frame(single_stave_set(0, 1000))[8].value, 0)
+        self.assertEqual(model.frame(single_stave_set(0, 0))[8].value, -1000)
+
+
+class Interpolation(unittest.TestCase):
+
+    # v = 12 x0 + 4 x1 = 2800, times -1
+    def test_quarter_step(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), coefficient_word(0, 4, -2048))
+        model.frame(single_stave_set(0, 100))
+        beams = model.frame(single_stave_set(0, 200))
+        self.assertEqual(beams[8].total, 2800 * -2048)
+        self.assertEqual(beams[8].value, -175)
+
+    # v = 1 * 7 + 15 * 3 = 52, times 0.5, over 16 gives 1.625
+    def test_fraction_fifteen_and_delay(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), coefficient_word(2, 15, 1024))
+        for sample in (3, 7, 0, 0):
+            beams = model.frame(single_stave_set(0, sample))
+        self.assertEqual(beams[8].total, 52 * 1024)
+        self.assertEqual(beams[8].value, 2)
+
+    def test_delay_31_reads_the_oldest_sample(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), coefficient_word(31, 0, 2047))
+        beams = model.frame(single_stave_set(0, 5))
+        for _ in range(31):
+            beams = model.frame(single_stave_set(0, 9))
+        self.assertEqual(beams[8].total, 16 * 5 * 2047)
+        beams = model.frame(single_stave_set(0, 9))
+        self.assertEqual(beams[8].total, 16 * 9 * 2047)
+
+
+class Rounding(unittest.TestCase):
+
+    def tie(self, sample):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), coefficient_word(0, 0, 1024))
+        beam = model.frame(single_stave_set(0, sample))[8]
+        self.assertEqual(beam.total % (1 << 15), 1 << 14)
+        return beam.value
+
+    def test_positive_ties(self):
+        self.assertEqual(self.tie(1), 1)
+        self.assertEqual(self.tie(5), 3)
+
+    def test_negative_ties(self):
+        self.assertEqual(self.tie(-1), -1)
+        self.assertEqual(self.tie(-5), -3)
+
+    def test_near_ties(self):
+        self.assertEqual(round_half_away((1 << 14) - 1), 0)
+        self.assertEqual(round_half_away(-(1 << 14) + 1), 0)
+        self.assertEqual(round_half_away(3 * (1 << 14) + 1), 2)
+        self.assertEqual(round_half_away(-3 * (1 << 14) - 1), -2)
+
+
+class RangeRule(unittest.TestCase):
+
+    def test_delay_31_with_fraction_is_refused(self):
+        model = ThriftBfModel()
+        address = coefficient_address(1, 31)
+        self.assertTrue(model.write_coefficient(address, coefficient_word(3, 2, 100)))
+        self.assertFalse(model.write_coefficient(address, coefficient_word(31, 1, -7)))
+        self.assertTrue(model.coef_range)
+        self.assertEqual((model.delay[63], model.fraction[63], model.shading[63]), (3, 2, 100))
+
+    def test_delay_31_without_fraction_is_accepted(self):
+        model = ThriftBfModel()
+        self.assertTrue(model.write_coefficient(coefficient_address(0, 5), coefficient_word(31, 0, -2048)))
+        self.assertFalse(model.coef_range)
+        self.assertEqual((model.delay[5], model.fraction[5], model.shading[5]), (31, 0, -2048))
+
+    def test_upper_bits_are_ignored(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), 0xFFE00000 | coefficient_word(1, 2, 3))
+        self.assertEqual((model.delay[0], model.fraction[0], model.shading[0]), (1, 2, 3))
+
+
+class Bound(unittest.TestCase):
+
+    def test_full_scale_gives_two_to_the_twenty(self):
+        model = ThriftBfModel()
+        for index in range(64):
+            model.write_coefficient(0x40 + index, coefficient_word(0, 0, -2048))
+        beams = model.frame([stave_word(-32768, -32768)] * SET_BEATS)
+        self.assertEqual(len(beams), BEAMS)
+        for beam in beams:
+            self.assertEqual(beam.value, 1 << 20)
+            self.assertEqual(beam.word, 0x00100000)
+        self.assertFalse(model.saturated)
+
+    def test_negative_word_is_sign_extended(self):
+        model = ThriftBfModel()
+        model.write_coefficient(coefficient_address(0, 0), coefficient_word(0, 0, -2048))
+        beam = model.frame(single_stave_set(0, 1))[8]
+        self.assertEqual(beam.value, -1)
+        self.assertEqual(beam.word, 0xFFFFFFFF)
+
+    # A shading outside Q1.11 is forced in to reach the clamp
+    def test_saturation_is_reported(self):
+        model = ThriftBfModel()
+        model.shading[0] = -(1 << 20)
+        beam = model.frame(single_stave_set(0, -32768))[8]
+        self.assertEqual(beam.value, (1 << 23) - 1)
+        self.assertTrue(model.saturated)
+
+
+if __name__ == "__main__":
+    unittest.main()

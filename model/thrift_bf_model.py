@@ -1,0 +1,128 @@
+# -----------------------------------------------------------------------------
+# thrift_bf_model.py  Bit-exact reference model of the beamformer
+# -----------------------------------------------------------------------------
+
+STAVES = 64
+ROWS = 2
+TAPS = 32
+FANS = 2
+BEAMS = 128
+HISTORY = 32
+SET_BEATS = 64
+
+COEF_BASE = 0x40
+COEF_WORDS = FANS * TAPS
+
+BEAM_MAX = (1 << 23) - 1
+BEAM_MIN = -(1 << 23)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def round_half_away(total):
+    if total >= 0:
+        return (total + (1 << 14)) >> 15
+    return -((-total + (1 << 14)) >> 15)
+
+
+class Beam:
+    def __init__(self, index, value, total):
+        self.index = index
+        self.value = value
+        self.total = total
+
+    @property
+    def word(self):
+        return self.value & 0xFFFFFFFF
+
+    @property
+    def last(self):
+        return self.index == BEAMS - 1
+
+
+class ThriftBfModel:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.delay = [0] * COEF_WORDS
+        self.fraction = [0] * COEF_WORDS
+        self.shading = [0] * COEF_WORDS
+        self.history = [[[0] * HISTORY for _ in range(ROWS)] for _ in range(STAVES)]
+        self.coef_range = False
+        self.frame_count = 0
+        self.saturated = False
+
+    # Coefficient port
+
+    def write_coefficient(self, address, data):
+        if not COEF_BASE <= address < COEF_BASE + COEF_WORDS:
+            raise ValueError("not a coefficient address: 0x%02x" % address)
+        delay = (data >> 16) & 0x1F
+        fraction = (data >> 12) & 0xF
+        shading = signed(data, 12)
+
+        # d + 1 = 32 would read past the history
+        if delay == HISTORY - 1 and fraction > 0:
+            self.coef_range = True
+            return False
+
+        index = address - COEF_BASE
+        self.delay[index] = delay
+        self.fraction[index] = fraction
+        self.shading[index] = shading
+        return True
+
+    # Frame
+
+    def push_set(self, beats):
+        if len(beats) != SET_BEATS:
+            raise ValueError("a set has %d beats, got %d" % (SET_BEATS, len(beats)))
+        for stave, beat in enumerate(beats):
+            samples = (signed(beat, 16), signed(beat >> 16, 16))
+            for row in range(ROWS):
+                channel = self.history[stave][row]
+                channel.insert(0, samples[row])
+                channel.pop()
+
+    def sample(self, stave, row, age):
+        return self.history[stave][row][age]
+
+    def beam(self, index):
+        fan, direction = divmod(index, STAVES)
+        total = 0
+        for position in range(TAPS // ROWS):
+            stave = (direction - 8 + position) % STAVES
+            for row in range(ROWS):
+                tap = fan * TAPS + ROWS * position + row
+                delay = self.delay[tap]
+                fraction = self.fraction[tap]
+                interpolated = (16 - fraction) * self.sample(stave, row, delay)
+                if fraction:
+                    interpolated += fraction * self.sample(stave, row, delay + 1)
+                total += interpolated * self.shading[tap]
+
+        rounded = round_half_away(total)
+        value = min(max(rounded, BEAM_MIN), BEAM_MAX)
+        if value != rounded:
+            self.saturated = True
+        return Beam(index, value, total)
+
+    def frame(self, beats):
+        self.push_set(beats)
+        beams = [self.beam(index) for index in range(BEAMS)]
+        self.frame_count = (self.frame_count + 1) & 0xFFFFFFFF
+        return beams
+
+
+def coefficient_word(delay, fraction, shading):
+    return (delay & 0x1F) << 16 | (fraction & 0xF) << 12 | (shading & 0xFFF)
+
+
+def stave_word(row0, row1):
+    return (row1 & 0xFFFF) << 16 | (row0 & 0xFFFF)
