@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------------------
+# synth.mk  Synthesis, cell count and equivalence targets
+# ------------------------------------------------------------------------------
+
+LANES   ?= 8
+NETLIST ?= build/synth/thrift_bf.v
+HINTS   ?= build/synth/stages
+
+SYNTH_THREADS := 4
+SYNTH_DIR     := build/synth
+SYNTH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC     := $(wildcard constraints/*.sdc)
+SYNTH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB   := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB      := $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+
+EQ_DIR    := build/eqcheck
+EQ_BUDGET := 900
+
+.PHONY: synth cellcount eqcheck
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Flat netlist for the layout
+# ------------------------------------------------------------------------------
+
+# An SDC line that synthesis could not run is only a warning there (SDC-002),
+# so the log is searched for it.
+synth: $(SYNTH_DIR)/thrift_bf.v
+
+$(SYNTH_DIR)/thrift_bf.v: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) $(SYNTH_RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	! grep -H 'SDC-002' $(SYNTH_DIR)/synth.log
+	python3 tools/cell_count.py $@ --top thrift_bf --title "Flat netlist, LANES = $(LANES)" \
+	  --top-row "flat" > $(SYNTH_DIR)/cell_count.rpt
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+# Cell count by unit, with the unit borders kept
+# ------------------------------------------------------------------------------
+
+CELLCOUNT_DIR := $(SYNTH_DIR)/units_lanes$(LANES)
+
+cellcount: $(CELLCOUNT_DIR)/cell_count.rpt
+
+$(CELLCOUNT_DIR)/cell_count.rpt: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC)
+	mkdir -p $(CELLCOUNT_DIR)
+	rm -rf $(CELLCOUNT_DIR)/stages
+	gatesyn tools/synth.tcl lanes=$(LANES) out=$(CELLCOUNT_DIR) threads=$(SYNTH_THREADS) units=1 $(SYNTH_RTL) \
+	  > $(CELLCOUNT_DIR)/synth.log 2>&1 || { tail -20 $(CELLCOUNT_DIR)/synth.log; exit 1; }
+	! grep -H 'SDC-002' $(CELLCOUNT_DIR)/synth.log
+	python3 tools/cell_count.py $(CELLCOUNT_DIR)/thrift_bf.v --top thrift_bf \
+	  --title "Units kept, LANES = $(LANES)" --top-row "reg_port and top level" > $@
+	cat $@
+
+# ------------------------------------------------------------------------------
+# Equivalence of NETLIST with the RTL
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real folder with its inputs one level below. The
+# scan outputs are taken off both designs, because the RTL ties them low.
+eqcheck: $(filter $(SYNTH_DIR)/thrift_bf.v,$(NETLIST))
+	test -f $(NETLIST) && test -d $(HINTS)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/inputs
+	gatesyn ref --top thrift_bf --lib $(STDCELL_LIB) --lib $(SRAM_LIB) -G LANES=$(LANES) \
+	  --remove-port scan_out --threads $(SYNTH_THREADS) \
+	  --findings $(EQ_DIR)/inputs/reference.found -o $(EQ_DIR)/inputs/reference.v $(SYNTH_RTL) \
+	  > $(EQ_DIR)/reference.log 2>&1 || { cat $(EQ_DIR)/reference.log; exit 1; }
+	python3 tools/eqcheck/remove_ports.py $(NETLIST) $(EQ_DIR)/inputs/netlist.v --top thrift_bf --port scan_out
+	cp -r $(HINTS) $(EQ_DIR)/inputs/hints
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
+	  -e 's|@THREADS@|$(SYNTH_THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' \
+	  tools/eqcheck/thrift_bf.yaml.in > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && start=$$(date +%s) && \
+	  { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } ; \
+	  echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s on $(NETLIST)" | tee result.txt; \
+	  grep -h 'Verdict' run.log; exit $$status
