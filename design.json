@@ -1,0 +1,53 @@
+{
+  "top": "thrift_bf",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/bank_sram.sv",
+    "rtl/delay_bank.sv",
+    "rtl/stave_writer.sv",
+    "rtl/beam_sequencer.sv",
+    "rtl/stave_crossbar.sv",
+    "rtl/beam_lane.sv",
+    "rtl/beam_adder.sv",
+    "rtl/beam_fifo.sv",
+    "rtl/reg_port.sv",
+    "rtl/thrift_bf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "thrift_bf_tb",
+    "files": ["tb/thrift_bf_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=random",
+      "+test=backpressure",
+      "+test=tlast_errors",
+      "+test=coef_timing",
+      "+test=reg_phase",
+      "+test=reg_reset",
+      "+test=rst_reset",
+      "+test=limits",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/thrift_bf_model.py",
+  "macros": ["RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/thrift_bf_func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

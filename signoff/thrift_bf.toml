@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------------------
+# thrift_bf.toml  Sign-off configuration of the Thrift-BF block
+# ------------------------------------------------------------------------------
+
+include = "signoff/thrift_bf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/thrift_bf.v"
+def   = "build/flow/results/final.def"
+gds   = "build/flow/results/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/thrift_bf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/thrift_bf_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ------------------------------------------------------------------------------
+
+# Scan ports in functional mode: 40% of clk, as the scan ports' share of the
+# shift clock
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 3.40]
+output_ns = [0.0, 3.40]
+
+# Functional ports in shift mode: each interface keeps its share of the period
+[[timing.port]]
+name      = ["stave_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 14.0]
+output_ns = [0.0, 14.0]
+
+[[timing.port]]
+name      = ["beam_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_q"]
+reason = "register request level, reg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.ack_level_q"]
+reason = "acknowledge level, clk into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.address_q", "u_reg_port.write_q", "u_reg_port.data_q"]
+reason = "held while the request is high; the copy into clk loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_data_q"]
+reason = "held while the acknowledge is high; reg_rdata loads on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the three reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the flip-flops directly, as the tester controls them"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow"
