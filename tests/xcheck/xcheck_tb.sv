@@ -1,0 +1,338 @@
+// -----------------------------------------------------------------------------
+// xcheck_tb.sv  Four-state check of the outputs after reset
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module xcheck_tb;
+
+  localparam real         CLK_PERIOD    = 8.51;
+  localparam real         REG_PERIOD    = 20.0;
+  localparam real         REG_OFFSET    = 3.0;
+  localparam real         DRIVE_DELAY   = 1.0;
+  localparam int          RESET_CYCLES  = 40;
+  localparam int          CHECK_CYCLES  = 2200;
+  localparam int          CLEAR_CYCLES  = 512;
+  localparam int          CLEAR_LIMIT   = 600;
+  localparam int          ACK_LIMIT     = 400;
+  localparam int          BEATS         = 64;
+  localparam int          BEAMS         = 128;
+  localparam int          SECTOR_OFFSET = 8;
+  localparam int          MAX_PRINTED   = 10;
+  localparam real         WATCHDOG_NS   = 60000.0;
+  localparam logic [31:0] ID_VALUE      = 32'h5442_4601;
+  localparam logic [7:0]  ADDR_ID       = 8'h00;
+  localparam logic [7:0]  ADDR_STATUS   = 8'h02;
+  localparam logic [7:0]  ADDR_COEF     = 8'h40;
+
+  // Fan 0, tap 0: delay 0, fraction 0, shading 0.5. Beam k of fan 0 then
+  // carries half the row 0 sample of stave k - 8.
+  localparam logic [31:0] COEF_HALF     = 32'h0000_0400;
+
+  // ---------------------------------------------------------------------------
+  // Ports and design
+  // ---------------------------------------------------------------------------
+
+  logic        clk          = 1'b0;
+  logic        reg_clk      = 1'b0;
+  logic        rst_n        = 1'b0;
+  logic        reg_rst_n    = 1'b0;
+  logic        stave_tvalid = 1'b0;
+  logic        stave_tlast  = 1'b0;
+  logic [31:0] stave_tdata  = '0;
+  logic        stave_tready;
+  logic        beam_tvalid;
+  logic        beam_tlast;
+  logic [31:0] beam_tdata;
+  logic [6:0]  beam_tuser;
+  logic        beam_tready  = 1'b1;
+  logic        reg_req      = 1'b0;
+  logic        reg_we       = 1'b0;
+  logic [7:0]  reg_addr     = '0;
+  logic [31:0] reg_wdata    = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en      = 1'b0;
+  logic        test_mode    = 1'b0;
+  logic [3:0]  scan_in      = '0;
+  logic [3:0]  scan_out;
+
+  thrift_bf dut (
+    .clk          (clk),
+    .reg_clk      (reg_clk),
+    .rst_n        (rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .stave_tvalid (stave_tvalid),
+    .stave_tlast  (stave_tlast),
+    .stave_tdata  (stave_tdata),
+    .stave_tready (stave_tready),
+    .beam_tvalid  (beam_tvalid),
+    .beam_tlast   (beam_tlast),
+    .beam_tdata   (beam_tdata),
+    .beam_tuser   (beam_tuser),
+    .beam_tready  (beam_tready),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    forever begin
+      #(CLK_PERIOD / 2.0);
+      clk = 1'b1;
+      #(CLK_PERIOD / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(REG_OFFSET);
+    forever begin
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b1;
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Unknown outputs
+  // ---------------------------------------------------------------------------
+
+  // Outputs are sampled on the falling edge of their own clock, half a period
+  // after the registers behind them were loaded.
+  bit    released      = 1'b0;
+  int    cycle         = 0;
+  int    reg_cycle     = 0;
+  int    unknown_count = 0;
+  int    beams_seen    = 0;
+  int    last_on_beam  = -1;
+  int    order_errors  = 0;
+  int    value_errors  = 0;
+  string failures[$];
+
+  logic [31:0] set_data [BEATS];
+
+  function automatic void unknown(string name, logic [31:0] value, string domain, int at);
+    unknown_count++;
+    if (unknown_count <= MAX_PRINTED)
+      $display("unknown  %s = %h at %s cycle %0d after release (%0.2f ns)",
+               name, value, domain, at, $realtime);
+  endfunction
+
+  // Round to nearest, ties away from zero, of sample * 0.5
+  function automatic logic [31:0] half_beam(logic [15:0] sample);
+    int value;
+    value = int'($signed(sample));
+    if (value >= 0)
+      return 32'((value + 1) / 2);
+    return -32'((-value + 1) / 2);
+  endfunction
+
+  always @(negedge clk) begin
+    if (released) begin
+      cycle++;
+      if ($isunknown(stave_tready))
+        unknown("stave_tready", 32'(stave_tready), "clk", cycle);
+      if ($isunknown(beam_tvalid))
+        unknown("beam_tvalid", 32'(beam_tvalid), "clk", cycle);
+      if ($isunknown(beam_tlast))
+        unknown("beam_tlast", 32'(beam_tlast), "clk", cycle);
+      if (beam_tvalid === 1'b1) begin
+        if ($isunknown(beam_tuser))
+          unknown("beam_tuser", 32'(beam_tuser), "clk", cycle);
+        if ($isunknown(beam_tdata))
+          unknown("beam_tdata", beam_tdata, "clk", cycle);
+      end
+
+      // Transfers at the coming rising edge
+      if (beam_tvalid === 1'b1 && beam_tready) begin
+        if (beam_tuser !== 7'(beams_seen))
+          order_errors++;
+        if (beam_tlast === 1'b1)
+          last_on_beam = beams_seen;
+        if (beams_seen < BEAMS / 2
+            && beam_tdata !== half_beam(set_data[(beams_seen - SECTOR_OFFSET + BEATS) % BEATS][15:0]))
+          value_errors++;
+        beams_seen++;
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (released) begin
+      reg_cycle++;
+      if ($isunknown(reg_ack))
+        unknown("reg_ack", 32'(reg_ack), "reg_clk", reg_cycle);
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+        unknown("reg_rdata", reg_rdata, "reg_clk", reg_cycle);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drivers
+  // ---------------------------------------------------------------------------
+
+  task automatic clk_edge();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic reg_edge();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic send_beat(logic [31:0] data, bit last);
+    bit taken;
+    stave_tvalid = 1'b1;
+    stave_tdata  = data;
+    stave_tlast  = last;
+    do begin
+      @(negedge clk);
+      taken = stave_tready === 1'b1;
+      clk_edge();
+    end while (!taken);
+    stave_tvalid = 1'b0;
+    stave_tlast  = 1'b0;
+  endtask
+
+  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data,
+                            output logic [31:0] read_data, output bit acknowledged);
+    int waited;
+    reg_edge();
+    reg_addr  = address;
+    reg_we    = write;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    waited    = 0;
+    acknowledged = 1'b0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
+    read_data = reg_rdata;
+    reg_edge();
+    reg_req = 1'b0;
+    if (waited >= ACK_LIMIT)
+      return;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < ACK_LIMIT);
+    acknowledged = waited < ACK_LIMIT;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  int          clear_cycles = -1;
+  logic [31:0] id_read;
+  logic [31:0] status_read;
+  bit          id_acknowledged;
+  bit          coef_acknowledged;
+  bit          status_acknowledged;
+  logic [31:0] unused_read;
+
+  function automatic string pad(string text, int width);
+    string padded;
+    padded = text;
+    while (padded.len() < width)
+      padded = {padded, " "};
+    return padded;
+  endfunction
+
+  function automatic void report(string name, bit passed, string detail);
+    $display("xcheck %s %s %s", pad(name, 9), pad(passed ? "ok" : "FAIL", 4), detail);
+    if (!passed)
+      failures.push_back(name);
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("xcheck watchdog FAIL no end after %0.0f ns", WATCHDOG_NS);
+    $display("XCHECK FAIL");
+    $error("watchdog expired");
+    $finish;
+  end
+
+  // Stave samples of the one set
+  initial begin
+    logic [31:0] state;
+    state = 32'h1234_5679;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      set_data[beat] = state;
+    end
+  end
+
+  // Both resets with both clocks running
+  initial begin
+    repeat (RESET_CYCLES)
+      clk_edge();
+    report("reset", stave_tready === 1'b0 && beam_tvalid === 1'b0 && reg_ack === 1'b0,
+           $sformatf("stave_tready %b, beam_tvalid %b, reg_ack %b after %0d cycles in reset",
+                     stave_tready, beam_tvalid, reg_ack, RESET_CYCLES));
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    released  = 1'b1;
+
+    // Register traffic, the first read waiting out the bank clear
+    fork
+      begin
+        reg_access(1'b0, ADDR_ID, '0, id_read, id_acknowledged);
+        reg_access(1'b1, ADDR_COEF, COEF_HALF, unused_read, coef_acknowledged);
+      end
+      begin
+        while (stave_tready !== 1'b1 && cycle < CLEAR_LIMIT)
+          clk_edge();
+        clear_cycles = cycle;
+      end
+    join
+    report("clear", clear_cycles >= CLEAR_CYCLES && clear_cycles < CLEAR_LIMIT,
+           $sformatf("stave_tready rose %0d cycles after release", clear_cycles));
+    report("register", id_acknowledged && id_read === ID_VALUE && coef_acknowledged,
+           $sformatf("ID read %h, coefficient write %s", id_read,
+                     coef_acknowledged ? "acknowledged" : "not acknowledged"));
+
+    // One set, and a status read while its frame runs
+    clk_edge();
+    for (int beat = 0; beat < BEATS; beat++)
+      send_beat(set_data[beat], beat == BEATS - 1);
+    reg_access(1'b0, ADDR_STATUS, '0, status_read, status_acknowledged);
+
+    while (cycle < CHECK_CYCLES)
+      clk_edge();
+    report("frame", beams_seen == BEAMS && last_on_beam == BEAMS - 1 && order_errors == 0
+                    && value_errors == 0 && status_acknowledged && !$isunknown(status_read),
+           $sformatf("%0d beams, beam_tlast on beam %0d, %0d out of order, %0d fan 0 values wrong, STATUS %h",
+                     beams_seen, last_on_beam, order_errors, value_errors, status_read));
+    report("unknown", unknown_count == 0 && cycle >= CHECK_CYCLES,
+           $sformatf("%0d clk and %0d reg_clk cycles after release, %0d unknown samples",
+                     cycle, reg_cycle, unknown_count));
+
+    if (failures.size() == 0) begin
+      $display("XCHECK PASS");
+    end else begin
+      $display("XCHECK FAIL");
+      $error("%0d checks failed", failures.size());
+    end
+    $finish;
+  end
+
+endmodule
