@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# sim.mk  Four-state reset check and scan shift check on poppy
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
+
+SIM_DIR     := build/sim
+SIM_THREADS := 2
+SIM_TIMEOUT := 600
+SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_CELLS   := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SRAM    := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SIM_VERDICT := scripts/sim_verdict.sh
+
+# The SRAM model needs FUNCTIONAL. The RTL files carry no time unit, and
+# the netlists run with their cells' specify blocks off, from an unknown start.
+POPPY = timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --timescale 1ns/1ps -D FUNCTIONAL --seed 1
+
+.PHONY: xcheck xcheck-rtl scan-shift
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+XCHECK_NETLIST ?= build/synth/thrift_bf.v
+XCHECK_BENCH   := tests/xcheck/xcheck_tb.sv
+XCHECK_CHECKS  := reset clear register frame unknown
+
+# Arguments: run folder, design files, extra simulator options, design name
+define xcheck_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(SIM_CELLS) $(SIM_SRAM) $(XCHECK_BENCH) > $(1)/files.f
+	start=$$(date +%s); \
+	$(POPPY) $(3) -f $(1)/files.f --top xcheck_tb > $(1)/sim.log 2>&1; status=$$?; \
+	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	$(SIM_VERDICT) "$@ ($(4))" $(1)/sim.log $$status "XCHECK PASS" xcheck $(XCHECK_CHECKS)
+endef
+
+xcheck: $(XCHECK_NETLIST) $(SIM_CELLS) $(SIM_SRAM) $(XCHECK_BENCH) $(SIM_VERDICT)
+	$(call xcheck_run,$(SIM_DIR)/xcheck,$(XCHECK_NETLIST),-nospecify,$(XCHECK_NETLIST))
+
+xcheck-rtl: design.json $(SIM_RTL) $(SIM_CELLS) $(SIM_SRAM) $(XCHECK_BENCH) $(SIM_VERDICT)
+	test -n "$(SIM_RTL)"
+	$(call xcheck_run,$(SIM_DIR)/xcheck_rtl,$(SIM_RTL),,RTL)
+
+# ------------------------------------------------------------------------------
+# Scan shift check
+# ------------------------------------------------------------------------------
+
+# The stitched netlist is written afresh from the layout's DEF on every run,
+# unless SCAN_NETLIST names one. The chain order must come from the same
+# layout run.
+FLOW_HOME      ?= /opt/orfs/flow
+SCAN_DEF       ?= build/flow/placed.def
+SCAN_CHAINS    ?= build/flow/results/ihp-sg13g2/thrift_bf/base/scan_chains.txt
+SCAN_NETLIST   ?=
+SCAN_RUN       := $(SIM_DIR)/scan
+SCAN_USED      := $(or $(SCAN_NETLIST),$(SCAN_RUN)/thrift_bf_stitched.v)
+SCAN_BENCH     := tests/scan/scan_shift_tb.sv
+SCAN_GENERATOR := tests/scan/chain_lengths.tcl
+SCAN_CHAIN_IDS := 0 1 2 3
+SCAN_LEFS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                  $(SIM_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+SCAN_INPUTS    := $(or $(SCAN_NETLIST),$(SCAN_DEF) $(SCAN_LEFS) tests/scan/stitched_netlist.tcl)
+
+scan-shift: $(SCAN_INPUTS) $(SCAN_CHAINS) $(SIM_CELLS) $(SIM_SRAM) $(SCAN_BENCH) $(SCAN_GENERATOR) $(SIM_VERDICT)
+	rm -rf $(SCAN_RUN)
+	mkdir -p $(SCAN_RUN)
+ifeq ($(SCAN_NETLIST),)
+	NETLIST_DEF=$(SCAN_DEF) NETLIST_LEFS="$(SCAN_LEFS)" NETLIST_OUT=$(SCAN_USED) \
+	  openroad -no_init -exit -threads $(SIM_THREADS) tests/scan/stitched_netlist.tcl \
+	  > $(SCAN_RUN)/stitched_netlist.log 2>&1 || { tail -20 $(SCAN_RUN)/stitched_netlist.log; exit 1; }
+	test -s $(SCAN_USED)
+endif
+	tclsh $(SCAN_GENERATOR) $(SCAN_CHAINS) $(words $(SCAN_CHAIN_IDS)) $(SCAN_RUN)/scan_chains.svh
+	printf '%s\n' $(SCAN_USED) $(SIM_CELLS) $(SIM_SRAM) $(SCAN_BENCH) > $(SCAN_RUN)/files.f
+	start=$$(date +%s); \
+	$(POPPY) -nospecify +incdir+$(SCAN_RUN) -f $(SCAN_RUN)/files.f --top scan_shift_tb \
+	  > $(SCAN_RUN)/sim.log 2>&1; status=$$?; \
+	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	$(SIM_VERDICT) "$@ ($(SCAN_USED))" $(SCAN_RUN)/sim.log $$status "SCAN SHIFT PASS" \
+	  "scan chain" $(SCAN_CHAIN_IDS)
