@@ -25,14 +25,14 @@
   "bench": {
     "top": "thrift_bf_tb",
     "files": ["tb/thrift_bf_tb.sv"],
-    "inc": ["tb"],
+    "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=vectors",
-      "+test=random",
+      "+test=random +seed=1",
       "+test=backpressure",
       "+test=tlast_errors",
       "+test=coef_timing",
