@@ -450,8 +450,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - reg_rst_n alone
    * - Stave stream
      - stave_tready is low during rst_n and during the bank clear of 512 clk
-       cycles after the synchronized release. A beat is accepted in the first
-       cycle in which stave_tready is high.
+       cycles after the synchronized release. Counting the rising clk edges at
+       which rst_n is high from 1, stave_tready rises at edge 514 with
+       test_mode low, and at edge 512 with test_mode high. A beat is
+       accepted in the first cycle in which stave_tready is high.
      - Not affected
    * - Beam stream
      - beam_tvalid is low during rst_n and stays low until the first frame

@@ -346,7 +346,8 @@ The effect of each reset asserted alone is given below.
        FRAME_COUNT and w are cleared, including a coefficient written just
        before. stave_tready and beam_tvalid are low. After release the banks
        are cleared in 512 cycles, all banks in parallel, and then stave_tready
-       rises. The register handshake is not reset by rst_n. A request that
+       rises (the exact count is given below the table). The register
+       handshake is not reset by rst_n. A request that
        arrives during rst_n or the bank clear waits and is served after the
        bank clear, so a read returns the cleared values and a coefficient write
        applies.
@@ -357,6 +358,15 @@ The effect of each reset asserted alone is given below.
        applied stays applied, and its acknowledge is discarded. Frames and
        streams carry on unaffected, and the first request after release is
        served normally.
+
+The release of rst_n is counted in rising edges of clk at which rst_n is
+already high, the first of them being edge 1. With test_mode low, the reset
+synchronizer takes edges 1 and 2, the bank clear writes address a at edge
+a + 3 (a = 0 to 511), and stave_tready rises at edge 514, so that the first
+beat can be accepted at edge 515. With test_mode high, rst_n drives the
+flip-flops directly, the clear starts two edges earlier, and stave_tready
+rises at edge 512. The same
+two-edge release applies to reg_rst_n into both clocks.
 
 6.3 Register handshake crossing
 -------------------------------
