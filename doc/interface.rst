@@ -407,8 +407,9 @@ must accept either.
        abandoned. A write already applied stays applied and its acknowledge
        is discarded. Frames and streams are not affected.
    * - reg_req high when reg_rst_n is released
-     - The request register captures reg_req on the first reg_clk edge after
-       release, and the access is served as a new request.
+     - The reset synchronizer releases the request register after two reg_clk
+       edges (none with test_mode high). The request register then captures
+       reg_req, and the access is served as a new request.
    * - A set arrives while another set waits
      - stave_tready stays low until the last write cycle of the frame that
        consumes the waiting set. No beat is lost.

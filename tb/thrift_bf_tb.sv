@@ -23,7 +23,9 @@ module thrift_bf_tb;
   localparam int  BEATS          = 64;
   localparam int  BEAMS          = 128;
   localparam int  COEFS          = 64;
-  localparam longint BANK_CLEAR  = 512;
+  localparam longint BANK_CLEAR      = 512;
+  localparam longint READY_EDGE      = 514;
+  localparam longint READY_EDGE_TEST = 512;
   localparam int  SET_RING       = 64;
   localparam int  MAX_SETS       = 128;
   localparam int  MAX_EPOCHS     = 64;
@@ -575,16 +577,20 @@ module thrift_bf_tb;
   // Outputs are sampled at the falling edge, where they hold the values that
   // the next rising edge transfers.
   always @(negedge clk) begin
+    longint ready_edge;
     if (!rst_n) begin
       model_reset();
     end else if (judge) begin
       stave_monitor();
       beam_monitor();
+      // rst_n is released at the drive point, so edge 1 is the first edge
+      // counted after rst_release_cycle.
       if (stave_tready && !tready_seen) begin
         tready_seen = 1'b1;
-        if (cycle - rst_release_cycle < BANK_CLEAR)
-          fail($sformatf("stave_tready rose %0d cycles after rst_n, before the bank clear",
-                         cycle - rst_release_cycle));
+        ready_edge = test_mode ? READY_EDGE_TEST : READY_EDGE;
+        if (cycle - rst_release_cycle != ready_edge)
+          fail($sformatf("stave_tready rose at edge %0d after the release of rst_n, expected %0d",
+                         cycle - rst_release_cycle, ready_edge));
       end
     end
   end
@@ -882,6 +888,19 @@ module thrift_bf_tb;
     reg_reading = 1'b0;
   endtask
 
+  // Counts reg_clk cycles up to the one in which reg_ack is seen high
+  task automatic count_to_ack(output int count);
+    count = 0;
+    do begin
+      @(negedge reg_clk);
+      count++;
+      if (count > reg_timeout) begin
+        fail($sformatf("no reg_ack for the request to %h", reg_addr));
+        finish_bench();
+      end
+    end while (!reg_ack);
+  endtask
+
   // One process runs every full handshake; tests post to it.
   initial begin
     bit seen;
@@ -1015,6 +1034,16 @@ module thrift_bf_tb;
       fail($sformatf("%0d beams seen where %0d sets allow %0d", beams_seen, sets_total, settled));
   endtask
 
+  task automatic wait_bank_clear();
+    while (!tready_seen) begin
+      drive_edge();
+      if (cycle - rst_release_cycle > 4 * BANK_CLEAR) begin
+        fail("stave_tready never rose after reset");
+        finish_bench();
+      end
+    end
+  endtask
+
   task automatic check_frame_count(string what);
     reg_expect(ADDR_FRAMES, 32'(sets_total), '1, what);
   endtask
@@ -1132,14 +1161,7 @@ module thrift_bf_tb;
     reg_timeout = 4 * frame_length + 2000;
     note($sformatf("LANES = %0d, frame length %0d cycles", lanes, frame_length));
 
-    // Bank clear
-    while (!tready_seen) begin
-      drive_edge();
-      if (cycle - rst_release_cycle > 4 * BANK_CLEAR) begin
-        fail("stave_tready never rose after reset");
-        finish_bench();
-      end
-    end
+    wait_bank_clear();
   endtask
 
   // ===========================================================================
@@ -1486,6 +1508,27 @@ module thrift_bf_tb;
     reg_wait_ack_low();
     model_coef_write(14, word, sets_total);
 
+    // A 3 ns reset between the second and third clk edges after capture.
+    // The synchronized request has only just risen, so nothing can have
+    // been applied and the write is abandoned. Address and data stay on the
+    // port, so a write wrongly kept would still land.
+    reg_phase_target = period_ns / 2.0;
+    reg_raise(1'b1, ADDR_COEF + 8'd16, coef_word(0, 9, -1234));
+    reg_phase_target = -1.0;
+    @(posedge reg_clk);
+    repeat (2)
+      @(posedge clk);
+    #(1.0);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_reading = 1'b0;
+    #(3.0);
+    reg_rst_n = 1'b1;
+    repeat (12)
+      @(posedge reg_clk);
+    if (reg_ack)
+      fail("reg_ack high for a write abandoned by reg_rst_n");
+
     // Reset between capture and acknowledge: applied whole or not at all
     word = random_coef(1'b0, 1);
     reg_raise(1'b1, ADDR_COEF + 8'd13, word);
@@ -1557,6 +1600,10 @@ module thrift_bf_tb;
     logic [31:0] data;
     logic [31:0] word;
     bit          seen;
+    int          steady;
+    int          first;
+    real         phase;
+    real         release_time;
 
     // Sticky bits and coefficients before the reset
     load_random_coefs(1'b0, 4);
@@ -1669,8 +1716,71 @@ module thrift_bf_tb;
     model_coef_write(40, word, 0);
     send_sets(11, 1);
     wait_idle();
-    status_expect("STATUS at the end", 0);
-    check_frame_count("FRAME_COUNT at the end");
+    status_expect("STATUS in functional mode", 0);
+    check_frame_count("FRAME_COUNT in functional mode");
+
+    // Test mode. test_mode selects the reset source, so it changes only
+    // while both resets are asserted.
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_drop();
+    reg_reading = 1'b0;
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    release_rst_n();
+    reg_edge();
+    reg_rst_n = 1'b1;
+    wait_bank_clear();
+
+    // The reset pins drive the flip-flops directly, so a read held through
+    // reg_rst_n and captured on the first reg_clk edge after release takes
+    // as many cycles as one captured at the same phase in steady state.
+    for (int step = 0; step < 4; step++) begin
+      phase = (real'(step) + 1.5) * period_ns / 6.0;
+      reg_phase_target = phase;
+      reg_raise(1'b0, ADDR_ID, '0);
+      reg_phase_target = -1.0;
+      @(posedge reg_clk);
+      count_to_ack(steady);
+      reg_lower();
+      reg_wait_ack_low();
+
+      reg_rst_n = 1'b0;
+      reg_drop();
+      reg_reading = 1'b0;
+      repeat (2)
+        @(posedge reg_clk);
+      reg_phase_target = phase;
+      reg_raise(1'b0, ADDR_ID, '0);
+      reg_phase_target = -1.0;
+
+      // Release just before the aligned capture edge
+      release_time = reg_rise_time + REG_PERIOD + reg_stretch - period_ns / 8.0;
+      #(release_time - $realtime);
+      reg_rst_n = 1'b1;
+      @(posedge reg_clk);
+      count_to_ack(first);
+      note($sformatf("test mode, reg_clk %0.2f ns after clk: read acknowledged after %0d reg_clk cycles, %0d after reg_rst_n",
+                     phase, steady, first));
+      if (reg_rdata !== ID_VALUE)
+        fail($sformatf("ID reads %h after reg_rst_n in test mode", reg_rdata));
+      if (first != steady)
+        fail($sformatf("read after reg_rst_n in test mode acknowledged after %0d reg_clk cycles, %0d in steady state",
+                       first, steady));
+      reg_lower();
+      reg_wait_ack_low();
+    end
+
+    // The block works in test mode
+    coef_write(2, coef_word(0, 0, 1800), 0);
+    coef_write(45, coef_word(0, 11, -900), 0);
+    make_random_set(12);
+    make_random_set(13);
+    send_sets(12, 2);
+    wait_idle();
+    status_expect("STATUS in test mode", 0);
+    check_frame_count("FRAME_COUNT in test mode");
   endtask
 
   // ===========================================================================
