@@ -62,8 +62,39 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------
-# Clock tree, routing and finishing
+# Clock tree
 # ------------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN = 0.1
-export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The cells' fanout limit of 8 holds on clock nets too, so no cluster of
+# leaves is larger. Unbounded, the tree builder spends over a nanosecond of
+# skew on timing, which port registers and hold at the fast corner cannot
+# afford. The arguments replace the two settings above them, so they are
+# repeated there.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 160
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -max_skew 0.15
+
+# The tree's own repair is skipped: the hook reads the constraints again
+# against the built tree and repairs there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SETUP)/cts_repair.tcl
+export FLOW_CONSTRAINTS       = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Diodes go in after global routing, in the hook, with a margin on the ratio
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SETUP)/antennas.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Plain fill cells only, since decap cells next to wires break Metal1 rules
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -63,8 +63,10 @@ if {$swapped > 0} {
 # A chain changes clock once, through a lockup latch, and a chain port may sit
 # on another clock than its first flop. The layout times these hops with the
 # functional clocks, which are asynchronous, so each is held to one period of
-# its capture clock like the other crossings, and has no hold check. The shift
-# mode times them on the one tester clock.
+# its capture clock like the other crossings. Their hold check stays: in scan
+# shift both clock ports carry one tester clock in phase, and the check
+# between the functional clocks' in-phase edges is that same check, which the
+# hold repair after the clock tree then mends.
 set scan_data [get_pins -quiet */SCD]
 if {[llength $scan_data] > 0} {
   foreach launch [all_clocks] {
@@ -75,7 +77,6 @@ if {[llength $scan_data] > 0} {
       set period [get_property $capture period]
       set_max_delay $period -ignore_clock_latency \
         -from $launch -through $scan_data -to $capture
-      set_false_path -hold -from $launch -through $scan_data -to $capture
     }
   }
 }
