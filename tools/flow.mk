@@ -24,7 +24,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
   -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-def check-floorplan flow-inputs
+.PHONY: floorplan place place-def check-floorplan flow-inputs cts route final final-def views
 
 # The SDC sources its neighbours from its own folder, so the flow's copy only
 # sources it. A new netlist or SDC replaces the copies and drops the database
@@ -64,3 +64,74 @@ check-floorplan:
 	openroad -no_init -exit -threads 8 $(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(FLOW_WORK)/check_floorplan.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+
+# The flow's own rules rebuild a stage when its input database changes. A
+# stage also runs again when one of its hooks is newer than its database.
+# Arguments: database, hooks
+define drop_stale
+	@for hook in $(2); do \
+	  if [ -e $(FLOW_RESULTS)/$(1) ] && [ $$hook -nt $(FLOW_RESULTS)/$(1) ]; then \
+	    echo "$$hook is newer than $(1), which is built again"; \
+	    rm -f $(FLOW_RESULTS)/$(1); \
+	  fi; \
+	done
+endef
+
+FLOW_FINAL := $(FLOW_WORK)/results
+
+cts: place
+	$(call drop_stale,4_1_cts.odb,$(FLOW_ROOT)/flow/cts_repair.tcl)
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(call drop_stale,5_1_grt.odb,$(FLOW_ROOT)/flow/antennas.tcl)
+	$(FLOW_MAKE) route
+
+# The GDS is merged by KLayout, which then puts every pin on drawn metal
+final: route
+	$(FLOW_MAKE) finish
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/final.v
+	klayout -b -r $(FLOW_ROOT)/flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_final.gds \
+	  -rd output=$(FLOW_FINAL)/final.gds > $(FLOW_WORK)/gds_pins.log 2>&1; \
+	  status=$$?; cat $(FLOW_WORK)/gds_pins.log; exit $$status
+
+# The final DEF comes from the final database, written by laypnr, with the
+# notch's obstructions kept.
+final-def: final
+	rm -f $(FLOW_RESULTS)/6_final.odb.def
+	$(FLOW_MAKE) 6_final.odb.def
+	cp $(FLOW_RESULTS)/6_final.odb.def $(FLOW_FINAL)/final.def
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR  ?= $(FLOW_ROOT)/build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+
+# Each laypnr session runs in the flow's environment, for its variables. Its
+# log goes through tee, so the views themselves are checked afterwards.
+VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+  VIEW_SDC=$(VIEWS_WORK)/sdc/$(notdir $(FLOW_SDC)) $(FLOW_MAKE) run
+
+views: final-def
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_WORK)/sdc
+	cp $(FLOW_FINAL)/final.gds $(VIEWS_DIR)/thrift_bf.gds
+	cp $(FLOW_FINAL)/final.v $(VIEWS_DIR)/thrift_bf.v
+	cp $(FLOW_ROOT)/constraints/*.sdc $(VIEWS_DIR)/sdc/
+	for file in $(FLOW_ROOT)/constraints/*.sdc; do \
+	  sed '/set_driving_cell/d' $$file > $(VIEWS_WORK)/sdc/$$(basename $$file); \
+	done
+	$(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	VIEW_CORNER=slow $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_slow
+	VIEW_CORNER=fast $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_fast
+	cd $(VIEWS_DIR) && for view in thrift_bf.gds thrift_bf.v thrift_bf.lef thrift_bf_slow.lib \
+	  thrift_bf_fast.lib thrift_bf_slow.spef thrift_bf_fast.spef; do \
+	  test -s $$view || { echo "views: $$view is missing"; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
