@@ -46,6 +46,54 @@ equivalence-placed: place-def $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(PLACED_NETLIST)
 
 # ------------------------------------------------------------------------------
+# Own layout checks
+# ------------------------------------------------------------------------------
+
+CHECK_WORK      := build/checks
+CHECK_LAYOUT    ?= build/flow/results/final.def
+CHECK_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist
+CHECK_OPENROAD  := openroad -no_init -exit -threads 4
+CHECK_LIBS_slow := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBS_fast := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
+CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -n 20 $(1)
+UTILIZATION_LIMIT ?= 60
+
+.PHONY: layout-checks check-congestion check-utilization check-clock-tree picture
+
+layout-checks: check-congestion check-utilization check-clock-tree
+
+check-congestion:
+	@mkdir -p $(CHECK_WORK)
+	@TMPDIR=$(abspath $(CHECK_WORK)) CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" \
+	CHECK_CONFIG=flow/config.mk \
+	$(CHECK_OPENROAD) scripts/check_congestion.tcl > $(CHECK_WORK)/congestion.log 2>&1; \
+	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/congestion.log); exit $$status
+
+check-utilization:
+	@mkdir -p $(CHECK_WORK)
+	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECK_WORK)/utilization.log 2>&1; \
+	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/utilization.log); exit $$status
+
+# One corner is loaded in each session.
+check-clock-tree: check-clock-tree-slow check-clock-tree-fast
+
+check-clock-tree-%:
+	@mkdir -p $(CHECK_WORK)
+	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(CHECK_LIBS_$*)" CHECK_CORNER=$* \
+	CHECK_SDC=constraints/thrift_bf_func.sdc CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl \
+	$(CHECK_OPENROAD) scripts/report_clock_tree.tcl > $(CHECK_WORK)/clock_tree_$*.log 2>&1; \
+	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/clock_tree_$*.log); exit $$status
+
+# The README's picture, from the routed layout
+picture:
+	@mkdir -p build/picture
+	PICTURE_DEF=$(CHECK_LAYOUT) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > build/picture/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------------------
 
