@@ -8,6 +8,11 @@
 
 set ::outline_aspect       1.6
 set ::outline_utilization  0.46
+
+# The outline was frozen with the RTL: it is sized from the standard-cell area
+# of the first routed design (run rt-6), not from the netlist, so that it
+# never grows with a later netlist.
+set ::outline_cell_area    633982.0
 set ::notch_width_share    0.40
 set ::notch_height_share   0.45
 

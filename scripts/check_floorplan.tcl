@@ -8,9 +8,9 @@
 
 # The notch corner is snapped to whole sites across x and whole rows across
 # y. The outline grows by whole rows, and one row adds about 0.6 % of free
-# area, so the utilization that sized it lies within one point of 46 %. Scan
-# is counted in that figure. Repair may add up to ten points before the
-# clock tree.
+# area, so the utilization that sized it lies within one point of 46 %. Since
+# the freeze the outline is sized from the routed design's cell area, which
+# the flow's common.tcl holds, and the placed cells stay below that.
 set aspect_target        1.6
 set aspect_tolerance     0.005
 set notch_width_share    0.40
@@ -552,12 +552,22 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [master_area $master]}]
 }
 
-set sized  [expr {100.0 * $netlist_area / $free}]
+# Frozen cell area that sized the outline
+set frozen_area 0.0
+set common [open [file join [file dirname $::env(CHECK_CONFIG)] common.tcl]]
+while {[gets $common line] >= 0} {
+  regexp {^set ::outline_cell_area\s+([0-9.]+)} $line -> frozen_area
+}
+close $common
+
+set sized  [expr {100.0 * $frozen_area / $free}]
 set placed [expr {100.0 * $placed_area / $free}]
-set detail [format "free area %.0f um2; netlist with scan flops %.0f um2 (%d cells) = %.2f %%; placed %.0f um2 = %.2f %%" \
-  $free $netlist_area $netlist_cells $sized $placed_area $placed]
+set detail [format "free area %.0f um2; frozen cell area %.0f um2 = %.2f %%; netlist with scan flops %.0f um2 (%d cells); placed %.0f um2 = %.2f %%" \
+  $free $frozen_area $sized $netlist_area $netlist_cells $placed_area $placed]
 if {[llength $unknown] > 0 || $netlist_cells == 0} {
   report FAIL utilization "netlist cells not in the LEFs: [lrange [lsort -unique $unknown] 0 4]"
+} elseif {$frozen_area <= 0.0} {
+  report FAIL utilization "no frozen cell area in the flow's common.tcl"
 } elseif {abs($sized - $utilization_target) > $utilization_band} {
   report FAIL utilization "$detail, target $utilization_target +- $utilization_band %"
 } elseif {$placed > $placed_utilization} {
