@@ -110,3 +110,17 @@ reason = "scan flip-flops and chains are added by the layout flow"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from reg_clk to clk"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds write data above bit 20, and the specification has the port ignore those bits"
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_beam_sequencer.lane_address", "u_beam_sequencer.address_row"]
+reason    = "synthesis gives each lane its own copy of the row bit and names the 72 address flops as one bus, so they do not pair by name with the RTL's 64 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
