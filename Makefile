@@ -4,6 +4,10 @@
 
 SHELL := /bin/bash
 
+# Installed kit and flow
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 CONFIG     := signoff/thrift_bf.toml
 SIGNOFF    := signoff run $(CONFIG)
 SIGNOFF_J  := 8
@@ -98,7 +102,7 @@ picture:
 # ------------------------------------------------------------------------------
 
 function-check:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function
 
 early: place-def
 	$(SIGNOFF) --early $(FLOW_PLACED) --out build/signoff/early

@@ -440,11 +440,33 @@ quantities are listed below.
      - From the first synthesis
 
 A_halo counts a full 20 um ring around every SRAM. Where a ring meets the core
-edge it overstates the halo, which errs toward a larger outline. The outline
-figures W and H are filled in from A_cell of the first synthesis and are fixed
-at RTL freeze, and the outline never grows afterwards. The first estimate is
-W = 2,000 um and H = 1,250 um, which corresponds to A_cell of about
-707,000 um^2.
+edge it overstates the halo, which errs toward a larger outline. The first
+estimate was W = 2,000 um and H = 1,250 um, which corresponds to A_cell of
+about 707,000 um^2. The layout flow computes the free area exactly, with the
+core margins (10.08 um across, 7.56 um up and down), the notch and the halos
+clipped to the core, and steps H in whole rows and W in whole sites.
+
+The RTL and the outline are frozen. The outline was set at the freeze from the
+standard-cell area of the first routed design (633,982 um^2, with scan, clock
+tree and repair) at 46% utilization, and it never grows afterwards. The frozen
+figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Bounding box W x H
+     - 1,923.36 x 1,202.04 um
+   * - Bounding-box area
+     - 2,311,956 um^2
+   * - Notch, lower-left corner
+     - (1,153.92, 661.50) um
+   * - Free area
+     - 1,383,495 um^2
+   * - Banks on the top and bottom edges
+     - 4 and 4 (0.6 W = 1,153.9 um)
 
 8.2 SRAM placement
 ------------------
