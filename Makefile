@@ -17,7 +17,8 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all ci model-test vectors-check function-check early signoff clean equivalence-placed
+.PHONY: all ci model-test vectors-check function-check early signoff signoff-run scan-shift-final clean \
+        equivalence-placed
 
 all: place-def
 
@@ -107,8 +108,30 @@ function-check:
 early: place-def
 	$(SIGNOFF) --early $(FLOW_PLACED) --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) -j $(SIGNOFF_J)
+# The whole sign-off on a fresh routed design, then the project's own checks
+SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
+                 layout-checks views
+
+signoff: synth final-def
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+signoff-run:
+	$(SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)
+
+# The chains of the routed design
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FLOW_FINAL)/final.def
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -131,4 +154,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff build/vectors
+	rm -rf build/synth build/flow build/eqcheck build/signoff build/vectors build/views build/sim build/checks
