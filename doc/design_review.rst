@@ -9,7 +9,7 @@ The plan was reviewed against the requirements alone, before any design work,
 for ordinary operation, for limits, errors and mode changes, and for budgets.
 Every finding below was shown with a failing case, and the fix is part of the
 Thrift-BF Specification. The result column is filled in as the covering tests
-and runs land. "open" means that no result has been recorded yet.
+and runs land.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,9 @@ and runs land. "open" means that no result has been recorded yet.
        copy delayed by two cycles (Specification, section 4).
      - ``test=vectors`` and ``test=random``: every beam bit-exact, with the
        beam boundaries 7/8 and 63/64 checked by name
-     - open
+     - Passed in run so-1 (commit 9ca8fe9). Every beam was bit-exact in
+       both runs, and the random run checked beams 7/8, 63/64, 71/72 and
+       127/0 by name.
    * - R2
      - The frame ended at its last read (cycle 1,039), but beam 127 reads f
        and w in the lanes until about cycle 1,043. A write to 0x70 to 0x7F
@@ -42,7 +44,8 @@ and runs land. "open" means that no result has been recorded yet.
        apply only while BUSY is low (Specification, section 5).
      - ``test=coef_timing``: COEF writes timed around the end of a frame.
        Beam 127 uses the old set and the next frame the new one
-     - open
+     - Passed in run so-1. Beam 127 used the old set and the next frame the
+       new one at every offset tried.
    * - R3
      - The throughput figure counted from the first write cycle to the last
        read, which is not visible at the ports.
@@ -52,7 +55,8 @@ and runs land. "open" means that no result has been recorded yet.
        (Specification, section 11).
      - ``test=workload``: prints ``FIGURE frame_cycles N`` and asserts
        N = 16 + 8,192/LANES + 8, goal at most 2,350
-     - open
+     - Passed in run so-1. FIGURE frame_cycles 1048, equal to 16 + 8,192/8 + 8
+       and within the goal of 2,350.
    * - R4
      - reg_req went from the pin to the clk synchronizer while address and
        data loaded on the next reg_clk edge. With a clk edge 1.5 ns after the
@@ -65,7 +69,8 @@ and runs land. "open" means that no result has been recorded yet.
      - ``test=reg_phase``: back-to-back requests to different addresses with
        the reg_clk phase swept against clk. Every write lands at its own
        address
-     - open
+     - Passed in run so-1. Every write landed at its own address at each
+       reg_clk phase.
    * - R5
      - reg_rdata and reg_req had clk registers at reg_clk ports. reg_rdata
        launched from clk against the 9.0 ns output budget leaves
@@ -78,7 +83,8 @@ and runs land. "open" means that no result has been recorded yet.
        (Specification, section 6).
      - Sign-off timing in mode ``func``: reg_* port budgets, slack and port
        skew
-     - open
+     - Passed in run so-1. Slack in mode func passed at every corner, as did
+       the reg_* port budgets (sdc) and the port skew of 0.086 ns (clocks).
    * - R6
      - reg_rst_n asserted 5 ns before the frame end while a COEF write
        waited. The synchronizer still showed the request, so the write
@@ -93,7 +99,8 @@ and runs land. "open" means that no result has been recorded yet.
      - ``test=reg_reset``: reg_rst_n alone in mid-handshake, during a waiting
        COEF write and in mid-traffic, then an access in the first cycle after
        release
-     - open
+     - Passed in run so-1, with the 3 ns reg_rst_n pulse added in commit
+       abacb47.
    * - R7
      - A write served at clk edge E with rst_n at E + 3 ns gave a 3 ns
        acknowledge, which reg_clk catches about 15% of the time. The outcome
@@ -104,7 +111,8 @@ and runs land. "open" means that no result has been recorded yet.
        (Specification, section 6).
      - ``test=rst_reset``: rst_n alone in mid-handshake and in mid-frame, then
        an access in the first cycle after release
-     - open
+     - Passed in run so-1. The outcomes are as specified, and stave_tready
+       rose at edge 514 (512 in test mode).
    * - R8
      - Four banks with halos h need 947.2 + 6 h um, which is 1,187 um at
        h = 40 um against a left arm of 0.6 W that the 46% rule may make
@@ -115,7 +123,9 @@ and runs land. "open" means that no result has been recorded yet.
        with five on the bottom where it fails (Specification, section 8).
      - The floorplan check script in CI (keep-outs, macro places and
        orientation) and the placed timing of the SRAM read path
-     - open
+     - Passed. The floorplan check held four banks per row, 20 um halos and
+       every bank output register within 27.5 um of its pins (run pl-1). The
+       SRAM read path had +1.33 ns placed (pl-1) and +1.136 ns routed (so-1).
    * - R9
      - The datapath widths were one bit too wide. v lies from -2^19 to
        524,272 (20 bits), the product within 2^30 (32 bits) and the sum within
@@ -124,7 +134,8 @@ and runs land. "open" means that no result has been recorded yet.
      - 20, 32 and 37 bits (Specification, section 3).
      - ``test=limits``: every sample -32768 with every shading -2048 gives
        2^20, and rounding ties of both signs
-     - open
+     - Passed in run so-1. 256 beams came out at 2^20 with 64 ties, and the
+       model's saturation never changed a value.
    * - R10
      - The cell limit of 60,000 is twice the planned size, so synthesis could
        reach 90,000 cells without a size failure.
@@ -135,7 +146,8 @@ and runs land. "open" means that no result has been recorded yet.
        synthesis and reporting the count against 30,000.
      - The cell count of the first synthesis, recorded in runs/ and the
        README against 30,000
-     - open
+     - Recorded. 27,626 cells at LANES = 8 and 17,912 at LANES = 4 (runs
+       syn-1, syn-2), so LANES = 8.
 
 2 Checked without a finding
 ===========================
