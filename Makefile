@@ -112,7 +112,7 @@ early: place-def
 SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
                  layout-checks views
 
-signoff: synth final-def
+signoff: synth place-def final-def
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
