@@ -1,0 +1,128 @@
+================
+Thrift-BF runs
+================
+
+The table lists every run that decided something, with the commit whose
+configuration it ran and the figures it gave. WNS and worst hold are at the
+slow and fast corner; "ideal" marks figures before the clock tree, and "SO"
+figures from the sign-off command. Area is standard cells without fill. Each
+run has its record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 12 10 8 10 8 6 10 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - syn-1
+     - 145a641
+     - synthesis, LANES 8
+     - +0.07 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 489,664
+     - 01_sizing.rst
+   * - syn-2
+     - 145a641
+     - synthesis, LANES 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 364,332
+     - 01_sizing.rst
+   * - pl-1
+     - 1793b5a
+     - placement
+     - +1.33 ideal
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 598,480
+     - 02_placement.rst
+   * - rt-1
+     - 97303b8
+     - route, views
+     - SO -6.024
+     - -6.02
+     - SO -0.930
+     - 0
+     - 0
+     - 632,573
+     - 03_route.rst
+   * - rt-6
+     - 97303b8
+     - route, views
+     - SO -5.101
+     - -6.33
+     - SO +0.064
+     - 0
+     - 0
+     - 633,982
+     - 03_route.rst
+   * - mut-1
+     - 44fe4d7
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 04_mutants.rst
+   * - mut-2
+     - abacb47
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 04_mutants.rst
+   * - so-1
+     - 9ca8fe9
+     - whole sign-off
+     - SO +1.136
+     - 0
+     - SO +0.064
+     - 0
+     - 0
+     - 633,982
+     - 05_signoff.rst
+   * - fix-1
+     - b15f0af
+     - sign-off, six checks
+     - SO +1.136
+     - 0
+     - SO +0.064
+     - 0
+     - 0
+     - 633,982
+     - 05_signoff.rst
+   * - so-2
+     - 6aab2a7
+     - whole sign-off, frozen outline
+     - SO +1.179
+     - 0
+     - SO +0.0125
+     - 0
+     - 0
+     - 628,510
+     - 06_freeze_signoff.rst
+
+``signoff.csv`` holds the figures that the sign-off's record check compares
+with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-2) and
+is not edited by hand.
