@@ -17,7 +17,7 @@ read_def $::env(PICTURE_DEF)
 # Cells and macros over the grid, without the routing, so the floorplan reads
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
-save_image -width 900 $::env(PICTURE_OUT)
+save_image -width 640 $::env(PICTURE_OUT)
 
 if {![file exists $::env(PICTURE_OUT)]} {
   puts stderr "layout_picture: no picture written"
