@@ -14,10 +14,10 @@ SYNTH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB   := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB      := $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 
-EQ_DIR    := build/eqcheck
+EQ_DIR    := build/equivalence
 EQ_BUDGET := 900
 
-.PHONY: synth cellcount eqcheck
+.PHONY: synth cellcount equivalence
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -63,7 +63,7 @@ $(CELLCOUNT_DIR)/cell_count.rpt: tools/synth.tcl tools/cell_count.py design.json
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with its inputs one level below. The
 # scan outputs are taken off both designs, because the RTL ties them low.
-eqcheck: $(filter $(SYNTH_DIR)/thrift_bf.v,$(NETLIST))
+equivalence: $(filter $(SYNTH_DIR)/thrift_bf.v,$(NETLIST))
 	test -f $(NETLIST) && test -d $(HINTS)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs
