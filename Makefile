@@ -48,7 +48,7 @@ $(PLACED_NETLIST): $(FLOW_PLACED)
 
 # The placed netlist, with its scan chains, against the RTL
 equivalence-placed: place-def $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Own layout checks
@@ -154,4 +154,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff build/vectors build/views build/sim build/checks
+	rm -rf build/synth build/flow build/equivalence build/signoff build/vectors build/views build/sim build/checks
