@@ -22,6 +22,22 @@ include tools/sim.mk
 
 all: place-def
 
+# Runs each step even after a failure, then prints the count.
+# Arguments: name, steps
+define run_steps
+passed=0; failed=0; \
+for step in $(2); do \
+  echo "=== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then \
+    passed=$$((passed + 1)); echo "=== $$step passed"; \
+  else \
+    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+  fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 # ------------------------------------------------------------------------------
 # Model
 # ------------------------------------------------------------------------------
@@ -113,17 +129,7 @@ SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final
                  layout-checks views
 
 signoff: synth place-def final-def
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-run:
@@ -141,17 +147,7 @@ CI_STEPS := model-test vectors-check function-check synth xcheck-rtl xcheck plac
             equivalence-placed scan-shift early
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,ci,$(CI_STEPS))
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/vectors build/views build/sim build/checks
