@@ -126,3 +126,6 @@ run has its record in this folder.
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-2) and
 is not edited by hand.
+
+``07_own_checks.rst`` lists, for each check that the project writes, the bad
+input on which it was seen to fail.

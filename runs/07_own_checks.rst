@@ -1,0 +1,64 @@
+===================================================
+Own checks: each seen to fail on a bad input
+===================================================
+
+Every check that the project writes was run once on a bad input, made in the
+build folder and never committed, and failed there. This record lists the
+input and what the check printed. The good runs are those of runs so-2 and
+of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - Vector sets equal the model (``make vectors-check``)
+     - One beam word of ``tests/cases/basic/beams.hex`` changed by hand
+     - diff showed line 5, make exited 2
+   * - Model self-test (``make model-test``)
+     - Copies of the model rounding half up, and half to even
+     - ``test_negative_ties`` failed, and both tie tests failed
+   * - Floorplan and scan targets (``make check-floorplan``)
+     - Placed DEF with bank 5 moved up by 30 um; a truncated DEF; the
+       placement from before the bank registers were held by their pins
+     - "bank 5 is not on the bottom edge in MX with its pins up" and 142
+       halo faults, exit 1; ODB-0421 at the inputs check; 88 bank-register
+       faults
+   * - Four-state reset check (``xcheck``)
+     - Netlist with the reset pin of one FIFO count flop tied high
+     - beam_tvalid unknown in 4,391 samples, no beams, exit 1
+   * - Scan shift (``scan-shift``)
+     - Netlist with chain 2's scan input at position 700 moved from position
+       699 to 698
+     - walking one out after 1,388 cycles, 1,400 bits wrong, exit 1
+   * - Crossbar congestion (``check-congestion``)
+     - DEF with the SRAMs renamed to another master; DEF with the bank
+       registers renamed; layer adjustments raised to 0.92
+     - "no instance of RM_IHPSG13_1P_512x16_c2_bm_bist"; "no bank output
+       register"; overflow of 135,658 tracks and every layer over 90%, exit 1
+   * - Utilization over the free area (``check-utilization``)
+     - Limit set to 45%; DEF with the notch blockage deleted; a truncated
+       DEF
+     - failed at 50.95%; failed at "notch"; failed at "inputs"
+   * - Clock tree report (``check-clock-tree``)
+     - Placed DEF with no clock tree; no SDC given
+     - "port clk drives 151 of 5497 register clock pins directly"; failed at
+       "inputs"
+   * - Equivalence of a netlist with the RTL (``equivalence``)
+     - Netlist with one gate changed
+     - NOT-EQUIVALENT, exit 1, after 46 s
+   * - Testbench
+     - Nineteen faults injected at the ports by a wrapper (wrong beam data,
+       tuser or tlast, a dropped or doubled beam, data changing while stalled,
+       ready or acknowledge high in reset, corrupted stave data, hidden tlast
+       errors, a redirected coefficient address, the range rule bypassed,
+       corrupted read data), and three hand-mutated copies of the RTL
+     - every fault caught by the run aimed at it; each mutant copy failed
+       its new check (record 04_mutants.rst)
+
+The make steps of ``make ci`` and ``make signoff`` count a step that is
+missing or fails as failed and go on with the next; ``make ci
+CI_STEPS="model-test no-such-step"`` printed ``ci: 1 passed, 1 failed`` and
+exited 2.
