@@ -1,6 +1,6 @@
-===========================================
-Run so-2: frozen outline, whole sign-off
-===========================================
+=====================================================
+Runs so-2 and so-3: frozen outline, whole sign-off
+=====================================================
 
 Run so-2 is ``make signoff SIGNOFF_FLAGS=--record`` at commit 6aab2a7 from an
 empty layout folder: synthesis, the flow to the routed GDS on the frozen
@@ -115,3 +115,19 @@ What was not checked: the SRAMs are the kit's black boxes in LVS and DRC, and
 the rtl check rests 621 of 17,443 compare points (the lanes' partial
 products) on 20,000 random cycles rather than on a proof. The worst hold
 slack, +12.5 ps in shift mode at the fast corner, has little margin.
+
+Run so-3 repeated ``make signoff`` at commit 0ee6890 in a fresh clone, with
+an empty HOME and no kit or flow variables in the environment, after the
+target was made to build the placed DEF. It took 48 minutes and gave the
+same figures as so-2, with the record check now comparing them against
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS thrift_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: 8 passed, 0 failed
+
+All eight steps of the target passed there, the floorplan check included
+(four chains of 1,386 flops, frozen area at 45.82% of the free area, placed
+cells at 43.14%).

@@ -122,6 +122,16 @@ run has its record in this folder.
      - 0
      - 628,510
      - 06_freeze_signoff.rst
+   * - so-3
+     - 0ee6890
+     - make signoff, clean checkout
+     - SO +1.179
+     - 0
+     - SO +0.0125
+     - 0
+     - 0
+     - 628,510
+     - 06_freeze_signoff.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-2) and
