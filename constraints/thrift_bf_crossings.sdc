@@ -55,7 +55,7 @@ set_false_path -hold -from $read_data -to $read_capture
 
 set resets [get_ports {rst_n reg_rst_n}]
 # rst_n and reg_rst_n are asserted asynchronously and released through the
-# three reset synchronizers. Their wires are held to one clk period.
+# two reset synchronizers. Their wires are held to one clk period.
 set_max_delay 8.51 -ignore_clock_latency -from $resets
 # The resets are asynchronous to both clocks, so they have no removal check
 set_false_path -hold -from $resets

@@ -402,10 +402,14 @@ must accept either.
    * - rst_n just after a COEF write applied
      - The coefficient is cleared by rst_n. The acknowledge is still given.
    * - reg_rst_n during a request
-     - reg_ack goes low and the request register is cleared. A request not
-       yet applied, such as a COEF write waiting for BUSY to fall, is
-       abandoned. A write already applied stays applied and its acknowledge
-       is discarded. Frames and streams are not affected.
+     - reg_ack goes low and the request register is cleared. The compute
+       side sees the request fall at the second clk edge after that. A
+       request not applied by then, such as a COEF write waiting for BUSY to
+       fall, is abandoned, and one applied by then is applied whole. A write
+       applied stays applied and its acknowledge is discarded. reg_addr,
+       reg_we and reg_wdata are not captured until the reset is released, so
+       values driven during the reset never reach the compute side. Frames
+       and streams are not affected.
    * - reg_req high when reg_rst_n is released
      - The reset synchronizer releases the request register after two reg_clk
        edges (none with test_mode high). The request register then captures

@@ -273,7 +273,9 @@ rst_n and during the bank clear that follows it.
 A beat counter runs from 0 to 63. A set is discarded in two cases:
 
 * stave_tlast arrives on a beat i < 63. STATUS.FRAMING is set, and the next
-  beat is beat 0 of a new set.
+  beat is beat 0 of a new set. The early stave_tlast itself ends the
+  discarded set, so a complete set that follows it is accepted. This is the
+  case when rst_n interrupts a set and the source then sends the rest of it.
 * Beat 63 arrives without stave_tlast. STATUS.FRAMING is set, and beats are
   accepted with stave_tready high and dropped up to and including the next beat
   with stave_tlast. The beat after that is beat 0 of a new set.
@@ -329,11 +331,10 @@ constraints time the two clocks together.
 ----------
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through ``reset_sync``. There are three reset synchronizers: rst_n into clk,
-reg_rst_n into reg_clk, and reg_rst_n into clk for the compute side of the
-handshake. When test_mode is high, the reset pins drive the flip-flops
-directly. No port accepts a transfer while the logic behind it is in reset.
-The effect of each reset asserted alone is given below.
+through ``reset_sync``. There are two reset synchronizers, rst_n into clk and
+reg_rst_n into reg_clk. When test_mode is high, the reset pins drive the
+flip-flops directly. No port accepts a transfer while the logic behind it is in
+reset. The effect of each reset asserted alone is given below.
 
 .. list-table::
    :header-rows: 1
@@ -347,17 +348,26 @@ The effect of each reset asserted alone is given below.
        before. stave_tready and beam_tvalid are low. After release the banks
        are cleared in 512 cycles, all banks in parallel, and then stave_tready
        rises (the exact count is given below the table). The register
-       handshake is not reset by rst_n. A request that
-       arrives during rst_n or the bank clear waits and is served after the
-       bank clear, so a read returns the cleared values and a coefficient write
-       applies.
+       handshake is not reset by rst_n. A request that arrives during rst_n or
+       the bank clear waits and is served after the bank clear, so a read
+       returns the cleared values and a coefficient write applies. A
+       coefficient write that waits for BUSY to fall when rst_n is asserted
+       also waits for the bank clear.
    * - reg_rst_n
-     - reg_ack is low and the request register is cleared. The compute side of
-       the handshake abandons a request that it has not yet applied, such as a
-       coefficient write waiting for BUSY to fall. A write that it has already
-       applied stays applied, and its acknowledge is discarded. Frames and
-       streams carry on unaffected, and the first request after release is
-       served normally.
+     - reg_ack is low and the request register is cleared. The address, data
+       and reg_we registers keep their values until the reset is released.
+       The compute side of the handshake has no reset. It sees the request
+       fall through the request synchronizer, at the second clk edge after
+       the request register is cleared, and abandons a request that it has
+       not applied by then, such as a coefficient write waiting for BUSY to
+       fall. A request that it applies before then is applied whole. A write that
+       has been applied stays applied, and its acknowledge is discarded.
+       Frames and streams carry on unaffected, and the first request after
+       release is served normally.
+
+Both clocks must run while their resets are asserted. The compute side of the
+handshake reaches its idle state within three clk edges of reg_rst_n, and
+STATUS and FRAME_COUNT are cleared within three clk edges of rst_n.
 
 The release of rst_n is counted in rising edges of clk at which rst_n is
 already high, the first of them being edge 1. With test_mode low, the reset
@@ -365,8 +375,7 @@ synchronizer takes edges 1 and 2, the bank clear writes address a at edge
 a + 3 (a = 0 to 511), and stave_tready rises at edge 514, so that the first
 beat can be accepted at edge 515. With test_mode high, rst_n drives the
 flip-flops directly, the clear starts two edges earlier, and stave_tready
-rises at edge 512. The same
-two-edge release applies to reg_rst_n into both clocks.
+rises at edge 512. The same two-edge release applies to reg_rst_n in reg_clk.
 
 6.3 Register handshake crossing
 -------------------------------
@@ -387,12 +396,44 @@ cycle later. The compute side loads its read data register no later than it
 raises the acknowledge level and holds it until the synchronized request
 falls, so the read data are stable whenever reg_clk loads them.
 
-The compute side of the handshake (request synchronizer, acknowledge and read
-data) is reset by reg_rst_n through the third reset synchronizer, and not by
-rst_n. A reset of the compute domain therefore only holds off service and
-cannot cut an acknowledge short. Apart from the request and acknowledge
-levels, the address, data and read data that they qualify, and the three reset
-synchronizers, nothing crosses between the domains.
+A register that one reset clears and logic of the other reset domain reads
+must change only on a clk edge. An asynchronous clear in the middle of a clk
+cycle could otherwise drop a write enable inside a clock gate's setup window,
+so that a 21-bit coefficient word loads in part, or change a read value while
+the read data register loads it. The rules below follow from this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Reset
+   * - Compute side of the handshake (request synchronizer, pending and
+       acknowledge flags, access copy, read data)
+     - None. While reg_rst_n is asserted the request register is low, and the
+       compute side follows it through the request synchronizer. rst_n does
+       not reach it, so a reset of the compute domain only holds off service
+       and cannot cut an acknowledge short.
+   * - Address, data and reg_we registers
+     - None. They load only while the request register is low and
+       reg_rst_n, through its reset synchronizer, is released. They therefore
+       stay stable for as long as the compute side can copy them after a
+       reset has cleared the request register.
+   * - STATUS bits and FRAME_COUNT
+     - Cleared on a clk edge by rst_n through a two-flop synchronizer.
+   * - End of the bank clear, as the handshake sees it
+     - Taken from the bank clear through a two-flop synchronizer in clk.
+       Reads and writes other than coefficient writes wait for it.
+   * - End of a coefficient write
+     - The sequencer applies a waiting coefficient write while no frame runs
+       and then raises a done flag, which rst_n clears. The handshake takes
+       the flag through a two-flop synchronizer. A write that the handshake
+       has not seen done when rst_n is asserted stays pending and is applied
+       again after the bank clear.
+
+Apart from the request and acknowledge levels, the address, data and read data
+that they qualify, and the two reset synchronizers, nothing crosses between the
+clock domains.
 
 7 Ports and registers
 =====================

@@ -19,6 +19,8 @@ module beam_sequencer #(
 
   // Register port
   input  logic                      coef_pending,
+  output logic                      coef_write,
+  output logic                      coef_done,
   output logic                      busy,
   output logic                      frame_end,
 
@@ -126,6 +128,26 @@ module beam_sequencer #(
           end
         end
       endcase
+    end
+  end
+
+  // Coefficient writes
+  // A waiting write is applied here, while no frame runs, and coef_done
+  // stays high until the register port drops the request. rst_n clears
+  // coef_done at any time, so the register port takes it through a
+  // synchronizer, and a write that it has not yet seen done is applied again
+  // after the bank clear.
+  logic coef_go;
+
+  assign coef_go = coef_pending & ~coef_done & ~clearing & (phase_q == IDLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_write <= 1'b0;
+      coef_done  <= 1'b0;
+    end else begin
+      coef_write <= coef_go;
+      coef_done  <= coef_pending & (coef_done | coef_go);
     end
   end
 

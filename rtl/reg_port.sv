@@ -17,19 +17,18 @@ module reg_port #(
 
   // Compute side
   input  logic        clk,
-  input  logic        handshake_rst_n,
   input  logic        rst_n,
   input  logic        scan_en,
 
   // Block status
   input  logic        clear_done,
   input  logic        busy,
+  input  logic        coef_done,
   input  logic        frame_end,
   input  logic        framing_error,
 
   // Coefficient write broadcast
   output logic        coef_pending,
-  output logic        coef_write,
   output logic [5:0]  coef_index,
   output logic [20:0] coef_data
 );
@@ -53,10 +52,12 @@ module reg_port #(
   end
 
   // Address, data and write flag load only while the request register is
-  // low, so they are stable whenever the request is seen in clk.
+  // low and out of reset. They stay stable whenever clk can still see the
+  // request, including the clk cycles in which a reset has cleared the
+  // request register but the synchronizer still shows it.
   clock_gate u_hold_gate (
     .clk       (reg_clk),
-    .enable    (~request_q),
+    .enable    (~request_q & reg_rst_n),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
@@ -111,11 +112,35 @@ module reg_port #(
   logic        access_write;
   logic [20:0] access_data;
 
+  // The compute side has no reset of its own. A reset of the request side
+  // clears the request register, and clk sees that fall through the
+  // synchronizer, so every handshake flop changes on a clk edge. An
+  // asynchronous clear here could cut a coefficient write enable inside its
+  // clock gate's setup window.
   sync_cell u_request_sync (
     .clk      (clk),
-    .rst_n    (handshake_rst_n),
+    .rst_n    (1'b1),
     .data_in  (request_q),
     .data_out (request_seen)
+  );
+
+  // End of the bank clear and end of a coefficient write, seen on clk edges
+  // only, because rst_n clears both asynchronously
+  logic clear_seen;
+  logic coef_done_seen;
+
+  sync_cell u_clear_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (clear_done),
+    .data_out (clear_seen)
+  );
+
+  sync_cell u_coef_done_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (coef_done),
+    .data_out (coef_done_seen)
   );
 
   assign take = request_seen & ~pending_q & ~ack_level_q;
@@ -147,24 +172,19 @@ module reg_port #(
   assign coef_refused = (access_data[20:16] == 5'd31) & (access_data[15:12] != 4'd0);
   assign coef_store   = coef_access & ~coef_refused;
 
-  // Everything waits for the bank clear. A coefficient store also waits for
-  // the end of the frame, and holds off the next frame start meanwhile.
-  assign coef_pending = pending_q & request_seen & clear_done & coef_store;
-  assign apply        = pending_q & request_seen & clear_done & ~(coef_store & busy);
-  assign coef_write   = apply & coef_store;
+  // Everything waits for the bank clear. A coefficient store is handed to
+  // the sequencer, which writes it between frames and holds off the next
+  // frame start meanwhile.
+  assign coef_pending = pending_q & request_seen & coef_store;
+  assign apply        = pending_q & request_seen & (coef_store ? coef_done_seen : clear_seen);
   assign coef_index   = access_address[5:0];
   assign coef_data    = access_data;
   assign status_write = apply & access_write & (access_address == 8'h02);
 
   // A request that falls before it is applied is abandoned
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
-      pending_q   <= 1'b0;
-      ack_level_q <= 1'b0;
-    end else begin
-      pending_q   <= take | (pending_q & request_seen & ~apply);
-      ack_level_q <= request_seen & (ack_level_q | apply);
-    end
+  always_ff @(posedge clk) begin
+    pending_q   <= take | (pending_q & request_seen & ~apply);
+    ack_level_q <= request_seen & (ack_level_q | apply);
   end
 
   // ---------------------------------------------------------------------------
@@ -176,10 +196,21 @@ module reg_port #(
   logic        frame_done_q;
   logic [31:0] frame_count_q;
 
+  // rst_n clears these registers on a clk edge, two edges after it is
+  // asserted, so that a read never captures them half cleared.
+  logic status_rst_n;
+
+  sync_cell u_status_reset (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (rst_n),
+    .data_out (status_rst_n)
+  );
+
   // A bit set by the hardware in the cycle of a clearing write stays set.
   // The frame count follows the frame end by one cycle for timing.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
       framing_q     <= 1'b0;
       coef_range_q  <= 1'b0;
       frame_done_q  <= 1'b0;

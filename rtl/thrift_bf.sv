@@ -52,7 +52,6 @@ module thrift_bf #(
 
   logic compute_rst_n;
   logic request_rst_n;
-  logic handshake_rst_n;
 
   reset_sync u_compute_reset (
     .clk        (clk),
@@ -68,13 +67,6 @@ module thrift_bf #(
     .sync_rst_n (request_rst_n)
   );
 
-  reset_sync u_handshake_reset (
-    .clk        (clk),
-    .rst_n      (reg_rst_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (handshake_rst_n)
-  );
-
   // Chains are stitched in the layout
   assign scan_out = 4'b0000;
 
@@ -84,6 +76,7 @@ module thrift_bf #(
 
   logic        clear_done;
   logic        busy;
+  logic        coef_done;
   logic        frame_end;
   logic        framing_error;
   logic        coef_pending;
@@ -103,15 +96,14 @@ module thrift_bf #(
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .clk             (clk),
-    .handshake_rst_n (handshake_rst_n),
     .rst_n           (compute_rst_n),
     .scan_en         (scan_en),
     .clear_done      (clear_done),
     .busy            (busy),
+    .coef_done       (coef_done),
     .frame_end       (frame_end),
     .framing_error   (framing_error),
     .coef_pending    (coef_pending),
-    .coef_write      (coef_write),
     .coef_index      (coef_index),
     .coef_data       (coef_data)
   );
@@ -183,6 +175,8 @@ module thrift_bf #(
     .write_channel  (write_channel),
     .coef_pending   (coef_pending),
     .busy           (busy),
+    .coef_write     (coef_write),
+    .coef_done      (coef_done),
     .frame_end      (frame_end),
     .beam_taken     (beam_taken),
     .delay_fan      (delay_fan),

@@ -88,7 +88,7 @@ reason = "held while the acknowledge is high; reg_rdata loads on the synchronize
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets, released through the three reset synchronizers"
+reason = "asynchronous resets, released through the two reset synchronizers"
 
 [[crossing]]
 scheme = "other"
