@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# sim.mk  Four-state reset check and scan shift check on poppy
+# sim.mk  Four-state, scan shift and reset edge checks on poppy
 # ------------------------------------------------------------------------------
 
 SHELL := /bin/bash
@@ -87,3 +87,28 @@ endif
 	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	$(SIM_VERDICT) "$@ ($(SCAN_USED))" $(SCAN_RUN)/sim.log $$status "SCAN SHIFT PASS" \
 	  "scan chain" $(SCAN_CHAIN_IDS)
+
+# ------------------------------------------------------------------------------
+# Reset edge check
+# ------------------------------------------------------------------------------
+
+# RESET_EDGE_RTL replaces the design's file list, for example with an older
+# RTL, and RESET_EDGE_RUN the run folder.
+RESET_EDGE_RTL    ?= $(SIM_RTL)
+RESET_EDGE_RUN    ?= $(SIM_DIR)/reset_edge
+RESET_EDGE_BENCH  := tests/reset_edge/reset_edge_checks.sv tests/reset_edge/reset_edge_tb.sv
+RESET_EDGE_CHECKS := P1 P2 P3 P4 P5
+RESET_EDGE_NAME   := $(if $(filter-out $(SIM_RTL),$(RESET_EDGE_RTL)),RESET_EDGE_RTL,RTL)
+
+.PHONY: reset-edge
+
+reset-edge: design.json $(RESET_EDGE_RTL) $(SIM_CELLS) $(SIM_SRAM) $(RESET_EDGE_BENCH) $(SIM_VERDICT)
+	test -n "$(RESET_EDGE_RTL)"
+	rm -rf $(RESET_EDGE_RUN)
+	mkdir -p $(RESET_EDGE_RUN)
+	printf '%s\n' $(RESET_EDGE_RTL) $(SIM_CELLS) $(SIM_SRAM) $(RESET_EDGE_BENCH) > $(RESET_EDGE_RUN)/files.f
+	start=$$(date +%s); \
+	$(POPPY) -f $(RESET_EDGE_RUN)/files.f --top reset_edge_tb > $(RESET_EDGE_RUN)/sim.log 2>&1; status=$$?; \
+	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	$(SIM_VERDICT) "$@ ($(RESET_EDGE_NAME))" $(RESET_EDGE_RUN)/sim.log $$status \
+	  "RESET EDGE PASS" "reset edge" $(RESET_EDGE_CHECKS)
