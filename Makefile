@@ -126,7 +126,7 @@ early: place-def
 
 # The whole sign-off on a fresh routed design, then the project's own checks
 SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
-                 layout-checks views
+                 reset-edge layout-checks views
 
 signoff: synth place-def final-def
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -143,8 +143,8 @@ scan-shift-final:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := model-test vectors-check function-check synth xcheck-rtl xcheck place-def check-floorplan \
-            equivalence-placed scan-shift early
+CI_STEPS := model-test vectors-check function-check synth xcheck-rtl xcheck reset-edge place-def \
+            check-floorplan equivalence-placed scan-shift early
 
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))

@@ -1,0 +1,275 @@
+// -----------------------------------------------------------------------------
+// reset_edge_checks.sv  Bound checks of changes between clk edges
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+// =============================================================================
+// Counts
+// =============================================================================
+
+package reset_edge_results;
+
+  localparam int PROPERTIES  = 5;
+  localparam int MAX_PRINTED = 4;
+
+  // Index 1 to 5 stands for P1 to P5. A window counts a reset that met the
+  // state in which its property can be broken.
+  int checked    [PROPERTIES + 1];
+  int violations [PROPERTIES + 1];
+  int windows    [PROPERTIES + 1];
+
+  // Instance path of the design unit that a check is bound to
+  function automatic string bound_scope(string path);
+    string marker;
+    marker = ".u_reset_edge_check";
+    for (int i = 0; i + marker.len() <= path.len(); i++)
+      if (path.substr(i, i + marker.len() - 1) == marker)
+        return path.substr(0, i - 1);
+    return path;
+  endfunction
+
+  function automatic void violation(int number, realtime at, string path, string signal,
+                                    string detail);
+    violations[number]++;
+    if (violations[number] <= MAX_PRINTED)
+      $display("reset edge P%0d at %0.3f ns: %s.%s %s", number, at, bound_scope(path), signal,
+               detail);
+  endfunction
+
+endpackage
+
+// =============================================================================
+// Change watch
+// =============================================================================
+
+// Every change of value while armed is high must fall in the time step of a
+// rising clk edge, in any delta cycle. The judgement waits 1 ps so that an
+// edge later in the same time step still counts. A change in the time step
+// in which armed itself changes is not judged.
+module reset_edge_watch #(
+  parameter int    PROPERTY = 1,
+  parameter int    WIDTH    = 1,
+  parameter string SIGNAL   = "value"
+) (
+  input logic             clk,
+  input logic             armed,
+  input logic [WIDTH-1:0] value
+);
+
+  import reset_edge_results::*;
+
+  realtime          clk_edge     = -1.0;
+  realtime          armed_change = -1.0;
+  logic [WIDTH-1:0] last_value;
+
+  always @(posedge clk)
+    clk_edge = $realtime;
+
+  always @(armed)
+    armed_change = $realtime;
+
+  task automatic judge(realtime at, logic [WIDTH-1:0] old_value, logic [WIDTH-1:0] new_value);
+    #1ps;
+    checked[PROPERTY]++;
+    if (clk_edge != at && armed_change != at)
+      violation(PROPERTY, at, $sformatf("%m"), SIGNAL,
+                $sformatf(WIDTH == 1 ? "%b -> %b, %0.3f ns after the last clk edge"
+                                     : "%h -> %h, %0.3f ns after the last clk edge",
+                          old_value, new_value, at - clk_edge));
+  endtask
+
+  always @(value) begin
+    if ($realtime > 0 && armed === 1'b1)
+      fork
+        automatic realtime          at        = $realtime;
+        automatic logic [WIDTH-1:0] old_value = last_value;
+        automatic logic [WIDTH-1:0] new_value = value;
+        judge(at, old_value, new_value);
+      join_none
+    last_value = value;
+  end
+
+endmodule
+
+// =============================================================================
+// Coefficient word enables (P1)
+// =============================================================================
+
+module reset_edge_lane_check #(
+  parameter int WORDS = 8
+) (
+  input logic clk,
+  input logic rst_n
+);
+
+  // The word enables are found upwards, in the lane that the check is bound to
+  logic [WORDS-1:0] word_enable;
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_enable
+    assign word_enable[word] = g_word[word].word_enable;
+  end
+
+  reset_edge_watch #(
+    .PROPERTY (1),
+    .WIDTH    (WORDS),
+    .SIGNAL   ("g_word[*].word_enable")
+  ) u_enable (
+    .clk   (clk),
+    .armed (rst_n),
+    .value (word_enable)
+  );
+
+endmodule
+
+// =============================================================================
+// Register port (P2 to P5)
+// =============================================================================
+
+module reset_edge_port_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        reg_rst_n,
+
+  // Request side
+  input logic        request_q,
+  input logic [7:0]  address_q,
+  input logic        write_q,
+  input logic [20:0] data_q,
+
+  // Compute side
+  input logic        take_clk,
+  input logic        request_seen,
+  input logic        pending_q,
+  input logic        ack_level_q,
+  input logic        apply,
+  input logic        coef_pending,
+  input logic        access_write,
+  input logic        read_enable,
+  input logic        framing_q,
+  input logic        coef_range_q,
+  input logic [31:0] frame_count_q
+);
+
+  import reset_edge_results::*;
+
+  // ---------------------------------------------------------------------------
+  // Handshake state (P2)
+  // ---------------------------------------------------------------------------
+
+  reset_edge_watch #(2, 1, "request_seen") u_request_seen (clk, 1'b1, request_seen);
+  reset_edge_watch #(2, 1, "pending_q")    u_pending      (clk, 1'b1, pending_q);
+  reset_edge_watch #(2, 1, "ack_level_q")  u_ack_level    (clk, 1'b1, ack_level_q);
+  reset_edge_watch #(2, 1, "apply")        u_apply        (clk, 1'b1, apply);
+  reset_edge_watch #(2, 1, "coef_pending") u_coef_pending (clk, 1'b1, coef_pending);
+
+  // ---------------------------------------------------------------------------
+  // Read data register enable (P3)
+  // ---------------------------------------------------------------------------
+
+  reset_edge_watch #(3, 1, "u_read_data_gate.enable") u_read_enable (clk, ~access_write, read_enable);
+
+  // ---------------------------------------------------------------------------
+  // Read value sources (P4)
+  // ---------------------------------------------------------------------------
+
+  reset_edge_watch #(4, 1,  "framing_q")     u_framing     (clk, 1'b1, framing_q);
+  reset_edge_watch #(4, 1,  "coef_range_q")  u_coef_range  (clk, 1'b1, coef_range_q);
+  reset_edge_watch #(4, 32, "frame_count_q") u_frame_count (clk, 1'b1, frame_count_q);
+
+  // ---------------------------------------------------------------------------
+  // Access copy (P5)
+  // ---------------------------------------------------------------------------
+
+  realtime request_rise  = -1.0;
+  realtime request_reset = -1.0;
+  realtime hold_change   = -1.0;
+
+  always @(posedge request_q)
+    request_rise = $realtime;
+
+  always @(negedge reg_rst_n)
+    request_reset = $realtime;
+
+  always @(address_q or write_q or data_q)
+    hold_change = $realtime;
+
+  // Edges of the gated clock from an unknown start are no copies
+  always @(posedge take_clk) begin
+    if (take_clk === 1'b1) begin
+      checked[5]++;
+      if (request_reset > request_rise)
+        windows[5]++;
+      if (hold_change > request_rise)
+        violation(5, $realtime, $sformatf("%m"), "address_q, write_q, data_q",
+                  $sformatf("copied, changed at %0.3f ns after the request rose at %0.3f ns",
+                            hold_change, request_rise));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Windows met by the resets
+  // ---------------------------------------------------------------------------
+
+  // State as it stood after the last clk edge, before any asynchronous clear
+  logic settled_write;
+  logic settled_busy;
+  logic settled_read;
+  logic settled_status;
+
+  always @(posedge clk) begin
+    #1ps;
+    settled_write  = coef_pending === 1'b1;
+    settled_busy   = (pending_q | ack_level_q | request_seen) === 1'b1;
+    settled_read   = (apply & ~access_write) === 1'b1;
+    settled_status = (framing_q | coef_range_q | (|frame_count_q)) === 1'b1;
+  end
+
+  always @(negedge reg_rst_n) begin
+    if ($realtime > 0) begin
+      windows[1] += settled_write;
+      windows[2] += settled_busy;
+      windows[3] += settled_read;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if ($realtime > 0) begin
+      windows[3] += settled_read;
+      windows[4] += settled_status;
+    end
+  end
+
+endmodule
+
+// =============================================================================
+// Binds
+// =============================================================================
+
+bind beam_lane reset_edge_lane_check #(
+  .WORDS (2 * 32 / LANES)
+) u_reset_edge_check (
+  .clk   (clk),
+  .rst_n (rst_n)
+);
+
+bind reg_port reset_edge_port_check u_reset_edge_check (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .reg_rst_n     (reg_rst_n),
+  .request_q     (request_q),
+  .address_q     (address_q),
+  .write_q       (write_q),
+  .data_q        (data_q),
+  .take_clk      (take_clk),
+  .request_seen  (request_seen),
+  .pending_q     (pending_q),
+  .ack_level_q   (ack_level_q),
+  .apply         (apply),
+  .coef_pending  (coef_pending),
+  .access_write  (access_write),
+  .read_enable   (u_read_data_gate.enable),
+  .framing_q     (framing_q),
+  .coef_range_q  (coef_range_q),
+  .frame_count_q (frame_count_q)
+);

@@ -1,0 +1,413 @@
+// -----------------------------------------------------------------------------
+// reset_edge_tb.sv  Resets asserted just before clock edges
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module reset_edge_tb;
+
+  import reset_edge_results::*;
+
+  localparam real         CLK_PERIOD   = 8.51;
+  localparam real         CLK_FIRST    = CLK_PERIOD / 2.0;
+  localparam real         REG_PERIOD   = 20.0;
+  localparam real         REG_OFFSET   = 3.0;
+  localparam real         DRIVE_DELAY  = 1.0;
+  localparam int          RESET_CYCLES = 40;
+  localparam int          RESET_HOLD   = 3;
+  localparam int          CLEAR_LIMIT  = 600;
+  localparam int          ACK_LIMIT    = 400;
+  localparam int          BEATS        = 64;
+  localparam int          SHORT_BEATS  = 10;
+  localparam int          WRITE_AFTER  = 100;
+  localparam real         WATCHDOG_NS  = 400000.0;
+  localparam logic [7:0]  ADDR_STATUS  = 8'h02;
+  localparam logic [7:0]  ADDR_COUNT   = 8'h03;
+  localparam logic [7:0]  ADDR_COEF    = 8'h40;
+  localparam logic [7:0]  ADDR_SPARE   = 8'h41;
+
+  // Delay 15 and delay 16 differ in all five delay bits (01111, 10000)
+  localparam logic [31:0] COEF_OLD     = 32'h000F_0400;
+  localparam logic [31:0] COEF_NEW     = 32'h0010_0400;
+  localparam logic [31:0] COEF_REFUSED = 32'h001F_1400;
+
+  // stave_tready rises at the 16th edge of a frame, and the frame ends at
+  // edge 1,048 (LANES = 8, beam_tready high), where BUSY falls. The
+  // coefficient word loads at the edge after that.
+  localparam int          FRAME_AFTER_READY = 1048 - 16;
+
+  // reg_rst_n trials: lead in ns before edge (frame end + offset)
+  localparam int          TRIALS = 8;
+  localparam int          TRIAL_EDGE [TRIALS] = '{-1, 0, 0, 0, 1, 1, 1, 2};
+  localparam real         TRIAL_LEAD [TRIALS] = '{0.3, 0.1, 0.3, 0.6, 0.1, 0.3, 0.6, 0.3};
+
+  // ---------------------------------------------------------------------------
+  // Ports and design
+  // ---------------------------------------------------------------------------
+
+  logic        clk          = 1'b0;
+  logic        reg_clk      = 1'b0;
+  logic        rst_n        = 1'b0;
+  logic        reg_rst_n    = 1'b0;
+  logic        stave_tvalid = 1'b0;
+  logic        stave_tlast  = 1'b0;
+  logic [31:0] stave_tdata  = '0;
+  logic        stave_tready;
+  logic        beam_tvalid;
+  logic        beam_tlast;
+  logic [31:0] beam_tdata;
+  logic [6:0]  beam_tuser;
+  logic        beam_tready  = 1'b1;
+  logic        reg_req      = 1'b0;
+  logic        reg_we       = 1'b0;
+  logic [7:0]  reg_addr     = '0;
+  logic [31:0] reg_wdata    = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en      = 1'b0;
+  logic        test_mode    = 1'b0;
+  logic [3:0]  scan_in      = '0;
+  logic [3:0]  scan_out;
+
+  thrift_bf dut (
+    .clk          (clk),
+    .reg_clk      (reg_clk),
+    .rst_n        (rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .stave_tvalid (stave_tvalid),
+    .stave_tlast  (stave_tlast),
+    .stave_tdata  (stave_tdata),
+    .stave_tready (stave_tready),
+    .beam_tvalid  (beam_tvalid),
+    .beam_tlast   (beam_tlast),
+    .beam_tdata   (beam_tdata),
+    .beam_tuser   (beam_tuser),
+    .beam_tready  (beam_tready),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    forever begin
+      #(CLK_PERIOD / 2.0);
+      clk = 1'b1;
+      #(CLK_PERIOD / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(REG_OFFSET);
+    forever begin
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b1;
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b0;
+    end
+  end
+
+  // Rising clk edges, counted from 1
+  int clk_edges   = 0;
+  int ready_edge  = -1;
+  int ready_rises = 0;
+  bit ready_last  = 1'b0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(negedge clk) begin
+    if (stave_tready === 1'b1 && !ready_last) begin
+      ready_rises++;
+      ready_edge = clk_edges;
+    end
+    ready_last = stave_tready === 1'b1;
+  end
+
+  // Time of the first rising clk edge after a given time
+  function automatic realtime clk_edge_after(realtime at);
+    return CLK_FIRST + CLK_PERIOD * $floor((at - CLK_FIRST) / CLK_PERIOD + 1.0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Drivers
+  // ---------------------------------------------------------------------------
+
+  string problems[$];
+
+  task automatic clk_edge();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic reg_edge();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic send_beat(logic [31:0] data, bit last);
+    bit taken;
+    stave_tvalid = 1'b1;
+    stave_tdata  = data;
+    stave_tlast  = last;
+    do begin
+      @(negedge clk);
+      taken = stave_tready === 1'b1;
+      clk_edge();
+    end while (!taken);
+    stave_tvalid = 1'b0;
+    stave_tlast  = 1'b0;
+  endtask
+
+  task automatic send_set(int beats);
+    clk_edge();
+    for (int beat = 0; beat < beats; beat++)
+      send_beat({16'(beat * 7 + 1), 16'(beat * 3 - 5)}, beat == beats - 1);
+  endtask
+
+  // Raises a request and returns the reg_clk edge that captures it
+  task automatic raise_request(bit write, logic [7:0] address, logic [31:0] data,
+                               output realtime capture);
+    reg_edge();
+    reg_addr  = address;
+    reg_we    = write;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    capture   = $realtime - DRIVE_DELAY + REG_PERIOD;
+  endtask
+
+  task automatic finish_request(string name);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
+    reg_edge();
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && waited < 2 * ACK_LIMIT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (waited >= ACK_LIMIT)
+      problems.push_back($sformatf("%s not acknowledged", name));
+  endtask
+
+  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, string name);
+    realtime capture;
+    raise_request(write, address, data, capture);
+    finish_request(name);
+  endtask
+
+  // The master is reset with the port, so it drops its request
+  task automatic request_reset();
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (RESET_HOLD)
+      reg_edge();
+    reg_rst_n = 1'b1;
+    repeat (RESET_HOLD)
+      reg_edge();
+  endtask
+
+  task automatic wait_clear(string name);
+    int waited;
+    waited = 0;
+    while (stave_tready !== 1'b1 && waited < CLEAR_LIMIT) begin
+      clk_edge();
+      waited++;
+    end
+    if (waited >= CLEAR_LIMIT)
+      problems.push_back($sformatf("no bank clear end after %s", name));
+  endtask
+
+  task automatic compute_reset();
+    rst_n = 1'b0;
+    repeat (4)
+      clk_edge();
+    rst_n = 1'b1;
+  endtask
+
+  // Waits until lead ns before rising clk edge number edge
+  task automatic before_edge(int edge_number, real lead, string name);
+    if (clk_edges >= edge_number - 1) begin
+      problems.push_back($sformatf("%s: edge %0d already passed", name, edge_number));
+      return;
+    end
+    wait (clk_edges == edge_number - 1);
+    #(CLK_PERIOD - lead);
+  endtask
+
+  // Waits until lead ns before the edge at which an access captured at
+  // capture is applied. The request synchronizer takes two clk edges and the
+  // copy one more, so the access applies at the fourth edge.
+  task automatic before_apply(realtime capture, real lead);
+    #(clk_edge_after(capture) + 3.0 * CLK_PERIOD - lead - $realtime);
+  endtask
+
+  // Starts a frame from one set, returns the edge at which it ends
+  task automatic start_frame(output int frame_end);
+    int rises;
+    rises = ready_rises;
+    send_set(BEATS);
+    wait (ready_rises > rises);
+    frame_end = ready_edge + FRAME_AFTER_READY;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  function automatic void report(int number, string checked_text, string window_text);
+    string verdict;
+    if (violations[number] > 0)
+      verdict = $sformatf("FAIL (%0d events)", violations[number]);
+    else if (windows[number] == 0)
+      verdict = "FAIL (no reset met its window)";
+    else
+      verdict = "ok";
+    $display("reset edge P%0d %s  %0d %s, %0d %s", number, verdict,
+             checked[number], checked_text, windows[number], window_text);
+    if (verdict != "ok")
+      problems.push_back($sformatf("P%0d", number));
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("reset edge watchdog FAIL no end after %0.0f ns", WATCHDOG_NS);
+    $display("RESET EDGE FAIL");
+    $error("watchdog expired");
+    $finish;
+  end
+
+  initial begin
+    int      frame_end;
+    realtime capture;
+
+    // Both resets, then the bank clear
+    repeat (RESET_CYCLES)
+      clk_edge();
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_clear("release");
+
+    // reg_rst_n alone near the end of a frame with a COEF write waiting
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
+      start_frame(frame_end);
+      wait (clk_edges >= ready_edge + WRITE_AFTER);
+      raise_request(1'b1, ADDR_COEF, COEF_NEW, capture);
+      before_edge(frame_end + TRIAL_EDGE[trial], TRIAL_LEAD[trial], "reg_rst_n trial");
+      $display("trial reg_rst_n %0.1f ns before frame end edge %s%0d at %0.3f ns",
+               TRIAL_LEAD[trial], TRIAL_EDGE[trial] < 0 ? "-" : "+",
+               TRIAL_EDGE[trial] < 0 ? -TRIAL_EDGE[trial] : TRIAL_EDGE[trial], $realtime);
+      request_reset();
+    end
+
+    // reg_rst_n while a request is being synchronized, with new address and
+    // data driven during the reset. The copy must come after the first
+    // reg_clk edge of the reset, so the capture edge is picked at least 4 ns
+    // ahead of a clk edge.
+    for (int trial = 0; trial < 2; trial++) begin
+      real lead;
+      lead = trial == 0 ? 0.5 : 2.0;
+      do begin
+        reg_edge();
+        capture = $realtime - DRIVE_DELAY + REG_PERIOD;
+      end while (clk_edge_after(capture) - capture < 4.0
+                 || clk_edge_after(capture) - capture > 7.5);
+      reg_addr = ADDR_COUNT;
+      reg_we   = 1'b0;
+      reg_req  = 1'b1;
+      #(capture + REG_PERIOD - lead - $realtime);
+      $display("trial reg_rst_n %0.1f ns before the reg_clk edge after a capture at %0.3f ns",
+               lead, capture);
+      reg_rst_n = 1'b0;
+      reg_req   = 1'b0;
+      reg_we    = 1'b1;
+      reg_addr  = ADDR_COEF;
+      reg_wdata = COEF_NEW;
+      repeat (RESET_HOLD)
+        reg_edge();
+      reg_rst_n = 1'b1;
+      repeat (RESET_HOLD)
+        reg_edge();
+    end
+
+    // rst_n alone while a FRAME_COUNT read, then a STATUS read, is applied,
+    // with both sticky STATUS bits set
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [7:0] address;
+      address = trial == 0 ? ADDR_COUNT : ADDR_STATUS;
+      send_set(SHORT_BEATS);
+      reg_access(1'b1, ADDR_SPARE, COEF_REFUSED, "refused COEF write");
+      raise_request(1'b0, address, '0, capture);
+      before_apply(capture, 0.3);
+      $display("trial rst_n 0.3 ns before a read of %h is applied at %0.3f ns", address, $realtime);
+      fork
+        finish_request("read during rst_n");
+        begin
+          compute_reset();
+          wait_clear("rst_n during a read");
+        end
+      join
+    end
+
+    // rst_n alone while a COEF write waits for the frame end
+    reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
+    start_frame(frame_end);
+    wait (clk_edges >= ready_edge + WRITE_AFTER);
+    raise_request(1'b1, ADDR_COEF, COEF_NEW, capture);
+    before_edge(ready_edge + 4 * WRITE_AFTER, 0.3, "rst_n trial");
+    $display("trial rst_n 0.3 ns before a clk edge while a COEF write waits at %0.3f ns", $realtime);
+    fork
+      finish_request("COEF write waiting during rst_n");
+      begin
+        compute_reset();
+        wait_clear("rst_n during a waiting COEF write");
+      end
+    join
+
+    // rst_n alone while a COEF write is applied between frames
+    raise_request(1'b1, ADDR_COEF, COEF_OLD, capture);
+    before_apply(capture, 0.3);
+    $display("trial rst_n 0.3 ns before a COEF write is applied at %0.3f ns", $realtime);
+    fork
+      finish_request("COEF write applied during rst_n");
+      begin
+        compute_reset();
+        wait_clear("rst_n during an applied COEF write");
+      end
+    join
+    repeat (4)
+      clk_edge();
+
+    // Verdict
+    foreach (problems[i])
+      $display("reset edge scenario FAIL %s", problems[i]);
+    report(1, "enable changes checked", "request resets during a coefficient write");
+    report(2, "handshake changes checked", "request resets during an access");
+    report(3, "read enable changes checked", "resets during a read");
+    report(4, "status and count changes checked", "compute resets with a source set");
+    report(5, "copies checked", "copies after a request reset");
+    if (problems.size() == 0) begin
+      $display("RESET EDGE PASS");
+    end else begin
+      $display("RESET EDGE FAIL");
+      $error("%0d problems", problems.size());
+    end
+    $finish;
+  end
+
+endmodule
