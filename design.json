@@ -34,10 +34,11 @@
       "+test=vectors",
       "+test=random +seed=1",
       "+test=backpressure",
-      "+test=tlast_errors",
+      "+test=tlast_reset",
       "+test=coef_timing",
       "+test=reg_phase",
       "+test=reg_reset",
+      "+test=reg_reset_edge",
       "+test=rst_reset",
       "+test=limits",
       "+test=registers"

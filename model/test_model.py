@@ -5,8 +5,9 @@
 
 import unittest
 
-from thrift_bf_model import (BEAMS, SET_BEATS, ThriftBfModel, coefficient_word,
-                             round_half_away, stave_word)
+from thrift_bf_model import (BEAMS, RESET, SET_BEATS, ThriftBfModel,
+                             coefficient_word, round_half_away, split_sets,
+                             stave_word)
 
 
 def single_stave_set(stave, row0, row1=0):
@@ -152,6 +153,48 @@ class Bound(unittest.TestCase):
         beam = model.frame(single_stave_set(0, -32768))[8]
         self.assertEqual(beam.value, (1 << 23) - 1)
         self.assertTrue(model.saturated)
+
+
+class Framing(unittest.TestCase):
+
+    # Beats of set n carry n in the upper half and the stave in the lower
+    def beats(self, number, first=0, count=SET_BEATS, last=SET_BEATS - 1):
+        return [((number << 16) | stave, stave == last) for stave in range(first, first + count)]
+
+    def set_words(self, number):
+        return [(number << 16) | stave for stave in range(SET_BEATS)]
+
+    def test_good_set(self):
+        accepted, discarded = split_sets(self.beats(1) + self.beats(2))
+        self.assertEqual(accepted, [self.set_words(1), self.set_words(2)])
+        self.assertEqual(discarded, 0)
+
+    # The beat after the early stave_tlast is beat 0 of the next set
+    def test_early_tlast(self):
+        accepted, discarded = split_sets(self.beats(1, count=11, last=10) + self.beats(2))
+        self.assertEqual(accepted, [self.set_words(2)])
+        self.assertEqual(discarded, 1)
+
+    # Set 2 is dropped whole, because its stave_tlast ends the drop
+    def test_beat_63_without_tlast(self):
+        stream = self.beats(1, last=-1) + self.beats(2) + self.beats(3)
+        accepted, discarded = split_sets(stream)
+        self.assertEqual(accepted, [self.set_words(3)])
+        self.assertEqual(discarded, 1)
+
+    # Staves 0 to 19, rst_n, staves 20 to 63, then a complete set
+    def test_rest_of_a_set_after_reset(self):
+        stream = self.beats(1, count=20) + [RESET] + self.beats(1, first=20, count=44)
+        stream += self.beats(2) + self.beats(3)
+        accepted, discarded = split_sets(stream)
+        self.assertEqual(accepted, [self.set_words(2), self.set_words(3)])
+        self.assertEqual(discarded, 1)
+
+    def test_reset_ends_a_drop(self):
+        stream = self.beats(1, last=-1) + self.beats(2, count=5, last=-1) + [RESET] + self.beats(3)
+        accepted, discarded = split_sets(stream)
+        self.assertEqual(accepted, [self.set_words(3)])
+        self.assertEqual(discarded, 1)
 
 
 if __name__ == "__main__":

@@ -120,6 +120,59 @@ class ThriftBfModel:
         return beams
 
 
+# -----------------------------------------------------------------------------
+# Stave framing
+# -----------------------------------------------------------------------------
+
+RESET = "rst_n"
+
+
+class StaveFraming:
+    def __init__(self):
+        self.discarded = 0
+        self.reset()
+
+    def reset(self):
+        self.beats = []
+        self.dropping = False
+
+    # Returns the set that this beat completes, else None
+    def beat(self, data, last):
+        if self.dropping:
+            self.dropping = not last
+            return None
+
+        self.beats.append(data)
+        if len(self.beats) < SET_BEATS and not last:
+            return None
+
+        beats, self.beats = self.beats, []
+        if len(beats) == SET_BEATS and last:
+            return beats
+
+        # An early stave_tlast ends the set here. Beat 63 without it drops
+        # the beats up to the next stave_tlast.
+        self.discarded += 1
+        self.dropping = not last
+        return None
+
+
+# Takes (data, last) beats and RESET events, and returns the accepted sets in
+# order with the number of discarded sets
+def split_sets(stream):
+    framing = StaveFraming()
+    accepted = []
+    for item in stream:
+        if item == RESET:
+            framing.reset()
+            continue
+        data, last = item
+        beats = framing.beat(data, last)
+        if beats is not None:
+            accepted.append(beats)
+    return accepted, framing.discarded
+
+
 def coefficient_word(delay, fraction, shading):
     return (delay & 0x1F) << 16 | (fraction & 0xF) << 12 | (shading & 0xFFF)
 

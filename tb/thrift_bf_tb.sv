@@ -19,6 +19,8 @@ module thrift_bf_tb;
   localparam logic [31:0] STATUS_FRAMING = 32'h1;
   localparam logic [31:0] STATUS_RANGE   = 32'h2;
   localparam logic [31:0] STATUS_BUSY    = 32'h4;
+  localparam logic [31:0] COEF_DELAY_15  = 32'h000f_05dc;
+  localparam logic [31:0] COEF_DELAY_16  = 32'h0010_05dc;
 
   localparam int  BEATS          = 64;
   localparam int  BEAMS          = 128;
@@ -110,6 +112,8 @@ module thrift_bf_tb;
   int          reg_timeout       = 6000;
   longint      rst_release_cycle = 0;
   bit          tready_seen       = 1'b0;
+  bit          tready_before     = 1'b0;
+  longint      tready_rise_cycle = 0;
   bit          reg_reading       = 1'b0;
   longint      reg_raise_cycle   = 0;
   longint      reg_ack_cycle     = 0;
@@ -453,6 +457,7 @@ module thrift_bf_tb;
     either_frame = NO_FRAME;
     file_first_frame = NO_FRAME;
     tready_seen = 1'b0;
+    tready_before = 1'b0;
   endfunction
 
   // ===========================================================================
@@ -503,8 +508,6 @@ module thrift_bf_tb;
       fail($sformatf("frame %0d cannot tell whether the interrupted write was applied", frame));
     end else if (either_old_fits) begin
       either_outcome = 1;
-      if (either_epoch == epoch_count - 1)
-        epoch_count--;
       note($sformatf("frame %0d: the interrupted write was not applied", frame));
     end else if (either_new_fits) begin
       either_outcome = 2;
@@ -514,6 +517,8 @@ module thrift_bf_tb;
       either_outcome = 3;
       fail($sformatf("frame %0d fits neither the old nor the new coefficients", frame));
     end
+    if (either_outcome != 2 && either_epoch == epoch_count - 1)
+      epoch_count--;
     either_frame = NO_FRAME;
   endfunction
 
@@ -592,6 +597,9 @@ module thrift_bf_tb;
           fail($sformatf("stave_tready rose at edge %0d after the release of rst_n, expected %0d",
                          cycle - rst_release_cycle, ready_edge));
       end
+      if (stave_tready && !tready_before)
+        tready_rise_cycle = cycle;
+      tready_before = stave_tready;
     end
   end
 
@@ -1208,7 +1216,7 @@ module thrift_bf_tb;
 
   task automatic test_random();
     int frames;
-    frames = 40;
+    frames = 66;
     for (int i = 0; i < frames; i++)
       make_random_set(i);
 
@@ -1216,8 +1224,10 @@ module thrift_bf_tb;
     load_random_coefs(1'b1, 32);
     send_sets(0, 20);
     wait_idle();
+    check_frame_count("FRAME_COUNT after the first random frames");
 
-    // New coefficients, then past the 32-slot history
+    // New coefficients, then twice past the 32-slot history, which also
+    // takes FRAME_COUNT past 64
     load_random_coefs(1'b1, 32);
     send_sets(20, frames - 20);
     wait_idle();
@@ -1473,9 +1483,12 @@ module thrift_bf_tb;
     load_random_coefs(1'b0, 4);
     coef_write(5, coef_word(31, 3, 100), sets_total);
 
-    // Reset just after the request is captured: the write is abandoned
+    // Reset 2 ns after a capture 1 ns after a clk edge: the request
+    // register falls before clk samples it, so the write is abandoned
     word = random_coef(1'b0, 2);
+    reg_phase_target = 1.0;
     reg_raise(1'b1, ADDR_COEF + 8'd10, word);
+    reg_phase_target = -1.0;
     @(posedge reg_clk);
     #(2.0);
     reg_reset_pulse(3);
@@ -1509,9 +1522,10 @@ module thrift_bf_tb;
     model_coef_write(14, word, sets_total);
 
     // A 3 ns reset between the second and third clk edges after capture.
-    // The synchronized request has only just risen, so nothing can have
-    // been applied and the write is abandoned. Address and data stay on the
-    // port, so a write wrongly kept would still land.
+    // The synchronized request rose at the second edge and is seen to fall
+    // at the fourth. The copy-to-apply latency is not specified, so the
+    // write may land whole or not at all. The master puts another COEF
+    // write on the port during the reset, and that one must never land.
     reg_phase_target = period_ns / 2.0;
     reg_raise(1'b1, ADDR_COEF + 8'd16, coef_word(0, 9, -1234));
     reg_phase_target = -1.0;
@@ -1522,12 +1536,18 @@ module thrift_bf_tb;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     reg_reading = 1'b0;
+    reg_addr = ADDR_COEF + 8'd17;
+    reg_wdata = coef_word(0, 3, 1777);
     #(3.0);
     reg_rst_n = 1'b1;
+    model_coef_either(16, coef_word(0, 9, -1234), sets_total);
     repeat (12)
       @(posedge reg_clk);
     if (reg_ack)
-      fail("reg_ack high for a write abandoned by reg_rst_n");
+      fail("reg_ack high after reg_rst_n cut the write");
+    make_random_set(7);
+    send_sets(7, 1);
+    wait_idle();
 
     // Reset between capture and acknowledge: applied whole or not at all
     word = random_coef(1'b0, 1);
@@ -1588,6 +1608,228 @@ module thrift_bf_tb;
   endtask
 
   // ===========================================================================
+  // Test: reg_reset_edge
+  // ===========================================================================
+
+  // Valid at a drive point, where clk_rise_time belongs to the cycle count
+  function automatic real edge_time(longint target);
+    return clk_rise_time + real'(target - cycle) * period_ns;
+  endfunction
+
+  // Sends one set and returns the edge at which stave_tready rose after the
+  // last write cycle of its frame
+  task automatic send_set_marked(int index, output longint rise);
+    longint sent;
+    send_sets(index, 1);
+    sent = cycle;
+    while (tready_rise_cycle <= sent) begin
+      drive_edge();
+      if (cycle > sent + 400) begin
+        fail("stave_tready did not rise after the write cycles of a lone set");
+        finish_bench();
+      end
+    end
+    rise = tready_rise_cycle;
+  endtask
+
+  task automatic expect_no_ack(string what);
+    repeat (16) begin
+      @(negedge reg_clk);
+      if (reg_ack) begin
+        fail($sformatf("%s: reg_ack high after reg_rst_n", what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string outcome_text(int outcome);
+    case (outcome)
+      1:       return "old word kept, write abandoned";
+      2:       return "new word applied whole";
+      default: return "neither word whole";
+    endcase
+  endfunction
+
+  // Outcomes: 1 abandoned, 2 applied, 0 either
+  function automatic void expect_outcome(string label, int expected);
+    note($sformatf("%s: %s", label, outcome_text(either_outcome)));
+    if (expected != 0 && either_outcome != expected)
+      fail($sformatf("%s: %s, expected %s", label, outcome_text(either_outcome),
+                     outcome_text(expected)));
+  endfunction
+
+  // 0x40 holds delay 15 and a write of delay 16 waits for BUSY to fall.
+  // reg_rst_n falls the given time before the edge at which the write would
+  // load, with address and data left on the port.
+  task automatic edge_trial(real lead, int expected);
+    longint rise;
+    longint apply_edge;
+    real    fall_time;
+    string  label;
+
+    if (lead >= 0.0)
+      label = $sformatf("reg_rst_n %0.2f ns before the apply edge", lead);
+    else
+      label = $sformatf("reg_rst_n %0.2f ns after the apply edge", -lead);
+    coef_write(0, COEF_DELAY_15, sets_total);
+    make_random_set(0);
+    send_set_marked(0, rise);
+
+    // The write cycles end at the rise, BUSY falls after frame_length cycles
+    // from the first of them, and the write loads at the end of the first
+    // cycle with BUSY low.
+    apply_edge = rise - 16 + longint'(frame_length) + 1;
+    wait_until_cycle(rise + 40);
+    reg_raise(1'b1, ADDR_COEF, COEF_DELAY_16);
+    model_coef_either(0, COEF_DELAY_16, sets_total);
+    wait_until_cycle(apply_edge - 4);
+    if (reg_ack)
+      fail($sformatf("%s: write acknowledged while its frame runs", label));
+
+    fall_time = edge_time(apply_edge) - lead;
+    #(fall_time - $realtime);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_reading = 1'b0;
+    repeat (3)
+      @(posedge reg_clk);
+    #(7.0);
+    reg_rst_n = 1'b1;
+    expect_no_ack(label);
+
+    wait_idle();
+    make_random_set(1);
+    send_sets(1, 1);
+    wait_idle();
+    expect_outcome(label, expected);
+  endtask
+
+  // The request register rises phase ns after a clk edge, and reg_rst_n
+  // falls delay ns after the second clk edge that follows. The master then
+  // drives a write to another COEF address, and the next reg_clk edge comes
+  // before the third clk edge.
+  task automatic other_address_trial(real phase, real delay, int other, logic [31:0] junk);
+    real   capture_time;
+    real   third_edge;
+    real   next_reg_edge;
+    string label;
+
+    label = $sformatf("reg_rst_n %0.2f ns after the second clk edge, capture %0.2f ns after a clk edge, 0x%h driven",
+                      delay, phase, ADDR_COEF + 8'(other));
+    coef_write(0, COEF_DELAY_15, sets_total);
+    reg_phase_target = phase;
+    reg_raise(1'b1, ADDR_COEF, COEF_DELAY_16);
+    reg_phase_target = -1.0;
+    @(posedge reg_clk);
+    capture_time = $realtime;
+    repeat (2)
+      @(posedge clk);
+    third_edge = $realtime + period_ns;
+    #(delay);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_reading = 1'b0;
+    reg_addr = ADDR_COEF + 8'(other);
+    reg_we = 1'b1;
+    reg_wdata = junk;
+    model_coef_either(0, COEF_DELAY_16, sets_total);
+    @(posedge reg_clk);
+    next_reg_edge = $realtime;
+    if (capture_time <= third_edge - 3.0 * period_ns || capture_time >= third_edge - 2.0 * period_ns
+        || next_reg_edge >= third_edge)
+      fail($sformatf("%s: capture at %0.3f ns, next reg_clk edge at %0.3f ns, third clk edge at %0.3f ns",
+                     label, capture_time, next_reg_edge, third_edge));
+    repeat (2)
+      @(posedge reg_clk);
+    #(7.0);
+    reg_rst_n = 1'b1;
+    expect_no_ack(label);
+
+    make_random_set(0);
+    send_sets(0, 1);
+    wait_idle();
+    expect_outcome(label, 0);
+  endtask
+
+  task automatic test_reg_reset_edge();
+    real leads   [8];
+    int  outcome [8];
+
+    // The reset falls just before the apply edge E, before E - 1 cycle,
+    // before E - 2 cycles, or after E. The compute side sees the request
+    // fall at the second clk edge after the reset: after E, at E, or before.
+    leads   = '{0.05, 0.2, 0.5, 1.0, 0.2 + period_ns, 0.2 + 2.0 * period_ns,
+                0.2 - period_ns, 0.2 - 2.0 * period_ns};
+    outcome = '{2, 2, 2, 2, 0, 1, 2, 2};
+
+    // Delays 15 and 16 read different samples from the sixteenth frame on
+    load_random_coefs(1'b0, 32);
+    coef_write(1, coef_word(6, 3, 900), sets_total);
+    coef_write(33, coef_word(20, 0, -1100), sets_total);
+    for (int i = 0; i < 15; i++)
+      make_random_set(i);
+    send_sets(0, 15);
+    wait_idle();
+
+    for (int i = 0; i < 8; i++)
+      edge_trial(leads[i], outcome[i]);
+
+    other_address_trial(2.0, 1.5, 1, coef_word(2, 5, -777));
+    other_address_trial(4.0, 5.0, 33, coef_word(9, 7, 1234));
+
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after the reset trials");
+    status_expect("STATUS after the reset trials", 0);
+    check_frame_count("FRAME_COUNT after the reset trials");
+  endtask
+
+  // ===========================================================================
+  // Test: tlast_reset
+  // ===========================================================================
+
+  task automatic test_tlast_reset();
+    int discarded;
+
+    test_tlast_errors();
+
+    // Two frames, then rst_n after staves 0 to 19 of the next set
+    load_random_coefs(1'b0, 4);
+    for (int i = 20; i < 28; i++)
+      make_random_set(i);
+    send_sets(20, 2);
+    wait_idle();
+    queue_beats(22, 0, 20, -1);
+    wait_staves();
+    rst_n = 1'b0;
+    discarded = sets_discarded;
+
+    // Staves 20 to 63 are offered from within the reset, stave_tlast on the
+    // 44th beat, and two complete sets follow with no idle cycle.
+    queue_beats(22, 20, 44, 63);
+    queue_sets(23, 2);
+    wait_cycles(12);
+    release_rst_n();
+    wait_bank_clear();
+    wait_staves();
+    wait_idle();
+    if (sets_total != 2 || sets_discarded != discarded + 1)
+      fail($sformatf("%0d good and %0d discarded sets after rst_n, expected 2 and 1",
+                     sets_total, sets_discarded - discarded));
+    reg_expect(ADDR_STATUS, STATUS_FRAMING, STATUS_FRAMING, "FRAMING after the rest of the interrupted set");
+    status_expect("STATUS after the rest of the interrupted set", 0);
+    check_frame_count("FRAME_COUNT counts the complete sets after rst_n");
+
+    // Coefficients after the reset. The next frames read the two sets
+    // above as history, so a stored discarded set would show.
+    load_random_coefs(1'b0, 4);
+    send_sets(25, 3);
+    wait_idle();
+    status_expect("STATUS after the frames that follow", 0);
+    status_clear(STATUS_FRAMING);
+    status_expect("FRAMING cleared after rst_n", 0);
+    check_frame_count("FRAME_COUNT after the frames that follow");
+  endtask
+
+  // ===========================================================================
   // Test: rst_reset
   // ===========================================================================
 
@@ -1635,7 +1877,7 @@ module thrift_bf_tb;
     reg_finish(data);
     if (data !== 32'h0)
       fail($sformatf("STATUS reads %h after rst_n", data));
-    if (reg_ack_cycle - rst_release_cycle < BANK_CLEAR)
+    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
       fail("read raised during rst_n served before the bank clear");
     check_frame_count("FRAME_COUNT after rst_n");
     wait_staves();
@@ -1669,7 +1911,7 @@ module thrift_bf_tb;
     wait_cycles(10);
     release_rst_n();
     coef_write(4, coef_word(0, 0, 900), 0);
-    if (reg_ack_cycle - rst_release_cycle < BANK_CLEAR)
+    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
       fail("write after rst_n served before the bank clear");
     make_random_set(7);
     send_sets(7, 1);
@@ -1684,7 +1926,7 @@ module thrift_bf_tb;
     wait_cycles(15);
     release_rst_n();
     reg_wait_ack(seen);
-    if (reg_ack_cycle - rst_release_cycle < BANK_CLEAR)
+    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
       fail("request raised before rst_n served before the bank clear");
     reg_lower();
     reg_wait_ack_low();
@@ -1709,7 +1951,7 @@ module thrift_bf_tb;
     wait_cycles(15);
     release_rst_n();
     reg_wait_ack(seen);
-    if (reg_ack_cycle - rst_release_cycle < BANK_CLEAR)
+    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
       fail("waiting write served before the bank clear");
     reg_lower();
     reg_wait_ack_low();
@@ -2002,17 +2244,18 @@ module thrift_bf_tb;
     model_reset();
     $display("RUN test=%s seed=%0d", test_name, seed);
     case (test_name)
-      "workload":     run_id = 1;
-      "vectors":      run_id = 2;
-      "random":       run_id = 3;
-      "backpressure": run_id = 4;
-      "tlast_errors": run_id = 5;
-      "coef_timing":  run_id = 6;
-      "reg_phase":    run_id = 7;
-      "reg_reset":    run_id = 8;
-      "rst_reset":    run_id = 9;
-      "limits":       run_id = 10;
-      "registers":    run_id = 11;
+      "workload":       run_id = 1;
+      "vectors":        run_id = 2;
+      "random":         run_id = 3;
+      "backpressure":   run_id = 4;
+      "tlast_reset":    run_id = 5;
+      "coef_timing":    run_id = 6;
+      "reg_phase":      run_id = 7;
+      "reg_reset":      run_id = 8;
+      "rst_reset":      run_id = 9;
+      "limits":         run_id = 10;
+      "registers":      run_id = 11;
+      "reg_reset_edge": run_id = 12;
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
         finish_bench();
@@ -2026,12 +2269,13 @@ module thrift_bf_tb;
   initial begin wait (bench_ready && run_id == 2);  test_vectors(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 3);  test_random(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 4);  test_backpressure(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 5);  test_tlast_errors(); finish_bench(); end
+  initial begin wait (bench_ready && run_id == 5);  test_tlast_reset(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 6);  test_coef_timing(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 7);  test_reg_phase(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 8);  test_reg_reset(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 9);  test_rst_reset(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 10); test_limits(); finish_bench(); end
   initial begin wait (bench_ready && run_id == 11); test_registers(); finish_bench(); end
+  initial begin wait (bench_ready && run_id == 12); test_reg_reset_edge(); finish_bench(); end
 
 endmodule
