@@ -400,7 +400,9 @@ must accept either.
      - The write is not lost. It applies after the bank clear, when no frame
        runs.
    * - rst_n just after a COEF write applied
-     - The coefficient is cleared by rst_n. The acknowledge is still given.
+     - The coefficient is cleared by rst_n and the acknowledge is still given.
+       A write whose coefficient register has not loaded when rst_n is
+       asserted stays pending and is applied after the bank clear.
    * - reg_rst_n during a request
      - reg_ack goes low and the request register is cleared. The compute
        side sees the request fall at the second clk edge after that. A

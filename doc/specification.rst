@@ -351,16 +351,17 @@ reset. The effect of each reset asserted alone is given below.
        handshake is not reset by rst_n. A request that arrives during rst_n or
        the bank clear waits and is served after the bank clear, so a read
        returns the cleared values and a coefficient write applies. A
-       coefficient write that waits for BUSY to fall when rst_n is asserted
-       also waits for the bank clear.
+       coefficient write whose register has not loaded when rst_n is
+       asserted, such as one waiting for BUSY to fall, also waits for the
+       bank clear.
    * - reg_rst_n
      - reg_ack is low and the request register is cleared. The address, data
        and reg_we registers keep their values until the reset is released.
        The compute side of the handshake has no reset. It sees the request
        fall through the request synchronizer, at the second clk edge after
-       the request register is cleared, and abandons a request that it has
-       not applied by then, such as a coefficient write waiting for BUSY to
-       fall. A request that it applies before then is applied whole. A write that
+       the request register is cleared. An access that takes effect at that
+       edge or earlier is applied whole. One that would take effect later,
+       such as a coefficient write waiting for BUSY to fall, is abandoned. A write that
        has been applied stays applied, and its acknowledge is discarded.
        Frames and streams carry on unaffected, and the first request after
        release is served normally.
@@ -426,10 +427,13 @@ the read data register loads it. The rules below follow from this.
        Reads and writes other than coefficient writes wait for it.
    * - End of a coefficient write
      - The sequencer applies a waiting coefficient write while no frame runs
-       and then raises a done flag, which rst_n clears. The handshake takes
-       the flag through a two-flop synchronizer. A write that the handshake
-       has not seen done when rst_n is asserted stays pending and is applied
-       again after the bank clear.
+       and raises a done flag with the write enable, so that the
+       synchronizer's first stage takes the flag at the edge at which the
+       coefficient register loads. rst_n clears the flag. The handshake takes
+       it through a two-flop synchronizer, and acknowledges two clk edges
+       after the load. A write whose register has not loaded when rst_n is
+       asserted is therefore not seen done, stays pending and is applied
+       after the bank clear.
 
 Apart from the request and acknowledge levels, the address, data and read data
 that they qualify, and the two reset synchronizers, nothing crosses between the
