@@ -133,6 +133,8 @@ module thrift_bf_tb;
   logic [7:0]  reg_command_addr  = '0;
   logic [31:0] reg_command_data  = '0;
   logic [31:0] reg_result        = '0;
+  int          ack_rises         = 0;
+  bit          ack_before        = 1'b0;
   logic [63:0] rng [4];
 
   // Loop bounds held in variables keep the simulator from unrolling loops
@@ -651,6 +653,13 @@ module thrift_bf_tb;
     else fail("reg_ack rose without a request");
   assert property (read_data_held)
     else fail("reg_rdata changed while reg_ack was high");
+
+  // reg_ack rises, for the single-acknowledge checks
+  always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1 && !ack_before)
+      ack_rises++;
+    ack_before = reg_ack === 1'b1;
+  end
 
   // Every output comes from a register, so it holds from shortly after one
   // edge of its clock to the next, while the bench changes the inputs.
@@ -1676,8 +1685,8 @@ module thrift_bf_tb;
     send_set_marked(0, rise);
 
     // The write cycles end at the rise, BUSY falls after frame_length cycles
-    // from the first of them, and the write loads at the end of the first
-    // cycle with BUSY low.
+    // from the first of them, and the write is applied (its enable rises)
+    // at the end of the first cycle with BUSY low.
     apply_edge = rise - 16 + longint'(frame_length) + 1;
     wait_until_cycle(rise + 40);
     reg_raise(1'b1, ADDR_COEF, COEF_DELAY_16);
@@ -1838,6 +1847,92 @@ module thrift_bf_tb;
     rst_release_cycle = cycle;
   endtask
 
+  function automatic string load_outcome_text(int outcome);
+    case (outcome)
+      1:       return "coefficient cleared";
+      2:       return "written word applied after the bank clear";
+      default: return "neither cleared nor the written word";
+    endcase
+  endfunction
+
+  // COEF index holds a word, and a write of another word with d = 0 waits
+  // for BUSY to fall. The write enable and the done flag rise at the end of
+  // the first cycle with BUSY low, and the coefficient register and the
+  // done synchronizer load at the next edge, L. rst_n falls offset ns from
+  // L (negative before L) and stays low for 12 cycles. Before L the write
+  // stays pending, applies after the bank clear and is acknowledged then.
+  // From L on the coefficient is cleared, and the acknowledge comes from
+  // the load: two clk edges, the two-flop synchronizer and the reg_ack flop,
+  // so 7 to 10 cycles after L, checked with a cycle of margin.
+  task automatic load_edge_trial(int cycles, real extra, int index, logic [31:0] word);
+    longint      rise;
+    longint      load_edge;
+    real         offset;
+    real         fall_time;
+    int          rises;
+    int          expected;
+    string       side;
+    string       label;
+    logic [31:0] ignored;
+
+    offset = real'(cycles) * period_ns + extra;
+    if (offset < 0.0)
+      side = "before";
+    else
+      side = "after";
+    label = $sformatf("rst_n %0.2f ns %s L", extra < 0.0 ? -extra : extra, side);
+    if (cycles == 1 || cycles == -1)
+      label = $sformatf("rst_n 1 cycle and %0.2f ns %s L", extra < 0.0 ? -extra : extra, side);
+    else if (cycles != 0)
+      label = $sformatf("rst_n %0d cycles and %0.2f ns %s L", cycles < 0 ? -cycles : cycles,
+                        extra < 0.0 ? -extra : extra, side);
+    expected = offset < 0.0 ? 2 : 1;
+
+    // A frame with the write waiting
+    coef_write(index, coef_word(0, 0, -900), sets_total);
+    make_random_set(0);
+    send_set_marked(0, rise);
+    load_edge = rise - 16 + longint'(frame_length) + 2;
+    rises = ack_rises;
+    wait_until_cycle(rise + 40);
+    reg_post(1'b1, ADDR_COEF + 8'(index), word);
+    wait_until_cycle(load_edge - 4);
+    if (reg_ack || !reg_command)
+      fail($sformatf("%s: write acknowledged while its frame runs", label));
+
+    // rst_n alone, then one frame from a cleared history
+    fall_time = edge_time(load_edge) + offset;
+    #(fall_time - $realtime);
+    rst_n = 1'b0;
+    wait_cycles(12);
+    release_rst_n();
+    model_coef_either(index, word, 0);
+    make_random_set(1);
+    queue_sets(1, 1);
+    reg_finish(ignored);
+    if (expected == 2 && reg_ack_cycle - rst_release_cycle <= READY_EDGE)
+      fail($sformatf("%s: write acknowledged at cycle %0d, before the bank clear after the release at %0d",
+                     label, reg_ack_cycle, rst_release_cycle));
+    if (expected == 1 && (reg_ack_cycle < load_edge + 6 || reg_ack_cycle > load_edge + 11))
+      fail($sformatf("%s: write acknowledged at cycle %0d, %0d cycles after the load edge, expected 7 to 10",
+                     label, reg_ack_cycle, reg_ack_cycle - load_edge));
+    wait_bank_clear();
+    wait_staves();
+    wait_idle();
+
+    if (reg_ack_cycle < rst_release_cycle)
+      note($sformatf("%s (cycle %0d): %s, reg_ack %0d cycles after L, during rst_n",
+                     label, load_edge, load_outcome_text(either_outcome), reg_ack_cycle - load_edge));
+    else
+      note($sformatf("%s (cycle %0d): %s, reg_ack %0d cycles after the release of rst_n",
+                     label, load_edge, load_outcome_text(either_outcome), reg_ack_cycle - rst_release_cycle));
+    if (either_outcome != expected)
+      fail($sformatf("%s: %s, expected %s", label, load_outcome_text(either_outcome),
+                     load_outcome_text(expected)));
+    if (ack_rises != rises + 1)
+      fail($sformatf("%s: reg_ack rose %0d times for one write", label, ack_rises - rises));
+  endtask
+
   task automatic test_rst_reset();
     logic [31:0] data;
     logic [31:0] word;
@@ -1958,6 +2053,14 @@ module thrift_bf_tb;
     model_coef_write(40, word, 0);
     send_sets(11, 1);
     wait_idle();
+
+    // rst_n around the load edge of a waiting write
+    load_edge_trial(-2, -0.3, 0, coef_word(0, 3, 1200));
+    load_edge_trial(-1, -0.3, 33, coef_word(0, 4, -1300));
+    load_edge_trial(0, -0.3, 14, coef_word(0, 5, 1400));
+    load_edge_trial(0, 0.3, 47, coef_word(0, 6, -1500));
+    load_edge_trial(1, 0.3, 21, coef_word(0, 7, 1600));
+    load_edge_trial(2, 0.3, 62, coef_word(0, 8, -1700));
     status_expect("STATUS in functional mode", 0);
     check_frame_count("FRAME_COUNT in functional mode");
 
