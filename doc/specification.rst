@@ -359,9 +359,10 @@ reset. The effect of each reset asserted alone is given below.
        and reg_we registers keep their values until the reset is released.
        The compute side of the handshake has no reset. It sees the request
        fall through the request synchronizer, at the second clk edge after
-       the request register is cleared. An access that takes effect at that
-       edge or earlier is applied whole. One that would take effect later,
-       such as a coefficient write waiting for BUSY to fall, is abandoned. A write that
+       the request register is cleared. An access that starts at that edge
+       or earlier is applied whole, and one that would start later, such as
+       a coefficient write waiting for BUSY to fall, is abandoned. A
+       coefficient write starts at the edge before its register loads. A write that
        has been applied stays applied, and its acknowledge is discarded.
        Frames and streams carry on unaffected, and the first request after
        release is served normally.
@@ -426,12 +427,12 @@ the read data register loads it. The rules below follow from this.
      - Taken from the bank clear through a two-flop synchronizer in clk.
        Reads and writes other than coefficient writes wait for it.
    * - End of a coefficient write
-     - The sequencer applies a waiting coefficient write while no frame runs
-       and raises a done flag with the write enable, so that the
-       synchronizer's first stage takes the flag at the edge at which the
-       coefficient register loads. rst_n clears the flag. The handshake takes
-       it through a two-flop synchronizer, and acknowledges two clk edges
-       after the load. A write whose register has not loaded when rst_n is
+     - The sequencer applies a waiting coefficient write while no frame runs.
+       If BUSY falls at clk edge F, the write enable and a done flag rise at
+       edge F + 1 and the coefficient register loads at edge F + 2, where the
+       synchronizer's first stage also takes the done flag. rst_n clears the
+       flag. The handshake takes it through a two-flop synchronizer and
+       raises its acknowledge level two clk edges after the load. A write whose register has not loaded when rst_n is
        asserted is therefore not seen done, stays pending and is applied
        after the bank clear.
 
