@@ -106,9 +106,10 @@ and runs land.
        acknowledge, which reg_clk catches about 15% of the time. The outcome
        was random, and a stray second acknowledge could follow.
      - Medium
-     - The compute side of the handshake is reset by reg_rst_n through a
-       third reset synchronizer in clk, so rst_n only holds off service
-       (Specification, section 6).
+     - rst_n does not reach the compute side of the handshake, so it only
+       holds off service (Specification, section 6). The plan reset that
+       side by reg_rst_n through a third reset synchronizer. R11 removed
+       that reset.
      - ``test=rst_reset``: rst_n alone in mid-handshake and in mid-frame, then
        an access in the first cycle after release
      - Passed in run so-1. The outcomes are as specified, and stave_tready
@@ -160,3 +161,64 @@ the pin counts against the edge lengths, the internal port budgets of 5.3, 4.0
 and 10.4 ns, the saturation bound of 2^20, the flip-flop counts, the kit cells
 named, and the periods, uncertainties, port budgets, loads, layers and IR drop
 of the draft limits.
+
+3 Second review
+===============
+
+A second review of the plan, by reading the plan and the requirements without
+runs, raised the two cases below. Both held for the plan. Each has a directed
+test that runs on every landing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - R11
+     - COEF 0x40 held delay 15 (01111) and a write of delay 16 (10000) waited
+       for BUSY. reg_rst_n fell just before the clk edge of the frame end.
+       Its reset synchronizer in clk cleared the request synchronizer
+       asynchronously, so the word's write enable fell inside its clock
+       gate's setup window. The gate could pass a short pulse and load some
+       of the 21 flip-flops, for example delay 31 with a non-zero fraction,
+       while rst_n stayed high. RTL simulation shows only whole words, and
+       static timing does not time the asserting edge of a reset.
+     - High
+     - The compute side of the handshake has no reset and follows the
+       request register through its synchronizer. The address and data
+       registers do not load during reg_rst_n, so they stay stable while clk
+       can still copy them. rst_n got the same rule: STATUS and FRAME_COUNT
+       clear on a clk edge, and the handshake sees the end of the bank clear
+       and of a coefficient write through synchronizers (Specification,
+       section 6.3).
+     - ``make reset-edge``: bound assertions that the coefficient write
+       enables, the handshake state, the read data enable and the STATUS and
+       FRAME_COUNT registers change only on clk edges, with each reset
+       asserted alone just before clk edges. ``test=reg_reset_edge``: the
+       case at the ports.
+     - Passed. ``make reset-edge`` failed on the RTL of 06a51db (run re-1)
+       and passed from da5a8e9 on (re-3, so-5). In run so-5 (commit
+       ea66007) test=reg_reset_edge gave a whole word at every offset, and
+       the address driven during the reset never changed.
+   * - R12
+     - rst_n alone was pulsed after staves 0 to 19. The source then sent
+       staves 20 to 63, so stave_tlast came on beat 43 and the set was
+       discarded. Read literally, "the next set starts after the next
+       stave_tlast" also dropped the complete set that followed, which moves
+       every channel's history by one sample for 32 frames.
+     - Medium
+     - An early stave_tlast ends the discarded set, and the next beat is
+       beat 0. Only beat 63 without stave_tlast drops beats through the next
+       stave_tlast (Specification, section 5.2). The RTL already worked this
+       way. The specification now names the case, and the model holds the
+       rule.
+     - ``test=tlast_reset``: the case at the ports. The model's framing
+       tests
+     - Passed in run so-5. The complete set after the early stave_tlast
+       formed a frame and its frames were bit-exact. The model's five
+       framing tests pass.

@@ -46,6 +46,15 @@ of CI.
      - Placed DEF with no clock tree; no SDC given
      - "port clk drives 151 of 5497 register clock pins directly"; failed at
        "inputs"
+   * - Reset edge assertions (``make reset-edge``)
+     - The RTL of commit 06a51db; a copy of the RTL at da5a8e9 without the
+       reset term in the hold gate's enable; an uncommitted first version of
+       the fix (record 08_second_review.rst)
+     - P1 to P5 failed; P5 failed with 2 events; P2 failed with 2 events.
+       Exit 1 each time
+   * - Model framing rule (``make model-test``)
+     - Four copies of the model with the framing rule broken
+     - each of the five framing tests failed on at least one copy
    * - Equivalence of a netlist with the RTL (``equivalence``)
      - Netlist with one gate changed
      - NOT-EQUIVALENT, exit 1, after 46 s
@@ -57,6 +66,18 @@ of CI.
        corrupted read data), and three hand-mutated copies of the RTL
      - every fault caught by the run aimed at it; each mutant copy failed
        its new check (record 04_mutants.rst)
+   * - Bench runs reg_reset_edge and tlast_reset, and reg_reset's 3 ns
+       section
+     - Copies of the RTL: hold gate enable without its reset term; the RTL
+       of 06a51db; pending_q without the synchronized request; a three-flop
+       request synchronizer; an early stave_tlast that drops beats; beat
+       counter not reset by rst_n; FRAMING not set by an early stave_tlast;
+       FRAME_COUNT counting discarded sets; a coefficient write applied
+       during a frame; reads not waiting for the bank clear
+     - each copy failed at least one of the new checks, for example "frame
+       31 fits neither the old nor the new coefficients", "old word kept,
+       expected new word applied whole" and "128 beams seen, 256 expected"
+
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci

@@ -132,9 +132,59 @@ run has its record in this folder.
      - 0
      - 628,510
      - 06_freeze_signoff.rst
+   * - re-1
+     - 06a51db
+     - reset edge check, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 08_second_review.rst
+   * - re-2
+     - uncommitted
+     - reset edge check, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 08_second_review.rst
+   * - re-3
+     - da5a8e9
+     - reset edge check, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 08_second_review.rst
+   * - so-4
+     - 8c6613a
+     - make signoff, working tree
+     - SO +1.199
+     - 0
+     - SO +0.0547
+     - 0
+     - 0
+     - 625,687
+     - 08_second_review.rst
+   * - so-5
+     - ea66007
+     - make signoff, clean checkout
+     - SO +1.199
+     - 0
+     - SO +0.0547
+     - 0
+     - 0
+     - 625,687
+     - 08_second_review.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
-with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-2) and
+with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-5) and
 is not edited by hand.
 
 ``07_own_checks.rst`` lists, for each check that the project writes, the bad
