@@ -89,3 +89,9 @@ max    = 2350
 [[goal]]
 figure = "macro_area_um2"
 min    = 362000
+
+# Outline frozen with the RTL: 1,923.36 x 1,202.04 um bounding box, sized at
+# 46% utilization of the free area; it never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 2311956
