@@ -414,8 +414,10 @@ must accept either.
        and streams are not affected.
    * - reg_req high when reg_rst_n is released
      - The reset synchronizer releases the request register after two reg_clk
-       edges (none with test_mode high). The request register then captures
-       reg_req, and the access is served as a new request.
+       edges (none with test_mode high). The request register captures
+       reg_req, with reg_addr, reg_we and reg_wdata, at the second reg_clk
+       edge after that (edge 4 after the release, or edge 2 with test_mode
+       high), and the access is served as a new request.
    * - A set arrives while another set waits
      - stave_tready stays low until the last write cycle of the frame that
        consumes the waiting set. No beat is lost.

@@ -365,7 +365,8 @@ reset. The effect of each reset asserted alone is given below.
        coefficient write starts at the edge before its register loads. A write that
        has been applied stays applied, and its acknowledge is discarded.
        Frames and streams carry on unaffected, and the first request after
-       release is served normally.
+       release is served normally, one reg_clk cycle later than other
+       requests (see below).
 
 Both clocks must run while their resets are asserted. The compute side of the
 handshake reaches its idle state within three clk edges of reg_rst_n, and
@@ -378,6 +379,9 @@ a + 3 (a = 0 to 511), and stave_tready rises at edge 514, so that the first
 beat can be accepted at edge 515. With test_mode high, rst_n drives the
 flip-flops directly, the clear starts two edges earlier, and stave_tready
 rises at edge 512. The same two-edge release applies to reg_rst_n in reg_clk.
+The capture flag of section 6.3 is then set at the next reg_clk edge, so the
+request register can first take reg_req at edge 4 after the release of
+reg_rst_n (edge 2 with test_mode high).
 
 6.3 Register handshake crossing
 -------------------------------
@@ -385,8 +389,11 @@ rises at edge 512. The same two-edge release applies to reg_rst_n in reg_clk.
 The request/acknowledge handshake is four-phase and crosses on levels. Every
 reg_* port has its register in reg_clk, and reg_req, reg_we, reg_addr and
 reg_wdata are captured on one reg_clk edge. The address, data and reg_we
-registers have no reset and load only while the request register is low, so
-they are stable whenever the request is high.
+registers have no reset and load only at reg_clk edges where a capture flag
+is set, so they are stable whenever the request is high. The flag is the
+complement of the request register's next value, and reg_rst_n clears both.
+The request register can only rise at an edge where the flag is set, which
+makes the first request after reg_rst_n one cycle later than others.
 
 The request register, reset by reg_rst_n, crosses into clk through a two-flop
 synchronizer. The compute side copies address and data on the rising
@@ -417,10 +424,12 @@ the read data register loads it. The rules below follow from this.
        not reach it, so a reset of the compute domain only holds off service
        and cannot cut an acknowledge short.
    * - Address, data and reg_we registers
-     - None. They load only while the request register is low and
-       reg_rst_n, through its reset synchronizer, is released. They therefore
+     - None. They load only at reg_clk edges where the capture flag is set.
+       reg_rst_n, through its reset synchronizer, clears the flag, so they
        stay stable for as long as the compute side can copy them after a
-       reset has cleared the request register.
+       reset has cleared the request register. The flag alone drives their
+       clock gate's enable, so an asserted reset can only close the gate,
+       whichever of the flag and the request register it reaches first.
    * - STATUS bits and FRAME_COUNT
      - Cleared on a clk edge by rst_n through a two-flop synchronizer.
    * - End of the bank clear, as the handshake sees it

@@ -37,27 +37,37 @@ module reg_port #(
   // Request side (reg_clk)
   // ===========================================================================
 
+  logic        request_next;
   logic        request_q;
+  logic        capture_q;
   logic        hold_clk;
   logic [7:0]  address_q;
   logic        write_q;
   logic [20:0] data_q;
 
+  // The request register rises only at an edge where the hold gate is open,
+  // so that the access is captured at the same edge
+  assign request_next = reg_req & (request_q | capture_q);
+
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request_q <= 1'b0;
+      capture_q <= 1'b0;
     end else begin
-      request_q <= reg_req;
+      request_q <= request_next;
+      capture_q <= ~request_next;
     end
   end
 
   // Address, data and write flag load only while the request register is
   // low and out of reset. They stay stable whenever clk can still see the
   // request, including the clk cycles in which a reset has cleared the
-  // request register but the synchronizer still shows it.
+  // request register but the synchronizer still shows it. The gate's enable
+  // is one flop that reg_rst_n clears, so a reset can only close the gate,
+  // whichever flop it reaches first.
   clock_gate u_hold_gate (
     .clk       (reg_clk),
-    .enable    (~request_q & reg_rst_n),
+    .enable    (capture_q),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
