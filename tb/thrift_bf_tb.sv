@@ -16,6 +16,7 @@ module thrift_bf_tb;
   localparam logic [7:0]  ADDR_STATUS    = 8'h02;
   localparam logic [7:0]  ADDR_FRAMES    = 8'h03;
   localparam logic [7:0]  ADDR_COEF      = 8'h40;
+  localparam logic [7:0]  ADDR_UNUSED    = 8'h04;
   localparam logic [31:0] STATUS_FRAMING = 32'h1;
   localparam logic [31:0] STATUS_RANGE   = 32'h2;
   localparam logic [31:0] STATUS_BUSY    = 32'h4;
@@ -1933,14 +1934,71 @@ module thrift_bf_tb;
       fail($sformatf("%s: reg_ack rose %0d times for one write", label, ack_rises - rises));
   endtask
 
+  // The request register first takes reg_req at edge take_edge after the
+  // release of reg_rst_n. A read is held through the release, and the
+  // address moves at the edges around take_edge, so the data returned name
+  // the edge that captured it: CONFIG before, ID at it, zero after it. The
+  // acknowledge must also follow take_edge by exactly as many cycles as it
+  // follows a capture at the same clk phase in steady state.
+  task automatic first_request_trial(real phase, int take_edge);
+    int    steady;
+    int    first;
+    real   release_time;
+    string label;
+
+    label = $sformatf("first read after reg_rst_n, %s, captured %0.2f ns after clk at edge %0d",
+                      test_mode ? "test mode" : "functional mode", phase, take_edge);
+
+    // Steady state at the phase of the capture
+    reg_phase_target = phase;
+    reg_raise(1'b0, ADDR_ID, '0);
+    reg_phase_target = -1.0;
+    @(posedge reg_clk);
+    count_to_ack(steady);
+    reg_lower();
+    reg_wait_ack_low();
+
+    // Edge 1 is placed so that edge take_edge falls at the same phase
+    reg_rst_n = 1'b0;
+    reg_drop();
+    reg_reading = 1'b0;
+    repeat (2)
+      @(posedge reg_clk);
+    reg_phase_target = phase - real'(take_edge - 1) * REG_PERIOD;
+    reg_phase_target = reg_phase_target - period_ns * $floor(reg_phase_target / period_ns);
+    reg_raise(1'b0, ADDR_CONFIG, '0);
+    reg_phase_target = -1.0;
+    release_time = reg_rise_time + REG_PERIOD + reg_stretch - period_ns / 8.0;
+    #(release_time - $realtime);
+    reg_rst_n = 1'b1;
+
+    for (int edge_number = 1; edge_number <= take_edge; edge_number++) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE);
+      if (edge_number == take_edge - 1)
+        reg_addr = ADDR_ID;
+      if (edge_number == take_edge)
+        reg_addr = ADDR_UNUSED;
+    end
+    count_to_ack(first);
+    note($sformatf("%s: acknowledged %0d reg_clk cycles after it, %0d in steady state", label, first, steady));
+    if (reg_rdata === 32'(lanes))
+      fail($sformatf("%s: CONFIG returned, so the request was captured an edge early", label));
+    else if (reg_rdata === 32'h0)
+      fail($sformatf("%s: zero returned, so the request was captured an edge late", label));
+    else if (reg_rdata !== ID_VALUE)
+      fail($sformatf("%s: %h returned", label, reg_rdata));
+    if (first != steady)
+      fail($sformatf("%s: acknowledged %0d reg_clk cycles after that edge, %0d in steady state",
+                     label, first, steady));
+    reg_lower();
+    reg_wait_ack_low();
+  endtask
+
   task automatic test_rst_reset();
     logic [31:0] data;
     logic [31:0] word;
     bit          seen;
-    int          steady;
-    int          first;
-    real         phase;
-    real         release_time;
 
     // Sticky bits and coefficients before the reset
     load_random_coefs(1'b0, 4);
@@ -2061,6 +2119,10 @@ module thrift_bf_tb;
     load_edge_trial(0, 0.3, 47, coef_word(0, 6, -1500));
     load_edge_trial(1, 0.3, 21, coef_word(0, 7, 1600));
     load_edge_trial(2, 0.3, 62, coef_word(0, 8, -1700));
+
+    // First request after reg_rst_n, captured at edge 4
+    for (int step = 0; step < 4; step++)
+      first_request_trial((real'(step) + 0.5) * period_ns / 4.0, 4);
     status_expect("STATUS in functional mode", 0);
     check_frame_count("FRAME_COUNT in functional mode");
 
@@ -2078,44 +2140,10 @@ module thrift_bf_tb;
     reg_rst_n = 1'b1;
     wait_bank_clear();
 
-    // The reset pins drive the flip-flops directly, so a read held through
-    // reg_rst_n and captured on the first reg_clk edge after release takes
-    // as many cycles as one captured at the same phase in steady state.
-    for (int step = 0; step < 4; step++) begin
-      phase = (real'(step) + 1.5) * period_ns / 6.0;
-      reg_phase_target = phase;
-      reg_raise(1'b0, ADDR_ID, '0);
-      reg_phase_target = -1.0;
-      @(posedge reg_clk);
-      count_to_ack(steady);
-      reg_lower();
-      reg_wait_ack_low();
-
-      reg_rst_n = 1'b0;
-      reg_drop();
-      reg_reading = 1'b0;
-      repeat (2)
-        @(posedge reg_clk);
-      reg_phase_target = phase;
-      reg_raise(1'b0, ADDR_ID, '0);
-      reg_phase_target = -1.0;
-
-      // Release just before the aligned capture edge
-      release_time = reg_rise_time + REG_PERIOD + reg_stretch - period_ns / 8.0;
-      #(release_time - $realtime);
-      reg_rst_n = 1'b1;
-      @(posedge reg_clk);
-      count_to_ack(first);
-      note($sformatf("test mode, reg_clk %0.2f ns after clk: read acknowledged after %0d reg_clk cycles, %0d after reg_rst_n",
-                     phase, steady, first));
-      if (reg_rdata !== ID_VALUE)
-        fail($sformatf("ID reads %h after reg_rst_n in test mode", reg_rdata));
-      if (first != steady)
-        fail($sformatf("read after reg_rst_n in test mode acknowledged after %0d reg_clk cycles, %0d in steady state",
-                       first, steady));
-      reg_lower();
-      reg_wait_ack_low();
-    end
+    // The reset pins drive the flip-flops directly, so the first request
+    // is captured at edge 2
+    for (int step = 0; step < 4; step++)
+      first_request_trial((real'(step) + 1.5) * period_ns / 6.0, 2);
 
     // The block works in test mode
     coef_write(2, coef_word(0, 0, 1800), 0);
