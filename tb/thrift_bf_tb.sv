@@ -1761,6 +1761,58 @@ module thrift_bf_tb;
     expect_outcome(label, 0);
   endtask
 
+  // A request is captured phase ns after a clk edge, at reg_clk edge C. The
+  // master then drives another access with reg_req still high, and
+  // reg_rst_n falls lead ns before edge C + 1 (after it when negative). The
+  // master drops reg_req two edges into the reset. A capture 1 ns after a
+  // clk edge is copied by clk after the reset has cleared the request
+  // register, one 6 ns after a clk edge before it.
+  task automatic bus_change_trial(real lead, real phase, bit old_write, logic [7:0] old_addr,
+                                  logic [31:0] old_data, bit new_write, logic [7:0] new_addr,
+                                  logic [31:0] new_data);
+    real   capture_time;
+    string label;
+
+    if (lead >= 0.0)
+      label = $sformatf("reg_rst_n %0.2f ns before the reg_clk edge after a capture, %s %h driven",
+                        lead, new_write ? "write to" : "read of", new_addr);
+    else
+      label = $sformatf("reg_rst_n %0.2f ns after the reg_clk edge after a capture, %s %h driven",
+                        -lead, new_write ? "write to" : "read of", new_addr);
+    if (old_write)
+      coef_write(0, COEF_DELAY_15, sets_total);
+    reg_phase_target = phase;
+    reg_raise(old_write, old_addr, old_data);
+    reg_phase_target = -1.0;
+    @(posedge reg_clk);
+    capture_time = $realtime;
+    #(REG_DRIVE);
+    reg_we = new_write;
+    reg_addr = new_addr;
+    reg_wdata = new_data;
+    reg_reading = 1'b0;
+    if (old_write)
+      model_coef_either(0, old_data, sets_total);
+
+    #(capture_time + REG_PERIOD - lead - $realtime);
+    reg_rst_n = 1'b0;
+    repeat (2)
+      @(posedge reg_clk);
+    #(REG_DRIVE);
+    reg_req = 1'b0;
+    @(posedge reg_clk);
+    #(7.0);
+    reg_rst_n = 1'b1;
+    expect_no_ack(label);
+
+    make_random_set(0);
+    send_sets(0, 1);
+    wait_idle();
+    if (old_write)
+      expect_outcome(label, 0);
+    status_expect(label, 0);
+  endtask
+
   task automatic test_reg_reset_edge();
     real leads   [8];
     int  outcome [8];
@@ -1786,6 +1838,18 @@ module thrift_bf_tb;
 
     other_address_trial(2.0, 1.5, 1, coef_word(2, 5, -777));
     other_address_trial(4.0, 5.0, 33, coef_word(9, 7, 1234));
+
+    // reg_rst_n just before or after a reg_clk edge, with reg_req high and
+    // another access on the port. A leak shows in the beams or in STATUS.
+    bus_change_trial(0.05, 1.0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF + 8'd1,
+                     coef_word(3, 5, -600));
+    bus_change_trial(0.3, 1.0, 1'b0, ADDR_ID, '0, 1'b1, ADDR_COEF, COEF_DELAY_16);
+    coef_write(5, coef_word(31, 3, 100), sets_total);
+    bus_change_trial(1.0, 1.0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_STATUS,
+                     STATUS_FRAMING | STATUS_RANGE);
+    status_clear(STATUS_RANGE);
+    bus_change_trial(-0.05, 6.0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF,
+                     coef_word(7, 2, 1500));
 
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after the reset trials");
     status_expect("STATUS after the reset trials", 0);
