@@ -79,6 +79,7 @@ CHECK_LIBS_slow := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CH
 CHECK_LIBS_fast := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
 CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -n 20 $(1)
 UTILIZATION_LIMIT ?= 60
+CONGESTION_LIMIT  ?= 90
 
 .PHONY: layout-checks check-congestion check-utilization check-clock-tree picture
 
@@ -87,7 +88,7 @@ layout-checks: check-congestion check-utilization check-clock-tree
 check-congestion:
 	@mkdir -p $(CHECK_WORK)
 	@TMPDIR=$(abspath $(CHECK_WORK)) CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" \
-	CHECK_CONFIG=flow/config.mk \
+	CHECK_CONFIG=flow/config.mk CHECK_OUT=$(CHECK_WORK) CHECK_USAGE_LIMIT=$(CONGESTION_LIMIT) \
 	$(CHECK_OPENROAD) scripts/check_congestion.tcl > $(CHECK_WORK)/congestion.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/congestion.log); exit $$status
 

@@ -583,9 +583,18 @@ The block's supply pins are on TopMetal1. TopMetal2 is left to the chip and
 carries nothing of the block. The static IR drop is at most 3% of the supply on
 each rail.
 
-Congestion is judged after global routing, which must end with no overflow.
-The crossbar region is the bounding box of the placed ``stave_crossbar`` cells
-grown by 20 um on every side, and no routing layer in it may exceed 90% usage.
+Congestion is judged after global routing, which must end with no overflow
+anywhere on the die. The crossbar region is the set of GCells that the global
+routes of the hop nets cross, and a via counts for the GCell it stands in. The
+hop 1 nets are all nets in the fan-in of the SRAM A_ADDR pins back to the
+registers that drive it (the S0 address registers and the rotation amount
+beside them). The hop 2 nets are the nets on the paths from the bank output
+registers to the lane input registers, which leaves out the nets of the hop 2
+rotation select. On each of Metal1 to Metal5, the wires in the region may
+take at most 90% of the tracks that blockages and the router's layer
+adjustments leave free. The worst GCell and the number of GCells above 90% are
+reported for each layer but are not judged, because a GCell holds only a few
+free tracks on the lower layers and is often full on its own.
 
 8.5 Clock structure
 -------------------
