@@ -10,10 +10,10 @@
 
 package reset_edge_results;
 
-  localparam int PROPERTIES  = 5;
+  localparam int PROPERTIES  = 6;
   localparam int MAX_PRINTED = 4;
 
-  // Index 1 to 5 stands for P1 to P5. A window counts a reset that met the
+  // Index 1 to 6 stands for P1 to P6. A window counts a reset that met the
   // state in which its property can be broken.
   int checked    [PROPERTIES + 1];
   int violations [PROPERTIES + 1];
@@ -123,16 +123,21 @@ module reset_edge_lane_check #(
 endmodule
 
 // =============================================================================
-// Register port (P2 to P5)
+// Register port (P2 to P6)
 // =============================================================================
 
 module reset_edge_port_check (
   input logic        clk,
   input logic        rst_n,
+  input logic        reg_clk,
   input logic        reg_rst_n,
 
   // Request side
+  input logic        reg_we,
+  input logic [7:0]  reg_addr,
+  input logic [20:0] reg_wdata,
   input logic        request_q,
+  input logic        hold_enable,
   input logic [7:0]  address_q,
   input logic        write_q,
   input logic [20:0] data_q,
@@ -208,6 +213,64 @@ module reset_edge_port_check (
   end
 
   // ---------------------------------------------------------------------------
+  // Hold registers during reg_rst_n (P6)
+  // ---------------------------------------------------------------------------
+
+  // reg_rst_n here is the synchronized reset. The hold gate's enable must
+  // be low by the end of the time step in which the reset falls, must not
+  // rise while it is low, and no hold register may load meanwhile. Changes
+  // in the time step of the fall itself are not judged.
+  //
+  // In a zero-delay run the reset and the clear of the request register
+  // act in one time step, so the race of the former enable (~request_q &
+  // reg_rst_n), a clear that reaches request_q before the AND gate, cannot
+  // show here. It shows when the gate's reset input is given a delay.
+  // Judging starts at the first release, after the start from unknown.
+  realtime reset_fall = -1.0;
+  bit      released   = 1'b0;
+
+  always @(posedge reg_rst_n)
+    released = reg_rst_n === 1'b1;
+
+  always @(negedge reg_rst_n) begin
+    reset_fall = $realtime;
+    if (released)
+      fork
+        begin
+          #1ps;
+          if (reg_rst_n === 1'b0 && hold_enable !== 1'b0)
+            violation(6, $realtime, $sformatf("%m"), "u_hold_gate.enable",
+                      $sformatf("%b at the end of the time step in which reg_rst_n fell", hold_enable));
+        end
+      join_none
+  end
+
+  always @(hold_enable) begin
+    if (released && reg_rst_n === 1'b0 && hold_enable !== 1'b0 && $realtime != reset_fall)
+      violation(6, $realtime, $sformatf("%m"), "u_hold_gate.enable",
+                $sformatf("rose to %b while reg_rst_n was low", hold_enable));
+  end
+
+  always @(address_q or write_q or data_q) begin
+    if (released && reg_rst_n === 1'b0 && $realtime != reset_fall)
+      violation(6, $realtime, $sformatf("%m"), "address_q, write_q, data_q",
+                $sformatf("loaded %h %b %h while reg_rst_n was low", address_q, write_q, data_q));
+  end
+
+  // A window is a reg_clk edge in reset with other values on the port
+  always @(posedge reg_clk) begin
+    if (released && reg_rst_n === 1'b0) begin
+      checked[6]++;
+      if (hold_enable !== 1'b0 && $realtime != reset_fall)
+        violation(6, $realtime, $sformatf("%m"), "u_hold_gate.enable",
+                  $sformatf("%b at a reg_clk edge while reg_rst_n was low", hold_enable));
+      if (!$isunknown({address_q, write_q, data_q})
+          && {reg_addr, reg_we, reg_wdata} !== {address_q, write_q, data_q})
+        windows[6]++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Windows met by the resets
   // ---------------------------------------------------------------------------
 
@@ -256,8 +319,13 @@ bind beam_lane reset_edge_lane_check #(
 bind reg_port reset_edge_port_check u_reset_edge_check (
   .clk           (clk),
   .rst_n         (rst_n),
+  .reg_clk       (reg_clk),
   .reg_rst_n     (reg_rst_n),
+  .reg_we        (reg_we),
+  .reg_addr      (reg_addr),
+  .reg_wdata     (reg_wdata),
   .request_q     (request_q),
+  .hold_enable   (u_hold_gate.enable),
   .address_q     (address_q),
   .write_q       (write_q),
   .data_q        (data_q),

@@ -41,6 +41,11 @@ module reset_edge_tb;
   localparam int          TRIAL_EDGE [TRIALS] = '{-1, 0, 0, 0, 1, 1, 1, 2};
   localparam real         TRIAL_LEAD [TRIALS] = '{0.3, 0.1, 0.3, 0.6, 0.1, 0.3, 0.6, 0.3};
 
+  // reg_rst_n trials with reg_req high: lead in ns before the reg_clk edge
+  // that follows a capture, negative after it
+  localparam int          BUS_TRIALS = 4;
+  localparam real         BUS_LEAD [BUS_TRIALS] = '{0.05, 0.3, 1.0, -0.05};
+
   // ---------------------------------------------------------------------------
   // Ports and design
   // ---------------------------------------------------------------------------
@@ -345,6 +350,38 @@ module reset_edge_tb;
         reg_edge();
     end
 
+    // reg_rst_n just before or after the reg_clk edge that follows a
+    // capture, while the master drives a COEF write to another address with
+    // reg_req high. The capture lies 4 to 7.5 ns ahead of a clk edge, so
+    // clk copies the access after the reset has cleared the request.
+    for (int trial = 0; trial < BUS_TRIALS; trial++) begin
+      do begin
+        reg_edge();
+        capture = $realtime - DRIVE_DELAY + REG_PERIOD;
+      end while (clk_edge_after(capture) - capture < 4.0
+                 || clk_edge_after(capture) - capture > 7.5);
+      reg_addr  = trial % 2 == 0 ? ADDR_COUNT : ADDR_SPARE;
+      reg_we    = trial % 2 == 1;
+      reg_wdata = COEF_OLD;
+      reg_req   = 1'b1;
+      #(capture + DRIVE_DELAY - $realtime);
+      reg_addr  = ADDR_COEF;
+      reg_we    = 1'b1;
+      reg_wdata = COEF_NEW;
+      #(capture + REG_PERIOD - BUS_LEAD[trial] - $realtime);
+      $display("trial reg_rst_n %0.2f ns %s the reg_clk edge after a capture at %0.3f ns, reg_req high",
+               BUS_LEAD[trial] < 0.0 ? -BUS_LEAD[trial] : BUS_LEAD[trial],
+               BUS_LEAD[trial] < 0.0 ? "after" : "before", capture);
+      reg_rst_n = 1'b0;
+      repeat (RESET_HOLD - 1)
+        reg_edge();
+      reg_req = 1'b0;
+      reg_edge();
+      reg_rst_n = 1'b1;
+      repeat (RESET_HOLD)
+        reg_edge();
+    end
+
     // rst_n alone while a FRAME_COUNT read, then a STATUS read, is applied,
     // with both sticky STATUS bits set
     for (int trial = 0; trial < 2; trial++) begin
@@ -401,6 +438,7 @@ module reset_edge_tb;
     report(3, "read enable changes checked", "resets during a read");
     report(4, "status and count changes checked", "compute resets with a source set");
     report(5, "copies checked", "copies after a request reset");
+    report(6, "reg_clk edges in request reset checked", "with other values on the port");
     if (problems.size() == 0) begin
       $display("RESET EDGE PASS");
     end else begin
