@@ -208,8 +208,10 @@ and never changes the bank history.
 The beam stream follows the AXI4-Stream rules. A beam is transferred on a
 rising clk edge where beam_tvalid and beam_tready are both high. Once the block
 raises beam_tvalid it holds it high, with beam_tdata, beam_tuser and beam_tlast
-unchanged, until the transfer. beam_tvalid does not depend on beam_tready. The
-receiver may hold beam_tready low for any number of cycles.
+unchanged, until the transfer. The only exception is rst_n, which clears
+beam_tvalid at once (section 6). beam_tvalid does not depend on beam_tready.
+The receiver may hold beam_tready low for any number of cycles, also across
+either reset.
 
 The beams of a frame leave in the order b = 0 to 127. beam_tuser carries b,
 beam_tlast is high on beam 127, and beam_tdata[31:24] repeats bit 23. Beams are
@@ -219,7 +221,8 @@ staging array still accepts the next set during that time.
 
 With sets offered back to back and beam_tready held high, the beam_tlast
 transfers of consecutive frames are exactly 16 + 8,192/LANES + 8 clk cycles
-apart (1,048 at LANES = 8).
+apart (1,048 at LANES = 8). A COEF write applied between two frames adds 5
+cycles to that interval (section 5).
 
 4 Register port
 ===============
@@ -241,10 +244,12 @@ come from reg_clk registers. The master must follow these steps:
 
 The block raises reg_ack only after the access has been applied, and lowers it
 after it has seen reg_req fall. Both edges pass through two-flop synchronizers
-in each direction, so the number of cycles is not fixed. A coefficient write
+in each direction, so the number of cycles is not fixed. reg_ack is low from
+the fourth reg_clk edge after the edge at which reg_req is sampled low. A coefficient write
 also waits for the end of the running frame (section 5). reg_rdata has a
 meaning only while reg_ack is high after a read. Only one access is
-outstanding at any time.
+outstanding at any time. The outcome of a master that breaks these steps is
+given in section 5.
 
 4.2 Register map
 ----------------
@@ -304,8 +309,8 @@ The CONFIG register has one field.
      -
      - Zero
 
-The STATUS register has the fields below. Writing 1 to bit 0 or bit 1 clears
-that bit. Writing 0 has no effect, and the other bits ignore writes.
+The STATUS register has the fields below. Writing 1 to bit 0, bit 1 or both
+clears those bits. Writing 0 has no effect, and the other bits ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +338,8 @@ that bit. Writing 0 has no effect, and the other bits ignore writes.
      - Zero
 
 Each COEF word holds one coefficient in the fields below. Bits 31:21 are
-ignored, and COEF reads return zero. Addresses 0x40 to 0x5F hold the
+ignored, and COEF reads return zero at any time, also after a write to the
+same word, because the coefficients show only in the beams. Addresses 0x40 to 0x5F hold the
 horizontal fan and 0x60 to 0x7F the tilted fan, in tap order
 t = 2p + row.
 
@@ -383,26 +389,42 @@ must accept either.
        included, uses the old coefficient, and the next frame uses the new
        one.
    * - COEF write pending when a frame could start
-     - The write applies first and the frame starts afterwards, so writes are
-       never starved by sustained traffic. At most one register access
-       applies in each gap between frames.
-   * - COEF write refused by the range rule
-     - Whether the refusal is made at once or when BUSY falls is free. When
-       reg_ack rises, STATUS.COEF_RANGE reads 1 and the coefficient is
-       unchanged.
+     - The write applies first and the frame starts 5 clk cycles later than
+       it would without the write, so writes are never starved by sustained
+       traffic. With sets back to back, at most one COEF write applies
+       between two frames, because its acknowledge follows the start of the
+       next frame.
+   * - COEF write with d = 31 and f > 0, also during a frame
+     - Whether the refusal is made at once or when BUSY falls is free, and so
+       is whether it delays the next frame by 5 cycles. When reg_ack rises,
+       STATUS.COEF_RANGE reads 1 and the coefficient is unchanged.
    * - Two writes to one address
      - The handshake allows one outstanding access, so they apply in the
-       order of the requests and the second one stays.
+       order of the requests and the second one stays. Two COEF writes to
+       one word raised back to back during a frame, with sets back to back,
+       apply at the end of that frame and of the next one.
+   * - Read of a COEF word, before or after a write to it
+     - Returns zero, also while a frame runs.
    * - Register request during rst_n or the bank clear
      - The request waits and is served after the bank clear. A read returns
        the cleared values and a COEF write applies.
    * - rst_n during a waiting COEF write
      - The write is not lost. It applies after the bank clear, when no frame
        runs.
-   * - rst_n just after a COEF write applied
-     - The coefficient is cleared by rst_n and the acknowledge is still given.
-       A write whose coefficient register has not loaded when rst_n is
-       asserted stays pending and is applied after the bank clear.
+   * - rst_n just after an access applied
+     - The acknowledge is still given, and a read returns the values before
+       the reset. A COEF write's coefficient is cleared by rst_n. A write
+       whose coefficient register has not loaded when rst_n is asserted stays
+       pending and is applied after the bank clear.
+   * - rst_n while a read is in progress
+     - The order is free. The read returns FRAMING, COEF_RANGE and
+       FRAME_COUNT either all as before the reset or all cleared, never a
+       register in part, and BUSY as before or after the reset.
+   * - rst_n and reg_rst_n together
+     - The effects of both apply. The access in progress is abandoned, a
+       waiting COEF write included, every coefficient is cleared and reg_ack
+       stays low. The releases may come in either order, and a request raised
+       after both is served after the bank clear.
    * - reg_rst_n during a request
      - reg_ack goes low and the request register is cleared. The compute
        side sees the request fall at the second clk edge after that. A
@@ -410,14 +432,26 @@ must accept either.
        fall, is abandoned, and one applied by then is applied whole. A write
        applied stays applied and its acknowledge is discarded. reg_addr,
        reg_we and reg_wdata are not captured until the reset is released, so
-       values driven during the reset never reach the compute side. Frames
-       and streams are not affected.
+       values driven during the reset never reach the compute side. Frames,
+       streams, STATUS and FRAME_COUNT are not affected.
    * - reg_req high when reg_rst_n is released
      - The reset synchronizer releases the request register after two reg_clk
        edges (none with test_mode high). The request register captures
        reg_req, with reg_addr, reg_we and reg_wdata, at the second reg_clk
        edge after that (edge 4 after the release, or edge 2 with test_mode
        high), and the access is served as a new request.
+   * - reg_addr, reg_we or reg_wdata changed while reg_req is high (a
+       violation of section 4.1)
+     - Ignored. The access captured with reg_req applies.
+   * - reg_req lowered before reg_ack rises (a violation)
+     - The access is applied whole or abandoned. An applied access may still
+       raise reg_ack, up to the third reg_clk edge after the edge at which
+       reg_req is sampled low, so the master must keep reg_req low until the
+       fourth.
+   * - reg_req raised again before reg_ack falls (a violation)
+     - The new request is served whole as a new access. Until reg_ack falls,
+       reg_ack and reg_rdata may still belong to the previous access. reg_ack
+       falls for at least one reg_clk cycle before the new acknowledge.
    * - A set arrives while another set waits
      - stave_tready stays low until the last write cycle of the frame that
        consumes the waiting set. No beat is lost.
@@ -431,16 +465,25 @@ must accept either.
    * - beam_tready low
      - Beams wait in the FIFO and are never dropped. The frame lengthens and
        BUSY stays high until its last beam has left the lanes.
+   * - beam_tready low during a reset
+     - rst_n clears beam_tvalid and the beams not yet transferred are lost.
+       beam_tready may stay low across the release, and the first frame's
+       beams then wait in the FIFO. reg_rst_n does not affect the beams.
+   * - Stave beat offered during rst_n or the bank clear
+     - Not taken while stave_tready is low. A beat held from then on is taken
+       in the first cycle in which stave_tready is high, as beat 0 of a set.
    * - stave_tvalid low between beats
      - The set waits for its remaining beats with no time limit.
    * - Sticky STATUS bit set in the same cycle as its clearing write applies
-     - The bit ends set.
+     - The bit ends set. A write of 1 to both bits clears the other one.
    * - STATUS read in the cycle a bit is set or BUSY changes
      - The order is free. The read returns the value before or after the
        change.
    * - FRAME_COUNT read in the cycle a frame ends
      - The order is free. The read returns the count before or after the
        increment.
+   * - Frame end with FRAME_COUNT at 2^32 - 1
+     - FRAME_COUNT wraps to zero. Nothing else changes.
    * - STATUS clear while a frame runs
      - The clear applies at once.
 
@@ -465,12 +508,17 @@ No port accepts a transfer while the logic behind it is in reset.
        accepted in the first cycle in which stave_tready is high.
      - Not affected
    * - Beam stream
-     - beam_tvalid is low during rst_n and stays low until the first frame
-       sends its beams.
-     - Not affected
+     - beam_tvalid is low during rst_n, whatever beam_tready does, and stays
+       low until the first frame sends its beams.
+     - Not affected, also while beams wait on beam_tready low
    * - Register port
      - The handshake goes on. A request is acknowledged only after the bank
        clear.
-     - reg_ack is low and requests are not taken. A request raised in the
-       first reg_clk cycle after release is served normally, because the
-       master holds reg_req high until reg_ack rises.
+     - reg_ack is low and requests are not taken. Counting the reg_clk edges
+       at which reg_rst_n is high from 1, the request register first takes
+       reg_req at edge 4 with test_mode low and at edge 2 with test_mode
+       high, so a request held through the release is served as a new
+       request. The registers of the map keep their values.
+
+When rst_n and reg_rst_n are asserted together, the effects of both apply, and
+the access in progress is abandoned (section 5).

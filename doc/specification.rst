@@ -236,9 +236,9 @@ the 2,350 cycles of one stave sample. The frame cycles are used as follows.
 
 The drain cycles belong to the frame because the lanes read the coefficients
 until the last beam has left them. The next frame starts in the cycle after
-the drain when its set is complete. The first beam_tvalid follows the start of
-a frame by about 30 cycles, and the testbench does not assert this latency
-exactly.
+the drain when its set is complete and no coefficient write is pending
+(section 5.1). The first beam_tvalid follows the start of a frame by about 30
+cycles, and the testbench does not assert this latency exactly.
 
 5 Frame control and flow control
 ================================
@@ -249,8 +249,12 @@ exactly.
 A frame starts when the staging array holds a complete set, no frame is
 running and no coefficient write is pending. Where a coefficient write is
 pending in the same cycle, the write is applied first and the frame starts
-afterwards, so writes are never starved by sustained traffic. At most one
-register access is applied in each gap between frames.
+afterwards, so writes are never starved by sustained traffic. If the frame
+before ends at clk edge F, the write loads at edge F + 2 (section 6.3), the
+handshake raises its acknowledge level at edge F + 4, and the next frame's
+first write cycle begins at edge F + 5 instead of F. With sets back to back, at most one
+coefficient write is applied between two frames, because the next request can
+only follow the acknowledge, which comes after the next frame has started.
 
 A frame runs (STATUS.BUSY high) for exactly its cycles, from its first write
 cycle until its last beam has left the lanes. The slot w of the newest sample
@@ -297,7 +301,8 @@ has left the lanes.
 --------------
 
 With sets offered back to back (stave_tvalid held high with data) and
-beam_tready held high, consecutive frames follow with no idle cycle. The
+beam_tready held high, consecutive frames follow with no idle cycle, except
+for the 5 cycles of a coefficient write applied between them. The
 beam_tlast transfers of consecutive frames are then exactly
 16 + 8,192/LANES + 8 cycles apart.
 
@@ -366,11 +371,17 @@ reset. The effect of each reset asserted alone is given below.
        has been applied stays applied, and its acknowledge is discarded.
        Frames and streams carry on unaffected, and the first request after
        release is served normally, one reg_clk cycle later than other
-       requests (see below).
+       requests (see below). STATUS and FRAME_COUNT keep their values.
+
+With both resets asserted together, the effects of both apply. reg_rst_n
+abandons the access in progress, a coefficient write waiting for BUSY to fall
+included, so rst_n leaves every coefficient cleared. A request raised after
+both releases, in either order, is served after the bank clear.
 
 Both clocks must run while their resets are asserted. The compute side of the
 handshake reaches its idle state within three clk edges of reg_rst_n, and
-STATUS and FRAME_COUNT are cleared within three clk edges of rst_n.
+STATUS.FRAMING, STATUS.COEF_RANGE and FRAME_COUNT are cleared within three clk
+edges of rst_n.
 
 The release of rst_n is counted in rising edges of clk at which rst_n is
 already high, the first of them being edge 1. With test_mode low, the reset
@@ -430,8 +441,13 @@ the read data register loads it. The rules below follow from this.
        reset has cleared the request register. The flag alone drives their
        clock gate's enable, so an asserted reset can only close the gate,
        whichever of the flag and the request register it reaches first.
-   * - STATUS bits and FRAME_COUNT
-     - Cleared on a clk edge by rst_n through a two-flop synchronizer.
+   * - STATUS.FRAMING, STATUS.COEF_RANGE and FRAME_COUNT
+     - Cleared on one clk edge by rst_n through a two-flop synchronizer.
+   * - STATUS.BUSY
+     - The sequencer's frame state, which rst_n clears at once. As a single
+       bit it can only read as before or after the reset. If a read loads it
+       as rst_n is asserted, the read data bit has the acknowledge's crossing
+       into reg_clk to settle before reg_clk takes it.
    * - End of the bank clear, as the handshake sees it
      - Taken from the bank clear through a two-flop synchronizer in clk.
        Reads and writes other than coefficient writes wait for it.
