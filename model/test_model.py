@@ -5,9 +5,10 @@
 
 import unittest
 
-from thrift_bf_model import (BEAMS, RESET, SET_BEATS, ThriftBfModel,
-                             coefficient_word, round_half_away, split_sets,
-                             stave_word)
+from thrift_bf_model import (ADDR_CONFIG, ADDR_FRAME_COUNT, ADDR_ID,
+                             ADDR_STATUS, BEAMS, ID_VALUE, RESET, SET_BEATS,
+                             ThriftBfModel, coefficient_word, round_half_away,
+                             split_sets, stave_word)
 
 
 def single_stave_set(stave, row0, row1=0):
@@ -195,6 +196,80 @@ class Framing(unittest.TestCase):
         accepted, discarded = split_sets(stream)
         self.assertEqual(accepted, [self.set_words(3)])
         self.assertEqual(discarded, 1)
+
+
+class Registers(unittest.TestCase):
+
+    def test_values_after_reset(self):
+        model = ThriftBfModel(lanes=4)
+        self.assertEqual(model.read_register(ADDR_ID), ID_VALUE)
+        self.assertEqual(model.read_register(ADDR_CONFIG), 4)
+        self.assertEqual(model.read_register(ADDR_STATUS), 0)
+        self.assertEqual(model.read_register(ADDR_FRAME_COUNT), 0)
+
+    def test_read_only_registers_ignore_writes(self):
+        model = ThriftBfModel()
+        for address in (ADDR_ID, ADDR_CONFIG, ADDR_FRAME_COUNT, 0x80, 0xFF):
+            model.write_register(address, 0xFFFFFFFF)
+        self.assertEqual(model.read_register(ADDR_ID), ID_VALUE)
+        self.assertEqual(model.read_register(ADDR_CONFIG), 8)
+        self.assertEqual(model.read_register(ADDR_FRAME_COUNT), 0)
+        self.assertEqual(model.read_register(0x80), 0)
+
+    # Coefficients are write-only: a read after a write still gives zero
+    def test_coefficient_reads_zero(self):
+        model = ThriftBfModel()
+        address = coefficient_address(1, 7)
+        model.write_register(address, coefficient_word(4, 2, 300))
+        self.assertEqual(model.read_register(address), 0)
+        self.assertEqual((model.delay[39], model.fraction[39], model.shading[39]), (4, 2, 300))
+
+    # The second write stays, unless the range rule refuses it
+    def test_two_writes_to_one_word(self):
+        model = ThriftBfModel()
+        address = coefficient_address(0, 12)
+        model.write_register(address, coefficient_word(1, 1, 10))
+        model.write_register(address, coefficient_word(2, 2, 20))
+        self.assertEqual((model.delay[12], model.fraction[12], model.shading[12]), (2, 2, 20))
+        model.write_register(address, coefficient_word(31, 2, 30))
+        self.assertEqual((model.delay[12], model.fraction[12], model.shading[12]), (2, 2, 20))
+        self.assertEqual(model.read_register(ADDR_STATUS), 2)
+
+    def test_status_clears_both_bits(self):
+        model = ThriftBfModel()
+        model.flag_framing()
+        model.write_register(coefficient_address(0, 0), coefficient_word(31, 1, 0))
+        self.assertEqual(model.read_register(ADDR_STATUS), 3)
+        model.write_register(ADDR_STATUS, 0xFFFFFFFC)
+        self.assertEqual(model.read_register(ADDR_STATUS), 3)
+        model.write_register(ADDR_STATUS, 3)
+        self.assertEqual(model.read_register(ADDR_STATUS), 0)
+
+    # A bit set in the cycle of its clearing write ends set
+    def test_status_set_while_cleared(self):
+        model = ThriftBfModel()
+        model.flag_framing()
+        model.write_register(coefficient_address(0, 0), coefficient_word(31, 1, 0))
+        model.write_register(ADDR_STATUS, 3, framing_error=True)
+        self.assertEqual(model.read_register(ADDR_STATUS), 1)
+
+    def test_frame_count_wraps(self):
+        model = ThriftBfModel()
+        model.frame_count = 0xFFFFFFFF
+        model.frame([0] * SET_BEATS)
+        self.assertEqual(model.read_register(ADDR_FRAME_COUNT), 0)
+        model.frame([0] * SET_BEATS)
+        self.assertEqual(model.read_register(ADDR_FRAME_COUNT), 1)
+
+    def test_reset_clears_registers(self):
+        model = ThriftBfModel()
+        model.flag_framing()
+        model.write_register(coefficient_address(0, 3), coefficient_word(5, 0, 99))
+        model.frame([0] * SET_BEATS)
+        model.reset()
+        self.assertEqual(model.read_register(ADDR_STATUS), 0)
+        self.assertEqual(model.read_register(ADDR_FRAME_COUNT), 0)
+        self.assertEqual(model.shading[3], 0)
 
 
 if __name__ == "__main__":

@@ -13,6 +13,14 @@ SET_BEATS = 64
 COEF_BASE = 0x40
 COEF_WORDS = FANS * TAPS
 
+ADDR_ID = 0x00
+ADDR_CONFIG = 0x01
+ADDR_STATUS = 0x02
+ADDR_FRAME_COUNT = 0x03
+ID_VALUE = 0x54424601
+STATUS_FRAMING = 0x1
+STATUS_COEF_RANGE = 0x2
+
 BEAM_MAX = (1 << 23) - 1
 BEAM_MIN = -(1 << 23)
 
@@ -46,7 +54,8 @@ class Beam:
 
 
 class ThriftBfModel:
-    def __init__(self):
+    def __init__(self, lanes=8):
+        self.lanes = lanes
         self.reset()
 
     def reset(self):
@@ -55,6 +64,7 @@ class ThriftBfModel:
         self.shading = [0] * COEF_WORDS
         self.history = [[[0] * HISTORY for _ in range(ROWS)] for _ in range(STAVES)]
         self.coef_range = False
+        self.framing = False
         self.frame_count = 0
         self.saturated = False
 
@@ -77,6 +87,34 @@ class ThriftBfModel:
         self.fraction[index] = fraction
         self.shading[index] = shading
         return True
+
+    # Register map, accessed between frames, where BUSY reads 0
+
+    def read_register(self, address):
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_CONFIG:
+            return self.lanes
+        if address == ADDR_STATUS:
+            return (STATUS_FRAMING if self.framing else 0) | (STATUS_COEF_RANGE if self.coef_range else 0)
+        if address == ADDR_FRAME_COUNT:
+            return self.frame_count
+        return 0
+
+    # A framing error in the same cycle as a STATUS write leaves FRAMING set
+    def write_register(self, address, data, framing_error=False):
+        if COEF_BASE <= address < COEF_BASE + COEF_WORDS:
+            self.write_coefficient(address, data)
+        elif address == ADDR_STATUS:
+            if data & STATUS_FRAMING:
+                self.framing = False
+            if data & STATUS_COEF_RANGE:
+                self.coef_range = False
+        if framing_error:
+            self.framing = True
+
+    def flag_framing(self):
+        self.framing = True
 
     # Frame
 
