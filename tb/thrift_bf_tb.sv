@@ -29,6 +29,7 @@ module thrift_bf_tb;
   localparam longint BANK_CLEAR      = 512;
   localparam longint READY_EDGE      = 514;
   localparam longint READY_EDGE_TEST = 512;
+  localparam longint WRITE_DELAY     = 5;
   localparam int  SET_RING       = 64;
   localparam int  MAX_SETS       = 128;
   localparam int  MAX_EPOCHS     = 64;
@@ -136,6 +137,7 @@ module thrift_bf_tb;
   logic [31:0] reg_result        = '0;
   int          ack_rises         = 0;
   bit          ack_before        = 1'b0;
+  bit          ack_stray         = 1'b0;
   logic [63:0] rng [4];
 
   // Loop bounds held in variables keep the simulator from unrolling loops
@@ -535,6 +537,8 @@ module thrift_bf_tb;
     logic [31:0] got;
     if (!beam_tvalid)
       return;
+    if (beams_seen >= sets_total * BEAMS)
+      fail($sformatf("beam_tvalid high with %0d beams out and %0d sets taken", beams_seen, sets_total));
     if (!beam_tready) begin
       stall_cycles++;
       return;
@@ -631,8 +635,9 @@ module thrift_bf_tb;
       !reg_rst_n |-> !reg_ack;
   endproperty
 
+  // A withdrawn request may still be acknowledged (ack_stray)
   property ack_needs_request;
-    @(negedge reg_clk) disable iff (!judge || !reg_rst_n)
+    @(negedge reg_clk) disable iff (!judge || !reg_rst_n || ack_stray)
       $rose(reg_ack) |-> reg_req;
   endproperty
 
@@ -890,6 +895,9 @@ module thrift_bf_tb;
     reg_ack_cycle = cycle;
   endtask
 
+  // Called right after reg_lower. reg_req is sampled low at the next
+  // reg_clk edge, and reg_ack must be low from the fourth edge after that,
+  // which is the sixth falling edge counted here.
   task automatic reg_wait_ack_low();
     int waited;
     waited = 0;
@@ -898,6 +906,8 @@ module thrift_bf_tb;
       if (!reg_ack)
         break;
       waited++;
+      if (waited == 6)
+        fail("reg_ack still high at the fourth reg_clk edge after reg_req was sampled low");
       if (waited > 64) begin
         fail("reg_ack stays high after reg_req fell");
         finish_bench();
@@ -1264,6 +1274,17 @@ module thrift_bf_tb;
     gap_longest = 6;
     send_sets(0, 2);
     wait_cycles(300);
+
+    // reg_rst_n while beams wait on beam_tready low leaves the streams alone
+    ready_mode = 2;
+    wait_cycles(80);
+    if (!beam_tvalid)
+      fail("no beam waiting when reg_rst_n was asserted");
+    reg_reset_pulse(3);
+    wait_cycles(20);
+    ready_mode = 1;
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after reg_rst_n with beams waiting");
+
     send_sets(2, frames - 2);
     wait_beams(frames * BEAMS);
     ready_mode = 0;
@@ -1342,7 +1363,7 @@ module thrift_bf_tb;
     longint      frame_end;
 
     offsets = '{600, 250, 100, 40, 24, 20};
-    frames = 8;
+    frames = 10;
     load_random_coefs(1'b0, 6);
     for (int i = 0; i < frames + 2; i++)
       make_random_set(i);
@@ -1363,8 +1384,42 @@ module thrift_bf_tb;
         fail($sformatf("write during frame %0d acknowledged at cycle %0d, before the frame ended near %0d",
                        frame, reg_ack_cycle, frame_end));
     end
+
+    // A refused write during frame 7. Whether it is refused at once or when
+    // BUSY falls is free, so the interval to frame 8 may hold a write delay.
+    wait_beams(7 * BEAMS);
+    wait_cycles(100);
+    data = coef_word(31, 4, 77);
+    model_coef_write(5, data, 8);
+    reg_write(ADDR_COEF + 8'd5, data);
+    status_expect("COEF_RANGE after a write refused during a frame", -1);
+    status_clear(STATUS_RANGE);
+
+    // Two writes to one word back to back during frame 8. The first
+    // applies at the end of frame 8, the second waits for the end of frame 9.
+    wait_beams(8 * BEAMS);
+    wait_cycles(100);
+    data = random_coef(1'b0, 3);
+    model_coef_write(60, data, 9);
+    reg_write(ADDR_COEF + 8'd60, data);
+    data = random_coef(1'b0, 3);
+    model_coef_write(60, data, 10);
+    reg_write(ADDR_COEF + 8'd60, data);
     wait_staves();
     wait_idle();
+
+    // Each write applied between two frames delays the second by WRITE_DELAY
+    for (int frame = 1; frame < frames; frame++) begin
+      longint interval;
+      longint extra;
+      interval = tlast_cycle[frame] - tlast_cycle[frame - 1];
+      extra = frame >= 2 && frame <= 7 || frame == 9 ? WRITE_DELAY : 0;
+      if (frame == 8 && interval == longint'(frame_length) + WRITE_DELAY)
+        extra = WRITE_DELAY;
+      if (interval != longint'(frame_length) + extra)
+        fail($sformatf("frames %0d and %0d end %0d cycles apart, expected %0d",
+                       frame - 1, frame, interval, longint'(frame_length) + extra));
+    end
 
     // A lone frame: the acknowledge waits for its end, and BUSY is low then
     send_sets(frames, 1);
@@ -1446,10 +1501,11 @@ module thrift_bf_tb;
     reads = 0;
     while (beams_seen < 7 * BEAMS - 64) begin
       next_phase(step);
-      case (reads % 4)
+      case (reads % 5)
         0: reg_expect(ADDR_ID, ID_VALUE, '1, "ID during frames");
         1: reg_expect(ADDR_CONFIG, 32'(lanes), '1, "CONFIG during frames");
         2: status_expect("STATUS during frames", -1);
+        3: reg_expect(ADDR_COEF + 8'(reads % COEFS), 32'h0, '1, "COEF read during frames");
         default: begin
           ended = beams_seen / BEAMS;
           reg_read(ADDR_FRAMES, data);
@@ -2073,7 +2129,8 @@ module thrift_bf_tb;
     wait_cycles(10);
     status_expect("STATUS before rst_n", 0);
 
-    // Reset in mid-frame, with the beam FIFO full and a set half sent
+    // Reset in mid-frame, with the beam FIFO full and a set half sent.
+    // beam_tready stays low through the release and the bank clear.
     for (int i = 0; i < 7; i++)
       make_random_set(i);
     queue_sets(0, 4);
@@ -2081,7 +2138,6 @@ module thrift_bf_tb;
     ready_mode = 2;
     wait_cycles(40);
     rst_n = 1'b0;
-    ready_mode = 0;
     abort_staves();
 
     // Beat 0 is offered from within the reset on, so also in the first clk
@@ -2107,7 +2163,10 @@ module thrift_bf_tb;
     coef_write(20, coef_word(31, 0, 1500), 0);
     coef_write(62, coef_word(0, 8, -700), 0);
     queue_beats(4, 1, 63, 63);
-    send_sets(5, 2);
+    queue_sets(5, 2);
+    wait_cycles(400);
+    ready_mode = 0;
+    wait_staves();
     wait_idle();
     check_frame_count("FRAME_COUNT after the frames that follow rst_n");
 
@@ -2174,6 +2233,62 @@ module thrift_bf_tb;
     reg_wait_ack_low();
     model_coef_write(40, word, 0);
     send_sets(11, 1);
+    wait_idle();
+
+    // A read in progress when rst_n is asserted returns each register as
+    // it was before the reset or cleared, never in part. The read applies
+    // about four clk edges after its capture.
+    for (int trial = 0; trial < 3; trial++) begin
+      real         offsets [3];
+      logic [7:0]  address;
+      logic [31:0] previous;
+      offsets = '{2.5, 0.5, 3.5};
+      address = trial == 0 ? ADDR_FRAMES : ADDR_STATUS;
+      if (trial == 0) begin
+        previous = 32'(sets_total);
+      end else begin
+        coef_write(9, coef_word(31, 5, 9), 0);
+        send_set(20, 5, 6);
+        stave_quiet();
+        wait_cycles(10);
+        previous = STATUS_FRAMING | STATUS_RANGE;
+      end
+      reg_raise(1'b0, address, '0);
+      @(posedge reg_clk);
+      #(offsets[trial] * period_ns);
+      rst_n = 1'b0;
+      wait_cycles(10);
+      release_rst_n();
+      reg_wait_ack(seen);
+      note($sformatf("read of %h with rst_n %0.1f clk cycles after its capture returns %h, %h before the reset",
+                     address, offsets[trial], reg_rdata, previous));
+      if (reg_rdata !== previous && reg_rdata !== 32'h0)
+        fail($sformatf("read of %h across rst_n returns %h, neither %h nor zero", address, reg_rdata, previous));
+      reg_lower();
+      reg_wait_ack_low();
+      wait_bank_clear();
+    end
+
+    // Both resets while a COEF write waits for BUSY low: reg_rst_n
+    // abandons the write and rst_n clears every coefficient.
+    make_random_set(14);
+    make_random_set(15);
+    send_sets(14, 1);
+    wait_beams(sets_total * BEAMS - 100);
+    reg_raise(1'b1, ADDR_COEF + 8'd41, coef_word(0, 9, 1999));
+    wait_cycles(60);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_drop();
+    reg_reading = 1'b0;
+    wait_cycles(15);
+    release_rst_n();
+    reg_edge();
+    reg_rst_n = 1'b1;
+    wait_bank_clear();
+    coef_write(0, coef_word(0, 0, 1500), 0);
+    coef_write(9, coef_word(0, 0, -900), 0);
+    send_sets(15, 1);
     wait_idle();
 
     // rst_n around the load edge of a waiting write
@@ -2333,7 +2448,9 @@ module thrift_bf_tb;
 
   task automatic test_registers();
     logic [31:0] data;
+    logic [31:0] word;
     logic [7:0]  addr;
+    bit          seen;
 
     // Values after reset
     status_expect("STATUS after reset", 0);
@@ -2400,6 +2517,106 @@ module thrift_bf_tb;
     status_clear(STATUS_FRAMING | STATUS_RANGE);
     status_expect("both cleared", 0);
 
+    // An address, write flag and data changed while reg_req is high are
+    // ignored, and the access captured with the request applies.
+    coef_write(9, coef_word(31, 2, 9), sets_total);
+    send_set(0, 20, 21);
+    stave_quiet();
+    wait_cycles(10);
+    reg_raise(1'b0, ADDR_ID, '0);
+    reg_edge();
+    reg_we = 1'b1;
+    reg_addr = ADDR_STATUS;
+    reg_wdata = STATUS_FRAMING | STATUS_RANGE;
+    reg_wait_ack(seen);
+    if (reg_rdata !== ID_VALUE)
+      fail($sformatf("read of ID with a STATUS write driven after its capture returned %h", reg_rdata));
+    reg_lower();
+    reg_wait_ack_low();
+    status_expect("sticky bits after a STATUS write driven in mid-request", 0);
+
+    // reg_req raised again gap edges after it was sampled low, while
+    // reg_ack is still high. The new request is served whole, and reg_ack
+    // falls for at least one cycle before its own acknowledge.
+    for (int gap = 1; gap <= 3; gap++) begin
+      bit early;
+      bit fell;
+      int waited;
+      reg_raise(1'b0, ADDR_ID, '0);
+      reg_wait_ack(seen);
+      reg_lower();
+      repeat (gap - 1)
+        reg_edge();
+      word = coef_word(0, 6, 1234);
+      if (gap == 2)
+        reg_raise(1'b1, ADDR_COEF + 8'd30, word);
+      else
+        reg_raise(1'b0, ADDR_CONFIG, '0);
+      early = reg_ack;
+      fell = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        if (!reg_ack)
+          fell = 1'b1;
+        waited++;
+      end while (!(fell && reg_ack) && waited < reg_timeout);
+      note($sformatf("request raised %0d reg_clk edges after reg_req was sampled low: reg_ack %s then, new acknowledge after %0d cycles",
+                     gap, early ? "still high" : "low", waited));
+      if (gap < 3 && !early)
+        fail("reg_ack already low when the request was raised again");
+      if (waited >= reg_timeout)
+        fail($sformatf("request raised %0d edges after reg_req fell: no new acknowledge", gap));
+      if (gap == 2)
+        model_coef_write(30, word, sets_total);
+      else if (reg_rdata !== 32'(lanes))
+        fail($sformatf("CONFIG raised %0d edges after reg_req fell reads %h", gap, reg_rdata));
+      reg_lower();
+      reg_wait_ack_low();
+    end
+
+    // A request lowered before reg_ack rose, held edges after its capture,
+    // is applied whole or abandoned. An applied one may still raise reg_ack
+    // up to the third reg_clk edge after reg_req is sampled low.
+    ack_stray = 1'b1;
+    for (int held = 1; held <= 4; held++) begin
+      int last_high;
+      reg_raise(1'b0, ADDR_ID, '0);
+      repeat (held)
+        reg_edge();
+      reg_drop();
+      last_high = -1;
+      for (int edge_number = 0; edge_number < 8; edge_number++) begin
+        @(posedge reg_clk);
+        @(negedge reg_clk);
+        if (reg_ack) begin
+          last_high = edge_number;
+          if (reg_rdata !== ID_VALUE)
+            fail($sformatf("withdrawn read of ID acknowledged with %h", reg_rdata));
+        end
+      end
+      if (last_high < 0)
+        note($sformatf("read withdrawn %0d edges after its capture: no acknowledge", held));
+      else
+        note($sformatf("read withdrawn %0d edges after its capture: reg_ack high up to edge %0d after reg_req was sampled low",
+                       held, last_high));
+      if (last_high > 3)
+        fail($sformatf("read withdrawn %0d edges after its capture: reg_ack high at edge %0d after reg_req was sampled low",
+                       held, last_high));
+    end
+    reg_reading = 1'b0;
+
+    // A COEF write withdrawn one edge after its capture, with no frame
+    // running. The next frame shows whether it was applied.
+    word = coef_word(0, 0, 1500);
+    reg_raise(1'b1, ADDR_COEF + 8'd22, word);
+    reg_edge();
+    reg_drop();
+    model_coef_either(22, word, sets_total);
+    repeat (8)
+      @(posedge reg_clk);
+    ack_stray = 1'b0;
+
     // BUSY during a frame, and FRAME_COUNT after each frame
     for (int i = 1; i < 4; i++)
       make_random_set(i);
@@ -2407,6 +2624,25 @@ module thrift_bf_tb;
       send_sets(i, 1);
       wait_beams((i - 1) * BEAMS + 8);
       status_expect("BUSY during a frame", 1);
+
+      // A STATUS clear applies at once while a frame runs
+      if (i == 1) begin
+        status_clear(STATUS_FRAMING | STATUS_RANGE);
+        status_expect("sticky bits cleared while a frame runs", 1);
+      end
+
+      // A COEF write withdrawn while it waits for BUSY low is abandoned
+      if (i == 2) begin
+        reg_raise(1'b1, ADDR_COEF + 8'd23, coef_word(0, 0, -1700));
+        repeat (5)
+          reg_edge();
+        reg_drop();
+        repeat (8) begin
+          @(negedge reg_clk);
+          if (reg_ack)
+            fail("COEF write withdrawn during a frame acknowledged");
+        end
+      end
       wait_idle();
       status_expect("BUSY after the frame", 0);
       check_frame_count("FRAME_COUNT after a frame");
