@@ -2064,10 +2064,15 @@ module thrift_bf_tb;
     int    steady;
     int    first;
     real   release_time;
+    string mode;
     string label;
 
+    if (test_mode)
+      mode = "test mode";
+    else
+      mode = "functional mode";
     label = $sformatf("first read after reg_rst_n, %s, captured %0.2f ns after clk at edge %0d",
-                      test_mode ? "test mode" : "functional mode", phase, take_edge);
+                      mode, phase, take_edge);
 
     // Steady state at the phase of the capture
     reg_phase_target = phase;
