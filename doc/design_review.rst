@@ -222,3 +222,175 @@ test that runs on every landing.
      - Passed in run so-5. The complete set after the early stave_tlast
        formed a frame and its frames were bit-exact. The model's five
        framing tests pass.
+
+4 Interface reading
+===================
+
+The Thrift-BF Interface was read on its own, as a verifier with no other
+document would read it, for every place where two requests can meet on one
+address or resource. The cases below had no stated outcome, or one that the
+design does not meet. Each fix is in the interface (and the specification where
+named), and each case is checked by the run named. The results are from the
+function sign-off (lock, design, bench, coverage and mutants) on the RTL of
+commit 9bd53ec and the commit that added this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - I1
+     - rst_n and reg_rst_n asserted together while a COEF write waits for
+       BUSY. The interface gave each reset alone: rst_n alone keeps the write
+       and applies it after the bank clear, reg_rst_n alone abandons it.
+     - Medium
+     - Both effects apply, the access is abandoned and every coefficient is
+       cleared. A request raised after both releases, in either order, is
+       served after the bank clear (Interface, sections 5 and 6;
+       Specification, section 6.2).
+     - ``test=rst_reset``: both resets with a write to 0x69 waiting, then
+       two words written and one frame
+     - Passed. No acknowledge, and the frame was bit-exact with only the two
+       words written after the reset.
+   * - I2
+     - A read in progress when rst_n is asserted. Only a COEF write applied
+       before rst_n had an outcome.
+     - Low
+     - The order is free. FRAMING, COEF_RANGE and FRAME_COUNT read all as
+       before the reset or all cleared, and BUSY as before or after. A read
+       applied before rst_n is still acknowledged (Interface, section 5).
+     - ``test=rst_reset``: FRAME_COUNT and STATUS reads with rst_n 0.5, 2.5
+       and 3.5 clk cycles after the capture
+     - Passed. The values before the reset at 2.5 and 3.5 cycles, zero at
+       0.5 cycles.
+   * - I3
+     - STATUS.BUSY is the sequencer's state, which rst_n clears at once. The
+       specification had every STATUS bit cleared on a clk edge through the
+       synchronizer, by its rule that a register read across the reset
+       domains changes only on clk edges.
+     - Low
+     - None in the RTL. BUSY is one bit and can only read as before or after
+       the reset, and the read data bit has the acknowledge's crossing into
+       reg_clk to settle. The specification (section 6.3) now gives BUSY its
+       own row.
+     - Not covered. ``make reset-edge`` (P4) watches FRAMING, COEF_RANGE and
+       FRAME_COUNT only, and would fail on BUSY.
+     - Open. The design owners are to accept the exception or clear BUSY on
+       a clk edge.
+   * - I4
+     - rst_n clears beam_tvalid at once, which the interface's hold rule for
+       beam_tvalid did not allow.
+     - Low
+     - rst_n is named as the only exception (Interface, section 3).
+     - The bench's assertion that beam_tvalid is low during rst_n, in
+       ``test=rst_reset`` and ``test=tlast_reset``
+     - Passed.
+   * - I5
+     - beam_tready held low across a reset of either domain, and at the
+       release of rst_n.
+     - Low
+     - beam_tvalid is low during rst_n whatever beam_tready does, beam_tready
+       may stay low across the release, and reg_rst_n does not affect the
+       beams (Interface, sections 5 and 6).
+     - ``test=rst_reset``: beam_tready low from before rst_n through the bank
+       clear and 400 cycles of the first frame. ``test=backpressure``:
+       reg_rst_n with beams waiting. Every run: no beam_tvalid without a beam
+       due
+     - Passed. Every beam bit-exact, none lost.
+   * - I6
+     - A COEF write applied between two frames. The interface gave the
+       beam_tlast interval as exactly 1,048 cycles for sets back to back, but
+       the write delays the next frame, and "at most one register access in
+       each gap" did not hold for reads or for idle gaps.
+     - Medium
+     - The write adds 5 clk cycles (first write cycle at edge F + 5 instead
+       of F), and with sets back to back at most one COEF write applies
+       between two frames (Interface, sections 3 and 5; Specification,
+       sections 4, 5.1 and 5.4).
+     - ``test=coef_timing``: intervals after seven applied writes held to
+       1,053 cycles and the first to 1,048, a refused write during a frame
+       (either interval), two writes to one word back to back
+     - Passed. A 4-cycle delay in the bench failed every write interval.
+   * - I7
+     - The master changes reg_addr, reg_we or reg_wdata while reg_req is
+       high.
+     - Low
+     - Ignored, the access captured with reg_req applies (Interface,
+       section 5).
+     - ``test=registers``: a STATUS clear driven after an ID read was
+       captured. ``test=rst_reset``: the address moved after the capture edge
+     - Passed. On an RTL copy with its hold gate always open, the read
+       returned 3 instead of the ID and both sticky bits were cleared.
+   * - I8
+     - The master lowers reg_req before reg_ack. An applied access can still
+       raise reg_ack after reg_req fell, so a master that raises its next
+       request at once can take that as the next acknowledge.
+     - Medium
+     - Applied whole or abandoned. reg_ack may rise up to the third reg_clk
+       edge after reg_req is sampled low, and the master must keep reg_req low
+       until the fourth (Interface, section 5).
+     - ``test=registers``: reads withdrawn 1 to 4 edges after capture, COEF
+       writes withdrawn with no frame and during a frame
+     - Passed. No acknowledge at 1 edge, reg_ack up to edge 2, 2 and 3 at 2
+       to 4 edges. The idle write was applied whole, the waiting one
+       abandoned.
+   * - I9
+     - The master raises reg_req again before reg_ack fell. reg_ack of the
+       previous read stays high for the first cycles of the new request,
+       with the previous reg_rdata.
+     - Medium
+     - The new request is served whole. reg_ack and reg_rdata may belong to
+       the previous access until reg_ack falls, for at least one cycle, before
+       the new acknowledge (Interface, section 5).
+     - ``test=registers``: requests raised 1, 2 and 3 edges after reg_req
+       was sampled low (two reads of CONFIG, one COEF write)
+     - Passed. reg_ack was still high at each raise and fell before the new
+       acknowledge.
+   * - I10
+     - The time for reg_ack to fall after reg_req was given as not fixed, so
+       I8 had no bound.
+     - Low
+     - reg_ack is low from the fourth reg_clk edge after the edge at which
+       reg_req is sampled low (Interface, section 4.1).
+     - Every handshake of every run
+     - Passed. The bound fails every run when cut by one edge, and on an RTL
+       copy whose reg_ack falls a cycle later.
+   * - I11
+     - Whether reg_rst_n changes STATUS or FRAME_COUNT was not stated.
+     - Low
+     - The registers of the map keep their values (Interface, sections 5 and
+       6; Specification, section 6.2).
+     - ``test=reg_reset``: STATUS and FRAME_COUNT read after reg_rst_n
+     - Passed.
+   * - I12
+     - The interface's reset table had the first request after reg_rst_n
+       served normally, while its request table gave edge 4 (edge 2 in test
+       mode).
+     - Low
+     - The reset table gives the edges too (Interface, section 6).
+     - ``test=rst_reset``: a read held through the release in both modes,
+       with the address moved at the edges around edge 4 (edge 2)
+     - Passed. The RTL of 9c3ef49 failed every trial as one edge early, a
+       copy capturing one edge late as late.
+
+The other meeting points had an outcome that a verifier can check, and the
+runs named hold them: a COEF write during a frame (``test=coef_timing``), a
+refused COEF write, also during a frame (``test=coef_timing``,
+``test=limits``), two writes to one address (``test=coef_timing``), a read of a
+COEF word, also during frames (``test=reg_phase``, ``test=registers``), a
+request during rst_n or the bank clear and a waiting COEF write at rst_n
+(``test=rst_reset``), stave beats offered during rst_n and the bank clear
+(``test=rst_reset``), reg_rst_n during a request and at its release
+(``test=reg_reset``, ``test=reg_reset_edge``), the STATUS clear during a frame
+and of both bits (``test=registers``), and FRAME_COUNT and STATUS reads as they
+change (``test=reg_phase``). All passed.
+
+Two outcomes are stated but cannot be reached at the ports. A sticky bit set
+in the cycle in which its clear applies ends set, but the bench cannot place
+the clear on a given clk cycle. FRAME_COUNT wraps after 2^32 frames, which no
+simulation reaches. Both are checked in the model's tests only.
