@@ -112,3 +112,27 @@ proc scan_twin {master_name} {
 set ::scan_chain_count     4
 set ::scan_lockup_master   sg13g2_dllrq_1
 set ::scan_tie_high_master sg13g2_tiehi
+
+# A chain changes clock once, through a lockup latch, and a chain port may sit
+# on another clock than its first flop. The layout times these hops with the
+# functional clocks, which are asynchronous, so each is held to one period of
+# its capture clock like the other crossings. Their hold check stays: in scan
+# shift both clock ports carry one tester clock in phase, and the check
+# between the functional clocks' in-phase edges is that same check, which the
+# hold repairs then mend.
+proc scan_hop_bounds {} {
+  set scan_data [get_pins -quiet */SCD]
+  if {[llength $scan_data] == 0} {
+    return
+  }
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {$launch eq $capture} {
+        continue
+      }
+      set period [get_property $capture period]
+      set_max_delay $period -ignore_clock_latency \
+        -from $launch -through $scan_data -to $capture
+    }
+  }
+}

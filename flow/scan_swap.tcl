@@ -60,23 +60,4 @@ if {$swapped > 0} {
 # Scan hops between clocks
 # ------------------------------------------------------------------------------
 
-# A chain changes clock once, through a lockup latch, and a chain port may sit
-# on another clock than its first flop. The layout times these hops with the
-# functional clocks, which are asynchronous, so each is held to one period of
-# its capture clock like the other crossings. Their hold check stays: in scan
-# shift both clock ports carry one tester clock in phase, and the check
-# between the functional clocks' in-phase edges is that same check, which the
-# hold repair after the clock tree then mends.
-set scan_data [get_pins -quiet */SCD]
-if {[llength $scan_data] > 0} {
-  foreach launch [all_clocks] {
-    foreach capture [all_clocks] {
-      if {$launch eq $capture} {
-        continue
-      }
-      set period [get_property $capture period]
-      set_max_delay $period -ignore_clock_latency \
-        -from $launch -through $scan_data -to $capture
-    }
-  }
-}
+scan_hop_bounds
