@@ -24,7 +24,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
   -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-def check-floorplan flow-inputs cts route final final-def views
+.PHONY: floorplan place place-def check-floorplan flow-inputs cts route eco final final-def views
 
 # The SDC sources its neighbours from its own folder, so the flow's copy only
 # sources it. A new netlist or SDC replaces the copies and drops the database
@@ -91,8 +91,48 @@ route: cts
 	$(call drop_stale,5_1_grt.odb,$(FLOW_ROOT)/flow/antennas.tcl)
 	$(FLOW_MAKE) route
 
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# The ECO reads the routed and filled database of the route stage
+# (5_3_fillcell.odb), repairs timing on extracted parasitics in a functional
+# and a shift pass, routes the changes and writes 5_4_eco.odb, which then
+# stands in for 5_route.odb, the input of the finishing stages. It runs again
+# when its input database or one of its scripts or constraints changes
+# content. laypnr's run target ends in tee, so the logs are read for the
+# verdict.
+FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ROOT)/flow/eco.tcl \
+  $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_SDC) \
+  $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+FLOW_ECO_LOGS   = $(FLOW_WORK)/logs/ihp-sg13g2/thrift_bf/base
+
+eco: route
+	@sha1sum $(FLOW_ECO_INPUTS) | sed 's|$(FLOW_ROOT)/||' > $(FLOW_RESULTS)/5_4_eco.inputs.new
+	@if [ -e $(FLOW_RESULTS)/5_4_eco.odb ] && \
+	    cmp -s $(FLOW_RESULTS)/5_4_eco.inputs.new $(FLOW_RESULTS)/5_4_eco.inputs; then \
+	  echo "eco: inputs unchanged, 5_4_eco.odb kept"; \
+	else \
+	  rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_4_eco.inputs; \
+	  for mode in func shift; do \
+	    log=$(FLOW_ECO_LOGS)/5_4_eco_$$mode.log; \
+	    ECO_MODE=$$mode $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_$$mode > /dev/null; \
+	    if grep -q '^ECO: wrote' $$log && ! grep -q -E '^\[ERROR|^Error' $$log; then \
+	      grep '^ECO' $$log | grep -v '^ECO:   .* (sg13g2_'; \
+	    else \
+	      grep -E '^\[ERROR|^Error|^ECO' $$log; rm -f $(FLOW_RESULTS)/5_4_eco*.odb; \
+	      echo "eco: FAIL in the $$mode pass"; exit 1; \
+	    fi; \
+	  done; \
+	  mv $(FLOW_RESULTS)/5_4_eco.inputs.new $(FLOW_RESULTS)/5_4_eco.inputs; \
+	fi
+	@cmp -s $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb || \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	@rm -f $(FLOW_RESULTS)/5_4_eco.inputs.new
+
 # The GDS is merged by KLayout, which then puts every pin on drawn metal
-final: route
+final: eco
 	$(FLOW_MAKE) finish
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/final.v
 	klayout -b -r $(FLOW_ROOT)/flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_final.gds \
