@@ -109,6 +109,62 @@ check-clock-tree-%:
 	$(CHECK_OPENROAD) scripts/report_clock_tree.tcl > $(CHECK_WORK)/clock_tree_$*.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/clock_tree_$*.log); exit $$status
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_CHECK_WORK := $(CHECK_WORK)/views
+VIEWS_CHECK_ENV   = CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(abspath $(VIEWS_CHECK_WORK)) \
+                    CHECK_LEFS="$(FLOW_LEFS)"
+VIEWS_SESSIONS   := netlist abstract flat-slow model-slow flat-fast model-fast
+
+# A session passes only with its exit status 0 and its own verdict line.
+# Arguments: log
+VIEWS_VERDICT = status=$$?; grep -q '^check_views_[a-z]*: PASS' $(1) || status=1; \
+  $(call CHECK_SHOW,$(1)); exit $$status
+
+.PHONY: check-views check-views-netlist check-views-abstract
+
+# The netlist's port list is the reference of the LEF and Liberty sessions,
+# and each corner's flat arcs that of its Liberty, so the sessions run in
+# this order.
+check-views:
+	@rm -rf $(VIEWS_CHECK_WORK) && mkdir -p $(VIEWS_CHECK_WORK)
+	@failed=0; \
+	for session in $(VIEWS_SESSIONS); do \
+	  echo "--- $$session"; \
+	  $(MAKE) --no-print-directory check-views-$$session || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then \
+	  echo "check-views: FAIL, $$failed of $(words $(VIEWS_SESSIONS)) sessions failed"; exit 1; \
+	fi; \
+	echo "check-views: PASS, $(words $(VIEWS_SESSIONS)) sessions"
+
+check-views-netlist:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	@$(VIEWS_CHECK_ENV) CHECK_LIBS="$(CHECK_LIBS_slow)" \
+	$(CHECK_OPENROAD) scripts/check_views_netlist.tcl > $(VIEWS_CHECK_WORK)/netlist.log 2>&1; \
+	$(call VIEWS_VERDICT,$(VIEWS_CHECK_WORK)/netlist.log)
+
+check-views-abstract:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	@$(VIEWS_CHECK_ENV) CHECK_DEF=$(CHECK_LAYOUT) \
+	$(CHECK_OPENROAD) scripts/check_views_abstract.tcl > $(VIEWS_CHECK_WORK)/abstract.log 2>&1; \
+	$(call VIEWS_VERDICT,$(VIEWS_CHECK_WORK)/abstract.log)
+
+# One corner is loaded in each session, the flat design before the model.
+check-views-flat-%:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	@$(VIEWS_CHECK_ENV) CHECK_SIDE=flat CHECK_CORNER=$* CHECK_LIBS="$(CHECK_LIBS_$*)" CHECK_DEF=$(CHECK_LAYOUT) \
+	$(CHECK_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_WORK)/flat_$*.log 2>&1; \
+	$(call VIEWS_VERDICT,$(VIEWS_CHECK_WORK)/flat_$*.log)
+
+check-views-model-%:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	@$(VIEWS_CHECK_ENV) CHECK_SIDE=model CHECK_CORNER=$* CHECK_LIBS="$(CHECK_LIBS_$*)" \
+	$(CHECK_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_WORK)/model_$*.log 2>&1; \
+	$(call VIEWS_VERDICT,$(VIEWS_CHECK_WORK)/model_$*.log)
+
 # The README's picture, from the routed layout
 picture:
 	@mkdir -p build/picture
