@@ -183,7 +183,7 @@ early: place-def
 
 # The whole sign-off on a fresh routed design, then the project's own checks
 SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
-                 reset-edge layout-checks views
+                 reset-edge layout-checks views check-views
 
 signoff: synth place-def final-def
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
