@@ -81,9 +81,9 @@ CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -
 UTILIZATION_LIMIT ?= 60
 CONGESTION_LIMIT  ?= 90
 
-.PHONY: layout-checks check-congestion check-utilization check-clock-tree picture
+.PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture
 
-layout-checks: check-congestion check-utilization check-clock-tree
+layout-checks: check-congestion check-utilization check-clock-tree exceptions-report
 
 check-congestion:
 	@mkdir -p $(CHECK_WORK)
@@ -108,6 +108,17 @@ check-clock-tree-%:
 	CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl \
 	$(CHECK_OPENROAD) scripts/report_clock_tree.tcl > $(CHECK_WORK)/clock_tree_$*.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/clock_tree_$*.log); exit $$status
+
+# Endpoints under each timing exception of a mode, one mode in each session
+exceptions-report: exceptions-report-func exceptions-report-shift
+
+exceptions-report-%:
+	@mkdir -p $(CHECK_WORK)
+	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_MODE=$* \
+	CHECK_SDC=constraints/thrift_bf_$*.sdc \
+	$(CHECK_OPENROAD) scripts/report_exceptions.tcl > $(CHECK_WORK)/exceptions_$*.log 2>&1; \
+	status=$$?; sed -n '/^exception /,$$p' $(CHECK_WORK)/exceptions_$*.log | grep -v '^\[' | cut -c1-160; \
+	grep -q '^report_exceptions: PASS' $(CHECK_WORK)/exceptions_$*.log || status=1; exit $$status
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -90,12 +90,6 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through the two reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "in test mode the reset pins drive the flip-flops directly, as the tester controls them"
-
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
