@@ -81,7 +81,8 @@ CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -
 UTILIZATION_LIMIT ?= 60
 CONGESTION_LIMIT  ?= 90
 
-.PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture
+.PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture \
+        check-hold-gate check-hold-gate-final
 
 layout-checks: check-congestion check-utilization check-clock-tree exceptions-report
 
@@ -108,6 +109,18 @@ check-clock-tree-%:
 	CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl \
 	$(CHECK_OPENROAD) scripts/report_clock_tree.tcl > $(CHECK_WORK)/clock_tree_$*.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/clock_tree_$*.log); exit $$status
+
+# The register port's hold gate enable, from one flop that reg_rst_n clears
+HOLD_GATE_NETLIST ?= build/synth/thrift_bf.v
+
+check-hold-gate:
+	@mkdir -p $(CHECK_WORK)
+	@CHECK_NETLIST=$(HOLD_GATE_NETLIST) CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_LEFS="$(FLOW_LEFS)" \
+	$(CHECK_OPENROAD) scripts/check_hold_gate.tcl > $(CHECK_WORK)/hold_gate.log 2>&1; \
+	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/hold_gate.log); exit $$status
+
+check-hold-gate-final:
+	@$(MAKE) --no-print-directory check-hold-gate HOLD_GATE_NETLIST=$(FLOW_FINAL)/final.v
 
 # Endpoints under each timing exception of a mode, one mode in each session
 exceptions-report: exceptions-report-func exceptions-report-shift
@@ -194,7 +207,7 @@ early: place-def
 
 # The whole sign-off on a fresh routed design, then the project's own checks
 SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
-                 reset-edge layout-checks views check-views
+                 reset-edge check-hold-gate-final layout-checks views check-views
 
 signoff: synth place-def final-def
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -211,7 +224,7 @@ scan-shift-final:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := model-test vectors-check function-check synth xcheck-rtl xcheck reset-edge place-def \
+CI_STEPS := model-test vectors-check function-check synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
             check-floorplan equivalence-placed scan-shift early
 
 ci:
