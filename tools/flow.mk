@@ -26,6 +26,33 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: floorplan place place-def check-floorplan flow-inputs cts route eco final final-def views
 
+# The flow's own rules rebuild a stage when its input database changes. A
+# stage also runs again when one of its hooks changes content: the hooks'
+# checksums are kept beside the stage's first database once it is built, and
+# a database without them is built again. Dates are not used, because a
+# checkout is laid anew while a build folder may be kept.
+# Arguments: database, hooks relative to the repository
+define drop_stale
+	@mkdir -p $(FLOW_RESULTS)
+	@cd $(FLOW_ROOT) && sha1sum $(2) > $(FLOW_RESULTS)/$(1).hooks.new
+	@if [ -e $(FLOW_RESULTS)/$(1) ] && \
+	    ! cmp -s $(FLOW_RESULTS)/$(1).hooks.new $(FLOW_RESULTS)/$(1).hooks; then \
+	  echo "the hooks of $(1) changed, so it is built again"; \
+	  rm -f $(FLOW_RESULTS)/$(1); \
+	fi
+endef
+
+# Arguments: database
+define keep_hooks
+	@mv $(FLOW_RESULTS)/$(1).hooks.new $(FLOW_RESULTS)/$(1).hooks
+endef
+
+FLOW_FLOORPLAN_HOOKS = flow/config.mk flow/common.tcl flow/floorplan.tcl flow/notch.tcl \
+  flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
+  flow/fastroute.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+FLOW_CTS_HOOKS       = flow/cts_repair.tcl
+FLOW_ROUTE_HOOKS     = flow/antennas.tcl
+
 # The SDC sources its neighbours from its own folder, so the flow's copy only
 # sources it. A new netlist or SDC replaces the copies and drops the database
 # built from them, so every stage runs again.
@@ -39,11 +66,17 @@ flow-inputs:
 	    rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc; }
 	rm -f $(FLOW_RESULTS)/sdc.new
 
+# The floorplan, placement and their hooks are redone together, since the
+# whole placement takes a few minutes.
 floorplan: flow-inputs
+	$(call drop_stale,2_1_floorplan.odb,$(FLOW_FLOORPLAN_HOOKS))
 	$(FLOW_MAKE) floorplan
+	$(call keep_hooks,2_1_floorplan.odb)
 
 place: flow-inputs
+	$(call drop_stale,2_1_floorplan.odb,$(FLOW_FLOORPLAN_HOOKS))
 	$(FLOW_MAKE) place
+	$(call keep_hooks,2_1_floorplan.odb)
 
 # The database is laypnr's own format, so laypnr writes the DEF.
 place-def: place
@@ -69,27 +102,18 @@ check-floorplan:
 # Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
 
-# The flow's own rules rebuild a stage when its input database changes. A
-# stage also runs again when one of its hooks is newer than its database.
-# Arguments: database, hooks
-define drop_stale
-	@for hook in $(2); do \
-	  if [ -e $(FLOW_RESULTS)/$(1) ] && [ $$hook -nt $(FLOW_RESULTS)/$(1) ]; then \
-	    echo "$$hook is newer than $(1), which is built again"; \
-	    rm -f $(FLOW_RESULTS)/$(1); \
-	  fi; \
-	done
-endef
 
 FLOW_FINAL := $(FLOW_WORK)/results
 
 cts: place
-	$(call drop_stale,4_1_cts.odb,$(FLOW_ROOT)/flow/cts_repair.tcl)
+	$(call drop_stale,4_1_cts.odb,$(FLOW_CTS_HOOKS))
 	$(FLOW_MAKE) cts
+	$(call keep_hooks,4_1_cts.odb)
 
 route: cts
-	$(call drop_stale,5_1_grt.odb,$(FLOW_ROOT)/flow/antennas.tcl)
+	$(call drop_stale,5_1_grt.odb,$(FLOW_ROUTE_HOOKS))
 	$(FLOW_MAKE) route
+	$(call keep_hooks,5_1_grt.odb)
 
 # ------------------------------------------------------------------------------
 # ECO on the routed database
