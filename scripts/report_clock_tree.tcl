@@ -98,14 +98,40 @@ if {$routed > 0} {
     report FAIL parasitics "$routed routed nets, but CHECK_RCX_RULES names no readable file"
     finish
   }
+  # The extraction reaches the timer only through a SPEF file. Its
+  # capacitance is scaled as the sign-off scales it for the slow (max RC) and
+  # fast (min RC) corners.
+  set scale [expr {$corner eq "slow" ? 1.12 : ($corner eq "fast" ? 0.88 : 1.0)}]
+  set spef [file join [pwd] clock_tree_$corner.spef]
+  if {[info exists ::env(TMPDIR)] && [file isdirectory $::env(TMPDIR)]} {
+    set spef [file join $::env(TMPDIR) clock_tree_$corner.spef]
+  }
   if {[catch {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
+    write_spef $spef.nominal
+    set input [open $spef.nominal]
+    set output [open $spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set scaled 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    file delete $spef.nominal
+    if {!$scaled} {
+      error "no *C_UNIT line in the extracted SPEF"
+    }
+    read_spef $spef
   } message]} {
     report FAIL parasitics "extraction stopped: $message"
     finish
   }
-  report PASS parasitics "extracted from $routed routed nets with [file tail $rules]"
+  report PASS parasitics "extracted from $routed routed nets with [file tail $rules], capacitance x $scale, read back from SPEF"
 } else {
   set layer_values [setting CHECK_RC_TCL]
   if {$layer_values eq ""} {
