@@ -78,7 +78,7 @@ CHECK_OPENROAD  := openroad -no_init -exit -threads 4
 CHECK_LIBS_slow := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM)_slow_1p08V_125C.lib
 CHECK_LIBS_fast := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
 CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -n 20 $(1)
-UTILIZATION_LIMIT ?= 60
+UTILIZATION_LIMIT ?= 48
 CONGESTION_LIMIT  ?= 90
 
 .PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture \

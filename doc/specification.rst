@@ -539,6 +539,14 @@ figures are given below.
    * - Banks on the top and bottom edges
      - 4 and 4 (0.6 W = 1,153.9 um)
 
+The layout check holds the routed design to at most 48% utilization of the
+free area. That is the frozen 46% plus two points for growth after the
+freeze: the post-route ECO added about 0.7 points with about 1,050 hold cells,
+and two points (about 27,700 um^2) leave room for several such rounds. A
+layout above 48% means that the netlist or the repairs have grown past what
+the frozen outline was sized for, and the cause must be found before the
+layout is accepted.
+
 8.2 SRAM placement
 ------------------
 
@@ -623,6 +631,21 @@ The hold time of the SRAM address pins depends on the slews and reaches
 1.38 ns at the slow corner and 0.64 ns at the fast corner over the Liberty
 tables. Hop 1 must cover it with its own delay or with hold repair. The reg_clk tree serves only the reg_clk registers of the
 register port, which lie bottom left.
+
+The tree builder is given a skew target of 0.15 ns. The design needs no
+tighter bound than the conditions below, so a measured skew above that target
+is accepted while all of them hold:
+
+* every bank output register is clocked no earlier than its SRAM, so that the
+  skew adds to the binding read path's time instead of taking from it,
+* the registers on port paths stay within the sign-off's port skew bound (2%
+  of the period or 300 ps of the mean arrival),
+* hold is met at both corners with the hold repairs' 0.1 ns margin, and
+* setup keeps at least 1 ns at the slow corner.
+
+The spread of clk arrivals over its flip-flops is larger at the slow corner
+(about 0.19 ns, without OCV) than at the fast corner (about 0.09 ns), where
+hold binds. The measured figures are in the run records.
 
 9 Timing budget
 ===============
@@ -720,8 +743,103 @@ The internal paths of the compute clock are estimated below against the
 
 The SRAM clock to A_DOUT delay ranges from 6.14 to 6.56 ns over the slow
 Liberty table. Every flip-flop is a scan flip-flop after insertion, which adds
-about 0.18 ns to each path at the slow corner. Every timing exception has a
-written reason in the constraints.
+about 0.18 ns to each path at the slow corner.
+
+9.1 Timing exceptions
+---------------------
+
+Every timing exception has a written reason in the constraints. The
+exceptions of each sign-off mode are listed below with the endpoints that
+each covers, as ``make exceptions-report`` counts them on the routed layout.
+Each bound of one clk period (8.51 ns, taken without clock latency) is paired
+with a hold false path over the same objects, which covers the same
+endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 27 34 8 22
+
+   * - Mode
+     - Exception
+     - From and to
+     - Endpoints
+     - Reason
+   * - func
+     - Bound 8.51 ns, no hold
+     - request_q to the request synchronizer's first stage
+     - 1
+     - Level crossing into clk
+   * - func
+     - Bound 8.51 ns, no hold
+     - address, data and reg_we registers to the access copy
+     - 30
+     - Held stable while the copy can load (section 6.3)
+   * - func
+     - Bound 8.51 ns, no hold
+     - ack_level_q to the acknowledge synchronizer's first stage
+     - 1
+     - Level crossing into reg_clk
+   * - func
+     - Bound 8.51 ns, no hold
+     - read_data_q to reg_rdata
+     - 32
+     - Held stable while reg_rdata loads (section 6.3)
+   * - func
+     - Bound 8.51 ns, no hold
+     - rst_n and reg_rst_n to the two reset synchronizers and the test-mode
+       reset selects
+     - 6
+     - Asynchronous assertion, synchronous release
+   * - func
+     - Bound 8.51 ns, no hold
+     - chain input or clk register to the scan data pin of the first
+       reg_clk flop of a chain
+     - 1
+     - Scan hop, no data with scan_en low
+   * - func
+     - Bound 8.51 ns, no hold
+     - lockup latch to the scan data pin of the next clk flop
+     - 1
+     - Scan hop, no data with scan_en low
+   * - func
+     - Case analysis
+     - scan_en = 0, test_mode = 0
+     - n/a
+     - Functional mode
+   * - shift
+     - Case analysis
+     - scan_en = 1, test_mode = 1, rst_n = 1, reg_rst_n = 1
+     - n/a
+     - The chains shift with both resets held inactive by the tester
+
+The scan hop bounds name only the scan data pins that a register of the other
+clock, or a chain input, reaches through the stitched chains, and their launch
+points. A later chain order therefore cannot place a functional path under
+them. In shift mode no reset path is timed, because the tester holds both
+resets inactive while the chains shift. A reset during shift is not a
+supported test step.
+
+No multicycle path is set, and every false path is a hold false path between
+clk and reg_clk or from an asynchronous reset port. No exception lies inside
+one clock.
+
+The layout flow uses its own constraints, which leave scan_en and test_mode
+free so that the shift paths are repaired as well. They add one-period bounds
+on scan_en into reg_clk and on test_mode, and one-period bounds on every scan
+hop between the clocks with the hold check kept. Sign-off does not read them.
+
+9.2 Hold margin
+---------------
+
+Hold is repaired to a margin of 0.1 ns beyond the 50 ps hold uncertainty. The
+repairs after the clock tree and after global routing work on estimated
+parasitics, and the routed wires of the long clk tree and of the input paths
+read up to about 60 ps differently once extracted. A post-route ECO therefore
+extracts the routed design, reads it at both corners (capacitance +12% at the
+slow corner and -12% at the fast corner) and repairs setup and hold in a
+functional and a shift pass before the routing is finished. The ECO aims
+hold 40 ps past the 0.1 ns margin, because its own extraction reads the clk
+tree up to 32 ps faster than the sign-off's at the fast corner.
 
 10 Scan and clock gating
 ========================
@@ -737,7 +855,8 @@ They gate each coefficient word, each staging beat group, the lane pipeline
 stages and each FIFO entry. The SRAM enables are forced low while scan_en is
 high, so shift data never writes the history. The SRAMs' BIST inputs are tied
 inactive and A_DLY is tied high. In functional use scan_en and test_mode are
-low.
+low. While the chains shift, the tester holds rst_n and reg_rst_n high, and
+the shift mode's constraints hold them so by case analysis.
 
 11 Sign-off names
 =================

@@ -6,11 +6,11 @@
 # Targets
 # ------------------------------------------------------------------------------
 
-# The outline is sized for 46 % at the first synthesis. Scan, the clock tree
-# and repair add cells later, so the layout is held to a looser bound, which
-# CHECK_UTILIZATION_LIMIT (in percent) can set.
+# The outline was frozen at 46 % of the free area. The layout is held to 48 %,
+# which leaves two points for the post-route ECO and later repairs.
+# CHECK_UTILIZATION_LIMIT (in percent) can set another bound.
 set sizing_target      46.0
-set utilization_limit  60.0
+set utilization_limit  48.0
 set halo               20.0
 
 if {[info exists ::env(CHECK_UTILIZATION_LIMIT)] && $::env(CHECK_UTILIZATION_LIMIT) ne ""} {
