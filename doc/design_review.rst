@@ -394,3 +394,115 @@ Two outcomes are stated but cannot be reached at the ports. A sticky bit set
 in the cycle in which its clear applies ends set, but the bench cannot place
 the clear on a given clk cycle. FRAME_COUNT wraps after 2^32 frames, which no
 simulation reaches. Both are checked in the model's tests only.
+
+5 Closure review
+================
+
+The sign-off of run so-5 was read again as by a physical design engineer who
+is to accept the block: the locked limits, the constraints, the layout scripts
+and the run records. The findings below have their fix and the run that
+covers it. The whole sign-off of run so-6 gives the final figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - C1
+     - The locked limits carry the frozen outline as a goal (die area at most
+       2,311,956 um^2), and the project's copy did not, so the lock check
+       failed.
+     - Low
+     - The project's limits take the locked copy.
+     - ``signoff run --only lock``; goals of so-6
+     - Passed, die area 2,311,956 um^2 (so-6).
+   * - C2
+     - The congestion check took the bounding box of the hop cells plus
+       20 um, nearly the whole core, and judged only each layer's average
+       there. Full rotation channels could hide in that average, and the
+       count of GCells over the limit was printed but not judged.
+     - Medium
+     - The region is now the set of GCells that the global routes of the two
+       hops' nets cross. Each layer is judged over that set, with the worst
+       GCell and the count above 90% reported beside it, and the old box
+       figure kept for comparison. The check writes a map of the busiest
+       layer. A limit of 30% makes it fail (Metal1 to Metal3).
+     - ``make check-congestion`` (runs cong-1, so-6)
+     - Passed, Metal2 the busiest at 57.5% over the region (cong-1).
+   * - C3
+     - Shift mode bounded both reset ports to every flip-flop's reset pin
+       (2,990 excepted endpoints over both modes), although the tester holds
+       the resets inactive during shift. The functional scan hop bounds took
+       every scan data pin of a clock as their endpoints.
+     - Medium
+     - Shift mode holds rst_n and reg_rst_n at 1 by case analysis. The hop
+       bounds name only the scan data pins that the other clock reaches
+       through the stitched chains. The specification (section 9.1) lists
+       every exception by mode with its endpoints. No multicycle path is
+       set, and no false path lies inside one clock.
+     - ``make exceptions-report``; sign-off exceptions and constrained
+       checks (so-6)
+     - Passed, 19 exceptions over 144 excepted endpoints (so-6).
+   * - C4
+     - The last hold repair worked on global-route estimates, and the worst
+       hold at sign-off was +54.7 ps at the fast corner (so-5), below the
+       flow's own 0.1 ns margin.
+     - Medium
+     - A post-route ECO stage extracts the routed design at both corners and
+       repairs setup and hold in a functional and a shift pass, then routes
+       the changes and fills again (specification, section 9.2). The
+       diagnosis is in run record 09.
+     - ``make eco``, part of ``make signoff`` (runs eco-1 to eco-3, so-6)
+     - Hold +0.123 ns at the fast corner in both modes, setup +1.20 ns
+       (eco-3).
+   * - C5
+     - The hold-off of the register port's address and data registers during
+       reg_rst_n rested on the reset reaching their clock gate's enable
+       before it cleared the request register, and no timing check covered
+       that order.
+     - High
+     - The enable is one capture flop that reg_rst_n clears, so an asserted
+       reset can only close the gate (specification, sections 6.2 and 6.3).
+       The first request after reg_rst_n takes one more reg_clk cycle. A
+       zero-delay simulation cannot show the race, because the reset and the
+       request register's clear act in one time step. A structural check of
+       the netlist stands in for it.
+     - ``make check-hold-gate`` (fails on the netlist before the fix);
+       ``make reset-edge`` P6; ``test=reg_reset_edge``, ``test=rst_reset``
+     - Passed.
+   * - C6
+     - The utilization check ran with a limit of 60% while the outline was
+       sized for 46%.
+     - Low
+     - The check holds the layout to 48%, the frozen 46% plus two points for
+       growth after the freeze, with the reason in the specification
+       (section 8.1).
+     - ``make check-utilization`` (fails at a limit of 45%)
+     - Passed, 45.90% (eco-3).
+   * - C7
+     - The flow rebuilt a stage when a hook was newer than its database. A
+       checkout laid anew has new dates, so a kept build folder was rebuilt
+       and a changed hook could be missed after a restore.
+     - Low
+     - Each stage keeps the checksums of its hooks beside its database and
+       is built again when they change. The floorplan and placement hooks
+       are tracked as well.
+     - A second ``make final-def`` on an unchanged checkout rebuilt nothing
+       (run eco-3)
+     - Passed.
+   * - C8
+     - The clock tree is built with a skew target of 0.15 ns, and so-2
+       reported 0.228 ns on clk at the slow corner. The specification did not
+       say what skew the design needs.
+     - Low
+     - The specification (section 8.5) states the conditions that bound the
+       skew. The clock tree report now reads the extracted wires back from a
+       SPEF; before, its insertion delays left the wires out.
+     - ``make check-clock-tree`` (eco-3)
+     - clk spread 0.194 ns at the slow corner and 0.085 ns at the fast
+       corner; bank registers 0.019 to 0.089 ns after their SRAM (eco-3).
