@@ -104,8 +104,8 @@ check-clock-tree: check-clock-tree-slow check-clock-tree-fast
 
 check-clock-tree-%:
 	@mkdir -p $(CHECK_WORK)
-	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(CHECK_LIBS_$*)" CHECK_CORNER=$* \
-	CHECK_SDC=constraints/thrift_bf_func.sdc CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	@TMPDIR=$(abspath $(CHECK_WORK)) CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(CHECK_LIBS_$*)" \
+	CHECK_CORNER=$* CHECK_SDC=constraints/thrift_bf_func.sdc CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
 	CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl \
 	$(CHECK_OPENROAD) scripts/report_clock_tree.tcl > $(CHECK_WORK)/clock_tree_$*.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/clock_tree_$*.log); exit $$status

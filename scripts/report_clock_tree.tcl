@@ -102,10 +102,7 @@ if {$routed > 0} {
   # capacitance is scaled as the sign-off scales it for the slow (max RC) and
   # fast (min RC) corners.
   set scale [expr {$corner eq "slow" ? 1.12 : ($corner eq "fast" ? 0.88 : 1.0)}]
-  set spef [file join [pwd] clock_tree_$corner.spef]
-  if {[info exists ::env(TMPDIR)] && [file isdirectory $::env(TMPDIR)]} {
-    set spef [file join $::env(TMPDIR) clock_tree_$corner.spef]
-  }
+  close [file tempfile spef clock_tree_$corner.spef]
   if {[catch {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
@@ -127,6 +124,7 @@ if {$routed > 0} {
       error "no *C_UNIT line in the extracted SPEF"
     }
     read_spef $spef
+    file delete $spef
   } message]} {
     report FAIL parasitics "extraction stopped: $message"
     finish
