@@ -14,7 +14,7 @@ set passes [dict create \
   func  [list 5_3_fillcell.odb 5_4_eco_func.odb] \
   shift [list 5_4_eco_func.odb 5_4_eco.odb]]
 if {![dict exists $passes $mode]} {
-  utl::error FLW 952 "ECO: no pass for mode $mode."
+  utl::error FLW 953 "ECO: no pass for mode $mode."
 }
 lassign [dict get $passes $mode] input output
 puts "ECO: $mode pass, $input to $output"

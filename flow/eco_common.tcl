@@ -26,7 +26,7 @@ proc eco_extract {stem} {
     close $input
     close $output
     if {!$scaled} {
-      utl::error FLW 951 "ECO: $stem.spef has no *C_UNIT line to scale."
+      utl::error FLW 954 "ECO: $stem.spef has no *C_UNIT line to scale."
     }
   }
   eco_read_extracted $stem

@@ -29,8 +29,15 @@ proc finish {} {
 # Largest difference of a model arc from the flat design's, in ns. Both
 # sides are timed with the same drivers, loads and derates, so what is left
 # is the model's lumped port load and its table interpolation, which come to
-# a few picoseconds at either corner.
-set tolerance 0.010
+# a few picoseconds at either corner. A model that is more pessimistic than
+# the flat design only costs the chip some margin, so that side is allowed
+# more: a larger setup or hold requirement, a later latest output or an
+# earlier earliest output.
+set tolerance            0.010
+set pessimism_tolerance  0.025
+
+# Direction in which a difference (model minus flat) is pessimistic
+set pessimistic_sign [dict create setup 1 hold 1 output_max 1 output_min -1]
 
 # Port arcs compared, with the clock of each interface
 set probes {
@@ -341,6 +348,14 @@ while {[gets $input line] >= 0} {
 }
 close $input
 
+# Difference as a share of its limit, by the side that it falls on
+proc arc_share {kind difference} {
+  if {[dict get $::pessimistic_sign $kind] * $difference >= 0} {
+    return [expr {abs($difference) / $::pessimism_tolerance}]
+  }
+  return [expr {abs($difference) / $::tolerance}]
+}
+
 # One line for each interface and kind of arc, with the largest difference
 set groups [dict create]
 foreach arc $arcs {
@@ -368,8 +383,9 @@ dict for {group members} $groups {
       continue
     }
     set difference [expr {$value - [dict get $flat $key]}]
-    if {$worst eq "" || abs($difference) > abs([lindex $worst 1])} {
-      set worst [list $name $difference [dict get $flat $key] $value]
+    set share [arc_share [lindex $group 1] $difference]
+    if {$worst eq "" || $share > [lindex $worst 4]} {
+      set worst [list $name $difference [dict get $flat $key] $value $share]
     }
   }
   set label "$corner [lindex $group 1] [lindex $group 0]"
@@ -384,12 +400,14 @@ dict for {group members} $groups {
     report FAIL $label "[llength $missing] arcs timed on one side only, such as [lindex $missing 0]"
     continue
   }
-  lassign $worst name difference flat_value model_value
+  lassign $worst name difference flat_value model_value share
   set bits [expr {[llength $members] == 1 ? "1 bit" : "[llength $members] bits"}]
-  set detail [format "%s, model %.3f to %.3f ns, worst %s model %.4f flat %.4f, %+.1f ps (limit %.0f ps)" \
+  set side [expr {[dict get $pessimistic_sign [lindex $group 1]] * $difference >= 0 ? "pessimistic" : "optimistic"}]
+  set limit [expr {$side eq "pessimistic" ? $pessimism_tolerance : $tolerance}]
+  set detail [format "%s, model %.3f to %.3f ns, worst %s model %.4f flat %.4f, %+.1f ps %s (limit %.0f ps)" \
     $bits [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-    $name $model_value $flat_value [expr {1000 * $difference}] [expr {1000 * $tolerance}]]
-  if {abs($difference) > $tolerance} {
+    $name $model_value $flat_value [expr {1000 * $difference}] $side [expr {1000 * $limit}]]
+  if {$share > 1.0} {
     report FAIL $label $detail
   } else {
     report PASS $label $detail
