@@ -194,8 +194,12 @@ views: final-def
 	$(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
 	VIEW_CORNER=slow $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_slow
 	VIEW_CORNER=fast $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_fast
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_MODE_SDC=$(FLOW_ROOT)/constraints/thrift_bf_$$mode.sdc $(VIEWS_RUN) \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode; \
+	done
 	cd $(VIEWS_DIR) && for view in thrift_bf.gds thrift_bf.v thrift_bf.lef thrift_bf_slow.lib \
-	  thrift_bf_fast.lib thrift_bf_slow.spef thrift_bf_fast.spef; do \
+	  thrift_bf_fast.lib thrift_bf_slow.spef thrift_bf_fast.spef thrift_bf_func.sdc thrift_bf_shift.sdc; do \
 	  test -s $$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
