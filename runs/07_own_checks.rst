@@ -83,3 +83,35 @@ The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci
 CI_STEPS="model-test no-such-step"`` printed ``ci: 1 passed, 1 failed`` and
 exited 2.
+   * - Crossbar congestion over the hop routes (``check-congestion``, since
+       the closure review)
+     - Limit set to 30%; a limit of ``abc``; a map script that exits 1
+     - Metal1, Metal2 and Metal3 failed (43.5%, 57.5% and 50.3%);
+       "usage limit 'abc' is not a percentage above 0"; "FAIL map" (run
+       cong-1, record 09_closure.rst)
+   * - Exceptions by mode (``exceptions-report``)
+     - Functional constraints with an added bound from reg_req to the
+       acknowledge synchronizer, which covers no path
+     - "set_max_delay at bad_func.sdc:3 covers no endpoint", exit 1
+   * - Register port hold gate (``check-hold-gate``)
+     - Synthesized netlist of the RTL before the capture flop (commit
+       9c3ef49)
+     - "GATE comes from _24634_/Y (sg13g2_nor2b_1), not from a flip-flop's
+       Q", exit 1
+   * - Reset edge assertions, property P6 (``make reset-edge``)
+     - A copy of the old RTL with 0.1 ns of delay on the reset into the old
+       gate, outside the repository
+     - P6 failed 16 times and P5 once; the old RTL without the delay passes,
+       since the race needs a delay to show
+   * - Hand-off views (``check-views``)
+     - LEF without the pin reg_ack; LEF without its OVERLAP shapes and one pin
+       moved 0.42 um; slow Liberty without reg_ack; slow setup arc of
+       stave_tdata[16] raised by 20 ps; a truncated fast Liberty; a netlist
+       with an unknown cell; a missing fast SPEF
+     - each failed, for example "1 of 168 pins differ, such as reg_ack
+       missing", "no OVERLAP obstruction", "+25.0 ps (limit 10 ps)" and
+       "linking thrift_bf.v stopped: ORD-2013" (run vw-1, record
+       09_closure.rst)
+   * - Utilization at the 48% bound (``check-utilization``)
+     - Limit set to 45% on the layout of run eco-3
+     - failed at 45.90%, exit 1
