@@ -78,11 +78,6 @@ of CI.
        31 fits neither the old nor the new coefficients", "old word kept,
        expected new word applied whole" and "128 beams seen, 256 expected"
 
-
-The make steps of ``make ci`` and ``make signoff`` count a step that is
-missing or fails as failed and go on with the next; ``make ci
-CI_STEPS="model-test no-such-step"`` printed ``ci: 1 passed, 1 failed`` and
-exited 2.
    * - Crossbar congestion over the hop routes (``check-congestion``, since
        the closure review)
      - Limit set to 30%; a limit of ``abc``; a map script that exits 1
@@ -115,3 +110,9 @@ exited 2.
    * - Utilization at the 48% bound (``check-utilization``)
      - Limit set to 45% on the layout of run eco-3
      - failed at 45.90%, exit 1
+
+
+The make steps of ``make ci`` and ``make signoff`` count a step that is
+missing or fails as failed and go on with the next; ``make ci
+CI_STEPS="model-test no-such-step"`` printed ``ci: 1 passed, 1 failed`` and
+exited 2.

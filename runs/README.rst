@@ -182,9 +182,89 @@ run has its record in this folder.
      - 0
      - 625,687
      - 08_second_review.rst
+   * - pre-eco
+     - 9bd53ec
+     - route, slack only
+     - SO +1.204
+     - 0
+     - SO +0.0809
+     - 0
+     - n/a
+     - n/a
+     - 09_closure.rst
+   * - eco-1
+     - uncommitted
+     - ECO trial, func pass
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - 09_closure.rst
+   * - eco-2
+     - uncommitted
+     - ECO, slack only
+     - SO +1.2045
+     - 0
+     - SO +0.0921
+     - 0
+     - 0 (router)
+     - n/a
+     - 09_closure.rst
+   * - eco-3
+     - 0be2304
+     - ECO, slack only
+     - SO +1.2035
+     - 0
+     - SO +0.1228
+     - 0
+     - 0 (router)
+     - 634,973
+     - 09_closure.rst
+   * - cong-1
+     - 57616b5
+     - congestion check on a 9c3ef49 layout
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 09_closure.rst
+   * - vw-1
+     - 6757083
+     - views and views check, 9c3ef49 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 625,687
+     - 09_closure.rst
+   * - so-6
+     - 7351b76
+     - make signoff, clean checkout
+     - SO +1.2035
+     - 0
+     - SO +0.1228
+     - 0
+     - 0
+     - 634,973
+     - 09_closure.rst
+   * - vw-2
+     - f31b48f
+     - views and own checks, so-6 layout
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 634,973
+     - 09_closure.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
-with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-5) and
+with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-6) and
 is not edited by hand.
 
 ``07_own_checks.rst`` lists, for each check that the project writes, the bad
