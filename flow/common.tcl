@@ -136,3 +136,33 @@ proc scan_hop_bounds {} {
     }
   }
 }
+
+# The flow's layer values give the vias a tenth of the kit's resistance, and
+# the database keeps them, so an extraction from the database reads every
+# via too fast. This sets the cut layers back to the resistance of the
+# technology LEF, which the sign-off's extraction uses.
+proc kit_via_resistance {} {
+  set channel [open $::env(TECH_LEF)]
+  set layer ""
+  set cut 0
+  set count 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      incr count
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    utl::error FLW 955 "No cut layer resistance in $::env(TECH_LEF)."
+  }
+  return $count
+}

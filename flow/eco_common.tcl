@@ -10,6 +10,7 @@ set ::eco_capacitance_scale [dict create slow 1.12 fast 0.88]
 # Extracts the routed design once and reads a scaled copy of the result for
 # each corner. Argument: path and stem of the SPEF files.
 proc eco_extract {stem} {
+  kit_via_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $stem.spef
   dict for {corner scale} $::eco_capacitance_scale {

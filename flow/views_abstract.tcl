@@ -146,6 +146,8 @@ puts "Views: $views/$name.lef, $shapes blockage rectangles outside the notch"
 # The kit's extraction rules are nominal only. The slow corner takes their
 # capacitance 12% up and the fast corner 12% down, the spread of the kit's
 # other rule sets, as sign-off does.
+source [file join [file dirname [info script]] common.tcl]
+kit_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $work/$name.nominal.spef
