@@ -837,9 +837,11 @@ parasitics, and the routed wires of the long clk tree and of the input paths
 read up to about 60 ps differently once extracted. A post-route ECO therefore
 extracts the routed design, reads it at both corners (capacitance +12% at the
 slow corner and -12% at the fast corner) and repairs setup and hold in a
-functional and a shift pass before the routing is finished. The ECO aims
-hold 40 ps past the 0.1 ns margin, because its own extraction reads the clk
-tree up to 32 ps faster than the sign-off's at the fast corner.
+functional and a shift pass before the routing is finished. The ECO and
+the views extract with the via resistance of the kit's technology LEF, as the
+sign-off does, because the database keeps the flow's layer values, which give
+the vias a tenth of it. The ECO aims hold 20 ps past the 0.1 ns margin, since
+the new cells' nets are only estimates until they are routed.
 
 10 Scan and clock gating
 ========================
