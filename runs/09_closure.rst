@@ -109,6 +109,12 @@ mode's, which times the crossings between the clocks with hold.
      - +0.1228
      - +0.1228
      - +1.2035
+   * - eco-4
+     - kit's via resistance, margin 0.12 ns
+     - 256 + 66
+     - +0.1160
+     - +0.1174
+     - +1.2044
 
 Hold and setup in the table are from ``signoff run --only slack,electrical``.
 eco-1 read the SDC that the flow wrote after the clock tree and padded every
@@ -119,6 +125,20 @@ the router's extraction read the clk tree 32 ps faster than the sign-off's
 aims 40 ps past the margin. eco-1 and eco-2 ran on uncommitted versions of the
 ECO script; eco-3 is the script of commit 0be2304. Every ECO run routed with
 no violation and no unrouted net.
+
+The 32 ps came from the via resistance, which a later reading of the views
+found. The flow's layer values (the platform's setRC.tcl) give Via1 to Via4
+2 ohm and TopVia1 0.4 ohm, a tenth of the technology LEF's 20 and 4 ohm, and
+the database keeps them. An extraction from the database, as in the ECO and
+the views, therefore read every via ten times too fast, while the sign-off
+extracts the DEF against the technology LEF. Summed over all nets, the
+resistance was 1.30 megohm against the sign-off's 5.91. From commit b5a091f
+the ECO and the views set the cut layers back to the LEF's values before they
+extract. The ECO's reading before the repair then moved from +0.0848 to
++0.0829 ns, against the sign-off's +0.0809 ns on the layout before the ECO,
+and its reading after the repair came within 4 ps of the sign-off's at a
+margin of 0.14 ns. Run eco-4 therefore aims 20 ps past the margin, which
+leaves about 16 ps at sign-off with a quarter of eco-3's cells.
 
 Congestion over the hop routes
 ==============================
