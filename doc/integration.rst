@@ -11,13 +11,12 @@ signal routing on Metal1 to Metal5 and two asynchronous clocks. The chip
 places it beside the decimator, which stands in the notch of the L and drives
 the stave stream.
 
-Every figure in these notes names the run that gave it. Run so-6 is the last
-sign-off (commit 7351b76, SIGNOFF PASS). Run vw-2 wrote the views with
-``make views`` and checked them with ``make check-views`` at commit f31b48f.
-Its routed DEF and final netlist are byte-identical to those of so-6, so both
+Every figure in these notes names the run that gave it. Run so-7 is the last
+sign-off (commit b5a091f, SIGNOFF PASS). Run vw-3 wrote the views with
+``make views`` and checked them with ``make check-views`` at the same commit.
+Its routed DEF and final netlist are byte-identical to those of so-7, so both
 runs describe one layout. That layout contains the post-route ECO, which added
-about 1,050 hold cells, and has a standard-cell area of 634,973 um2 (run
-so-6).
+322 cells, and has a standard-cell area of 629,194 um2 (run so-7).
 
 ``make views`` writes the views below to ``build/views`` from the routed
 design.
@@ -54,7 +53,7 @@ design.
 
 The block's origin is the lower-left corner of its bounding box, and the L
 is the box less the notch at the upper right. The outline figures are given
-below (run vw-2, from the LEF).
+below (run vw-3, from the LEF).
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +91,7 @@ The stave pins face the notch on its vertical edge (section 3). They end
 0.24 um short of the edge. In that gap the Metal3 obstruction is opened in
 front of each of the 35 pins over 0.62 um, the pin's 0.2 um and one Metal3
 spacing of 0.21 um on either side, so that the decimator's wires reach the
-pins from the notch (run vw-2).
+pins from the notch (run vw-3).
 
 2.3 Halos and margins
 ---------------------
@@ -108,7 +107,7 @@ LEF's obstructions reach it on Metal1 to TopMetal1.
 
 TopMetal2 is free over the whole block. The LEF has no obstruction and no
 pin on TopMetal2, and the GDS has no shape on TopMetal2 or TopVia2 (run
-vw-2), so the chip can route signals and its power grid across the block on
+vw-3), so the chip can route signals and its power grid across the block on
 TopMetal2. Metal1 to TopMetal1 are blocked over the L.
 
 3 Pins
@@ -116,7 +115,7 @@ TopMetal2. Metal1 to TopMetal1 are blocked over the L.
 
 Signal pins are rectangles of 1.0 um by 0.2 um, with the long side across the
 edge, on one layer per edge. The table below gives the pins by interface
-(run vw-2). Spans are pin centres, bits are placed in ascending order, and
+(run vw-3). Spans are pin centres, bits are placed in ascending order, and
 the groups follow each other in the order listed, upwards on the vertical
 edges and to the right on the bottom edge. The exact coordinates of every pin
 are those of the LEF.
@@ -172,8 +171,8 @@ are those of the LEF.
 
 Some inputs reach their first cell over a long wire, so their pin
 capacitance in the Liberty is high: up to 0.133 pF on stave_tdata
-(stave_tdata[13]), 0.063 pF on stave_tvalid and 0.121 pF on scan_in, against
-0.025 pF on clk (slow corner, run vw-2). These figures come from the views'
+(stave_tdata[13]), 0.064 pF on stave_tvalid and 0.121 pF on scan_in, against
+0.025 pF on clk (slow corner, run vw-3). These figures come from the views'
 extraction, whose capacitance is about 4% above the sign-off's (section 11).
 
 4 Power
@@ -201,7 +200,7 @@ made of the layers below.
      - Vertical straps of 2.2 um, each net every 75.6 um, which are the
        block's supply pins
 
-The straps are placed as follows (run vw-2, from the LEF). Each net has 28
+The straps are placed as follows (run vw-3, from the LEF). Each net has 28
 pin shapes.
 
 .. list-table::
@@ -236,7 +235,7 @@ The drop that a cell sees is the chip grid's drop up to the block's pins plus
 the block grid's own drop, so the block's limit of 3% of the supply per rail
 is its share of the chip's budget. The table gives the block's static drop
 with the feed at its TopMetal1 pins, at the workload power of section 4.4
-(run so-6). These figures are estimates, because they rest on the
+(run so-7). These figures are estimates, because they rest on the
 typical-corner views, the SRAM's included.
 
 .. list-table::
@@ -253,7 +252,7 @@ typical-corner views, the SRAM's included.
      - 2.947%
    * - VSS
      - 3%
-     - 0.051% (0.615 mV)
+     - 0.051% (0.614 mV)
      - 2.949%
 
 On both rails the largest drop is at the output registers of bank 7, near
@@ -262,7 +261,7 @@ the right edge of the lower arm.
 4.4 Power
 ---------
 
-The sign-off's power figures are listed below (run so-6). They are taken on
+The sign-off's power figures are listed below (run so-7). They are taken on
 the workload test in mode ``func`` at the typical corner, with clk at 8.51 ns
 and reg_clk at 20 ns. The activity comes from a simulation without cell
 delays, so glitch power is left out, and the SRAM share rests on the SRAM's
@@ -279,11 +278,11 @@ own typical Liberty. All of them are estimates.
    * - Sequential cells
      - 7.17
    * - Combinational cells
-     - 6.23
+     - 6.22
    * - Clock trees
      - 3.79
    * - Total
-     - 30.88
+     - 30.87
    * - Of the total, leakage
      - 0.009
 
@@ -298,16 +297,17 @@ asynchronous to each other. Each has its own tree inside the block, from its
 pin on the bottom edge. The clk tree reaches every register of the compute
 domain and the clock pins of the eight SRAMs. The reg_clk tree reaches the
 67 reg_clk flip-flops of the register port, the two flip-flops of the
-reg_rst_n synchronizer and the scan lockup latch, 70 sinks in all (run vw-2).
+reg_rst_n synchronizer and the scan lockup latch, 70 sinks in all (run vw-3).
 
 The chip's clock tree balances against the block's insertion delay, which the
 Liberty states as the minimum and maximum clock tree path of each clock pin.
-The table gives them at zero slew on the clock pin (run vw-2). They are the
+The table gives them at zero slew on the clock pin (run vw-3). They are the
 earliest and latest arrival over the block's sinks with the views' parasitics,
 without OCV and without a driver on the pin. A separate timing session of the
-flat design on the views gave the same figures at both corners. The Liberty
-tables rise with the slew at the pin, by about 0.09 ns at 0.174 ns of slew
-for clk at the slow corner, and the chip's tree reads them at its own slew.
+flat design on the views gave the same figures within 1 ps at both corners.
+The Liberty tables rise with the slew at the pin, by about 0.09 ns at
+0.174 ns of slew for clk at the slow corner, and the chip's tree reads them
+at its own slew.
 The earliest clk sinks are the SRAMs' A_CLK pins, so the minimum for clk also
 rests on the pin capacitance in the SRAM's Liberty.
 
@@ -322,29 +322,29 @@ rests on the pin capacitance in the SRAM's Liberty.
      - Skew in the block (ns)
    * - clk
      - Slow
-     - 1.742
-     - 1.974
-     - 0.232
+     - 1.740
+     - 1.973
+     - 0.233
    * - clk
      - Fast
-     - 0.689
-     - 0.791
-     - 0.102
+     - 0.686
+     - 0.787
+     - 0.101
    * - reg_clk
      - Slow
      - 1.806
-     - 1.832
-     - 0.026
+     - 1.831
+     - 0.025
    * - reg_clk
      - Fast
-     - 0.762
-     - 0.778
-     - 0.017
+     - 0.761
+     - 0.777
+     - 0.016
 
 The clock tree report of ``make layout-checks`` times the same trees on the
 sign-off's extraction of the routed layout, with the ``sg13g2_buf_4`` driver
 of the constraints on the clock pin and without OCV. Its figures are listed
-below (run vw-2). Its mean arrivals equal those of run so-6 (clk 1.959 and
+below (run vw-3). Its mean arrivals equal those of run so-7 (clk 1.958 and
 0.805 ns, reg_clk 1.842 and 0.789 ns), and so does its clk skew over the
 registers at the slow corner (0.194 ns).
 
@@ -359,19 +359,19 @@ registers at the slow corner (0.194 ns).
      - Skew over the registers (ns)
    * - clk
      - Slow
-     - 1.857 to 2.051, mean 1.959
-     - 1.809 to 1.891
+     - 1.857 to 2.051, mean 1.958
+     - 1.809 to 1.897
      - 0.194
    * - clk
      - Fast
      - 0.756 to 0.840, mean 0.805
-     - 0.731 to 0.776
-     - 0.085
+     - 0.731 to 0.778
+     - 0.084
    * - reg_clk
      - Slow
-     - 1.820 to 1.855, mean 1.842
+     - 1.820 to 1.854, mean 1.842
      - None
-     - 0.035
+     - 0.034
    * - reg_clk
      - Fast
      - 0.772 to 0.796, mean 0.789
@@ -383,14 +383,14 @@ slow corner and 0.004 to 0.035 ns after it at the fast corner, which meets
 the Thrift-BF Specification, section 8.5.
 
 The two tables differ by the driver and by the extraction. The driver adds
-66 ps to every clk arrival at the slow corner and 22 ps at the fast corner.
-The views' SPEF comes from the layout flow's own extraction, whose via
-resistance is ten times below the kit's (section 11). With the driver
-included, the views' parasitics put the clk arrivals 1 to 11 ps earlier than
-the report at the slow corner and 20 to 27 ps earlier at the fast corner. The
-Liberty's clk tree paths are therefore up to 27 ps short of the sign-off's at
-the fast corner. For reg_clk, whose tree is short, the two extractions differ
-by at most 13 ps in either direction.
+66 to 67 ps to every clk arrival at the slow corner and 22 ps at the fast
+corner. The views' SPEF carries almost no via resistance (section 11). With
+the driver included, the views' parasitics put each clk arrival 1 to 40 ps
+earlier than the report at the slow corner and 22 to 50 ps earlier at the
+fast corner. With the same driver, the latest clk arrival of the Liberty is
+therefore 12 ps earlier than that of the report at the slow corner and 31 ps
+earlier at the fast corner. For reg_clk, whose tree is short, the two
+extractions differ by at most 14 ps in either direction.
 
 5.2 Clocks in scan shift
 ------------------------
@@ -518,7 +518,7 @@ assumptions at the ports:
 
 The block was closed with a hold uncertainty of 50 ps at the ports. The
 worst slack of each group of ports in the sign-off is listed below (run
-so-6, mode ``func``, shift mode for the scan ports). The slacks include the
+so-7, mode ``func``, shift mode for the scan ports). The slacks include the
 clock uncertainties and the 5% OCV.
 
 .. list-table::
@@ -530,52 +530,54 @@ clock uncertainties and the 5% OCV.
      - Hold, fast (ns)
      - Worst hold at
    * - stave_tdata
-     - +1.936
-     - +0.128
-     - stave_tdata[19]
+     - +1.934
+     - +0.123
+     - stave_tdata[10]
    * - stave_tvalid, stave_tlast
      - +1.464
-     - +0.168
+     - +0.166
      - stave_tvalid
    * - stave_tready
-     - +4.319
-     - +0.239
+     - +4.312
+     - +0.241
      - stave_tready
    * - beam_tready
-     - +1.873
-     - +0.137
+     - +1.872
+     - +0.138
      - beam_tready
    * - beam_tvalid, beam_tlast, beam_tdata, beam_tuser
-     - +1.868
-     - +0.214
-     - beam_tdata[5]
+     - +1.860
+     - +0.199
+     - beam_tdata[10]
    * - reg_req, reg_we, reg_addr, reg_wdata
-     - +9.084
-     - +0.186
-     - reg_req
+     - +9.329
+     - +0.124
+     - reg_wdata[5]
    * - reg_ack, reg_rdata
-     - +9.682
-     - +0.161
-     - reg_rdata[0]
+     - +9.789
+     - +0.137
+     - reg_rdata[23]
    * - scan_in (``shift``)
-     - +21.599
-     - +0.133
-     - scan_in[1]
+     - +21.677
+     - +0.120
+     - scan_in[2]
    * - scan_out (``shift``)
-     - +21.016
+     - +21.017
      - +0.259
      - scan_out[2]
 
-The least hold slack at a port, +128.4 ps at stave_tdata[19], lies beyond the
-hold repair's margin of 0.1 ns. It is the room that the stave interface has
-for skew between the chip's clock and the block's.
+Every hold slack at the ports lies beyond the hold repair's margin of 0.1 ns.
+The least, +119.8 ps at scan_in[2], is the room that the scan inputs have for
+skew between the tester's clock and the block's. At the stave interface that
+room is +122.5 ps (stave_tdata[10]), and at the register port +124.2 ps
+(reg_wdata[5]).
 
 7.4 Arcs of the views
 ---------------------
 
 The Liberty's port arcs are listed below as the timer reads them with the
 hand-off's drivers, loads and 5% OCV, against the edge at the block's clock
-pin (run vw-2). Setup and hold are the requirements of an input on that
+pin (run vw-3). Setup and hold are the requirements of an input on that
 edge, and the output times are the clock to output.
 
 .. list-table::
@@ -588,36 +590,36 @@ edge, and the output times are the clock to output.
      - Fast (ns)
    * - stave_tdata
      - Setup
-     - -0.287 to 1.298
-     - -0.145 to 0.447
+     - -0.286 to 1.301
+     - -0.142 to 0.449
    * - stave_tdata
      - Hold
-     - 0.765 to 1.393
-     - 0.360 to 0.558
+     - 0.760 to 1.422
+     - 0.356 to 0.564
    * - reg_addr
      - Setup
-     - -0.680 to -0.630
-     - -0.304 to -0.289
+     - -0.978 to -0.930
+     - -0.426 to -0.412
    * - reg_addr
      - Hold
-     - 1.002 to 1.056
-     - 0.434 to 0.448
+     - 1.278 to 1.330
+     - 0.550 to 0.564
    * - beam_tdata
      - Clock to output, latest
-     - 3.880 to 4.204
-     - 1.530 to 1.666
+     - 3.851 to 4.210
+     - 1.517 to 1.666
    * - beam_tdata
      - Clock to output, earliest
-     - 2.505 to 2.894
-     - 1.003 to 1.152
+     - 2.455 to 2.894
+     - 0.987 to 1.149
    * - reg_ack
      - Clock to output, latest
-     - 2.619
-     - 1.085
+     - 2.517
+     - 1.042
    * - reg_ack
      - Clock to output, earliest
-     - 2.359
-     - 0.978
+     - 2.267
+     - 0.939
 
 8 Scan
 ======
@@ -626,7 +628,7 @@ The block has full scan on four chains, stitched by location after
 placement. Each chain starts at its scan_in bit and ends at its scan_out bit.
 A chain changes clock at most once, from reg_clk to clk, through a lockup
 latch (``sg13g2_dllrq_1``) that is transparent while reg_clk is low. The
-chains are listed below (run vw-2, traced in the views' netlist).
+chains are listed below (run vw-3, traced in the views' netlist).
 
 .. list-table::
    :header-rows: 1
@@ -709,9 +711,11 @@ test_mode are free, so the model holds the scan arcs beside the functional
 ones.
 
 Both SPEF files come from one extraction of the routed database with the
-kit's nominal rules. The slow file has the capacitance raised by 12% and the
-fast file lowered by 12%, as the sign-off does, and the resistance is nominal
-in both.
+kit's nominal rules. Before extracting, the session sets the resistance of
+the cut layers from the technology LEF, which in run vw-3 left the vias far
+below the kit's values (section 11). The slow file has the capacitance raised
+by 12% and the fast file lowered by 12%, as the sign-off does, and the
+resistance is nominal in both.
 
 The sources in ``sdc/`` place the port delays at the mean clock arrival
 through the sign-off command's SDC helper, which a chip flow does not have.
@@ -720,17 +724,18 @@ constraints as the timer holds them after reading them on the routed tree,
 written out by ``write_sdc`` with the clocks, uncertainties, case analysis,
 exceptions, drivers, loads and derates of the mode. Each port delay is
 referred to one register clock pin that stands nearest the mean at the slow
-corner (``-reference_pin``), u_stave_writer.g_beat[32].word_q[0]$_DFF_P_/CLK
-for clk and u_reg_port.address_q[7]$_DFF_P_/CLK for reg_clk. These files name
+corner (``-reference_pin``),
+g_lane[1].u_beam_lane.g_word[5].word_q[13]$_DFF_PP0_/CLK for clk and
+u_reg_port.address_q[7]$_DFF_P_/CLK for reg_clk (run vw-3). These files name
 pins inside the block, so they apply to its netlist with its SPEF, not to
 the Liberty model.
 
 The reference pins are not exactly at the mean. On the sign-off's
-extraction the clk pin lies 4.3 ps after the mean of the clk registers at the
-slow corner and 6.3 ps after it at the fast corner, and the reg_clk pin 3.4
-and 3.2 ps before its mean. Input hold on clk therefore reads about 6 ps more
-optimistic than in the sign-off, +134.4 ps against +128.4 ps at
-stave_tdata[19] (run vw-2 views, timed on the sign-off's extraction).
+extraction the clk pin lies 5.7 ps after the mean of the clk registers at the
+slow corner and 6.6 ps after it at the fast corner, and the reg_clk pin 2.8
+and 3.0 ps before its mean. Input hold on clk therefore reads about 6 ps more
+optimistic than in the sign-off, +128.8 ps against +122.5 ps at
+stave_tdata[10] (run vw-3 views, timed on the sign-off's extraction).
 
 9.2 SRAM view
 -------------
@@ -748,10 +753,11 @@ kit's slow and fast views alone.
 
 The block was closed with 5% OCV on cells and nets, early and late, and
 with the clock uncertainties below. Hold was repaired to 0.1 ns beyond the
-hold uncertainty, and the post-route ECO aimed 40 ps past that on its own
+hold uncertainty, and the post-route ECO aimed 20 ps past that on its own
 extraction (Thrift-BF Specification, section 9.2). The signed-off slacks were
-+1.2035 ns for setup (``func``, slow) and +0.1228 ns for hold (``func`` and
-``shift``, fast), the hold on a scan data pin inside the lanes (run so-6).
++1.2044 ns for setup (``func``, slow) and +0.1160 ns for hold (``func``,
+fast), the hold at a data input of an SRAM (run so-7). In ``shift`` the least
+hold slack is +0.1174 ns, at a scan data pin of the beam adder.
 
 .. list-table::
    :header-rows: 1
@@ -780,9 +786,9 @@ group. The setup and hold arcs include the block's 5% OCV. The clock to
 output arcs do not, and the chip's derate of cell delays applies to them as
 to any cell. The chip must therefore derate the block's instance like its
 other cells and must not add a derate of timing checks on it. With the
-instance left without derate, the latest clock to output came out 125 ps
+instance left without derate, the latest clock to output came out 120 ps
 early on reg_ack and 186 ps early on beam_tdata[0] at the slow corner (run
-vw-2). The Liberty holds no clock uncertainty, which the chip applies itself.
+vw-3). The Liberty holds no clock uncertainty, which the chip applies itself.
 
 The Liberty writer leaves out path exceptions written with -to or -through,
 among them the bounds of the clock crossings and of scan_en into reg_clk, so
@@ -803,13 +809,13 @@ pessimistic. Optimistic means a smaller setup or hold requirement, an earlier
 latest output or a later earliest output, any of which lets the chip pass a
 path that fails on the flat design. A pessimistic model only costs the chip
 margin, so that side is allowed more. The 10 ps stay below a tenth of the
-least hold slack at a port (+128.4 ps, run so-6). The 25 ps leave room for
-the setup arc of stave_tdata[16], which the ECO's hold cells moved to 10 ps
-on the pessimistic side.
+least hold slack at a port (+119.8 ps, run so-7). The 25 ps leave room for
+the setup arc of stave_tdata[0], which stands 9.1 ps on the pessimistic side
+at the slow corner.
 
-The largest differences found are listed below (run vw-2), in ps. The worst
-bits are stave_tdata[16] for setup at both corners and for hold at the slow
-corner, and stave_tdata[20] for hold at the fast corner.
+The largest differences found are listed below (run vw-3), in ps. The worst
+bits are stave_tdata[0] for setup and hold at the slow corner and
+stave_tdata[20] for both at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -821,39 +827,39 @@ corner, and stave_tdata[20] for hold at the fast corner.
      - Fast, optimistic
      - Fast, pessimistic
    * - stave_tdata setup
-     - 2.4
-     - 10.0
-     - 1.3
-     - 6.9
-   * - stave_tdata hold
-     - 9.0
-     - 2.8
-     - 6.3
+     - 2.2
+     - 9.1
      - 1.1
+     - 6.3
+   * - stave_tdata hold
+     - 7.9
+     - 2.6
+     - 5.8
+     - 1.0
    * - reg_addr setup and hold
      - 0.1
      - 0.2
-     - 0.1
-     - 0.1
+     - Below 0.1
+     - Below 0.1
    * - beam_tdata clock to output, latest
      - None
-     - 3.6
+     - 3.4
      - None
      - 1.7
    * - beam_tdata clock to output, earliest
-     - 1.2
-     - None
+     - 1.0
+     - Below 0.1
      - 1.1
      - None
    * - reg_ack clock to output, latest
      - None
-     - 1.3
+     - 1.2
      - None
-     - 0.7
+     - 0.3
    * - reg_ack clock to output, earliest
-     - 0.2
-     - None
      - 0.1
+     - None
+     - Below 0.1
      - None
 
 Both sides see the same boundary and the same 5% derates, so the difference
@@ -862,17 +868,17 @@ port, the clock pins included, as one lumped capacitance, while the flat
 timer drives the port's extracted RC network. Its tables are also
 interpolated linearly between slew points at 0.097, 0.174 and 0.329 ns around
 the port slews seen here, while the flat timer computes each stage at its own
-slew. stave_tdata[16] has 0.098 pF of wire before its first cell, the ECO's
-hold buffer. At the slow corner the model's driver into that lumped load is
-8 to 10 ps faster than the flat design's, and its tables give a path from
-the pin to the staging register 17 to 20 ps longer. The two add up to 10 ps
-of pessimism on setup and 9 ps of optimism on hold.
+slew. stave_tdata[0] has 0.091 pF of wire before its first cell, an input
+buffer. At the slow corner the model's driver into that lumped load is 6.5
+to 8.1 ps faster than the flat design's, and its tables give a path from the
+pin to the staging register 14 to 17 ps longer. The two add up to 9.1 ps of
+pessimism on setup and 7.9 ps of optimism on hold.
 
 The check compares the model with the flat design on the views' own SPEF, so
 it cannot see an error that both share. With the flat side timed on the
 sign-off's extraction of the same layout instead, the model came out up to
-35 ps optimistic. The largest optimistic differences are listed below (run
-vw-2 views, in ps).
+38.6 ps optimistic and up to 49.3 ps pessimistic. The largest optimistic
+differences are listed below (run vw-3 views, in ps).
 
 .. list-table::
    :header-rows: 1
@@ -882,31 +888,34 @@ vw-2 views, in ps).
      - Slow, optimistic
      - Fast, optimistic
    * - stave_tdata setup
-     - 5.6
+     - 4.8
      - None
    * - stave_tdata hold
-     - 26.6
-     - 34.8
+     - 30.5
+     - 38.6
    * - reg_addr setup and hold
-     - 7.6
-     - 7.5
+     - 7.0
+     - 8.6
    * - beam_tdata clock to output, latest
-     - 3.7
-     - 27.9
+     - 6.9
+     - 31.9
    * - beam_tdata clock to output, earliest
-     - 0.4
+     - None
      - None
    * - reg_ack clock to output, latest
      - None
-     - 0.5
+     - 1.7
    * - reg_ack clock to output, earliest
-     - 16.4
+     - 16.8
      - None
 
-The cause is the via resistance of the views' extraction (section 11). The
-chip should keep at least 35 ps of hold margin over the model at the stave
-interface and allow 28 ps more on the beam_tdata clock to output at the fast
-corner, or time the block flat on the sign-off's extraction.
+The gap grew from 34.8 ps (run vw-2) to 38.6 ps as the views' via resistance
+fell, which points to that resistance (section 11). A set of views with the
+kit's via resistance has not been made to confirm it. Until then the chip
+should keep at least 39 ps of hold margin over the model at the stave
+interface and 17 ps on reg_ack at the slow corner, allow 32 ps more on the
+beam_tdata clock to output at the fast corner, or time the block flat on the
+sign-off's extraction.
 
 10 Check of the views
 =====================
@@ -940,7 +949,7 @@ line fail. The sessions are listed below.
        and reg_clk as its only clock pins, and its port arcs against the
        flat ones
 
-In run vw-2 the check passed with 43 items in six sessions. It does not
+In run vw-3 the check passed with 43 items in six sessions. It does not
 read the self-contained SDC files, which ``make views`` only requires to be
 present and not empty. The check failed in each of the cases below.
 
@@ -951,13 +960,13 @@ present and not empty. The check failed in each of the cases below.
    * - Views
      - Input
      - Result
-   * - vw-2
-     - Slow Liberty with the hold tables of stave_tdata[16] lowered by 3 ps
-     - Hold 12.0 ps optimistic, limit 10 ps
-   * - vw-2
-     - Slow Liberty with the setup tables of stave_tdata[16] raised by 16 ps
-     - Setup 26.0 ps pessimistic, limit 25 ps
-   * - vw-2
+   * - vw-3
+     - Slow Liberty with the hold tables of stave_tdata[0] lowered by 3 ps
+     - Hold 10.9 ps optimistic, limit 10 ps
+   * - vw-3
+     - Slow Liberty with the setup tables of stave_tdata[0] raised by 16 ps
+     - Setup 25.1 ps pessimistic, limit 25 ps
+   * - vw-3
      - Flat side on the sign-off's extraction in place of the views' SPEF
      - Three arc groups at the slow corner and four at the fast corner
    * - so-6
@@ -972,10 +981,11 @@ present and not empty. The check failed in each of the cases below.
        views folder without the fast SPEF
      - Each failed
 
-The LEF and Liberty files that run so-6 wrote are byte-identical to those of
-run vw-2. Its ``make signoff`` ended with the views check failed on the
-stave_tdata setup arc, after the sign-off command itself had passed. The
-check's present limits came in after so-6, at commit b8859d3.
+The LEF, Liberty, netlist, SPEF and SDC files that run so-7 wrote are
+byte-identical to those of run vw-3, and its ``make signoff`` passed every
+step, the views check included. Run so-6 had ended with the views check
+failed on the stave_tdata setup arc, before the check's present limits came
+in at commit b8859d3.
 
 11 Known limits
 ===============
@@ -986,7 +996,7 @@ views.
 
 * The sign-off's RTL comparison rests 617 of 17,464 compare points, the
   lanes' partial products, on 20,000 random cycles rather than on a proof
-  (run so-6).
+  (run so-7).
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * STATUS.BUSY is the sequencer's frame state, which rst_n clears at once,
   not on a clk edge through the synchronizer like the other STATUS bits. As
@@ -999,21 +1009,24 @@ views.
 * Outcomes within a clk cycle of a reset are fixed to the edge in the
   Thrift-BF Specification, and the bench derives those edges from the ports
   with the schedule at LANES = 8. LANES = 4 was not run.
-* The views' extraction reads the routed database, whose via resistance is
-  the layout flow's estimate (2 ohm per via on Via1 to Via4, 0.4 ohm on
-  TopVia1) and not the kit's (20 ohm and 4 ohm), which the sign-off's
-  extraction takes from the technology LEF. Over all nets its resistors add
-  up to 1.30 Mohm against 5.91 Mohm, and its nominal capacitance to
-  245.3 pF against 236.1 pF. The views are therefore faster than the
-  signed-off layout, the clk tree paths by up to 27 ps and the port arcs by
-  up to 35 ps at the fast corner (sections 5.1 and 9.5). The post-route ECO
-  extracts the same database, which would explain its reading of the clk
-  tree up to 32 ps faster than the sign-off's. That was not checked.
-* The model's hold requirement at stave_tdata is up to 9.0 ps optimistic
-  against the flat design at the slow corner and 6.3 ps at the fast corner
-  (run vw-2), close to the check's limit of 10 ps.
+* The views do not carry the kit's via resistance. Since commit b5a091f the
+  views' session sets the cut layers from the technology LEF before
+  extracting, as the post-route ECO does, but it loads no Liberty file, so
+  the values, written in kiloohms, are read in ohms. The vias of run vw-3
+  therefore have a thousandth of the kit's resistance (0.02 ohm on Via1 to
+  Via4, 0.004 ohm on TopVia1), where the views before b5a091f carried the
+  flow's tenth (2 ohm and 0.4 ohm). Over all nets the views' resistors add up
+  to 0.79 Mohm and their nominal capacitance to 244.4 pF, against 5.85 Mohm
+  and 235.2 pF when the routed DEF is extracted as the sign-off does. The
+  views are therefore faster than the signed-off layout, each clk arrival by
+  up to 50 ps and the port arcs by up to 39 ps at the fast corner (sections
+  5.1 and 9.5). The ECO loads its Liberty files first and reads the kit's
+  values.
+* The model's hold requirement at stave_tdata is up to 7.9 ps optimistic
+  against the flat design at the slow corner and 5.8 ps at the fast corner
+  (run vw-3), close to the check's limit of 10 ps.
 * The self-contained SDC refers the port delays to one register pin chosen
-  at the slow corner, which is up to 6.3 ps off the mean clock arrival that
+  at the slow corner, which is up to 6.6 ps off the mean clock arrival that
   the sign-off uses (section 9.1). The sources in ``sdc/`` still need the
   sign-off command's SDC helper (``/opt/signoff/sdc.tcl``).
 * Only the two signed-off modes are constrained. Scan capture (test_mode
