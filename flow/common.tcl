@@ -153,8 +153,11 @@ proc kit_via_resistance {} {
     } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
       set cut 1
     } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-      incr count
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL"} {
+        $tech_layer setResistance $ohms
+        incr count
+      }
     } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
       set layer ""
       set cut 0
