@@ -506,3 +506,19 @@ covers it. The whole sign-off of run so-6 gives the final figures.
      - ``make check-clock-tree`` (eco-3)
      - clk spread 0.194 ns at the slow corner and 0.085 ns at the fast
        corner; bank registers 0.019 to 0.089 ns after their SRAM (eco-3).
+   * - C9
+     - A reading of the views against the sign-off's extraction found two
+       faults behind one another. The database keeps the flow's via
+       resistance, a tenth of the kit's, so the ECO and the views extracted
+       every via too fast (the ECO read the clk tree up to 32 ps early). Once
+       that was mended, the Liberty model's hold arc at stave_tdata came out
+       13.6 ps optimistic, because the stave ports drove up to 760 um of wire
+       to buffers beside the staging array, which the model lumps into the
+       pin.
+     - Medium
+     - The ECO and the views set the cut layers to the technology LEF's
+       resistance before they extract. Each port's buffer is placed at its
+       pin after detailed placement (specification, section 8.3).
+     - ``make check-views`` (runs vw-3, vw-4); ``make eco`` (eco-4)
+     - Model within 4 ps of the flat design at stave_tdata (vw-4); ECO
+       reading within 4 ps of the sign-off's (eco-4).

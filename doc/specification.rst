@@ -591,6 +591,14 @@ Pins are placed by interface. The table below gives their edges.
    * - reg_*, clk, reg_clk, rst_n, reg_rst_n, scan_*, test_mode
      - Bottom edge, left of the bottom SRAM row
 
+Every signal port has one buffer, and that buffer is placed at its pin after
+detailed placement. The port then drives only a short wire and the buffer's
+input, so that the chip's driver sees a small load and the block's timing
+model, which can only lump a port's wire into the pin, stays close to the
+flat design. The staging array, which the stave inputs feed, lies several
+hundred microns from the notch edge, and the scan ports' chain ends lie
+across the block.
+
 8.4 Routing and power grid
 --------------------------
 
