@@ -11,12 +11,12 @@ signal routing on Metal1 to Metal5 and two asynchronous clocks. The chip
 places it beside the decimator, which stands in the notch of the L and drives
 the stave stream.
 
-Every figure in these notes names the run that gave it. Run so-7 is the last
-sign-off (commit b5a091f, SIGNOFF PASS). Run vw-3 wrote the views with
+Every figure in these notes names the run that gave it. Run so-8 is the last
+sign-off (commit e9e64ad, SIGNOFF PASS). Run vw-4 wrote the views with
 ``make views`` and checked them with ``make check-views`` at the same commit.
-Its routed DEF and final netlist are byte-identical to those of so-7, so both
+Its routed DEF and final netlist are byte-identical to those of so-8, so both
 runs describe one layout. That layout contains the post-route ECO, which added
-322 cells, and has a standard-cell area of 629,194 um2 (run so-7).
+380 cells, and has a standard-cell area of 628,548 um2 (run so-8).
 
 ``make views`` writes the views below to ``build/views`` from the routed
 design.
@@ -53,7 +53,7 @@ design.
 
 The block's origin is the lower-left corner of its bounding box, and the L
 is the box less the notch at the upper right. The outline figures are given
-below (run vw-3, from the LEF).
+below (run vw-4, from the LEF).
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The stave pins face the notch on its vertical edge (section 3). They end
 0.24 um short of the edge. In that gap the Metal3 obstruction is opened in
 front of each of the 35 pins over 0.62 um, the pin's 0.2 um and one Metal3
 spacing of 0.21 um on either side, so that the decimator's wires reach the
-pins from the notch (run vw-3).
+pins from the notch (run vw-4).
 
 2.3 Halos and margins
 ---------------------
@@ -107,7 +107,7 @@ LEF's obstructions reach it on Metal1 to TopMetal1.
 
 TopMetal2 is free over the whole block. The LEF has no obstruction and no
 pin on TopMetal2, and the GDS has no shape on TopMetal2 or TopVia2 (run
-vw-3), so the chip can route signals and its power grid across the block on
+vw-4), so the chip can route signals and its power grid across the block on
 TopMetal2. Metal1 to TopMetal1 are blocked over the L.
 
 3 Pins
@@ -115,7 +115,7 @@ TopMetal2. Metal1 to TopMetal1 are blocked over the L.
 
 Signal pins are rectangles of 1.0 um by 0.2 um, with the long side across the
 edge, on one layer per edge. The table below gives the pins by interface
-(run vw-3). Spans are pin centres, bits are placed in ascending order, and
+(run vw-4). Spans are pin centres, bits are placed in ascending order, and
 the groups follow each other in the order listed, upwards on the vertical
 edges and to the right on the bottom edge. The exact coordinates of every pin
 are those of the LEF.
@@ -169,11 +169,13 @@ are those of the LEF.
      - Section 4
      -
 
-Some inputs reach their first cell over a long wire, so their pin
-capacitance in the Liberty is high: up to 0.133 pF on stave_tdata
-(stave_tdata[13]), 0.064 pF on stave_tvalid and 0.121 pF on scan_in, against
-0.025 pF on clk (slow corner, run vw-3). These figures come from the views'
-extraction, whose capacitance is about 4% above the sign-off's (section 11).
+The buffer of each data input is placed at its pin (Thrift-BF Specification,
+section 8.3), so the input pin capacitances in the Liberty are small. They
+reach 0.0052 pF on stave_tdata (stave_tdata[3]), 0.0044 pF on stave_tvalid and
+0.0050 pF on scan_in, against 0.0194 pF on scan_en, whose buffer is an
+``sg13g2_buf_16``, and 0.0257 pF on clk (slow corner, run vw-4). These figures
+come from the views' extraction, whose capacitance is about 4% above the
+sign-off's (section 11).
 
 4 Power
 =======
@@ -200,7 +202,7 @@ made of the layers below.
      - Vertical straps of 2.2 um, each net every 75.6 um, which are the
        block's supply pins
 
-The straps are placed as follows (run vw-3, from the LEF). Each net has 28
+The straps are placed as follows (run vw-4, from the LEF). Each net has 28
 pin shapes.
 
 .. list-table::
@@ -235,7 +237,7 @@ The drop that a cell sees is the chip grid's drop up to the block's pins plus
 the block grid's own drop, so the block's limit of 3% of the supply per rail
 is its share of the chip's budget. The table gives the block's static drop
 with the feed at its TopMetal1 pins, at the workload power of section 4.4
-(run so-7). These figures are estimates, because they rest on the
+(run so-8). These figures are estimates, because they rest on the
 typical-corner views, the SRAM's included.
 
 .. list-table::
@@ -248,20 +250,20 @@ typical-corner views, the SRAM's included.
      - Left to the chip grid
    * - VDD
      - 3%
-     - 0.053% (0.635 mV)
-     - 2.947%
+     - 0.052% (0.626 mV)
+     - 2.948%
    * - VSS
      - 3%
-     - 0.051% (0.614 mV)
-     - 2.949%
+     - 0.049% (0.586 mV)
+     - 2.951%
 
-On both rails the largest drop is at the output registers of bank 7, near
-the right edge of the lower arm.
+On both rails the largest drop lies in bank 7, near the right edge of the
+lower arm, at an output register on VDD and at the SRAM on VSS.
 
 4.4 Power
 ---------
 
-The sign-off's power figures are listed below (run so-7). They are taken on
+The sign-off's power figures are listed below (run so-8). They are taken on
 the workload test in mode ``func`` at the typical corner, with clk at 8.51 ns
 and reg_clk at 20 ns. The activity comes from a simulation without cell
 delays, so glitch power is left out, and the SRAM share rests on the SRAM's
@@ -278,11 +280,11 @@ own typical Liberty. All of them are estimates.
    * - Sequential cells
      - 7.17
    * - Combinational cells
-     - 6.22
+     - 6.25
    * - Clock trees
-     - 3.79
+     - 4.42
    * - Total
-     - 30.87
+     - 31.52
    * - Of the total, leakage
      - 0.009
 
@@ -297,19 +299,20 @@ asynchronous to each other. Each has its own tree inside the block, from its
 pin on the bottom edge. The clk tree reaches every register of the compute
 domain and the clock pins of the eight SRAMs. The reg_clk tree reaches the
 67 reg_clk flip-flops of the register port, the two flip-flops of the
-reg_rst_n synchronizer and the scan lockup latch, 70 sinks in all (run vw-3).
+reg_rst_n synchronizer and the scan lockup latch, 70 sinks in all (run vw-4).
 
 The chip's clock tree balances against the block's insertion delay, which the
 Liberty states as the minimum and maximum clock tree path of each clock pin.
-The table gives them at zero slew on the clock pin (run vw-3). They are the
+The table gives them at zero slew on the clock pin (run vw-4). They are the
 earliest and latest arrival over the block's sinks with the views' parasitics,
 without OCV and without a driver on the pin. A separate timing session of the
 flat design on the views gave the same figures within 1 ps at both corners.
-The Liberty tables rise with the slew at the pin, by about 0.09 ns at
+The Liberty tables rise with the slew at the pin, by about 0.08 ns at
 0.174 ns of slew for clk at the slow corner, and the chip's tree reads them
 at its own slew.
 The earliest clk sinks are the SRAMs' A_CLK pins, so the minimum for clk also
-rests on the pin capacitance in the SRAM's Liberty.
+rests on the pin capacitance in the SRAM's Liberty and is an estimate. The
+same holds for the SRAM clock pins and the bank offsets below.
 
 .. list-table::
    :header-rows: 1
@@ -322,31 +325,31 @@ rests on the pin capacitance in the SRAM's Liberty.
      - Skew in the block (ns)
    * - clk
      - Slow
-     - 1.740
-     - 1.973
-     - 0.233
+     - 1.980
+     - 2.274
+     - 0.294
    * - clk
      - Fast
-     - 0.686
-     - 0.787
-     - 0.101
+     - 0.806
+     - 0.929
+     - 0.123
    * - reg_clk
      - Slow
-     - 1.806
-     - 1.831
-     - 0.025
+     - 2.180
+     - 2.196
+     - 0.016
    * - reg_clk
      - Fast
-     - 0.761
-     - 0.777
-     - 0.016
+     - 0.925
+     - 0.940
+     - 0.015
 
 The clock tree report of ``make layout-checks`` times the same trees on the
 sign-off's extraction of the routed layout, with the ``sg13g2_buf_4`` driver
 of the constraints on the clock pin and without OCV. Its figures are listed
-below (run vw-3). Its mean arrivals equal those of run so-7 (clk 1.958 and
-0.805 ns, reg_clk 1.842 and 0.789 ns), and so does its clk skew over the
-registers at the slow corner (0.194 ns).
+below (run vw-4). Its mean arrivals agree with those of run so-8 within 1 ps
+(clk 2.212 and 0.903 ns, reg_clk 2.193 and 0.932 ns), and so does its clk
+skew over the registers at the slow corner (0.184 ns).
 
 .. list-table::
    :header-rows: 1
@@ -359,38 +362,39 @@ registers at the slow corner (0.194 ns).
      - Skew over the registers (ns)
    * - clk
      - Slow
-     - 1.857 to 2.051, mean 1.958
-     - 1.809 to 1.897
-     - 0.194
+     - 2.119 to 2.303, mean 2.212
+     - 2.022 to 2.115
+     - 0.184
    * - clk
      - Fast
-     - 0.756 to 0.840, mean 0.805
-     - 0.731 to 0.778
-     - 0.084
+     - 0.862 to 0.942, mean 0.903
+     - 0.820 to 0.876
+     - 0.080
    * - reg_clk
      - Slow
-     - 1.820 to 1.854, mean 1.842
+     - 2.187 to 2.199, mean 2.192
      - None
-     - 0.034
+     - 0.012
    * - reg_clk
      - Fast
-     - 0.772 to 0.796, mean 0.789
+     - 0.927 to 0.941, mean 0.932
      - None
-     - 0.024
+     - 0.015
 
-Each bank output register is clocked 0.019 to 0.089 ns after its SRAM at the
-slow corner and 0.004 to 0.035 ns after it at the fast corner, which meets
+Each bank output register is clocked 0.076 to 0.132 ns after its SRAM at the
+slow corner and 0.012 to 0.060 ns after it at the fast corner, which meets
 the Thrift-BF Specification, section 8.5.
 
 The two tables differ by the driver and by the extraction. The driver adds
-66 to 67 ps to every clk arrival at the slow corner and 22 ps at the fast
-corner. The views' SPEF carries almost no via resistance (section 11). With
-the driver included, the views' parasitics put each clk arrival 1 to 40 ps
-earlier than the report at the slow corner and 22 to 50 ps earlier at the
-fast corner. With the same driver, the latest clk arrival of the Liberty is
-therefore 12 ps earlier than that of the report at the slow corner and 31 ps
-earlier at the fast corner. For reg_clk, whose tree is short, the two
-extractions differ by at most 14 ps in either direction.
+about 62 ps to every clk arrival at the slow corner and 19 ps at the fast
+corner. The views' SPEF carries the kit's via resistance but about 4% more
+capacitance than the sign-off's extraction (section 11). With the driver
+included, the views' parasitics put each clk arrival 11 to 35 ps later than
+the report at the slow corner and 4 to 10 ps later at the fast corner. With
+the same driver, the latest clk arrival of the Liberty is therefore 32 ps
+later than that of the report at the slow corner and 6 ps later at the fast
+corner. The reg_clk arrivals of the views are 19 to 23 ps later than the
+report's at the slow corner and 6 to 7 ps later at the fast corner.
 
 5.2 Clocks in scan shift
 ------------------------
@@ -518,7 +522,7 @@ assumptions at the ports:
 
 The block was closed with a hold uncertainty of 50 ps at the ports. The
 worst slack of each group of ports in the sign-off is listed below (run
-so-7, mode ``func``, shift mode for the scan ports). The slacks include the
+so-8, mode ``func``, shift mode for the scan ports). The slacks include the
 clock uncertainties and the 5% OCV.
 
 .. list-table::
@@ -530,54 +534,54 @@ clock uncertainties and the 5% OCV.
      - Hold, fast (ns)
      - Worst hold at
    * - stave_tdata
-     - +1.934
-     - +0.123
-     - stave_tdata[10]
+     - +2.044
+     - +0.115
+     - stave_tdata[31]
    * - stave_tvalid, stave_tlast
-     - +1.464
-     - +0.166
+     - +1.911
+     - +0.186
      - stave_tvalid
    * - stave_tready
-     - +4.312
-     - +0.241
+     - +4.257
+     - +0.257
      - stave_tready
    * - beam_tready
-     - +1.872
-     - +0.138
+     - +1.435
+     - +0.173
      - beam_tready
    * - beam_tvalid, beam_tlast, beam_tdata, beam_tuser
-     - +1.860
-     - +0.199
+     - +1.642
+     - +0.202
      - beam_tdata[10]
    * - reg_req, reg_we, reg_addr, reg_wdata
-     - +9.329
-     - +0.124
-     - reg_wdata[5]
+     - +9.063
+     - +0.118
+     - reg_wdata[14]
    * - reg_ack, reg_rdata
-     - +9.789
-     - +0.137
-     - reg_rdata[23]
+     - +9.739
+     - +0.148
+     - reg_ack
    * - scan_in (``shift``)
-     - +21.677
-     - +0.120
+     - +21.611
+     - +0.113
      - scan_in[2]
    * - scan_out (``shift``)
-     - +21.017
-     - +0.259
-     - scan_out[2]
+     - +21.061
+     - +0.275
+     - scan_out[0]
 
 Every hold slack at the ports lies beyond the hold repair's margin of 0.1 ns.
-The least, +119.8 ps at scan_in[2], is the room that the scan inputs have for
+The least, +113.5 ps at scan_in[2], is the room that the scan inputs have for
 skew between the tester's clock and the block's. At the stave interface that
-room is +122.5 ps (stave_tdata[10]), and at the register port +124.2 ps
-(reg_wdata[5]).
+room is +114.7 ps (stave_tdata[31]), and at the register port +117.6 ps
+(reg_wdata[14]).
 
 7.4 Arcs of the views
 ---------------------
 
 The Liberty's port arcs are listed below as the timer reads them with the
 hand-off's drivers, loads and 5% OCV, against the edge at the block's clock
-pin (run vw-3). Setup and hold are the requirements of an input on that
+pin (run vw-4). Setup and hold are the requirements of an input on that
 edge, and the output times are the clock to output.
 
 .. list-table::
@@ -590,36 +594,36 @@ edge, and the output times are the clock to output.
      - Fast (ns)
    * - stave_tdata
      - Setup
-     - -0.286 to 1.301
-     - -0.142 to 0.449
+     - -0.196 to 0.917
+     - -0.164 to 0.291
    * - stave_tdata
      - Hold
-     - 0.760 to 1.422
-     - 0.356 to 0.564
+     - 1.085 to 1.715
+     - 0.504 to 0.702
    * - reg_addr
      - Setup
-     - -0.978 to -0.930
-     - -0.426 to -0.412
+     - -1.275 to -0.983
+     - -0.569 to -0.448
    * - reg_addr
      - Hold
-     - 1.278 to 1.330
-     - 0.550 to 0.564
+     - 1.398 to 1.662
+     - 0.610 to 0.724
    * - beam_tdata
      - Clock to output, latest
-     - 3.851 to 4.210
-     - 1.517 to 1.666
+     - 4.120 to 4.730
+     - 1.656 to 1.916
    * - beam_tdata
      - Clock to output, earliest
-     - 2.455 to 2.894
-     - 0.987 to 1.149
+     - 2.734 to 3.193
+     - 1.118 to 1.287
    * - reg_ack
      - Clock to output, latest
-     - 2.517
-     - 1.042
+     - 2.892
+     - 1.210
    * - reg_ack
      - Clock to output, earliest
-     - 2.267
-     - 0.939
+     - 2.606
+     - 1.091
 
 8 Scan
 ======
@@ -628,7 +632,7 @@ The block has full scan on four chains, stitched by location after
 placement. Each chain starts at its scan_in bit and ends at its scan_out bit.
 A chain changes clock at most once, from reg_clk to clk, through a lockup
 latch (``sg13g2_dllrq_1``) that is transparent while reg_clk is low. The
-chains are listed below (run vw-3, traced in the views' netlist).
+chains are listed below (run vw-4, traced in the views' netlist).
 
 .. list-table::
    :header-rows: 1
@@ -712,8 +716,8 @@ ones.
 
 Both SPEF files come from one extraction of the routed database with the
 kit's nominal rules. Before extracting, the session sets the resistance of
-the cut layers from the technology LEF, which in run vw-3 left the vias far
-below the kit's values (section 11). The slow file has the capacitance raised
+the cut layers in the database to that of the technology LEF, which the
+sign-off's extraction uses as well. The slow file has the capacitance raised
 by 12% and the fast file lowered by 12%, as the sign-off does, and the
 resistance is nominal in both.
 
@@ -725,17 +729,17 @@ written out by ``write_sdc`` with the clocks, uncertainties, case analysis,
 exceptions, drivers, loads and derates of the mode. Each port delay is
 referred to one register clock pin that stands nearest the mean at the slow
 corner (``-reference_pin``),
-g_lane[1].u_beam_lane.g_word[5].word_q[13]$_DFF_PP0_/CLK for clk and
-u_reg_port.address_q[7]$_DFF_P_/CLK for reg_clk (run vw-3). These files name
+g_lane[4].u_beam_lane.g_word[0].word_q[15]$_DFF_PP0_/CLK for clk and
+u_reg_port.reg_rdata[28]$_DFF_P_/CLK for reg_clk (run vw-4). These files name
 pins inside the block, so they apply to its netlist with its SPEF, not to
 the Liberty model.
 
 The reference pins are not exactly at the mean. On the sign-off's
-extraction the clk pin lies 5.7 ps after the mean of the clk registers at the
-slow corner and 6.6 ps after it at the fast corner, and the reg_clk pin 2.8
-and 3.0 ps before its mean. Input hold on clk therefore reads about 6 ps more
-optimistic than in the sign-off, +128.8 ps against +122.5 ps at
-stave_tdata[10] (run vw-3 views, timed on the sign-off's extraction).
+extraction the clk pin lies 0.2 ps after the mean of the clk registers at the
+slow corner and 5.6 ps after it at the fast corner, and the reg_clk pin 0.9
+and 2.3 ps before its mean. Input hold on clk therefore reads about 5 ps more
+optimistic than in the sign-off, +120.0 ps against +114.7 ps at
+stave_tdata[31] (run vw-4 views, timed on the sign-off's extraction).
 
 9.2 SRAM view
 -------------
@@ -755,9 +759,10 @@ The block was closed with 5% OCV on cells and nets, early and late, and
 with the clock uncertainties below. Hold was repaired to 0.1 ns beyond the
 hold uncertainty, and the post-route ECO aimed 20 ps past that on its own
 extraction (Thrift-BF Specification, section 9.2). The signed-off slacks were
-+1.2044 ns for setup (``func``, slow) and +0.1160 ns for hold (``func``,
-fast), the hold at a data input of an SRAM (run so-7). In ``shift`` the least
-hold slack is +0.1174 ns, at a scan data pin of the beam adder.
++1.2509 ns for setup (``func``, slow) and +0.1135 ns for hold (``func``,
+fast), the hold at the scan data pin of a staging register fed from
+scan_in[2] (run so-8). In ``shift`` the least hold slack is the same, at the
+same pin.
 
 .. list-table::
    :header-rows: 1
@@ -786,9 +791,9 @@ group. The setup and hold arcs include the block's 5% OCV. The clock to
 output arcs do not, and the chip's derate of cell delays applies to them as
 to any cell. The chip must therefore derate the block's instance like its
 other cells and must not add a derate of timing checks on it. With the
-instance left without derate, the latest clock to output came out 120 ps
-early on reg_ack and 186 ps early on beam_tdata[0] at the slow corner (run
-vw-3). The Liberty holds no clock uncertainty, which the chip applies itself.
+instance left without derate, the latest clock to output came out 138 ps
+early on reg_ack and 207 ps early on beam_tdata[0] at the slow corner (run
+vw-4). The Liberty holds no clock uncertainty, which the chip applies itself.
 
 The Liberty writer leaves out path exceptions written with -to or -through,
 among them the bounds of the clock crossings and of scan_en into reg_clk, so
@@ -809,13 +814,14 @@ pessimistic. Optimistic means a smaller setup or hold requirement, an earlier
 latest output or a later earliest output, any of which lets the chip pass a
 path that fails on the flat design. A pessimistic model only costs the chip
 margin, so that side is allowed more. The 10 ps stay below a tenth of the
-least hold slack at a port (+119.8 ps, run so-7). The 25 ps leave room for
-the setup arc of stave_tdata[0], which stands 9.1 ps on the pessimistic side
-at the slow corner.
+least hold slack at a port (+113.5 ps, run so-8). The 25 ps leave room for
+pessimism such as the 10.0 ps that the ECO's hold cells gave the stave_tdata
+setup arc in run so-6.
 
-The largest differences found are listed below (run vw-3), in ps. The worst
-bits are stave_tdata[0] for setup and hold at the slow corner and
-stave_tdata[20] for both at the fast corner.
+The largest differences found are listed below (run vw-4), in ps. The worst
+bits at the slow corner are stave_tdata[23] for setup and stave_tdata[27] for
+hold, and at the fast corner stave_tdata[27] for setup and stave_tdata[13] for
+hold.
 
 .. list-table::
    :header-rows: 1
@@ -827,58 +833,56 @@ stave_tdata[20] for both at the fast corner.
      - Fast, optimistic
      - Fast, pessimistic
    * - stave_tdata setup
-     - 2.2
-     - 9.1
-     - 1.1
-     - 6.3
+     - 3.6
+     - None
+     - 2.1
+     - None
    * - stave_tdata hold
-     - 7.9
-     - 2.6
-     - 5.8
-     - 1.0
+     - None
+     - 3.9
+     - None
+     - 2.2
    * - reg_addr setup and hold
-     - 0.1
+     - 0.5
+     - 0.5
      - 0.2
-     - Below 0.1
-     - Below 0.1
+     - 0.2
    * - beam_tdata clock to output, latest
      - None
-     - 3.4
+     - 6.1
      - None
-     - 1.7
+     - 2.6
    * - beam_tdata clock to output, earliest
-     - 1.0
-     - Below 0.1
-     - 1.1
+     - 1.6
+     - None
+     - 1.8
      - None
    * - reg_ack clock to output, latest
      - None
-     - 1.2
+     - 1.7
      - None
-     - 0.3
+     - 0.5
    * - reg_ack clock to output, earliest
-     - 0.1
+     - 0.4
      - None
-     - Below 0.1
+     - 0.2
      - None
 
-Both sides see the same boundary and the same 5% derates, so the difference
-is made of what the interface model leaves out. The model presents each
-port, the clock pins included, as one lumped capacitance, while the flat
-timer drives the port's extracted RC network. Its tables are also
-interpolated linearly between slew points at 0.097, 0.174 and 0.329 ns around
-the port slews seen here, while the flat timer computes each stage at its own
-slew. stave_tdata[0] has 0.091 pF of wire before its first cell, an input
-buffer. At the slow corner the model's driver into that lumped load is 6.5
-to 8.1 ps faster than the flat design's, and its tables give a path from the
-pin to the staging register 14 to 17 ps longer. The two add up to 9.1 ps of
-pessimism on setup and 7.9 ps of optimism on hold.
+Both sides see the same boundary and the same 5% derates, so the difference is
+made of what the interface model leaves out. The model presents each port, the
+clock pins included, as one lumped capacitance, while the flat timer drives
+the port's extracted RC network. Its tables are also interpolated linearly
+between slew points at 0.097, 0.174 and 0.329 ns around the port slews seen
+here, while the flat timer computes each stage at its own slew. Because every
+data input's buffer stands at its pin, the load that the model lumps into a
+data pin is small (3.8 fF on stave_tdata[23], the buffer's input included),
+and the differences stay within a few picoseconds.
 
 The check compares the model with the flat design on the views' own SPEF, so
 it cannot see an error that both share. With the flat side timed on the
 sign-off's extraction of the same layout instead, the model came out up to
-38.6 ps optimistic and up to 49.3 ps pessimistic. The largest optimistic
-differences are listed below (run vw-3 views, in ps).
+45.9 ps optimistic and up to 58.3 ps pessimistic. The largest optimistic
+differences are listed below (run vw-4 views, in ps).
 
 .. list-table::
    :header-rows: 1
@@ -888,33 +892,36 @@ differences are listed below (run vw-3 views, in ps).
      - Slow, optimistic
      - Fast, optimistic
    * - stave_tdata setup
-     - 4.8
-     - None
+     - 45.9
+     - 13.7
    * - stave_tdata hold
-     - 30.5
-     - 38.6
+     - None
+     - None
    * - reg_addr setup and hold
-     - 7.0
-     - 8.6
+     - 18.7
+     - 5.5
    * - beam_tdata clock to output, latest
-     - 6.9
-     - 31.9
+     - None
+     - None
    * - beam_tdata clock to output, earliest
-     - None
-     - None
+     - 33.0
+     - 11.2
    * - reg_ack clock to output, latest
      - None
-     - 1.7
-   * - reg_ack clock to output, earliest
-     - 16.8
      - None
+   * - reg_ack clock to output, earliest
+     - 22.4
+     - 6.7
 
-The gap grew from 34.8 ps (run vw-2) to 38.6 ps as the views' via resistance
-fell, which points to that resistance (section 11). A set of views with the
-kit's via resistance has not been made to confirm it. Until then the chip
-should keep at least 39 ps of hold margin over the model at the stave
-interface and 17 ps on reg_ack at the slow corner, allow 32 ps more on the
-beam_tdata clock to output at the fast corner, or time the block flat on the
+The views carry the kit's via resistance, and the gap comes from their higher
+capacitance (section 11). Most nets, those of the clock trees included, are
+slower in the views than on the sign-off's extraction. The model's setup
+requirements and earliest outputs therefore lean to the optimistic side, and
+its hold requirements and latest outputs to the pessimistic side. The chip
+should keep at least 46 ps of setup margin over the model at the stave
+interface and 19 ps at the register port, and allow 33 ps on the earliest
+clock to output of beam_tdata and 23 ps on that of reg_ack at the slow corner
+(14, 6, 12 and 7 ps at the fast corner), or time the block flat on the
 sign-off's extraction.
 
 10 Check of the views
@@ -949,7 +956,7 @@ line fail. The sessions are listed below.
        and reg_clk as its only clock pins, and its port arcs against the
        flat ones
 
-In run vw-3 the check passed with 43 items in six sessions. It does not
+In run vw-4 the check passed with 43 items in six sessions. It does not
 read the self-contained SDC files, which ``make views`` only requires to be
 present and not empty. The check failed in each of the cases below.
 
@@ -960,15 +967,15 @@ present and not empty. The check failed in each of the cases below.
    * - Views
      - Input
      - Result
-   * - vw-3
-     - Slow Liberty with the hold tables of stave_tdata[0] lowered by 3 ps
-     - Hold 10.9 ps optimistic, limit 10 ps
-   * - vw-3
-     - Slow Liberty with the setup tables of stave_tdata[0] raised by 16 ps
+   * - vw-4
+     - Slow Liberty with the hold tables of stave_tdata[0] lowered by 14 ps
+     - Hold 10.2 ps optimistic, limit 10 ps
+   * - vw-4
+     - Slow Liberty with the setup tables of stave_tdata[0] raised by 28.4 ps
      - Setup 25.1 ps pessimistic, limit 25 ps
-   * - vw-3
+   * - vw-4
      - Flat side on the sign-off's extraction in place of the views' SPEF
-     - Three arc groups at the slow corner and four at the fast corner
+     - Seven arc groups at the slow corner and two at the fast corner
    * - so-6
      - The views of the signed-off layout under the former limit of 10 ps on
        both sides
@@ -981,8 +988,8 @@ present and not empty. The check failed in each of the cases below.
        views folder without the fast SPEF
      - Each failed
 
-The LEF, Liberty, netlist, SPEF and SDC files that run so-7 wrote are
-byte-identical to those of run vw-3, and its ``make signoff`` passed every
+The LEF, Liberty, netlist, SPEF and SDC files that run so-8 wrote are
+byte-identical to those of run vw-4, and its ``make signoff`` passed every
 step, the views check included. Run so-6 had ended with the views check
 failed on the stave_tdata setup arc, before the check's present limits came
 in at commit b8859d3.
@@ -994,9 +1001,9 @@ The list of open items of the sign-off is empty. The weaknesses below are
 those that the project lists, followed by those found while writing the
 views.
 
-* The sign-off's RTL comparison rests 617 of 17,464 compare points, the
+* The sign-off's RTL comparison rests 621 of 17,464 compare points, the
   lanes' partial products, on 20,000 random cycles rather than on a proof
-  (run so-7).
+  (run so-8).
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * STATUS.BUSY is the sequencer's frame state, which rst_n clears at once,
   not on a clk edge through the synchronizer like the other STATUS bits. As
@@ -1009,24 +1016,23 @@ views.
 * Outcomes within a clk cycle of a reset are fixed to the edge in the
   Thrift-BF Specification, and the bench derives those edges from the ports
   with the schedule at LANES = 8. LANES = 4 was not run.
-* The views do not carry the kit's via resistance. Since commit b5a091f the
-  views' session sets the cut layers from the technology LEF before
-  extracting, as the post-route ECO does, but it loads no Liberty file, so
-  the values, written in kiloohms, are read in ohms. The vias of run vw-3
-  therefore have a thousandth of the kit's resistance (0.02 ohm on Via1 to
-  Via4, 0.004 ohm on TopVia1), where the views before b5a091f carried the
-  flow's tenth (2 ohm and 0.4 ohm). Over all nets the views' resistors add up
-  to 0.79 Mohm and their nominal capacitance to 244.4 pF, against 5.85 Mohm
-  and 235.2 pF when the routed DEF is extracted as the sign-off does. The
-  views are therefore faster than the signed-off layout, each clk arrival by
-  up to 50 ps and the port arcs by up to 39 ps at the fast corner (sections
-  5.1 and 9.5). The ECO loads its Liberty files first and reads the kit's
-  values.
-* The model's hold requirement at stave_tdata is up to 7.9 ps optimistic
-  against the flat design at the slow corner and 5.8 ps at the fast corner
-  (run vw-3), close to the check's limit of 10 ps.
+* Views written before commit e9e64ad carried a lower via resistance than the
+  kit's.
+* The views' extraction gives about 4% more capacitance than the sign-off's.
+  Over all nets the views' nominal capacitance adds up to 244.4 pF against
+  235.3 pF, and their resistance to 5.825 Mohm against 5.853 Mohm (run vw-4).
+  The capacitance is higher on most nets, by a median of 6%. Extracted from
+  the same routed DEF with the same rules and via resistance, the layout
+  flow's extractor gives 244.4 pF and the sign-off's 235.3 pF, so the gap
+  lies between the two extractors and not in the views' session. The views
+  are therefore slower than the signed-off layout, each clk arrival by up to
+  35 ps at the slow corner, and the Liberty model is up to 45.9 ps optimistic
+  on setup against the sign-off's extraction (sections 5.1 and 9.5).
+* The model's setup requirement at stave_tdata is up to 3.6 ps optimistic
+  against the flat design at the slow corner and 2.1 ps at the fast corner
+  (run vw-4), within the check's limit of 10 ps.
 * The self-contained SDC refers the port delays to one register pin chosen
-  at the slow corner, which is up to 6.6 ps off the mean clock arrival that
+  at the slow corner, which is up to 5.6 ps off the mean clock arrival that
   the sign-off uses (section 9.1). The sources in ``sdc/`` still need the
   sign-off command's SDC helper (``/opt/signoff/sdc.tcl``).
 * Only the two signed-off modes are constrained. Scan capture (test_mode
