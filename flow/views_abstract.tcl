@@ -143,15 +143,12 @@ puts "Views: $views/$name.lef, $shapes blockage rectangles outside the notch"
 # Parasitics at both corners
 # ------------------------------------------------------------------------------
 
-# The kit's extraction rules are nominal only. The slow corner takes their
-# capacitance 12% up and the fast corner 12% down, the spread of the kit's
-# other rule sets, as sign-off does.
-source [file join [file dirname [info script]] common.tcl]
-kit_via_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $work/$name.nominal.spef
-
+# The nominal parasitics come from an extraction of the routed DEF in a
+# session of their own (views_spef.tcl), with the extractor and the via
+# resistance that the sign-off uses; the router's own extraction reads about
+# 4% more capacitance. The kit's extraction rules are nominal only. The slow
+# corner takes their capacitance 12% up and the fast corner 12% down, the
+# spread of the kit's other rule sets, as sign-off does.
 set input [open $work/$name.nominal.spef r]
 set text  [read $input]
 close $input
