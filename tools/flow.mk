@@ -191,6 +191,11 @@ views: final-def
 	for file in $(FLOW_ROOT)/constraints/*.sdc; do \
 	  sed '/set_driving_cell/d' $$file > $(VIEWS_WORK)/sdc/$$(basename $$file); \
 	done
+	VIEW_LEFS="$(FLOW_LEFS)" VIEW_DEF=$(FLOW_FINAL)/final.def VIEW_SPEF=$(VIEWS_WORK)/thrift_bf.nominal.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -no_init -exit -threads 8 $(FLOW_ROOT)/flow/views_spef.tcl > $(VIEWS_WORK)/views_spef.log 2>&1 || \
+	  { tail -20 $(VIEWS_WORK)/views_spef.log; exit 1; }
+	test -s $(VIEWS_WORK)/thrift_bf.nominal.spef
 	$(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
 	VIEW_CORNER=slow $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_slow
 	VIEW_CORNER=fast $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_fast
