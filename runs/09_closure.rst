@@ -1,6 +1,6 @@
-=================================================================
-Runs eco-1 to eco-3, cong-1, vw-1 and so-6: closure of the layout
-=================================================================
+========================================================================
+Runs eco-1 to eco-4, cong-1, vw-1 to vw-4 and so-6 to so-8: closure
+========================================================================
 
 A closure review of run so-5 (doc/design_review.rst, section 5) asked for a
 post-route ECO, a congestion check over the crossbar's own routes, narrower
@@ -200,8 +200,8 @@ are reported but not judged. With a limit of 30% the check fails:
    FAIL  Metal2       region 25727 / 44710 tracks = 57.5 % (limit 30 %), worst GCell 100.0 % (10 of 10 tracks) at 968.4, 198.0 um, crossed by hop 1, 7257 of 9613 GCells above the limit, ...
    check_congestion: FAIL, 3 check(s) failed
 
-The map of the region on the busiest layer, from run so-6, is
-09_congestion_map.png beside this record.
+The map of the region on the busiest layer, from run vw-4 (the layout of
+so-8), is 09_congestion_map.png beside this record.
 
 Exceptions
 ==========
@@ -345,6 +345,140 @@ The figures before and after, against so-5:
      - 9 of 9
      - 10 of 11 (views check, fixed in b8859d3)
 
+
+Via resistance and port buffers
+===============================
+
+Run so-7, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit b5a091f (the ECO with the kit's via resistance, run eco-4), passed the
+sign-off and all eleven of its own steps in 26 min 22 s. Its hold was
++0.1160 ns (func) and +0.1174 ns (shift) at the fast corner, and its setup
++1.2044 ns.
+
+The integration notes' reading of the views (run vw-3, same commit) then
+found that the views still carried a tenth of the kit's via resistance. The
+ECO reads its Liberty files before it sets the cut layers, and the views'
+session reads none, and the command that sets them takes kiloohms only once a
+Liberty file is loaded. The views' SPEF summed to 0.79 megohm against 5.85 for
+an extraction of the routed DEF like the sign-off's. The views check could
+not see it, because both of its sides read the views' SPEF. From commit
+e9e64ad the cut layers' resistance is set on the database directly.
+
+With the kit's via resistance in the views (a trial on the so-7 layout), the
+views check failed on the model's hold arc at stave_tdata:
+
+.. code-block:: text
+
+   FAIL  slow hold stave_tdata        32 bits, model 0.796 to 1.456 ns, worst stave_tdata[16] model 1.3718 flat 1.3854, -13.6 ps optimistic (limit 10 ps)
+
+The stave ports drove their wires themselves: each port's buffer stood
+beside the staging array, 200 to 760 um from the notch edge, and the scan
+ports' buffers up to 1,128 um from their pins. The model can only lump such a
+wire into the pin. From commit e9e64ad each port's buffer is moved to its pin
+after detailed placement (153 buffers), and the same check on the new layout
+gave:
+
+.. code-block:: text
+
+   PASS  slow setup stave_tdata       32 bits, ... worst stave_tdata[23] model -0.1956 flat -0.1920, -3.6 ps optimistic (limit 10 ps)
+   PASS  slow hold stave_tdata        32 bits, ... worst stave_tdata[23] model 1.3515 flat 1.3476, +3.9 ps pessimistic (limit 25 ps)
+   check-views: PASS, 6 sessions
+
+Setup rose to +1.2509 ns and hold read +0.1135 ns in ``signoff run --only
+slack,electrical,clocks`` on that layout (run vw-4's layout, commit e9e64ad).
+
+Run so-8 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit e9e64ad, with an empty HOME and the locked limits beside the clone. It
+took 26 min 47 s and passed the sign-off and all eleven of its own steps. Its
+layout is byte for byte that of run vw-4 in DEF.
+
+.. code-block:: text
+
+   SIGNOFF PASS thrift_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_frame_cycles=1048 synth_cells=27632 die_area_um2=2.312e+06 core_area_um2=2.2589e+06
+            cell_area_um2=6.2855e+05 wire_length_um=1.7829e+06 power_mw=31.521 period_ns=8.51
+            setup_slack_ns=1.2509 hold_slack_ns=0.11347 timed_endpoints=24391 exceptions=19
+            excepted_endpoints=144 max_delays_ns=8.51
+   signoff: 11 passed, 0 failed
+
+The figures before and after, against so-5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - so-5 (ea66007)
+     - so-8 (e9e64ad)
+   * - Setup slack, func, slow
+     - +1.199 ns
+     - +1.2509 ns
+   * - Hold slack, fast, func and shift
+     - +0.0547 ns
+     - +0.1135 ns
+   * - Exceptions, excepted endpoints, timed endpoints
+     - 20, 2,990, 25,808
+     - 19, 144, 24,391
+   * - Cells at synthesis
+     - 27,602
+     - 27,632
+   * - ECO cells (functional and shift pass)
+     - none
+     - 347 + 33
+   * - Standard-cell area, utilization of the free area
+     - 625,687 um^2, 45.23%
+     - 628,548 um^2, 45.43%
+   * - Wire length
+     - 1,760,830 um
+     - 1,782,890 um
+   * - Power, workload
+     - 31.13 mW
+     - 31.52 mW
+   * - IR drop, worst rail
+     - 0.055%
+     - 0.052% (VDD)
+   * - Clock skew, port skew (sign-off)
+     - not recorded here
+     - 0.184 ns, 0.091 ns
+   * - Crossbar region, busiest layer
+     - 57.9% (Metal2, bounding box)
+     - 55.7% (Metal2, hop routes; box 58.1%)
+   * - DRC, LVS, antenna, router violations, overflow
+     - 0
+     - 0
+   * - Own steps of make signoff
+     - 9 of 9
+     - 11 of 11
+
+The clk insertion delay rose from 1.96 to 2.21 ns (mean at the slow corner)
+with the port buffers' move, which changed the clock tree's placement, and
+reg_clk's delay chain follows it (2.19 ns). Nothing in the block's limits
+bounds insertion delay; the integration notes give it for the chip's tree.
+
 Not checked in these runs: the bench at LANES = 4, a delay-annotated
 simulation of the reset edges, and the SRAMs' insides in DRC and LVS, which
 are the kit's black boxes.
+
+Views' parasitics
+=================
+
+A reading of the vw-4 views against the sign-off's extraction found that the
+router's own extraction of the same DEF, with the same rules and via
+resistance, read 244.4 pF of nominal capacitance against the sign-off's
+235.3 pF, about 6% more on the median net. Timed flat on the sign-off's
+extraction, the Liberty model was then up to 45.9 ps optimistic (stave_tdata
+setup, slow corner). The views check could not see it, because both of its
+sides read the views' SPEF. From commit 81a1d4e the views take their SPEF from
+an extraction of the routed DEF by the sign-off's extractor in a session of
+its own. Run vw-5 (commit 892b36a) gave the same capacitance as so-8's SPEF
+at both corners, summed over the nets:
+
+.. code-block:: text
+
+   views slow   263.487 pF over 34,548 nets     sign-off slow   263.487 pF
+   views fast   207.025 pF over 34,548 nets     sign-off fast   207.025 pF
+   check-views: PASS, 6 sessions
+
+The layout did not change, so so-8 stands for it. The ECO still extracts with
+the router's extractor; its hold reading agreed with the sign-off's within
+4 ps in runs eco-4 and so-8.

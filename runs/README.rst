@@ -262,9 +262,69 @@ run has its record in this folder.
      - n/a
      - 634,973
      - 09_closure.rst
+   * - eco-4
+     - b5a091f
+     - ECO with the kit's via resistance, slack only
+     - SO +1.2044
+     - 0
+     - SO +0.1160
+     - 0
+     - 0 (router)
+     - 629,194
+     - 09_closure.rst
+   * - so-7
+     - b5a091f
+     - make signoff, clean checkout
+     - SO +1.2044
+     - 0
+     - SO +0.1160
+     - 0
+     - 0
+     - 629,194
+     - 09_closure.rst
+   * - vw-3
+     - b5a091f
+     - views and own checks, so-7 layout
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 629,194
+     - 09_closure.rst
+   * - vw-4
+     - e9e64ad
+     - port buffers at their pins, views and own checks
+     - SO +1.2509
+     - 0
+     - SO +0.1135
+     - 0
+     - n/a
+     - 628,548
+     - 09_closure.rst
+   * - so-8
+     - e9e64ad
+     - make signoff, clean checkout
+     - SO +1.2509
+     - 0
+     - SO +0.1135
+     - 0
+     - 0
+     - 628,548
+     - 09_closure.rst
+   * - vw-5
+     - 892b36a
+     - views from the sign-off's extraction, so-8 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 628,548
+     - 09_closure.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
-with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-6) and
+with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-8) and
 is not edited by hand.
 
 ``07_own_checks.rst`` lists, for each check that the project writes, the bad
