@@ -12,11 +12,18 @@ places it beside the decimator, which stands in the notch of the L and drives
 the stave stream.
 
 Every figure in these notes names the run that gave it. Run so-8 is the last
-sign-off (commit e9e64ad, SIGNOFF PASS). Run vw-4 wrote the views with
-``make views`` and checked them with ``make check-views`` at the same commit.
-Its routed DEF and final netlist are byte-identical to those of so-8, so both
-runs describe one layout. That layout contains the post-route ECO, which added
-380 cells, and has a standard-cell area of 628,548 um2 (run so-8).
+sign-off (commit e9e64ad, SIGNOFF PASS). Run vw-5 wrote the views with
+``make views`` and checked them with ``make check-views`` at commit 892b36a,
+which changed only the extraction of the views' parasitics. Its routed DEF
+and final netlist are byte-identical to those of so-8, so both runs describe
+one layout. That layout contains the post-route ECO, which added 380 cells,
+and has a standard-cell area of 628,548 um2 (run so-8).
+
+The LEF and netlist of run vw-5 are byte-identical to those of the views run
+vw-4 at commit e9e64ad, and its GDS differs from that of vw-4 in its time
+stamps only. Figures that rest on the layout, the LEF, the GDS or the netlist
+alone therefore still name run vw-4. Those that rest on the views' SPEF,
+Liberty or self-contained SDC files name run vw-5.
 
 ``make views`` writes the views below to ``build/views`` from the routed
 design.
@@ -37,7 +44,7 @@ design.
    * - ``thrift_bf_slow.lib``, ``thrift_bf_fast.lib``
      - Timing models of the routed block, one per corner (section 9)
    * - ``thrift_bf_slow.spef``, ``thrift_bf_fast.spef``
-     - Parasitics of the routed block, one per corner
+     - Parasitics of the routed block, one per corner (section 9.1)
    * - ``thrift_bf_func.sdc``, ``thrift_bf_shift.sdc``
      - Constraints of each sign-off mode, written by the timer as a single
        file that needs no other (section 9.1)
@@ -171,11 +178,9 @@ are those of the LEF.
 
 The buffer of each data input is placed at its pin (Thrift-BF Specification,
 section 8.3), so the input pin capacitances in the Liberty are small. They
-reach 0.0052 pF on stave_tdata (stave_tdata[3]), 0.0044 pF on stave_tvalid and
-0.0050 pF on scan_in, against 0.0194 pF on scan_en, whose buffer is an
-``sg13g2_buf_16``, and 0.0257 pF on clk (slow corner, run vw-4). These figures
-come from the views' extraction, whose capacitance is about 4% above the
-sign-off's (section 11).
+reach 0.0053 pF on stave_tdata (stave_tdata[3]), 0.0043 pF on stave_tvalid and
+0.0047 pF on scan_in, against 0.0191 pF on scan_en, whose buffer is an
+``sg13g2_buf_16``, and 0.0255 pF on clk (slow corner, run vw-5).
 
 4 Power
 =======
@@ -303,7 +308,7 @@ reg_rst_n synchronizer and the scan lockup latch, 70 sinks in all (run vw-4).
 
 The chip's clock tree balances against the block's insertion delay, which the
 Liberty states as the minimum and maximum clock tree path of each clock pin.
-The table gives them at zero slew on the clock pin (run vw-4). They are the
+The table gives them at zero slew on the clock pin (run vw-5). They are the
 earliest and latest arrival over the block's sinks with the views' parasitics,
 without OCV and without a driver on the pin. A separate timing session of the
 flat design on the views gave the same figures within 1 ps at both corners.
@@ -325,24 +330,24 @@ same holds for the SRAM clock pins and the bank offsets below.
      - Skew in the block (ns)
    * - clk
      - Slow
-     - 1.980
-     - 2.274
-     - 0.294
+     - 1.961
+     - 2.242
+     - 0.281
    * - clk
      - Fast
-     - 0.806
-     - 0.929
+     - 0.801
+     - 0.924
      - 0.123
    * - reg_clk
      - Slow
-     - 2.180
-     - 2.196
-     - 0.016
+     - 2.162
+     - 2.174
+     - 0.012
    * - reg_clk
      - Fast
-     - 0.925
-     - 0.940
-     - 0.015
+     - 0.919
+     - 0.934
+     - 0.014
 
 The clock tree report of ``make layout-checks`` times the same trees on the
 sign-off's extraction of the routed layout, with the ``sg13g2_buf_4`` driver
@@ -385,16 +390,13 @@ Each bank output register is clocked 0.076 to 0.132 ns after its SRAM at the
 slow corner and 0.012 to 0.060 ns after it at the fast corner, which meets
 the Thrift-BF Specification, section 8.5.
 
-The two tables differ by the driver and by the extraction. The driver adds
-about 62 ps to every clk arrival at the slow corner and 19 ps at the fast
-corner. The views' SPEF carries the kit's via resistance but about 4% more
-capacitance than the sign-off's extraction (section 11). With the driver
-included, the views' parasitics put each clk arrival 11 to 35 ps later than
-the report at the slow corner and 4 to 10 ps later at the fast corner. With
-the same driver, the latest clk arrival of the Liberty is therefore 32 ps
-later than that of the report at the slow corner and 6 ps later at the fast
-corner. The reg_clk arrivals of the views are 19 to 23 ps later than the
-report's at the slow corner and 6 to 7 ps later at the fast corner.
+The two tables differ by the driver only, because the views' SPEF is the
+sign-off's extraction (section 9.1). The driver adds 61 ps to every clk
+arrival at the slow corner and 19 ps at the fast corner, and 26 and 8 ps to
+every reg_clk arrival. With the same driver, a session on the views' SPEF
+gives the same arrival at every sink of both clocks, at both corners, as one
+on the SPEF files of run so-8 (run vw-5). The latest clk arrival of the
+Liberty plus the driver agrees with that of the report within 1 ps.
 
 5.2 Clocks in scan shift
 ------------------------
@@ -581,7 +583,7 @@ room is +114.7 ps (stave_tdata[31]), and at the register port +117.6 ps
 
 The Liberty's port arcs are listed below as the timer reads them with the
 hand-off's drivers, loads and 5% OCV, against the edge at the block's clock
-pin (run vw-4). Setup and hold are the requirements of an input on that
+pin (run vw-5). Setup and hold are the requirements of an input on that
 edge, and the output times are the clock to output.
 
 .. list-table::
@@ -594,36 +596,36 @@ edge, and the output times are the clock to output.
      - Fast (ns)
    * - stave_tdata
      - Setup
-     - -0.196 to 0.917
-     - -0.164 to 0.291
+     - -0.184 to 0.905
+     - -0.160 to 0.287
    * - stave_tdata
      - Hold
-     - 1.085 to 1.715
-     - 0.504 to 0.702
+     - 1.058 to 1.690
+     - 0.498 to 0.695
    * - reg_addr
      - Setup
-     - -1.275 to -0.983
-     - -0.569 to -0.448
+     - -1.257 to -0.966
+     - -0.564 to -0.443
    * - reg_addr
      - Hold
-     - 1.398 to 1.662
-     - 0.610 to 0.724
+     - 1.379 to 1.643
+     - 0.604 to 0.719
    * - beam_tdata
      - Clock to output, latest
-     - 4.120 to 4.730
-     - 1.656 to 1.916
+     - 4.081 to 4.680
+     - 1.644 to 1.900
    * - beam_tdata
      - Clock to output, earliest
-     - 2.734 to 3.193
-     - 1.118 to 1.287
+     - 2.708 to 3.163
+     - 1.110 to 1.277
    * - reg_ack
      - Clock to output, latest
-     - 2.892
-     - 1.210
+     - 2.867
+     - 1.203
    * - reg_ack
      - Clock to output, earliest
-     - 2.606
-     - 1.091
+     - 2.583
+     - 1.085
 
 8 Scan
 ======
@@ -709,17 +711,19 @@ below.
      - Mode ``shift``
      - ``thrift_bf_slow.spef``
 
-Each Liberty view is written by ``write_timing_model`` with only its own
-corner loaded. Its constraints are the layout's, in which scan_en and
-test_mode are free, so the model holds the scan arcs beside the functional
-ones.
+Both SPEF files come from one extraction of the routed DEF with the kit's
+nominal rules, in an OpenROAD session of its own that runs the sign-off's
+extractor. The DEF is read against the technology LEF, so the vias take the
+kit's resistance. The slow file has the capacitance raised by 12% and the
+fast file lowered by 12%, as the sign-off does, and the resistance is nominal
+in both. The capacitances of all nets add up to 263.487 pF in the slow file
+and 207.025 pF in the fast file, and apart from the date line both files are
+identical to the SPEF files of the sign-off run so-8 (run vw-5).
 
-Both SPEF files come from one extraction of the routed database with the
-kit's nominal rules. Before extracting, the session sets the resistance of
-the cut layers in the database to that of the technology LEF, which the
-sign-off's extraction uses as well. The slow file has the capacitance raised
-by 12% and the fast file lowered by 12%, as the sign-off does, and the
-resistance is nominal in both.
+Each Liberty view is written by the router's timer (``write_timing_model``)
+from its corner's SPEF, with only its own corner loaded. Its constraints are
+the layout's, in which scan_en and test_mode are free, so the model holds the
+scan arcs beside the functional ones.
 
 The sources in ``sdc/`` place the port delays at the mean clock arrival
 through the sign-off command's SDC helper, which a chip flow does not have.
@@ -727,19 +731,18 @@ The files ``thrift_bf_func.sdc`` and ``thrift_bf_shift.sdc`` are those
 constraints as the timer holds them after reading them on the routed tree,
 written out by ``write_sdc`` with the clocks, uncertainties, case analysis,
 exceptions, drivers, loads and derates of the mode. Each port delay is
-referred to one register clock pin that stands nearest the mean at the slow
-corner (``-reference_pin``),
-g_lane[4].u_beam_lane.g_word[0].word_q[15]$_DFF_PP0_/CLK for clk and
-u_reg_port.reg_rdata[28]$_DFF_P_/CLK for reg_clk (run vw-4). These files name
+referred to one register clock pin that stands within 1 ps of the mean at
+the slow corner (``-reference_pin``),
+g_lane[4].u_beam_lane.g_word[0].word_q[12]$_DFF_PP0_/CLK for clk and
+u_reg_port.reg_rdata[28]$_DFF_P_/CLK for reg_clk (run vw-5). These files name
 pins inside the block, so they apply to its netlist with its SPEF, not to
 the Liberty model.
 
-The reference pins are not exactly at the mean. On the sign-off's
-extraction the clk pin lies 0.2 ps after the mean of the clk registers at the
-slow corner and 5.6 ps after it at the fast corner, and the reg_clk pin 0.9
-and 2.3 ps before its mean. Input hold on clk therefore reads about 5 ps more
-optimistic than in the sign-off, +120.0 ps against +114.7 ps at
-stave_tdata[31] (run vw-4 views, timed on the sign-off's extraction).
+The reference pins are not exactly at the mean. The clk pin lies 0.3 ps
+before the mean of the clk registers at the slow corner and 5.2 ps after it
+at the fast corner, and the reg_clk pin 0.9 and 2.3 ps before its mean. Input
+hold on clk therefore reads about 5 ps more optimistic than in the sign-off,
++119.7 ps against +114.7 ps at stave_tdata[31] (run vw-5).
 
 9.2 SRAM view
 -------------
@@ -791,9 +794,9 @@ group. The setup and hold arcs include the block's 5% OCV. The clock to
 output arcs do not, and the chip's derate of cell delays applies to them as
 to any cell. The chip must therefore derate the block's instance like its
 other cells and must not add a derate of timing checks on it. With the
-instance left without derate, the latest clock to output came out 138 ps
-early on reg_ack and 207 ps early on beam_tdata[0] at the slow corner (run
-vw-4). The Liberty holds no clock uncertainty, which the chip applies itself.
+instance left without derate, the latest clock to output came out 137 ps
+early on reg_ack and 205 ps early on beam_tdata[0] at the slow corner (run
+vw-5). The Liberty holds no clock uncertainty, which the chip applies itself.
 
 The Liberty writer leaves out path exceptions written with -to or -through,
 among them the bounds of the clock crossings and of scan_en into reg_clk, so
@@ -818,9 +821,9 @@ least hold slack at a port (+113.5 ps, run so-8). The 25 ps leave room for
 pessimism such as the 10.0 ps that the ECO's hold cells gave the stave_tdata
 setup arc in run so-6.
 
-The largest differences found are listed below (run vw-4), in ps. The worst
-bits at the slow corner are stave_tdata[23] for setup and stave_tdata[27] for
-hold, and at the fast corner stave_tdata[27] for setup and stave_tdata[13] for
+The largest differences found are listed below (run vw-5), in ps. The worst
+bits at the slow corner are stave_tdata[14] for setup and stave_tdata[27] for
+hold, and at the fast corner stave_tdata[16] for setup and stave_tdata[25] for
 hold.
 
 .. list-table::
@@ -833,17 +836,17 @@ hold.
      - Fast, optimistic
      - Fast, pessimistic
    * - stave_tdata setup
-     - 3.6
+     - 3.7
      - None
      - 2.1
      - None
    * - stave_tdata hold
      - None
-     - 3.9
+     - 4.0
      - None
-     - 2.2
+     - 2.1
    * - reg_addr setup and hold
-     - 0.5
+     - 0.4
      - 0.5
      - 0.2
      - 0.2
@@ -851,11 +854,11 @@ hold.
      - None
      - 6.1
      - None
-     - 2.6
+     - 2.5
    * - beam_tdata clock to output, earliest
-     - 1.6
+     - 1.7
      - None
-     - 1.8
+     - 1.7
      - None
    * - reg_ack clock to output, latest
      - None
@@ -875,54 +878,15 @@ the port's extracted RC network. Its tables are also interpolated linearly
 between slew points at 0.097, 0.174 and 0.329 ns around the port slews seen
 here, while the flat timer computes each stage at its own slew. Because every
 data input's buffer stands at its pin, the load that the model lumps into a
-data pin is small (3.8 fF on stave_tdata[23], the buffer's input included),
+data pin is small (4.3 fF on stave_tdata[14], the buffer's input included),
 and the differences stay within a few picoseconds.
 
-The check compares the model with the flat design on the views' own SPEF, so
-it cannot see an error that both share. With the flat side timed on the
-sign-off's extraction of the same layout instead, the model came out up to
-45.9 ps optimistic and up to 58.3 ps pessimistic. The largest optimistic
-differences are listed below (run vw-4 views, in ps).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Arcs
-     - Slow, optimistic
-     - Fast, optimistic
-   * - stave_tdata setup
-     - 45.9
-     - 13.7
-   * - stave_tdata hold
-     - None
-     - None
-   * - reg_addr setup and hold
-     - 18.7
-     - 5.5
-   * - beam_tdata clock to output, latest
-     - None
-     - None
-   * - beam_tdata clock to output, earliest
-     - 33.0
-     - 11.2
-   * - reg_ack clock to output, latest
-     - None
-     - None
-   * - reg_ack clock to output, earliest
-     - 22.4
-     - 6.7
-
-The views carry the kit's via resistance, and the gap comes from their higher
-capacitance (section 11). Most nets, those of the clock trees included, are
-slower in the views than on the sign-off's extraction. The model's setup
-requirements and earliest outputs therefore lean to the optimistic side, and
-its hold requirements and latest outputs to the pessimistic side. The chip
-should keep at least 46 ps of setup margin over the model at the stave
-interface and 19 ps at the register port, and allow 33 ps on the earliest
-clock to output of beam_tdata and 23 ps on that of reg_ack at the slow corner
-(14, 6, 12 and 7 ps at the fast corner), or time the block flat on the
-sign-off's extraction.
+The views' SPEF is the sign-off's extraction of the same layout (section
+9.1), so the check also compares the model with the flat design on the
+sign-off's extraction. Timed with the SPEF files of run so-8 in place of the
+views' own, the flat side gave arc files identical to those of the check, and
+the check passed with the differences above (run vw-5). An error in the
+extraction itself is shared by both sides and cannot be seen by the check.
 
 10 Check of the views
 =====================
@@ -956,7 +920,7 @@ line fail. The sessions are listed below.
        and reg_clk as its only clock pins, and its port arcs against the
        flat ones
 
-In run vw-4 the check passed with 43 items in six sessions. It does not
+In run vw-5 the check passed with 43 items in six sessions. It does not
 read the self-contained SDC files, which ``make views`` only requires to be
 present and not empty. The check failed in each of the cases below.
 
@@ -967,14 +931,15 @@ present and not empty. The check failed in each of the cases below.
    * - Views
      - Input
      - Result
-   * - vw-4
-     - Slow Liberty with the hold tables of stave_tdata[0] lowered by 14 ps
+   * - vw-5
+     - Slow Liberty with the hold tables of stave_tdata[0] lowered by 13.9 ps
      - Hold 10.2 ps optimistic, limit 10 ps
-   * - vw-4
-     - Slow Liberty with the setup tables of stave_tdata[0] raised by 28.4 ps
+   * - vw-5
+     - Slow Liberty with the setup tables of stave_tdata[0] raised by 28.2 ps
      - Setup 25.1 ps pessimistic, limit 25 ps
    * - vw-4
-     - Flat side on the sign-off's extraction in place of the views' SPEF
+     - Views from the router's extraction, with the flat side on the
+       sign-off's extraction in place of the views' SPEF
      - Seven arc groups at the slow corner and two at the fast corner
    * - so-6
      - The views of the signed-off layout under the former limit of 10 ps on
@@ -990,9 +955,10 @@ present and not empty. The check failed in each of the cases below.
 
 The LEF, Liberty, netlist, SPEF and SDC files that run so-8 wrote are
 byte-identical to those of run vw-4, and its ``make signoff`` passed every
-step, the views check included. Run so-6 had ended with the views check
-failed on the stave_tdata setup arc, before the check's present limits came
-in at commit b8859d3.
+step, the views check included. That check read the views of vw-4, not those
+of vw-5, because so-8 ran before commit 81a1d4e. Run so-6 had ended with the
+views check failed on the stave_tdata setup arc, before the check's present
+limits came in at commit b8859d3.
 
 11 Known limits
 ===============
@@ -1018,21 +984,13 @@ views.
   with the schedule at LANES = 8. LANES = 4 was not run.
 * Views written before commit e9e64ad carried a lower via resistance than the
   kit's.
-* The views' extraction gives about 4% more capacitance than the sign-off's.
-  Over all nets the views' nominal capacitance adds up to 244.4 pF against
-  235.3 pF, and their resistance to 5.825 Mohm against 5.853 Mohm (run vw-4).
-  The capacitance is higher on most nets, by a median of 6%. Extracted from
-  the same routed DEF with the same rules and via resistance, the layout
-  flow's extractor gives 244.4 pF and the sign-off's 235.3 pF, so the gap
-  lies between the two extractors and not in the views' session. The views
-  are therefore slower than the signed-off layout, each clk arrival by up to
-  35 ps at the slow corner, and the Liberty model is up to 45.9 ps optimistic
-  on setup against the sign-off's extraction (sections 5.1 and 9.5).
-* The model's setup requirement at stave_tdata is up to 3.6 ps optimistic
+* Views written before commit 81a1d4e took the router's extraction, which
+  read about 4% more capacitance than the sign-off's.
+* The model's setup requirement at stave_tdata is up to 3.7 ps optimistic
   against the flat design at the slow corner and 2.1 ps at the fast corner
-  (run vw-4), within the check's limit of 10 ps.
+  (run vw-5), within the check's limit of 10 ps.
 * The self-contained SDC refers the port delays to one register pin chosen
-  at the slow corner, which is up to 5.6 ps off the mean clock arrival that
+  at the slow corner, which is up to 5.2 ps off the mean clock arrival that
   the sign-off uses (section 9.1). The sources in ``sdc/`` still need the
   sign-off command's SDC helper (``/opt/signoff/sdc.tcl``).
 * Only the two signed-off modes are constrained. Scan capture (test_mode
