@@ -401,7 +401,7 @@ simulation reaches. Both are checked in the model's tests only.
 The sign-off of run so-5 was read again as by a physical design engineer who
 is to accept the block: the locked limits, the constraints, the layout scripts
 and the run records. The findings below have their fix and the run that
-covers it. The whole sign-off of run so-6 gives the final figures.
+covers it. The whole sign-off of run so-8 gives the final figures.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +419,8 @@ covers it. The whole sign-off of run so-6 gives the final figures.
        failed.
      - Low
      - The project's limits take the locked copy.
-     - ``signoff run --only lock``; goals of so-6
-     - Passed, die area 2,311,956 um^2 (so-6).
+     - ``signoff run --only lock``; goals of so-8
+     - Passed, die area 2,311,956 um^2 (so-8).
    * - C2
      - The congestion check took the bounding box of the hop cells plus
        20 um, nearly the whole core, and judged only each layer's average
@@ -432,8 +432,9 @@ covers it. The whole sign-off of run so-6 gives the final figures.
        GCell and the count above 90% reported beside it, and the old box
        figure kept for comparison. The check writes a map of the busiest
        layer. A limit of 30% makes it fail (Metal1 to Metal3).
-     - ``make check-congestion`` (runs cong-1, so-6)
-     - Passed, Metal2 the busiest at 57.5% over the region (cong-1).
+     - ``make check-congestion`` (runs cong-1, so-8)
+     - Passed, Metal2 the busiest at 55.7% over the region (so-8; 57.5% in
+       cong-1).
    * - C3
      - Shift mode bounded both reset ports to every flip-flop's reset pin
        (2,990 excepted endpoints over both modes), although the tester holds
@@ -446,8 +447,8 @@ covers it. The whole sign-off of run so-6 gives the final figures.
        every exception by mode with its endpoints. No multicycle path is
        set, and no false path lies inside one clock.
      - ``make exceptions-report``; sign-off exceptions and constrained
-       checks (so-6)
-     - Passed, 19 exceptions over 144 excepted endpoints (so-6).
+       checks (so-8)
+     - Passed, 19 exceptions over 144 excepted endpoints (so-8).
    * - C4
      - The last hold repair worked on global-route estimates, and the worst
        hold at sign-off was +54.7 ps at the fast corner (so-5), below the
@@ -457,9 +458,9 @@ covers it. The whole sign-off of run so-6 gives the final figures.
        repairs setup and hold in a functional and a shift pass, then routes
        the changes and fills again (specification, section 9.2). The
        diagnosis is in run record 09.
-     - ``make eco``, part of ``make signoff`` (runs eco-1 to eco-3, so-6)
-     - Hold +0.123 ns at the fast corner in both modes, setup +1.20 ns
-       (eco-3).
+     - ``make eco``, part of ``make signoff`` (runs eco-1 to eco-4, so-8)
+     - Hold +0.1135 ns at the fast corner in both modes, setup +1.2509 ns
+       (so-8).
    * - C5
      - The hold-off of the register port's address and data registers during
        reg_rst_n rested on the reset reaching their clock gate's enable
@@ -483,7 +484,7 @@ covers it. The whole sign-off of run so-6 gives the final figures.
        growth after the freeze, with the reason in the specification
        (section 8.1).
      - ``make check-utilization`` (fails at a limit of 45%)
-     - Passed, 45.90% (eco-3).
+     - Passed, 45.43% (so-8).
    * - C7
      - The flow rebuilt a stage when a hook was newer than its database. A
        checkout laid anew has new dates, so a kept build folder was rebuilt
@@ -503,9 +504,9 @@ covers it. The whole sign-off of run so-6 gives the final figures.
      - The specification (section 8.5) states the conditions that bound the
        skew. The clock tree report now reads the extracted wires back from a
        SPEF; before, its insertion delays left the wires out.
-     - ``make check-clock-tree`` (eco-3)
-     - clk spread 0.194 ns at the slow corner and 0.085 ns at the fast
-       corner; bank registers 0.019 to 0.089 ns after their SRAM (eco-3).
+     - ``make check-clock-tree`` (eco-3, so-8)
+     - clk spread 0.184 ns at the slow corner and 0.080 ns at the fast
+       corner; bank registers 0.076 to 0.132 ns after their SRAM (so-8).
    * - C9
      - A reading of the views against the sign-off's extraction found two
        faults behind one another. The database keeps the flow's via
