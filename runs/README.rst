@@ -6,7 +6,7 @@ The table lists every run that decided something, with the commit whose
 configuration it ran and the figures it gave. WNS and worst hold are at the
 slow and fast corner; "ideal" marks figures before the clock tree, and "SO"
 figures from the sign-off command. Area is standard cells without fill. Each
-run has its record in this folder.
+run has its record in this folder. Release 1.0 is commit b4eb0e7 (run rel-1).
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,16 @@ run has its record in this folder.
      - n/a
      - 628,548
      - 09_closure.rst
+   * - rel-1
+     - b4eb0e7
+     - release 1.0: make signoff and signoff --release, clean checkout
+     - SO +1.2509
+     - 0
+     - SO +0.1135
+     - 0
+     - 0
+     - 628,548
+     - 10_release.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-8) and
