@@ -8,15 +8,22 @@ export PDK_ROOT ?= /opt/pdk
 FLOW_WORK       ?= $(FLOW_ROOT)/build/flow
 FLOW_NETLIST    ?= $(FLOW_ROOT)/build/synth/thrift_bf.v
 FLOW_SDC        ?= $(FLOW_ROOT)/constraints/thrift_bf_flow.sdc
-FLOW_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/thrift_bf/base
+FLOW_VARIANT    ?= base
+FLOW_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/thrift_bf/$(FLOW_VARIANT)
 FLOW_PLACED     := $(FLOW_WORK)/placed.def
+
+# The level's settings: the shared file, then the level's own, which includes
+# it and is the flow's design configuration
+FLOW_SETTINGS   ?= flow/config.mk
+FLOW_CONFIG     := $(FLOW_ROOT)/$(lastword $(FLOW_SETTINGS))
+FLOW_LEVEL_HOOKS ?=
 
 # The netlist comes from gatesyn. It and the SDC are copied in as the
 # flow's synthesis results, and -o keeps make from rebuilding them.
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=base \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   NUM_CORES=8 \
   SDC_FILE=$(FLOW_SDC) \
@@ -47,9 +54,9 @@ define keep_hooks
 	@mv $(FLOW_RESULTS)/$(1).hooks.new $(FLOW_RESULTS)/$(1).hooks
 endef
 
-FLOW_FLOORPLAN_HOOKS = flow/config.mk flow/common.tcl flow/floorplan.tcl flow/notch.tcl \
+FLOW_FLOORPLAN_HOOKS = $(FLOW_SETTINGS) flow/common.tcl flow/floorplan.tcl flow/notch.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
-  flow/fastroute.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+  flow/fastroute.tcl flow/scan_stitch.tcl flow/place_repair.tcl $(FLOW_LEVEL_HOOKS)
 FLOW_CTS_HOOKS       = flow/cts_repair.tcl
 FLOW_ROUTE_HOOKS     = flow/antennas.tcl
 
@@ -94,7 +101,7 @@ CHECK_CHAINS_FILE  ?= $(FLOW_RESULTS)/scan_chains.txt
 
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(FLOW_LEFS)" \
-	CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk CHECK_NETLIST=$(CHECK_NETLIST_FILE) \
+	CHECK_CONFIG="$(addprefix $(FLOW_ROOT)/,$(FLOW_SETTINGS))" CHECK_NETLIST=$(CHECK_NETLIST_FILE) \
 	CHECK_CHAINS=$(CHECK_CHAINS_FILE) \
 	openroad -no_init -exit -threads 8 $(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/check_floorplan.log 2>&1; \
@@ -131,7 +138,7 @@ route: cts
 FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ROOT)/flow/eco.tcl \
   $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_SDC) \
   $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-FLOW_ECO_LOGS   = $(FLOW_WORK)/logs/ihp-sg13g2/thrift_bf/base
+FLOW_ECO_LOGS   = $(FLOW_WORK)/logs/ihp-sg13g2/thrift_bf/$(FLOW_VARIANT)
 
 eco: route
 	@sha1sum $(FLOW_ECO_INPUTS) | sed 's|$(FLOW_ROOT)/||' > $(FLOW_RESULTS)/5_4_eco.inputs.new

@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 
-SIM_DIR     := build/sim
+SIM_DIR     ?= build/sim
 SIM_THREADS := 2
 SIM_TIMEOUT := 600
 SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -2,8 +2,11 @@
 # synth.mk  Synthesis, cell count and equivalence targets
 # ------------------------------------------------------------------------------
 
-LANES   ?= 8
-NETLIST ?= build/synth/thrift_bf.v
+# LANES has one source, the default of the top module's parameter, which the
+# simulator also takes. Only the unit count may set another value.
+RTL_LANES := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/thrift_bf.sv)
+LANES     ?= $(RTL_LANES)
+NETLIST   ?= build/synth/thrift_bf.v
 HINTS   ?= build/synth/stages
 
 SYNTH_THREADS := 4
@@ -29,6 +32,8 @@ EQ_BUDGET := 900
 synth: $(SYNTH_DIR)/thrift_bf.v
 
 $(SYNTH_DIR)/thrift_bf.v: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC)
+	test -n "$(RTL_LANES)" && test "$(LANES)" = "$(RTL_LANES)" || \
+	  { echo "synth: LANES = $(LANES), but the top module's default is '$(RTL_LANES)'"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) $(SYNTH_RTL) \
