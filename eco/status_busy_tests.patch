@@ -311,9 +311,9 @@
    int windows    [PROPERTIES + 1];
 +  int busy_windows;
  
-   // Instance path of the design unit that a check is bound to
-   function automatic string bound_scope(string path);
-@@ -151,6 +153,8 @@
+   // Falls of the sequencer's frame state (BUSY), the last one at busy_fall_at
+   int      busy_falls   = 0;
+@@ -156,6 +158,8 @@
    input logic        coef_pending,
    input logic        access_write,
    input logic        read_enable,
@@ -322,7 +322,7 @@
    input logic        framing_q,
    input logic        coef_range_q,
    input logic [31:0] frame_count_q
-@@ -178,6 +182,9 @@
+@@ -183,6 +187,9 @@
    // Read value sources (P4)
    // ---------------------------------------------------------------------------
  
@@ -332,7 +332,7 @@
    reset_edge_watch #(4, 1,  "framing_q")     u_framing     (clk, 1'b1, framing_q);
    reset_edge_watch #(4, 1,  "coef_range_q")  u_coef_range  (clk, 1'b1, coef_range_q);
    reset_edge_watch #(4, 32, "frame_count_q") u_frame_count (clk, 1'b1, frame_count_q);
-@@ -279,13 +286,15 @@
+@@ -293,13 +300,15 @@
    logic settled_busy;
    logic settled_read;
    logic settled_status;
@@ -352,7 +352,7 @@
    end
  
    always @(negedge reg_rst_n) begin
-@@ -298,8 +307,9 @@
+@@ -312,8 +321,9 @@
  
    always @(negedge rst_n) begin
      if ($realtime > 0) begin
@@ -364,7 +364,7 @@
      end
    end
  
-@@ -317,27 +327,29 @@
+@@ -331,28 +341,30 @@
  );
  
  bind reg_port reset_edge_port_check u_reset_edge_check (
@@ -381,6 +381,7 @@
 -  .write_q       (write_q),
 -  .data_q        (data_q),
 -  .take_clk      (take_clk),
+-  .busy          (busy),
 -  .request_seen  (request_seen),
 -  .pending_q     (pending_q),
 -  .ack_level_q   (ack_level_q),
@@ -404,6 +405,7 @@
 +  .write_q        (write_q),
 +  .data_q         (data_q),
 +  .take_clk       (take_clk),
++  .busy           (busy),
 +  .request_seen   (request_seen),
 +  .pending_q      (pending_q),
 +  .ack_level_q    (ack_level_q),
@@ -419,7 +421,7 @@
  );
 --- a/tests/reset_edge/reset_edge_tb.sv
 +++ b/tests/reset_edge/reset_edge_tb.sv
-@@ -41,6 +41,11 @@
+@@ -47,6 +47,11 @@
    localparam int          TRIAL_EDGE [TRIALS] = '{-1, 0, 0, 0, 1, 1, 1, 2};
    localparam real         TRIAL_LEAD [TRIALS] = '{0.3, 0.1, 0.3, 0.6, 0.1, 0.3, 0.6, 0.3};
  
@@ -431,7 +433,7 @@
    // reg_rst_n trials with reg_req high: lead in ns before the reg_clk edge
    // that follows a capture, negative after it
    localparam int          BUS_TRIALS = 4;
-@@ -274,16 +279,19 @@
+@@ -323,16 +328,19 @@
    // Sequence
    // ---------------------------------------------------------------------------
  
@@ -455,7 +457,7 @@
      if (verdict != "ok")
        problems.push_back($sformatf("P%0d", number));
    endfunction
-@@ -401,6 +409,18 @@
+@@ -478,6 +486,18 @@
        join
      end
  
@@ -474,7 +476,7 @@
      // rst_n alone while a COEF write waits for the frame end
      reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
      start_frame(frame_end);
-@@ -436,7 +456,8 @@
+@@ -513,7 +533,8 @@
      report(1, "enable changes checked", "request resets during a coefficient write");
      report(2, "handshake changes checked", "request resets during an access");
      report(3, "read enable changes checked", "resets during a read");

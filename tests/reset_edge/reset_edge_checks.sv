@@ -19,6 +19,10 @@ package reset_edge_results;
   int violations [PROPERTIES + 1];
   int windows    [PROPERTIES + 1];
 
+  // Falls of the sequencer's frame state (BUSY), the last one at busy_fall_at
+  int      busy_falls   = 0;
+  realtime busy_fall_at = -1.0;
+
   // Instance path of the design unit that a check is bound to
   function automatic string bound_scope(string path);
     string marker;
@@ -144,6 +148,7 @@ module reset_edge_port_check (
 
   // Compute side
   input logic        take_clk,
+  input logic        busy,
   input logic        request_seen,
   input logic        pending_q,
   input logic        ack_level_q,
@@ -271,6 +276,15 @@ module reset_edge_port_check (
   end
 
   // ---------------------------------------------------------------------------
+  // Frame ends
+  // ---------------------------------------------------------------------------
+
+  always @(negedge busy) begin
+    busy_falls++;
+    busy_fall_at = $realtime;
+  end
+
+  // ---------------------------------------------------------------------------
   // Windows met by the resets
   // ---------------------------------------------------------------------------
 
@@ -330,6 +344,7 @@ bind reg_port reset_edge_port_check u_reset_edge_check (
   .write_q       (write_q),
   .data_q        (data_q),
   .take_clk      (take_clk),
+  .busy          (busy),
   .request_seen  (request_seen),
   .pending_q     (pending_q),
   .ack_level_q   (ack_level_q),

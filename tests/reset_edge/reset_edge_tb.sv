@@ -16,11 +16,12 @@ module reset_edge_tb;
   localparam int          RESET_CYCLES = 40;
   localparam int          RESET_HOLD   = 3;
   localparam int          CLEAR_LIMIT  = 600;
-  localparam int          ACK_LIMIT    = 400;
+  localparam int          ACK_MARGIN   = 32;
   localparam int          BEATS        = 64;
   localparam int          SHORT_BEATS  = 10;
   localparam int          WRITE_AFTER  = 100;
-  localparam real         WATCHDOG_NS  = 400000.0;
+  localparam real         SETUP_NS     = 40000.0;
+  localparam logic [7:0]  ADDR_CONFIG  = 8'h01;
   localparam logic [7:0]  ADDR_STATUS  = 8'h02;
   localparam logic [7:0]  ADDR_COUNT   = 8'h03;
   localparam logic [7:0]  ADDR_COEF    = 8'h40;
@@ -32,9 +33,14 @@ module reset_edge_tb;
   localparam logic [31:0] COEF_REFUSED = 32'h001F_1400;
 
   // stave_tready rises at the 16th edge of a frame, and the frame ends at
-  // edge 1,048 (LANES = 8, beam_tready high), where BUSY falls. The
+  // edge 16 + 8,192/LANES + 8 (beam_tready high), where BUSY falls. The
   // coefficient word loads at the edge after that.
-  localparam int          FRAME_AFTER_READY = 1048 - 16;
+  localparam int          WRITE_CYCLES    = 16;
+  localparam int          DRAIN_CYCLES    = 8;
+  localparam int          WATCHDOG_FRAMES = 24;
+
+  // A frame-end trial must land within this many clk edges of the BUSY fall
+  localparam int          END_WINDOW      = 2;
 
   // reg_rst_n trials: lead in ns before edge (frame end + offset)
   localparam int          TRIALS = 8;
@@ -145,11 +151,29 @@ module reset_edge_tb;
     return CLK_FIRST + CLK_PERIOD * $floor((at - CLK_FIRST) / CLK_PERIOD + 1.0);
   endfunction
 
+  // Number of the rising clk edge nearest to a given time
+  function automatic int edge_number(realtime at);
+    return int'($floor((at - CLK_FIRST) / CLK_PERIOD + 0.5)) + 1;
+  endfunction
+
+  // Frame length and acknowledge limit, set from CONFIG
+  int lanes        = 0;
+  int frame_cycles = 0;
+  int ack_limit    = ACK_MARGIN;
+
+  // frame_end_shift moves the frame-end trials by that many clk edges, to
+  // see their landing check fail
+  int frame_end_shift = 0;
+
+  initial
+    void'($value$plusargs("frame_end_shift=%d", frame_end_shift));
+
   // ---------------------------------------------------------------------------
   // Drivers
   // ---------------------------------------------------------------------------
 
-  string problems[$];
+  string       problems[$];
+  logic [31:0] read_data;
 
   task automatic clk_edge();
     @(posedge clk);
@@ -198,14 +222,15 @@ module reset_edge_tb;
     do begin
       @(negedge reg_clk);
       waited++;
-    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
+    end while (reg_ack !== 1'b1 && waited < ack_limit);
+    read_data = reg_rdata;
     reg_edge();
     reg_req = 1'b0;
-    while (reg_ack !== 1'b0 && waited < 2 * ACK_LIMIT) begin
+    while (reg_ack !== 1'b0 && waited < 2 * ack_limit) begin
       @(negedge reg_clk);
       waited++;
     end
-    if (waited >= ACK_LIMIT)
+    if (waited >= ack_limit)
       problems.push_back($sformatf("%s not acknowledged", name));
   endtask
 
@@ -267,7 +292,31 @@ module reset_edge_tb;
     rises = ready_rises;
     send_set(BEATS);
     wait (ready_rises > rises);
-    frame_end = ready_edge + FRAME_AFTER_READY;
+    frame_end = ready_edge - WRITE_CYCLES + frame_cycles;
+  endtask
+
+  // The frame state's fall is recorded by the bound port check at the clk
+  // edge that ends the frame, so the trial is judged against the frame in
+  // which it was placed. The fall is waited for, as a trial may come first.
+  task automatic check_frame_end(int trial, int trial_edge, int falls);
+    int fall_edge;
+    int waited;
+    waited = 0;
+    while (busy_falls == falls && waited < frame_cycles) begin
+      clk_edge();
+      waited++;
+    end
+    if (busy_falls == falls) begin
+      problems.push_back($sformatf("reg_rst_n trial %0d: no BUSY fall within %0d edges of edge %0d",
+                                   trial, frame_cycles, trial_edge));
+      return;
+    end
+    fall_edge = edge_number(busy_fall_at);
+    $display("trial reg_rst_n %0d at clk edge %0d, BUSY fell at edge %0d", trial, trial_edge,
+             fall_edge);
+    if (trial_edge < fall_edge - END_WINDOW || trial_edge > fall_edge + END_WINDOW)
+      problems.push_back($sformatf("reg_rst_n trial %0d at clk edge %0d is %0d edges from the BUSY fall at edge %0d, more than %0d",
+                                   trial, trial_edge, trial_edge - fall_edge, fall_edge, END_WINDOW));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -288,12 +337,22 @@ module reset_edge_tb;
       problems.push_back($sformatf("P%0d", number));
   endfunction
 
-  initial begin
-    #(WATCHDOG_NS);
-    $display("reset edge watchdog FAIL no end after %0.0f ns", WATCHDOG_NS);
+  function automatic void finish_failed(string message);
     $display("RESET EDGE FAIL");
-    $error("watchdog expired");
+    $error("%s", message);
     $finish;
+  endfunction
+
+  // Watchdog, extended by the frames once their length is known
+  initial begin
+    fork
+      #(SETUP_NS);
+      wait (frame_cycles > 0);
+    join_any
+    if (frame_cycles > 0)
+      #(SETUP_NS + WATCHDOG_FRAMES * frame_cycles * CLK_PERIOD);
+    $display("reset edge watchdog FAIL no end after %0.0f ns", $realtime);
+    finish_failed("watchdog expired");
   end
 
   initial begin
@@ -307,17 +366,35 @@ module reset_edge_tb;
     reg_rst_n = 1'b1;
     wait_clear("release");
 
+    // Frame length from CONFIG. A COEF write may wait for a whole frame.
+    reg_access(1'b0, ADDR_CONFIG, '0, "CONFIG read");
+    if ((read_data inside {32'd4, 32'd8}) !== 1'b1) begin
+      $display("reset edge scenario FAIL CONFIG reads %h, so LANES is neither 4 nor 8", read_data);
+      finish_failed("no frame length");
+    end
+    lanes        = int'(read_data);
+    frame_cycles = WRITE_CYCLES + 8192 / lanes + DRAIN_CYCLES;
+    ack_limit    = ACK_MARGIN + int'($ceil(frame_cycles * CLK_PERIOD / REG_PERIOD));
+    $display("LANES %0d from CONFIG, frame of %0d clk cycles, acknowledge limit %0d reg_clk cycles",
+             lanes, frame_cycles, ack_limit);
+
     // reg_rst_n alone near the end of a frame with a COEF write waiting
     for (int trial = 0; trial < TRIALS; trial++) begin
+      int falls;
+      int trial_edge;
       reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
       start_frame(frame_end);
+      falls = busy_falls;
       wait (clk_edges >= ready_edge + WRITE_AFTER);
       raise_request(1'b1, ADDR_COEF, COEF_NEW, capture);
-      before_edge(frame_end + TRIAL_EDGE[trial], TRIAL_LEAD[trial], "reg_rst_n trial");
+      before_edge(frame_end + TRIAL_EDGE[trial] + frame_end_shift, TRIAL_LEAD[trial],
+                  "reg_rst_n trial");
+      trial_edge = clk_edges + 1;
       $display("trial reg_rst_n %0.1f ns before frame end edge %s%0d at %0.3f ns",
                TRIAL_LEAD[trial], TRIAL_EDGE[trial] < 0 ? "-" : "+",
                TRIAL_EDGE[trial] < 0 ? -TRIAL_EDGE[trial] : TRIAL_EDGE[trial], $realtime);
       request_reset();
+      check_frame_end(trial, trial_edge, falls);
     end
 
     // reg_rst_n while a request is being synchronized, with new address and

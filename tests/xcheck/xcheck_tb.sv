@@ -11,7 +11,8 @@ module xcheck_tb;
   localparam real         REG_OFFSET    = 3.0;
   localparam real         DRIVE_DELAY   = 1.0;
   localparam int          RESET_CYCLES  = 40;
-  localparam int          CHECK_CYCLES  = 2200;
+  localparam int          IDLE_CYCLES   = 512;
+  localparam int          BEAM_LATENCY  = 32;
   localparam int          CLEAR_CYCLES  = 512;
   localparam int          CLEAR_LIMIT   = 600;
   localparam int          ACK_LIMIT     = 400;
@@ -19,9 +20,10 @@ module xcheck_tb;
   localparam int          BEAMS         = 128;
   localparam int          SECTOR_OFFSET = 8;
   localparam int          MAX_PRINTED   = 10;
-  localparam real         WATCHDOG_NS   = 60000.0;
+  localparam real         SETUP_NS      = 30000.0;
   localparam logic [31:0] ID_VALUE      = 32'h5442_4601;
   localparam logic [7:0]  ADDR_ID       = 8'h00;
+  localparam logic [7:0]  ADDR_CONFIG   = 8'h01;
   localparam logic [7:0]  ADDR_STATUS   = 8'h02;
   localparam logic [7:0]  ADDR_COEF     = 8'h40;
 
@@ -118,6 +120,7 @@ module xcheck_tb;
   int    unknown_count = 0;
   int    beams_seen    = 0;
   int    last_on_beam  = -1;
+  int    last_cycle    = -1;
   int    order_errors  = 0;
   int    value_errors  = 0;
   string failures[$];
@@ -160,8 +163,10 @@ module xcheck_tb;
       if (beam_tvalid === 1'b1 && beam_tready) begin
         if (beam_tuser !== 7'(beams_seen))
           order_errors++;
-        if (beam_tlast === 1'b1)
+        if (beam_tlast === 1'b1) begin
           last_on_beam = beams_seen;
+          last_cycle   = cycle;
+        end
         if (beams_seen < BEAMS / 2
             && beam_tdata !== half_beam(set_data[(beams_seen - SECTOR_OFFSET + BEATS) % BEATS][15:0]))
           value_errors++;
@@ -240,9 +245,16 @@ module xcheck_tb;
   // ---------------------------------------------------------------------------
 
   int          clear_cycles = -1;
+  int          lanes;
+  string       lanes_source = "CONFIG";
+  int          frame_cycles;
+  int          set_end_cycle;
+  int          check_cycles = 0;
   logic [31:0] id_read;
+  logic [31:0] config_read;
   logic [31:0] status_read;
   bit          id_acknowledged;
+  bit          config_acknowledged;
   bit          coef_acknowledged;
   bit          status_acknowledged;
   logic [31:0] unused_read;
@@ -261,12 +273,22 @@ module xcheck_tb;
       failures.push_back(name);
   endfunction
 
-  initial begin
-    #(WATCHDOG_NS);
-    $display("xcheck watchdog FAIL no end after %0.0f ns", WATCHDOG_NS);
+  function automatic void finish_failed(string message);
     $display("XCHECK FAIL");
-    $error("watchdog expired");
+    $error("%s", message);
     $finish;
+  endfunction
+
+  // Watchdog, extended by the frame once the set is sent
+  initial begin
+    fork
+      #(SETUP_NS);
+      wait (check_cycles > 0);
+    join_any
+    if (check_cycles > 0)
+      #((check_cycles - cycle) * CLK_PERIOD + SETUP_NS);
+    $display("xcheck watchdog FAIL no end after %0.0f ns", $realtime);
+    finish_failed("watchdog expired");
   end
 
   // Stave samples of the one set
@@ -296,6 +318,7 @@ module xcheck_tb;
     fork
       begin
         reg_access(1'b0, ADDR_ID, '0, id_read, id_acknowledged);
+        reg_access(1'b0, ADDR_CONFIG, '0, config_read, config_acknowledged);
         reg_access(1'b1, ADDR_COEF, COEF_HALF, unused_read, coef_acknowledged);
       end
       begin
@@ -306,23 +329,47 @@ module xcheck_tb;
     join
     report("clear", clear_cycles >= CLEAR_CYCLES && clear_cycles < CLEAR_LIMIT,
            $sformatf("stave_tready rose %0d cycles after release", clear_cycles));
-    report("register", id_acknowledged && id_read === ID_VALUE && coef_acknowledged,
-           $sformatf("ID read %h, coefficient write %s", id_read,
+    report("register", id_acknowledged && id_read === ID_VALUE && config_acknowledged
+                       && config_read inside {32'd4, 32'd8} && coef_acknowledged,
+           $sformatf("ID read %h, CONFIG read %h, coefficient write %s", id_read, config_read,
                      coef_acknowledged ? "acknowledged" : "not acknowledged"));
+
+    // Frame length from LANES. force_lanes replaces CONFIG, to see the frame
+    // check fail on a wrong length.
+    lanes = int'(config_read);
+    if ($value$plusargs("force_lanes=%d", lanes))
+      lanes_source = "force_lanes";
+    if (!(lanes inside {4, 8}) || $isunknown(config_read)) begin
+      report("frame", 1'b0, $sformatf("not run, LANES %0d from %s is neither 4 nor 8",
+                                      lanes, lanes_source));
+      finish_failed("no frame length");
+    end
+    frame_cycles = 16 + 8192 / lanes + 8;
 
     // One set, and a status read while its frame runs
     clk_edge();
     for (int beat = 0; beat < BEATS; beat++)
       send_beat(set_data[beat], beat == BEATS - 1);
+    set_end_cycle = cycle;
+    check_cycles  = set_end_cycle + frame_cycles + BEAM_LATENCY + IDLE_CYCLES;
     reg_access(1'b0, ADDR_STATUS, '0, status_read, status_acknowledged);
 
-    while (cycle < CHECK_CYCLES)
+    // Beam 127 leaves the lanes as the frame ends, so beam_tlast follows the
+    // last stave beat by the frame and the latency of the adder and the FIFO
+    while (cycle < check_cycles)
       clk_edge();
     report("frame", beams_seen == BEAMS && last_on_beam == BEAMS - 1 && order_errors == 0
-                    && value_errors == 0 && status_acknowledged && !$isunknown(status_read),
-           $sformatf("%0d beams, beam_tlast on beam %0d, %0d out of order, %0d fan 0 values wrong, STATUS %h",
-                     beams_seen, last_on_beam, order_errors, value_errors, status_read));
-    report("unknown", unknown_count == 0 && cycle >= CHECK_CYCLES,
+                    && value_errors == 0 && status_acknowledged && !$isunknown(status_read)
+                    && last_cycle - set_end_cycle >= frame_cycles
+                    && last_cycle - set_end_cycle <= frame_cycles + BEAM_LATENCY,
+           $sformatf({"%0d beams, %s (frame %0d cycles, LANES %0d from %s), %0d out of order,",
+                      " %0d fan 0 values wrong, STATUS %h"},
+                     beams_seen,
+                     last_cycle < 0 ? "no beam_tlast"
+                                    : $sformatf("beam_tlast on beam %0d %0d cycles after the last stave beat",
+                                                last_on_beam, last_cycle - set_end_cycle),
+                     frame_cycles, lanes, lanes_source, order_errors, value_errors, status_read));
+    report("unknown", unknown_count == 0 && cycle >= check_cycles,
            $sformatf("%0d clk and %0d reg_clk cycles after release, %0d unknown samples",
                      cycle, reg_cycle, unknown_count));
 
