@@ -56,21 +56,23 @@ vectors-check:
 # Placed netlist
 # ------------------------------------------------------------------------------
 
-PLACED_NETLIST := build/flow/placed.v
+PLACED_NETLIST     := $(FLOW_WORK)/placed.v
+EQUIVALENCE_SOURCE ?= .
 
 $(PLACED_NETLIST): $(FLOW_PLACED)
 	NETLIST_DEF=$(FLOW_PLACED) NETLIST_LEFS="$(FLOW_LEFS)" NETLIST_OUT=$@ \
-	  openroad -no_init -exit -threads 4 tests/scan/stitched_netlist.tcl > build/flow/placed_netlist.log 2>&1
+	  openroad -no_init -exit -threads 4 tests/scan/stitched_netlist.tcl > $(FLOW_WORK)/placed_netlist.log 2>&1
 
-# The placed netlist, with its scan chains, against the RTL
+# The placed netlist, with its scan chains, against the RTL of the level,
+# which for the derivative lies in its source copy
 equivalence-placed: place-def $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST)
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(EQUIVALENCE_SOURCE) equivalence NETLIST=$(abspath $(PLACED_NETLIST))
 
 # ------------------------------------------------------------------------------
 # Own layout checks
 # ------------------------------------------------------------------------------
 
-CHECK_WORK      := build/checks
+CHECK_WORK      ?= build/checks
 CHECK_LAYOUT    ?= build/flow/results/final.def
 CHECK_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -89,7 +91,7 @@ layout-checks: check-congestion check-utilization check-clock-tree exceptions-re
 check-congestion:
 	@mkdir -p $(CHECK_WORK)
 	@TMPDIR=$(abspath $(CHECK_WORK)) CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" \
-	CHECK_CONFIG=flow/config.mk CHECK_OUT=$(CHECK_WORK) CHECK_USAGE_LIMIT=$(CONGESTION_LIMIT) \
+	CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_OUT=$(CHECK_WORK) CHECK_USAGE_LIMIT=$(CONGESTION_LIMIT) \
 	$(CHECK_OPENROAD) scripts/check_congestion.tcl > $(CHECK_WORK)/congestion.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/congestion.log); exit $$status
 
@@ -208,9 +210,11 @@ views-compare:
 	done
 
 # The README's picture, from the routed layout
+PICTURE_FILE ?= doc/layout.png
+
 picture:
 	@mkdir -p build/picture
-	PICTURE_DEF=$(CHECK_LAYOUT) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/layout.png \
+	PICTURE_DEF=$(CHECK_LAYOUT) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=$(PICTURE_FILE) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > build/picture/picture.log 2>&1
 
 # The ECO's layout with its changed cells and the spare cells marked. The
@@ -233,8 +237,10 @@ function-check:
 function-check-eco: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_eco
 
+SIGNOFF_EARLY_OUT ?= build/signoff/early
+
 early: place-def
-	$(SIGNOFF) --early $(FLOW_PLACED) --out build/signoff/early
+	$(SIGNOFF) --early $(FLOW_PLACED) --out $(SIGNOFF_EARLY_OUT)
 
 # Release 1.0: the whole sign-off of the layout that the frozen files build,
 # then the project's own checks
@@ -302,27 +308,32 @@ scan-shift-final:
 # is only redone where a patch or a source changed.
 ECO_DIR     := build/eco
 ECO_SOURCE  := $(ECO_DIR)/src
-ECO_STAGING := $(ECO_DIR)/staging
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN  := $(ECO_DIR)/design.json
 
 .PHONY: eco-source eco-synth eco-layout
 
-eco-source:
-	rm -rf $(ECO_STAGING)
-	mkdir -p $(ECO_STAGING) $(ECO_SOURCE)
-	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO_STAGING)
-	for patch in $(ECO_PATCHES); do \
+# The design description of a copy names the copy's files from the root.
+# Arguments: copy folder, patches, design description of the copy
+define source_copy
+	rm -rf $(1).staging
+	mkdir -p $(1).staging $(1)
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(1).staging
+	for patch in $(2); do \
 	  echo "applying $$patch"; \
-	  patch -d $(ECO_STAGING) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	  patch -d $(1).staging -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
-	rsync -rlc --delete --exclude=/build $(ECO_STAGING)/ $(ECO_SOURCE)/
-	rm -rf $(ECO_STAGING)
+	rsync -rlc --delete --exclude=/build $(1).staging/ $(1)/
+	rm -rf $(1).staging
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
 	  d["files"] = [p(f) for f in d["files"]]; d["inc"] = [p(f) for f in d["inc"]]; \
 	  b = d["bench"]; b["files"] = [p(f) for f in b["files"]]; b["inc"] = [p(f) for f in b["inc"]]; \
 	  b["data"] = [p(f) for f in b["data"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_SOURCE)/design.json $(ECO_SOURCE) $(ECO_DESIGN)
+	  $(1)/design.json $(1) $(3)
+endef
+
+eco-source:
+	$(call source_copy,$(ECO_SOURCE),$(ECO_PATCHES),$(ECO_DESIGN))
 
 # Synthesis of the changed RTL, in the copy's own build folder
 eco-synth: eco-source
@@ -331,6 +342,67 @@ eco-synth: eco-source
 # The functional ECO on the routed database of release 1.0, to the final DEF
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-final-def
+
+# ------------------------------------------------------------------------------
+# Four-lane derivative thrift_bf_l4
+# ------------------------------------------------------------------------------
+
+# The derivative is release 1.1 at LANES = 4: the patches of eco/ and then
+# those of l4/ are applied to a copy of the checkout in build/l4/src, which
+# synthesizes and simulates in its own build folder. Its layout runs the
+# flow scripts of the checkout with its own settings, flow variant and build
+# root. Any target of this Makefile runs for the derivative as l4-TARGET.
+L4_DIR      := build/l4
+L4_SOURCE   := $(L4_DIR)/src
+L4_PATCHES  := $(ECO_PATCHES) $(sort $(wildcard l4/*.patch))
+L4_DESIGN   := $(L4_DIR)/design.json
+L4_CONFIG   := signoff/thrift_bf_l4.toml
+L4_FLOW     := $(abspath $(L4_DIR)/flow)
+L4_NETLIST  := $(abspath $(L4_SOURCE))/build/synth/thrift_bf.v
+L4_VARS      = CONFIG=$(L4_CONFIG) FLOW_WORK=$(L4_FLOW) FLOW_VARIANT=l4 \
+               FLOW_SETTINGS="flow/config.mk flow/config_l4.mk" \
+               FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl" \
+               FLOW_NETLIST=$(L4_NETLIST) EQUIVALENCE_SOURCE=$(L4_SOURCE) \
+               CHECK_WORK=$(L4_DIR)/checks CHECK_LAYOUT=$(L4_FLOW)/results/final.def \
+               HOLD_GATE_NETLIST=$(L4_NETLIST) VIEWS_DIR=$(abspath $(L4_DIR)/views) \
+               SIM_DIR=$(L4_DIR)/sim SCAN_CHAINS=$(L4_FLOW)/results/ihp-sg13g2/thrift_bf/l4/scan_chains.txt \
+               SCAN_DEF=$(L4_FLOW)/placed.def PICTURE_FILE=doc/l4_layout.png \
+               SIGNOFF_EARLY_OUT=build/signoff/early_l4
+L4_SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final l4-sim-checks \
+                    check-hold-gate-final layout-checks views check-views
+
+.PHONY: l4-source l4-synth l4-layout l4-sim-checks l4-ci-checks l4-function-check signoff-l4
+
+l4-source:
+	$(call source_copy,$(L4_SOURCE),$(L4_PATCHES),$(L4_DESIGN))
+
+# The copy's synthesis reads LANES from its top module
+l4-synth: l4-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(L4_SOURCE) synth
+	grep -q 'LANES = 4' $(L4_SOURCE)/build/synth/cell_count.rpt
+
+l4-layout: l4-synth
+	$(MAKE) --no-print-directory $(L4_VARS) final-def
+
+# Four-state and reset edge checks of the copy's RTL and netlist
+l4-sim-checks:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(L4_SOURCE) xcheck xcheck-rtl reset-edge
+
+l4-function-check: l4-source
+	signoff run $(L4_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_l4
+
+# The sign-off of the derivative and the own checks on its layout
+signoff-l4: l4-layout
+	@$(call run_steps,signoff-l4,$(L4_SIGNOFF_STEPS),$(L4_VARS))
+
+# The copy's checks before layout, then the placement, its checks and the
+# early sign-off
+l4-ci-checks: l4-synth
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(L4_SOURCE) xcheck-rtl xcheck reset-edge equivalence
+	$(MAKE) --no-print-directory $(L4_VARS) check-hold-gate place-def check-floorplan early
+
+l4-%:
+	$(MAKE) --no-print-directory $(L4_VARS) $*
 
 # ------------------------------------------------------------------------------
 # Continuous integration

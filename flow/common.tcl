@@ -9,10 +9,13 @@
 set ::outline_aspect       1.6
 set ::outline_utilization  0.46
 
-# The outline was frozen with the RTL: it is sized from the standard-cell area
-# of the first routed design (run rt-6), not from the netlist, so that it
+# The outline is sized from the standard-cell area of the level's first
+# routed design, a setting of the level, not from the netlist, so that it
 # never grows with a later netlist.
-set ::outline_cell_area    633982.0
+if {![info exists ::env(OUTLINE_CELL_AREA)] || ![string is double -strict $::env(OUTLINE_CELL_AREA)]} {
+  utl::error FLW 904 "OUTLINE_CELL_AREA is not set to a number in the flow settings."
+}
+set ::outline_cell_area    $::env(OUTLINE_CELL_AREA)
 set ::notch_width_share    0.40
 set ::notch_height_share   0.45
 

@@ -33,8 +33,13 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline comes from the netlist's cell area (floorplan.tcl sets the die
-# and core), so no utilization or area is given here.
+# floorplan.tcl sets the die and core at 46% utilization of the free area
+# for the cell area below, so no utilization or area is given to the flow.
+# The area is the standard-cell area of the level's first routed design
+# (run rt-6 for thrift_bf), frozen with the RTL. A level's own settings file
+# overrides it.
+export OUTLINE_CELL_AREA   = 633982.0
+
 export PRE_FLOORPLAN_TCL   = $(FLOW_SETUP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SETUP)/notch.tcl
 export IO_CONSTRAINTS      = $(FLOW_SETUP)/pins.tcl

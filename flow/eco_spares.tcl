@@ -16,7 +16,8 @@ proc spare_is_state {inst} {
   return 0
 }
 
-proc eco_add_spares {} {
+# The messages start with prefix, which is ECO in the functional ECO.
+proc eco_add_spares {{prefix ECO}} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
   set dbu   [$block getDbUnitsPerMicron]
@@ -43,7 +44,7 @@ proc eco_add_spares {} {
   foreach {kind name count} [concat $kinds [list tie $tie_name 0]] {
     set master [$db findMaster $name]
     if {$master eq "NULL"} {
-      utl::error FLW 971 "ECO: spare master $name is not in the loaded libraries."
+      utl::error FLW 971 "$prefix: spare master $name is not in the loaded libraries."
     }
     dict set masters $kind $master
   }
@@ -53,6 +54,7 @@ proc eco_add_spares {} {
   # ----------------------------------------------------------------------------
 
   set registers [dict create]
+  set lanes [dict create]
   set lane_inputs {}
   set address_pins {}
   foreach inst [$block getInsts] {
@@ -74,6 +76,7 @@ proc eco_add_spares {} {
       dict lappend registers sequencer $inst
     } elseif {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_beam_lane\.(sample)?} $name -> lane input]} {
       dict lappend registers lane$lane $inst
+      dict set lanes $lane 1
       if {$input ne ""} {
         lappend lane_inputs [$inst findITerm D]
       }
@@ -114,7 +117,14 @@ proc eco_add_spares {} {
     }
   }
 
-  set clusters {reg_port sequencer crossbar lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7}
+  # One cluster for each lane that the netlist holds
+  set clusters {reg_port sequencer crossbar}
+  foreach lane [lsort -integer [dict keys $lanes]] {
+    lappend clusters lane$lane
+  }
+  if {[dict size $lanes] == 0} {
+    utl::error FLW 973 "$prefix: no lane registers found for the spare clusters."
+  }
   set targets [dict create]
   foreach cluster $clusters {
     if {$cluster eq "crossbar"} {
@@ -125,7 +135,7 @@ proc eco_add_spares {} {
       set cells {}
     }
     if {[llength $cells] == 0} {
-      utl::error FLW 972 "ECO: no cells found for the spare cluster $cluster."
+      utl::error FLW 972 "$prefix: no cells found for the spare cluster $cluster."
     }
     set x 0.0
     set y 0.0
@@ -182,10 +192,10 @@ proc eco_add_spares {} {
       $inst setDoNotTouch 1
       lappend created $inst
     }
-    puts [format "ECO: spares %s at (%.2f, %.2f) um: %d cells" $cluster \
+    puts [format "%s: spares %s at (%.2f, %.2f) um: %d cells" $prefix $cluster \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {[llength $spares] + [llength $ties]}]]
   }
 
-  puts "ECO: spares total: [llength $created] cells in [llength $clusters] clusters"
+  puts "$prefix: spares total: [llength $created] cells in [llength $clusters] clusters"
   return $created
 }

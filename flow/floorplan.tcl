@@ -99,7 +99,7 @@ set top [top_row_banks $notch_x $sram_width]
 
 puts "Outline: netlist cell area      [format %10.1f $cell_area] um2 (SRAMs excluded)"
 puts "Outline: scan growth            [format %10.1f $scan_growth] um2 ($flop_count flops to swap)"
-puts "Outline: cell area for sizing   [format %10.1f $sized_area] um2 (frozen, routed run rt-6)"
+puts "Outline: cell area for sizing   [format %10.1f $sized_area] um2 (OUTLINE_CELL_AREA, from the first routed run)"
 puts "Outline: bounding box W x H     [format %.2f $width] x [format %.2f $height] um (W/H [format %.3f [expr {$width / $height}]])"
 puts "Outline: notch from             [format %.2f $notch_x], [format %.2f $notch_y] um to the upper-right corner"
 puts "Outline: free area              [format %10.1f $free] um2"

@@ -43,7 +43,7 @@ proc finish {} {
 # ------------------------------------------------------------------------------
 
 # The environment names the DEF after the clock tree (CHECK_DEF), the
-# technology, cell and SRAM LEFs (CHECK_LEFS), the flow's config.mk
+# technology, cell and SRAM LEFs (CHECK_LEFS), the flow settings files
 # (CHECK_CONFIG) and the folder for the region table and map (CHECK_OUT).
 set missing {}
 foreach variable {CHECK_DEF CHECK_LEFS CHECK_CONFIG CHECK_OUT} {
@@ -96,15 +96,18 @@ proc um {value} {
 # ------------------------------------------------------------------------------
 
 # $(FLOW_SETUP) in config.mk is the folder that holds it.
-set config_folder [file dirname [file normalize $::env(CHECK_CONFIG)]]
+# A level's settings file follows the shared one and overrides it.
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name [string map [list {$(FLOW_SETUP)} $config_folder] $value]
+foreach file $::env(CHECK_CONFIG) {
+  set config_folder [file dirname [file normalize $file]]
+  set config [open $file]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*export\s+([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name [string map [list {$(FLOW_SETUP)} $config_folder] $value]
+    }
   }
+  close $config
 }
-close $config
 
 set problems {}
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER FASTROUTE_TCL} {

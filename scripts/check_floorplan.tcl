@@ -58,7 +58,7 @@ proc finish {} {
 # ------------------------------------------------------------------------------
 
 # The environment names the placed DEF (CHECK_DEF), the technology, cell and
-# SRAM LEFs (CHECK_LEFS), the flow's config.mk (CHECK_CONFIG), the netlist
+# SRAM LEFs (CHECK_LEFS), the flow settings files (CHECK_CONFIG), the netlist
 # that the flow read (CHECK_NETLIST) and the chain order that the stitch step
 # wrote (CHECK_CHAINS). Every check prints one line, and any failure or
 # unreadable input ends with exit status 1.
@@ -119,14 +119,17 @@ proc box {object} {
 # Flow settings
 # ------------------------------------------------------------------------------
 
+# A level's settings file follows the shared one and overrides it.
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(CHECK_CONFIG) {
+  set config [open $file]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*export\s+([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 set levels [dict create]
 foreach layer [$tech getLayers] {
@@ -552,13 +555,11 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [master_area $master]}]
 }
 
-# Frozen cell area that sized the outline
+# Frozen cell area that sized the outline, a setting of the level
 set frozen_area 0.0
-set common [open [file join [file dirname $::env(CHECK_CONFIG)] common.tcl]]
-while {[gets $common line] >= 0} {
-  regexp {^set ::outline_cell_area\s+([0-9.]+)} $line -> frozen_area
+if {[dict exists $settings OUTLINE_CELL_AREA]} {
+  regexp {^([0-9.]+)$} [dict get $settings OUTLINE_CELL_AREA] -> frozen_area
 }
-close $common
 
 set sized  [expr {100.0 * $frozen_area / $free}]
 set placed [expr {100.0 * $placed_area / $free}]
@@ -567,7 +568,7 @@ set detail [format "free area %.0f um2; frozen cell area %.0f um2 = %.2f %%; net
 if {[llength $unknown] > 0 || $netlist_cells == 0} {
   report FAIL utilization "netlist cells not in the LEFs: [lrange [lsort -unique $unknown] 0 4]"
 } elseif {$frozen_area <= 0.0} {
-  report FAIL utilization "no frozen cell area in the flow's common.tcl"
+  report FAIL utilization "no frozen cell area (OUTLINE_CELL_AREA) in the flow settings"
 } elseif {abs($sized - $utilization_target) > $utilization_band} {
   report FAIL utilization "$detail, target $utilization_target +- $utilization_band %"
 } elseif {$placed > $placed_utilization} {

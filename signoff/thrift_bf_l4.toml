@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------------------
+# thrift_bf_l4.toml  Sign-off configuration of the four-lane derivative
+# ------------------------------------------------------------------------------
+
+# The derivative is release 1.1 at LANES = 4 with a layout of its own. Its
+# design files are the patched copy that make l4-source writes, and its
+# layout comes from the flow's l4 variant.
+include = "signoff/thrift_bf_l4.limits.toml"
+design  = "build/l4/design.json"
+
+[files]
+synth = "build/l4/src/build/synth/thrift_bf.v"
+def   = "build/l4/flow/results/final.def"
+gds   = "build/l4/flow/results/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/thrift_bf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/thrift_bf_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ------------------------------------------------------------------------------
+
+# Scan ports in functional mode: 40% of clk, as the scan ports' share of the
+# shift clock
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 3.40]
+output_ns = [0.0, 3.40]
+
+# Functional ports in shift mode: each interface keeps its share of the period
+[[timing.port]]
+name      = ["stave_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 14.0]
+output_ns = [0.0, 14.0]
+
+[[timing.port]]
+name      = ["beam_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_q"]
+reason = "register request level, reg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.ack_level_q"]
+reason = "acknowledge level, clk into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.address_q", "u_reg_port.write_q", "u_reg_port.data_q"]
+reason = "held while the request is high; the copy into clk loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_data_q"]
+reason = "held while the acknowledge is high; reg_rdata loads on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the two reset synchronizers"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from reg_clk to clk"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds write data above bit 20, and the specification has the port ignore those bits"
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_beam_sequencer.lane_address", "u_beam_sequencer.address_row"]
+reason    = "synthesis gives each lane its own copy of the row bit and names the 72 address flops as one bus, so they do not pair by name with the RTL's 64 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The STATUS read takes the sequencer's frame state itself again, as release
+# 1.0 did. The bench's status_reset test must catch it at LANES = 4.
+[[fault]]
+patch = "l4/faults/busy_raw_state.patch"
+fails = "bench"
