@@ -395,11 +395,11 @@ l4-function-check: l4-source
 signoff-l4: l4-layout
 	@$(call run_steps,signoff-l4,$(L4_SIGNOFF_STEPS),$(L4_VARS))
 
-# The copy's checks before layout, then the placement, its checks and the
-# early sign-off
+# The copy's four-state, reset edge and equivalence checks before layout,
+# and the hold gate's structure in its netlist
 l4-ci-checks: l4-synth
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(L4_SOURCE) xcheck-rtl xcheck reset-edge equivalence
-	$(MAKE) --no-print-directory $(L4_VARS) check-hold-gate place-def check-floorplan early
+	$(MAKE) --no-print-directory $(L4_VARS) check-hold-gate
 
 l4-%:
 	$(MAKE) --no-print-directory $(L4_VARS) $*
@@ -409,7 +409,8 @@ l4-%:
 # ------------------------------------------------------------------------------
 
 CI_STEPS := model-test vectors-check function-check synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
-            check-floorplan equivalence-placed scan-shift early function-check-eco eco-synth eco-ci-checks
+            check-floorplan equivalence-placed scan-shift early function-check-eco eco-synth eco-ci-checks \
+            l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early
 
 # Release 1.1's RTL and tests in the copy: the reset edge check with BUSY, the
 # four-state check of the RTL, the synthesized netlist against the RTL and the
@@ -422,4 +423,5 @@ ci:
 	@$(call run_steps,ci,$(CI_STEPS))
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/vectors build/views build/sim build/checks
+	rm -rf build/synth build/flow build/equivalence build/signoff build/vectors build/views build/sim build/checks \
+	  build/eco build/l4

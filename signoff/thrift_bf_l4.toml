@@ -131,3 +131,13 @@ reason    = "synthesis gives each lane its own copy of the row bit and names the
 [[fault]]
 patch = "l4/faults/busy_raw_state.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Frozen from the first routed layout (run l4-rt-1): 1,753.92 x 1,096.20 um
+# bounding box, sized at 46% utilization of the free area; it never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 1922648
