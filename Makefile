@@ -382,7 +382,7 @@ l4-synth: l4-source
 	grep -q 'LANES = 4' $(L4_SOURCE)/build/synth/cell_count.rpt
 
 l4-layout: l4-synth
-	$(MAKE) --no-print-directory $(L4_VARS) final-def
+	$(MAKE) --no-print-directory $(L4_VARS) place-def final-def
 
 # Four-state and reset edge checks of the copy's RTL and netlist
 l4-sim-checks:
