@@ -54,7 +54,9 @@ define keep_hooks
 	@mv $(FLOW_RESULTS)/$(1).hooks.new $(FLOW_RESULTS)/$(1).hooks
 endef
 
-FLOW_FLOORPLAN_HOOKS = $(FLOW_SETTINGS) flow/common.tcl flow/floorplan.tcl flow/notch.tcl \
+# The flow reads the SDC through a one-line wrapper, so the constraints count
+# among the hooks: an edit to them redoes the layout.
+FLOW_FLOORPLAN_HOOKS = $(FLOW_SETTINGS) constraints/*.sdc flow/common.tcl flow/floorplan.tcl flow/notch.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_stitch.tcl flow/place_repair.tcl $(FLOW_LEVEL_HOOKS)
 FLOW_CTS_HOOKS       = flow/cts_repair.tcl
