@@ -212,10 +212,12 @@ views-compare:
 # The README's picture, from the routed layout
 PICTURE_FILE ?= doc/layout.png
 
+# The old picture goes first, so that a failed drawing leaves none.
 picture:
-	@mkdir -p build/picture
+	@mkdir -p $(CHECK_WORK)
+	rm -f $(PICTURE_FILE)
 	PICTURE_DEF=$(CHECK_LAYOUT) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=$(PICTURE_FILE) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > build/picture/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(CHECK_WORK)/picture.log 2>&1
 
 # The ECO's layout with its changed cells and the spare cells marked. The
 # changed cells are those that the ECO's last step lists as added.
@@ -351,7 +353,8 @@ eco-layout: eco-synth
 # those of l4/ are applied to a copy of the checkout in build/l4/src, which
 # synthesizes and simulates in its own build folder. Its layout runs the
 # flow scripts of the checkout with its own settings, flow variant and build
-# root. Any target of this Makefile runs for the derivative as l4-TARGET.
+# root. The layout and check targets listed in L4_TARGETS run for the
+# derivative as l4-TARGET, after its copy and synthesis are brought up to date.
 L4_DIR      := build/l4
 L4_SOURCE   := $(L4_DIR)/src
 L4_PATCHES  := $(ECO_PATCHES) $(sort $(wildcard l4/*.patch))
@@ -368,6 +371,13 @@ L4_VARS      = CONFIG=$(L4_CONFIG) FLOW_WORK=$(L4_FLOW) FLOW_VARIANT=l4 \
                SIM_DIR=$(L4_DIR)/sim SCAN_CHAINS=$(L4_FLOW)/results/ihp-sg13g2/thrift_bf/l4/scan_chains.txt \
                SCAN_DEF=$(L4_FLOW)/placed.def PICTURE_FILE=doc/l4_layout.png \
                SIGNOFF_EARLY_OUT=build/signoff/early_l4
+L4_TARGETS  := floorplan place place-def cts route eco final final-def check-floorplan equivalence-placed \
+               scan-shift scan-shift-final check-hold-gate check-hold-gate-final layout-checks \
+               check-congestion check-utilization check-clock-tree exceptions-report views check-views \
+               picture early signoff-run
+
+# The sign-off's floorplan check reads the routed DEF
+L4_SIGNOFF_VARS = $(L4_VARS) CHECK_DEF=$(L4_FLOW)/results/final.def
 L4_SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final l4-sim-checks \
                     check-hold-gate-final layout-checks views check-views
 
@@ -393,7 +403,7 @@ l4-function-check: l4-source
 
 # The sign-off of the derivative and the own checks on its layout
 signoff-l4: l4-layout
-	@$(call run_steps,signoff-l4,$(L4_SIGNOFF_STEPS),$(L4_VARS))
+	@$(call run_steps,signoff-l4,$(L4_SIGNOFF_STEPS),$(L4_SIGNOFF_VARS))
 
 # The copy's four-state, reset edge and equivalence checks before layout,
 # and the hold gate's structure in its netlist
@@ -401,8 +411,12 @@ l4-ci-checks: l4-synth
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(L4_SOURCE) xcheck-rtl xcheck reset-edge equivalence
 	$(MAKE) --no-print-directory $(L4_VARS) check-hold-gate
 
-l4-%:
+$(addprefix l4-,$(L4_TARGETS)): l4-%: l4-synth
 	$(MAKE) --no-print-directory $(L4_VARS) $*
+
+# Synthesis, simulation and equivalence of the derivative run in its copy
+l4-%:
+	@echo "make: $@ is not a target of the derivative; use one of: $(addprefix l4-,$(L4_TARGETS))" >&2; exit 2
 
 # ------------------------------------------------------------------------------
 # Continuous integration

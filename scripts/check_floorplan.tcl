@@ -911,4 +911,42 @@ if {$scan_flops == 0 || $stitched == 0} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# A level whose placement adds spares must hold a cluster for the register
+# port, the sequencer, the crossbar and each lane of the netlist, all of one
+# size. Spares found in any other layout are held to the same rule.
+set spare_clusters [dict create]
+set lanes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_([a-z_]+?[0-9]*)_[a-z]+_[0-9]+$} $name -> cluster]} {
+    dict incr spare_clusters $cluster
+  } elseif {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.} $name -> lane] && $lane ni $lanes} {
+    lappend lanes $lane
+  }
+}
+set spares_expected [expr {[dict exists $settings POST_DETAIL_PLACE_TCL] && \
+  [string match *place_spares.tcl* [dict get $settings POST_DETAIL_PLACE_TCL]]}]
+set wanted {reg_port sequencer crossbar}
+foreach lane [lsort -integer $lanes] {
+  lappend wanted lane$lane
+}
+set sizes [lsort -unique [dict values $spare_clusters]]
+set spare_total [tcl::mathop::+ 0 {*}[dict values $spare_clusters]]
+if {[dict size $spare_clusters] == 0 && !$spares_expected} {
+  report PASS spares "none placed, and the level's placement adds none"
+} elseif {[llength $lanes] == 0} {
+  report FAIL spares "no lane cells (g_lane\[N\]) in the layout to hold the clusters to"
+} elseif {[lsort [dict keys $spare_clusters]] ne [lsort $wanted]} {
+  set found [expr {[dict size $spare_clusters] > 0 ? [lsort [dict keys $spare_clusters]] : "none"}]
+  report FAIL spares "clusters $found, expected [lsort $wanted]"
+} elseif {[llength $sizes] != 1} {
+  report FAIL spares "cluster sizes differ: $sizes"
+} else {
+  report PASS spares "$spare_total cells in [dict size $spare_clusters] clusters of $sizes, [llength $lanes] lanes"
+}
+
 finish

@@ -115,14 +115,6 @@ names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "r
 reason = "no register holds write data above bit 20, and the specification has the port ignore those bits"
 
 # ------------------------------------------------------------------------------
-# Synthesis
-# ------------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_beam_sequencer.lane_address", "u_beam_sequencer.address_row"]
-reason    = "synthesis gives each lane its own copy of the row bit and names the 72 address flops as one bus, so they do not pair by name with the RTL's 64 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
-
-# ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
 
