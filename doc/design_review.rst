@@ -612,3 +612,196 @@ and the run that covers it. Run so-10 is the recorded whole sign-off of release 
      - The sign-off's bench check (so-10)
      - Passes. The fault that reads the frame state again fails it.
 
+
+7 Four-lane derivative review
+=============================
+
+The plan of the four-lane derivative ``thrift_bf_l4`` (Thrift-BF
+Specification, section 13) was reviewed against the requirements, the plan
+and the released specification, RTL, benches and flow scripts, by reading and
+small calculations, for faults between the parts at LANES = 4, at limits and
+mode changes, and against the budgets. Findings D1 to D5 came from that
+review and were fixed before the derivative's first synthesis. Findings L1 to
+L11 came up while the derivative was built and in a read-only probe of its
+flow and checks. Run so-l4-1 is the recorded whole
+sign-off of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - D1
+     - LANES had no source that every tool reads. The sign-off's bench,
+       gate, coverage and mutant runs would elaborate LANES = 8, and its RTL
+       check would compare a LANES = 4 netlist with LANES = 8 RTL.
+     - High
+     - The derivative's source copy sets the top module's LANES default to
+       4. Synthesis reads LANES from that default and stops when make asks
+       for another value. The base product's files are unchanged.
+     - The derivative's bench and its sign-off's equiv and rtl checks
+       (so-l4-1); the base's netlist and final DEF rebuilt at the final
+       commit
+     - CONFIG reads 4, frame_cycles 2,072; equiv 6 of 6, rtl 7 of 7; base
+       netlist md5 60b0b71b and final DEF md5 3f25b3d3 unchanged.
+   * - D2
+     - The two products shared the synthesis netlist path, the flow's
+       results folder and variant, and the frozen outline cell area, so one
+       product's build could be laid into the other's outline.
+     - High
+     - Own build root (``build/l4``), flow variant ``l4``, netlist and
+       database paths. The outline's cell area is a setting of each level,
+       which the floorplan and check scripts read. The floorplan check fails
+       when the setting is missing, and on the derivative's layout with the
+       base's area (59.25% sized utilization).
+     - ``make check-floorplan`` on both layouts; ``make signoff`` of the base
+       after the derivative's build (rel-3)
+     - The derivative sized from its own area; the base keeps release 1.1's
+       figures with the record check.
+   * - D3
+     - The four-state and reset-edge benches were fixed to the LANES = 8
+       frame. At LANES = 4 the frame-end trials fell about 1,024 edges early
+       and a coefficient write timed out.
+     - High
+     - Both benches read LANES from CONFIG and derive the frame and their
+       waits from it. Each frame-end trial must land within two clk edges
+       of the measured BUSY fall.
+     - ``make xcheck-rtl xcheck reset-edge`` at LANES = 4 and 8 on releases
+       1.0 and 1.1; runs with +frame_end_shift and +force_lanes
+     - Pass at both lane counts. Fail on a trial moved 3 edges off the frame
+       end and on a forced wrong frame length.
+   * - D4
+     - Release 1.1's BUSY change lives only in patches, so a derivative built
+       from rtl/, tb/ and tests/ as they stand would bring back the release
+       1.0 fault.
+     - High
+     - The derivative's copy takes the patches of release 1.1 before its
+       own. Its sign-off configuration plants the fault that reads the raw
+       frame state.
+     - The derivative's bench (status_reset) and faults check, reset edge P4
+       at LANES = 4 (so-l4-1)
+     - Caught; P4 passes with BUSY.
+   * - D5
+     - The spare-cell script named eight lanes, and it ran only as a step of
+       the functional ECO on a routed database.
+     - Medium
+     - Lane clusters come from the lanes found in the netlist. The
+       derivative's flow adds the spares after the repair of the detailed
+       placement, before the clock tree and fill. Release 1.1's ECO gives
+       the same final DEF with the changed script.
+     - The derivative's layout (l4-rt-2) and the spares, chains and
+       utilization items of its floorplan check (so-l4-1); the ECO's final
+       DEF rebuilt at the final commit
+     - 7 clusters of 32, 224 cells, 0.97% of 23,130; utilization 45.22%;
+       checks pass; release 1.1 ECO DEF md5 536be021 unchanged.
+   * - L1
+     - The base's clock tree settings put a repeater every 160 um on the
+       trunk. In the derivative the far leaves sat behind 19 stages of
+       single-fanout inverters, a mean clk insertion delay of 2.43 ns at the
+       slow corner at the tree stage.
+     - Low
+     - The derivative's settings drop the repeater distance and keep the
+       cluster size and skew target.
+     - The clock tree report of l4-rt-2
+     - 1.55 ns mean, 1.61 ns latest at the slow corner, skew 0.152 ns,
+       after routing.
+   * - L2
+     - Synthesis took LANES from make (default 8), independent of the RTL
+       that the simulator reads, so a copy with LANES = 4 in its RTL would
+       have been synthesized at 8 without any error.
+     - Medium
+     - Synthesis reads LANES from the top module's default and stops when
+       make asks for another value.
+     - ``make synth`` in the derivative's copy (cell count report at
+       LANES = 4)
+     - 17,956 cells at LANES = 4.
+   * - L3
+     - The floorplan check read the frozen cell area from the flow's Tcl
+       source with a pattern. Once the area became a setting, the pattern
+       would find nothing.
+     - Low
+     - The check reads OUTLINE_CELL_AREA from the level's settings files and
+       fails when it is missing.
+     - Bad-input runs of the check (own checks record)
+     - Fails without the setting and with the base's area.
+   * - L4
+     - The floorplan check of the derivative's sign-off read a placed DEF that
+       its layout target did not write, so the step could not start.
+     - Low
+     - The derivative's layout target writes the placed DEF as well.
+     - ``make signoff-l4`` (so-l4-1)
+     - The step runs. The gap was found by reading the target before the
+       step first ran.
+   * - L5
+     - ``make l4-TARGET`` passed any target through. Synthesis, simulation,
+       equivalence and cell count targets then ran on the checkout's
+       LANES = 8 sources or wrote the base's folders, and ``make
+       l4-signoff`` would have run release 1.1's ECO on the derivative's
+       database and deleted release 1.1's ECO databases.
+     - Medium
+     - Only the listed layout and check targets run as ``l4-TARGET``, after
+       the copy and its synthesis are brought up to date. Any other stops
+       with an error that names the allowed ones.
+     - ``make l4-xcheck`` (exit 2)
+     - Stops, as intended.
+   * - L6
+     - No check looked at the spare cells, so a layout that had lost them
+       would pass every check.
+     - Medium
+     - The floorplan check holds the spares to one cluster for the register
+       port, the sequencer, the crossbar and each lane of the layout, all of
+       one size, whenever the level's placement adds spares or any spare is
+       found.
+     - ``make l4-check-floorplan`` and the sign-off's floorplan steps of
+       both levels; bad-input runs (own checks record)
+     - 224 cells in 7 clusters of 32 (derivative), 352 in 11 (release 1.1),
+       none (release 1.0). Fails on a DEF without spares and on one with a
+       lane cluster renamed.
+   * - L7
+     - The derivative's sign-off ran its floorplan check on the placed DEF,
+       so the keep-out and layer checks read no wires.
+     - Low
+     - The sign-off's floorplan step reads the routed DEF. CI keeps the
+       placed DEF.
+     - ``make signoff-l4`` (so-l4-1)
+     - The keep-out and layer checks read the routed wires.
+   * - L8
+     - Both levels' picture targets wrote one log, and a failed drawing left
+       the old picture in place, which the picture script took as drawn.
+     - Low
+     - The picture target removes the old picture first and logs into the
+       level's check folder.
+     - ``make l4-picture``
+     - ``doc/l4_layout.png`` drawn from the derivative's routed DEF.
+   * - L9
+     - The derivative's sign-off configuration kept the retimed entry of the
+       LANES = 8 address flops (72 against the RTL's 64). At LANES = 4
+       synthesis keeps the 32 address flops and the row flop, which pair by
+       name, so the entry excused nothing.
+     - Low
+     - The entry is left out of the derivative's configuration.
+     - The sign-off's equiv and rtl checks (so-l4-1)
+     - Pass without the entry.
+   * - L10
+     - The flow read the SDC through a one-line wrapper, so an edit to the
+       constraints alone left the layout databases in place.
+     - Low
+     - The constraints count among the hooks of the floorplan stage, whose
+       change redoes the layout. Both levels are affected.
+     - The stage hashes of the flow
+     - An SDC edit redoes the layout.
+   * - L11
+     - The whole sign-off of release 1.0 (``make signoff-base``) and that of
+       release 1.1 (``make signoff``) write the same sign-off folder, so the
+       later run replaces the reports of the earlier one.
+     - Low
+     - None. The two runs are never needed together, and each run's
+       summary is kept in its record. The derivative's sign-off writes its
+       own folder.
+     - Reading of the Makefile
+     - Open.

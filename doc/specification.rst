@@ -1079,3 +1079,138 @@ Fill cells are not compared by the placement check, so the fill taken out
 where new cells stand needs no entry. The equivalence check compares the
 routed netlist with the resynthesized netlist of the changed RTL, and the RTL
 check compares it with that RTL.
+
+13 Four-lane derivative thrift_bf_l4
+====================================
+
+The derivative is the same block at LANES = 4, the lower end of the lane
+range, hardened flat in an L of its own for a smaller die. It is a second
+product with its own layout, sign-off, views and release. Release 1.1 of
+``thrift_bf`` at LANES = 8 stays the primary product. The derivative has the
+same top module, ports, registers, clocks, modes, port budgets, corners,
+layers, grid, IR drop limit, congestion target, scan and clock gating as
+``thrift_bf``. A frame takes 16 + 2,048 + 8 = 2,072 cycles against the 2,350
+of a stave sample, and CONFIG reads 4.
+
+13.1 Sources
+------------
+
+The derivative takes the current RTL and tests of the block, release 1.1's
+STATUS.BUSY change and its tests included, with no unit code of its own.
+``make l4-source`` copies the checkout to ``build/l4/src``, applies the
+patches of ``eco/`` and then those of ``l4/``. The patch of ``l4/`` sets the
+default of the top module's LANES parameter to 4 and names the derivative's
+flow settings in the copy's design description. That default is the one
+source of LANES: the simulator in every bench, gate, coverage and mutant run
+elaborates it, synthesis reads it from the RTL and stops if make asks for
+another value, and the equivalence runs take it from the same place. The
+base product's RTL, tests and settings keep their content. The flow scripts
+that both levels share read the level's settings, and with the base's
+settings they build the same synthesized netlist and final DEF, byte for
+byte, as before the derivative.
+
+The derivative synthesizes, simulates and proves equivalence inside its copy,
+in the copy's own build folder. Its layout runs the flow scripts of the
+checkout in the flow variant ``l4`` under ``build/l4/flow``, with the settings
+file flow/config_l4.mk, which includes the shared settings and overrides the
+items that differ. The layout and check targets of the Makefile run for the
+derivative as ``make l4-TARGET``, and its synthesis, simulation and
+equivalence as ``make -C build/l4/src TARGET``.
+
+13.2 Outline
+------------
+
+The outline follows the rule of section 8.1 with the derivative's own figures.
+It was sized at 46% utilization of the free area by the standard-cell area of
+the derivative's first routed layout, 486,998 um^2 with scan, clock tree,
+repair and spares (run l4-rt-1), and is frozen from then on. The frozen
+figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Bounding box W x H
+     - 1,753.92 x 1,096.20 um
+   * - Bounding-box area
+     - 1,922,647 um^2 (2,311,956 um^2 for ``thrift_bf``)
+   * - Notch, lower-left corner
+     - (1,052.16, 604.80) um
+   * - Notch size
+     - 701.76 x 491.40 um (769.44 x 540.54 um for ``thrift_bf``)
+   * - Free area
+     - 1,069,951 um^2
+   * - Utilization of the free area at the freeze
+     - 45.52%
+   * - Banks on the top and bottom edges
+     - 3 and 5 (0.6 W = 1,052.2 um, below the 1,087.4 um that four need)
+
+The layout check holds the routed design to 48% of the free area, as for
+``thrift_bf``.
+
+13.3 Floorplan
+--------------
+
+The left arm is too narrow for four banks, so banks 0 to 2 stand on its top
+edge in R0 and banks 3 to 7 along the bottom edge in MX, right of the pin
+field. Over the beams of a frame every bank serves every lane in equal share
+(section 3.2), so the crossbar's data flow favours no bank, and the banks go
+on top in index order. Halos, the bank output register boxes, the grid and
+the pins by edge are those of section 8, placed by the same scripts, which
+find the banks, registers and ports by query and take every coordinate from
+the outline. The 89 pins of the bottom edge lie from 99.8 to 311.0 um, left
+of the bottom row's halo at 379.8 um. The lanes, sequencer and crossbar lie
+by the inside corner between the rows.
+
+13.4 Clock tree
+---------------
+
+The tree builder places its own trunk repeaters, with the cluster size of 8
+and the skew target of 0.15 ns of section 8.5. With repeaters every 160 um,
+as in ``thrift_bf``, the trunk to the far leaves took 19 stages of
+single-fanout inverters and a mean clk insertion delay of 2.43 ns at the slow
+corner at the tree stage (run l4-rt-1). Without that distance the same stage
+gave 1.68 ns (run l4-rt-2). The insertion delay is then set by the depth of
+the clustered tree, 7 to 9 levels over 4,701 clk sinks at a fanout of 8, and
+by the trunk across the 1.75 mm die from the bottom-edge clock pin. The reg_clk tree is delayed to the clk
+tree's insertion, as in ``thrift_bf``, so that scan shift sees both in
+phase.
+
+13.5 Spare cells
+----------------
+
+The derivative carries the spare clusters of section 12.3, one for the
+register port, the sequencer and the crossbar and one for each lane found in
+the netlist, so 7 clusters and 224 cells, about 1% of its 23,130 standard
+cells. They are added in the derivative's own flow after the repair of the
+detailed placement and before the clock tree and fill, tied low and
+dont_touch, and the legalizer spreads each cluster around its target. They
+stay out of the scan chains and the clock tree.
+
+13.6 Sign-off names
+-------------------
+
+The sign-off names of the derivative are listed below. Everything else is as
+in section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level
+     - ``thrift_bf_l4``
+   * - Configuration
+     - signoff/thrift_bf_l4.toml, which includes the locked
+       signoff/thrift_bf_l4.limits.toml
+   * - Top module
+     - ``thrift_bf``, LANES = 4
+   * - Throughput figure
+     - ``bench_frame_cycles``, 2,072 expected
+   * - Cell ceiling
+     - 36,000, twice the 17,912 cells of the first synthesis at LANES = 4
+   * - Die area goal
+     - at most 1,922,648 um^2, the frozen outline

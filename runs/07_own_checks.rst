@@ -136,6 +136,45 @@ of CI.
      - A missing DEF; a DEF with no spare or marked cell
      - each exit 1
 
+   * - Four-state reset check at either lane count (``xcheck``, ``xcheck-rtl``)
+     - +force_lanes=4 on LANES = 8 RTL and netlist; +force_lanes=8 on the
+       LANES = 4 netlist; +force_lanes=5; a copy with LANES = 2 in the RTL
+     - "beam_tlast on beam 127 1052 cycles after the last stave beat (frame
+       2072 cycles ...)"; "97 beams, no beam_tlast (frame 1048 cycles ...)";
+       "LANES 5 from force_lanes is neither 4 nor 8"; "CONFIG read
+       00000002" and the frame check not run; each XCHECK FAIL, exit 1
+   * - Reset edge frame-end trials (``reset-edge``)
+     - +frame_end_shift=3 at LANES = 8 (release 1.0); +frame_end_shift=-4
+       at LANES = 4 (release 1.1); a copy with LANES = 2 in the RTL
+     - "trial 1 at clk edge 2885 is 3 edges from the BUSY fall at edge
+       2882, more than 2" and trials 2 to 7; "trial 0 at clk edge 2740 is -5
+       edges from the BUSY fall at edge 2745" and trials 1 to 6; "CONFIG
+       reads 00000002, so LANES is neither 4 nor 8"; each RESET EDGE FAIL,
+       exit 1
+   * - Frozen cell area of the level in the floorplan check
+       (``check-floorplan``)
+     - The derivative's routed DEF with settings that lack
+       OUTLINE_CELL_AREA; the same DEF with the base's settings alone
+     - "no frozen cell area (OUTLINE_CELL_AREA) in the flow settings", exit
+       1; "frozen cell area 633982 um2 = 59.25 %", target 46.0 +- 1.0 %,
+       exit 1. With the derivative's settings it passes (45.52% sized).
+   * - Spare cells in the floorplan check (``check-floorplan``), commit
+       3bca046
+     - The derivative's placed DEF with all 224 spares taken out; the same
+       DEF with the cells of cluster lane3 renamed to lane9
+     - "clusters none, expected crossbar lane0 lane1 lane2 lane3 reg_port
+       sequencer"; "clusters crossbar lane0 lane1 lane2 lane9 reg_port
+       sequencer, expected ..."; each exit 1. The derivative's DEF passes
+       (224 cells in 7 clusters of 32), as do release 1.1's (352 in 11) and
+       release 1.0's (none).
+   * - Targets of the derivative (``make l4-TARGET``), commit 3bca046
+     - ``make l4-xcheck``, a target that runs in the copy
+     - "make: l4-xcheck is not a target of the derivative; use one of: ...",
+       exit 2
+   * - LANES of synthesis (``make synth``)
+     - ``make synth LANES=8`` in the derivative's copy, whose top module
+       defaults to 4
+     - "synth: LANES = 8, but the top module's default is '4'", exit 2
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci

@@ -13,3 +13,17 @@ thrift_bf,setup_slack_ns,1.2508
 thrift_bf,synth_cells,27620
 thrift_bf,timed_endpoints,24395
 thrift_bf,wire_length_um,1.78755e+06
+thrift_bf_l4,bench_frame_cycles,2072
+thrift_bf_l4,cell_area_um2,483875
+thrift_bf_l4,core_area_um2,1.87433e+06
+thrift_bf_l4,die_area_um2,1.92265e+06
+thrift_bf_l4,excepted_endpoints,144
+thrift_bf_l4,exceptions,19
+thrift_bf_l4,hold_slack_ns,0.114962
+thrift_bf_l4,max_delays_ns,8.51
+thrift_bf_l4,period_ns,8.51
+thrift_bf_l4,power_mw,20.3147
+thrift_bf_l4,setup_slack_ns,1.35953
+thrift_bf_l4,synth_cells,17948
+thrift_bf_l4,timed_endpoints,21200
+thrift_bf_l4,wire_length_um,1.34012e+06
