@@ -1094,3 +1094,308 @@ sequencer, the crossbar and each lane (Thrift-BF Specification, section
 dont_touch, so a fix must clear that mark first. The spare flip-flops are
 held in reset with their clock low and are not in a scan chain. The picture
 ``doc/eco_layout.png`` marks the clusters and the changed cells.
+
+13 Four-lane derivative thrift_bf_l4
+====================================
+
+The derivative is the same block at LANES = 4, hardened in an L of its own
+(Thrift-BF Specification, section 13). It has the cell name ``thrift_bf``
+and the ports, registers, clocks, modes, port budgets, grid and scan of the
+block, so a chip holds one of the two products, never both. Its figures
+come from run so-l4-1 (commit 3bca046, SIGNOFF PASS), whose own steps wrote
+the views with ``make l4-views`` into ``build/l4/views`` and read them back
+in six fresh sessions. Sections 1 to 11 apply to it except where this
+section differs.
+
+13.1 What differs for the chip
+------------------------------
+
+The differences from release 1.1 of ``thrift_bf`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``thrift_bf``
+     - ``thrift_bf_l4``
+   * - CONFIG register
+     - 8 (LANES)
+     - 4
+   * - Frame of 128 beams
+     - 16 + 1,024 + 8 = 1,048 clk cycles
+     - 16 + 2,048 + 8 = 2,072 clk cycles
+   * - Bounding box
+     - 1,923.36 x 1,202.04 um
+     - 1,753.92 x 1,096.20 um
+   * - Notch
+     - 769.44 x 540.54 um
+     - 701.76 x 491.40 um
+   * - Banks on the top and bottom edges
+     - 4 and 4
+     - 3 and 5
+   * - Standard cells, routed
+     - 34,356 (release 1.1)
+     - 23,130
+   * - clk insertion, slow corner, mean
+     - 2.212 ns
+     - 1.548 ns
+   * - Power on the workload
+     - 31.53 mW
+     - 20.31 mW
+   * - Spare cells
+     - 352 in 11 clusters
+     - 224 in 7 clusters
+
+A frame of 2,072 cycles still fits in the 2,350 cycles of a stave sample, so
+the stave and beam rates at the ports are those of ``thrift_bf``. Within a
+frame the beams leave at half the rate.
+
+13.2 Outline and notch
+----------------------
+
+The origin is the lower-left corner of the bounding box. The LEF states the
+L by two rectangles on the OVERLAP layer, (0, 0) to (1,753.92, 604.80) and
+(0, 604.80) to (1,052.16, 1,096.20), 1,577,802 um2 in all, with 82 routing
+obstructions over the L and none in the notch or on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Bounding box (LEF ``SIZE``)
+     - 1,753.92 x 1,096.20 um, 1,922,647 um2
+   * - Notch
+     - (1,052.16, 604.80) to (1,753.92, 1,096.20) um, 701.76 x 491.40 um
+   * - Rows, next to the notch
+     - end at x = 1,042.08 um and y = 597.24 um
+   * - LEF class
+     - ``BLOCK``
+
+The chip must confirm that the decimator fits the notch of 701.76 x
+491.40 um, against 769.44 x 540.54 um for ``thrift_bf``. The halos, margins
+and free layers of sections 2.3 and 2.4 are unchanged.
+
+13.3 Pins
+---------
+
+The pins have the shapes, layers and order of section 3 on the derivative's
+edges. Their spans of pin centres are listed below (from the LEF of so-l4-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 22 10 20
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Span (um)
+   * - beam_tready, beam_tvalid, beam_tlast, beam_tuser[6:0],
+       beam_tdata[31:0]
+     - 42
+     - Left, x = 0 to 1.0
+     - Metal3
+     - y = 409.50 to 495.60
+   * - stave_tready, stave_tvalid, stave_tlast, stave_tdata[31:0]
+     - 35
+     - Notch, x = 1,050.92 to 1,051.92
+     - Metal3
+     - y = 821.10 to 892.50
+   * - reg_rdata[31:0], reg_ack, reg_wdata[31:0], reg_addr[7:0], reg_we,
+       reg_req, reg_clk, reg_rst_n
+     - 77
+     - Bottom, y = 0 to 1.0
+     - Metal2
+     - x = 99.84 to 282.24
+   * - scan_in[3:0], scan_out[3:0], scan_en, test_mode
+     - 10
+     - Bottom
+     - Metal2
+     - x = 284.64 to 306.24
+   * - rst_n, clk
+     - 2
+     - Bottom
+     - Metal2
+     - x = 308.64 and 311.04
+
+13.4 Power
+----------
+
+The grid is that of section 4.1. Each net has 23 TopMetal1 straps at a
+pitch of 75.6 um, VDD from x = 60.38 um and VSS from x = 22.58 um (left
+edges), and three short straps over the SRAM rows, 26 pin shapes in all. The
+straps of the right arm end at y = 603.16 um, below the notch. The block's
+static drop and power on the workload, with the same conditions and caveats
+as sections 4.3 and 4.4, are listed below (run so-l4-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - IR drop, VDD
+     - 0.051% (0.612 mV) of the 3% share
+   * - IR drop, VSS
+     - 0.057% (0.681 mV) of the 3% share
+   * - Power: SRAMs, sequential, combinational, clock trees
+     - 8.50, 4.69, 4.02, 3.11 mW
+   * - Power, total (leakage)
+     - 20.31 mW (0.007 mW)
+
+13.5 Clocks
+-----------
+
+The clock tree report of the routed design (so-l4-1, the sign-off's
+extraction, the constraints' driver on the clock pin, no OCV) is listed
+below. The chip's tree is balanced to these figures in place of those of
+section 5.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 22 22
+
+   * - Clock
+     - Corner
+     - Registers (ns)
+     - SRAM clock pins (ns)
+     - Skew over the registers (ns)
+   * - clk
+     - Slow
+     - 1.457 to 1.609, mean 1.548
+     - 1.341 to 1.383
+     - 0.152
+   * - clk
+     - Fast
+     - 0.608 to 0.688, mean 0.659
+     - 0.564 to 0.596
+     - 0.080
+   * - reg_clk
+     - Slow
+     - 1.534 to 1.595, mean 1.585
+     - None
+     - 0.061
+   * - reg_clk
+     - Fast
+     - 0.652 to 0.682, mean 0.677
+     - None
+     - 0.029
+
+The insertion delay is 0.66 ns lower than that of ``thrift_bf`` at the slow
+corner, because the tree is 7 to 9 levels deep against 21 to 25. Each bank
+output register is clocked 0.167 to 0.239 ns after its SRAM at the slow
+corner and 0.072 to 0.096 ns at the fast corner.
+
+13.6 Port timing
+----------------
+
+The budgets and their reference are those of sections 7.1 and 7.2. The
+worst slack of each group of ports in the sign-off is listed below (so-l4-1,
+mode ``func``, with the clock uncertainties and the 5% OCV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 18 28
+
+   * - Ports
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Worst hold at
+   * - stave_tdata
+     - +2.089
+     - +0.134
+     - stave_tdata[24]
+   * - stave_tvalid, stave_tlast
+     - +1.571
+     - +0.174
+     - stave_tvalid
+   * - stave_tready
+     - +4.259
+     - +0.265
+     - stave_tready
+   * - beam_tready
+     - +1.846
+     - +0.168
+     - beam_tready
+   * - beam_tvalid, beam_tlast, beam_tdata, beam_tuser
+     - +1.762
+     - +0.178
+     - beam_tuser[4]
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     - +9.414
+     - +0.115
+     - reg_wdata[11]
+   * - reg_ack, reg_rdata
+     - +9.758
+     - +0.137
+     - reg_rdata[7]
+   * - scan_in
+     - +2.335
+     - +0.127
+     - scan_in[2]
+   * - scan_out
+     - +3.602
+     - +0.195
+     - scan_out[0]
+
+Every hold slack at the ports lies beyond the hold repair's margin of 0.1 ns.
+The least is +115.0 ps at reg_wdata[11]. The Liberty models give the port
+arcs below, as the views check reads them against the edge at the block's
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 29 29
+
+   * - Ports
+     - Arc
+     - Slow (ns)
+     - Fast (ns)
+   * - stave_tdata
+     - Setup
+     - 0.299 to 1.557
+     - 0.007 to 0.524
+   * - stave_tdata
+     - Hold
+     - 0.358 to 0.947
+     - 0.249 to 0.445
+   * - reg_addr
+     - Setup
+     - -0.768 to -0.678
+     - -0.355 to -0.313
+   * - reg_addr
+     - Hold
+     - 1.002 to 1.076
+     - 0.441 to 0.477
+   * - beam_tdata
+     - Clock to output, latest
+     - 3.403 to 3.862
+     - 1.378 to 1.568
+   * - beam_tdata
+     - Clock to output, earliest
+     - 2.115 to 2.493
+     - 0.883 to 1.026
+   * - reg_ack
+     - Clock to output, latest
+     - 2.307
+     - 0.958
+   * - reg_ack
+     - Clock to output, earliest
+     - 2.066
+     - 0.859
+
+Each model arc agrees with flat timing of the routed design within 4.7 ps
+at the worst bit, inside the check's limits of 10 ps optimistic and 25 ps
+pessimistic.
+
+13.7 Scan and views
+-------------------
+
+The four chains hold 1,190, 1,191, 1,190 and 1,191 flip-flops, with the
+lockup latch of section 8 where a chain passes from reg_clk to clk. The 21
+spare flip-flops are in no chain. The views are the files of section 1 with
+the same names, written to ``build/l4/views``. Their names alone do not tell
+the two products apart, so the chip must take them from the one build root.

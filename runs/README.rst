@@ -7,7 +7,9 @@ configuration it ran and the figures it gave. WNS and worst hold are at the
 slow and fast corner; "ideal" marks figures before the clock tree, and "SO"
 figures from the sign-off command. Area is standard cells without fill. Each
 run has its record in this folder. Release 1.0 is commit b4eb0e7 (run rel-1),
-and release 1.1 is commit 93f75bb (run rel-2).
+and release 1.1 is commit 93f75bb (run rel-2). The four-lane derivative
+``thrift_bf_l4`` is released at commit cc07269 (run rel-3), and its
+runs carry the prefix l4 or name it.
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +415,82 @@ and release 1.1 is commit 93f75bb (run rel-2).
      - 0
      - 628,548
      - 11_release_1_1.rst
+   * - l4-syn-1
+     - 3207565
+     - synthesis, thrift_bf_l4 (LANES 4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,948 cells
+     - 12_l4_sizing_floorplan.rst
+   * - l4-rt-1
+     - 3207565
+     - route, ECO, thrift_bf_l4 first outline
+     - +1.196
+     - 0
+     - +0.1205
+     - 0
+     - 0
+     - 486,998
+     - 12_l4_sizing_floorplan.rst
+   * - l4-rt-2
+     - 11ed6e4
+     - route, ECO, thrift_bf_l4 frozen outline
+     - +1.2707
+     - 0
+     - +0.1204
+     - 0
+     - 0
+     - 483,875
+     - 13_l4_layout.rst
+   * - l4-rt-3
+     - fb31d19
+     - route, ECO, thrift_bf_l4, empty build folder
+     - +1.2707
+     - 0
+     - +0.1204
+     - 0
+     - 0
+     - 483,875
+     - 13_l4_layout.rst
+   * - cg-1
+     - 3bca046
+     - congestion check of release 1.0 and 1.1 layouts
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 13_l4_layout.rst
+   * - so-l4-1
+     - 3bca046
+     - thrift_bf_l4: make signoff-l4 --record
+     - SO +1.3595
+     - 0
+     - SO +0.1150
+     - 0
+     - 0
+     - 483,875
+     - 14_l4_signoff_release.rst
+   * - rel-3
+     - cc07269
+     - thrift_bf_l4 release and base make signoff, clean checkout
+     - SO +1.3595 (l4), SO +1.2508 (1.1)
+     - 0
+     - SO +0.1150 (l4), SO +0.1137 (1.1)
+     - 0
+     - 0
+     - 483,875
+     - 14_l4_signoff_release.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-10,
-release 1.1) and is not edited by hand. The release 1.0 configuration is
+release 1.1) and is not edited by hand. The rows of ``thrift_bf_l4`` were
+written by ``make signoff-l4 SIGNOFF_FLAGS=--record`` (run so-l4-1), which
+left those of ``thrift_bf`` as they were. The release 1.0 configuration is
 compared with the same file. The figures of the two releases lie within the
 check's 2% of each other: the release 1.0 layout passed the record check
 against the release 1.1 figures in run so-11. Those of the new layout of run

@@ -1,0 +1,135 @@
+=====================================================
+Runs so-l4-1 and rel-3: derivative sign-off, release
+=====================================================
+
+1 Recorded sign-off (so-l4-1)
+=============================
+
+Run so-l4-1 is ``make signoff-l4 SIGNOFF_FLAGS=--record`` at commit 3bca046
+in a work tree whose build folder held the derivative's layout of run
+l4-rt-3. The layout was built again, because the constraints had joined the
+floorplan stage's hooks, and its final DEF came out byte-identical (md5
+e14100ac). The run took 32 min 30 s and gave::
+
+    PASS  slack        36 of 36 items passed, 209 s
+    PASS  rtl          7 of 7 items passed, 364 s
+    PASS  gatesim      24 of 24 items passed, 434 s
+    PASS  mutants      2 of 2 items passed, 558 s
+    PASS  drc          3 of 3 items passed, 1472 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 69 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=2072 synth_cells=17948 die_area_um2=1.9226e+06 core_area_um2=1.8743e+06
+             cell_area_um2=4.8388e+05 wire_length_um=1.3401e+06 power_mw=20.315 period_ns=8.51
+             setup_slack_ns=1.3595 hold_slack_ns=0.11496 timed_endpoints=21200 exceptions=19
+             excepted_endpoints=144 max_delays_ns=8.51
+    SIGNOFF PASS thrift_bf_l4: 30 passed; not applicable: frozen, rebuilt, levels, record
+    signoff-l4: 9 passed, 0 failed
+
+The record check wrote the derivative's 14 figures beside the 14 of
+``thrift_bf``, whose rows it left as they were, and compared none, since the
+level had no figures before. The faults check planted ``busy_raw_state``,
+and the bench's ``rst_reset,status_reset`` run caught it with 6 errors. The
+goals check read bench_frame_cycles 2,072 (at most 2,350) and the die area
+of 1,922,647 um2 (at most 1,922,648 um2).
+
+The worst paths of the slack check are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack (ns)
+     - Path
+   * - Setup, func, slow
+     - +1.3595
+     - g_lane[3] shading[2] to low_product[25], a lane multiplier
+   * - Output setup, func, slow
+     - +1.7618
+     - u_beam_fifo.beam_index_q[1] to beam_tdata[25]
+   * - Hold, func and shift, fast
+     - +0.1150
+     - reg_wdata[11] to u_reg_port.data_q[11]
+   * - Output hold, func, fast
+     - +0.1368
+     - u_reg_port.reg_rdata[7] to reg_rdata[7]
+
+The nine own steps ran on the routed layout: the floorplan and scan check
+(its spares item included), the equivalence of the placed netlist, the scan
+shift of the routed design, the four-state and reset edge checks of the
+copy, the hold gate of the routed netlist, the congestion, utilization,
+clock tree and exceptions reports, and the views with their check in six
+sessions. Every one passed. Its notes, which are not misses, were that the
+RTL comparison rests 310 of 15,097 compare points on 20,000 random cycles,
+that DRC did not check density and reads the SRAMs as black boxes, and that
+the faults copy left out 180 built files over 1 MB.
+
+2 Release (rel-3)
+=================
+
+The derivative's release is commit cc07269. Run rel-3 took a clean clone of
+it, with an empty HOME and the locked limits beside the clone, and ran three
+things in turn on one build folder.
+
+``make signoff-l4`` synthesized the copy, built the layout and signed it off
+in 32 min 13 s. The final DEF equals that of so-l4-1 (md5 e14100ac), and the
+record check compared the 14 figures of so-l4-1 with this run's::
+
+    PASS  drc          3 of 3 items passed, 1467 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 32 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS thrift_bf_l4: 31 passed; not applicable: frozen, rebuilt, levels
+    signoff-l4: 9 passed, 0 failed
+
+``signoff run signoff/thrift_bf_l4.toml --release`` on the same build took
+9 min 31 s. At a release of over 10,000 cells it leaves out the kit's extra
+DRC rules, which the run above ran::
+
+    PASS  drc          3 of 3 items passed, 536 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS thrift_bf_l4: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make signoff`` of release 1.1 then ran in the same clone, after the
+derivative's build, in 48 min 40 s, with the base's synthesis, release 1.0
+layout and ECO built from nothing. It gave release 1.1's figures and the
+record check against them::
+
+    figures: bench_frame_cycles=1048 synth_cells=27620 ... setup_slack_ns=1.2508 hold_slack_ns=0.11374 ...
+    PASS  frozen       7 of 7 items passed, 194 s
+    PASS  faults       1 of 1 items passed, 78 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS thrift_bf: 32 passed; not applicable: rebuilt, levels
+    signoff: 10 passed, 0 failed
+
+Its floorplan check read ``352 cells in 11 clusters of 32, 8 lanes`` for the
+spares, and its four-state and reset edge checks of release 1.1 ran the
+benches that read LANES from CONFIG, at LANES = 8 (frame 1,048 cycles). The
+products' outputs in the clone are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - md5, first 8 digits
+     - Same as
+   * - ``build/synth/thrift_bf.v``, base netlist
+     - 60b0b71b
+     - the netlist of commit f276730
+   * - ``build/flow/results/final.def``, release 1.0
+     - 3f25b3d3
+     - rel-1
+   * - ``build/eco/flow/results/final.def``, release 1.1
+     - 536be021
+     - so-10, rel-2
+   * - ``build/l4/flow/results/final.def``, derivative
+     - e14100ac
+     - so-l4-1
+
+The commits after cc07269 change documents only.
+
+3 Continuous integration (ci-11)
+================================
+
+@CI_TEXT@
