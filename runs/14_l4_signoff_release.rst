@@ -1,6 +1,6 @@
-=====================================================
-Runs so-l4-1 and rel-3: derivative sign-off, release
-=====================================================
+===============================================================
+Runs so-l4-1, rel-3 and ci-11: derivative sign-off and release
+===============================================================
 
 1 Recorded sign-off (so-l4-1)
 =============================
@@ -132,4 +132,24 @@ The commits after cc07269 change documents only.
 3 Continuous integration (ci-11)
 ================================
 
-@CI_TEXT@
+Run ci-11 ran ``.ci/run`` in a fresh clone of commit 52da9f5 with an empty
+HOME and the locked limits beside the clone. It ran the 16 steps of release
+1.0 and 1.1 and the six of the derivative, and ended with::
+
+    === l4-function-check passed
+    === l4-synth passed
+    === l4-ci-checks passed
+    === l4-place-def passed
+    === l4-check-floorplan passed
+    === l4-early passed
+    ci: 22 passed, 0 failed
+
+in 13 min 31 s, against 5 min 29 s for the 16 steps of run ci-10. The
+derivative's steps run the sign-off's lock, design, bench, coverage and
+mutant checks on its copy (the locked bench reads CONFIG = 4), synthesize it
+at LANES = 4, run its four-state checks of the RTL and netlist, its reset
+edge check and its equivalence with the RTL, the hold gate check of its
+netlist, its placement, the floorplan check of the placed DEF (``224 cells
+in 7 clusters of 32, 4 lanes``) and the early sign-off, which gave SIGNOFF
+PARTIAL with lock, constrained, sdc and exceptions passing, as intended for
+a placed design.

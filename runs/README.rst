@@ -485,6 +485,16 @@ runs carry the prefix l4 or name it.
      - 0
      - 483,875
      - 14_l4_signoff_release.rst
+   * - ci-11
+     - 52da9f5
+     - CI, fresh clone, empty HOME, 22 steps with the derivative's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14_l4_signoff_release.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-10,
