@@ -643,10 +643,11 @@ sign-off of the derivative.
      - High
      - The derivative's source copy sets the top module's LANES default to
        4. Synthesis reads LANES from that default and stops when make asks
-       for another value. The base product's files are unchanged.
+       for another value. The base product's RTL, tests and settings keep
+       their content.
      - The derivative's bench and its sign-off's equiv and rtl checks
-       (so-l4-1); the base's netlist and final DEF rebuilt at the final
-       commit
+       (so-l4-1); the base's netlist and final DEF rebuilt in the release run
+       (rel-3)
      - CONFIG reads 4, frame_cycles 2,072; equiv 6 of 6, rtl 7 of 7; base
        netlist md5 60b0b71b and final DEF md5 3f25b3d3 unchanged.
    * - D2
@@ -696,7 +697,7 @@ sign-off of the derivative.
        the same final DEF with the changed script.
      - The derivative's layout (l4-rt-2) and the spares, chains and
        utilization items of its floorplan check (so-l4-1); the ECO's final
-       DEF rebuilt at the final commit
+       DEF rebuilt in the release run (rel-3)
      - 7 clusters of 32, 224 cells, 0.97% of 23,130; utilization 45.22%;
        checks pass; release 1.1 ECO DEF md5 536be021 unchanged.
    * - L1
