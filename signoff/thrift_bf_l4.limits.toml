@@ -89,3 +89,9 @@ max    = 2350
 [[goal]]
 figure = "macro_area_um2"
 min    = 362000
+
+# Outline frozen from the first routed layout: 1,753.92 x 1,096.20 um bounding
+# box, sized at 46% utilization of the free area; it never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 1922648

@@ -123,13 +123,3 @@ reason = "no register holds write data above bit 20, and the specification has t
 [[fault]]
 patch = "l4/faults/busy_raw_state.patch"
 fails = "bench"
-
-# ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# Frozen from the first routed layout (run l4-rt-1): 1,753.92 x 1,096.20 um
-# bounding box, sized at 46% utilization of the free area; it never grows
-[[goal]]
-figure = "die_area_um2"
-max    = 1922648

@@ -2341,6 +2341,176 @@ module thrift_bf_tb;
   endtask
 
   // ===========================================================================
+  // Test: status_reset
+  // ===========================================================================
+
+  // Raises a read that the compute side applies at clk edge apply_edge. The
+  // request is captured phase ns after edge apply_edge - 4, and the request
+  // synchronizer, the access copy and the read data register take one edge
+  // each. Called at a drive point, at least two reg_clk cycles before the
+  // capture.
+  task automatic raise_read_at(logic [7:0] addr, longint apply_edge, real phase);
+    real capture_time;
+    real rise;
+
+    capture_time = edge_time(apply_edge - 4) + phase;
+    do begin
+      @(posedge reg_clk);
+      rise = $realtime;
+    end while (rise + 2.0 * REG_PERIOD <= capture_time);
+    if (rise + REG_PERIOD > capture_time) begin
+      fail($sformatf("read of %h for edge %0d raised too late", addr, apply_edge));
+      finish_bench();
+    end
+    #(REG_DRIVE);
+    reg_stretch = capture_time - rise - REG_PERIOD;
+    reg_addr = addr;
+    reg_we = 1'b0;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    reg_reading = 1'b1;
+    reg_raise_cycle = cycle;
+  endtask
+
+  task automatic finish_read(output logic [31:0] data);
+    bit seen;
+    reg_wait_ack(seen);
+    data = reg_rdata;
+    reg_lower();
+    reg_wait_ack_low();
+  endtask
+
+  // A STATUS or FRAME_COUNT read is applied at edge T, some 80 edges into
+  // a frame, with both sticky bits set. rst_n falls lead ns before edge
+  // T + step, the first edge in reset. BUSY must read as before the reset
+  // for step 0 or later and 0 for step -1 or earlier. FRAMING and COEF_RANGE
+  // read both as before or both cleared, and so does FRAME_COUNT.
+  task automatic status_reset_trial(logic [7:0] addr, int step, real lead);
+    longint      apply_edge;
+    real         fall_time;
+    logic [31:0] previous;
+    logic [31:0] data;
+    string       label;
+
+    label = $sformatf("read of %h with rst_n %0.2f ns before edge T%s%0d", addr, lead,
+                      step < 0 ? "-" : "+", step < 0 ? -step : step);
+
+    // Both sticky bits, and a frame counted for FRAME_COUNT
+    make_random_set(40);
+    send_set(40, 5, 6);
+    coef_write(9, coef_word(31, 5, 9), 0);
+    if (addr == ADDR_FRAMES) begin
+      make_random_set(41);
+      send_sets(41, 1);
+      wait_idle();
+    end
+
+    // BUSY stays low until the set is complete
+    make_random_set(42);
+    queue_beats(42, 0, BEATS - 1, BEATS - 1);
+    wait_staves();
+    status_expect($sformatf("%s: STATUS with the set one beat short", label), 0);
+    queue_beats(42, BEATS - 1, 1, BEATS - 1);
+    wait_staves();
+    status_expect($sformatf("%s: STATUS with the frame running", label), 1);
+    // The running frame's set is already counted in sets_total
+    if (addr == ADDR_STATUS)
+      previous = {29'b0, 1'b1, expect_coef_range, expect_framing};
+    else
+      previous = 32'(sets_total - 1);
+
+    // The read and the reset
+    drive_edge();
+    apply_edge = cycle + 40;
+    fall_time = edge_time(apply_edge + longint'(step)) - lead;
+    raise_read_at(addr, apply_edge, 0.4 * period_ns);
+    fork
+      finish_read(data);
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        wait_cycles(8);
+        release_rst_n();
+      end
+    join
+    note($sformatf("%s: %h, %h before the reset", label, data, previous));
+
+    if (addr == ADDR_STATUS) begin
+      if (data[2] !== (step >= 0))
+        fail($sformatf("%s: BUSY reads %b, expected %b", label, data[2], step >= 0));
+      if (data[1:0] !== previous[1:0] && data[1:0] !== 2'b00)
+        fail($sformatf("%s: FRAMING and COEF_RANGE read %b, neither %b nor cleared",
+                       label, data[1:0], previous[1:0]));
+      if (data[31:3] !== '0)
+        fail($sformatf("%s: bits 31 to 3 read %h", label, data[31:3]));
+    end else if (data !== previous && data !== 32'h0) begin
+      fail($sformatf("%s: FRAME_COUNT reads %h, neither %h nor zero", label, data, previous));
+    end
+    wait_bank_clear();
+    status_expect($sformatf("%s: STATUS after the reset", label), 0);
+  endtask
+
+  // A read applied at edge F + step, where the frame state falls at edge F,
+  // the end of a lone frame. STATUS follows the frame state one clk edge
+  // later, so a read applied at F + 1 still returns BUSY high.
+  task automatic frame_end_trial(int step);
+    longint      rise;
+    longint      end_edge;
+    logic [31:0] data;
+    string       label;
+
+    label = $sformatf("STATUS read applied at edge F%s%0d of a frame end", step < 0 ? "-" : "+",
+                      step < 0 ? -step : step);
+    make_random_set(43);
+    send_set_marked(43, rise);
+    end_edge = rise - 16 + longint'(frame_length);
+    wait_until_cycle(end_edge - 40);
+    raise_read_at(ADDR_STATUS, end_edge + longint'(step), 0.4 * period_ns);
+    finish_read(data);
+    note($sformatf("%s: %h", label, data));
+    if (data !== {29'b0, step <= 1, expect_coef_range, expect_framing})
+      fail($sformatf("%s: %h, expected BUSY %b", label, data, step <= 1));
+    wait_idle();
+  endtask
+
+  task automatic test_status_reset();
+    real leads [5];
+    int  steps [4];
+
+    // An earlier test of the same run may leave test mode on
+    if (test_mode) begin
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      reg_drop();
+      reg_reading = 1'b0;
+      wait_cycles(4);
+      test_mode = 1'b0;
+      wait_cycles(4);
+      release_rst_n();
+      reg_edge();
+      reg_rst_n = 1'b1;
+      wait_bank_clear();
+    end
+
+    // rst_n at five phases in each of the four cycles around the apply edge
+    leads = '{0.05, 0.25 * period_ns, 0.5 * period_ns, 0.75 * period_ns, period_ns - 0.05};
+    steps = '{-2, -1, 0, 1};
+    foreach (steps[i])
+      foreach (leads[j])
+        status_reset_trial(ADDR_STATUS, steps[i], leads[j]);
+    foreach (steps[i]) begin
+      status_reset_trial(ADDR_FRAMES, steps[i], 0.05);
+      status_reset_trial(ADDR_FRAMES, steps[i], 0.5 * period_ns);
+    end
+
+    // BUSY one edge behind the frame state
+    for (int step = -1; step <= 2; step++)
+      frame_end_trial(step);
+    status_expect("STATUS after the frame end reads", 0);
+    check_frame_count("FRAME_COUNT after the frame end reads");
+  endtask
+
+  // ===========================================================================
   // Test: limits
   // ===========================================================================
 
@@ -2662,12 +2832,42 @@ module thrift_bf_tb;
   // Run selection
   // ===========================================================================
 
-  // Each run has its own process, started once the bench is up.
+  // Each test has its own process, started once the bench is up. A run
+  // may name several tests, separated by commas, which follow each other.
   bit bench_ready = 1'b0;
   int run_id      = 0;
+  int run_ids [$];
+
+  task automatic next_test();
+    void'(run_ids.pop_front());
+    if (run_ids.size() == 0)
+      finish_bench();
+    run_id = run_ids[0];
+  endtask
+
+  function automatic int test_id(string name);
+    case (name)
+      "workload":       return 1;
+      "vectors":        return 2;
+      "random":         return 3;
+      "backpressure":   return 4;
+      "tlast_reset":    return 5;
+      "coef_timing":    return 6;
+      "reg_phase":      return 7;
+      "reg_reset":      return 8;
+      "rst_reset":      return 9;
+      "limits":         return 10;
+      "registers":      return 11;
+      "reg_reset_edge": return 12;
+      "status_reset":   return 13;
+      default:          return 0;
+    endcase
+  endfunction
 
   initial begin
-    int seed;
+    int    seed;
+    int    first;
+    string name;
     for (int i = 0; i < BEAMS; i++) begin
       beam_checks[i] = 0;
       beam_faults[i] = 0;
@@ -2679,39 +2879,35 @@ module thrift_bf_tb;
     seed_random(seed);
     model_reset();
     $display("RUN test=%s seed=%0d", test_name, seed);
-    case (test_name)
-      "workload":       run_id = 1;
-      "vectors":        run_id = 2;
-      "random":         run_id = 3;
-      "backpressure":   run_id = 4;
-      "tlast_reset":    run_id = 5;
-      "coef_timing":    run_id = 6;
-      "reg_phase":      run_id = 7;
-      "reg_reset":      run_id = 8;
-      "rst_reset":      run_id = 9;
-      "limits":         run_id = 10;
-      "registers":      run_id = 11;
-      "reg_reset_edge": run_id = 12;
-      default: begin
-        fail($sformatf("unknown run '%s'", test_name));
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != ",")
+        continue;
+      name = test_name.substr(first, i - 1);
+      first = i + 1;
+      if (test_id(name) == 0 || test_id(name) inside {run_ids}) begin
+        fail($sformatf("unknown or repeated test '%s' in run '%s'", name, test_name));
         finish_bench();
       end
-    endcase
+      run_ids.push_back(test_id(name));
+    end
     bench_start();
+    run_id = run_ids[0];
     bench_ready = 1'b1;
   end
 
-  initial begin wait (bench_ready && run_id == 1);  test_workload(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 2);  test_vectors(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 3);  test_random(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 4);  test_backpressure(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 5);  test_tlast_reset(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 6);  test_coef_timing(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 7);  test_reg_phase(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 8);  test_reg_reset(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 9);  test_rst_reset(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 10); test_limits(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 11); test_registers(); finish_bench(); end
-  initial begin wait (bench_ready && run_id == 12); test_reg_reset_edge(); finish_bench(); end
+  initial begin wait (bench_ready && run_id == 1);  test_workload(); next_test(); end
+  initial begin wait (bench_ready && run_id == 2);  test_vectors(); next_test(); end
+  initial begin wait (bench_ready && run_id == 3);  test_random(); next_test(); end
+  initial begin wait (bench_ready && run_id == 4);  test_backpressure(); next_test(); end
+  initial begin wait (bench_ready && run_id == 5);  test_tlast_reset(); next_test(); end
+  initial begin wait (bench_ready && run_id == 6);  test_coef_timing(); next_test(); end
+  initial begin wait (bench_ready && run_id == 7);  test_reg_phase(); next_test(); end
+  initial begin wait (bench_ready && run_id == 8);  test_reg_reset(); next_test(); end
+  initial begin wait (bench_ready && run_id == 9);  test_rst_reset(); next_test(); end
+  initial begin wait (bench_ready && run_id == 10); test_limits(); next_test(); end
+  initial begin wait (bench_ready && run_id == 11); test_registers(); next_test(); end
+  initial begin wait (bench_ready && run_id == 12); test_reg_reset_edge(); next_test(); end
+  initial begin wait (bench_ready && run_id == 13); test_status_reset(); next_test(); end
 
 endmodule
