@@ -188,10 +188,8 @@ final-def: final
 VIEWS_DIR  ?= $(FLOW_ROOT)/build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 
-# VIEWS_FROM=eco takes the views from the layout of the functional ECO
-VIEWS_FROM   ?= base
-VIEWS_SOURCE  = $(if $(filter eco,$(VIEWS_FROM)),$(ECO_FINAL),$(FLOW_FINAL))
-VIEWS_MAKE    = $(if $(filter eco,$(VIEWS_FROM)),$(ECO_FLOW_MAKE),$(FLOW_MAKE))
+VIEWS_SOURCE = $(FLOW_FINAL)
+VIEWS_MAKE   = $(FLOW_MAKE)
 
 # Each laypnr session runs in the flow's environment, for its variables. Its
 # log goes through tee, so the views themselves are checked afterwards.
@@ -224,85 +222,3 @@ views: final-def
 	  test -s $$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
-
-# ------------------------------------------------------------------------------
-# Release 1.1: functional ECO on the release 1.0 database
-# ------------------------------------------------------------------------------
-
-# The ECO starts from the final database of the flow above, which the files
-# of release 1.0 rebuild, and works in its own folder and flow variant. The
-# netlist of the changed RTL comes from synthesis in build/eco/src.
-ECO_FLOW_WORK   := $(FLOW_ROOT)/build/eco/flow
-ECO_RESULTS     := $(ECO_FLOW_WORK)/results/ihp-sg13g2/thrift_bf/eco
-ECO_LOGS        := $(ECO_FLOW_WORK)/logs/ihp-sg13g2/thrift_bf/eco
-ECO_FINAL       := $(ECO_FLOW_WORK)/results
-ECO_NETLIST     ?= $(FLOW_ROOT)/build/eco/src/build/synth/thrift_bf.v
-ECO_STEPS       := start patch func shift final
-ECO_LIBERTY     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
-ECO_SCRIPTS     := $(addprefix $(FLOW_ROOT)/flow/,eco_function.tcl eco_function_patch.tcl eco_function_repair.tcl \
-                   eco_function_common.tcl eco_spares.tcl \
-                   eco_common.tcl common.tcl eco_netlist_diff.py)
-
-ECO_FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-  WORK_HOME=$(ECO_FLOW_WORK) \
-  FLOW_VARIANT=eco \
-  OPENROAD_EXE=/usr/local/bin/laypnr \
-  NUM_CORES=8 \
-  SDC_FILE=$(FLOW_SDC) \
-  SYNTH_NETLIST_FILES=$(ECO_NETLIST)
-
-.PHONY: eco-function eco-final eco-final-def
-
-# Each step's log must hold its closing line and no error. The steps run
-# again when the start database, either netlist or a script changes
-# content.
-eco-function: final
-	test -s $(ECO_NETLIST)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	@sha1sum $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt \
-	  $(ECO_NETLIST) $(ECO_SCRIPTS) $(FLOW_SDC) $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
-	  | sed 's|$(FLOW_ROOT)/||' > $(ECO_RESULTS)/eco.inputs.new
-	@if [ -e $(ECO_RESULTS)/eco_3_shift.odb ] && cmp -s $(ECO_RESULTS)/eco.inputs.new $(ECO_RESULTS)/eco.inputs; then \
-	  echo "eco-function: inputs unchanged, eco_3_shift.odb kept"; \
-	else \
-	  rm -f $(ECO_RESULTS)/eco_*.odb $(ECO_RESULTS)/eco.inputs; \
-	  python3 $(FLOW_ROOT)/flow/eco_netlist_diff.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_NETLIST) \
-	    $(addprefix --liberty ,$(ECO_LIBERTY)) --top thrift_bf \
-	    --patch $(ECO_RESULTS)/eco_patch.tcl --report $(ECO_RESULTS)/eco_patch.rpt || exit 1; \
-	  for step in $(ECO_STEPS); do \
-	    log=$(ECO_LOGS)/eco_$$step.log; \
-	    ECO_STEP=$$step ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
-	      ECO_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
-	      $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=eco_$$step > /dev/null \
-	      || { echo "eco-function: FAIL, step $$step stopped"; grep -E '^\[ERROR|^Error|^ECO' $$log | tail -20; exit 1; }; \
-	    if grep -q -E '^\[ERROR|^Error' $$log || ! grep -q '^ECO: slack' $$log; then \
-	      grep -E '^\[ERROR|^Error|^ECO' $$log | tail -20; echo "eco-function: FAIL in step $$step"; exit 1; \
-	    fi; \
-	    case $$step in patch|func|shift) grep -q '^ECO: wrote' $$log || { echo "eco-function: FAIL, step $$step wrote nothing"; exit 1; } ;; esac; \
-	    grep '^ECO' $$log | grep -v -E '^ECO:   (removed|moved) ' ; \
-	  done; \
-	  mv $(ECO_RESULTS)/eco.inputs.new $(ECO_RESULTS)/eco.inputs; \
-	fi
-	@rm -f $(ECO_RESULTS)/eco.inputs.new
-
-# The finishing stages of the flow, run on the ECO's result in the ECO's
-# variant, then the GDS with its pins on drawn metal
-eco-final: eco-function
-	cmp -s $(ECO_RESULTS)/eco_3_shift.odb $(ECO_RESULTS)/5_route.odb || { \
-	  cp $(ECO_RESULTS)/eco_3_shift.odb $(ECO_RESULTS)/5_route.odb; \
-	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
-	  rm -f $(ECO_RESULTS)/6_final.odb; }
-	test -e $(ECO_RESULTS)/6_final.odb || { $(ECO_FLOW_MAKE) do-finish && $(ECO_FLOW_MAKE) do-gds; }
-	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/final.v
-	klayout -b -r $(FLOW_ROOT)/flow/gds_pins.py -rd input=$(ECO_RESULTS)/6_final.gds \
-	  -rd output=$(ECO_FINAL)/final.gds > $(ECO_FLOW_WORK)/gds_pins.log 2>&1; \
-	  status=$$?; cat $(ECO_FLOW_WORK)/gds_pins.log; exit $$status
-	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_FINAL)/scan_chains.txt
-
-eco-final-def: eco-final
-	rm -f $(ECO_RESULTS)/6_final.odb.def
-	$(ECO_FLOW_MAKE) 6_final.odb.def
-	cp $(ECO_RESULTS)/6_final.odb.def $(ECO_FINAL)/final.def
