@@ -17,7 +17,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all ci model-test vectors-check function-check function-check-eco early signoff signoff-run scan-shift-final clean \
+.PHONY: all ci model-test vectors-check function-check early signoff signoff-run scan-shift-final clean \
         equivalence-placed
 
 all: place-def
@@ -83,7 +83,7 @@ CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -
 UTILIZATION_LIMIT ?= 48
 CONGESTION_LIMIT  ?= 90
 
-.PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture eco-picture \
+.PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture \
         check-hold-gate check-hold-gate-final
 
 layout-checks: check-congestion check-utilization check-clock-tree exceptions-report
@@ -191,21 +191,26 @@ check-views-model-%:
 	$(CHECK_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_WORK)/model_$*.log 2>&1; \
 	$(call VIEWS_VERDICT,$(VIEWS_CHECK_WORK)/model_$*.log)
 
-# Liberty arcs of the release 1.1 views against those of release 1.0, whose
-# views are built from the release 1.0 layout first
-VIEWS_BASE_DIR := $(abspath build/views)
-VIEWS_ECO_DIR  := $(abspath build/eco/views)
+# The abstract and Liberty views against those of release 1.1, which are
+# committed as references. The LEF must be equal, while every changed
+# Liberty table is listed.
+VIEWS_REFERENCE := signoff/reference/release_1_1
 
 .PHONY: views-compare
 
 views-compare:
 	@mkdir -p $(CHECK_WORK)
-	$(MAKE) --no-print-directory views VIEWS_FROM=base VIEWS_DIR=$(VIEWS_BASE_DIR) > $(CHECK_WORK)/views_base.log 2>&1 \
-	  || { tail -20 $(CHECK_WORK)/views_base.log; exit 1; }
-	for corner in slow fast; do \
-	  python3 scripts/compare_liberty.py $(VIEWS_BASE_DIR)/thrift_bf_$$corner.lib \
-	    $(VIEWS_ECO_DIR)/thrift_bf_$$corner.lib > $(CHECK_WORK)/liberty_$$corner.txt || \
-	    { cat $(CHECK_WORK)/liberty_$$corner.txt; exit 1; }; \
+	@test -s $(VIEWS_REFERENCE)/thrift_bf.lef || { echo "views-compare: FAIL, no reference LEF"; exit 1; }
+	@if cmp -s $(VIEWS_REFERENCE)/thrift_bf.lef $(VIEWS_DIR)/thrift_bf.lef; then \
+	  echo "views-compare: LEF equal to the release 1.1 reference"; \
+	else \
+	  diff $(VIEWS_REFERENCE)/thrift_bf.lef $(VIEWS_DIR)/thrift_bf.lef | head -20; \
+	  echo "views-compare: FAIL, the LEF differs from the release 1.1 reference"; exit 1; \
+	fi
+	@for corner in slow fast; do \
+	  python3 scripts/compare_liberty.py $(VIEWS_REFERENCE)/thrift_bf_$$corner.lib \
+	    $(VIEWS_DIR)/thrift_bf_$$corner.lib > $(CHECK_WORK)/liberty_$$corner.txt || \
+	    { cat $(CHECK_WORK)/liberty_$$corner.txt; echo "views-compare: FAIL at the $$corner corner"; exit 1; }; \
 	  echo "--- $$corner corner"; tail -3 $(CHECK_WORK)/liberty_$$corner.txt; \
 	done
 
@@ -219,16 +224,6 @@ picture:
 	PICTURE_DEF=$(CHECK_LAYOUT) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=$(PICTURE_FILE) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(CHECK_WORK)/picture.log 2>&1
 
-# The ECO's layout with its changed cells and the spare cells marked. The
-# changed cells are those that the ECO's last step lists as added.
-eco-picture:
-	@mkdir -p build/picture
-	marks=$$(sed -n 's/^ECO:   added \([^ ]*\) .*/\1/p' $(ECO_LOGS)/eco_final.log); \
-	test -n "$$marks" && \
-	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/eco_layout.png \
-	  PICTURE_MARK="$$marks" klayout -b -r scripts/eco_picture.py > build/picture/eco_picture.log 2>&1; \
-	status=$$?; cat build/picture/eco_picture.log; exit $$status
-
 # ------------------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------------------
@@ -236,86 +231,35 @@ eco-picture:
 function-check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function
 
-function-check-eco: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_eco
-
 SIGNOFF_EARLY_OUT ?= build/signoff/early
 
 early: place-def
 	$(SIGNOFF) --early $(FLOW_PLACED) --out $(SIGNOFF_EARLY_OUT)
 
-# Release 1.0: the whole sign-off of the layout that the frozen files build,
-# then the project's own checks
-SIGNOFF_STEPS := signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
-                 reset-edge check-hold-gate-final layout-checks views check-views
+# The whole sign-off of the layout that the checkout builds, then the
+# project's own checks. The views come first, because the sign-off compares
+# the LEF with the committed reference.
+SIGNOFF_STEPS := views signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
+                 reset-edge check-hold-gate-final layout-checks check-views views-compare
 
-signoff-base: synth place-def final-def
-	@$(call run_steps,signoff-base,$(SIGNOFF_STEPS))
+signoff: synth place-def final-def
+	@$(call run_steps,signoff,$(SIGNOFF_STEPS),CHECK_DEF=$(FLOW_FINAL)/final.def)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-run:
 	$(SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)
-
-# Release 1.1: the release 1.0 layout is built as above and the functional ECO
-# runs on it. The sign-off and the own checks then take the ECO's layout, the
-# patched RTL and tests in the copy, and its synthesized netlist.
-ECO_CONFIG     := signoff/thrift_bf_eco.toml
-ECO_LAYOUT     := build/eco/flow/results
-ECO_CHECK_VARS  = CHECK_LAYOUT=$(ECO_LAYOUT)/final.def CHECK_DEF=$(ECO_LAYOUT)/final.def \
-                  CHECK_CHAINS_FILE=$(abspath $(ECO_LAYOUT))/scan_chains.txt \
-                  CHECK_NETLIST_FILE=$(abspath $(ECO_SOURCE))/build/synth/thrift_bf.v \
-                  HOLD_GATE_NETLIST=$(ECO_LAYOUT)/final.v \
-                  SCAN_DEF=$(ECO_LAYOUT)/final.def SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
-                  VIEWS_FROM=eco VIEWS_DIR=$(abspath build/eco/views)
-ECO_SIGNOFF_STEPS := signoff-run-eco check-floorplan equivalence-eco scan-shift eco-sim-checks \
-                     check-hold-gate layout-checks views check-views views-compare
-
-.PHONY: signoff-base signoff-run-eco signoff-newlayout equivalence-eco eco-sim-checks eco-ci-checks
-
-signoff: synth place-def final-def eco-layout
-	@$(call run_steps,signoff,$(ECO_SIGNOFF_STEPS),$(ECO_CHECK_VARS))
-
-signoff-run-eco:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)
-
-# The new-layout path of release 1.1: the release 1.0 flow and sign-off from
-# the patched RTL, in the copy and its own build folder
-signoff-newlayout: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) signoff-base
-
-# The routed ECO netlist, with its scan chains, against the patched RTL
-ECO_NETLIST_FINAL := build/eco/flow/final_netlist.v
-
-equivalence-eco:
-	NETLIST_DEF=$(ECO_LAYOUT)/final.def NETLIST_LEFS="$(FLOW_LEFS)" NETLIST_OUT=$(ECO_NETLIST_FINAL) \
-	  openroad -no_init -exit -threads 4 tests/scan/stitched_netlist.tcl > build/eco/flow/final_netlist.log 2>&1
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) equivalence NETLIST=$(abspath $(ECO_NETLIST_FINAL))
-
-# Four-state and reset edge checks of the patched RTL, its netlist and tests
-eco-sim-checks:
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) xcheck xcheck-rtl reset-edge
 
 # The chains of the routed design
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FLOW_FINAL)/final.def
 
 # ------------------------------------------------------------------------------
-# Release 1.1 sources
+# Source copies
 # ------------------------------------------------------------------------------
 
-# The files of release 1.0 stay as they are, so that the flow still builds
-# its database. The changes of release 1.1 to the RTL and the tests are
-# patches in eco/, applied to a copy of the checkout in build/eco/src. Files
-# whose content is unchanged keep their dates, so the copy's own build folder
-# is only redone where a patch or a source changed.
-ECO_DIR     := build/eco
-ECO_SOURCE  := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN  := $(ECO_DIR)/design.json
-
-.PHONY: eco-source eco-synth eco-layout
-
 # The design description of a copy names the copy's files from the root.
+# Files whose content is unchanged keep their dates, so the copy's own build
+# folder is only redone where a patch or a source changed.
 # Arguments: copy folder, patches, design description of the copy
 define source_copy
 	rm -rf $(1).staging
@@ -334,30 +278,18 @@ define source_copy
 	  $(1)/design.json $(1) $(3)
 endef
 
-eco-source:
-	$(call source_copy,$(ECO_SOURCE),$(ECO_PATCHES),$(ECO_DESIGN))
-
-# Synthesis of the changed RTL, in the copy's own build folder
-eco-synth: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) synth
-
-# The functional ECO on the routed database of release 1.0, to the final DEF
-eco-layout: eco-synth
-	$(MAKE) --no-print-directory eco-final-def
-
 # ------------------------------------------------------------------------------
 # Four-lane derivative thrift_bf_l4
 # ------------------------------------------------------------------------------
 
-# The derivative is release 1.1 at LANES = 4: the patches of eco/ and then
-# those of l4/ are applied to a copy of the checkout in build/l4/src, which
+# The derivative is the checkout at LANES = 4: the patches of l4/ are applied to a copy of the checkout in build/l4/src, which
 # synthesizes and simulates in its own build folder. Its layout runs the
 # flow scripts of the checkout with its own settings, flow variant and build
 # root. The layout and check targets listed in L4_TARGETS run for the
 # derivative as l4-TARGET, after its copy and synthesis are brought up to date.
 L4_DIR      := build/l4
 L4_SOURCE   := $(L4_DIR)/src
-L4_PATCHES  := $(ECO_PATCHES) $(sort $(wildcard l4/*.patch))
+L4_PATCHES  := $(sort $(wildcard l4/*.patch))
 L4_DESIGN   := $(L4_DIR)/design.json
 L4_CONFIG   := signoff/thrift_bf_l4.toml
 L4_FLOW     := $(abspath $(L4_DIR)/flow)
@@ -423,19 +355,12 @@ l4-%:
 # ------------------------------------------------------------------------------
 
 CI_STEPS := model-test vectors-check function-check synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
-            check-floorplan equivalence-placed scan-shift early function-check-eco eco-synth eco-ci-checks \
+            check-floorplan equivalence-placed scan-shift early \
             l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early
-
-# Release 1.1's RTL and tests in the copy: the reset edge check with BUSY, the
-# four-state check of the RTL, the synthesized netlist against the RTL and the
-# hold gate's structure in that netlist
-eco-ci-checks:
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) xcheck-rtl reset-edge equivalence
-	$(MAKE) --no-print-directory check-hold-gate HOLD_GATE_NETLIST=$(ECO_SOURCE)/build/synth/thrift_bf.v
 
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/vectors build/views build/sim build/checks \
-	  build/eco build/l4
+	  build/l4

@@ -39,7 +39,7 @@
       "+test=reg_phase",
       "+test=reg_reset",
       "+test=reg_reset_edge",
-      "+test=rst_reset",
+      "+test=rst_reset,status_reset",
       "+test=limits",
       "+test=registers"
     ]

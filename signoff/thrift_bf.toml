@@ -118,3 +118,13 @@ reason = "no register holds write data above bit 20, and the specification has t
 [[retimed]]
 registers = ["u_beam_sequencer.lane_address", "u_beam_sequencer.address_row"]
 reason    = "synthesis gives each lane its own copy of the row bit and names the 72 address flops as one bus, so they do not pair by name with the RTL's 64 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The STATUS read takes the sequencer's frame state itself again, as release
+# 1.0 did. The bench's status_reset test must catch it.
+[[fault]]
+patch = "tests/faults/busy_raw_state.patch"
+fails = "bench"

@@ -14,10 +14,12 @@ package reset_edge_results;
   localparam int MAX_PRINTED = 4;
 
   // Index 1 to 6 stands for P1 to P6. A window counts a reset that met the
-  // state in which its property can be broken.
+  // state in which its property can be broken. busy_windows counts the P4
+  // windows in which the read data register's input showed BUSY high.
   int checked    [PROPERTIES + 1];
   int violations [PROPERTIES + 1];
   int windows    [PROPERTIES + 1];
+  int busy_windows;
 
   // Falls of the sequencer's frame state (BUSY), the last one at busy_fall_at
   int      busy_falls   = 0;
@@ -156,6 +158,8 @@ module reset_edge_port_check (
   input logic        coef_pending,
   input logic        access_write,
   input logic        read_enable,
+  input logic [7:0]  access_address,
+  input logic [31:0] read_value,
   input logic        framing_q,
   input logic        coef_range_q,
   input logic [31:0] frame_count_q
@@ -183,6 +187,9 @@ module reset_edge_port_check (
   // Read value sources (P4)
   // ---------------------------------------------------------------------------
 
+  // BUSY is judged where the read data register takes it, while STATUS is
+  // addressed, because its source is named differently across releases.
+  reset_edge_watch #(4, 1,  "read_value[2] (BUSY)") u_busy (clk, access_address == 8'h02, read_value[2]);
   reset_edge_watch #(4, 1,  "framing_q")     u_framing     (clk, 1'b1, framing_q);
   reset_edge_watch #(4, 1,  "coef_range_q")  u_coef_range  (clk, 1'b1, coef_range_q);
   reset_edge_watch #(4, 32, "frame_count_q") u_frame_count (clk, 1'b1, frame_count_q);
@@ -293,13 +300,15 @@ module reset_edge_port_check (
   logic settled_busy;
   logic settled_read;
   logic settled_status;
+  logic settled_status_busy;
 
   always @(posedge clk) begin
     #1ps;
-    settled_write  = coef_pending === 1'b1;
-    settled_busy   = (pending_q | ack_level_q | request_seen) === 1'b1;
-    settled_read   = (apply & ~access_write) === 1'b1;
-    settled_status = (framing_q | coef_range_q | (|frame_count_q)) === 1'b1;
+    settled_write       = coef_pending === 1'b1;
+    settled_busy        = (pending_q | ack_level_q | request_seen) === 1'b1;
+    settled_read        = (apply & ~access_write) === 1'b1;
+    settled_status      = (framing_q | coef_range_q | (|frame_count_q)) === 1'b1;
+    settled_status_busy = (access_address == 8'h02 && read_value[2]) === 1'b1;
   end
 
   always @(negedge reg_rst_n) begin
@@ -312,8 +321,9 @@ module reset_edge_port_check (
 
   always @(negedge rst_n) begin
     if ($realtime > 0) begin
-      windows[3] += settled_read;
-      windows[4] += settled_status;
+      windows[3]   += settled_read;
+      windows[4]   += settled_status | settled_status_busy;
+      busy_windows += settled_status_busy;
     end
   end
 
@@ -331,28 +341,30 @@ bind beam_lane reset_edge_lane_check #(
 );
 
 bind reg_port reset_edge_port_check u_reset_edge_check (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .reg_clk       (reg_clk),
-  .reg_rst_n     (reg_rst_n),
-  .reg_we        (reg_we),
-  .reg_addr      (reg_addr),
-  .reg_wdata     (reg_wdata),
-  .request_q     (request_q),
-  .hold_enable   (u_hold_gate.enable),
-  .address_q     (address_q),
-  .write_q       (write_q),
-  .data_q        (data_q),
-  .take_clk      (take_clk),
-  .busy          (busy),
-  .request_seen  (request_seen),
-  .pending_q     (pending_q),
-  .ack_level_q   (ack_level_q),
-  .apply         (apply),
-  .coef_pending  (coef_pending),
-  .access_write  (access_write),
-  .read_enable   (u_read_data_gate.enable),
-  .framing_q     (framing_q),
-  .coef_range_q  (coef_range_q),
-  .frame_count_q (frame_count_q)
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .reg_clk        (reg_clk),
+  .reg_rst_n      (reg_rst_n),
+  .reg_we         (reg_we),
+  .reg_addr       (reg_addr),
+  .reg_wdata      (reg_wdata),
+  .request_q      (request_q),
+  .hold_enable    (u_hold_gate.enable),
+  .address_q      (address_q),
+  .write_q        (write_q),
+  .data_q         (data_q),
+  .take_clk       (take_clk),
+  .busy           (busy),
+  .request_seen   (request_seen),
+  .pending_q      (pending_q),
+  .ack_level_q    (ack_level_q),
+  .apply          (apply),
+  .coef_pending   (coef_pending),
+  .access_write   (access_write),
+  .read_enable    (u_read_data_gate.enable),
+  .access_address (access_address),
+  .read_value     (read_value),
+  .framing_q      (framing_q),
+  .coef_range_q   (coef_range_q),
+  .frame_count_q  (frame_count_q)
 );

@@ -47,6 +47,11 @@ module reset_edge_tb;
   localparam int          TRIAL_EDGE [TRIALS] = '{-1, 0, 0, 0, 1, 1, 1, 2};
   localparam real         TRIAL_LEAD [TRIALS] = '{0.3, 0.1, 0.3, 0.6, 0.1, 0.3, 0.6, 0.3};
 
+  // rst_n trials in mid-frame with STATUS addressed: lead in ns before a
+  // clk edge
+  localparam int          BUSY_TRIALS = 2;
+  localparam real         BUSY_LEAD [BUSY_TRIALS] = '{0.3, 4.0};
+
   // reg_rst_n trials with reg_req high: lead in ns before the reg_clk edge
   // that follows a capture, negative after it
   localparam int          BUS_TRIALS = 4;
@@ -323,16 +328,19 @@ module reset_edge_tb;
   // Sequence
   // ---------------------------------------------------------------------------
 
-  function automatic void report(int number, string checked_text, string window_text);
+  // A count of windows in more_windows must also be above zero
+  function automatic void report(int number, string checked_text, string window_text,
+                                 int more_windows = -1, string more_text = "");
     string verdict;
     if (violations[number] > 0)
       verdict = $sformatf("FAIL (%0d events)", violations[number]);
-    else if (windows[number] == 0)
+    else if (windows[number] == 0 || more_windows == 0)
       verdict = "FAIL (no reset met its window)";
     else
       verdict = "ok";
-    $display("reset edge P%0d %s  %0d %s, %0d %s", number, verdict,
-             checked[number], checked_text, windows[number], window_text);
+    $display("reset edge P%0d %s  %0d %s, %0d %s%s", number, verdict,
+             checked[number], checked_text, windows[number], window_text,
+             more_windows < 0 ? "" : $sformatf(", %0d %s", more_windows, more_text));
     if (verdict != "ok")
       problems.push_back($sformatf("P%0d", number));
   endfunction
@@ -478,6 +486,18 @@ module reset_edge_tb;
       join
     end
 
+    // rst_n alone in mid-frame after a STATUS read, so that the read data
+    // register's input shows BUSY when the reset stops the frame
+    for (int trial = 0; trial < BUSY_TRIALS; trial++) begin
+      start_frame(frame_end);
+      reg_access(1'b0, ADDR_STATUS, '0, "STATUS read during a frame");
+      before_edge(ready_edge + WRITE_AFTER, BUSY_LEAD[trial], "rst_n trial in mid-frame");
+      $display("trial rst_n %0.1f ns before a clk edge in mid-frame, STATUS read last, at %0.3f ns",
+               BUSY_LEAD[trial], $realtime);
+      compute_reset();
+      wait_clear("rst_n in mid-frame");
+    end
+
     // rst_n alone while a COEF write waits for the frame end
     reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
     start_frame(frame_end);
@@ -513,7 +533,8 @@ module reset_edge_tb;
     report(1, "enable changes checked", "request resets during a coefficient write");
     report(2, "handshake changes checked", "request resets during an access");
     report(3, "read enable changes checked", "resets during a read");
-    report(4, "status and count changes checked", "compute resets with a source set");
+    report(4, "status and count changes checked", "compute resets with a source set",
+           busy_windows, "with BUSY high under a STATUS read");
     report(5, "copies checked", "copies after a request reset");
     report(6, "reg_clk edges in request reset checked", "with other values on the port");
     if (problems.size() == 0) begin

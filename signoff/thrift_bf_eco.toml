@@ -1,159 +1,0 @@
-# ------------------------------------------------------------------------------
-# thrift_bf_eco.toml  Sign-off configuration of release 1.1
-# ------------------------------------------------------------------------------
-
-# Release 1.1 is a functional ECO on the routed database of release 1.0. The
-# block keeps its name, so the specification's limits apply unchanged. The
-# design's files are the patched copy that make eco-source writes.
-include = "signoff/thrift_bf.limits.toml"
-name    = "thrift_bf"
-design  = "build/eco/design.json"
-
-[files]
-synth = "build/eco/src/build/synth/thrift_bf.v"
-def   = "build/eco/flow/results/final.def"
-gds   = "build/eco/flow/results/final.gds"
-
-# ------------------------------------------------------------------------------
-# Frozen against release 1.0
-# ------------------------------------------------------------------------------
-
-# The start is the final DEF of release 1.0, which make rebuilds from the
-# release's files. Pins, their order, the outline and the ports stay. No start
-# cell may move or go, except those listed, and the clock tree keeps its
-# cells, places and sinks, except the new register, which hangs on a leaf net.
-[frozen]
-start  = "build/flow/results/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # Inverter and AND-OR gate of the old STATUS read multiplexer bit, which
-  # only the read data register's bit 2 used: the ECO removed them as dead
-  # logic after that bit took its new cone
-  "_24857_", "_24858_",
-  # The new register that holds BUSY, a sink of the clk tree's leaf net
-  # clknet_leaf_93_clk
-  "u_reg_port.busy_q$_DFF_P_",
-  # Spare cells: their flip-flops have the clock pin tied low, which the
-  # clock tree comparison counts as added sinks
-  "spare_*",
-]
-reason = "the dead gates of the changed STATUS read bit, the new BUSY register on a clk leaf net, and the spare cells, as the comments above each name say"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/thrift_bf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/thrift_bf_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
-# Port budgets outside the specification's modes
-# ------------------------------------------------------------------------------
-
-# Scan ports in functional mode: 40% of clk, as the scan ports' share of the
-# shift clock
-[[timing.port]]
-name      = ["scan_in", "scan_out"]
-modes     = ["func"]
-input_ns  = [0.0, 3.40]
-output_ns = [0.0, 3.40]
-
-# Functional ports in shift mode: each interface keeps its share of the period
-[[timing.port]]
-name      = ["stave_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 14.0]
-output_ns = [0.0, 14.0]
-
-[[timing.port]]
-name      = ["beam_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name      = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
-modes     = ["shift"]
-input_ns  = [0.0, 18.0]
-output_ns = [0.0, 18.0]
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_port.request_q"]
-reason = "register request level, reg_clk into clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_port.ack_level_q"]
-reason = "acknowledge level, clk into reg_clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.address_q", "u_reg_port.write_q", "u_reg_port.data_q"]
-reason = "held while the request is high; the copy into clk loads on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.read_data_q"]
-reason = "held while the acknowledge is high; reg_rdata loads on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "asynchronous resets, released through the two reset synchronizers"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops and chains are added by the layout flow"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from reg_clk to clk"
-
-[[allow]]
-what   = "unread_input"
-names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
-          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register holds write data above bit 20, and the specification has the port ignore those bits"
-
-# ------------------------------------------------------------------------------
-# Synthesis
-# ------------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_beam_sequencer.lane_address", "u_beam_sequencer.address_row"]
-reason    = "synthesis gives each lane its own copy of the row bit and names the 72 address flops as one bus, so they do not pair by name with the RTL's 64 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
-
-# ------------------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------------------
-
-# The STATUS read takes the sequencer's frame state itself again, as release
-# 1.0 did. The bench's status_reset test must catch it.
-[[fault]]
-patch = "eco/faults/busy_raw_state.patch"
-fails = "bench"
