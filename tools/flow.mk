@@ -9,6 +9,7 @@ FLOW_WORK       ?= $(FLOW_ROOT)/build/flow
 FLOW_NETLIST    ?= $(FLOW_ROOT)/build/synth/thrift_bf.v
 FLOW_SDC        ?= $(FLOW_ROOT)/constraints/thrift_bf_flow.sdc
 FLOW_VARIANT    ?= base
+FLOW_THREADS    ?= 8
 FLOW_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/thrift_bf/$(FLOW_VARIANT)
 FLOW_PLACED     := $(FLOW_WORK)/placed.def
 
@@ -25,7 +26,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
-  NUM_CORES=8 \
+  NUM_CORES=$(FLOW_THREADS) \
   SDC_FILE=$(FLOW_SDC) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
