@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# sim.mk  Four-state, scan shift and reset edge checks on poppy
+# sim.mk  Four-state, scan, reset edge and power window runs
 # ------------------------------------------------------------------------------
 
 SHELL := /bin/bash
@@ -112,3 +112,32 @@ reset-edge: design.json $(RESET_EDGE_RTL) $(SIM_CELLS) $(SIM_SRAM) $(RESET_EDGE_
 	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	$(SIM_VERDICT) "$@ ($(RESET_EDGE_NAME))" $(RESET_EDGE_RUN)/sim.log $$status \
 	  "RESET EDGE PASS" "reset edge" $(RESET_EDGE_CHECKS)
+
+# ------------------------------------------------------------------------------
+# Power window
+# ------------------------------------------------------------------------------
+
+# POWER_WINDOW_NETLIST runs a netlist in place of the RTL, with its cells'
+# specify blocks off, and POWER_WINDOW_CONFIG names the sign-off
+# configuration whose [power] window is checked.
+POWER_WINDOW_NETLIST ?=
+POWER_WINDOW_CONFIG  ?= signoff/thrift_bf.toml
+POWER_WINDOW_RUN     ?= $(SIM_DIR)/power_window
+POWER_WINDOW_BENCH   := tb/thrift_bf_tb.sv tests/power_window/power_window_monitor.sv
+POWER_WINDOW_DESIGN  := $(or $(POWER_WINDOW_NETLIST),$(SIM_RTL))
+POWER_WINDOW_CHECK   := scripts/check_power_window.py
+
+.PHONY: power-window
+
+power-window: design.json $(POWER_WINDOW_DESIGN) $(SIM_CELLS) $(SIM_SRAM) $(POWER_WINDOW_BENCH) \
+              $(POWER_WINDOW_CONFIG) $(POWER_WINDOW_CHECK)
+	test -n "$(POWER_WINDOW_DESIGN)"
+	rm -rf $(POWER_WINDOW_RUN)
+	mkdir -p $(POWER_WINDOW_RUN)
+	printf '%s\n' $(POWER_WINDOW_DESIGN) $(SIM_CELLS) $(SIM_SRAM) $(POWER_WINDOW_BENCH) > $(POWER_WINDOW_RUN)/files.f
+	start=$$(date +%s); \
+	$(POPPY) $(if $(POWER_WINDOW_NETLIST),-nospecify) -f $(POWER_WINDOW_RUN)/files.f --top thrift_bf_tb \
+	  +test=workload > $(POWER_WINDOW_RUN)/sim.log 2>&1; status=$$?; \
+	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -5 $(POWER_WINDOW_RUN)/sim.log; echo "$@ FAIL"; exit 1; fi
+	python3 $(POWER_WINDOW_CHECK) $(POWER_WINDOW_RUN)/sim.log $(POWER_WINDOW_CONFIG)
