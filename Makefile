@@ -101,12 +101,18 @@ check-utilization:
 	$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECK_WORK)/utilization.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/utilization.log); exit $$status
 
-# One corner is loaded in each session.
+# One corner is loaded in each session. The clk tree's targets are judged at
+# the slow corner, and the SRAM clocks ahead of their output registers at
+# both.
+CLOCK_LIMITS_slow ?= CHECK_INSERTION_MAX_NS=1.8 CHECK_SKEW_MAX_NS=0.15 CHECK_SRAM_EARLY=1
+CLOCK_LIMITS_fast ?= CHECK_SRAM_EARLY=1
+
 check-clock-tree: check-clock-tree-slow check-clock-tree-fast
 
 check-clock-tree-%:
 	@mkdir -p $(CHECK_WORK)
 	@TMPDIR=$(abspath $(CHECK_WORK)) CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(CHECK_LIBS_$*)" \
+	$(CLOCK_LIMITS_$*) \
 	CHECK_CORNER=$* CHECK_SDC=constraints/thrift_bf_func.sdc CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
 	CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl \
 	$(CHECK_OPENROAD) scripts/report_clock_tree.tcl > $(CHECK_WORK)/clock_tree_$*.log 2>&1; \
@@ -214,6 +220,19 @@ views-compare:
 	  echo "--- $$corner corner"; tail -3 $(CHECK_WORK)/liberty_$$corner.txt; \
 	done
 
+# Power of a sign-off run by cell group and design unit, and the workload's
+# frames against the power window in the routed netlist
+POWER_RUN ?= build/signoff/thrift_bf
+
+.PHONY: power-report power-window-final
+
+power-report:
+	python3 scripts/power_report.py --top 20 $(POWER_RUN)/power/instances.tsv
+
+power-window-final:
+	$(MAKE) --no-print-directory power-window POWER_WINDOW_NETLIST=$(FLOW_FINAL)/final.v \
+	  POWER_WINDOW_RUN=$(SIM_DIR)/power_window_final
+
 # The README's picture, from the routed layout
 PICTURE_FILE ?= doc/layout.png
 
@@ -240,7 +259,8 @@ early: place-def
 # project's own checks. The views come first, because the sign-off compares
 # the LEF with the committed reference.
 SIGNOFF_STEPS := views signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
-                 reset-edge check-hold-gate-final layout-checks check-views views-compare
+                 reset-edge check-hold-gate-final layout-checks check-views views-compare power-window-final \
+                 power-report
 
 signoff: synth place-def final-def
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS),CHECK_DEF=$(FLOW_FINAL)/final.def)

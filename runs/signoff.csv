@@ -8,7 +8,7 @@ thrift_bf,exceptions,19
 thrift_bf,hold_slack_ns,0.113737
 thrift_bf,max_delays_ns,8.51
 thrift_bf,period_ns,8.51
-thrift_bf,power_mw,31.5298
+thrift_bf,power_mw,40.817
 thrift_bf,setup_slack_ns,1.2508
 thrift_bf,synth_cells,27620
 thrift_bf,timed_endpoints,24395

@@ -5,10 +5,15 @@
 include = "signoff/thrift_bf.limits.toml"
 design  = "design.json"
 
+# The layout folder can name another build of the same netlist, such as a
+# rebuilt release, for a measurement beside this one (-D layout=FOLDER).
+[vars]
+layout = "build/flow/results"
+
 [files]
 synth = "build/synth/thrift_bf.v"
-def   = "build/flow/results/final.def"
-gds   = "build/flow/results/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -21,6 +26,25 @@ sdc  = ["constraints/thrift_bf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/thrift_bf_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Power is averaged over the six frames of the workload run: from 20,860 ns,
+# after the handshake of the last of its 64 coefficient writes has ended
+# (acknowledge low at 20,853 ns) and before the first stave beat
+# (20,870.775 ns), to the end of the run. The window was fixed before the
+# changes of release 2.0.
+[power]
+from_ns = 20860
+
+# Release 2.0 must take at least 10% less power in this window than release
+# 1.1, measured at 40.817 mW in run pw-1 (its final DEF rebuilt from its
+# commit): at most 0.9 x 40.817 mW.
+[[goal]]
+figure = "power_mw"
+max    = 36.73
 
 # ------------------------------------------------------------------------------
 # Macros
