@@ -202,15 +202,32 @@ check-views-model-%:
 # Liberty table is listed.
 VIEWS_REFERENCE := signoff/reference/release_1_1
 
-.PHONY: views-compare
+.PHONY: views-compare reference-views
+
+# The committed references are the views of REFERENCE_FROM, a views folder,
+# each without its first line, a comment that names the program which wrote
+# it. The comparison drops that line from the new views too.
+VIEWS_WRITER_LINE := generated-by:
+REFERENCE_FILES   := thrift_bf.lef thrift_bf_slow.lib thrift_bf_fast.lib
+
+reference-views:
+	test -n "$(REFERENCE_FROM)"
+	mkdir -p $(VIEWS_REFERENCE)
+	for view in $(REFERENCE_FILES); do \
+	  head -1 $(REFERENCE_FROM)/$$view | grep -q '$(VIEWS_WRITER_LINE)' || { echo "$$view: no writer line"; exit 1; }; \
+	  tail -n +2 $(REFERENCE_FROM)/$$view > $(VIEWS_REFERENCE)/$$view; \
+	done
+	cd $(VIEWS_REFERENCE) && md5sum $(REFERENCE_FILES)
 
 views-compare:
 	@mkdir -p $(CHECK_WORK)
 	@test -s $(VIEWS_REFERENCE)/thrift_bf.lef || { echo "views-compare: FAIL, no reference LEF"; exit 1; }
-	@if cmp -s $(VIEWS_REFERENCE)/thrift_bf.lef $(VIEWS_DIR)/thrift_bf.lef; then \
+	@head -1 $(VIEWS_DIR)/thrift_bf.lef | grep -q '$(VIEWS_WRITER_LINE)' || \
+	  { echo "views-compare: FAIL, the LEF has no writer line"; exit 1; }
+	@if tail -n +2 $(VIEWS_DIR)/thrift_bf.lef | cmp -s $(VIEWS_REFERENCE)/thrift_bf.lef -; then \
 	  echo "views-compare: LEF equal to the release 1.1 reference"; \
 	else \
-	  diff $(VIEWS_REFERENCE)/thrift_bf.lef $(VIEWS_DIR)/thrift_bf.lef | head -20; \
+	  tail -n +2 $(VIEWS_DIR)/thrift_bf.lef | diff $(VIEWS_REFERENCE)/thrift_bf.lef - | head -20; \
 	  echo "views-compare: FAIL, the LEF differs from the release 1.1 reference"; exit 1; \
 	fi
 	@for corner in slow fast; do \
@@ -369,6 +386,32 @@ $(addprefix l4-,$(L4_TARGETS)): l4-%: l4-synth
 # Synthesis, simulation and equivalence of the derivative run in its copy
 l4-%:
 	@echo "make: $@ is not a target of the derivative; use one of: $(addprefix l4-,$(L4_TARGETS))" >&2; exit 2
+
+# ------------------------------------------------------------------------------
+# Earlier releases
+# ------------------------------------------------------------------------------
+
+# Each release is rebuilt from its commit in a work tree under
+# build/releases, beside a lock folder made of that commit's own copies of
+# its locked files, and its final DEF is compared by md5. This needs the
+# git history, so CI does not run it. A whole sign-off of a release runs in
+# its tree: make signoff for releases 1.0 and 1.1, make signoff-l4 for the
+# derivative.
+REBUILD := scripts/rebuild_release.sh
+
+.PHONY: releases release-1.0 release-1.1 release-l4
+
+releases:
+	@$(call run_steps,releases,release-1.1 release-l4 release-1.0)
+
+release-1.0:
+	$(REBUILD) 1.0 b4eb0e7 final-def build/flow/results/final.def 3f25b3d30df74edb8886165bc706e724 synth
+
+release-1.1:
+	$(REBUILD) 1.1 93f75bb eco-layout build/eco/flow/results/final.def 536be0214ddf3d6bbd6bfc2bcc8c1708 synth
+
+release-l4:
+	$(REBUILD) l4 cc07269 l4-layout build/l4/flow/results/final.def e14100acb4cb0b68f97bf394a97c10e4
 
 # ------------------------------------------------------------------------------
 # Continuous integration
