@@ -12,6 +12,9 @@ CONFIG     := signoff/thrift_bf.toml
 SIGNOFF    := signoff run $(CONFIG)
 SIGNOFF_J  := 8
 
+# Hooks of the level's flow settings beyond the shared ones: the spare cells
+FLOW_LEVEL_HOOKS ?= flow/place_spares.tcl flow/eco_spares.tcl
+
 # Tool-specific recipes
 include tools/synth.mk
 include tools/flow.mk
@@ -198,8 +201,9 @@ check-views-model-%:
 	$(call VIEWS_VERDICT,$(VIEWS_CHECK_WORK)/model_$*.log)
 
 # The abstract and Liberty views against those of release 1.1, which are
-# committed as references. The LEF must be equal, while every changed
-# Liberty table is listed.
+# committed as references. The LEF's geometry (outline, pins, obstructions)
+# must be equal. Its pins' antenna figures come from the wires of the layout
+# behind each pin, so they are listed with every changed Liberty table.
 VIEWS_REFERENCE := signoff/reference/release_1_1
 
 .PHONY: views-compare reference-views
@@ -224,12 +228,16 @@ views-compare:
 	@test -s $(VIEWS_REFERENCE)/thrift_bf.lef || { echo "views-compare: FAIL, no reference LEF"; exit 1; }
 	@head -1 $(VIEWS_DIR)/thrift_bf.lef | grep -q '$(VIEWS_WRITER_LINE)' || \
 	  { echo "views-compare: FAIL, the LEF has no writer line"; exit 1; }
-	@if tail -n +2 $(VIEWS_DIR)/thrift_bf.lef | cmp -s $(VIEWS_REFERENCE)/thrift_bf.lef -; then \
-	  echo "views-compare: LEF equal to the release 1.1 reference"; \
-	else \
-	  tail -n +2 $(VIEWS_DIR)/thrift_bf.lef | diff $(VIEWS_REFERENCE)/thrift_bf.lef - | head -20; \
-	  echo "views-compare: FAIL, the LEF differs from the release 1.1 reference"; exit 1; \
-	fi
+	@tail -n +2 $(VIEWS_DIR)/thrift_bf.lef > $(CHECK_WORK)/lef_new.lef
+	@diff $(VIEWS_REFERENCE)/thrift_bf.lef $(CHECK_WORK)/lef_new.lef > $(CHECK_WORK)/lef_diff.txt; \
+	status=$$?; if [ $$status -gt 1 ]; then echo "views-compare: FAIL, the LEFs could not be compared"; exit 1; fi; \
+	other=$$(grep '^[<>]' $(CHECK_WORK)/lef_diff.txt | grep -v -c '^[<>] *ANTENNA'); \
+	antenna=$$(grep -c '^[<>] *ANTENNA' $(CHECK_WORK)/lef_diff.txt); \
+	if [ $$other -ne 0 ]; then \
+	  grep '^[<>]' $(CHECK_WORK)/lef_diff.txt | grep -v '^[<>] *ANTENNA' | head -20; \
+	  echo "views-compare: FAIL, the LEF differs from the release 1.1 reference in $$other geometry lines"; exit 1; \
+	fi; \
+	echo "views-compare: LEF geometry equal to the release 1.1 reference, $$antenna antenna lines differ (lef_diff.txt)"
 	@for corner in slow fast; do \
 	  python3 scripts/compare_liberty.py $(VIEWS_REFERENCE)/thrift_bf_$$corner.lib \
 	    $(VIEWS_DIR)/thrift_bf_$$corner.lib > $(CHECK_WORK)/liberty_$$corner.txt || \
@@ -333,13 +341,12 @@ L4_FLOW     := $(abspath $(L4_DIR)/flow)
 L4_NETLIST  := $(abspath $(L4_SOURCE))/build/synth/thrift_bf.v
 L4_VARS      = CONFIG=$(L4_CONFIG) FLOW_WORK=$(L4_FLOW) FLOW_VARIANT=l4 \
                FLOW_SETTINGS="flow/config.mk flow/config_l4.mk" \
-               FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl" \
                FLOW_NETLIST=$(L4_NETLIST) EQUIVALENCE_SOURCE=$(L4_SOURCE) \
                CHECK_WORK=$(L4_DIR)/checks CHECK_LAYOUT=$(L4_FLOW)/results/final.def \
                HOLD_GATE_NETLIST=$(L4_NETLIST) VIEWS_DIR=$(abspath $(L4_DIR)/views) \
                SIM_DIR=$(L4_DIR)/sim SCAN_CHAINS=$(L4_FLOW)/results/ihp-sg13g2/thrift_bf/l4/scan_chains.txt \
                SCAN_DEF=$(L4_FLOW)/placed.def PICTURE_FILE=doc/l4_layout.png \
-               SIGNOFF_EARLY_OUT=build/signoff/early_l4
+               SIGNOFF_EARLY_OUT=build/signoff/early_l4 CLOCK_LIMITS_slow=CHECK_SRAM_EARLY=1
 L4_TARGETS  := floorplan place place-def cts route eco final final-def check-floorplan equivalence-placed \
                scan-shift scan-shift-final check-hold-gate check-hold-gate-final layout-checks \
                check-congestion check-utilization check-clock-tree exceptions-report views check-views \

@@ -58,8 +58,10 @@ export MAX_ROUTING_LAYER   = Metal5
 # Placement
 # ------------------------------------------------------------------------------
 
+# Spare cells join after the repair of the detailed placement, so they stay
+# out of the scan chains and the clock tree and are in place before fill.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETUP)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_SETUP)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SETUP)/place_spares.tcl
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
@@ -73,13 +75,15 @@ export TNS_END_PERCENT        = 100
 # The cells' fanout limit of 8 holds on clock nets too, so no cluster of
 # leaves is larger. Unbounded, the tree builder spends over a nanosecond of
 # skew on timing, which port registers and hold at the fast corner cannot
-# afford. The arguments replace the two settings above them, so they are
-# repeated there.
+# afford. The tree builder places its own trunk cells: a repeater every
+# 160 um, as in release 1.0, took 21 to 25 levels and 2.3 ns to the latest
+# register at the slow corner. The tree is built of inverters, whose internal
+# power is a fraction of that of the buffers of the same drive (run pw-c).
+# The arguments replace the settings above them, so they are repeated there.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 160
-export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                                -max_skew 0.15
+CLOCK_TREE_CELLS              = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15 \
+                                -buf_list {$(CLOCK_TREE_CELLS)}
 
 # The tree's own repair is skipped: the hook reads the constraints again
 # against the built tree and repairs there.

@@ -50,7 +50,7 @@ set_clock_uncertainty -hold 0.12 $sram_clocks
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Register clock in step with the compute clock
+# SRAM clocks ahead of their output registers
 # ------------------------------------------------------------------------------
 
 # Late clock arrival at a pin, in ns
@@ -61,6 +61,126 @@ proc late_arrival {pin scene} {
   }
   return $late
 }
+
+# Each bank output register captures A_DOUT near the end of the cycle, so its
+# clock must come no earlier than its SRAM's. The tree balances the SRAM pins
+# with the registers, and after routing a pin was seen up to 43 ps late. An
+# SRAM whose A_CLK comes less than the corner's margin ahead of its earliest
+# output register is moved up the tree to the nearest net of the same
+# polarity, which is one buffer or two inverters earlier. A tree cell left
+# without loads goes.
+set sram_early_margin {slow 0.06 fast 0.03}
+
+proc register_arrivals {sram scene} {
+  set arrivals {}
+  foreach pin [get_pins [get_full_name $sram]/A_DOUT*] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set register [get_cells -of_objects $load]
+      if {[get_property $register is_macro]} {
+        continue
+      }
+      lappend arrivals [late_arrival [get_pins [get_full_name $register]/CLK] $scene]
+    }
+  }
+  return $arrivals
+}
+
+# Input net of the tree cell that drives net, and whether that cell inverts
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return {}
+    }
+    set input [$inst findITerm A]
+    return [list [$input getNet] [string match sg13g2_inv_* $master]]
+  }
+  return {}
+}
+
+# Loads of a net other than its drivers
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+foreach sram [get_cells -filter "ref_name == $::sram_master" *] {
+  set name      [get_full_name $sram]
+  set clock_pin [get_pins $name/A_CLK]
+  set early     1
+  set offsets   {}
+  foreach {scene margin} $sram_early_margin {
+    set arrivals [register_arrivals $sram $scene]
+    if {[llength $arrivals] == 0} {
+      utl::error FLW 942 "Clock tree: no output register found behind $name."
+    }
+    set offset [expr {[tcl::mathfunc::min {*}$arrivals] - [late_arrival $clock_pin $scene]}]
+    lappend offsets [format "%s %.3f" $scene $offset]
+    if {$offset < $margin} {
+      set early 0
+    }
+  }
+  if {$early} {
+    continue
+  }
+
+  set iterm  [[$block findInst $name] findITerm A_CLK]
+  set net    [$iterm getNet]
+  set target {}
+  set parity 0
+  while {$target eq ""} {
+    set parent [tree_parent $net]
+    if {$parent eq ""} {
+      break
+    }
+    lassign $parent net inverted
+    set parity [expr {$parity ^ $inverted}]
+    if {$parity == 0} {
+      set target $net
+    }
+  }
+  if {$target eq ""} {
+    puts "Clock tree: $name ahead of its registers by [join $offsets {, }] ns, no earlier net of its polarity"
+    continue
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $target
+
+  # Tree cells left without loads
+  set net $old_net
+  set removed {}
+  while {[llength [net_loads $net]] == 0 && [$net getName] ne [$target getName]} {
+    set driver {}
+    foreach driver_iterm [$net getITerms] {
+      set driver [$driver_iterm getInst]
+    }
+    if {$driver eq "" || [tree_parent $net] eq ""} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+  estimate_parasitics -placement
+  puts [format "Clock tree: %s ahead of its registers by %s ns, moved to %s at %.3f ns slow, %d tree cells removed" \
+    $name [join $offsets {, }] [$target getName] [late_arrival $clock_pin slow] [llength $removed]]
+}
+
+# ------------------------------------------------------------------------------
+# Register clock in step with the compute clock
+# ------------------------------------------------------------------------------
 
 # Mean arrival at the clock pins of a clock's flip-flops. Clock gates and
 # SRAMs are left out.
