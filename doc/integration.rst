@@ -1037,14 +1037,16 @@ changes below lie inside the block.
      - 45.79% of the free area, against 45.43% in release 1.0, under the
        bound of 48%
    * - Views
-     - All renewed from the ECO layout by ``make signoff`` (``build/eco/views``)
+     - All renewed from the ECO layout by ``make signoff`` at commit 93f75bb
+       (``build/eco/views``), which ``make release-1.1`` rebuilds
 
 12.2 Liberty arcs against release 1.0
 -------------------------------------
 
-``make views-compare`` lists every table of the two releases' Liberty views
-side by side. Both views hold the same 627 tables, and the largest changes
-are listed below. Every other table moved by less than 1 ps.
+At commit 93f75bb, ``make views-compare`` listed every table of the two
+releases' Liberty views side by side. Both views hold the same 627 tables,
+and the largest changes are listed below. Every other table moved by less
+than 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1093,7 +1095,8 @@ sequencer, the crossbar and each lane (Thrift-BF Specification, section
 12.3). Their inputs are tied low, their outputs are open and they are marked
 dont_touch, so a fix must clear that mark first. The spare flip-flops are
 held in reset with their clock low and are not in a scan chain. The picture
-``doc/eco_layout.png`` marks the clusters and the changed cells.
+of the release 1.1 layout in the run record "Run record 11: release 1.1,
+functional ECO of BUSY", section 2, marks the clusters and the changed cells.
 
 13 Four-lane derivative thrift_bf_l4
 ====================================

@@ -923,13 +923,14 @@ and the fault that reads the frame state again fails it.
 12.2 ECO database and steps
 ---------------------------
 
-The files of release 1.0 stay as they are, so ``make final-def`` still builds
-the routed and filled database of release 1.0, equal in DEF to that of the
-release run. The RTL and test changes of release 1.1 are patches in
-``eco/``, which ``make eco-source`` applies to a copy of the checkout in
-``build/eco/src``. ``make eco-layout`` synthesizes that copy and runs the ECO
-on the release 1.0 database, in the steps below, each a session of its own
-with one mode's constraints.
+At commit 93f75bb (release 1.1), the files of release 1.0 stayed as they
+were, so ``make final-def`` built the routed and filled database of
+release 1.0, equal in DEF to that of the release run. The RTL and test
+changes of release 1.1 were patches in ``eco/``, which ``make eco-source``
+applied to a copy of the checkout in ``build/eco/src``. ``make eco-layout``
+synthesized that copy and ran the ECO on the release 1.0 database, in the
+steps below, each a session of its own with one mode's constraints. ``make
+release-1.1`` rebuilds that commit in a work tree of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1054,12 +1055,14 @@ clocks. The picture of the release 1.1 layout marks the clusters.
 12.4 Sign-off of release 1.1
 ----------------------------
 
-The configuration signoff/thrift_bf_eco.toml keeps the level's name, so the
-specification's limits apply unchanged. Its design files are the patched copy,
-its synthesized netlist is that of the changed RTL, and its layout is that of
-the ECO. Its frozen check compares the ECO's final DEF with the release 1.0
-final DEF and keeps the ports, pins, pin order, outline, placement and clock
-tree. The cells that may differ are listed below with their reason.
+Release 1.1 was signed off at commit 93f75bb with the configuration
+signoff/thrift_bf_eco.toml, which kept the level's name, so the
+specification's limits applied unchanged. Its design files were the patched
+copy, its synthesized netlist was that of the changed RTL, and its layout was
+that of the ECO. Its frozen check compared the ECO's final DEF with the
+release 1.0 final DEF and kept the ports, pins, pin order, outline, placement
+and clock tree. The cells that were allowed to differ are listed below
+with their reason.
 
 .. list-table::
    :header-rows: 1
@@ -1076,9 +1079,9 @@ tree. The cells that may differ are listed below with their reason.
      - The spare cells, whose tied flip-flop clock pins count as added sinks
 
 Fill cells are not compared by the placement check, so the fill taken out
-where new cells stand needs no entry. The equivalence check compares the
+where new cells stand needs no entry. The equivalence check compared the
 routed netlist with the resynthesized netlist of the changed RTL, and the RTL
-check compares it with that RTL.
+check compared it with that RTL.
 
 13 Four-lane derivative thrift_bf_l4
 ====================================

@@ -93,6 +93,19 @@ made 93 new ones. The detailed router rerouted some neighbours of the 17 nets
 whose pins changed. A second and a third run of the stage, after changes to
 its logging, gave a byte-identical final DEF (md5 536be021).
 
+The routed layout of release 1.1 is shown below.
+
+.. figure:: 11_release_1_1_layout.png
+   :width: 600
+   :alt: Routed layout of thrift_bf, release 1.1
+
+   Routed layout of release 1.1, drawn by ``make eco-picture`` at commit
+   93f75bb from the routed DEF of the functional ECO (runs eco-1 and so-10,
+   byte for byte in DEF). The 352 spare cells are ringed in yellow, and the
+   16 other cells that the ECO added (the change and one hold buffer) in
+   magenta. The notch at the upper right is kept free for the decimator, and
+   the banks stand in two rows on the outer edges, pins facing the core.
+
 3 Sign-off
 ==========
 
@@ -261,10 +274,10 @@ the record check among them, against the figures of release 1.1 in
 6 Continuous integration
 ========================
 
-CI now also writes the patched copy, runs the sign-off's function checks on
-it, synthesizes it and runs its reset edge check with BUSY, its four-state
-check of the RTL, its equivalence with the RTL and the hold gate check of its
-netlist. Run ci-9 (a fresh clone of commit 8640ec6, ``.ci/run`` with an empty
+For release 1.1, CI also wrote the patched copy, ran the sign-off's function
+checks on it, synthesized it and ran its reset edge check with BUSY, its
+four-state check of the RTL, its equivalence with the RTL and the hold gate
+check of its netlist. Run ci-9 (a fresh clone of commit 8640ec6, ``.ci/run`` with an empty
 HOME) gave ``ci: 16 passed, 0 failed`` in 4 min 58 s. Its first lock check
 ran before the locked limits were put beside the clone and was not
 applicable, and the later ones passed. Run ci-10 (commit fb200df, with the
@@ -272,3 +285,255 @@ locked limits beside the clone from the start) gave ``ci: 16 passed, 0
 failed`` in 5 min 29 s, with every lock check passed. Both ran beside a
 whole sign-off on the same machine.
 
+7 Targets at release
+====================
+
+Release 1.1 is commit 93f75bb. It is a functional ECO on the routed database
+of release 1.0. It reads STATUS.BUSY from a register that changes only on clk
+edges, which closes design review item I3, and adds 352 spare cells for later
+metal-only fixes (Thrift-BF Specification, section 12). Nothing changes at
+the pins. At that commit the release 1.0 files stayed as they were, and the
+RTL and test changes of release 1.1 were patches in ``eco/``. The sign-off of
+release 1.1 used ``signoff/thrift_bf_eco.toml``, which kept the level's name
+and the locked limits and held the layout to that of release 1.0 by a frozen
+check. Run rel-2, ``make signoff`` from a clean checkout of that commit with
+an empty HOME and the locked limits beside it, gave SIGNOFF PASS (32 checks
+passed, record, frozen and faults among them) and passed all ten of its own
+steps, and ``signoff run signoff/thrift_bf_eco.toml --release`` on the same
+build gave SIGNOFF PASS as well, 32 checks passed in 9 min. The commits that
+followed 93f75bb up to 06aaa70 changed documents and one comment of the ECO's
+patch step. With that comment the ECO ran again at commit 06aaa70 and gave
+the same final DEF byte for byte. Its routed DEF is byte-identical to that of
+so-10, and the release 1.0 database that it built to that of rel-1.
+
+The table below was the README's table of targets for release 1.1, commit
+93f75bb. It gives each target of the Thrift-BF Specification against the
+measured figure, with the commit and run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 10 8 12
+
+   * - Target
+     - Limit
+     - Measured
+     - Commit
+     - Run
+     - Status
+   * - BUSY read data changes only on clk edges (reset edge P4)
+     - fails on release 1.0, passes on 1.1
+     - release 1.0 RTL: 2 events; release 1.1: pass
+     - 68dd2fa
+     - eco-t1
+     - closed
+   * - Testbench runs on the RTL, synthesized and final netlists
+     - all pass
+     - 12 of 12 runs (status_reset with rst_reset), gatesim 24 of 24 items
+     - 8640ec6
+     - so-10
+     - closed
+   * - Fault that reads the raw frame state
+     - fails a check
+     - caught: the bench fails, and the sign-off's faults check passes
+     - 8640ec6
+     - so-10
+     - closed
+   * - Coverage, lines and branches
+     - 90%
+     - 100%, 100%
+     - 8640ec6
+     - so-10
+     - closed
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 20 of 20
+     - 8640ec6
+     - so-10
+     - closed
+   * - Frozen against release 1.0: ports, pins, pin order, outline, placement, clock tree
+     - unchanged but the listed cells
+     - pass; 2 placement and 34 clock tree changes listed
+     - 8640ec6
+     - so-10
+     - closed
+   * - ECO changes
+     - only what the change needs, start cells kept
+     - 368 cells added (15 for the change, 1 hold buffer, 352 spares), 2 removed, 0 resized, 0 moved, 208 nets rerouted
+     - 8640ec6
+     - so-10
+     - closed
+   * - Equivalence: routed netlist with the resynthesized netlist and with the RTL
+     - pass
+     - equiv 6 of 6, rtl 7 of 7
+     - 8640ec6
+     - so-10
+     - closed
+   * - Setup slack, every mode and corner
+     - at least 0
+     - +1.2508 ns (func, slow)
+     - 8640ec6
+     - so-10
+     - closed
+   * - Hold slack, every mode and corner, 50 ps uncertainty
+     - at least 0, and the flow's 0.1 ns margin
+     - +0.1137 ns (func and shift, fast)
+     - 8640ec6
+     - so-10
+     - closed
+   * - Timing exceptions
+     - each with a reason, none inside one clock
+     - 19 exceptions over 144 endpoints
+     - 8640ec6
+     - so-10
+     - closed
+   * - Utilization over the free area
+     - at most 48% routed
+     - 45.79%
+     - 8640ec6
+     - so-10
+     - closed
+   * - Global routing overflow; crossbar region usage, every layer
+     - 0; at most 90%
+     - 0; 56.1% (Metal2), the highest
+     - 8640ec6
+     - so-10
+     - closed
+   * - Static IR drop per rail; power on the workload
+     - 3%; none
+     - 0.052% (VDD), 0.049% (VSS); 31.53 mW
+     - 8640ec6
+     - so-10
+     - closed
+   * - DRC, LVS, antenna, router violations
+     - none
+     - none
+     - 8640ec6
+     - so-10
+     - closed
+   * - Spare cells
+     - about 1% of the cells, scan, clock tree and utilization intact
+     - 352 in 11 clusters, 1.0% of 34,356
+     - 8640ec6
+     - so-10
+     - closed
+   * - Hand-off views: LEF against release 1.0; Liberty arcs
+     - pins unchanged
+     - LEF equal; arcs within +7.4 ps (reg_wdata[2] setup, slow)
+     - 8640ec6
+     - so-10
+     - closed
+   * - Whole sign-off, make signoff
+     - SIGNOFF PASS and every own step
+     - SIGNOFF PASS, 31 passed; 9 of 10 own steps, the floorplan check failing to start (variable defined after use), fixed and passed on the same layout
+     - 8640ec6
+     - so-10
+     - closed
+   * - Whole sign-off from a clean checkout; release bars
+     - SIGNOFF PASS, nothing open
+     - SIGNOFF PASS, 32 passed (record included), 10 of 10 own steps, 34 min; --release: SIGNOFF PASS, 32 passed
+     - 93f75bb
+     - rel-2
+     - closed
+   * - New-layout path on the release 1.1 RTL
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on the record alone (setup +1.0285 ns against the recorded +1.2509 of the release layout), 29 other checks pass; 10 of 11 own steps
+     - 8640ec6
+     - nl-1
+     - stated, not a release path
+   * - Continuous integration on a fresh clone, empty HOME
+     - under 20 minutes
+     - 16 of 16 steps, 5 min 29 s
+     - fb200df
+     - ci-10
+     - closed
+
+The README listed the open points and weaknesses below for releases 1.0
+and 1.1.
+
+* In release 1.1 the sign-off's RTL comparison rests 616 of 17,467 compare
+  points, the lanes' partial products, on random cycles rather than on a
+  proof (so-10; 621 of 17,464 in release 1.0, so-8).
+* The ECO finds the changed registers by random simulation of the two
+  synthesized netlists (1,024 patterns). A change that those patterns miss
+  would be left out of the patch, and only the equivalence checks of the
+  routed result, which pass, show that none was missed.
+* The ECO's detailed route rerouted about 90 neighbouring nets beyond the 17
+  whose pins changed (so-10). Release 1.1 is a change of the base layers
+  too, since cells were added.
+* The ECO's patch carries no literal constants. A changed cone that ends on
+  one stops the patch step with an error. The release 1.1 change takes its
+  constant from a copied tie cell.
+* The spare cells and their tie nets are dont_touch, so a metal-only fix must
+  clear that mark first. The spare flip-flops are in no scan chain.
+* The sign-off runs at most twelve bench runs, so the status_reset test runs
+  after rst_reset in one run.
+* The SRAMs are the kit's black boxes in DRC and LVS.
+* The reset edge check runs without delays. It shows when a signal changes
+  against the clk edge, but not a real setup window, a glitch inside one
+  time step or metastability. The register port's hold gate race cannot be
+  shown by it, and the structural check of the netlist stands in for it.
+* Outcomes within a clk cycle of a reset are fixed to the edge in the
+  specification. The reset edge bench derives those edges from the ports and
+  from the frame that CONFIG gives, and passes at LANES = 8 (so-10) and
+  LANES = 4 (so-l4-1).
+* Within the crossbar region, 2,110 of 8,891 GCells use more than 90% of
+  the Metal2 tracks that the router's layer adjustment leaves free (35% of
+  the physical tracks), with no overflow (so-8). The congestion check counts
+  GCells above its 90% limit, and reads 2,176 of 8,898 on release 1.1's
+  layout (run cg-1).
+* The ECO extracts with the router's own extractor, which reads about 4% more
+  capacitance than the sign-off's; its hold reading came within 4 ps of the
+  sign-off's, and it aims 20 ps past the 0.1 ns margin for that reason
+  (runs eco-4, so-8).
+* The clk insertion delay rose by about 0.25 ns at the slow corner when the
+  port buffers moved to their pins (so-7 to so-8). No limit bounds it, and
+  the integration notes give the new figures for the chip's tree.
+
+8 Build at commit 93f75bb
+=========================
+
+At commit 93f75bb either release could be built in one checkout:
+
+* Release 1.1: ``make signoff`` built the release 1.0 database from the
+  frozen files, ran the ECO on it and signed off the result with the
+  project's own steps.
+* Release 1.0: ``make signoff-base`` built and signed off the same layout,
+  byte for byte in DEF, with the release 1.0 configuration, and compared its
+  figures with the record of release 1.1 (run so-11, section 5).
+* ``make signoff-newlayout`` ran the release 1.0 flow and sign-off on the
+  changed RTL, as a new layout rather than an ECO (run nl-1, section 4).
+
+The targets of that commit that later left the build or changed are listed
+below. ``make release-1.1`` checks the commit out in a work tree and rebuilds
+the ECO layout there, and the targets run in that tree as they did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make eco-source``
+     - The patched copy of release 1.1 in ``build/eco/src``, and its
+       ``build/eco/design.json``
+   * - ``make eco-synth``
+     - Synthesis of the copy in its own build folder, to
+       ``build/eco/src/build/synth/thrift_bf.v``
+   * - ``make eco-layout``
+     - Synthesis of the copy and the functional ECO on the release 1.0
+       database, to ``build/eco/flow/results/final.def``, ``final.gds`` and
+       ``final.v``
+   * - ``make signoff``
+     - Release 1.1: the release 1.0 layout, the ECO, the whole sign-off with
+       ``signoff/thrift_bf_eco.toml`` and the project's own checks on the ECO
+       layout, views included (``build/eco/views``)
+   * - ``make signoff-base``
+     - Release 1.0's whole sign-off and own checks on the layout that the
+       frozen files build
+   * - ``make signoff-newlayout``
+     - The release 1.0 flow and sign-off on the release 1.1 RTL, in the copy
+   * - ``make views-compare``
+     - The Liberty arcs of the release 1.1 views against those of release 1.0
+   * - ``make eco-picture``
+     - ``doc/eco_layout.png`` from the release 1.1 DEF with the spare and
+       changed cells marked (the picture in section 2)

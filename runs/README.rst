@@ -500,11 +500,12 @@ runs carry the prefix l4 or name it.
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-10,
 release 1.1) and is not edited by hand. The rows of ``thrift_bf_l4`` were
 written by ``make signoff-l4 SIGNOFF_FLAGS=--record`` (run so-l4-1), which
-left those of ``thrift_bf`` as they were. The release 1.0 configuration is
-compared with the same file. The figures of the two releases lie within the
-check's 2% of each other: the release 1.0 layout passed the record check
-against the release 1.1 figures in run so-11. Those of the new layout of run
-nl-1 do not (setup slack 1.0285 against 1.2509 ns).
+left those of ``thrift_bf`` as they were. At commit 93f75bb the release 1.0
+configuration (``make signoff-base``) was compared with the same file. The
+figures of the two releases lie within the check's 2% of each other: the
+release 1.0 layout passed the record check against the release 1.1 figures
+in run so-11. Those of the new layout of run nl-1 do not (setup slack 1.0285
+against 1.2509 ns).
 
 ``07_own_checks.rst`` lists, for each check that the project writes, the bad
 input on which it was seen to fail.
