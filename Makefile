@@ -244,6 +244,8 @@ views-compare:
 	    { cat $(CHECK_WORK)/liberty_$$corner.txt; echo "views-compare: FAIL at the $$corner corner"; exit 1; }; \
 	  echo "--- $$corner corner"; tail -3 $(CHECK_WORK)/liberty_$$corner.txt; \
 	done
+	@python3 scripts/liberty_insertion.py $(foreach corner,slow fast,\
+	  $(VIEWS_REFERENCE)/thrift_bf_$(corner).lib $(VIEWS_DIR)/thrift_bf_$(corner).lib)
 
 # Power of a sign-off run by cell group and design unit, and the workload's
 # frames against the power window in the routed netlist
