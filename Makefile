@@ -426,7 +426,7 @@ release-l4:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := model-test vectors-check function-check synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
+CI_STEPS := model-test vectors-check function-check power-window synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
             check-floorplan equivalence-placed scan-shift early \
             l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early
 

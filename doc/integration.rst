@@ -1402,3 +1402,156 @@ lockup latch of section 8 where a chain passes from reg_clk to clk. The 21
 spare flip-flops are in no chain. The views are the files of section 1 with
 the same names, written to ``build/l4/views``. Their names alone do not tell
 the two products apart, so the chip must take them from the one build root.
+
+14 Release 2.0
+==============
+
+Release 2.0 is a new layout of ``thrift_bf`` from the RTL of release 1.1, in
+the outline of release 1.0 (Thrift-BF Specification, section 14). Its views
+are written by ``make signoff`` into ``build/views``. The figures of this
+section come from the views of run r20-2 at commit 5f75f37, compared by
+``make views-compare`` with release 1.1's views, which are kept in
+``signoff/reference/release_1_1``.
+
+14.1 What changed for the chip
+------------------------------
+
+Nothing changes at the pins, but the block's clock insertion falls by about
+0.8 ns at the slow corner and 0.3 ns at the fast corner. The chip must
+rebalance its clock tree to the new figures and re-time the stave, beam and
+register interfaces with the new Liberty views. The table lists each item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Item
+     - Change
+     - Action for the chip
+   * - Outline, notch, pins, supply pins, obstructions
+     - None. The LEF's geometry equals release 1.1's line for line.
+     - None
+   * - Antenna figures of the pins in the LEF
+     - 854 lines differ, because they follow the wires behind each pin
+     - Run the chip's antenna check with the new LEF
+   * - Clock insertion of clk and reg_clk
+     - Lower, by 0.63 to 0.87 ns at the slow corner and 0.25 to 0.37 ns at
+       the fast corner (section 14.2)
+     - Rebalance the chip's tree to the new figures
+   * - Port arcs
+     - Every setup, hold and clock-to-output arc moves with the insertion
+       (section 14.3)
+     - Re-time the stave, beam and register interfaces
+   * - Minimum period of clk
+     - 7.610 ns at the slow corner, against 7.260 ns, because the block
+       keeps less setup margin (sign-off setup slack about 0.8 ns, against
+       1.25 ns)
+     - None at 8.51 ns
+   * - Spare cells
+     - 352 cells in 11 clusters, as in release 1.1, now placed by the flow
+     - None
+   * - STATUS.BUSY and every register
+     - As in release 1.1
+     - None
+
+14.2 Clock insertion
+--------------------
+
+The table gives the insertion that the Liberty states for each clock pin, at
+zero slew, as ``make views-compare`` prints it (``scripts/liberty_insertion.py``).
+Section 5.1 describes the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Clock
+     - Corner
+     - Release 2.0, min to max (ns)
+     - Release 1.1, min to max (ns)
+   * - clk
+     - slow
+     - 1.162 to 1.388
+     - 1.961 to 2.242
+   * - clk
+     - fast
+     - 0.492 to 0.611
+     - 0.801 to 0.924
+   * - reg_clk
+     - slow
+     - 1.326 to 1.351
+     - 2.162 to 2.174
+   * - reg_clk
+     - fast
+     - 0.566 to 0.590
+     - 0.919 to 0.934
+
+14.3 Port arcs against release 1.1
+----------------------------------
+
+``make views-compare`` lists every Liberty table of both views with its
+largest value and the difference. The table sums the differences by
+interface and arc, as the range of the change of each table's largest value.
+A negative figure is a smaller value in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Ports
+     - Arc
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - stave_*
+     - Setup
+     - -191 to +1,777
+     - -157 to +738
+   * - stave_*
+     - Hold
+     - -1,805 to -261
+     - -600 to -121
+   * - stave_tready
+     - Clock to output
+     - -973 to -928
+     - -362 to -350
+   * - beam_*
+     - Clock to output
+     - -1,005 to -303
+     - -391 to -142
+   * - beam_tready
+     - Setup, hold
+     - +567 to +750, -642 to -494
+     - +255 to +273, -255 to -199
+   * - reg_*
+     - Setup, hold
+     - +373 to +786, -861 to -500
+     - +154 to +325, -354 to -215
+   * - reg_ack, reg_rdata
+     - Clock to output
+     - -942 to -773
+     - -382 to -327
+   * - scan_in, scan_en
+     - Setup, hold
+     - +660 to +1,429, -881 to -771
+     - +216 to +559, -347 to -277
+   * - scan_out
+     - Clock to output
+     - -885 to -747
+     - -326 to -262
+
+The hold arcs of the stave inputs move by more than the insertion, up to
+1.8 ns at the slow corner. The routed netlist of release 1.1 holds 634 hold
+buffers and that of release 2.0 holds 308, so less padding stands on the
+input paths against the earlier clock, but the arcs were not traced path by
+path. The port budgets of section 7 are unchanged.
+
+14.4 The two products' views
+----------------------------
+
+Release 2.0 and the derivative ``thrift_bf_l4`` both write views of the
+cell ``thrift_bf`` with the same file names, ``make signoff`` into
+``build/views`` and ``make signoff-l4`` into ``build/l4/views``. A chip
+holds one of them. The LEF's SIZE line tells them apart (1923.36 by 1202.04
+for ``thrift_bf``, 1753.92 by 1096.2 for the derivative), as does the
+Liberty's area (1,745,497 against 1,431,674 um2), and the release records
+give the md5 of each final DEF.

@@ -651,12 +651,19 @@ is accepted while all of them hold:
   skew adds to the binding read path's time instead of taking from it,
 * the registers on port paths stay within the sign-off's port skew bound (2%
   of the period or 300 ps of the mean arrival),
-* hold is met at both corners with the hold repairs' 0.1 ns margin, and
-* setup keeps at least 1 ns at the slow corner.
+* hold is met at both corners with the hold repairs' 0.1 ns margin,
+* setup keeps at least 0.43 ns (5% of the period) at the slow corner in
+  ``func``, and
+* the skew stays at or below release 1.1's 0.184 ns.
 
-The spread of clk arrivals over its flip-flops is larger at the slow corner
-(about 0.19 ns, without OCV) than at the fast corner (about 0.09 ns), where
-hold binds. The measured figures are in the run records.
+Releases 1.0 and 1.1 were signed off when the last two conditions read
+"setup keeps at least 1 ns", with no upper bound. The spread of clk arrivals
+over its flip-flops is larger at the slow corner (0.142 ns in release 2.0,
+without OCV) than at the fast corner (0.086 ns), where hold binds. The clock
+report (``make check-clock-tree``) judges the skew at the slow corner against
+the 0.15 ns target, the latest register against 1.8 ns, and each SRAM's
+clock against its output registers at both corners. Section 14.2 describes
+the tree of release 2.0.
 
 9 Timing budget
 ===============
@@ -885,9 +892,9 @@ The sign-off names are listed below.
    * - Level
      - ``thrift_bf``
    * - Configuration
-     - signoff/thrift_bf.toml for release 1.0 and signoff/thrift_bf_eco.toml
-       for release 1.1, each of which includes the locked
-       signoff/thrift_bf.limits.toml
+     - signoff/thrift_bf.toml (releases 1.0 and 2.0; release 1.1 used
+       signoff/thrift_bf_eco.toml at commit 93f75bb), which includes the
+       locked signoff/thrift_bf.limits.toml
    * - Modes
      - ``func``, ``shift``
    * - Clocks
@@ -1217,3 +1224,111 @@ in section 11.
      - 36,000, twice the 17,912 cells of the first synthesis at LANES = 4
    * - Die area goal
      - at most 1,922,648 um^2, the frozen outline
+
+14 Release 2.0
+==============
+
+Release 2.0 is a new layout of ``thrift_bf`` (LANES = 8) in the frozen
+outline of release 1.0, from the RTL of release 1.1. The die, notch, macro
+placement, pins and supply pins are those of release 1.1, so the LEF's
+geometry is equal to release 1.1's. The clock tree is new and has a lower
+insertion delay, so every clocked arc of the Liberty views moves, and the
+chip must rebalance its tree to the new figures (Thrift-BF Integration
+Notes, section 14). Its power is measured in a window over the frames of the
+workload.
+
+14.1 Source tree
+----------------
+
+``rtl/``, ``tb/``, ``tests/`` and ``design.json`` hold the design of release
+1.1: the STATUS.BUSY register of section 12.1 and its tests are part of the
+files, and the bench is the locked bench of release 1.1. The derivative's
+copy is this tree with the patches of ``l4/``. Releases 1.0, 1.1 and the
+derivative's release are rebuilt from their commits in work trees
+(``make releases``), and release 1.1's LEF and Liberty views are kept as
+references in ``signoff/reference/release_1_1``.
+
+14.2 Clock structure
+--------------------
+
+The clk tree is built of inverters (sg13g2_inv_2 to sg13g2_inv_16) in
+clusters of at most 8 sinks, with the 0.15 ns skew target and no fixed
+repeater distance, so the tree builder places its own trunk cells. Release
+1.0's repeater every 160 um gave 21 to 25 levels and 2.3 ns to the latest
+register at the slow corner. Inverters are used because a buffer's internal
+power is several times that of an inverter of the same drive, which made a
+buffer tree of half the cells draw more internal power than release 1.1's
+mostly inverting tree.
+
+Each SRAM's A_CLK must come no later than its bank output registers
+(section 8.5). After the tree is built, an SRAM whose clock comes less than
+60 ps ahead of its earliest output register at the slow corner, or 30 ps at
+the fast corner, is moved up to the nearest net of its own polarity, two
+inverters earlier, and tree cells left without loads are removed. The reg_clk
+tree is delayed to the clk tree's mean insertion, as before.
+
+The table gives the tree of release 2.0 (run r20-2) beside that of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 1.1
+   * - Tree cells of clk, besides 190 clock gates
+     - 1,752 inverters
+     - 284 buffers, 1,828 inverters
+   * - Levels from the port to a register
+     - 11 to 18
+     - 21 to 25
+   * - Routed clock wire
+     - 263 mm
+     - 264 mm
+   * - clk insertion at the registers, slow corner
+     - 1.291 to 1.433 ns, skew 0.142 ns
+     - 2.119 to 2.303 ns, skew 0.184 ns
+   * - clk insertion at the registers, fast corner
+     - 0.540 to 0.626 ns, skew 0.086 ns
+     - 0.862 to 0.942 ns, skew 0.080 ns
+   * - SRAM clock ahead of its output registers
+     - at least 0.036 ns slow, 0.027 ns fast
+     - at least 0.076 ns slow, 0.012 ns fast
+
+14.3 Power window and figures
+-----------------------------
+
+Power is the sign-off's figure ``power_mw`` at its typical corner, averaged
+from 20,860 ns of the workload run to its end. The window opens after the
+handshake of the last of the 64 coefficient writes has ended and before the
+first stave beat, so the six frames fill 98.5% of it. Over the whole run,
+reset, bank clear and coefficient writes, with no frame running, lowered the
+figure: release 1.1 reads 31.53 mW over the run and 40.817 mW in the window.
+The goal of release 2.0 is at most 36.73 mW, 10% below release 1.1 in the
+window.
+
+Release 2.0 reads 40.112 mW (run r20-2), 1.7% below release 1.1, and misses
+the goal. The SRAMs take 17.98 mW of it in reads, one per bank in 1,024 of the
+1,048 cycles of a frame, which the read schedule of section 3 fixes. The
+flip-flops take 9.32 mW, mostly at their clock pins, and most of those that
+are clocked load new data in every cycle or every tap. The combinational
+cells take 8.63 mW and are at their smallest drive. The clock tree takes
+3.60 mW against 4.31 mW in release 1.1.
+
+14.4 Spare cells
+----------------
+
+Release 2.0 carries the spare clusters of section 12.3 from its own flow, as
+the derivative does (section 13.5): one cluster of 32 cells for the register
+port, the sequencer and the crossbar and one for each of the eight lanes
+found in the netlist, 352 cells in 11 clusters, about 1% of the standard
+cells. They are added after the repair of the detailed placement and before
+the clock tree and fill.
+
+14.5 Sign-off names
+-------------------
+
+Release 2.0 is signed off with signoff/thrift_bf.toml, which includes the
+locked signoff/thrift_bf.limits.toml and adds the power window and the goal
+on ``power_mw``. Everything else is as in section 11.

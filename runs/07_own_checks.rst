@@ -175,6 +175,42 @@ of CI.
      - ``make synth LANES=8`` in the derivative's copy, whose top module
        defaults to 4
      - "synth: LANES = 8, but the top module's default is '4'", exit 2
+   * - Power window (``make power-window``,
+       ``scripts/check_power_window.py``), commit e60e293
+     - Configurations with ``from_ns`` after the first stave beat (20,900),
+       before the last coefficient write (20,700) and removed; ``to_ns``
+       70,000; logs with frame 4 out of order, frame 6 removed, a run end
+       without decimals, no BENCH PASS; a missing log
+     - Each exit 1 with the failing condition named. The workload's log
+       with ``from_ns`` 20,860 passes (98.5% of the window in frames).
+   * - Power report (``scripts/power_report.py``), commit e60e293
+     - A table with a renamed column, a value ``n/a``, a row of five
+       fields, an unknown cell, a header without rows; a missing file;
+       ``--top -1``
+     - Each exit 1 with the cause. In ``make signoff`` the report failed on
+       a sign-off folder that the failed run so-20-1 had not written.
+   * - Clock tree limits (``make check-clock-tree``), commit e60e293
+     - ``CHECK_INSERTION_MAX_NS=1.0`` on the derivative's layout; an
+       unrouted DEF with two delay cells ahead of bank 0's SRAM clock pin;
+       a placed DEF without a tree; ``CHECK_SKEW_MAX_NS=abc``
+     - "FAIL clk slow insertion limit latest register 1.609 ns, at most
+       1.000 ns"; "FAIL clk slow SRAM early bank offset min -0.910 ns";
+       "is set but its figure was not measured"; "not a limit"; each with
+       the verdict FAIL. The inverter tree of run pw-c failed the SRAM
+       limit by itself (-0.043 ns).
+   * - Release rebuilds (``scripts/rebuild_release.sh``), commit 2a64099
+     - Release 1.0 with an expected md5 of all zeros; a missing argument; a
+       commit that does not exist
+     - "DIFFERS", exit 1, without a new build; exit 2 twice
+   * - LEF against the reference (``make views-compare``), commit 5f75f37
+     - The views of run r20-2 with one pin rectangle of the LEF widened
+       from 1 to 2 um
+     - "FAIL, the LEF differs from the release 1.1 reference in 2 geometry
+       lines", exit 1. The unchanged LEF passes with 854 antenna lines
+       listed.
+   * - Liberty insertion (``scripts/liberty_insertion.py``), commit 74d5adc
+     - Release 1.1's fast view with every clock tree path arc removed
+     - "no clock tree path arc", exit 1
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci

@@ -1,0 +1,246 @@
+=======================================================
+Runs pw-1 to r20-2: release 2.0 power window and tree
+=======================================================
+
+These runs fixed the power window of ``thrift_bf``, measured release 1.1 in
+it, and then tried the clock tree, gate sizing and clock gating for the power
+of release 2.0 (Thrift-BF Specification, section 14). Every power figure is
+``power_mw`` of ``signoff run signoff/thrift_bf.toml --only power`` in the
+window, at the sign-off's typical corner with the workload's activity on the
+routed netlist, and every table comes from ``make power-report``
+(``scripts/power_report.py``) on that run's ``power/instances.tsv``. The
+clock figures come from ``make check-clock-tree`` on the routed DEF.
+
+1 Power window
+==============
+
+The workload run of the testbench writes the 64 coefficients and then sends
+six stave sets back to back. The monitor that ``make power-window`` binds
+into the design printed these times on the RTL, and the same times on the
+routed netlists of every run below (``power-window-final``)::
+
+    coefficient writes  64, last acknowledge 20753.000 ns, low again 20853.000 ns
+    first stave beat    20870.775 ns
+    frame ends          30359.425 39277.905 48196.385 57114.865 66033.345 74951.825 ns
+    run end             75743.000 ns
+    first beat to last frame end: 98.5 % of the window
+    POWER WINDOW PASS
+
+The window was set at commit e60e293, before any change of release 2.0, from
+20,860 ns to the end of the run (``[power]`` in ``signoff/thrift_bf.toml``).
+The check failed on eight bad inputs, among them a window opening after the
+first beat, one opening before the last write, a missing ``from_ns`` and a
+log with five frames.
+
+2 Release 1.1 in the window (run pw-1)
+======================================
+
+Release 1.1 was rebuilt from commit 93f75bb by ``make release-1.1`` (final
+DEF md5 536be021) and measured with ``--record -D
+layout=build/releases/1.1/tree/build/eco/flow/results`` at commit e60e293.
+It reads 40.817 mW in the window, against 31.53 mW over the whole run (run
+so-10), because the set-up phase left out of the window draws little. The
+goal of release 2.0 is therefore at most 36.73 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+     - Share
+   * - SRAM macros
+     - 8
+     - 17.953
+     - 0.027
+     - 17.981
+     - 44.1%
+   * - Clock tree
+     - 2,147
+     - 1.873
+     - 2.436
+     - 4.310
+     - 10.6%
+   * - Clock gates
+     - 192
+     - 0.529
+     - 0.045
+     - 0.574
+     - 1.4%
+   * - Sequential
+     - 5,586
+     - 8.213
+     - 1.148
+     - 9.366
+     - 22.9%
+   * - Combinational
+     - 26,789
+     - 3.013
+     - 5.569
+     - 8.586
+     - 21.0%
+   * - Total
+     - 102,496
+     - 31.583
+     - 9.226
+     - 40.817
+     - 100%
+
+By unit, the eight lanes take 6.59 mW (0.79 to 0.85 mW each), the delay
+banks' registers 1.15 mW, the sequencer 0.81 mW, the stave writer 0.53 mW,
+the beam adder 0.38 mW, the register port 0.32 mW and the output FIFO
+0.15 mW. Synthesis gives the logic between registers numbered names, so
+7.10 mW of combinational logic and the crossbar, which has no register,
+cannot be put to a unit by name, and 1.47 mW are repair buffers.
+
+The clk tree of release 1.1 has 284 buffers and 1,828 inverters besides the
+190 clock gates, 21 to 25 levels from the port, 264 mm of routed wire and
+5,491 sinks (5,483 registers and 8 SRAMs). Its insertion at the slow corner
+is 2.119 to 2.303 ns (skew 0.184 ns) and at the fast corner 0.862 to
+0.942 ns. The repeater every 160 um on the trunk gives most of its levels.
+
+The SRAMs draw their power in reads, one per bank in every read cycle of a
+frame: 19.57 pJ each at the typical corner, so 18.4 mW at 117.5 MHz for
+eight banks reading in every cycle, and the banks read in 1,024 of the 1,048
+cycles of a frame. The flip-flops draw most of the sequential power at their
+clock pins. The lane pipeline, coefficients, staging array and FIFO are
+gated already, and the lane stages load once per tap, every second cycle.
+
+3 Attempts
+==========
+
+Each attempt took one cause from the report above. Runs pw-a to pw-c laid
+out the netlist of commit 2a64099 with the settings given here on top of
+``flow/config.mk``, in build folders of their own. Runs r20-1 and r20-2
+laid it out with the settings and clock hook of commit 5f75f37 (r20-1 with
+the first form of the SRAM rule, at the slow corner only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 12 12 12 20
+
+   * - Run
+     - Change
+     - Power (mW)
+     - Against 1.1
+     - Clock tree (mW)
+     - clk slow (ns), skew
+   * - pw-1
+     - Release 1.1
+     - 40.817
+     -
+     - 4.310
+     - 2.119 to 2.303, 0.184
+   * - pw-a
+     - Tree without the repeater distance (``-sink_clustering_size 8
+       -max_skew 0.15``), spares after detailed placement
+     - 40.444
+     - -0.9%
+     - 3.895
+     - 1.476 to 1.605, 0.129
+   * - pw-b
+     - pw-a with ``repair_timing -recover_power 100 -setup_margin 0.7``
+       after the tree's repair
+     - not measured
+     -
+     -
+     -
+   * - pw-c
+     - pw-a with the tree built of inverters (``-buf_list``
+       sg13g2_inv_2 to sg13g2_inv_16)
+     - 40.209
+     - -1.5%
+     - 3.628
+     - 1.290 to 1.439, 0.149
+   * - r20-1
+     - pw-c with the SRAM rule at the slow corner
+     - not measured
+     -
+     -
+     - 1.293 to 1.428, 0.135
+   * - r20-2
+     - pw-c with the SRAM rule at both corners (commit 5f75f37)
+     - 40.112
+     - -1.7%
+     - 3.597
+     - 1.291 to 1.433, 0.142
+
+Run pw-a built 1,173 buffers in 8 to 10 levels, so the tree's switching power
+fell from 2.44 to 1.89 mW, but its buffers' internal power rose from 1.87 to
+2.01 mW, as the tree builder took mostly sg13g2_buf_8 and sg13g2_buf_16.
+Release 1.1's tree had been mostly inverters, whose internal power is small.
+
+Run pw-b changed no cell. The repair's recovery tried sizing, buffering and
+rebuilding and took each step back::
+
+    Iter | Removed | Resized | Inserted | ... |  WNS  | ...
+       0 |       0 |       0 |        0 | ... | 1.313 |
+    final|       0 |       0 |        0 | ... | 1.313 |
+
+Of the logic cells that come in several drives, 18,813 of 19,240 are at the
+smallest already, and the buffers and inverters outside the tree are 5,696
+of drive 1 among 6,274. Sizing has nothing to give back.
+
+Run pw-c built 1,767 inverters in 11 to 18 levels. The tree's internal power
+fell to 0.78 mW and its switching rose to 2.85 mW, a net 0.68 mW below
+release 1.1. It clocked the SRAM of bank 2 43 ps after its earliest output
+register, which the clock report failed::
+
+    FAIL  clk slow SRAM early      bank offset min -0.043 ns at g_bank[2].u_delay_bank.u_sram.u_sram, at least 0.000 ns
+
+The clock hook then moved each SRAM whose A_CLK came less than 60 ps ahead
+of its registers to the nearest net two inverters up. Run r20-1 moved seven
+and passed at the slow corner, but bank 7, left in place, read 5 ps late at
+the fast corner. It also left seven inverters without loads. Run r20-2
+judges both corners (30 ps at the fast one), moved all eight SRAMs, removed
+15 inverters left without loads, and passed::
+
+    PASS  clk slow registers       5483 pins, insertion min 1.291, mean 1.355, max 1.433 ns, skew 0.142 ns
+    PASS  clk slow SRAM early      bank offset min 0.036 ns at g_bank[2].u_delay_bank.u_sram.u_sram, at least 0.000 ns (CHECK_SRAM_EARLY)
+    PASS  clk fast registers       5483 pins, insertion min 0.540, mean 0.577, max 0.626 ns, skew 0.086 ns
+    PASS  clk fast SRAM early      bank offset min 0.027 ns at g_bank[1].u_delay_bank.u_sram.u_sram, at least 0.000 ns (CHECK_SRAM_EARLY)
+
+4 Result
+========
+
+The table compares the groups of release 1.1 and run r20-2 in the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - pw-1 (mW)
+     - r20-2 (mW)
+     - Change (mW)
+   * - SRAM macros
+     - 17.981
+     - 17.982
+     - 0.001
+   * - Clock tree
+     - 4.310
+     - 3.597
+     - -0.713
+   * - Clock gates
+     - 0.574
+     - 0.583
+     - 0.009
+   * - Sequential
+     - 9.366
+     - 9.318
+     - -0.048
+   * - Combinational
+     - 8.586
+     - 8.632
+     - 0.046
+   * - Total
+     - 40.817
+     - 40.112
+     - -0.705
+
+The goal of at most 36.73 mW is missed by 3.38 mW. What the report leaves
+is fixed by the design: the SRAM reads (45%) by the read schedule, the
+sequential power by registers that load new data in every cycle or every
+tap, and the combinational power by cells at their smallest drive. The miss
+stands in ``tb/pending`` with this figure.
