@@ -141,3 +141,28 @@ power-window: design.json $(POWER_WINDOW_DESIGN) $(SIM_CELLS) $(SIM_SRAM) $(POWE
 	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -5 $(POWER_WINDOW_RUN)/sim.log; echo "$@ FAIL"; exit 1; fi
 	python3 $(POWER_WINDOW_CHECK) $(POWER_WINDOW_RUN)/sim.log $(POWER_WINDOW_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Holding registers
+# ------------------------------------------------------------------------------
+
+# The workload on the RTL with the window monitor and a value dump of the
+# design from the opening of POWER_WINDOW_CONFIG's window to the end
+HOLDING_RUN   ?= $(SIM_DIR)/holding
+HOLDING_BENCH := tb/thrift_bf_tb.sv tests/power_window/power_window_monitor.sv \
+                 tests/power_window/holding_dump.sv
+
+.PHONY: holding-dump
+
+holding-dump: design.json $(SIM_RTL) $(SIM_CELLS) $(SIM_SRAM) $(HOLDING_BENCH) $(POWER_WINDOW_CONFIG)
+	test -n "$(SIM_RTL)"
+	rm -rf $(HOLDING_RUN)
+	mkdir -p $(HOLDING_RUN)
+	printf '%s\n' $(SIM_RTL) $(SIM_CELLS) $(SIM_SRAM) $(HOLDING_BENCH) > $(HOLDING_RUN)/files.f
+	from_ns=$$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["from_ns"])' \
+	  $(POWER_WINDOW_CONFIG)) || exit 1; \
+	start=$$(date +%s); \
+	$(POPPY) -f $(HOLDING_RUN)/files.f --top thrift_bf_tb +test=workload \
+	  +holding_vcd=$(HOLDING_RUN)/holding.vcd +holding_from_ns=$$from_ns > $(HOLDING_RUN)/sim.log 2>&1; status=$$?; \
+	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -5 $(HOLDING_RUN)/sim.log; echo "$@ FAIL"; exit 1; fi
