@@ -260,6 +260,23 @@ power-window-final:
 	$(MAKE) --no-print-directory power-window POWER_WINDOW_NETLIST=$(FLOW_FINAL)/final.v \
 	  POWER_WINDOW_RUN=$(SIM_DIR)/power_window_final
 
+# Clock-pin power of the registers that are clocked in the power window while
+# they keep their value, by unit, against the figures of run so-20-2. The
+# layout swaps each flip-flop for the scan flip-flop of the same drive, so a
+# second bound is taken at those cells.
+HOLDING_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HOLDING_SWAPS    := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+HOLDING_TOTAL_MW := 40.112
+HOLDING_TREE_MW  := 3.597
+
+.PHONY: holding-report
+
+holding-report: synth holding-dump
+	python3 scripts/holding_registers.py --vcd $(HOLDING_RUN)/holding.vcd --log $(HOLDING_RUN)/sim.log \
+	  --netlist $(SYNTH_DIR)/thrift_bf.v --liberty $(HOLDING_LIBERTY) --config $(POWER_WINDOW_CONFIG) \
+	  $(addprefix --swap ,$(HOLDING_SWAPS)) --total-mw $(HOLDING_TOTAL_MW) --tree-mw $(HOLDING_TREE_MW) \
+	  > $(HOLDING_RUN)/report.txt; status=$$?; cat $(HOLDING_RUN)/report.txt; exit $$status
+
 # The README's picture, from the routed layout
 PICTURE_FILE ?= doc/layout.png
 
