@@ -1,18 +1,18 @@
 name,figure,value
 thrift_bf,bench_frame_cycles,1048
-thrift_bf,cell_area_um2,633547
+thrift_bf,cell_area_um2,626970
 thrift_bf,core_area_um2,2.25895e+06
 thrift_bf,die_area_um2,2.31196e+06
 thrift_bf,excepted_endpoints,144
 thrift_bf,exceptions,19
-thrift_bf,hold_slack_ns,0.113737
+thrift_bf,hold_slack_ns,0.114924
 thrift_bf,max_delays_ns,8.51
 thrift_bf,period_ns,8.51
-thrift_bf,power_mw,40.817
-thrift_bf,setup_slack_ns,1.2508
+thrift_bf,power_mw,40.1117
+thrift_bf,setup_slack_ns,0.905195
 thrift_bf,synth_cells,27620
 thrift_bf,timed_endpoints,24395
-thrift_bf,wire_length_um,1.78755e+06
+thrift_bf,wire_length_um,1.79455e+06
 thrift_bf_l4,bench_frame_cycles,2072
 thrift_bf_l4,cell_area_um2,483875
 thrift_bf_l4,core_area_um2,1.87433e+06
