@@ -152,3 +152,16 @@ reason    = "synthesis gives each lane its own copy of the row bit and names the
 [[fault]]
 patch = "tests/faults/busy_raw_state.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Lane gate bench
+# ------------------------------------------------------------------------------
+
+# The bench with a monitor bound into each lane that holds the stage gates to
+# one load a tap. A gate that opens more often changes no output, so the
+# bench alone does not see it.
+[[extra_bench]]
+top       = "thrift_bf_tb"
+files     = ["tb/thrift_bf_tb.sv", "tests/lane_gates/lane_gate_monitor.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=vectors", "+test=backpressure", "+test=random +seed=1"]
