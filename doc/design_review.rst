@@ -283,7 +283,8 @@ commit 9bd53ec and the commit that added this section.
        1.1 reads BUSY from a copy taken at every clk edge (section 6 of this
        review).
      - Closed in release 1.1: P4 fails on the release 1.0 RTL and passes on
-       release 1.1 (run record 11).
+       release 1.1 (run record "Run record 11: release 1.1, functional ECO
+       of BUSY").
    * - I4
      - rst_n clears beam_tvalid at once, which the interface's hold rule for
        beam_tvalid did not allow.
@@ -459,7 +460,8 @@ covers it. The whole sign-off of run so-8 gives the final figures.
      - A post-route ECO stage extracts the routed design at both corners and
        repairs setup and hold in a functional and a shift pass, then routes
        the changes and fills again (specification, section 9.2). The
-       diagnosis is in run record 09.
+       diagnosis is in the run record "Runs eco-1 to eco-4, cong-1, vw-1 to
+       vw-4 and so-6 to so-8: closure".
      - ``make eco``, part of ``make signoff`` (runs eco-1 to eco-4, so-8)
      - Hold +0.1135 ns at the fast corner in both modes, setup +1.2509 ns
        (so-8).
@@ -839,7 +841,7 @@ Figures name the run that gave them.
      - ``make views-compare`` (Liberty tables and insertion), integration
        notes section 14
      - clk 1.162 to 1.388 ns slow and 0.492 to 0.611 ns fast, against 1.961
-       to 2.242 and 0.801 to 0.924 ns (r20-2).
+       to 2.242 and 0.801 to 0.924 ns (r20-2, so-20-2).
    * - P2
      - The power figure averaged the whole workload run, about 30% of which
        is reset, bank clear and coefficient writes, so gating the set-up
@@ -861,7 +863,7 @@ Figures name the run that gave them.
        A higher figure is accepted only under section 8.5's conditions and
        never above release 1.1's 0.184 ns.
      - ``make check-clock-tree``
-     - 0.142 ns (r20-2), within the target.
+     - 0.142 ns (r20-2, so-20-2), within the target.
    * - P4
      - A sign-off of an old release commit fails its lock item beside
        today's lock, and gives LOCK N/A with none beside it. The final DEF's
@@ -886,7 +888,7 @@ Figures name the run that gave them.
    * - E1
      - The plan asked for a LEF equal to release 1.1's, but the LEF holds
        each pin's antenna figures, which follow the wires behind the pin.
-       Any new layout changes them (854 lines in r20-2).
+       Any new layout changes them (854 lines in r20-2 and so-20-2).
      - Low
      - The LEF's geometry (outline, pins, obstructions) must be equal. The
        antenna lines are listed, and the integration notes ask the chip to
@@ -921,15 +923,17 @@ Figures name the run that gave them.
        its polarity when it comes less than 60 ps (30 ps at the fast corner)
        ahead of its registers, and removes tree cells left without loads.
      - ``make check-clock-tree`` (SRAM early at both corners)
-     - Offset at least 0.036 ns slow, 0.027 ns fast (r20-2).
+     - Offset at least 0.036 ns slow, 0.027 ns fast (r20-2, so-20-2).
    * - E5
      - The 10% power goal cannot be reached by the tree, sizing or the
        gating of registers that hold their value: the SRAMs take 17.98 mW
-       (45%) in reads that the schedule fixes, one per bank and cycle.
+       (45%) in reads that the schedule fixes, one per bank and cycle, and
+       gating every holding register bit would save at most 1.69 mW,
+       0.68 mW with one gate for each register.
      - High
      - None within the release's scope. The goal stays in the configuration
        and the miss in ``tb/pending`` with its best figure.
-     - Runs pw-1 to r20-2 (run record 15)
+     - Runs pw-1 to r20-2, hr-1 (``make holding-report``) and so-20-2
      - 40.112 mW against at most 36.73 mW.
    * - E6
      - The views begin with a comment line naming the program that wrote
@@ -955,3 +959,29 @@ Figures name the run that gave them.
        ``*`` admits it.
      - ``signoff lock``, run so-20-1
      - LOCK PASS.
+   * - E9
+     - Mutant 15 of the draw holds a lane's first-read gate open. The
+       registers behind it then load in cycles whose values nothing reads,
+       so no output changes and the bench cannot catch it. In run so-20-2
+       the sign-off's proof of that did not finish, and the mutant survived.
+     - Low
+     - The lane gate bench binds a monitor into every lane that holds the
+       stage gates to one load a tap, in the order first read,
+       interpolation, product and sum.
+     - Lane gate bench (``signoff/thrift_bf.toml``), failing on the RTL with
+       the gate held open
+     - The change applied by hand fails the lane gate bench. In run mut-20
+       the sign-off set the mutant aside as one that changes only unused
+       loads, and caught 30 of 30.
+   * - E10
+     - Run nl-1 laid out the same RTL with the same post-route ECO stage and
+       missed the flow's 0.1 ns hold margin at sign-off (+0.0886 ns). Its
+       logs were not kept, so a new layout could miss it again unseen.
+     - Medium
+     - The ECO stage prints the worst hold endpoints from its own extraction
+       before and after its repair, and the sign-off's hold is held to the
+       margin in the release's targets. The cause of nl-1's miss was not
+       traced.
+     - ECO stage log of ``make final-def``, sign-off run so-20-2
+     - ECO +0.067 ns before and +0.120 ns after (128 cells), sign-off
+       +0.115 ns.

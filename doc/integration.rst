@@ -1409,7 +1409,8 @@ the two products apart, so the chip must take them from the one build root.
 Release 2.0 is a new layout of ``thrift_bf`` from the RTL of release 1.1, in
 the outline of release 1.0 (Thrift-BF Specification, section 14). Its views
 are written by ``make signoff`` into ``build/views``. The figures of this
-section come from the views of run r20-2 at commit 5f75f37, compared by
+section come from the views of runs r20-2 (commit 5f75f37) and so-20-2, which
+are the same layout, compared by
 ``make views-compare`` with release 1.1's views, which are kept in
 ``signoff/reference/release_1_1``.
 
@@ -1555,3 +1556,41 @@ holds one of them. The LEF's SIZE line tells them apart (1923.36 by 1202.04
 for ``thrift_bf``, 1753.92 by 1096.2 for the derivative), as does the
 Liberty's area (1,745,497 against 1,431,674 um2), and the release records
 give the md5 of each final DEF.
+
+14.5 Power and IR drop
+----------------------
+
+Release 2.0's power is taken over the workload's six frames, from 20,860 ns
+of the run to its end, and not over the whole run as in section 4.4 and for
+the derivative. The table gives it by group (run so-20-2, ``make
+power-report``), beside release 1.1 in the same window (run pw-1). Like
+those of section 4.4, the figures rest on the typical-corner views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 2.0 (mW)
+     - Release 1.1 (mW)
+   * - SRAMs
+     - 17.98
+     - 17.98
+   * - Sequential cells and clock gates
+     - 9.90
+     - 9.94
+   * - Combinational cells
+     - 8.63
+     - 8.59
+   * - Clock tree
+     - 3.60
+     - 4.31
+   * - Total
+     - 40.11
+     - 40.82
+
+The chip should budget the frames' figure, since it is what the block draws
+while it forms beams. The static drop at this power, with the feed at the
+TopMetal1 pins, is 0.070% (0.844 mV) on VDD and 0.070% (0.838 mV) on VSS,
+within the block's 3% share (run so-20-2).

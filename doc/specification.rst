@@ -1267,7 +1267,7 @@ the fast corner, is moved up to the nearest net of its own polarity, two
 inverters earlier, and tree cells left without loads are removed. The reg_clk
 tree is delayed to the clk tree's mean insertion, as before.
 
-The table gives the tree of release 2.0 (run r20-2) beside that of release
+The table gives the tree of release 2.0 (runs r20-2 and so-20-2) beside that of release
 1.1.
 
 .. list-table::
@@ -1308,13 +1308,43 @@ figure: release 1.1 reads 31.53 mW over the run and 40.817 mW in the window.
 The goal of release 2.0 is at most 36.73 mW, 10% below release 1.1 in the
 window.
 
-Release 2.0 reads 40.112 mW (run r20-2), 1.7% below release 1.1, and misses
-the goal. The SRAMs take 17.98 mW of it in reads, one per bank in 1,024 of the
-1,048 cycles of a frame, which the read schedule of section 3 fixes. The
-flip-flops take 9.32 mW, mostly at their clock pins, and most of those that
-are clocked load new data in every cycle or every tap. The combinational
-cells take 8.63 mW and are at their smallest drive. The clock tree takes
-3.60 mW against 4.31 mW in release 1.1.
+Release 2.0 reads 40.112 mW (runs r20-2 and so-20-2), 1.7% below release
+1.1, and misses the goal. The table gives the groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 2.0 (mW)
+     - Release 1.1 (mW)
+   * - SRAMs
+     - 17.98
+     - 17.98
+   * - Sequential cells
+     - 9.32
+     - 9.37
+   * - Combinational cells
+     - 8.63
+     - 8.59
+   * - Clock tree
+     - 3.60
+     - 4.31
+   * - Clock gates
+     - 0.58
+     - 0.57
+   * - Total
+     - 40.11
+     - 40.82
+
+The SRAMs take 45% in reads, one per bank in 1,024 of the 1,048 cycles of a
+frame, which the read schedule of section 3 fixes. The combinational cells
+are at their smallest drive. Of the 5,552 registers, 5,401 are behind clock
+gates already, and their clock pins draw 2.59 mW of the sequential group at
+the workload's activity, so most of it goes with data and output
+transitions. Gating every register bit at each edge at which it keeps its
+value would save at most 1.69 mW, and one gate for each register at most
+0.68 mW (``make holding-report``), so no RTL gating was added.
 
 14.4 Spare cells
 ----------------

@@ -211,6 +211,17 @@ of CI.
    * - Liberty insertion (``scripts/liberty_insertion.py``), commit 74d5adc
      - Release 1.1's fast view with every clock tree path arc removed
      - "no clock tree path arc", exit 1
+   * - Holding-register report (``make holding-report``), commit c835dbb
+     - A window opening at 80,000 ns, after the run's end; a missing dump; a
+       dump cut off before its definitions; a log without BENCH PASS; a
+       netlist with one register moved to another clock
+     - "empty window: run ends at 75743.0 ns, window opens at 80000 ns",
+       exit 1, and make exited 2; each other input exit 1 with its cause
+   * - Lane gate monitor (the lane gate bench), commit 1ea082f
+     - The RTL in a build-folder copy with ``load_first`` of the sequencer
+       held at 1, mutant 15's change on every lane
+     - "lane gates: interpolation load 0 after first-read load 1", the run
+       test=vectors failed and the coverage check with it
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci

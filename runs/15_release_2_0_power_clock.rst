@@ -1,6 +1,6 @@
-=======================================================
-Runs pw-1 to r20-2: release 2.0 power window and tree
-=======================================================
+=============================================================
+Runs pw-1 to hr-1: release 2.0 power window, tree and gating
+=============================================================
 
 These runs fixed the power window of ``thrift_bf``, measured release 1.1 in
 it, and then tried the clock tree, gate sizing and clock gating for the power
@@ -9,7 +9,9 @@ of release 2.0 (Thrift-BF Specification, section 14). Every power figure is
 window, at the sign-off's typical corner with the workload's activity on the
 routed netlist, and every table comes from ``make power-report``
 (``scripts/power_report.py``) on that run's ``power/instances.tsv``. The
-clock figures come from ``make check-clock-tree`` on the routed DEF.
+clock figures come from ``make check-clock-tree`` on the routed DEF. The
+clock gating bound of section 5 is the exception: it rests on the RTL's
+activity and the Liberty's clock-pin energy, not on the sign-off.
 
 1 Power window
 ==============
@@ -104,8 +106,7 @@ is 2.119 to 2.303 ns (skew 0.184 ns) and at the fast corner 0.862 to
 The SRAMs draw their power in reads, one per bank in every read cycle of a
 frame: 19.57 pJ each at the typical corner, so 18.4 mW at 117.5 MHz for
 eight banks reading in every cycle, and the banks read in 1,024 of the 1,048
-cycles of a frame. The flip-flops draw most of the sequential power at their
-clock pins. The lane pipeline, coefficients, staging array and FIFO are
+cycles of a frame. The lane pipeline, coefficients, staging array and FIFO are
 gated already, and the lane stages load once per tap, every second cycle.
 
 3 Attempts
@@ -239,8 +240,50 @@ The table compares the groups of release 1.1 and run r20-2 in the window.
      - 40.112
      - -0.705
 
-The goal of at most 36.73 mW is missed by 3.38 mW. What the report leaves
-is fixed by the design: the SRAM reads (45%) by the read schedule, the
-sequential power by registers that load new data in every cycle or every
-tap, and the combinational power by cells at their smallest drive. The miss
-stands in ``tb/pending`` with this figure.
+The goal of at most 36.73 mW is missed by 3.38 mW. Run so-20-2, the
+recorded sign-off of the same layout (final DEF fc61694f), read the same
+40.112 mW.
+
+5 Clock gating of holding registers (run hr-1)
+==============================================
+
+The third cause in the report is registers that are clocked in the window
+while they keep their value. Run hr-1 (``make holding-report`` at commit
+c835dbb, ``scripts/holding_registers.py``) ran the workload on the RTL with a
+value dump from 20,860 ns, followed each register of the synthesized netlist
+to its clock (clk, reg_clk or a clock gate's output), counted the edges that
+reach it and those at which it kept its value, and priced the held edges at
+the clock-pin energy of the flip-flop in the typical Liberty. The layout's
+scan flip-flops draw 0.021 pJ a held edge::
+
+    unit                   bits  gated  clocked    held  bound mW  layout mW  words mW  busy
+    lanes                  2608   2608    25.4%   60.1%     1.119      0.983     0.275     0
+    delay banks             128    128    95.3%   61.7%     0.205      0.185     0.070     0
+    sequencer               127     68    98.3%   74.5%     0.278      0.230     0.095    17
+    register port           175    124    44.6%  100.0%     0.167      0.150     0.150     0
+    total                  5552   5401    19.0%   65.4%     1.927      1.686     0.678    17
+    Clock pins of all registers at every edge that reaches them, loading or holding: 2.585 mW with the layout's cells
+
+Of the 5,552 registers, 5,401 are behind a clock gate already, and only 19%
+of their clock edges reach them. Ideal gating of every bit at every edge at
+which it holds would save at most 1.69 mW at the layout's cells, and 0.68 mW
+where a whole register must hold, which is what one gate for each register
+can do. Most of the held edges are in the lane pipeline, whose gates open
+once a tap and whose data bits keep their value between taps, so only a gate
+for each bit could take them. The tree's leaves behind such gates would save
+between 0.34 mW (the registers' clock-pin capacitance) and 1.98 mW (the held
+share of the whole tree, trunk included), which is an estimate. The clock
+pins of all registers draw 2.59 mW, so most of the 9.32 mW of the
+sequential group goes with data and output transitions, which gating does
+not save. No RTL change was made, since even the bound with every bit gated
+and the highest tree estimate (3.66 mW) only just reaches the 3.38 mW that
+the goal needs, and a register-level gate gives 0.68 mW at most.
+
+6 What limits the power
+=======================
+
+The SRAM reads take 45% of the power in the window and are fixed by the read
+schedule, one read per bank in 1,024 of the 1,048 cycles of a frame. The
+combinational cells are at their smallest drive, so sizing gives nothing
+back, and the clock gating of registers is bounded as above. The miss stands
+in ``tb/pending`` with the best figure, 40.112 mW.
