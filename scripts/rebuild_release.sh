@@ -60,8 +60,9 @@ else
 fi
 
 # Locked files of the commit
-# The lock check compares the tree with ../shared/lock, so that folder holds
-# the locked files as they were at the commit, not the current ones.
+# The lock check reads the lock folder that stands beside the tree's parent,
+# so that folder holds the locked files as they were at the commit, not the
+# current ones.
 rm -rf "$lock_dir"
 mkdir -p "$lock_dir"
 locked=$(git -C "$root" ls-tree -r --name-only "$full_commit" -- signoff tb |
