@@ -9,7 +9,8 @@ figures from the sign-off command. Area is standard cells without fill. Each
 run has its record in this folder. Release 1.0 is commit b4eb0e7 (run rel-1),
 and release 1.1 is commit 93f75bb (run rel-2). The four-lane derivative
 ``thrift_bf_l4`` is released at commit cc07269 (run rel-3), and its
-runs carry the prefix l4 or name it.
+runs carry the prefix l4 or name it. Release 2.0 of ``thrift_bf`` is the
+layout of runs r20-2 and so-20-2, built again by run rel-4.
 
 .. list-table::
    :header-rows: 1
@@ -495,17 +496,148 @@ runs carry the prefix l4 or name it.
      - n/a
      - n/a
      - 14_l4_signoff_release.rst
+   * - pw-1
+     - e60e293
+     - release 1.1 rebuilt (93f75bb), power in the window, recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 633,547
+     - 15_release_2_0_power_clock.rst
+   * - pw-a
+     - 2a64099
+     - routed, tree without repeater distance, power
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 15_release_2_0_power_clock.rst
+   * - pw-b
+     - 2a64099
+     - tree repair with power recovery, stopped
+     - +1.313 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15_release_2_0_power_clock.rst
+   * - pw-c
+     - 2a64099
+     - routed, inverter tree, power
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 15_release_2_0_power_clock.rst
+   * - r20-1
+     - 5f75f37 (SRAM rule slow only)
+     - routed, clock report
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 15_release_2_0_power_clock.rst
+   * - r20-2
+     - 5f75f37
+     - routed, ECO, power, views
+     - +0.8088 (ECO)
+     - 0
+     - +0.1203 (ECO)
+     - 0
+     - n/a
+     - 626,970
+     - 15_release_2_0_power_clock.rst
+   * - hr-1
+     - c835dbb
+     - holding-register report, RTL workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15_release_2_0_power_clock.rst
+   * - so-20-1
+     - 74d5adc
+     - make signoff, stopped by two pending lists
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 626,970
+     - 16_release_2_0_signoff.rst
+   * - so-20-2
+     - 48f3406
+     - make signoff with the record, SIGNOFF OPEN (power goal)
+     - SO +0.9052
+     - 0
+     - SO +0.1149
+     - 0
+     - 0
+     - 626,970
+     - 16_release_2_0_signoff.rst
+   * - mut-20
+     - 1ea082f
+     - lock to mutants with the lane gate bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16_release_2_0_signoff.rst
+   * - rel-4
+     - 1ea082f
+     - release 2.0 clean checkout, SIGNOFF OPEN (power goal), --release FAIL on it, releases rebuilt
+     - SO +0.9052
+     - 0
+     - SO +0.1149
+     - 0
+     - 0
+     - 626,970
+     - 16_release_2_0_signoff.rst
+   * - so-l4-2
+     - 1ea082f
+     - make signoff-l4 in the same clone, today's lock, SIGNOFF PASS
+     - SO +1.3595
+     - 0
+     - SO +0.1150
+     - 0
+     - 0
+     - 483,875
+     - 16_release_2_0_signoff.rst
+   * - ci-12
+     - dc3aa0f
+     - CI, fresh clone, empty HOME, 20 steps in 10 min 13 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16_release_2_0_signoff.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
-with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run so-10,
-release 1.1) and is not edited by hand. The rows of ``thrift_bf_l4`` were
+with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
+edited by hand. The rows of ``thrift_bf`` were written by run so-10
+(release 1.1) and renewed by run so-20-2 (release 2.0). The rows of ``thrift_bf_l4`` were
 written by ``make signoff-l4 SIGNOFF_FLAGS=--record`` (run so-l4-1), which
 left those of ``thrift_bf`` as they were. At commit 93f75bb the release 1.0
-configuration (``make signoff-base``) was compared with the same file. The
-figures of the two releases lie within the check's 2% of each other: the
-release 1.0 layout passed the record check against the release 1.1 figures
-in run so-11. Those of the new layout of run nl-1 do not (setup slack 1.0285
-against 1.2509 ns).
+layout passed the record check against the release 1.1 figures (run so-11),
+and the new layout of run nl-1 did not (setup slack 1.0285 against
+1.2509 ns). Release 2.0's figures differ from release 1.1's by more than the
+check's 2% (setup slack 0.905 against 1.251 ns), so a sign-off of release 1.0
+or 1.1 is compared with the file of its own commit, in its work tree.
 
 ``07_own_checks.rst`` lists, for each check that the project writes, the bad
 input on which it was seen to fail.
