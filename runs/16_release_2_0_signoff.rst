@@ -50,7 +50,15 @@ flops, the four-state and reset edge checks, the views read back in six
 sessions, the views against release 1.1's references and the power window
 on the routed netlist (six frames, 98.5% of the window).
 
-The worst setup path at the slow corner in ``func`` is the lane sum's carry
+Before routing, the placed design's timing at the slow corner, with the
+OCV derates, the 0.256 ns setup uncertainty and ideal clocks, read
+(``3_place_timing.rpt``)::
+
+    worst slack max 1.327
+    tns max 0.000
+
+on an SRAM's clock-to-output (6.59 ns) into bank 0's output register. After
+routing, the worst setup path at the slow corner in ``func`` is the lane sum's carry
 chain, from the sequencer's first-tap flag to the top bit of lane 3's sum::
 
     Startpoint: u_beam_sequencer.first_s5   (clk, insertion 1.389 ns)
@@ -192,7 +200,8 @@ phase included, as recorded at its release.
 Run ci-12 took a fresh clone of commit dc3aa0f, with an empty HOME and the
 locked files beside it, and ran ``.ci/run``, which calls ``make ci``. It gave
 ``ci: 20 passed, 0 failed`` in 10 min 13 s, beside the release run of
-section 4. The later commits changed only the README and the run records.
+section 4. The later commits changed the README, the run records and one
+comment of the release rebuild script, which CI does not run.
 
 7 Not run
 =========
