@@ -1,5 +1,5 @@
 =========================================================
-Runs so-20-1 to ci-12: release 2.0 sign-off and release
+Runs so-20-1 to ci-13: release 2.0 sign-off and release
 =========================================================
 
 These runs signed off the release 2.0 layout of ``thrift_bf`` (Thrift-BF
@@ -200,8 +200,10 @@ phase included, as recorded at its release.
 Run ci-12 took a fresh clone of commit dc3aa0f, with an empty HOME and the
 locked files beside it, and ran ``.ci/run``, which calls ``make ci``. It gave
 ``ci: 20 passed, 0 failed`` in 10 min 13 s, beside the release run of
-section 4. The later commits changed the README, the run records and one
-comment of the release rebuild script, which CI does not run.
+section 4. Run ci-13 repeated it on a fresh clone of commit 8ad994d, after
+the README, the run records and one comment of the release rebuild script had
+changed, and gave ``ci: 20 passed, 0 failed`` in 11 min 5 s. The commit that
+records it changes only this record, the runs table and the README.
 
 7 Not run
 =========

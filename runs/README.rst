@@ -626,6 +626,16 @@ layout of runs r20-2 and so-20-2, built again by run rel-4.
      - n/a
      - n/a
      - 16_release_2_0_signoff.rst
+   * - ci-13
+     - 8ad994d
+     - CI, fresh clone, empty HOME, 20 steps in 11 min 5 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16_release_2_0_signoff.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
