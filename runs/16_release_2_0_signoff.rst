@@ -1,5 +1,5 @@
 =========================================================
-Runs so-20-1 to ci-13: release 2.0 sign-off and release
+Runs so-20-1 to ci-14: release 2.0 sign-off and release
 =========================================================
 
 These runs signed off the release 2.0 layout of ``thrift_bf`` (Thrift-BF
@@ -202,8 +202,12 @@ locked files beside it, and ran ``.ci/run``, which calls ``make ci``. It gave
 ``ci: 20 passed, 0 failed`` in 10 min 13 s, beside the release run of
 section 4. Run ci-13 repeated it on a fresh clone of commit 8ad994d, after
 the README, the run records and one comment of the release rebuild script had
-changed, and gave ``ci: 20 passed, 0 failed`` in 11 min 5 s. The commit that
-records it changes only this record, the runs table and the README.
+changed, and gave ``ci: 20 passed, 0 failed`` in 11 min 5 s. Run ci-14 ran
+it again on a clone of commit 6b5bf71 with a history of one commit
+(``git clone --depth 1``) and gave ``ci: 20 passed, 0 failed`` in 11 min 13 s.
+In that clone ``make release-1.0`` stopped as it should, with ``release 1.0:
+commit b4eb0e7 does not exist``. The commit that records these runs changes
+only this record, the runs table and the README.
 
 7 Not run
 =========

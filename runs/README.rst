@@ -636,6 +636,16 @@ layout of runs r20-2 and so-20-2, built again by run rel-4.
      - n/a
      - n/a
      - 16_release_2_0_signoff.rst
+   * - ci-14
+     - 6b5bf71
+     - CI, clone of depth 1, empty HOME, 20 steps in 11 min 13 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16_release_2_0_signoff.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
