@@ -414,6 +414,41 @@ l4-%:
 	@echo "make: $@ is not a target of the derivative; use one of: $(addprefix l4-,$(L4_TARGETS))" >&2; exit 2
 
 # ------------------------------------------------------------------------------
+# Release 2.1: metal-only ECO of release 2.0
+# ------------------------------------------------------------------------------
+
+# The checkout is release 2.0. The patches of eco/ (RTL, tests, bench) are
+# applied to a copy in build/eco/src, which synthesizes and simulates in its
+# own build folder. The metal-only stage then builds the change from the
+# spare cells of release 2.0's routed database.
+ECO_DIR      := build/eco
+ECO_SOURCE   := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_CONFIG   := signoff/thrift_bf_eco.toml
+ECO_NETLIST  := $(abspath $(ECO_SOURCE))/build/synth/thrift_bf.v
+
+.PHONY: eco-source eco-synth eco-sim-checks eco-function-check eco-ci-checks
+
+eco-source:
+	$(call source_copy,$(ECO_SOURCE),$(ECO_PATCHES),$(ECO_DESIGN))
+
+eco-synth: eco-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) synth
+
+# Four-state and reset edge checks of the copy's RTL and netlist
+eco-sim-checks: eco-synth
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) xcheck xcheck-rtl reset-edge
+
+eco-function-check: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_eco
+
+# The copy's model tests, four-state, reset edge and equivalence checks
+# before layout
+eco-ci-checks: eco-synth
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) model-test xcheck-rtl xcheck reset-edge equivalence
+
+# ------------------------------------------------------------------------------
 # Earlier releases
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,190 @@
+# ------------------------------------------------------------------------------
+# thrift_bf_eco.toml  Sign-off configuration of release 2.1
+# ------------------------------------------------------------------------------
+
+# Release 2.1 is a metal-only ECO on the routed database of release 2.0. It
+# keeps the block's limits and has its own name, record rows and sign-off
+# folder. The design's files are the patched copy that make eco-source
+# writes, and the layout is that of the ECO stage.
+include = "signoff/thrift_bf.limits.toml"
+name    = "thrift_bf_eco"
+design  = "build/eco/design.json"
+
+[files]
+synth = "build/eco/src/build/synth/thrift_bf.v"
+def   = "build/eco/flow/results/final.def"
+gds   = "build/eco/flow/results/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen against release 2.0
+# ------------------------------------------------------------------------------
+
+# The start is the final DEF of release 2.0, which make rebuilds from the
+# checkout. Every base layer stays: the same cells in the same places, fill
+# cells included, with no exception.
+[frozen]
+start  = "build/flow/results/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
+reason = "metal-only change: the masks of the base layers of release 2.0 are reused"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/thrift_bf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/thrift_bf_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Power is averaged over the six frames of the workload run: from 20,860 ns,
+# after the handshake of the last of its 64 coefficient writes has ended
+# (acknowledge low at 20,853 ns) and before the first stave beat
+# (20,870.775 ns), to the end of the run. The window was fixed before the
+# changes of release 2.0.
+[power]
+from_ns = 20860
+
+# ------------------------------------------------------------------------------
+# Targets of release 2.1
+# ------------------------------------------------------------------------------
+
+# At most 0.5% above release 2.0's 40.112 mW in the same window
+[[goal]]
+figure = "power_mw"
+max    = 40.31
+
+# The setup margin of release 2.0's clock tree and the flow's hold margin
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.43
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.1
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ------------------------------------------------------------------------------
+
+# Scan ports in functional mode: 40% of clk, as the scan ports' share of the
+# shift clock
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 3.40]
+output_ns = [0.0, 3.40]
+
+# Functional ports in shift mode: each interface keeps its share of the period
+[[timing.port]]
+name      = ["stave_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 14.0]
+output_ns = [0.0, 14.0]
+
+[[timing.port]]
+name      = ["beam_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_q"]
+reason = "register request level, reg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.ack_level_q"]
+reason = "acknowledge level, clk into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.address_q", "u_reg_port.write_q", "u_reg_port.data_q"]
+reason = "held while the request is high; the copy into clk loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_data_q"]
+reason = "held while the acknowledge is high; reg_rdata loads on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the two reset synchronizers"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from reg_clk to clk"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds write data above bit 20, and the specification has the port ignore those bits"
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_beam_sequencer.lane_address", "u_beam_sequencer.address_row"]
+reason    = "synthesis gives each lane its own copy of the row bit and names the 72 address flops as one bus, so they do not pair by name with the RTL's 64 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The STATUS read takes the sequencer's frame state itself again, as release
+# 1.0 did. The bench's status_reset test must catch it.
+[[fault]]
+patch = "eco/faults/busy_raw_state.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Lane gate bench
+# ------------------------------------------------------------------------------
+
+# The bench with a monitor bound into each lane that holds the stage gates to
+# one load a tap. A gate that opens more often changes no output, so the
+# bench alone does not see it.
+[[extra_bench]]
+top       = "thrift_bf_tb"
+files     = ["build/eco/src/tb/thrift_bf_tb.sv", "build/eco/src/tests/lane_gates/lane_gate_monitor.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=vectors", "+test=backpressure", "+test=random +seed=1"]
