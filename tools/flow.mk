@@ -223,3 +223,107 @@ views: final-def
 	  test -s $$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO of release 2.1
+# ------------------------------------------------------------------------------
+
+# The ECO starts from release 2.0's final database, which the stages above
+# rebuild byte for byte, and works in its own build folder as flow variant
+# eco. Its steps are sessions of laypnr: the edits on spare cells, the route
+# of the changed nets alone, the join of those routes to the edited layout
+# and the flow's own final report and GDS merge. The stage runs again when
+# the start or one of its scripts changes content.
+ECO_WORK        ?= $(FLOW_ROOT)/build/eco/flow
+ECO_RESULTS     := $(ECO_WORK)/results/ihp-sg13g2/thrift_bf/eco
+ECO_LOGS        := $(ECO_WORK)/logs/ihp-sg13g2/thrift_bf/eco
+ECO_FINAL       := $(ECO_WORK)/results
+ECO_LOG         := $(ECO_WORK)/eco.log
+ECO_START_MD5   := fc61694f105e74f1388bc4d1f83f3964
+ECO_SCRIPTS      = $(FLOW_ROOT)/flow/eco_metal.tcl $(FLOW_ROOT)/flow/eco_spares_use.tcl \
+  $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_join.tcl $(FLOW_ROOT)/flow/eco_timing.tcl \
+  $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/scripts/def_splice.py \
+  $(FLOW_ROOT)/scripts/def_changes.py $(FLOW_ROOT)/scripts/gds_layer_changes.py \
+  $(FLOW_ROOT)/flow/gds_pins.py $(FLOW_SDC) $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+ECO_FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(ECO_WORK) \
+  FLOW_VARIANT=eco \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  NUM_CORES=$(FLOW_THREADS) \
+  SDC_FILE=$(FLOW_SDC) \
+  ECO_START=$(FLOW_RESULTS)/6_final.odb \
+  ECO_START_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+  ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt
+
+# One laypnr session of the stage; it passes only with its closing line.
+# Arguments: script stem, closing line
+define eco_session
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) > /dev/null 2>&1; \
+	if grep -q '^$(2)' $(ECO_LOGS)/$(1).log && ! grep -q -E '^\[ERROR|^Error' $(ECO_LOGS)/$(1).log; then \
+	  grep '^ECO' $(ECO_LOGS)/$(1).log >> $(ECO_LOG); \
+	else \
+	  grep -E '^\[ERROR|^Error|^ECO' $(ECO_LOGS)/$(1).log | tail -20; echo "eco-layout: FAIL in $(1)"; exit 1; \
+	fi
+endef
+
+.PHONY: eco-layout eco-timing
+
+eco-layout: final-def
+	@test "$$(md5sum < $(FLOW_FINAL)/final.def | cut -c1-32)" = "$(ECO_START_MD5)" || \
+	  { echo "eco-layout: FAIL, the start's final DEF is not release 2.0's (md5 $(ECO_START_MD5))"; exit 1; }
+	@cat $(FLOW_FINAL)/final.def $(ECO_SCRIPTS) | sha1sum > $(ECO_WORK).inputs.new
+	@if [ -s $(ECO_FINAL)/final.def ] && [ -s $(ECO_FINAL)/final.gds ] && \
+	    cmp -s $(ECO_WORK).inputs.new $(ECO_WORK).inputs; then \
+	  echo "eco-layout: inputs unchanged, $(ECO_FINAL) kept"; \
+	else \
+	  $(MAKE) --no-print-directory eco-layout-run && mv $(ECO_WORK).inputs.new $(ECO_WORK).inputs; \
+	fi
+	@rm -f $(ECO_WORK).inputs.new
+
+.PHONY: eco-layout-run
+eco-layout-run:
+	rm -rf $(ECO_WORK) $(ECO_WORK).inputs
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/reports/ihp-sg13g2/thrift_bf/eco
+	echo "ECO: start $(FLOW_FINAL)/final.def, md5 $(ECO_START_MD5)" > $(ECO_LOG)
+	@$(call eco_session,eco_metal,ECO: wrote eco_edit.odb)
+	@$(call eco_session,eco_route,ECO: wrote eco_routes.def)
+	python3 $(FLOW_ROOT)/scripts/def_splice.py $(ECO_RESULTS)/eco_edit.def $(ECO_RESULTS)/eco_routes.def \
+	  $(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/eco_spliced.def | tee -a $(ECO_LOG)
+	@$(call eco_session,eco_join,ECO: wrote 6_1_fill.odb)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW_MAKE) do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
+	$(ECO_FLOW_MAKE) 6_final.odb.def > $(ECO_LOGS)/final_def.log 2>&1 || { tail -20 $(ECO_LOGS)/final_def.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb.def $(ECO_FINAL)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/final.v
+	klayout -b -r $(FLOW_ROOT)/flow/gds_pins.py -rd input=$(ECO_RESULTS)/6_final.gds \
+	  -rd output=$(ECO_FINAL)/final.gds > $(ECO_WORK)/gds_pins.log 2>&1 || { cat $(ECO_WORK)/gds_pins.log; exit 1; }
+	echo "ECO: cells and nets against the start" >> $(ECO_LOG)
+	python3 $(FLOW_ROOT)/scripts/def_changes.py --list $(FLOW_FINAL)/final.def $(ECO_FINAL)/final.def \
+	  | sed 's/^/ECO:   /' >> $(ECO_LOG)
+	$(MAKE) --no-print-directory eco-timing
+	echo "ECO: GDS layers against the start" >> $(ECO_LOG)
+	klayout -b -r $(FLOW_ROOT)/scripts/gds_layer_changes.py -rd start=$(FLOW_FINAL)/final.gds \
+	  -rd result=$(ECO_FINAL)/final.gds -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  > $(ECO_WORK)/gds_layers.log 2>&1; status=$$?; sed 's/^/ECO:   /' $(ECO_WORK)/gds_layers.log >> $(ECO_LOG); \
+	  test $$status -eq 0 || { cat $(ECO_WORK)/gds_layers.log; exit 1; }
+	grep -E '^ECO: (spares|slack|clock|scan|cluster|[0-9]+ (nets|changed))|^ECO:   [a-z_0-9]+: [0-9]|^ECO:   (cells|nets|pins|layer|base)' $(ECO_LOG)
+
+# Setup and hold of the start and of the result in both modes, at both
+# corners, from one extraction each
+eco-timing:
+	@for db in start:$(FLOW_RESULTS)/6_final.odb result:$(ECO_RESULTS)/6_final.odb; do \
+	  for mode in func shift; do \
+	    ECO_DB=$${db#*:} ECO_TAG=$${db%%:*} ECO_MODE=$$mode $(ECO_FLOW_MAKE) NUM_CORES=4 run \
+	      RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$${db%%:*}_$$mode \
+	      > /dev/null 2>&1 & \
+	  done; \
+	done; wait
+	@for log in $(ECO_LOGS)/eco_timing_start_func.log $(ECO_LOGS)/eco_timing_result_func.log \
+	    $(ECO_LOGS)/eco_timing_start_shift.log $(ECO_LOGS)/eco_timing_result_shift.log; do \
+	  if ! grep -q '^ECO: slack' $$log || grep -q -E '^\[ERROR|^Error' $$log; then \
+	    grep -E '^\[ERROR|^Error' $$log; echo "eco-timing: FAIL in $$log"; exit 1; \
+	  fi; \
+	  grep '^ECO: \(slack\|worst\|end\)' $$log >> $(ECO_LOG); \
+	done
+	@grep '^ECO: slack' $(ECO_LOG)
