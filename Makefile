@@ -251,10 +251,19 @@ views-compare:
 # frames against the power window in the routed netlist
 POWER_RUN ?= build/signoff/thrift_bf
 
-.PHONY: power-report power-window-final
+.PHONY: power-report power-units power-window-final
 
 power-report:
 	python3 scripts/power_report.py --top 20 $(POWER_RUN)/power/instances.tsv
+
+# Unnamed logic and layout-added cells put to units by their fan-out cone.
+# POWER_NETLIST must be the netlist that the power run measured. The DEF
+# beside it, if any, gives the wire and reach of the added buffers.
+POWER_NETLIST ?= build/flow/results/final.v
+
+power-units:
+	python3 scripts/power_units.py --top 6 $(addprefix --def ,$(wildcard $(POWER_NETLIST:.v=.def))) \
+	  $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST)
 
 power-window-final:
 	$(MAKE) --no-print-directory power-window POWER_WINDOW_NETLIST=$(FLOW_FINAL)/final.v \

@@ -287,3 +287,241 @@ schedule, one read per bank in 1,024 of the 1,048 cycles of a frame. The
 combinational cells are at their smallest drive, so sizing gives nothing
 back, and the clock gating of registers is bounded as above. The miss stands
 in ``tb/pending`` with the best figure, 40.112 mW.
+
+6.1 Combinational power by unit and repair buffers
+--------------------------------------------------
+
+The combinational group of run so-20-2 (8.632 mW) holds 7.081 mW of logic
+with the numbered names of synthesis, 1.534 mW of cells that the layout's
+repairs added (rebuffer, hold, fanout, load_slew and remap) and 0.018 mW of
+port buffers (input and output). No cell is named wire, split or max_cap.
+The 7.10 and 1.47 mW of section 2 are the same split for release 1.1 (run
+pw-1) and add up with its port buffers to the 8.586 mW of that table, so
+they stand. Its instance file was not kept, so they were not recomputed.
+
+The tables below were computed by ``scripts/power_units.py`` on run
+so-20-2's ``power/instances.tsv`` and routed netlist (``make power-units
+POWER_RUN=`` the run's folder), with wire and reach from the routed DEF
+(md5 fc61694f). Each cell without a unit in its name is put to the units of
+the registers, clock gates, SRAM pins and output ports that its output
+reaches through combinational cells, in equal parts when it reaches
+several. A pin counts for the unit whose RTL drives it, so the SRAM address
+pins and the D pins of the lane input registers count for the crossbar,
+which has no register, and the SRAM data pins for the stave writer. Equal
+parts are good enough, because 97.9% of the power (8.448 mW) is in cells
+that reach a single unit, each lane and bank counted as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Named cells
+     - Named (mW)
+     - Cone cells
+     - Cone (mW)
+     - Of which added (mW)
+     - Unit (mW)
+     - Share
+   * - Lanes (8)
+     - 2,910
+     - 6.546
+     - 17,551
+     - 6.237
+     - 0.516
+     - 12.783
+     - 31.9%
+   * - Stave writer
+     - 2,418
+     - 0.541
+     - 3,252
+     - 1.280
+     - 0.672
+     - 1.821
+     - 4.5%
+   * - Crossbar
+     - 0
+     - 0.000
+     - 1,296
+     - 0.770
+     - 0.307
+     - 0.770
+     - 1.9%
+   * - Sequencer
+     - 146
+     - 0.808
+     - 725
+     - 0.138
+     - 0.033
+     - 0.946
+     - 2.4%
+   * - Beam adder
+     - 290
+     - 0.389
+     - 1,345
+     - 0.167
+     - 0.002
+     - 0.555
+     - 1.4%
+   * - Delay banks
+     - 660
+     - 1.140
+     - 92
+     - 0.000
+     - 0.000
+     - 1.140
+     - 2.8%
+   * - Output FIFO
+     - 224
+     - 0.147
+     - 352
+     - 0.035
+     - 0.016
+     - 0.182
+     - 0.5%
+   * - Register port
+     - 206
+     - 0.314
+     - 368
+     - 0.004
+     - 0.002
+     - 0.318
+     - 0.8%
+   * - Reset synchronizers and scan chains
+     - 5
+     - 0.015
+     - 7
+     - 0.003
+     - 0.003
+     - 0.018
+     - 0.0%
+   * - SRAM macros
+     - 8
+     - 17.982
+     -
+     -
+     -
+     - 17.982
+     - 44.8%
+   * - Clock tree
+     - 1,787
+     - 3.597
+     -
+     -
+     -
+     - 3.597
+     - 9.0%
+   * - Spare, tie, fill and tap cells
+     - 67,927
+     - 0.000
+     -
+     -
+     -
+     - 0.000
+     - 0.0%
+   * - Total
+     - 76,581
+     - 31.479
+     - 24,989
+     - 8.632
+     - 1.552
+     - 40.112
+     - 100%
+
+Cells split between units are counted by their share, and the cone column
+adds up to 8.634 mW only through rounding. The lanes carry 6.24 mW of the
+8.63 mW, 0.74 to 0.84 mW each, which with their registers makes 12.78 mW or
+a third of the power. The stave writer follows with 1.28 mW, of which
+1.22 mW ends at the SRAM data pins. Its write-data multiplexer
+(``bank_write_data``) is selected by ``write_channel``, which the sequencer
+takes from its step count in every cycle, so the multiplexer and the long
+nets to the eight SRAMs switch in read cycles as well, although the SRAMs
+only read then. Holding the select outside write cycles would save most of
+these 1.22 mW. That is an estimate, and no change was tried. The crossbar
+takes 0.77 mW, 0.46 mW of it into the lane input registers and 0.31 mW into
+the SRAM address pins.
+
+The layout-added cells are listed by name prefix. The source column names
+the net that the buffers serve, that is the first driver ahead of them that
+the layout did not add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 24 9 49
+
+   * - Prefix
+     - Cells
+     - Drive
+     - Total (mW)
+     - What they serve
+   * - rebuffer
+     - 3,376
+     - buf_1 1,721, inv_1 1,155, buf_2 203, inv_2 146, 151 larger
+     - 1.278
+     - Long nets: the write data to the SRAM data pins (151 cells,
+       0.300 mW, up to 1,894 um) and its select inside the stave writer
+       (350 cells, 0.160 mW), nets into the lanes' logic (379 cells,
+       0.213 mW, and the interp registers' 119 cells, 0.094 mW), the bank
+       output registers to the lanes (46 cells, 0.167 mW, up to 1,415 um)
+       and the SRAM address (48 cells, 0.050 mW). The 934 cells on scan_en
+       draw nothing in the window.
+   * - hold
+     - 308
+     - buf_1 219, dlygate4sd1_1 48, dlygate4sd3_1 23, dlygate4sd2_1 16,
+       buf_4 2
+     - 0.093
+     - SRAM data pins (76 cells, 0.069 mW) and address pins (37 cells,
+       0.021 mW). The 121 on scan data pins (SCD) and the 69 on D pins,
+       mostly the register port's, draw 0.001 mW.
+   * - fanout
+     - 427
+     - buf_1 405, buf_2 21, buf_4 1
+     - 0.090
+     - Nets into the lanes' logic (71 cells, 0.041 mW) and the interp
+       registers' outputs (14 cells, 0.010 mW). The 121 cells on scan_en
+       draw nothing.
+   * - remap
+     - 112
+     - a22oi_1 24, xor2_1 14, xnor2_1 14, o21ai_1 10, 50 others
+     - 0.047
+     - Logic gates that the repair rebuilt, not buffers
+   * - load_slew
+     - 17
+     - buf_1 7, buf_4 7, buf_2 3
+     - 0.027
+     - SRAM data pins (10 cells, 0.024 mW)
+   * - output
+     - 79
+     - buf_1 79
+     - 0.012
+     - Output ports, 0.009 mW on beam_tdata
+   * - input
+     - 74
+     - buf_1 70, buf_2 2, buf_8 1, buf_16 1
+     - 0.006
+     - Input ports, 0.006 mW on stave_tdata. scan_en has the buf_16.
+   * - Total
+     - 4,393
+     -
+     - 1.552
+     -
+
+The rebuffer cells draw 82% of the layout-added power, and most of it is on
+the long hops between the SRAM row and the logic. The stave writer's cone
+holds 0.672 mW of added cells, most of them on the write-data path into the
+SRAM data pins, which the select change above would also quiet. Hold
+padding draws little because it sits mostly on scan and register port
+paths that are idle in the window. Its 0.09 mW is on the SRAM data and
+address pins. A quarter of the added cells (1,056 with the input buffer)
+buffer scan_en, and 292 (with ``--top 40``) the coefficient write
+broadcast (``u_reg_port.access_data``) to the lanes, which is idle in the
+window. These cost area but no power in it.
+
+The script stopped with exit 1 and the cause on each of these inputs: the
+instance file cut in the middle of a line ("4 fields, expected 6") and cut
+after 60,000 rows (a netlist instance not in the power table), a netlist
+and instance file with a cell renamed to sg13g2_a22oai_1 ("unknown cell"),
+a register renamed out of its unit ("belongs to no unit"), a connection
+with a missing comma ("expected ."), the synthesized netlist in place of
+the routed one (cells differ) and a missing netlist. The check that the
+unit table adds up to the instance file was not seen to fail, because
+these inputs cannot reach it.
