@@ -189,15 +189,18 @@ final-def: final
 VIEWS_DIR  ?= $(FLOW_ROOT)/build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 
-VIEWS_SOURCE = $(FLOW_FINAL)
-VIEWS_MAKE   = $(FLOW_MAKE)
+# VIEWS_FROM=eco takes the views from the layout of the metal-only ECO
+VIEWS_FROM   ?= base
+VIEWS_SOURCE  = $(if $(filter eco,$(VIEWS_FROM)),$(ECO_FINAL),$(FLOW_FINAL))
+VIEWS_MAKE    = $(if $(filter eco,$(VIEWS_FROM)),$(ECO_FLOW_MAKE),$(FLOW_MAKE))
+VIEWS_LAYOUT  = $(if $(filter eco,$(VIEWS_FROM)),eco-layout,final-def)
 
 # Each laypnr session runs in the flow's environment, for its variables. Its
 # log goes through tee, so the views themselves are checked afterwards.
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
   VIEW_SDC=$(VIEWS_WORK)/sdc/$(notdir $(FLOW_SDC)) $(VIEWS_MAKE) run
 
-views: final-def
+views: $(VIEWS_LAYOUT)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_WORK)/sdc
 	cp $(VIEWS_SOURCE)/final.gds $(VIEWS_DIR)/thrift_bf.gds
@@ -231,8 +234,7 @@ views: final-def
 # The ECO starts from release 2.0's final database, which the stages above
 # rebuild byte for byte, and works in its own build folder as flow variant
 # eco. Its steps are sessions of laypnr: the edits on spare cells, the route
-# of the changed nets alone, the join of those routes to the edited layout
-# and the flow's own final report and GDS merge. The stage runs again when
+# of the changed nets alone, and the flow's own final report and GDS merge. The stage runs again when
 # the start or one of its scripts changes content.
 ECO_WORK        ?= $(FLOW_ROOT)/build/eco/flow
 ECO_RESULTS     := $(ECO_WORK)/results/ihp-sg13g2/thrift_bf/eco
@@ -241,9 +243,8 @@ ECO_FINAL       := $(ECO_WORK)/results
 ECO_LOG         := $(ECO_WORK)/eco.log
 ECO_START_MD5   := fc61694f105e74f1388bc4d1f83f3964
 ECO_SCRIPTS      = $(FLOW_ROOT)/flow/eco_metal.tcl $(FLOW_ROOT)/flow/eco_spares_use.tcl \
-  $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_join.tcl $(FLOW_ROOT)/flow/eco_timing.tcl \
-  $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/scripts/def_splice.py \
-  $(FLOW_ROOT)/scripts/def_changes.py $(FLOW_ROOT)/scripts/gds_layer_changes.py \
+  $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_timing.tcl \
+  $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/scripts/def_changes.py $(FLOW_ROOT)/scripts/gds_layer_changes.py \
   $(FLOW_ROOT)/flow/gds_pins.py $(FLOW_SDC) $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 ECO_FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -287,10 +288,7 @@ eco-layout-run:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/reports/ihp-sg13g2/thrift_bf/eco
 	echo "ECO: start $(FLOW_FINAL)/final.def, md5 $(ECO_START_MD5)" > $(ECO_LOG)
 	@$(call eco_session,eco_metal,ECO: wrote eco_edit.odb)
-	@$(call eco_session,eco_route,ECO: wrote eco_routes.def)
-	python3 $(FLOW_ROOT)/scripts/def_splice.py $(ECO_RESULTS)/eco_edit.def $(ECO_RESULTS)/eco_routes.def \
-	  $(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/eco_spliced.def | tee -a $(ECO_LOG)
-	@$(call eco_session,eco_join,ECO: wrote 6_1_fill.odb)
+	@$(call eco_session,eco_route,ECO: wrote 6_1_fill.odb)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_FLOW_MAKE) do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
 	$(ECO_FLOW_MAKE) 6_final.odb.def > $(ECO_LOGS)/final_def.log 2>&1 || { tail -20 $(ECO_LOGS)/final_def.log; exit 1; }
