@@ -20,7 +20,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all ci model-test vectors-check function-check early signoff signoff-run scan-shift-final clean \
+.PHONY: all ci model-test vectors-check function-check early signoff signoff-2.0 signoff-run scan-shift-final clean \
         equivalence-placed
 
 all: place-def
@@ -200,11 +200,14 @@ check-views-model-%:
 	$(CHECK_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_WORK)/model_$*.log 2>&1; \
 	$(call VIEWS_VERDICT,$(VIEWS_CHECK_WORK)/model_$*.log)
 
-# The abstract and Liberty views against those of release 1.1, which are
-# committed as references. The LEF's geometry (outline, pins, obstructions)
-# must be equal. Its pins' antenna figures come from the wires of the layout
-# behind each pin, so they are listed with every changed Liberty table.
-VIEWS_REFERENCE := signoff/reference/release_1_1
+# The abstract and Liberty views against those of an earlier release, which
+# are committed as references: release 2.0's views against release 1.1's,
+# and release 2.1's against release 2.0's. The LEF's geometry (outline, pins,
+# obstructions) must be equal. Its pins' antenna figures come from the wires
+# of the layout behind each pin, so they are listed with every changed
+# Liberty table. A metal-only ECO that reroutes no port's net must keep them
+# too (VIEWS_LEF_EQUAL=1).
+VIEWS_REFERENCE ?= signoff/reference/release_1_1
 
 .PHONY: views-compare reference-views
 
@@ -235,9 +238,12 @@ views-compare:
 	antenna=$$(grep -c '^[<>] *ANTENNA' $(CHECK_WORK)/lef_diff.txt); \
 	if [ $$other -ne 0 ]; then \
 	  grep '^[<>]' $(CHECK_WORK)/lef_diff.txt | grep -v '^[<>] *ANTENNA' | head -20; \
-	  echo "views-compare: FAIL, the LEF differs from the release 1.1 reference in $$other geometry lines"; exit 1; \
+	  echo "views-compare: FAIL, the LEF differs from the reference $(VIEWS_REFERENCE) in $$other geometry lines"; exit 1; \
 	fi; \
-	echo "views-compare: LEF geometry equal to the release 1.1 reference, $$antenna antenna lines differ (lef_diff.txt)"
+	if [ -n "$(VIEWS_LEF_EQUAL)" ] && [ $$antenna -ne 0 ]; then \
+	  echo "views-compare: FAIL, $$antenna antenna lines differ from the reference $(VIEWS_REFERENCE)"; exit 1; \
+	fi; \
+	echo "views-compare: LEF geometry equal to the reference $(VIEWS_REFERENCE), $$antenna antenna lines differ (lef_diff.txt)"
 	@for corner in slow fast; do \
 	  python3 scripts/compare_liberty.py $(VIEWS_REFERENCE)/thrift_bf_$$corner.lib \
 	    $(VIEWS_DIR)/thrift_bf_$$corner.lib > $(CHECK_WORK)/liberty_$$corner.txt || \
@@ -308,15 +314,15 @@ SIGNOFF_EARLY_OUT ?= build/signoff/early
 early: place-def
 	$(SIGNOFF) --early $(FLOW_PLACED) --out $(SIGNOFF_EARLY_OUT)
 
-# The whole sign-off of the layout that the checkout builds, then the
-# project's own checks. The views come first, because the sign-off compares
-# the LEF with the committed reference.
+# The whole sign-off of release 2.0, the layout that the checkout builds,
+# then the project's own checks. The views come first, because the sign-off
+# compares the LEF with the committed reference.
 SIGNOFF_STEPS := views signoff-run check-floorplan equivalence-placed scan-shift-final xcheck xcheck-rtl \
                  reset-edge check-hold-gate-final layout-checks check-views views-compare power-window-final \
                  power-report
 
-signoff: synth place-def final-def
-	@$(call run_steps,signoff,$(SIGNOFF_STEPS),CHECK_DEF=$(FLOW_FINAL)/final.def)
+signoff-2.0: synth place-def final-def
+	@$(call run_steps,signoff-2.0,$(SIGNOFF_STEPS),CHECK_DEF=$(FLOW_FINAL)/final.def)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-run:
@@ -456,6 +462,59 @@ eco-function-check: eco-source
 # before layout
 eco-ci-checks: eco-synth
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) model-test xcheck-rtl xcheck reset-edge equivalence
+
+# The whole sign-off of release 2.1: the ECO's views, its own configuration
+# and the project's checks on the ECO's layout and netlist. The simulations
+# run in the patched copy, with its bench.
+ECO_LAYOUT     := build/eco/flow/results
+ECO_CHAINS     := $(abspath $(ECO_LAYOUT))/ihp-sg13g2/thrift_bf/eco/scan_chains.txt
+ECO_FINAL_V    := $(abspath $(ECO_LAYOUT))/final.v
+ECO_CHECK_VARS  = CHECK_WORK=$(ECO_DIR)/checks CHECK_LAYOUT=$(ECO_LAYOUT)/final.def \
+                  CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_CHAINS_FILE=$(ECO_CHAINS) \
+                  HOLD_GATE_NETLIST=$(ECO_LAYOUT)/final.v SCAN_DEF=$(ECO_LAYOUT)/final.def \
+                  SCAN_CHAINS=$(ECO_CHAINS) SIM_DIR=$(ECO_DIR)/sim VIEWS_FROM=eco \
+                  VIEWS_DIR=$(abspath $(ECO_DIR)/views) VIEWS_REFERENCE=signoff/reference/release_2_0 \
+                  POWER_RUN=build/signoff/thrift_bf_eco POWER_NETLIST=$(ECO_LAYOUT)/final.v \
+                  VIEWS_LEF_EQUAL=1 PICTURE_FILE=doc/layout.png
+ECO_SIGNOFF_STEPS := views signoff-run-eco check-floorplan equivalence-eco scan-shift eco-sim-final \
+                     check-hold-gate layout-checks check-views views-compare power-window-eco power-report
+
+.PHONY: signoff-run-eco equivalence-eco eco-sim-final power-window-eco eco-picture
+
+signoff: synth place-def final-def eco-synth eco-layout
+	@$(call run_steps,signoff,$(ECO_SIGNOFF_STEPS),$(ECO_CHECK_VARS))
+
+signoff-run-eco:
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)
+
+# The routed netlist of the ECO, with its scan chains, against the patched RTL
+ECO_NETLIST_FINAL := $(abspath $(ECO_DIR))/flow/final_netlist.v
+
+equivalence-eco:
+	NETLIST_DEF=$(ECO_LAYOUT)/final.def NETLIST_LEFS="$(FLOW_LEFS)" NETLIST_OUT=$(ECO_NETLIST_FINAL) \
+	  openroad -no_init -exit -threads 4 tests/scan/stitched_netlist.tcl > $(ECO_DIR)/flow/final_netlist.log 2>&1
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) equivalence NETLIST=$(ECO_NETLIST_FINAL)
+
+# Four-state checks of the copy's RTL and of the ECO's routed netlist, and
+# the reset edge check of the copy's RTL
+eco-sim-final:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) xcheck-rtl reset-edge
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) xcheck XCHECK_NETLIST=$(ECO_FINAL_V)
+
+# The README's picture of release 2.1, with the spares that the ECO used and
+# the nets that it routed again marked
+eco-picture:
+	@mkdir -p $(ECO_DIR)/checks
+	@cells=$$(sed -n 's/^ECO:   \(spare_[a-z0-9_]*\) .*/\1/p' $(ECO_DIR)/flow/eco.log | sort -u); \
+	nets=$$(cat $(ECO_LAYOUT)/ihp-sg13g2/thrift_bf/eco/eco_changed_nets.txt); \
+	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/layout.png \
+	  PICTURE_MARK="$$cells" PICTURE_NETS="$$nets" klayout -b -r scripts/eco_picture.py \
+	  > $(ECO_DIR)/checks/picture.log 2>&1; status=$$?; cat $(ECO_DIR)/checks/picture.log; exit $$status
+
+# The workload's frames against the power window on the ECO's routed netlist
+power-window-eco:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) power-window \
+	  POWER_WINDOW_NETLIST=$(ECO_FINAL_V) POWER_WINDOW_CONFIG=$(abspath $(ECO_CONFIG))
 
 # ------------------------------------------------------------------------------
 # Earlier releases

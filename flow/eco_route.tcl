@@ -3,10 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # The router moves the wires of neighbouring nets to make way, even under
-# dont_touch. In this scratch session every other net is therefore made a
-# special net, with its wires as special shapes, which the router keeps as
-# they are and routes around. The routes of the changed nets are then
-# written out and joined to the edited database by the next step.
+# dont_touch. For the route every other net with wires is therefore made a
+# special net, which the router neither routes nor moves but routes around,
+# and a plain net again afterwards.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,45 +26,18 @@ while {[gets $channel name] >= 0} {
 close $channel
 
 # ------------------------------------------------------------------------------
-# Held nets as special shapes
+# Held nets
 # ------------------------------------------------------------------------------
 
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set held {}
-set shapes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set boxes {}
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set box [$via getBBox]
-      lappend boxes [list $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
-    } else {
-      lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  odb::dbWire_destroy $wire
   $net setSpecial
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach box $boxes {
-    odb::dbSBox_create $special {*}$box NONE
-  }
-  incr shapes [llength $boxes]
   lappend held $net
 }
-puts "ECO: [llength $held] nets held as $shapes special shapes, [dict size $changed] nets to route"
+puts "ECO: [llength $held] nets held, [dict size $changed] nets to route"
 
 # ------------------------------------------------------------------------------
 # Route
@@ -76,7 +48,15 @@ set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 detailed_route -output_drc $drc_report \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-# The held shapes count in the check, so the whole layout is checked here
+# ------------------------------------------------------------------------------
+# Held nets back to plain nets
+# ------------------------------------------------------------------------------
+
+foreach net $held {
+  $net clearSpecial
+}
+
+# The whole layout is checked once every net is a plain net again
 set check_report $::env(REPORTS_DIR)/eco_route_check.rpt
 file delete $check_report
 detailed_route -check_only -output_drc $check_report
@@ -104,11 +84,10 @@ if {$violations != 0 || [llength $open] > 0} {
   utl::error FLW 995 "ECO: the changed nets did not route clean: $violations violations, open [join $open {, }]"
 }
 
-# Only the changed nets' routes are written: the special shapes go first.
-foreach net $held {
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
+set faults [check_wiring]
+puts "ECO: $faults wiring faults after the route"
+if {$faults != 0} {
+  utl::error FLW 998 "ECO: the routed layout has wiring faults."
 }
-write_def $::env(RESULTS_DIR)/eco_routes.def
-puts "ECO: wrote eco_routes.def"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO: wrote 6_1_fill.odb"

@@ -465,6 +465,5 @@ proc eco_write_edit {} {
   }
   close $channel
   write_db $::env(RESULTS_DIR)/eco_edit.odb
-  write_def $::env(RESULTS_DIR)/eco_edit.def
-  puts "ECO: wrote eco_edit.odb and eco_edit.def, [dict size $::eco_changed] nets to route"
+  puts "ECO: wrote eco_edit.odb, [dict size $::eco_changed] nets to route"
 }
