@@ -176,6 +176,28 @@ reason    = "synthesis gives each lane its own copy of the row bit and names the
 patch = "eco/faults/busy_raw_state.patch"
 fails = "bench"
 
+# STALL is never set. The runs that read STATUS after sets back to back
+# expect it set, the registers run among them.
+[[fault]]
+patch = "eco/faults/stall_set_dropped.patch"
+fails = "bench"
+
+# STALL is cleared by the compute reset between clk edges. The
+# status_reset test reads STATUS across rst_n with STALL set and finds it
+# cleared while FRAMING and COEF_RANGE still read set. The project's reset
+# edge check (make -C build/eco/src reset-edge, P4) also catches it, as a
+# change of the STALL read value between clk edges, but it is not a check
+# of this sign-off.
+[[fault]]
+patch = "eco/faults/stall_async_clear.patch"
+fails = "bench:run/test=rst_reset,status_reset"
+
+# ID reads the identifier of release 2.0, which every run checks at its
+# start
+[[fault]]
+patch = "eco/faults/id_old_value.patch"
+fails = "bench"
+
 # ------------------------------------------------------------------------------
 # Lane gate bench
 # ------------------------------------------------------------------------------
