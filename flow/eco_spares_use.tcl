@@ -339,14 +339,17 @@ proc eco_clock {flop clock max_sinks} {
 # add the least wire. The chain order of the start is read from its file,
 # and the new order is written.
 proc eco_scan_insert {flop chains_in chains_out} {
+  # Lines are kept as text, since the names hold escaped brackets
   set channel [open $chains_in]
   set header {}
   set rows {}
   while {[gets $channel line] >= 0} {
     if {[string index $line 0] eq "#"} {
       lappend header $line
+    } elseif {[regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> chain position name clock]} {
+      lappend rows [list $chain $position $name $clock]
     } elseif {[string trim $line] ne ""} {
-      lappend rows $line
+      utl::error FLW 993 "ECO: unreadable line in $chains_in: $line"
     }
   }
   close $channel
@@ -389,21 +392,23 @@ proc eco_scan_insert {flop chains_in chains_out} {
   puts [format "ECO: scan chain %s: %s joins between %s and %s, %.1f um more wire, enable from %s" $chain \
     [$flop getName] $name $next_name [eco_um $best_added] [$enable getName]]
 
+  # Positions after the new flop move up by one
   set output [open $chains_out w]
   foreach line $header {
     puts $output $line
   }
+  set inserted 0
   set count 0
   foreach row $rows {
     lassign $row row_chain row_position row_name row_clock
     if {$row_chain eq $chain && $row_position ne "-"} {
-      set row [list $row_chain $count $row_name $row_clock]
-      incr count
+      set row_position [expr {$row_position + $inserted}]
     }
-    puts $output [join $row " "]
-    if {$row_name eq $name && $row_chain eq $chain} {
-      puts $output [join [list $chain $count [$flop getName] clk] " "]
-      incr count
+    puts $output "$row_chain $row_position $row_name $row_clock"
+    incr count
+    if {$count == $best + 1} {
+      puts $output "$chain [expr {$row_position + 1}] [$flop getName] clk"
+      set inserted 1
     }
   }
   close $output

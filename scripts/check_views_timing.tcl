@@ -276,9 +276,11 @@ if {$side eq "flat"} {
   foreach line [split $annotation \n] {
     set line [string trim $line]
     if {[regexp {^\S+/\S+$} $line] && ![regexp {/L_(HI|LO)$} $line]} {
-      # An output with no net, such as a spare cell's, has nothing to annotate
+      # An output with no net or no load, such as a spare cell's or a gate
+      # that a metal-only ECO left unused, has nothing to annotate
       set nets [get_nets -quiet -of_objects [get_pins -quiet $line]]
-      if {[llength $nets] == 0 || $nets eq "NULL"} {
+      if {[llength $nets] == 0 || $nets eq "NULL" ||
+          [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]] == 0} {
         incr unconnected
         continue
       }
@@ -291,7 +293,7 @@ if {$side eq "flat"} {
   } elseif {[llength $unannotated] > 0} {
     report FAIL parasitics "[llength $unannotated] drivers without parasitics, such as [lindex $unannotated 0]"
   } else {
-    report PASS parasitics "every driver annotated but [expr {$count - $unconnected}] tie cell outputs and $unconnected unconnected outputs"
+    report PASS parasitics "every driver annotated but [expr {$count - $unconnected}] tie cell outputs and $unconnected outputs without a net or load"
   }
 }
 
