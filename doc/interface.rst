@@ -270,8 +270,8 @@ as zero and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x5442_4601
-     - Constant identifier
+     - 0x5442_4602
+     - Constant identifier of release 2.1
    * - 0x01
      - CONFIG
      - RO
@@ -309,8 +309,14 @@ The CONFIG register has one field.
      -
      - Zero
 
-The STATUS register has the fields below. Writing 1 to bit 0, bit 1 or both
-clears those bits. Writing 0 has no effect, and the other bits ignore writes.
+The ID tells software which block it drives. Release 2.1 of ``thrift_bf``
+reads 0x5442_4602 and has STATUS.STALL. Releases 1.0 to 2.0 and the
+four-lane derivative ``thrift_bf_l4`` read 0x5442_4601, and their STATUS
+bit 3 reads zero.
+
+The STATUS register has the fields below. Writing 1 to bit 0, 1 or 3, or to
+several of them, clears those bits. Writing 0 has no effect, and the other
+bits ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -333,10 +339,20 @@ clears those bits. Writing 0 has no effect, and the other bits ignore writes.
      - RO
      - A frame is running, as sampled at the clk edge before the read is
        applied
-   * - 31:3
+   * - 3
+     - STALL
+     - RW1C
+     - A stave beat waited: set at a clk edge at which stave_tvalid is high
+       and stave_tready is low, once stave_tready has risen after rst_n
+   * - 31:4
      -
      -
      - Zero
+
+STALL tells software that the block held the decimator off, which at the
+nominal stave rate happens only when beam_tready has stretched frames past a
+stave period. It is not set during rst_n or the bank clear, and rst_n
+clears it with FRAMING and COEF_RANGE.
 
 Each COEF word holds one coefficient in the fields below. Bits 31:21 are
 ignored, and COEF reads return zero at any time, also after a write to the
@@ -418,7 +434,7 @@ must accept either.
        whose coefficient register has not loaded when rst_n is asserted stays
        pending and is applied after the bank clear.
    * - rst_n while a read is in progress
-     - The order is free. The read returns FRAMING, COEF_RANGE and
+     - The order is free. The read returns FRAMING, COEF_RANGE, STALL and
        FRAME_COUNT either all as before the reset or all cleared, never a
        register in part. BUSY reads as before the reset in a read applied at
        the first clk edge after rst_n is asserted, and 0 in a read applied
@@ -457,7 +473,8 @@ must accept either.
        falls for at least one reg_clk cycle before the new acknowledge.
    * - A set arrives while another set waits
      - stave_tready stays low until the last write cycle of the frame that
-       consumes the waiting set. No beat is lost.
+       consumes the waiting set. No beat is lost, and STALL is set at the
+       first clk edge at which a beat waits.
    * - rst_n while a set is partly received
      - The partial set is lost and the beat counter restarts. If the source
        continues the interrupted set, its stave_tlast comes early, so that set
@@ -475,10 +492,12 @@ must accept either.
    * - Stave beat offered during rst_n or the bank clear
      - Not taken while stave_tready is low. A beat held from then on is taken
        in the first cycle in which stave_tready is high, as beat 0 of a set.
+       STALL stays clear.
    * - stave_tvalid low between beats
      - The set waits for its remaining beats with no time limit.
    * - Sticky STATUS bit set in the same cycle as its clearing write applies
-     - The bit ends set. A write of 1 to both bits clears the other one.
+     - The bit ends set. A write of 1 to several sticky bits clears the
+       others.
    * - STATUS read in the cycle a bit is set or BUSY changes
      - The order is free. The read returns the value before or after the
        change.

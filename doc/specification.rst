@@ -380,8 +380,8 @@ both releases, in either order, is served after the bank clear.
 
 Both clocks must run while their resets are asserted. The compute side of the
 handshake reaches its idle state within three clk edges of reg_rst_n, and
-STATUS.FRAMING, STATUS.COEF_RANGE and FRAME_COUNT are cleared within three clk
-edges of rst_n.
+STATUS.FRAMING, STATUS.COEF_RANGE, STATUS.STALL (release 2.1) and FRAME_COUNT
+are cleared within three clk edges of rst_n.
 
 The release of rst_n is counted in rising edges of clk at which rst_n is
 already high, the first of them being edge 1. With test_mode low, the reset
@@ -441,7 +441,7 @@ the read data register loads it. The rules below follow from this.
        reset has cleared the request register. The flag alone drives their
        clock gate's enable, so an asserted reset can only close the gate,
        whichever of the flag and the request register it reaches first.
-   * - STATUS.FRAMING, STATUS.COEF_RANGE and FRAME_COUNT
+   * - STATUS.FRAMING, STATUS.COEF_RANGE, STATUS.STALL and FRAME_COUNT
      - Cleared on one clk edge by rst_n through a two-flop synchronizer.
    * - STATUS.BUSY
      - None. BUSY is read from a copy of the sequencer's frame state taken
@@ -893,8 +893,9 @@ The sign-off names are listed below.
      - ``thrift_bf``
    * - Configuration
      - signoff/thrift_bf.toml (releases 1.0 and 2.0; release 1.1 used
-       signoff/thrift_bf_eco.toml at commit 93f75bb), which includes the
-       locked signoff/thrift_bf.limits.toml
+       signoff/thrift_bf_eco.toml at commit 93f75bb under this name) and
+       signoff/thrift_bf_eco.toml, named ``thrift_bf_eco`` (release 2.1),
+       both of which include the locked signoff/thrift_bf.limits.toml
    * - Modes
      - ``func``, ``shift``
    * - Clocks
@@ -1362,3 +1363,169 @@ the clock tree and fill.
 Release 2.0 is signed off with signoff/thrift_bf.toml, which includes the
 locked signoff/thrift_bf.limits.toml and adds the power window and the goal
 on ``power_mw``. Everything else is as in section 11.
+
+15 Release 2.1
+==============
+
+Release 2.1 adds STATUS.STALL and the identifier 0x5442_4602 to release 2.0
+by a change of the metal and via layers alone. It is made on the routed
+database of release 2.0 (commit 1ea082f, final DEF md5 fc61694f) from the
+spare cells of section 14.4, so every base layer of release 2.0 is reused:
+wells, diffusion, implants, poly, contacts, and the fill and filler cells on
+them. Nothing changes at the pins, and the LEF is equal to release 2.0's.
+The four-lane derivative does not take the change in this release. It reads
+ID 0x5442_4601 and has no STALL.
+
+15.1 Change
+-----------
+
+STALL is STATUS bit 3 (Thrift-BF Interface, section 4.2). It is set at a clk
+edge at which stave_tvalid is high, stave_tready is low and the bank clear
+has ended, and it is cleared by writing 1 and by the status reset, which
+clears FRAMING and COEF_RANGE. The RTL writes it like FRAMING, in the same
+register process, from ``stave_held`` of the stave writer:
+
+.. code-block:: systemverilog
+
+   assign stave_held = stave_tvalid & ~stave_tready & clear_done;
+   stall_q <= (stall_q & ~(status_write & access_data[3])) | stave_held;
+
+``clear_done`` is low during rst_n and the bank clear, so STALL is not set
+there, and rises at the clk edge at which stave_tready first rises. STALL has
+no asynchronous reset, so no STATUS bit changes between clk edges and a read
+across rst_n returns the register whole. At the nominal stave rate a beat
+waits only when beam_tready has stretched frames past a stave period, so
+STALL stays clear in normal operation.
+
+15.2 Sources and steps
+----------------------
+
+``rtl/``, ``tb/``, ``tests/``, ``design.json`` and the flow stay those of
+release 2.0, so ``make final-def`` rebuilds the start database byte for byte.
+The RTL, test and bench changes are the patches of ``eco/``, which ``make
+eco-source`` applies to a copy in ``build/eco/src``. ``make eco-layout`` runs
+the ECO on the start in ``build/eco/flow``, in the steps below, after it has
+checked the md5 of the start's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Step
+     - Action
+   * - edit
+     - Picks the spare cells, connects them to the nets of the start that
+       carry the signals below, connects the new flip-flop to its clock leaf
+       and scan chain, and removes the wires of every net whose pins changed
+   * - route
+     - Makes every other net with wires a special net, which the router
+       neither routes nor moves, routes the changed nets, makes the other
+       nets plain again and checks the whole layout's rules and wiring
+   * - finish
+     - The flow's final report and GDS merge on the result
+   * - report
+     - Cells and nets against the start, setup and hold of start and result
+       in both modes at both corners, and the GDS layers that differ
+
+The change is built from the signals of the start netlist below. Their names
+are those of release 2.0's database, which the edit step checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net of the start
+     - Signal
+   * - ``_03020_``
+     - access address is 0x02 (STATUS)
+   * - ``_02717_``
+     - apply, the enable of the read data register's clock gate
+   * - ``u_reg_port.access_write``, ``u_reg_port.access_data[3]``
+     - write flag and data bit 3 of the access
+   * - ``net5656``
+     - the status reset, inverted (the status flags' clear)
+   * - ``net5134``, ``net5200``, ``u_stave_writer.clear_done``
+     - stave_tvalid after its input buffer, stave_tready, bank clear done
+   * - ``_03024_``
+     - access address is not 0x00
+   * - ``_03023_``, ``_03026_``, ``_03031_``
+     - read value bits 0, 1 and 3 of release 2.0, before their last gate
+
+15.3 Spare cells used
+---------------------
+
+The ECO uses 13 of the 352 spare cells. The set term is built in the
+sequencer's cluster, the nearest to the stave writer's nets once the way on
+to the register port is counted, and the rest beside the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Spare cells
+     - Function
+   * - flop (reg_port)
+     - STALL, D from the next-state logic, clock from clknet_leaf_55_clk,
+       scan between ``u_reg_port.access_data[2]`` and ``[5]`` in chain 0
+   * - inv (reg_port)
+     - Logic 1 from the cluster's tie-low net, for the flop's RESET_B and
+       for ID bit 0
+   * - 2 nand, 1 nor (reg_port)
+     - Clear term: STATUS write of 1 to bit 3
+   * - mux, 2 nor (reg_port)
+     - Next state: status reset, or STALL held and not cleared, or set
+   * - nand, nor, buf (sequencer)
+     - Set term: stave_tvalid, not stave_tready, clear done, buffered for
+       the 800 um way to the register port
+   * - nand (reg_port)
+     - Read value bit 1: ID bit 1 for address 0x00
+   * - mux (reg_port)
+     - Read value bit 3: STALL for address 0x02
+
+ID bit 0 takes no spare: the NAND gate that gave it its 1 for address 0x00
+has that input moved to logic 1. The inverter that gave read value bit 1 is
+left without a load. A spare whose pin lies under another net's Metal2 wire
+is passed over, since that wire may not move and the pin may have no way in.
+The clock leaf is the nearest ungated leaf of clk of the root's polarity
+with at most seven sinks, since the kit's fanout limit of 8 holds on clock
+nets. The chain takes the flop where it adds the least wire between two
+neighbours on clk, so the lockup rule holds and the chains stay within one
+flop of each other (1,389 and 3 x 1,388).
+
+15.4 What the frozen check holds
+--------------------------------
+
+The sign-off's ``[frozen]`` table compares the final layout with release
+2.0's final DEF. It keeps the base layers (the same cells in the same
+places, fill included), the pins' shapes, their order on the edges, the
+outline and the ports, with no exception. The ECO adds, removes, resizes
+and moves no cell. It routes again only the 37 nets whose pins changed, 13
+of them new, and no other net's wires change. No metal fill is drawn in
+release 2.0 (the fill is filler cells on the base layers), so none is redone.
+
+15.5 Sign-off names and targets
+-------------------------------
+
+Release 2.1 is signed off with signoff/thrift_bf_eco.toml, named
+``thrift_bf_eco``, which includes the locked signoff/thrift_bf.limits.toml
+unchanged. It has its own record rows in ``runs/signoff.csv`` and its own
+sign-off folder, and release 2.0's configuration keeps its power goal and
+pending row. Its files are the patched copy's design description and
+netlist and the ECO's layout. Its goals are the targets of release 2.1
+below, beside the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Setup slack, func, slow corner
+     - at least +0.43 ns, the margin of release 2.0's clock tree
+   * - Hold slack, both corners, both modes
+     - at least the flow's 0.1 ns margin
+   * - Power in the frames window of section 14.3
+     - at most 40.31 mW, 0.5% above release 2.0's 40.112 mW
+   * - clk insertion and skew, slow corner, by the clock report
+     - at most 1.8 ns and 0.15 ns, the new sink included
+
