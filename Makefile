@@ -458,10 +458,10 @@ eco-sim-checks: eco-synth
 eco-function-check: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_eco
 
-# The copy's model tests, four-state, reset edge and equivalence checks
+# The copy's model tests and vectors, four-state, reset edge and equivalence checks
 # before layout
 eco-ci-checks: eco-synth
-	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) model-test xcheck-rtl xcheck reset-edge equivalence
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) model-test vectors-check xcheck-rtl xcheck reset-edge equivalence
 
 # The whole sign-off of release 2.1: the ECO's views, its own configuration
 # and the project's checks on the ECO's layout and netlist. The simulations
@@ -479,7 +479,7 @@ ECO_CHECK_VARS  = CHECK_WORK=$(ECO_DIR)/checks CHECK_LAYOUT=$(ECO_LAYOUT)/final.
 ECO_SIGNOFF_STEPS := views signoff-run-eco check-floorplan equivalence-eco scan-shift eco-sim-final \
                      check-hold-gate layout-checks check-views views-compare power-window-eco power-report
 
-.PHONY: signoff-run-eco equivalence-eco eco-sim-final power-window-eco eco-picture
+.PHONY: signoff-run-eco equivalence-eco eco-sim-final eco-power-window power-window-eco eco-picture
 
 signoff: synth place-def final-def eco-synth eco-layout
 	@$(call run_steps,signoff,$(ECO_SIGNOFF_STEPS),$(ECO_CHECK_VARS))
@@ -511,7 +511,12 @@ eco-picture:
 	  PICTURE_MARK="$$cells" PICTURE_NETS="$$nets" klayout -b -r scripts/eco_picture.py \
 	  > $(ECO_DIR)/checks/picture.log 2>&1; status=$$?; cat $(ECO_DIR)/checks/picture.log; exit $$status
 
-# The workload's frames against the power window on the ECO's routed netlist
+# The workload's frames against the power window in the copy's RTL, and on
+# the ECO's routed netlist
+eco-power-window: eco-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) power-window \
+	  POWER_WINDOW_CONFIG=$(abspath $(ECO_CONFIG))
+
 power-window-eco:
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) power-window \
 	  POWER_WINDOW_NETLIST=$(ECO_FINAL_V) POWER_WINDOW_CONFIG=$(abspath $(ECO_CONFIG))
@@ -548,7 +553,8 @@ release-l4:
 
 CI_STEPS := model-test vectors-check function-check power-window synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
             check-floorplan equivalence-placed scan-shift early \
-            l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early
+            l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early \
+            eco-function-check eco-ci-checks eco-power-window
 
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))

@@ -985,3 +985,155 @@ Figures name the run that gave them.
      - ECO stage log of ``make final-def``, sign-off run so-20-2
      - ECO +0.067 ns before and +0.120 ns after (128 cells), sign-off
        +0.115 ns.
+
+9 Release 2.1 review
+====================
+
+The plan of release 2.1 of ``thrift_bf`` (Thrift-BF Specification, section
+15) was reviewed against the requirements, the plan, the released project
+and the sign-off's rules for frozen layouts, equivalence, pending rows, the
+lock and the record, by reading, small calculations and a trial of the new
+configuration in a scratch clone (LOCK PASS). Findings M1 to M6 came from
+that review and were fixed before the work started. Findings F1 to F8 came
+up while release 2.1 was built. Figures name the run that gave them, and
+runs rel-5 and the ECO stage eco-1 are described in the run record of
+release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - M1
+     - With release 2.0's name, release 2.1's sign-off would share its
+       pending row of the power goal, its record rows and its sign-off
+       folder, so one release's run would turn the other's verdict or
+       empty its folder.
+     - High
+     - The ECO's configuration is named ``thrift_bf_eco``, includes the
+       locked limits unchanged and has its own record rows and folder.
+       Release 2.0's configuration and pending row stay.
+     - Sign-off of release 2.1 with its record, sign-off of release 2.0
+     - See section 9.1.
+   * - M2
+     - Release 1.1's bench unchanged fails on the new RTL: every run checks
+       the old ID, and the back-to-back sets of reg_phase leave STALL set
+       where STATUS is expected without it.
+     - High
+     - The bench patch changes the ID and gives the STATUS expectation STALL
+       from the ports. Stimuli stay, and the new tests go into the
+       registers and status_reset runs.
+     - Bench of release 2.1 on RTL and netlists, power window check
+     - 12 runs pass, the workload's frame times and window equal release
+       2.0's line for line.
+   * - M3
+     - The lane gate monitor binds into the lanes, which the design's own
+       bench may not reach, and the flat netlists have no lanes.
+     - Medium
+     - The monitor stays an extra bench of the configuration, and mutant 15
+       is judged at a release as in run rel-4.
+     - Mutant check of the sign-off of release 2.1
+     - See section 9.1.
+   * - M4
+     - A spare flop with its asynchronous reset on rst_n would clear STALL
+       between clk edges, so a STATUS read across rst_n could return FRAMING
+       set with STALL clear.
+     - High
+     - STALL has no asynchronous reset (RESET_B held high by a spare
+       inverter on the tie-low net) and is cleared through its D input by
+       the status reset, written in FRAMING's register process.
+     - Reset edge check P4 watching STALL, equiv and rtl, the status_reset
+       run, the fault that clears STALL asynchronously
+     - P4 passes on the copy's RTL and fails on that fault, which also fails
+       the status_reset run.
+   * - M5
+     - Exceptions by name in ``[frozen]`` match no change, since the reused
+       spares keep their cells and places.
+     - Medium
+     - No except entry. Any base-layer difference fails.
+     - Frozen check of release 2.1
+     - 5 of 5 items pass with no exception (run so-21-1).
+   * - M6
+     - The nearest clk leaf may be full or gated: a ninth sink breaks the
+       fanout limit of 8, and a gated leaf makes STALL a gated register.
+     - Medium
+     - The nearest ungated leaf of clk of the root's polarity with at most
+       seven sinks.
+     - ECO stage log, electrical and clocks checks, clock report
+     - clknet_leaf_55_clk, 5 sinks before, 6 after.
+   * - F1
+     - The router moved the wires of neighbouring nets to make way for the
+       changed ones, also with every other net set dont_touch (two nets in
+       the first trial).
+     - Medium
+     - For the route every other net with wires is made a special net,
+       which the router neither routes nor moves, and a plain net again
+       after it.
+     - ``scripts/def_changes.py`` in the ECO stage, frozen check
+     - No net but the 37 changed ones differs from the start.
+   * - F2
+     - A spare buffer of the sequencer's cluster had its output pin under a
+       Metal2 wire of a tie net, which the route may not move, and the
+       route ended with one short.
+     - Medium
+     - A spare with a pin under another net's Metal2 wire is passed over
+       (60 of the 352).
+     - ECO stage log, the router's check of the whole layout
+     - 0 violations, 0 wiring faults.
+   * - F3
+     - Joining the changed nets' routes to the edited layout by reading a
+       DEF into a new database reordered the pins, so the LEF listed them in
+       another order (140 lines differed).
+     - Medium
+     - The route runs in the edited database itself, so the pins keep their
+       order.
+     - ``make views-compare`` with the LEF held equal
+     - 0 lines differ from release 2.0's LEF.
+   * - F4
+     - The ECO's chain order file was written with Tcl's list commands,
+       which dropped the backslashes of the escaped names, so the floorplan
+       check found every chain differing from its order file.
+     - Low
+     - The file's lines are kept as text and only the positions after the
+       new flop are renumbered.
+     - ``make check-floorplan`` on the ECO's layout
+     - 4 chains of 1,389, 1,388, 1,388 and 1,388, order file agrees.
+   * - F5
+     - The NOR2 of the set term alone drove the 800 um way to the register
+       port with a 1.41 ns slew at the slow corner.
+     - Low
+     - A spare buffer of the same cluster drives the long net.
+     - ECO stage's paths, electrical check
+     - Setup into STALL +3.70 ns at the slow corner (ECO extraction).
+   * - F6
+     - The dead inverter that gave read value bit 1 has no load, so the
+       views check found its output without parasitics.
+     - Low
+     - The check passes outputs with no load, as it passes those with no
+       net. The inverter stays, since a metal-only change removes no cell.
+     - ``make check-views``
+     - Passes on the ECO's views.
+   * - F7
+     - Release 2.0's run record left 7.10 mW of combinational power to no
+       unit and 1.47 mW to repair buffers without saying which.
+     - Low
+     - ``make power-units`` puts each unnamed cell to the units that its
+       fan-out cone reaches and lists the layout-added cells by kind and
+       load. The record's figures were release 1.1's split.
+     - Run record of release 2.0, section 6.1
+     - Lanes 6.24 mW, stave writer 1.28 mW, crossbar 0.77 mW of 7.08 mW.
+       Rebuffers on the SRAM data hops draw 1.28 mW of 1.55 mW.
+   * - F8
+     - Mutant 15 (a lane's first-read gate held open) changes no output, so
+       the design's own bench cannot catch it, and the lane gate bench that
+       does may not join it (M3).
+     - Low
+     - Stays listed. The sign-off sets it aside as a change of unused
+       loads, and the lane gate bench fails on it.
+     - Mutant check, lane gate bench
+     - See section 9.1.

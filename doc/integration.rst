@@ -1594,3 +1594,96 @@ The chip should budget the frames' figure, since it is what the block draws
 while it forms beams. The static drop at this power, with the feed at the
 TopMetal1 pins, is 0.070% (0.844 mV) on VDD and 0.070% (0.838 mV) on VSS,
 within the block's 3% share (run so-20-2).
+
+15 Release 2.1
+==============
+
+Release 2.1 is a metal-only ECO of release 2.0 (Thrift-BF Specification,
+section 15). Its views are written by ``make signoff`` into
+``build/eco/views`` and compared by ``make views-compare`` with release
+2.0's, which are kept in ``signoff/reference/release_2_0``. The figures of
+this section come from the ECO stage eco-1 and the release run rel-5.
+
+15.1 Masks
+----------
+
+Every base layer of release 2.0 is reused: the ECO adds, removes, resizes
+and moves no cell, and the sign-off's frozen check holds the base layers,
+fill cells included, with no exception. The GDS differs from release 2.0's
+on the layers below only, where the 37 nets whose pins changed are routed
+again. No other net's wires change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Change
+   * - Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0)
+     - Wires of the changed nets, 4.98 mm in all
+   * - Via1 to Via4 (19/0, 29/0, 49/0, 66/0)
+     - Vias of the changed nets
+   * - TopMetal1, TopMetal2, TopVia1, TopVia2 and every base layer
+     - None
+
+15.2 For software
+-----------------
+
+The ID register reads 0x5442_4602, against 0x5442_4601 in releases 1.0 to
+2.0 and in the derivative ``thrift_bf_l4``, which has no STALL. STATUS bit 3
+is STALL, sticky and cleared by writing 1 (Thrift-BF Interface, section
+4.2). It is set when the block held a stave beat off after the bank clear,
+which at the nominal stave rate happens only when beam_tready has stretched
+frames past a stave period. Software that wrote 1 to every STATUS bit to
+clear it also clears STALL.
+
+15.3 At the pins
+----------------
+
+Nothing changes at the pins: the LEF equals release 2.0's line for line,
+antenna figures included, and the ports, their order and the outline are
+those of release 2.0. The clock insertion of clk and reg_clk in the Liberty
+views moves by at most 1 ps. Three stave ports' arcs move, because the
+stave_tvalid net and the stave_tready register's output net were routed
+again to reach the new set term. The chip's timing of the stave interface
+should be redone with the new views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Arc
+     - Release 2.0, slow (ns)
+     - Release 2.1, slow (ns)
+     - Release 2.1, fast, change (ps)
+   * - stave_tvalid setup, rise
+     - 2.835
+     - 2.906
+     - +30
+   * - stave_tvalid hold, rise
+     - 1.304
+     - 1.254
+     - -20
+   * - stave_tready clock to output, rise
+     - 3.821
+     - 3.907
+     - +27
+   * - stave_tdata[24] setup, rise
+     - 1.185
+     - 1.299
+     - +33
+   * - stave_tdata[24] hold, rise
+     - 0.712
+     - 0.608
+     - -32
+
+Why stave_tdata[24] moves by 0.1 ns at the slow corner was not traced; its
+net is not among the changed ones, so the change comes from a neighbouring
+rerouted wire. Every other arc moves by less than 5 ps.
+
+15.4 Power
+----------
+
+Power in the frames window is measured by the sign-off as for release 2.0
+(section 14.5), and the IR drop with it. The new register and its long set
+net draw little, and the figures are given in the README and the run record.

@@ -216,3 +216,157 @@ Whole sign-offs of releases 1.0, 1.1 and the derivative's release in their
 work trees were not run again; ``make releases`` rebuilt their final DEFs
 and compared them by md5. Release 2.0's power rests on the typical-corner
 views and on an activity without cell delays, so it is an estimate.
+
+8 Targets of release 2.0
+========================
+
+Until release 2.1 this table and the picture below stood in the README.
+They are kept here as they were at commit d469204.
+
+.. figure:: 16_release_2_0_layout.png
+   :width: 400
+   :alt: Routed layout of thrift_bf, release 2.0
+
+   Release 2.0 of thrift_bf, routed (run so-20-2, ``make picture``)
+
+Release 2.0 is a new layout of release 1.1's design in the outline of
+release 1.0, with a clock tree of lower insertion delay (Thrift-BF
+Specification, section 14). The table gives its targets against the measured
+figures. Run so-20-2 is ``make signoff`` with the record at commit
+48f3406, and run rel-4 repeated it from a clean checkout at commit
+1ea082f. Runs pw-1 to hr-1 are in the run record "Runs pw-1 to hr-1: release 2.0
+power window, tree and gating", the rest in "Runs so-20-1 to ci-14: release
+2.0 sign-off and release".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 8 8 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Commit
+     - Run
+     - Status
+   * - Power in the frames window, from 20,860 ns
+     - at most 36.73 mW (10% below release 1.1's 40.817 mW)
+     - 40.112 mW (1.7% below)
+     - 48f3406
+     - so-20-2
+     - open, missed
+   * - clk insertion, latest register, slow corner
+     - at most 1.8 ns (release 1.1: 2.303)
+     - 1.433 ns (1.291 to 1.433)
+     - 5f75f37
+     - r20-2, so-20-2
+     - closed
+   * - clk skew over the registers, slow and fast corner
+     - 0.15 ns
+     - 0.142 ns, 0.086 ns
+     - 5f75f37
+     - r20-2, so-20-2
+     - closed
+   * - reg_clk aligned with clk, slow corner
+     - as in release 1.1
+     - reg_clk 1.352 to 1.378 ns (mean 1.365), clk mean 1.355 ns
+     - 5f75f37
+     - so-20-2
+     - closed
+   * - SRAM clock ahead of its bank output registers
+     - at least 0
+     - 0.036 ns slow, 0.027 ns fast
+     - 5f75f37
+     - r20-2, so-20-2
+     - closed
+   * - Setup slack, func, slow corner, OCV and uncertainty
+     - at least +0.43 ns; at least 0 in every mode
+     - +0.905 ns (func, slow); shift +16.41 ns
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Placed worst setup slack, slow corner, OCV and uncertainty, ideal
+       clocks
+     - read before routing
+     - +1.327 ns, TNS 0 (an SRAM's clock-to-output into its bank output
+       register)
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Hold slack, every mode, both corners
+     - at least 0, and the flow's 0.1 ns margin
+     - +0.115 ns (reg_addr[3], fast)
+     - 48f3406
+     - so-20-2
+     - closed
+   * - LEF against release 1.1's reference
+     - geometry equal
+     - equal; 854 antenna lines differ
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Liberty clock insertion of clk, both corners
+     - reported beside release 1.1's
+     - 1.162 to 1.388 ns slow, 0.492 to 0.611 ns fast (1.961 to 2.242,
+       0.801 to 0.924)
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Utilization over the free area, routed
+     - at most 48%
+     - 45.32%
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Spare cells, scan chains
+     - about 1% in 11 clusters; 4 balanced chains with the lockup latch
+     - 352 in 11 clusters of 32; 4 chains of 1,388 flops, shift passes
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Global route overflow; crossbar region, every layer
+     - 0; at most 90%
+     - 0; 53.1% on Metal2, the highest (release 1.1: 56.1%)
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Static IR drop per rail
+     - at most 3%
+     - 0.070% (VDD), 0.070% (VSS)
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Bench on RTL and netlists, coverage, mutants
+     - all pass; 90%; 26 of 30 and 14 of 20
+     - 12 of 12 runs, gatesim 24 of 24; 100% lines and branches; 30 of 30
+       and 20 of 20 (29 of 30 in so-20-2, section "Status")
+     - 1ea082f
+     - rel-4
+     - closed
+   * - DRC, LVS, antenna, routing; equivalence
+     - none; pass
+     - none; synthesized netlist 6 of 6, RTL 7 of 7
+     - 48f3406
+     - so-20-2
+     - closed
+   * - Whole sign-off from a clean checkout; release bars
+     - SIGNOFF PASS; --release
+     - make signoff: SIGNOFF OPEN, 30 passed, record 16 of 16, 14 of 14 own
+       steps, 51 min, final DEF fc61694f; --release: SIGNOFF FAIL on the
+       power goal alone
+     - 1ea082f
+     - rel-4
+     - open (power goal)
+   * - Earlier releases rebuilt, final DEF md5
+     - 3f25b3d3, 536be021, e14100ac
+     - all three equal, LOCK PASS in each work tree, 12 min 24 s
+     - 1ea082f
+     - rel-4
+     - closed
+   * - Continuous integration, fresh clone, empty HOME
+     - under 20 minutes
+     - 20 of 20 steps in 11 min 5 s; 11 min 13 s from a clone of depth 1
+       (ci-14 at 6b5bf71)
+     - 8ad994d
+     - ci-13
+     - closed
+
