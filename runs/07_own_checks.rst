@@ -222,6 +222,40 @@ of CI.
        held at 1, mutant 15's change on every lane
      - "lane gates: interpolation load 0 after first-read load 1", the run
        test=vectors failed and the coverage check with it
+   * - Power by unit (``make power-units``, ``scripts/power_units.py``),
+       commit d51239f
+     - An instance file cut in the middle of a line and one cut after
+       60,000 rows; a cell renamed to sg13g2_a22oai_1; a register renamed
+       out of its unit; a connection without its comma; the synthesized
+       netlist in place of the routed one; a missing netlist
+     - Exit 1 with the cause for each ("4 fields, expected 6", "unknown
+       cell", "belongs to no unit", ...). Its check that the unit table adds
+       up to the instance file was not seen to fail, because none of these
+       inputs reaches it.
+   * - ECO start (``make eco-layout``), commit ac04a80
+     - Release 2.0's final DEF with one comment line added, given as the
+       start (``FLOW_FINAL``)
+     - "FAIL, the start's final DEF is not release 2.0's", exit 2
+   * - GDS layers of the ECO (``scripts/gds_layer_changes.py``), commit
+       ac04a80
+     - The ECO's GDS with one NAND2 moved by 0.48 um
+     - "FAIL, base layers differ: Activ.drawing, GatPoly.drawing,
+       Cont.drawing, pSD.drawing, NWell.drawing, prBoundary.boundary",
+       exit 1. The ECO's own GDS passes with 9 metal and via layers listed.
+   * - LEF equal, antenna lines included (``make views-compare
+       VIEWS_LEF_EQUAL=1``), commit ac04a80
+     - Release 2.0's views against release 1.1's references
+     - "FAIL, 854 antenna lines differ from the reference", exit 2
+   * - ECO route (``flow/eco_route.tcl``), runs eco-t3 and eco-t5
+     - A spare buffer whose output pin lay under a tie net's Metal2 wire;
+       the held nets' wires copied beside themselves as special shapes
+     - "the changed nets did not route clean: 1 violations" and "249590
+       violations", exit 1, and the stage stopped
+   * - ECO chain order, ``make check-floorplan`` on the ECO's layout, run
+       ow-1
+     - The chain file written with the escaped names' backslashes dropped
+     - "chains: 4 faults, such as {chain 0 in the order file differs from
+       the layout}", exit 1
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci

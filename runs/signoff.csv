@@ -13,6 +13,20 @@ thrift_bf,setup_slack_ns,0.905195
 thrift_bf,synth_cells,27620
 thrift_bf,timed_endpoints,24395
 thrift_bf,wire_length_um,1.79455e+06
+thrift_bf_eco,bench_frame_cycles,1048
+thrift_bf_eco,cell_area_um2,626970
+thrift_bf_eco,core_area_um2,2.25895e+06
+thrift_bf_eco,die_area_um2,2.31196e+06
+thrift_bf_eco,excepted_endpoints,144
+thrift_bf_eco,exceptions,19
+thrift_bf_eco,hold_slack_ns,0.114556
+thrift_bf_eco,max_delays_ns,8.51
+thrift_bf_eco,period_ns,8.51
+thrift_bf_eco,power_mw,40.119
+thrift_bf_eco,setup_slack_ns,0.905238
+thrift_bf_eco,synth_cells,27648
+thrift_bf_eco,timed_endpoints,24399
+thrift_bf_eco,wire_length_um,1.7968e+06
 thrift_bf_l4,bench_frame_cycles,2072
 thrift_bf_l4,cell_area_um2,483875
 thrift_bf_l4,core_area_um2,1.87433e+06
