@@ -10,7 +10,9 @@ run has its record in this folder. Release 1.0 is commit b4eb0e7 (run rel-1),
 and release 1.1 is commit 93f75bb (run rel-2). The four-lane derivative
 ``thrift_bf_l4`` is released at commit cc07269 (run rel-3), and its
 runs carry the prefix l4 or name it. Release 2.0 of ``thrift_bf`` is the
-layout of runs r20-2 and so-20-2, built again by run rel-4.
+layout of runs r20-2 and so-20-2, built again by run rel-4. Release 2.1 is
+the metal-only ECO of release 2.0 at commit 90a2d1d (run rel-5), signed off
+as ``thrift_bf_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -646,13 +648,155 @@ layout of runs r20-2 and so-20-2, built again by run rel-4.
      - n/a
      - n/a
      - 16_release_2_0_signoff.rst
+   * - lk-1
+     - d469204
+     - signoff lock on release 2.0: LOCK PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17_release_2_1_eco.rst
+   * - pu-1
+     - d51239f
+     - power by unit of run so-20-2 (make power-units)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15_release_2_0_power_clock.rst
+   * - rv-1
+     - 1ea082f
+     - work tree: release 2.0 rebuilt (fc61694f), reference views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - eco-t1
+     - ea7c99c
+     - ECO trial, incremental route: two other nets moved
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - eco-t2
+     - ea7c99c
+     - ECO trial, others dont_touch: two other nets moved
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - eco-t3
+     - ea7c99c
+     - ECO trial, scratch route with held nets: one short at a spare buffer
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - eco-t4
+     - ea7c99c
+     - ECO trial, routes joined by DEF: clean, LEF pin order changed
+     - +0.8089 (ECO extraction)
+     - 0
+     - +0.1203
+     - 0
+     - 0
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - so-21-1
+     - ea7c99c
+     - partial sign-off of eco-t4, 14 checks: all pass
+     - +0.9052 (SO)
+     - 0
+     - +0.1149 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - ow-1
+     - f2c1c73
+     - own checks of eco-t4: chain order and view parasitics fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17_release_2_1_eco.rst
+   * - eco-t5
+     - f2c1c73
+     - ECO trial, special copies beside own wires: 249,590 shorts in the check
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 249,590
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - bn-1
+     - d51239f
+     - bench, faults, mutants and coverage of the 2.1 copy: pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17_release_2_1_eco.rst
+   * - eco-1
+     - 90a2d1d
+     - ECO stage, 13 spares, 37 nets, final DEF 40368c45
+     - +0.8089 (ECO extraction)
+     - 0
+     - +0.1198
+     - 0
+     - 0
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - rel-5
+     - 90a2d1d
+     - make signoff --record, clean clone: SIGNOFF PASS thrift_bf_eco, 12 of 12 own steps
+     - +0.9052 (SO)
+     - 0
+     - +0.1146 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 17_release_2_1_eco.rst
+   * - ci-15
+     - ac04a80
+     - CI, fresh clone, empty HOME, 23 steps in 14 min 12 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17_release_2_1_eco.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
 edited by hand. The rows of ``thrift_bf`` were written by run so-10
 (release 1.1) and renewed by run so-20-2 (release 2.0). The rows of ``thrift_bf_l4`` were
 written by ``make signoff-l4 SIGNOFF_FLAGS=--record`` (run so-l4-1), which
-left those of ``thrift_bf`` as they were. At commit 93f75bb the release 1.0
+left those of ``thrift_bf`` as they were. The rows of ``thrift_bf_eco`` were
+written by ``make signoff SIGNOFF_FLAGS=--record`` of release 2.1 (run
+rel-5). At commit 93f75bb the release 1.0
 layout passed the record check against the release 1.1 figures (run so-11),
 and the new layout of run nl-1 did not (setup slack 1.0285 against
 1.2509 ns). Release 2.0's figures differ from release 1.1's by more than the
