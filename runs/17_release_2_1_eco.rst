@@ -31,7 +31,7 @@ bits before their last gate exist as nets, so only the STALL register, its
 clear and set terms and the three read bits are new. The edit step was
 right from the first trial. The route took five. Trials eco-t1 to eco-t3 ran
 the scripts in the working tree before commit ea7c99c, which holds the
-state of eco-t3, and eco-t5 those before commit f2c1c73.
+state of eco-t4, and eco-t5 those before commit f2c1c73.
 
 .. list-table::
    :header-rows: 1
