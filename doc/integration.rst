@@ -1620,7 +1620,7 @@ again. No other net's wires change.
    * - Layers
      - Change
    * - Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0)
-     - Wires of the changed nets, 4.98 mm in all
+     - Wires of the changed nets, 4.99 mm in all
    * - Via1 to Via4 (19/0, 29/0, 49/0, 66/0)
      - Vias of the changed nets
    * - TopMetal1, TopMetal2, TopVia1, TopVia2 and every base layer

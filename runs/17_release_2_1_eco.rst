@@ -169,7 +169,7 @@ the 339 unused ones in yellow and the 37 routed nets in cyan, drawn by
 The set term sits in the sequencer's cluster in the middle of the die, and
 its net runs 0.8 mm to the register port at the bottom left. The stave_tvalid
 net from the notch edge now also reaches that cluster. 36 of the nets carry
-4.98 mm of wire. The inverter's net left without a load has none.
+4.99 mm of wire. The inverter's net left without a load has none.
 
 .. figure:: ../doc/layout.png
    :width: 600
