@@ -1038,7 +1038,9 @@ release 2.1.
      - The monitor stays an extra bench of the configuration, and mutant 15
        is judged at a release as in run rel-4.
      - Mutant check of the sign-off of release 2.1
-     - See section 9.1.
+     - 30 of 30 and 20 of 20 by the design's own bench (rel-5, rel-5r). The
+       new RTL moved the draw, and the first-read gate change is number 17,
+       set aside by rule as a change of unused reads.
    * - M4
      - A spare flop with its asynchronous reset on rst_n would clear STALL
        between clk edges, so a STATUS read across rst_n could return FRAMING
@@ -1136,4 +1138,4 @@ release 2.1.
      - Stays listed. The sign-off sets it aside as a change of unused
        loads, and the lane gate bench fails on it.
      - Mutant check, lane gate bench
-     - See section 9.1.
+     - Set aside by rule in rel-5 and rel-5r (number 17 of that draw).

@@ -1685,5 +1685,7 @@ rerouted wire. Every other arc moves by less than 5 ps.
 ----------
 
 Power in the frames window is measured by the sign-off as for release 2.0
-(section 14.5), and the IR drop with it. The new register and its long set
-net draw little, and the figures are given in the README and the run record.
+(section 14.5), and the IR drop with it. Release 2.1 reads 40.119 mW against
+release 2.0's 40.112 mW, and 0.070% of static drop on each rail, as before
+(run rel-5). The new register and its long set net draw little, because
+STALL rarely changes.

@@ -290,3 +290,28 @@ The worst hold slack moved by 0.4 ps at the same endpoint as in release 2.0,
 reg_addr[3] into ``u_reg_port.address_q[3]`` at the fast corner, and stays
 above the flow's 0.1 ns margin. The power rose by 0.007 mW,
 against 0.198 mW of room.
+
+7 Release bars (rel-5r)
+=======================
+
+Run rel-5r is ``signoff run signoff/thrift_bf_eco.toml --release -j 8`` in
+the build of rel-5, with an empty HOME. It took 14 min 35 s::
+
+    PASS  mutants      2 of 2 items passed, 764 s
+    PASS  drc          3 of 3 items passed, 772 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 94 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS thrift_bf_eco: 32 passed; not applicable: rebuilt, levels
+
+The record check compared the run's figures with the rows that rel-5 wrote.
+The release run left out the kit's extra DRC rules, which rel-5 ran and
+passed. The mutant check counted the design's own bench alone. The new RTL
+moved the draw: release 2.0's mutant 15, a lane's first-read gate held open
+(``g_lane[0].u_beam_lane.load_first`` stuck at 1), is number 17 here, and
+the sign-off set it aside by rule as a change of unused reads and drew
+another, as it did with numbers 1, 8 and 10. Mutant 0 of the draw sits in
+the new logic (``stave_held`` with its first term stuck at 1), and the
+reg_reset run caught it.
+
