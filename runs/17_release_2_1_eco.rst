@@ -315,3 +315,12 @@ another, as it did with numbers 1, 8 and 10. Mutant 0 of the draw sits in
 the new logic (``stave_held`` with its first term stuck at 1), and the
 reg_reset run caught it.
 
+8 Without history (sh-1)
+========================
+
+Run sh-1 is ``make synth eco-synth eco-layout FLOW_THREADS=4`` in a clone of
+depth 1 of commit 09a4c74, with an empty HOME. It took 5 min 30 s and gave
+release 2.0's final DEF (fc61694f) and the ECO's final DEF (40368c45) byte
+for byte. The layout gives the same database for the same thread count, and
+the ECO stage's sessions gave the same DEF with 4 threads as with 8.
+

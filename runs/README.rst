@@ -788,6 +788,16 @@ as ``thrift_bf_eco``.
      - n/a
      - n/a
      - 17_release_2_1_eco.rst
+   * - sh-1
+     - 09a4c74
+     - clone of depth 1: release 2.0 and the ECO rebuilt, DEFs fc61694f and 40368c45
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 626,970
+     - 17_release_2_1_eco.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
