@@ -321,6 +321,5 @@ reg_reset run caught it.
 Run sh-1 is ``make synth eco-synth eco-layout FLOW_THREADS=4`` in a clone of
 depth 1 of commit 09a4c74, with an empty HOME. It took 5 min 30 s and gave
 release 2.0's final DEF (fc61694f) and the ECO's final DEF (40368c45) byte
-for byte. The layout gives the same database for the same thread count, and
-the ECO stage's sessions gave the same DEF with 4 threads as with 8.
+for byte, with 4 threads where eco-1 and rel-5 ran 8.
 
