@@ -286,6 +286,18 @@ below.
      - 0.070%
      - 0.070%
 
+The sign-off's timing of rel-5 (``timing/func/*/sta.tsv``) gives the worst
+paths, and those through the new cells, in ns::
+
+    slow setup 0.905238  g_lane[3].u_beam_lane.sum[33]$_DFF_P_/D  from u_beam_sequencer.first_s5$_DFF_P_/Q
+    slow setup 1.026605  g_lane[3].u_beam_lane.sum[32]$_DFF_P_/D  from u_beam_sequencer.first_s5$_DFF_P_/Q
+    fast hold  0.114556  u_reg_port.address_q[3]$_DFF_P_/D        from reg_addr[3]
+    fast hold  0.116106  u_reg_port.data_q[2]$_DFF_P_/D           from reg_wdata[2]
+    slow setup 3.700895  spare_reg_port_flop_0/D                  from stave_tvalid
+    slow setup 5.525003  u_reg_port.read_data_q[1]$_DFF_P_/D      from u_reg_port.access_address[1]$_DFF_P_/Q
+    slow setup 5.541324  u_reg_port.read_data_q[3]$_DFF_P_/D      from u_reg_port.access_address[1]$_DFF_P_/Q
+    slow setup 7.293596  spare_reg_port_flop_0/SCD                from u_reg_port.access_data[2]$_DFF_P_/Q
+
 The worst hold slack moved by 0.4 ps at the same endpoint as in release 2.0,
 reg_addr[3] into ``u_reg_port.address_q[3]`` at the fast corner, and stays
 above the flow's 0.1 ns margin. The power rose by 0.007 mW,
