@@ -1019,7 +1019,9 @@ release 2.1.
        locked limits unchanged and has its own record rows and folder.
        Release 2.0's configuration and pending row stay.
      - Sign-off of release 2.1 with its record, sign-off of release 2.0
-     - See section 9.1.
+     - Release 2.1: SIGNOFF PASS, its own rows written (rel-5), release bars
+       PASS with the record (rel-5r). Release 2.0: SIGNOFF OPEN on the power
+       goal alone, record 16 of 16 (so-20-3), as in rel-4.
    * - M2
      - Release 1.1's bench unchanged fails on the new RTL: every run checks
        the old ID, and the back-to-back sets of reg_phase leave STALL set

@@ -335,3 +335,22 @@ depth 1 of commit 09a4c74, with an empty HOME. It took 5 min 30 s and gave
 release 2.0's final DEF (fc61694f) and the ECO's final DEF (40368c45) byte
 for byte, with 4 threads where eco-1 and rel-5 ran 8.
 
+9 Release 2.0 at the final commit (so-20-3)
+==========================================
+
+Run so-20-3 is ``make signoff-2.0`` in the build of the working checkout at
+commit 09a4c74, whose layout files are release 2.0's. It gave release 2.0's
+figures again and the verdict of run rel-4, with its own power goal and
+pending row::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail power_mw: 40.112 (at most 36.73) [open: 40.112 mW in the frames window ...]
+    PASS  record       16 of 16 items passed
+    figures: ... power_mw=40.112 setup_slack_ns=0.90519 hold_slack_ns=0.11492 ...
+    SIGNOFF OPEN thrift_bf (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+    signoff-2.0: 14 passed, 0 failed
+
+It took 47 min. The views against release 1.1's references still list 854
+antenna lines, and the release 2.0 views are equal to the references that
+release 2.1 is compared with.
+

@@ -798,6 +798,16 @@ as ``thrift_bf_eco``.
      - n/a
      - 626,970
      - 17_release_2_1_eco.rst
+   * - so-20-3
+     - 09a4c74
+     - make signoff-2.0: SIGNOFF OPEN on the power goal alone, record 16 of 16, 14 of 14 own steps
+     - +0.9052 (SO)
+     - 0
+     - +0.1149 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 17_release_2_1_eco.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
