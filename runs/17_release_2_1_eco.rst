@@ -17,7 +17,7 @@ Run rv-1 ran ``make synth place-def final-def views`` in a work tree of
 commit 1ea082f with 4 threads. It rebuilt release 2.0's final DEF byte for
 byte (md5 fc61694f) and wrote the LEF and Liberty views that are now the
 references in ``signoff/reference/release_2_0``. The release run rel-5
-(section 5) rebuilt the same DEF again from a clean clone of the release 2.1
+(section 6) rebuilt the same DEF again from a clean clone of the release 2.1
 commit, whose ``rtl/``, ``tb/``, ``tests/``, ``design.json`` and flow are
 release 2.0's.
 
@@ -28,8 +28,9 @@ The change needs 13 spare cells, found from the synthesized netlist of
 release 2.0: the decode of address 0x02 (``_03020_``), the apply strobe
 (``_02717_``), the inverted status reset (``net5656``) and the read value
 bits before their last gate exist as nets, so only the STALL register, its
-clear and set terms and the three read bits are new. The edit step was
-right from the first trial. The route took five. Trials eco-t1 to eco-t3 ran
+clear and set terms and the three read bits are new. The logic of the edit
+did not change after the first trial, but for the buffer added in eco-t3.
+The route took five trials. Trials eco-t1 to eco-t3 ran
 the scripts in the working tree before commit ea7c99c, which holds the
 state of eco-t4, and eco-t5 those before commit f2c1c73.
 
@@ -75,7 +76,8 @@ equiv, rtl, structure, crossings, slack, electrical, clocks, routing,
 antenna, placement, constrained, exceptions and parasitics on the eco-t4
 layout, passed all 14 (frozen 5 of 5 with no exception, equiv 6 of 6, rtl
 7 of 7 with 618 of 17,470 compare points on random cycles). Run ow-1, the
-project's own checks on the same layout, failed two of nine: the floorplan
+project's own checks on the layout of commit f2c1c73, routed in place,
+failed two of nine: the floorplan
 check found every chain differing from its order file, because the chain
 file was written with Tcl's list commands, which dropped the backslashes of
 the escaped names, and the views check found the output of the inverter
@@ -115,9 +117,10 @@ clean clone and gave the same final DEF (md5 40368c45). Its log,
     ECO:   nets: 13 new, 0 removed, 24 with changed pins, 0 rerouted with the same pins
     ECO:   base layers unchanged; 9 metal and via layers differ
 
-The cone of the change is small: 13 cells, 5 of the logic of STALL, 2 of
-its set term, 1 buffer, 2 of the read bits, 1 inverter for logic 1, the
-register, and one start gate (``_24887_``) with an input moved. The set
+The cone of the change is small: 13 cells, 6 of the next-state logic of
+STALL, 2 of its set term and a buffer, 2 of the read bits, 1 inverter for
+logic 1 and the register, and one start gate (``_24887_``) with an input
+moved. The set
 term's cluster lies 794 um from the register port, and its three input nets
 336, 260 and 141 um away.
 
