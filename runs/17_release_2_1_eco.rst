@@ -184,8 +184,8 @@ net from the notch edge now also reaches that cluster. 36 of the nets carry
 ================================
 
 Run bn-1 is the bench patches' own runs in a clone of commit d51239f with the
-patches of ``eco/``, written from the specification by another hand than the
-RTL change. ``signoff run signoff/thrift_bf_eco.toml --only
+patches of ``eco/``. The bench and test patches were written from the
+specification, apart from the RTL change. ``signoff run signoff/thrift_bf_eco.toml --only
 lock,design,bench,faults`` passed (bench 16 of 16, faults 4 of 4), and
 ``--only mutants,coverage`` gave 30 of 30 and 20 of 20 mutants, 252 of 252
 lines and 80 of 80 branches. The patched bench failed all 12 runs on the
