@@ -1,5 +1,5 @@
 ========================================================
-Runs lk-1 to ci-15: release 2.1, metal-only ECO of STALL
+Runs lk-1 to ci-16: release 2.1, metal-only ECO of STALL
 ========================================================
 
 These runs made release 2.1 of ``thrift_bf`` from the routed database of
@@ -356,4 +356,23 @@ pending row::
 It took 47 min. The views against release 1.1's references still list 854
 antenna lines, and the release 2.0 views are equal to the references that
 release 2.1 is compared with.
+
+10 Continuous integration (ci-15, ci-16)
+=======================================
+
+Runs ci-15 and ci-16 are ``.ci/run`` in fresh clones of commits ac04a80 and
+a68c917 with an empty HOME, each beside a whole sign-off that ran at the
+same time (rel-5 and so-l4-3). The CI steps of release 2.1's copy are the
+function checks of ``thrift_bf_eco`` (lock, design, bench, coverage and
+mutants), the copy's model, vectors, four-state, reset edge and equivalence
+checks, and its power window::
+
+    === eco-function-check passed
+    === eco-ci-checks passed
+    === eco-power-window passed
+    ci: 23 passed, 0 failed
+    .ci/run exit 0 after 892 s
+
+ci-15 took 852 s. The commits after a68c917 change only the README, the
+documents and the run records.
 

@@ -808,6 +808,16 @@ as ``thrift_bf_eco``.
      - 0
      - 626,970
      - 17_release_2_1_eco.rst
+   * - ci-16
+     - a68c917
+     - CI, fresh clone, empty HOME, 23 steps in 14 min 52 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17_release_2_1_eco.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
