@@ -339,7 +339,7 @@ release 2.0's final DEF (fc61694f) and the ECO's final DEF (40368c45) byte
 for byte, with 4 threads where eco-1 and rel-5 ran 8.
 
 9 Release 2.0 at the final commit (so-20-3)
-==========================================
+===========================================
 
 Run so-20-3 is ``make signoff-2.0`` in the build of the working checkout at
 commit 09a4c74, whose layout files are release 2.0's. It gave release 2.0's
@@ -358,7 +358,7 @@ antenna lines, and the release 2.0 views are equal to the references that
 release 2.1 is compared with.
 
 10 Continuous integration (ci-15, ci-16)
-=======================================
+========================================
 
 Runs ci-15 and ci-16 are ``.ci/run`` in fresh clones of commits ac04a80 and
 a68c917 with an empty HOME, each beside a whole sign-off that ran at the
@@ -375,4 +375,34 @@ checks, and its power window::
 
 ci-15 took 852 s. The commits after a68c917 change only the README, the
 documents and the run records.
+
+11 Derivative at the final commit (so-l4-3)
+===========================================
+
+Run so-l4-3 is ``make signoff-l4`` in the working checkout at commit a68c917,
+in a build folder without the derivative's layout. Its copy is the
+checkout with the patches of ``l4/``, which release 2.1 does not touch, so
+it synthesized the same netlist (md5 8440475d) and laid out the same final
+DEF (md5 e14100ac) as its release::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_frame_cycles=2072 ... power_mw=20.315 setup_slack_ns=1.3595 hold_slack_ns=0.11496 ...
+    SIGNOFF PASS thrift_bf_l4: 31 passed; not applicable: frozen, rebuilt, levels
+    signoff-l4: 9 passed, 0 failed
+    make signoff-l4 exit 0 after 2337 s
+
+12 Not run
+==========
+
+Whole sign-offs of releases 1.0 and 1.1 in their work trees were not run
+again, and ``make releases`` was not run in this release: the commits of
+release 2.1 change no file that those work trees take. Release 2.1's power
+rests on the typical-corner views and on an activity without cell delays,
+so it is an estimate, as release 2.0's is. The reason that stave_tdata[24]'s
+Liberty arcs moved by 0.1 ns at the slow corner was not traced. STALL set by
+beam_tready backpressure at the nominal stave rate, and a STATUS read aimed
+at the exact cycle in which STALL is set, are not tested, and the bench's
+sticky-bit sweep assumes that a STATUS write applies at the clk edge of a
+read captured with it, which the interface does not state. The cause of run
+nl-1's hold miss was not traced.
 

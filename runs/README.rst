@@ -818,6 +818,16 @@ as ``thrift_bf_eco``.
      - n/a
      - n/a
      - 17_release_2_1_eco.rst
+   * - so-l4-3
+     - a68c917
+     - make signoff-l4: SIGNOFF PASS thrift_bf_l4, record 16 of 16, 9 of 9 own steps, final DEF e14100ac
+     - +1.3595 (SO)
+     - 0
+     - +0.1150 (SO)
+     - 0
+     - 0
+     - 483,875
+     - 17_release_2_1_eco.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
