@@ -32,7 +32,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
   -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-def check-floorplan flow-inputs cts route eco final final-def views
+.PHONY: floorplan place place-def check-floorplan flow-inputs cts cts-def route eco final final-def views
 
 # The flow's own rules rebuild a stage when its input database changes. A
 # stage also runs again when one of its hooks changes content: the hooks'
@@ -121,6 +121,11 @@ cts: place
 	$(call drop_stale,4_1_cts.odb,$(FLOW_CTS_HOOKS))
 	$(FLOW_MAKE) cts
 	$(call keep_hooks,4_1_cts.odb)
+
+# The clock tree's database as DEF, for the reports that read it
+cts-def: cts
+	rm -f $(FLOW_RESULTS)/4_cts.odb.def
+	$(FLOW_MAKE) 4_cts.odb.def
 
 route: cts
 	$(call drop_stale,5_1_grt.odb,$(FLOW_ROUTE_HOOKS))

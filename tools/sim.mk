@@ -119,8 +119,10 @@ reset-edge: design.json $(RESET_EDGE_RTL) $(SIM_CELLS) $(SIM_SRAM) $(RESET_EDGE_
 
 # POWER_WINDOW_NETLIST runs a netlist in place of the RTL, with its cells'
 # specify blocks off, and POWER_WINDOW_CONFIG names the sign-off
-# configuration whose [power] window is checked.
+# configuration whose [power] window is checked. POWER_WINDOW_PLUSARGS adds
+# the bench's own settings, such as its clk period.
 POWER_WINDOW_NETLIST ?=
+POWER_WINDOW_PLUSARGS ?=
 POWER_WINDOW_CONFIG  ?= signoff/thrift_bf.toml
 POWER_WINDOW_RUN     ?= $(SIM_DIR)/power_window
 POWER_WINDOW_BENCH   := tb/thrift_bf_tb.sv tests/power_window/power_window_monitor.sv
@@ -137,7 +139,7 @@ power-window: design.json $(POWER_WINDOW_DESIGN) $(SIM_CELLS) $(SIM_SRAM) $(POWE
 	printf '%s\n' $(POWER_WINDOW_DESIGN) $(SIM_CELLS) $(SIM_SRAM) $(POWER_WINDOW_BENCH) > $(POWER_WINDOW_RUN)/files.f
 	start=$$(date +%s); \
 	$(POPPY) $(if $(POWER_WINDOW_NETLIST),-nospecify) -f $(POWER_WINDOW_RUN)/files.f --top thrift_bf_tb \
-	  +test=workload > $(POWER_WINDOW_RUN)/sim.log 2>&1; status=$$?; \
+	  +test=workload $(POWER_WINDOW_PLUSARGS) > $(POWER_WINDOW_RUN)/sim.log 2>&1; status=$$?; \
 	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -5 $(POWER_WINDOW_RUN)/sim.log; echo "$@ FAIL"; exit 1; fi
 	python3 $(POWER_WINDOW_CHECK) $(POWER_WINDOW_RUN)/sim.log $(POWER_WINDOW_CONFIG)
@@ -166,3 +168,29 @@ holding-dump: design.json $(SIM_RTL) $(SIM_CELLS) $(SIM_SRAM) $(HOLDING_BENCH) $
 	  +holding_vcd=$(HOLDING_RUN)/holding.vcd +holding_from_ns=$$from_ns > $(HOLDING_RUN)/sim.log 2>&1; status=$$?; \
 	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -5 $(HOLDING_RUN)/sim.log; echo "$@ FAIL"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# STALL at the nominal stave rate
+# ------------------------------------------------------------------------------
+
+# STALL_RATE_PERIOD is the clk period in ns. Each period runs in a folder of
+# its own, so two periods can run side by side.
+STALL_RATE_PERIOD ?= 8.51
+STALL_RATE_RUN    ?= $(SIM_DIR)/stall_rate/$(STALL_RATE_PERIOD)ns
+STALL_RATE_BENCH  := tests/stall_rate/stall_rate_tb.sv
+STALL_RATE_CHECKS := a_status a_held b_frames b_status b_held c_overrun c_held c_before c_after \
+                     d_keep d_clear d_status d_held beats beams values frames
+
+.PHONY: stall-rate
+
+stall-rate: design.json $(SIM_RTL) $(SIM_CELLS) $(SIM_SRAM) $(STALL_RATE_BENCH) $(SIM_VERDICT)
+	test -n "$(SIM_RTL)"
+	rm -rf $(STALL_RATE_RUN)
+	mkdir -p $(STALL_RATE_RUN)
+	printf '%s\n' $(SIM_RTL) $(SIM_CELLS) $(SIM_SRAM) $(STALL_RATE_BENCH) > $(STALL_RATE_RUN)/files.f
+	start=$$(date +%s); \
+	$(POPPY) -f $(STALL_RATE_RUN)/files.f --top stall_rate_tb +period_ns=$(STALL_RATE_PERIOD) \
+	  > $(STALL_RATE_RUN)/sim.log 2>&1; status=$$?; \
+	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
+	$(SIM_VERDICT) "$@ (RTL, clk $(STALL_RATE_PERIOD) ns)" $(STALL_RATE_RUN)/sim.log $$status \
+	  "STALL RATE PASS" "stall rate" $(STALL_RATE_CHECKS)
