@@ -85,6 +85,7 @@ CHECK_LIBS_fast := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CH
 CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -n 20 $(1)
 UTILIZATION_LIMIT ?= 48
 CONGESTION_LIMIT  ?= 90
+CHECK_FUNC_SDC    ?= constraints/thrift_bf_func.sdc
 
 .PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture \
         check-hold-gate check-hold-gate-final
@@ -116,7 +117,7 @@ check-clock-tree-%:
 	@mkdir -p $(CHECK_WORK)
 	@TMPDIR=$(abspath $(CHECK_WORK)) CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(CHECK_LIBS_$*)" \
 	$(CLOCK_LIMITS_$*) \
-	CHECK_CORNER=$* CHECK_SDC=constraints/thrift_bf_func.sdc CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	CHECK_CORNER=$* CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
 	CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl \
 	$(CHECK_OPENROAD) scripts/report_clock_tree.tcl > $(CHECK_WORK)/clock_tree_$*.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/clock_tree_$*.log); exit $$status
@@ -339,7 +340,8 @@ scan-shift-final:
 # The design description of a copy names the copy's files from the root.
 # Files whose content is unchanged keep their dates, so the copy's own build
 # folder is only redone where a patch or a source changed.
-# Arguments: copy folder, patches, design description of the copy
+# Files of an overlay folder replace those of the copy after the patches.
+# Arguments: copy folder, patches, design description of the copy, overlay
 define source_copy
 	rm -rf $(1).staging
 	mkdir -p $(1).staging $(1)
@@ -348,6 +350,7 @@ define source_copy
 	  echo "applying $$patch"; \
 	  patch -d $(1).staging -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
+	$(if $(4),cp -r $(4)/. $(1).staging/)
 	rsync -rlc --delete --exclude=/build $(1).staging/ $(1)/
 	rm -rf $(1).staging
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
@@ -511,6 +514,14 @@ eco-picture:
 	  PICTURE_MARK="$$cells" PICTURE_NETS="$$nets" klayout -b -r scripts/eco_picture.py \
 	  > $(ECO_DIR)/checks/picture.log 2>&1; status=$$?; cat $(ECO_DIR)/checks/picture.log; exit $$status
 
+# STALL set by beam_tready backpressure at the nominal stave rate, on the
+# copy's RTL at clk 8.51 ns and 6.667 ns. The bench is a file of its own,
+# outside the design's bench.
+.PHONY: eco-stall-rate
+eco-stall-rate: eco-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) stall-rate STALL_RATE_PERIOD=8.51
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) stall-rate STALL_RATE_PERIOD=6.667
+
 # The workload's frames against the power window in the copy's RTL, and on
 # the ECO's routed netlist
 eco-power-window: eco-source
@@ -520,6 +531,87 @@ eco-power-window: eco-source
 power-window-eco:
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(ECO_SOURCE) power-window \
 	  POWER_WINDOW_NETLIST=$(ECO_FINAL_V) POWER_WINDOW_CONFIG=$(abspath $(ECO_CONFIG))
+
+# ------------------------------------------------------------------------------
+# Speed grade thrift_bf_g150
+# ------------------------------------------------------------------------------
+
+# The grade is release 2.1 at 150 MHz: a copy of the checkout with the
+# patches of eco/, over which the files of g150/ are laid (its design
+# description at clk 6.667 ns and its constraints). The copy synthesizes and
+# simulates in its own build folder, and its layout runs the flow scripts of
+# the checkout in the flow variant g150 with its own build root. The layout
+# and check targets listed in G150_TARGETS run as g150-TARGET.
+G150_DIR      := build/g150
+G150_SOURCE   := $(G150_DIR)/src
+G150_DESIGN   := $(G150_DIR)/design.json
+G150_CONFIG   := signoff/thrift_bf_g150.toml
+G150_FLOW     := $(abspath $(G150_DIR)/flow)
+G150_NETLIST  := $(abspath $(G150_SOURCE))/build/synth/thrift_bf.v
+G150_SDC      := $(abspath $(G150_SOURCE))/constraints
+G150_VARS      = CONFIG=$(G150_CONFIG) FLOW_WORK=$(G150_FLOW) FLOW_VARIANT=g150 \
+                 FLOW_SETTINGS="flow/config.mk flow/config_g150.mk" \
+                 FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl flow/pins_kept.tcl $(wildcard g150/constraints/*.sdc)" \
+                 FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl" \
+                 FLOW_NETLIST=$(G150_NETLIST) FLOW_SDC=$(G150_SDC)/thrift_bf_flow.sdc \
+                 EQUIVALENCE_SOURCE=$(G150_SOURCE) CHECK_WORK=$(G150_DIR)/checks \
+                 CHECK_LAYOUT=$(G150_FLOW)/results/final.def CHECK_FUNC_SDC=$(G150_SDC)/thrift_bf_func.sdc \
+                 HOLD_GATE_NETLIST=$(G150_NETLIST) SIM_DIR=$(G150_DIR)/sim \
+                 SCAN_CHAINS=$(G150_FLOW)/results/ihp-sg13g2/thrift_bf/g150/scan_chains.txt \
+                 SCAN_DEF=$(G150_FLOW)/placed.def SIGNOFF_EARLY_OUT=build/signoff/early_g150
+G150_TARGETS  := floorplan place place-def cts cts-def check-floorplan equivalence-placed scan-shift check-hold-gate \
+                 check-clock-tree early
+
+.PHONY: g150-source g150-synth g150-function-check g150-bench-check g150-layout g150-timing-groups
+
+g150-source:
+	$(call source_copy,$(G150_SOURCE),$(ECO_PATCHES),$(G150_DESIGN),g150)
+
+g150-synth: g150-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) synth
+	grep -q -- '-period 6.667' $(G150_SOURCE)/constraints/thrift_bf_clocks.sdc
+
+# The bench of release 2.1 on its RTL at clk 6.667 ns
+g150-bench-check: g150-source
+	signoff run $(G150_CONFIG) --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/bench_g150
+
+g150-function-check: g150-source
+	signoff run $(G150_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_g150
+
+# Placement and the clock tree with the SRAM clock advance, of the unchanged
+# RTL of release 2.1. The pins come from release 2.1's final DEF.
+G150_RESULTS := $(G150_FLOW)/results/ihp-sg13g2/thrift_bf/g150
+
+g150-layout: g150-synth eco-layout
+	$(MAKE) --no-print-directory $(G150_VARS) place-def cts-def
+
+# Worst slack by path group at placement (ideal clocks) and after the clock
+# tree (propagated clocks), one corner and mode in each session. The gate is
+# the specification's for the first routing.
+G150_GATE_NS := 0.40
+
+g150-timing-groups:
+	@mkdir -p $(G150_DIR)/checks
+	@for stage in place cts; do \
+	  def=$(G150_RESULTS)/$$( [ $$stage = place ] && echo 3_place || echo 4_cts ).odb.def; \
+	  for corner in slow fast; do \
+	    libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
+	    for mode in func shift; do \
+	      CHECK_DEF=$$def CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$$libs" CHECK_CORNER=$$corner \
+	      CHECK_SDC=$(G150_SDC)/thrift_bf_$$mode.sdc CHECK_MODE=$$mode CHECK_STAGE=$$stage \
+	      CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl CHECK_GATE_NS=$$( [ $$corner = slow ] && echo $(G150_GATE_NS) ) \
+	        openroad -no_init -exit -threads 2 scripts/report_path_groups.tcl \
+	        > $(G150_DIR)/checks/groups_$${stage}_$${corner}_$$mode.log 2>&1 & \
+	    done; \
+	  done; \
+	done; wait
+	@failed=0; for log in $(G150_DIR)/checks/groups_*.log; do \
+	  echo "--- $$(basename $$log .log)"; grep -E '^(PASS|FAIL|INFO) ' $$log | grep -v ' inputs '; \
+	  grep -q '^report_path_groups: PASS' $$log || { tail -3 $$log; failed=$$((failed + 1)); }; \
+	done; test $$failed -eq 0
+
+$(addprefix g150-,$(G150_TARGETS)): g150-%: g150-synth
+	$(MAKE) --no-print-directory $(G150_VARS) $*
 
 # ------------------------------------------------------------------------------
 # Earlier releases
