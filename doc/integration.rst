@@ -1677,9 +1677,17 @@ should be redone with the new views.
      - 0.608
      - -32
 
-Why stave_tdata[24] moves by 0.1 ns at the slow corner was not traced; its
-net is not among the changed ones, so the change comes from a neighbouring
-rerouted wire. Every other arc moves by less than 5 ps.
+stave_tdata[24]'s own nets and cells are unchanged. Its arcs move because
+the rerouted stave_tvalid net (net5134, after its input buffer) now runs on
+Metal4 for 168 um on the track next to net5117, the 365 um output net of
+stave_tdata[24]'s input buffer (sg13g2_buf_1), where release 2.0 left both
+neighbouring tracks empty. The 14.7 fF of coupling at the slow corner raises
+the buffer's load from 69.9 fF to 84.1 fF, which makes the buffer 63 ps and,
+through its slower edge, the next two inverters 48 ps slower (run at-1). With that coupling taken out
+of release 2.1's extraction, the arrival comes back within 3 ps of release
+2.0's. The timer counts the coupling as load only. Crosstalk between the two
+nets, which switch in the same cycles, was not analysed and could move the
+arc further. Every other arc moves by less than 5 ps.
 
 15.4 Power
 ----------

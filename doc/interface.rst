@@ -388,6 +388,14 @@ the request, also while a frame runs. A COEF write applies only while no frame
 runs (STATUS.BUSY low), and its acknowledge waits for it. Every access is
 applied whole, never in part.
 
+A read and a write that the compute side sees at the same clk edge apply at
+the same clk edge E, because both take the same number of clk edges from the
+capture of their request. At E a write changes its register, and a read
+takes the value that its register held before E. A STATUS read applied at E
+therefore returns a sticky bit as it stood before a set or a clearing write
+at E, and a STATUS read applied at E + 1 or later returns the bit after the
+clearing write applied at E (with the rule of section 5 for a bit set at E).
+
 5 Concurrent requests
 =====================
 
