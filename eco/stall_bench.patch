@@ -1,8 +1,8 @@
 diff --git a/tb/thrift_bf_tb.sv b/tb/thrift_bf_tb.sv
-index 80e3cd8..33d7ed6 100644
+index 0668233..5f2ff24 100644
 --- a/tb/thrift_bf_tb.sv
 +++ b/tb/thrift_bf_tb.sv
-@@ -10,7 +10,7 @@ module thrift_bf_tb;
+@@ -10,7 +10,7 @@
    // Constants
    // ===========================================================================
  
@@ -11,7 +11,7 @@ index 80e3cd8..33d7ed6 100644
    localparam logic [7:0]  ADDR_ID        = 8'h00;
    localparam logic [7:0]  ADDR_CONFIG    = 8'h01;
    localparam logic [7:0]  ADDR_STATUS    = 8'h02;
-@@ -20,6 +20,7 @@ module thrift_bf_tb;
+@@ -20,6 +20,7 @@
    localparam logic [31:0] STATUS_FRAMING = 32'h1;
    localparam logic [31:0] STATUS_RANGE   = 32'h2;
    localparam logic [31:0] STATUS_BUSY    = 32'h4;
@@ -19,15 +19,15 @@ index 80e3cd8..33d7ed6 100644
    localparam logic [31:0] COEF_DELAY_15  = 32'h000f_05dc;
    localparam logic [31:0] COEF_DELAY_16  = 32'h0010_05dc;
  
-@@ -30,6 +31,7 @@ module thrift_bf_tb;
+@@ -30,6 +31,7 @@
    localparam longint READY_EDGE      = 514;
    localparam longint READY_EDGE_TEST = 512;
    localparam longint WRITE_DELAY     = 5;
-+  localparam longint STAVE_PERIOD    = 2350;
++  localparam real    STAVE_PERIOD_NS = 20000.0;
    localparam int  SET_RING       = 64;
    localparam int  MAX_SETS       = 128;
    localparam int  MAX_EPOCHS     = 64;
-@@ -159,6 +161,11 @@ module thrift_bf_tb;
+@@ -167,6 +169,11 @@
    bit          dropping          = 1'b0;
    bit          expect_framing    = 1'b0;
    bit          expect_coef_range = 1'b0;
@@ -39,7 +39,7 @@ index 80e3cd8..33d7ed6 100644
  
    logic [20:0] epoch_table    [MAX_EPOCHS][COEFS];
    int          epoch_first    [MAX_EPOCHS];
-@@ -454,6 +461,8 @@ module thrift_bf_tb;
+@@ -538,6 +545,8 @@
      dropping = 1'b0;
      expect_framing = 1'b0;
      expect_coef_range = 1'b0;
@@ -48,7 +48,7 @@ index 80e3cd8..33d7ed6 100644
      epoch_count = 1;
      epoch_first[0] = 0;
      for (int i = 0; i < coef_total; i++)
-@@ -491,6 +500,7 @@ module thrift_bf_tb;
+@@ -575,6 +584,7 @@
      end else if (beat_index == BEATS - 1) begin
        set_ring[sets_total % SET_RING] = beat_buffer;
        sets_total++;
@@ -56,7 +56,7 @@ index 80e3cd8..33d7ed6 100644
        beat_index = 0;
      end else begin
        beat_index++;
-@@ -595,6 +605,17 @@ module thrift_bf_tb;
+@@ -679,6 +689,17 @@
      end else if (judge) begin
        stave_monitor();
        beam_monitor();
@@ -74,17 +74,22 @@ index 80e3cd8..33d7ed6 100644
        // rst_n is released at the drive point, so edge 1 is the first edge
        // counted after rst_release_cycle.
        if (stave_tready && !tready_seen) begin
-@@ -826,6 +847,19 @@ module thrift_bf_tb;
+@@ -910,6 +931,24 @@
      wait_staves();
    endtask
  
 +  // One set per stave period, its beats spread evenly over the period
 +  task automatic send_sets_paced(int first, int count);
 +    longint start;
++    longint stave_cycles;
++    stave_cycles = longint'($floor(STAVE_PERIOD_NS / period_ns));
++    if (stave_cycles <= longint'(frame_length))
++      fail($sformatf("a stave period of %0d clk cycles is not longer than a frame of %0d", stave_cycles,
++                     frame_length));
 +    start = cycle;
 +    for (int index = first; index < first + count; index++) begin
 +      for (int beat = 0; beat < set_beats; beat++) begin
-+        wait_until_cycle(start + longint'(index - first) * STAVE_PERIOD + longint'(beat) * STAVE_PERIOD / BEATS);
++        wait_until_cycle(start + longint'(index - first) * stave_cycles + longint'(beat) * stave_cycles / BEATS);
 +        queue_beats(index, beat, 1, BEATS - 1);
 +        wait_staves();
 +      end
@@ -94,7 +99,7 @@ index 80e3cd8..33d7ed6 100644
    task automatic abort_staves();
      stave_abort = 1'b1;
      wait_staves();
-@@ -981,21 +1015,34 @@ module thrift_bf_tb;
+@@ -1069,21 +1108,34 @@
        fail($sformatf("%s: address %h reads %h, expected %h (mask %h)", what, addr, data, expected, mask));
    endtask
  
@@ -131,7 +136,7 @@ index 80e3cd8..33d7ed6 100644
    endtask
  
    // ===========================================================================
-@@ -2257,6 +2304,8 @@ module thrift_bf_tb;
+@@ -2459,6 +2511,8 @@
          stave_quiet();
          wait_cycles(10);
          previous = STATUS_FRAMING | STATUS_RANGE;
@@ -140,7 +145,7 @@ index 80e3cd8..33d7ed6 100644
        end
        reg_raise(1'b0, address, '0);
        @(posedge reg_clk);
-@@ -2344,12 +2393,14 @@ module thrift_bf_tb;
+@@ -2546,12 +2600,14 @@
    // Test: status_reset
    // ===========================================================================
  
@@ -160,7 +165,7 @@ index 80e3cd8..33d7ed6 100644
      real capture_time;
      real rise;
  
-@@ -2359,19 +2410,23 @@ module thrift_bf_tb;
+@@ -2561,7 +2617,7 @@
        rise = $realtime;
      end while (rise + 2.0 * REG_PERIOD <= capture_time);
      if (rise + REG_PERIOD > capture_time) begin
@@ -169,7 +174,9 @@ index 80e3cd8..33d7ed6 100644
        finish_bench();
      end
      #(REG_DRIVE);
-     reg_stretch = capture_time - rise - REG_PERIOD;
+@@ -2570,13 +2626,17 @@
+     placed_edge = apply_edge - 4;
+     placed_armed = 1'b1;
      reg_addr = addr;
 -    reg_we = 1'b0;
 -    reg_wdata = '0;
@@ -188,7 +195,7 @@ index 80e3cd8..33d7ed6 100644
    task automatic finish_read(output logic [31:0] data);
      bit seen;
      reg_wait_ack(seen);
-@@ -2381,11 +2436,12 @@ module thrift_bf_tb;
+@@ -2586,11 +2646,12 @@
    endtask
  
    // A STATUS or FRAME_COUNT read is applied at edge T, some 80 edges into
@@ -206,7 +213,7 @@ index 80e3cd8..33d7ed6 100644
      longint      apply_edge;
      real         fall_time;
      logic [31:0] previous;
-@@ -2394,6 +2450,8 @@ module thrift_bf_tb;
+@@ -2599,6 +2660,8 @@
  
      label = $sformatf("read of %h with rst_n %0.2f ns before edge T%s%0d", addr, lead,
                        step < 0 ? "-" : "+", step < 0 ? -step : step);
@@ -215,7 +222,7 @@ index 80e3cd8..33d7ed6 100644
  
      // Both sticky bits, and a frame counted for FRAME_COUNT
      make_random_set(40);
-@@ -2411,11 +2469,15 @@ module thrift_bf_tb;
+@@ -2616,11 +2679,15 @@
      wait_staves();
      status_expect($sformatf("%s: STATUS with the set one beat short", label), 0);
      queue_beats(42, BEATS - 1, 1, BEATS - 1);
@@ -232,7 +239,7 @@ index 80e3cd8..33d7ed6 100644
      else
        previous = 32'(sets_total - 1);
  
-@@ -2438,11 +2500,11 @@ module thrift_bf_tb;
+@@ -2646,11 +2713,11 @@
      if (addr == ADDR_STATUS) begin
        if (data[2] !== (step >= 0))
          fail($sformatf("%s: BUSY reads %b, expected %b", label, data[2], step >= 0));
@@ -249,7 +256,7 @@ index 80e3cd8..33d7ed6 100644
      end else if (data !== previous && data !== 32'h0) begin
        fail($sformatf("%s: FRAME_COUNT reads %h, neither %h nor zero", label, data, previous));
      end
-@@ -2468,14 +2530,15 @@ module thrift_bf_tb;
+@@ -2676,15 +2743,16 @@
      raise_read_at(ADDR_STATUS, end_edge + longint'(step), 0.4 * period_ns);
      finish_read(data);
      note($sformatf("%s: %h", label, data));
@@ -262,20 +269,22 @@ index 80e3cd8..33d7ed6 100644
    task automatic test_status_reset();
 -    real leads [5];
 -    int  steps [4];
+-    real near;
 +    real         leads [5];
 +    int          steps [4];
++    real         near;
 +    logic [31:0] data;
  
      // An earlier test of the same run may leave test mode on
      if (test_mode) begin
-@@ -2508,6 +2571,33 @@ module thrift_bf_tb;
+@@ -2718,6 +2786,33 @@
        frame_end_trial(step);
      status_expect("STATUS after the frame end reads", 0);
      check_frame_count("FRAME_COUNT after the frame end reads");
 +
 +    // STALL read across rst_n with the other sticky bits
 +    foreach (steps[i]) begin
-+      status_reset_trial(ADDR_STATUS, steps[i], 0.05, 1'b1);
++      status_reset_trial(ADDR_STATUS, steps[i], near, 1'b1);
 +      status_reset_trial(ADDR_STATUS, steps[i], 0.5 * period_ns, 1'b1);
 +    end
 +
@@ -302,7 +311,7 @@ index 80e3cd8..33d7ed6 100644
    endtask
  
    // ===========================================================================
-@@ -2611,11 +2701,48 @@ module thrift_bf_tb;
+@@ -2821,11 +2916,48 @@
    // Test: registers
    // ===========================================================================
  
@@ -352,7 +361,7 @@ index 80e3cd8..33d7ed6 100644
        ADDR_FRAMES: return 32'(sets_total);
        default:     return 32'h0;
      endcase
-@@ -2826,6 +2953,64 @@ module thrift_bf_tb;
+@@ -3036,6 +3168,64 @@
      // Coefficients still read as 0
      for (int i = 0; i < coef_total; i += 9)
        reg_expect(ADDR_COEF + 8'(i), 32'h0, '1, "COEF read after frames");

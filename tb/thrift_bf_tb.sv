@@ -40,6 +40,9 @@ module thrift_bf_tb;
   localparam real REG_PERIOD     = 20.0;
   localparam real REG_DRIVE      = 2.0;
   localparam real WATCHDOG_NS    = 3.0e6;
+  localparam int  BEAM_LATENCY   = 2;
+  localparam real EDGE_GAP       = 0.02;
+  localparam int  EDGE_RING      = 256;
 
   // ===========================================================================
   // Ports and design
@@ -101,6 +104,7 @@ module thrift_bf_tb;
 
   string       test_name         = "";
   real         period_ns         = 0.0;
+  int          beam_latency      = BEAM_LATENCY;
   real         drive_delay       = 1.0;
   real         clk_rise_time     = 0.0;
   real         reg_rise_time     = 0.0;
@@ -139,6 +143,10 @@ module thrift_bf_tb;
   bit          ack_before        = 1'b0;
   bit          ack_stray         = 1'b0;
   logic [63:0] rng [4];
+  real         rise_times     [EDGE_RING];
+  bit          placed_armed      = 1'b0;
+  longint      placed_edge       = -1;
+  real         placed_phase      = 0.0;
 
   // Loop bounds held in variables keep the simulator from unrolling loops
   // that are inlined at many call sites.
@@ -252,21 +260,29 @@ module thrift_bf_tb;
   // Clocks
   // ===========================================================================
 
+  // Every edge is placed at its own multiple of the half period. Half
+  // periods that are not a whole number of picoseconds would otherwise round
+  // the same way each time and move the edges away from edge_time.
   initial begin
+    longint rises;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.51;
     drive_delay = period_ns / 8.0;
+    rises = 0;
     forever begin
-      #(period_ns / 2.0);
+      rises++;
+      #((real'(rises) - 0.5) * period_ns - $realtime);
       clk = 1'b1;
       clk_rise_time = $realtime;
-      #(period_ns / 2.0);
+      #(real'(rises) * period_ns - $realtime);
       clk = 1'b0;
     end
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    rise_times[(cycle + 1) % EDGE_RING] = $realtime;
     cycle <= cycle + 1;
+  end
 
   // The low phase is stretched once by reg_stretch, which the phase sweep
   // sets while reg_clk is high.
@@ -301,6 +317,74 @@ module thrift_bf_tb;
     @(posedge reg_clk);
     #(REG_DRIVE);
   endtask
+
+  // ===========================================================================
+  // Edge arrangements
+  // ===========================================================================
+
+  // Time of clk edge number, which has already passed
+  function automatic real rise_of(longint number);
+    if (number < 1 || number > cycle || cycle - number >= EDGE_RING) begin
+      fail($sformatf("clk edge %0d is not among the recorded edges", number));
+      return 0.0;
+    end
+    return rise_times[number % EDGE_RING];
+  endfunction
+
+  function automatic real larger(real first, real second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic real smaller(real first, real second);
+    return first < second ? first : second;
+  endfunction
+
+  // The nominal value where it lies EDGE_GAP or more inside the window,
+  // else the middle of the window. An empty window is left to the guard.
+  function automatic real fit_window(real nominal, real low, real high);
+    if (nominal >= low + EDGE_GAP && nominal <= high - EDGE_GAP)
+      return nominal;
+    return (low + high) / 2.0;
+  endfunction
+
+  // Guard of a trial: the edges it is built on must come in the order
+  // given, each at least EDGE_GAP after the one before.
+  function automatic void expect_order(string label, string names [$], real times [$]);
+    string listed;
+    bit    ordered;
+    listed = "";
+    ordered = 1'b1;
+    foreach (times[i]) begin
+      if (i > 0) begin
+        listed = {listed, ", "};
+        if (times[i] - times[i - 1] < EDGE_GAP)
+          ordered = 1'b0;
+      end
+      listed = {listed, $sformatf("%s %0.3f ns", names[i], times[i])};
+    end
+    if (!ordered)
+      fail($sformatf("%s: edges out of order (%0.2f ns clk, %0.2f ns reg_clk): %s",
+                     label, period_ns, REG_PERIOD, listed));
+  endfunction
+
+  // The reg_clk edge that captures a placed request must fall placed_phase
+  // after a clk edge, and after edge placed_edge where that is set.
+  always @(posedge reg_clk) begin
+    real   phase;
+    string placed;
+    if (placed_armed) begin
+      placed_armed = 1'b0;
+      phase = $realtime - clk_rise_time;
+      if (placed_edge >= 0)
+        placed = $sformatf("edge %0d", placed_edge);
+      else
+        placed = "a clk edge";
+      if (phase < placed_phase - 0.002 || phase > placed_phase + 0.002
+          || (placed_edge >= 0 && cycle != placed_edge))
+        fail($sformatf("request captured %0.3f ns after clk edge %0d, placed %0.3f ns after %s",
+                       phase, cycle, placed_phase, placed));
+    end
+  end
 
   // ===========================================================================
   // Model arithmetic
@@ -850,8 +934,12 @@ module thrift_bf_tb;
 
   task automatic reg_raise(bit write, logic [7:0] addr, logic [31:0] data);
     reg_edge();
-    if (reg_phase_target >= 0.0)
+    if (reg_phase_target >= 0.0) begin
       align_reg_clk();
+      placed_phase = reg_phase_target;
+      placed_edge = -1;
+      placed_armed = 1'b1;
+    end
     reg_addr = addr;
     reg_we = write;
     reg_wdata = data;
@@ -1075,6 +1163,13 @@ module thrift_bf_tb;
   task automatic check_frame_count(string what);
     reg_expect(ADDR_FRAMES, 32'(sets_total), '1, what);
   endtask
+
+  // Edge at which BUSY falls at the end of the frame that follows frame
+  // with no gap. beam_tvalid rises with beam 127 of a frame beam_latency
+  // clk edges after BUSY falls at its end (+beam_latency=N).
+  function automatic longint next_frame_end(int frame);
+    return tlast_cycle[frame] + longint'(frame_length) - longint'(beam_latency);
+  endfunction
 
   function automatic void check_intervals(int first, int last, int skipped);
     for (int frame = first; frame <= last; frame++) begin
@@ -1362,17 +1457,18 @@ module thrift_bf_tb;
     logic [31:0] data;
     longint      frame_end;
 
-    offsets = '{600, 250, 100, 40, 24, 20};
+    offsets = '{598, 248, 98, 38, 22, 18};
     frames = 10;
     load_random_coefs(1'b0, 6);
     for (int i = 0; i < frames + 2; i++)
       make_random_set(i);
 
-    // Writes during frames 1 to 6 of a back-to-back stream
+    // Writes during frames 1 to 6 of a back-to-back stream, the given
+    // number of cycles before the frame ends
     queue_sets(0, frames);
     for (int frame = 1; frame <= 6; frame++) begin
       wait_beams(frame * BEAMS);
-      frame_end = tlast_cycle[frame - 1] + longint'(frame_length);
+      frame_end = next_frame_end(frame - 1);
       wait_until_cycle(frame_end - longint'(offsets[frame - 1]));
       index = frame == 3 ? 5 : 48 + 2 * frame;
       data = random_coef(1'b0, 3);
@@ -1380,7 +1476,7 @@ module thrift_bf_tb;
       reg_write(ADDR_COEF + 8'(index), data);
       note($sformatf("write %0d cycles before the end of frame %0d acknowledged %0d cycles after it was raised",
                      offsets[frame - 1], frame, reg_ack_cycle - reg_raise_cycle));
-      if (reg_ack_cycle < frame_end - 16)
+      if (reg_ack_cycle < frame_end - 14)
         fail($sformatf("write during frame %0d acknowledged at cycle %0d, before the frame ended near %0d",
                        frame, reg_ack_cycle, frame_end));
     end
@@ -1429,9 +1525,10 @@ module thrift_bf_tb;
     model_coef_write(index, data, frames + 1);
     reg_write(ADDR_COEF + 8'(index), data);
     wait_idle();
-    if (reg_ack_cycle < tlast_cycle[frames] - 16)
+    frame_end = tlast_cycle[frames] - longint'(beam_latency);
+    if (reg_ack_cycle < frame_end - 14)
       fail($sformatf("write acknowledged at cycle %0d, frame %0d ended near %0d",
-                     reg_ack_cycle, frames, tlast_cycle[frames]));
+                     reg_ack_cycle, frames, frame_end));
     status_expect("STATUS after the lone frame", 0);
     send_sets(frames + 1, 1);
     wait_idle();
@@ -1545,19 +1642,35 @@ module thrift_bf_tb;
     bit          seen;
     int          base;
     longint      frame_end;
+    real         phase;
+    real         delay;
+    real         start;
+    real         capture_time;
+    real         fall_time;
+    real         rise_time;
+    longint      capture_edge;
+    string       label;
 
     load_random_coefs(1'b0, 4);
     coef_write(5, coef_word(31, 3, 100), sets_total);
 
     // Reset 2 ns after a capture 1 ns after a clk edge: the request
     // register falls before clk samples it, so the write is abandoned
+    phase = fit_window(1.0, 0.0, period_ns);
+    delay = fit_window(2.0, 0.0, period_ns - phase);
+    label = $sformatf("reg_rst_n %0.2f ns after a capture %0.2f ns after a clk edge", delay, phase);
     word = random_coef(1'b0, 2);
-    reg_phase_target = 1.0;
+    reg_phase_target = phase;
     reg_raise(1'b1, ADDR_COEF + 8'd10, word);
     reg_phase_target = -1.0;
     @(posedge reg_clk);
-    #(2.0);
+    capture_time = $realtime;
+    capture_edge = cycle;
+    #(delay);
+    fall_time = $realtime;
     reg_reset_pulse(3);
+    expect_order(label, {"clk edge", "capture", "reg_rst_n", "next clk edge"},
+                 {rise_of(capture_edge), capture_time, fall_time, rise_of(capture_edge + 1)});
     data = random_coef(1'b0, 2);
     coef_write(11, data, sets_total);
 
@@ -1592,23 +1705,30 @@ module thrift_bf_tb;
     // at the fourth. The copy-to-apply latency is not specified, so the
     // write may land whole or not at all. The master puts another COEF
     // write on the port during the reset, and that one must never land.
+    start = fit_window(1.0, 0.0, period_ns - 3.0);
     reg_phase_target = period_ns / 2.0;
     reg_raise(1'b1, ADDR_COEF + 8'd16, coef_word(0, 9, -1234));
     reg_phase_target = -1.0;
     @(posedge reg_clk);
+    capture_edge = cycle;
     repeat (2)
       @(posedge clk);
-    #(1.0);
+    #(start);
+    fall_time = $realtime;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     reg_reading = 1'b0;
     reg_addr = ADDR_COEF + 8'd17;
     reg_wdata = coef_word(0, 3, 1777);
     #(3.0);
+    rise_time = $realtime;
     reg_rst_n = 1'b1;
     model_coef_either(16, coef_word(0, 9, -1234), sets_total);
     repeat (12)
       @(posedge reg_clk);
+    expect_order("3 ns reg_rst_n after the second clk edge after a capture",
+                 {"second clk edge", "reg_rst_n falls", "reg_rst_n rises", "third clk edge"},
+                 {rise_of(capture_edge + 2), fall_time, rise_time, rise_of(capture_edge + 3)});
     if (reg_ack)
       fail("reg_ack high after reg_rst_n cut the write");
     make_random_set(7);
@@ -1650,12 +1770,12 @@ module thrift_bf_tb;
 
     // Reset a few cycles before the frame ends: applied whole or not at all
     wait_beams((base + 2) * BEAMS);
-    frame_end = tlast_cycle[base + 1] + longint'(frame_length);
+    frame_end = next_frame_end(base + 1);
     wait_cycles(100);
     word = random_coef(1'b0, 1);
     model_coef_either(51, word, base + 3);
     reg_raise(1'b1, ADDR_COEF + 8'd51, word);
-    wait_until_cycle(frame_end - 6);
+    wait_until_cycle(frame_end - 4);
     reg_reset_pulse(3);
     reg_expect(ADDR_CONFIG, 32'(lanes), '1, "CONFIG after reg_rst_n near the frame end");
 
@@ -1725,14 +1845,17 @@ module thrift_bf_tb;
   endfunction
 
   // 0x40 holds delay 15 and a write of delay 16 waits for BUSY to fall.
-  // reg_rst_n falls the given time before the edge at which the write would
-  // load, with address and data left on the port.
-  task automatic edge_trial(real lead, int expected);
+  // reg_rst_n falls lead = cycles clk periods and margin ns before the edge
+  // E at which the write would load, so in the cycle that ends at edge
+  // E - cycles, with address and data left on the port.
+  task automatic edge_trial(int cycles, real margin, int expected);
     longint rise;
     longint apply_edge;
+    real    lead;
     real    fall_time;
     string  label;
 
+    lead = real'(cycles) * period_ns + margin;
     if (lead >= 0.0)
       label = $sformatf("reg_rst_n %0.2f ns before the apply edge", lead);
     else
@@ -1761,6 +1884,8 @@ module thrift_bf_tb;
       @(posedge reg_clk);
     #(7.0);
     reg_rst_n = 1'b1;
+    expect_order(label, {"clk edge", "reg_rst_n", "clk edge"},
+                 {rise_of(apply_edge - cycles - 1), fall_time, rise_of(apply_edge - cycles)});
     expect_no_ack(label);
 
     wait_idle();
@@ -1773,13 +1898,33 @@ module thrift_bf_tb;
   // The request register rises phase ns after a clk edge, and reg_rst_n
   // falls delay ns after the second clk edge that follows. The master then
   // drives a write to another COEF address, and the next reg_clk edge comes
-  // before the third clk edge.
-  task automatic other_address_trial(real phase, real delay, int other, logic [31:0] junk);
-    real   capture_time;
-    real   third_edge;
-    real   next_reg_edge;
-    string label;
+  // before the third clk edge, where the compute side copies the access.
+  // Phase and delay keep their nominal values where these edges allow.
+  // Where three clk periods leave no room before the next reg_clk edge
+  // (a clk period of about 6.68 ns or less), that edge cannot come before
+  // the copy. The trial then runs with it after the third clk edge and the
+  // reset still before the copy, and says so.
+  task automatic other_address_trial(real nominal_phase, real nominal_delay, int other, logic [31:0] junk);
+    real    phase;
+    real    delay;
+    real    capture_time;
+    real    fall_time;
+    real    next_reg_edge;
+    longint capture_edge;
+    bit     edge_before_copy;
+    string  label;
 
+    edge_before_copy = 3.0 * period_ns - REG_PERIOD - larger(0.0, 2.0 * period_ns - REG_PERIOD) >= 3.0 * EDGE_GAP;
+    if (edge_before_copy) begin
+      phase = fit_window(nominal_phase, larger(0.0, 2.0 * period_ns - REG_PERIOD),
+                         smaller(period_ns, 3.0 * period_ns - REG_PERIOD));
+      delay = fit_window(nominal_delay, 0.0, phase + REG_PERIOD - 2.0 * period_ns);
+    end else begin
+      phase = fit_window(nominal_phase, larger(0.0, 3.0 * period_ns - REG_PERIOD), period_ns);
+      delay = fit_window(nominal_delay, 0.0, period_ns);
+      note($sformatf("other address trial: 3 x %0.3f ns of clk leave no room before the next reg_clk edge, which follows the copy",
+                     period_ns));
+    end
     label = $sformatf("reg_rst_n %0.2f ns after the second clk edge, capture %0.2f ns after a clk edge, 0x%h driven",
                       delay, phase, ADDR_COEF + 8'(other));
     coef_write(0, COEF_DELAY_15, sets_total);
@@ -1788,10 +1933,11 @@ module thrift_bf_tb;
     reg_phase_target = -1.0;
     @(posedge reg_clk);
     capture_time = $realtime;
+    capture_edge = cycle;
     repeat (2)
       @(posedge clk);
-    third_edge = $realtime + period_ns;
     #(delay);
+    fall_time = $realtime;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     reg_reading = 1'b0;
@@ -1801,14 +1947,20 @@ module thrift_bf_tb;
     model_coef_either(0, COEF_DELAY_16, sets_total);
     @(posedge reg_clk);
     next_reg_edge = $realtime;
-    if (capture_time <= third_edge - 3.0 * period_ns || capture_time >= third_edge - 2.0 * period_ns
-        || next_reg_edge >= third_edge)
-      fail($sformatf("%s: capture at %0.3f ns, next reg_clk edge at %0.3f ns, third clk edge at %0.3f ns",
-                     label, capture_time, next_reg_edge, third_edge));
     repeat (2)
       @(posedge reg_clk);
     #(7.0);
     reg_rst_n = 1'b1;
+    if (edge_before_copy)
+      expect_order(label, {"clk edge", "capture", "second clk edge", "reg_rst_n", "next reg_clk edge",
+                           "third clk edge"},
+                   {rise_of(capture_edge), capture_time, rise_of(capture_edge + 2), fall_time, next_reg_edge,
+                    rise_of(capture_edge + 3)});
+    else
+      expect_order(label, {"clk edge", "capture", "second clk edge", "reg_rst_n", "third clk edge",
+                           "next reg_clk edge"},
+                   {rise_of(capture_edge), capture_time, rise_of(capture_edge + 2), fall_time,
+                    rise_of(capture_edge + 3), next_reg_edge});
     expect_no_ack(label);
 
     make_random_set(0);
@@ -1820,14 +1972,25 @@ module thrift_bf_tb;
   // A request is captured phase ns after a clk edge, at reg_clk edge C. The
   // master then drives another access with reg_req still high, and
   // reg_rst_n falls lead ns before edge C + 1 (after it when negative). The
-  // master drops reg_req two edges into the reset. A capture 1 ns after a
-  // clk edge is copied by clk after the reset has cleared the request
-  // register, one 6 ns after a clk edge before it.
-  task automatic bus_change_trial(real lead, real phase, bit old_write, logic [7:0] old_addr,
-                                  logic [31:0] old_data, bit new_write, logic [7:0] new_addr,
-                                  logic [31:0] new_data);
-    real   capture_time;
-    string label;
+  // master drops reg_req two edges into the reset. Where copy_first is low,
+  // clk copies the access at the third clk edge after the capture, after
+  // the reset has cleared the request register and after the second edge.
+  // Where it is high, clk copies it before the reset. The nominal phase is
+  // kept where these edges allow.
+  task automatic bus_change_trial(real lead, real nominal_phase, bit copy_first, bit old_write,
+                                  logic [7:0] old_addr, logic [31:0] old_data, bit new_write,
+                                  logic [7:0] new_addr, logic [31:0] new_data);
+    real    phase;
+    real    capture_time;
+    real    fall_time;
+    longint capture_edge;
+    string  label;
+
+    if (copy_first)
+      phase = fit_window(nominal_phase, larger(0.0, 3.0 * period_ns - REG_PERIOD + lead), period_ns);
+    else
+      phase = fit_window(nominal_phase, larger(0.0, 2.0 * period_ns - REG_PERIOD + lead),
+                         smaller(period_ns, 3.0 * period_ns - REG_PERIOD + lead));
 
     if (lead >= 0.0)
       label = $sformatf("reg_rst_n %0.2f ns before the reg_clk edge after a capture, %s %h driven",
@@ -1842,6 +2005,7 @@ module thrift_bf_tb;
     reg_phase_target = -1.0;
     @(posedge reg_clk);
     capture_time = $realtime;
+    capture_edge = cycle;
     #(REG_DRIVE);
     reg_we = new_write;
     reg_addr = new_addr;
@@ -1851,6 +2015,7 @@ module thrift_bf_tb;
       model_coef_either(0, old_data, sets_total);
 
     #(capture_time + REG_PERIOD - lead - $realtime);
+    fall_time = $realtime;
     reg_rst_n = 1'b0;
     repeat (2)
       @(posedge reg_clk);
@@ -1859,6 +2024,13 @@ module thrift_bf_tb;
     @(posedge reg_clk);
     #(7.0);
     reg_rst_n = 1'b1;
+    if (copy_first)
+      expect_order(label, {"clk edge", "capture", "third clk edge", "reg_rst_n"},
+                   {rise_of(capture_edge), capture_time, rise_of(capture_edge + 3), fall_time});
+    else
+      expect_order(label, {"clk edge", "capture", "second clk edge", "reg_rst_n", "third clk edge"},
+                   {rise_of(capture_edge), capture_time, rise_of(capture_edge + 2), fall_time,
+                    rise_of(capture_edge + 3)});
     expect_no_ack(label);
 
     make_random_set(0);
@@ -1870,14 +2042,15 @@ module thrift_bf_tb;
   endtask
 
   task automatic test_reg_reset_edge();
-    real leads   [8];
+    int  cycles  [8];
+    real margins [8];
     int  outcome [8];
 
     // The reset falls just before the apply edge E, before E - 1 cycle,
     // before E - 2 cycles, or after E. The compute side sees the request
     // fall at the second clk edge after the reset: after E, at E, or before.
-    leads   = '{0.05, 0.2, 0.5, 1.0, 0.2 + period_ns, 0.2 + 2.0 * period_ns,
-                0.2 - period_ns, 0.2 - 2.0 * period_ns};
+    cycles  = '{0, 0, 0, 0, 1, 2, -1, -2};
+    margins = '{0.05, 0.2, 0.5, 1.0, 0.2, 0.2, 0.2, 0.2};
     outcome = '{2, 2, 2, 2, 0, 1, 2, 2};
 
     // Delays 15 and 16 read different samples from the sixteenth frame on
@@ -1890,21 +2063,21 @@ module thrift_bf_tb;
     wait_idle();
 
     for (int i = 0; i < 8; i++)
-      edge_trial(leads[i], outcome[i]);
+      edge_trial(cycles[i], fit_window(margins[i], 0.0, period_ns), outcome[i]);
 
     other_address_trial(2.0, 1.5, 1, coef_word(2, 5, -777));
     other_address_trial(4.0, 5.0, 33, coef_word(9, 7, 1234));
 
     // reg_rst_n just before or after a reg_clk edge, with reg_req high and
     // another access on the port. A leak shows in the beams or in STATUS.
-    bus_change_trial(0.05, 1.0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF + 8'd1,
+    bus_change_trial(0.05, 1.0, 1'b0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF + 8'd1,
                      coef_word(3, 5, -600));
-    bus_change_trial(0.3, 1.0, 1'b0, ADDR_ID, '0, 1'b1, ADDR_COEF, COEF_DELAY_16);
+    bus_change_trial(0.3, 1.0, 1'b0, 1'b0, ADDR_ID, '0, 1'b1, ADDR_COEF, COEF_DELAY_16);
     coef_write(5, coef_word(31, 3, 100), sets_total);
-    bus_change_trial(1.0, 1.0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_STATUS,
+    bus_change_trial(1.0, 1.0, 1'b0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_STATUS,
                      STATUS_FRAMING | STATUS_RANGE);
     status_clear(STATUS_RANGE);
-    bus_change_trial(-0.05, 6.0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF,
+    bus_change_trial(-0.05, 6.0, 1'b1, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF,
                      coef_word(7, 2, 1500));
 
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after the reset trials");
@@ -1983,11 +2156,15 @@ module thrift_bf_tb;
   // L (negative before L) and stays low for 12 cycles. Before L the write
   // stays pending, applies after the bank clear and is acknowledged then.
   // From L on the coefficient is cleared, and the acknowledge comes from
-  // the load: two clk edges, the two-flop synchronizer and the reg_ack flop,
-  // so 7 to 10 cycles after L, checked with a cycle of margin.
+  // the load: two clk edges, then the two-flop synchronizer and the reg_ack
+  // flop, seen at a falling reg_clk edge 2.5 to 3.5 reg_clk cycles after
+  // the second edge. That is 7 to 10 cycles after L at 8.51 ns, checked
+  // with a cycle of margin.
   task automatic load_edge_trial(int cycles, real extra, int index, logic [31:0] word);
     longint      rise;
     longint      load_edge;
+    longint      first_ack;
+    longint      last_ack;
     real         offset;
     real         fall_time;
     int          rises;
@@ -1996,6 +2173,8 @@ module thrift_bf_tb;
     string       label;
     logic [31:0] ignored;
 
+    first_ack = 2 + longint'($floor(2.5 * REG_PERIOD / period_ns));
+    last_ack = 2 + longint'($floor(3.5 * REG_PERIOD / period_ns));
     offset = real'(cycles) * period_ns + extra;
     if (offset < 0.0)
       side = "before";
@@ -2027,6 +2206,12 @@ module thrift_bf_tb;
     rst_n = 1'b0;
     wait_cycles(12);
     release_rst_n();
+    if (extra < 0.0)
+      expect_order(label, {"clk edge", "rst_n", "clk edge"},
+                   {rise_of(load_edge + cycles - 1), fall_time, rise_of(load_edge + cycles)});
+    else
+      expect_order(label, {"clk edge", "rst_n", "clk edge"},
+                   {rise_of(load_edge + cycles), fall_time, rise_of(load_edge + cycles + 1)});
     model_coef_either(index, word, 0);
     make_random_set(1);
     queue_sets(1, 1);
@@ -2034,9 +2219,10 @@ module thrift_bf_tb;
     if (expected == 2 && reg_ack_cycle - rst_release_cycle <= READY_EDGE)
       fail($sformatf("%s: write acknowledged at cycle %0d, before the bank clear after the release at %0d",
                      label, reg_ack_cycle, rst_release_cycle));
-    if (expected == 1 && (reg_ack_cycle < load_edge + 6 || reg_ack_cycle > load_edge + 11))
-      fail($sformatf("%s: write acknowledged at cycle %0d, %0d cycles after the load edge, expected 7 to 10",
-                     label, reg_ack_cycle, reg_ack_cycle - load_edge));
+    if (expected == 1
+        && (reg_ack_cycle < load_edge + first_ack - 1 || reg_ack_cycle > load_edge + last_ack + 1))
+      fail($sformatf("%s: write acknowledged at cycle %0d, %0d cycles after the load edge, expected %0d to %0d",
+                     label, reg_ack_cycle, reg_ack_cycle - load_edge, first_ack, last_ack));
     wait_bank_clear();
     wait_staves();
     wait_idle();
@@ -2064,6 +2250,8 @@ module thrift_bf_tb;
     int    steady;
     int    first;
     real   release_time;
+    real   steady_phase;
+    real   take_phase;
     string mode;
     string label;
 
@@ -2079,6 +2267,7 @@ module thrift_bf_tb;
     reg_raise(1'b0, ADDR_ID, '0);
     reg_phase_target = -1.0;
     @(posedge reg_clk);
+    steady_phase = $realtime - clk_rise_time;
     count_to_ack(steady);
     reg_lower();
     reg_wait_ack_low();
@@ -2099,6 +2288,7 @@ module thrift_bf_tb;
 
     for (int edge_number = 1; edge_number <= take_edge; edge_number++) begin
       @(posedge reg_clk);
+      take_phase = $realtime - clk_rise_time;
       #(REG_DRIVE);
       if (edge_number == take_edge - 1)
         reg_addr = ADDR_ID;
@@ -2106,6 +2296,9 @@ module thrift_bf_tb;
         reg_addr = ADDR_UNUSED;
     end
     count_to_ack(first);
+    if (take_phase < steady_phase - 0.002 || take_phase > steady_phase + 0.002)
+      fail($sformatf("%s: edge %0d falls %0.3f ns after a clk edge, the steady capture %0.3f ns",
+                     label, take_edge, take_phase, steady_phase));
     note($sformatf("%s: acknowledged %0d reg_clk cycles after it, %0d in steady state", label, first, steady));
     if (reg_rdata === 32'(lanes))
       fail($sformatf("%s: CONFIG returned, so the request was captured an edge early", label));
@@ -2124,6 +2317,9 @@ module thrift_bf_tb;
     logic [31:0] data;
     logic [31:0] word;
     bit          seen;
+    real         capture_time;
+    real         fall_time;
+    longint      capture_edge;
 
     // Sticky bits and coefficients before the reset
     load_random_coefs(1'b0, 4);
@@ -2198,14 +2394,20 @@ module thrift_bf_tb;
     send_sets(7, 1);
     wait_idle();
 
-    // Reset just after a request is captured: served after the bank clear
+    // Reset just after a request is captured, before clk has seen it:
+    // served after the bank clear
     word = coef_word(1, 0, -1500);
     reg_raise(1'b1, ADDR_COEF + 8'd36, word);
     @(posedge reg_clk);
-    #(2.0);
+    capture_time = $realtime;
+    capture_edge = cycle;
+    #(fit_window(2.0, 0.0, period_ns));
+    fall_time = $realtime;
     rst_n = 1'b0;
     wait_cycles(15);
     release_rst_n();
+    expect_order("rst_n just after a capture", {"capture", "rst_n", "second clk edge"},
+                 {capture_time, fall_time, rise_of(capture_edge + 2)});
     reg_wait_ack(seen);
     if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
       fail("request raised before rst_n served before the bank clear");
@@ -2297,12 +2499,12 @@ module thrift_bf_tb;
     wait_idle();
 
     // rst_n around the load edge of a waiting write
-    load_edge_trial(-2, -0.3, 0, coef_word(0, 3, 1200));
-    load_edge_trial(-1, -0.3, 33, coef_word(0, 4, -1300));
-    load_edge_trial(0, -0.3, 14, coef_word(0, 5, 1400));
-    load_edge_trial(0, 0.3, 47, coef_word(0, 6, -1500));
-    load_edge_trial(1, 0.3, 21, coef_word(0, 7, 1600));
-    load_edge_trial(2, 0.3, 62, coef_word(0, 8, -1700));
+    load_edge_trial(-2, -fit_window(0.3, 0.0, period_ns), 0, coef_word(0, 3, 1200));
+    load_edge_trial(-1, -fit_window(0.3, 0.0, period_ns), 33, coef_word(0, 4, -1300));
+    load_edge_trial(0, -fit_window(0.3, 0.0, period_ns), 14, coef_word(0, 5, 1400));
+    load_edge_trial(0, fit_window(0.3, 0.0, period_ns), 47, coef_word(0, 6, -1500));
+    load_edge_trial(1, fit_window(0.3, 0.0, period_ns), 21, coef_word(0, 7, 1600));
+    load_edge_trial(2, fit_window(0.3, 0.0, period_ns), 62, coef_word(0, 8, -1700));
 
     // First request after reg_rst_n, captured at edge 4
     for (int step = 0; step < 4; step++)
@@ -2364,6 +2566,9 @@ module thrift_bf_tb;
     end
     #(REG_DRIVE);
     reg_stretch = capture_time - rise - REG_PERIOD;
+    placed_phase = phase;
+    placed_edge = apply_edge - 4;
+    placed_armed = 1'b1;
     reg_addr = addr;
     reg_we = 1'b0;
     reg_wdata = '0;
@@ -2431,6 +2636,9 @@ module thrift_bf_tb;
         rst_n = 1'b0;
         wait_cycles(8);
         release_rst_n();
+        expect_order(label, {"clk edge", "rst_n", "clk edge"},
+                     {rise_of(apply_edge + longint'(step) - 1), fall_time,
+                      rise_of(apply_edge + longint'(step))});
       end
     join
     note($sformatf("%s: %h, %h before the reset", label, data, previous));
@@ -2476,6 +2684,7 @@ module thrift_bf_tb;
   task automatic test_status_reset();
     real leads [5];
     int  steps [4];
+    real near;
 
     // An earlier test of the same run may leave test mode on
     if (test_mode) begin
@@ -2493,13 +2702,14 @@ module thrift_bf_tb;
     end
 
     // rst_n at five phases in each of the four cycles around the apply edge
-    leads = '{0.05, 0.25 * period_ns, 0.5 * period_ns, 0.75 * period_ns, period_ns - 0.05};
+    near = fit_window(0.05, 0.0, period_ns);
+    leads = '{near, 0.25 * period_ns, 0.5 * period_ns, 0.75 * period_ns, period_ns - near};
     steps = '{-2, -1, 0, 1};
     foreach (steps[i])
       foreach (leads[j])
         status_reset_trial(ADDR_STATUS, steps[i], leads[j]);
     foreach (steps[i]) begin
-      status_reset_trial(ADDR_FRAMES, steps[i], 0.05);
+      status_reset_trial(ADDR_FRAMES, steps[i], near);
       status_reset_trial(ADDR_FRAMES, steps[i], 0.5 * period_ns);
     end
 
@@ -2876,6 +3086,7 @@ module thrift_bf_tb;
       test_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("beam_latency=%d", beam_latency));
     seed_random(seed);
     model_reset();
     $display("RUN test=%s seed=%0d", test_name, seed);
