@@ -562,7 +562,8 @@ G150_VARS      = CONFIG=$(G150_CONFIG) FLOW_WORK=$(G150_FLOW) FLOW_VARIANT=g150 
 G150_TARGETS  := floorplan place place-def cts cts-def check-floorplan equivalence-placed scan-shift check-hold-gate \
                  check-clock-tree early
 
-.PHONY: g150-source g150-synth g150-function-check g150-bench-check g150-layout g150-timing-groups
+.PHONY: g150-source g150-synth g150-function-check g150-bench-check g150-power-window g150-layout \
+        g150-timing-groups
 
 g150-source:
 	$(call source_copy,$(G150_SOURCE),$(ECO_PATCHES),$(G150_DESIGN),g150)
@@ -574,6 +575,11 @@ g150-synth: g150-source
 # The bench of release 2.1 on its RTL at clk 6.667 ns
 g150-bench-check: g150-source
 	signoff run $(G150_CONFIG) --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/bench_g150
+
+# The workload's frames at 6.667 ns against the grade's power window
+g150-power-window: g150-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) power-window \
+	  POWER_WINDOW_PLUSARGS=+period_ns=6.667 POWER_WINDOW_CONFIG=$(abspath $(G150_CONFIG))
 
 g150-function-check: g150-source
 	signoff run $(G150_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_g150
@@ -646,7 +652,7 @@ release-l4:
 CI_STEPS := model-test vectors-check function-check power-window synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
             check-floorplan equivalence-placed scan-shift early \
             l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early \
-            eco-function-check eco-ci-checks eco-power-window
+            eco-function-check eco-ci-checks eco-power-window eco-stall-rate g150-bench-check g150-power-window
 
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))

@@ -5,7 +5,8 @@
 # A layout that must keep the pins of an earlier release places every signal
 # pin on the layer, at the place and with the size that the release's final
 # DEF gives, so that no rule of the pin script can move them. The supply pins
-# come from the power grid as before.
+# come from the power grid as before. The sign-off's frozen check compares
+# the pins of the final layout with the same DEF.
 if {![info exists ::env(PINS_START_DEF)] || ![file readable $::env(PINS_START_DEF)]} {
   utl::error FLW 960 "Pins: PINS_START_DEF does not name a readable DEF."
 }
@@ -75,34 +76,4 @@ if {$placed != [dict size $shapes]} {
   utl::error FLW 966 "Pins: $placed ports placed, but $start_def has [dict size $shapes] signal pins."
 }
 
-# ------------------------------------------------------------------------------
-# Placed shapes against the start
-# ------------------------------------------------------------------------------
-
-# place_pin may snap a pin to a track, so each placed shape is read back.
-set moved {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![dict exists $shapes $name]} {
-    continue
-  }
-  lassign [dict get $shapes $name] layer x1 y1 x2 y2
-  set found 0
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set box_layer [[$box getTechLayer] getName]
-      set shape [list $box_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set start [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {$value * $dbu / $start_dbu}}]]
-      if {$shape eq $start} {
-        set found 1
-      }
-    }
-  }
-  if {!$found} {
-    lappend moved $name
-  }
-}
-if {[llength $moved] > 0} {
-  utl::error FLW 967 "Pins: [llength $moved] pins differ from $start_def, first [lindex $moved 0]."
-}
 puts "Pins: $placed signal pins placed as in $start_def"

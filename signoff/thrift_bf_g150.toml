@@ -45,7 +45,7 @@ sdc  = ["build/g150/src/constraints/thrift_bf_shift.sdc"]
 # Power is averaged over the six frames of the workload run at 6.667 ns, by
 # release 2.0's rule: from 19,260 ns, after the handshake of the last of its
 # 64 coefficient writes has ended (acknowledge low at 19,253 ns) and before
-# the first stave beat (19,273.854 ns), to the end of the run. The window was
+# the first stave beat (19,270.963 ns), to the end of the run. The window was
 # fixed on release 2.1's RTL, before any change of the grade.
 [power]
 from_ns = 19260
