@@ -1141,3 +1141,136 @@ release 2.1.
        loads, and the lane gate bench fails on it.
      - Mutant check, lane gate bench
      - Set aside by rule in rel-5 and rel-5r (number 17 of that draw).
+
+10 Speed grade review
+=====================
+
+The plan of the speed grade ``thrift_bf_g150`` (Thrift-BF Specification,
+section 16) was reviewed against the requirements, the plan, the released
+project and the SRAM's slow and fast Liberty, by reading and small
+calculations. Findings G1 to G4 came from that review. Findings H1 to H6
+came up in the first part of the work, which made the testbench independent
+of the clk period and measured release 2.1's RTL at 150 MHz. Figures name
+the run that gave them, and the runs are described in the run record of
+the grade's first part. The grade's own RTL, layout and sign-off are not
+done yet, so rows whose check needs them say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - G1
+     - Release 2.1's bench fails at 6.667 ns whatever the design does. The
+       other-address trials of reg_reset_edge need the next reg_clk edge
+       before the third clk edge after the capture, 21.5 and 23.5 ns at
+       8.51 ns but 16.0 and 18.0 ns at 6.667 ns. The load-edge trials of
+       rst_reset expect the acknowledge 6 to 11 clk cycles after the load,
+       where 9.5 to 12.5 cycles come at 6.667 ns.
+     - High
+     - Every trial that places reg_clk edges against clk edges derives its
+       phases, delays and windows from both periods, keeps its value of
+       8.51 ns where it fits, and has a guard on its arrangement. Checks
+       tied to the beam latency take it from ``+beam_latency``.
+     - The bench at 8.51 ns line for line against the bench before, on
+       releases 2.0, 2.1 and the derivative; release 2.1 at 6.667, 7.5
+       and 10 ns; each guard on a wrong arrangement
+     - 6 lines of 3,257 (2.1), 3,202 (2.0) and 3,203 (derivative) differ,
+       all coef_timing notes of a derived cycle count; 12 of 12 runs pass
+       at each period; 15 guards seen to fail (runs bn-1 to bn-3). At
+       6.667 ns the other-address trials cannot put the next reg_clk edge
+       before the copy, since three clk periods end 0.001 ns after it, so
+       they run with it after the copy and say so.
+   * - G2
+     - A lane stage added for timing makes the frame 1,049 cycles and moves
+       BUSY's fall, which the bench's frame figure and edge trials hold.
+     - High
+     - No stage in S0 to S6. Stages only from S7 on, each adding one cycle
+       to the beam latency, with the output credit counting the beams in
+       them.
+     - The bench on the grade's RTL and netlists, frame goal 1,048 in the
+       grade's configuration
+     - Release 2.1's RTL at 6.667 ns: frame 1,048 cycles (bn-2). The
+       grade's RTL is not written yet.
+   * - G3
+     - With ideal clocks at placement the SRAM read reads -0.46 ns, which no
+       lane change mends, and a lane path passed at -0.33 ns would route
+       near -0.75 ns.
+     - High
+     - Every path but the SRAM read at least +0.40 ns placed; the SRAM read
+       at least 0 after the clock tree with the advance built.
+     - ``make g150-timing-groups`` on placement and the clock tree
+     - Placed (gp-1): SRAM read -0.451 ns, every other group at least
+       +0.50 ns but the lane pipeline, +0.238 ns. After the tree with the
+       advance (gc-3): SRAM read +0.060 ns. The lane paths need the RTL
+       changes of the second part.
+   * - G4
+     - The pin script centres pins against bank halos, so a moved bank
+       moves all 89 bottom pins and the frozen check fails.
+     - Medium
+     - The banks stay, and the grade's pin step takes every pin's shape
+       from release 2.1's final DEF and checks each placed shape.
+     - Pin step, floorplan check, the grade's frozen check
+     - 166 signal pins placed as in release 2.1's final DEF and the
+       floorplan check passes (gp-1). The frozen check needs the grade's
+       routed layout.
+   * - H1
+     - The SRAM branch from a tap near the root, with one buffer, gave
+       A_CLK 0.66 ns of slew, which lengthened the SRAM's access by 0.2 ns.
+     - Medium
+     - A second buffer beside each SRAM, and taps up to the clk port's own
+       net.
+     - Clock tree stage's bank report, path groups
+     - Advance 0.59 to 0.77 ns at the slow corner and 0.26 to 0.40 ns at
+       the fast corner (gc-3).
+   * - H2
+     - The write path into the SRAMs (A_DIN and the enables) loses the
+       advance: +0.526 ns placed, +0.303 ns after the tree (gc-3). It, not
+       hop 1 (+1.085 ns), bounds a larger advance. A register added there
+       would move the 16 write cycles of the frame.
+     - Medium
+     - Listed for the second part: the path is shortened within its cycle.
+     - Path groups of the second part
+     - Open.
+   * - H3
+     - The router's session and the open timer read the tree differently
+       from placement: the registers' insertion 1.34 against 1.69 ns at the
+       slow corner, so the advance reads 0.59 to 0.77 ns in the flow and
+       0.62 to 0.98 ns in the path group report (gc-3).
+     - Low
+     - Neither is final. The grade's advance and gates are judged again on
+       the extracted routed layout.
+     - Sign-off of the grade
+     - Open.
+   * - H4
+     - In mode ``shift`` the open timer reads -0.200 ns of hold at the
+       fast corner into the request synchronizer after the tree (gc-3),
+       where the flow's delay chain on reg_clk balances the two trees by
+       its own estimate.
+     - Low
+     - Judged after routing, as for release 2.0, whose chain met hold there
+       after extraction.
+     - Sign-off of the grade
+     - Open.
+   * - H5
+     - The derivative's beam latency is 1, one adder level fewer, but its
+       bench took the default of 2, so its frame end was one cycle early.
+     - Low
+     - The derivative's design description gives ``+beam_latency=1``.
+     - Derivative's bench
+     - 12 of 12 runs pass, 6 note lines differ (bn-1).
+   * - H6
+     - The ECO stage's net check compares each net's own wires, so it does
+       not see a net whose neighbour was rerouted. stave_tdata[24]'s arcs
+       moved by 0.114 ns through coupling to the rerouted stave_tvalid net.
+     - Low
+     - The cause is in the integration notes. The check is not changed for
+       release 2.1.
+     - Arc trace on both databases (at-1)
+     - Coupling 14.7 fF at the slow corner; with it removed the arrival is
+       within 3 ps of release 2.0's.

@@ -238,7 +238,12 @@ The drain cycles belong to the frame because the lanes read the coefficients
 until the last beam has left them. The next frame starts in the cycle after
 the drain when its set is complete and no coefficient write is pending
 (section 5.1). The first beam_tvalid follows the start of a frame by about 30
-cycles, and the testbench does not assert this latency exactly.
+cycles. The end of a frame fixes the beam latency N, which the testbench
+uses: with beam_tready held high, beam_tvalid rises with beam 127 of a frame
+at the N-th clk edge after the edge at which BUSY falls at the end of that
+frame. N is 2 at LANES = 8 and 1 at LANES = 4, where the adder tree has one
+level fewer. The testbench takes N from its ``+beam_latency`` setting, 2 by
+default, which a product's design description gives where it differs.
 
 5 Frame control and flow control
 ================================
@@ -1108,10 +1113,12 @@ of a stave sample, and CONFIG reads 4.
 
 The derivative takes the current RTL and tests of the block, release 1.1's
 STATUS.BUSY change and its tests included, with no unit code of its own.
-``make l4-source`` copies the checkout to ``build/l4/src``, applies the
-patches of ``eco/`` and then those of ``l4/``. The patch of ``l4/`` sets the
-default of the top module's LANES parameter to 4 and names the derivative's
-flow settings in the copy's design description. That default is the one
+``make l4-source`` copies the checkout to ``build/l4/src`` and applies the
+patch of ``l4/``, but not those of ``eco/``, which hold release 2.1. The
+patch of ``l4/`` sets the
+default of the top module's LANES parameter to 4, names the derivative's
+flow settings in the copy's design description and gives its testbench runs
+the beam latency of 1 (section 4). That default is the one
 source of LANES: the simulator in every bench, gate, coverage and mutant run
 elaborates it, synthesis reads it from the RTL and stops if make asks for
 another value, and the equivalence runs take it from the same place. The
@@ -1529,3 +1536,261 @@ below, beside the locked limits.
    * - clk insertion and skew, slow corner, by the clock report
      - at most 1.8 ns and 0.15 ns, the new sink included
 
+
+16 Speed grade thrift_bf_g150
+=============================
+
+The speed grade ``thrift_bf_g150`` is release 2.1's function (STATUS.STALL,
+ID 0x5442_4602, the same register map) with clk at 150 MHz (6.667 ns), in
+release 2.1's outline and with release 2.1's pins, so that a chip can take
+it in place of release 2.1's abstract and clock the beamformer faster. The
+top module stays ``thrift_bf``, with the same ports, clocks (clk, reg_clk),
+modes (``func``, ``shift``) and port prefixes. A frame of 1,048 cycles takes
+6.99 us, so the 2,350 cycles of one stave sample cover stave rates up to
+63.8 kS/s. The grade is built in two steps. The first makes the testbench
+independent of the clk period and measures release 2.1's RTL at 150 MHz
+(section 16.8). The second changes the RTL within the rules below and lays
+out, closes and signs off the grade.
+
+16.1 Clocks and port budgets
+----------------------------
+
+Every budget keeps its share of the period. The table gives the grade's
+figures beside release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - thrift_bf_g150
+     - Release 2.1
+   * - clk period, setup and hold uncertainty
+     - 6.667 ns, 0.200 ns, 0.05 ns
+     - 8.51 ns, 0.256 ns, 0.05 ns
+   * - reg_clk period, scan shift period
+     - 20.0 ns, 40.0 ns
+     - 20.0 ns, 40.0 ns
+   * - Stave stream, 35% of clk
+     - 2.333 ns
+     - 2.98 ns
+   * - Beam stream, 50% of clk, 20 fF
+     - 3.333 ns
+     - 4.26 ns
+   * - Register port, 45% of reg_clk
+     - 9.0 ns
+     - 9.0 ns
+   * - Scan ports in ``func``, scan enable, 40% of clk
+     - 2.667 ns
+     - 3.40 ns
+   * - Functional ports in ``shift``
+     - stave 14.0, beam 20.0, register port 18.0 ns
+     - the same
+   * - Crossings, reset and test_mode wires
+     - bounded at one clk period, 6.667 ns
+     - 8.51 ns
+
+The constraints of the grade are those of section 9 with these figures.
+OCV is 5% on cells and nets, as for release 2.1.
+
+16.2 SRAM clock advance
+-----------------------
+
+The SRAM read, from A_CLK through A_DOUT into the bank output register, needs
+about 6.93 ns between aligned clocks at the slow corner (release 2.0 placed),
+and the grade leaves 6.467 ns after the setup uncertainty. Each SRAM's A_CLK
+is therefore clocked ahead of its bank output registers by a designed amount,
+at least 0.6 ns at the slow corner. The advance is built in the clk tree and
+never set as an ideal clock latency, so the sign-off's propagated clocks read
+it as built.
+
+Each SRAM has a branch of its own. Its clock pin is taken off its leaf after
+the tree is built and driven by two buffers (sg13g2_buf_8): one beside the
+tap, so that the tap net keeps its load, and one beside the SRAM, so that
+A_CLK gets a sharp edge, because a slow clock edge lengthens the SRAM's
+access time (0.66 ns of slew cost about 0.2 ns in run gc-1). The tap is the
+nearest net of the leaf's polarity above it whose arrival leaves the SRAM at
+least 0.6 ns ahead at the slow corner, up to the clk port's own net. The
+bank output registers stay beside the SRAM pins. The flip-flops' skew target
+of section 8.5 applies outside the SRAM branches.
+
+The advance moves these paths by its own amount:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Effect of the advance
+   * - SRAM read into the bank output register
+     - Gains the advance
+   * - Hop 1, sequencer to A_ADDR
+     - Loses the advance in setup, gains it in hold
+   * - Stave writer to A_DIN, A_MEN, A_WEN, A_REN
+     - Loses the advance in setup, gains it in hold
+   * - A_DOUT into the bank output register, hold
+     - Loses the advance, against at least 2.2 ns of SRAM access time at
+       the fast corner
+
+The advance is reported at both corners by the clock tree stage
+(``4_cts_banks.rpt``) and by ``make g150-timing-groups``.
+
+16.3 Pipeline rule
+------------------
+
+BUSY lasts until the last beam has left the lanes (section 5.1), so the
+stages S0 to S6 fix the frame. No stage is added in S0 to S6: the frame
+stays exactly 16 + 1,024 + 8 = 1,048 cycles and BUSY falls at the same edge
+as in release 2.1. A lane path is shortened within its stage, for example by
+a local copy of a sequencer flag, by moving a coefficient pick one stage
+earlier beside the lane input register, or by a better split between S4
+and S6. Stages may be added only from S7 on, after the lanes have handed the
+beam to the adder. Such a stage delays beam_tvalid and nothing else, and the
+output credit of the sequencer counts the beams in flight through it, so
+that the FIFO never overflows.
+
+Each stage added from S7 on adds one clk cycle before beam_tvalid, so the
+beam latency N of section 4 is 2 plus the number of added stages. The
+grade's design description passes N to the testbench (``+beam_latency``).
+Release 2.1's RTL adds no stage, so its N is 2.
+
+16.4 Timing gates
+-----------------
+
+Placement is judged with ideal clocks, where the SRAM advance does not exist
+yet, and release 2.0's lane sum lost at least 0.42 ns from placement to
+routing. The grade therefore reaches the first detailed routing only when
+both gates below hold, at the slow corner with scan flip-flops, clock gates,
+OCV and uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Paths
+     - Gate
+   * - Every path but the SRAM read, placed, ideal clocks
+     - Setup slack at least +0.40 ns
+   * - SRAM read, after the clock tree with the advance built
+     - Setup slack at least 0
+
+``make g150-timing-groups`` reports the worst setup and hold slack of each
+group below at both corners, placed and after the clock tree, and judges the
+gates at the slow corner. The groups are found by register and pin names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Group
+     - Paths
+   * - sram_read
+     - Through A_DOUT of the SRAMs
+   * - hop_1
+     - Sequencer registers to A_ADDR
+   * - sram_write
+     - Any register to A_DIN, A_MEN, A_WEN and A_REN
+   * - hop_2
+     - Bank output registers to lane input registers
+   * - lane
+     - Into the lane pipeline registers (S4 to S6 and the picked
+       coefficients)
+   * - adder
+     - Into the adder and FIFO registers (S7 to S9)
+   * - stave_in, stave_out
+     - From the stave inputs, to stave_tready
+   * - beam_out, beam_in
+     - To the beam outputs, from beam_tready
+   * - crossing
+     - Into the register port's crossing registers
+   * - register_io
+     - From the register port's inputs
+   * - coefficient
+     - Into the coefficient words
+   * - shift_mode
+     - Every path in mode ``shift``
+
+16.5 Floorplan
+--------------
+
+The outline is release 2.1's: 1,923.36 x 1,202.04 um, die area at most
+2,311,956 um2, with the notch. It never grows. The banks stand where release
+2.1 has them, and the pin step of the grade takes every signal pin's layer,
+place and size from release 2.1's final DEF and checks each placed shape
+against it, so that no rule of the pin script can move a pin. The sign-off's
+``[frozen]`` table keeps pins, pin_order, outline and ports against release
+2.1's final DEF with no exception. Utilization may rise above release 2.0's
+45.3%, and it is reported.
+
+16.6 Power
+----------
+
+The workload's six frames run 8.51/6.667 = 1.2765 times faster at 150 MHz,
+so their power scales with the clock. The grade may spend at most 5% more
+energy per cycle than release 2.1: at most 40.119 x 1.2765 x 1.05 = 53.7 mW
+in its frames window. The window follows release 2.0's rule and was fixed on
+release 2.1's RTL at 6.667 ns, before any change of the grade. It opens at
+19,260 ns, after the acknowledge of the last of the 64 coefficient writes
+has fallen (19,253 ns) and before the first stave beat (19,270.963 ns), and
+ends with the run. The six frames fill 98.5% of it.
+
+16.7 Sources and builds
+-----------------------
+
+The grade's copy is the tree with the patches of ``eco/`` and the files of
+``g150/`` laid over them: its design description (clk 6.667 ns, every run of
+the testbench with ``+period_ns=6.667``) and the constraints whose figures
+differ. The grade's RTL changes will be added there as whole files. The copy
+synthesizes and simulates in ``build/g150/src``, and its layout runs the flow
+scripts of the checkout in the flow variant ``g150`` (``flow/config_g150.mk``)
+in ``build/g150/flow``. ``rtl/``, ``tb/``, ``tests/`` and the flow settings
+of the other products stay as they are, so releases 2.0, 2.1 and the
+derivative rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Action
+   * - ``make g150-source``, ``g150-synth``
+     - The copy and its synthesis
+   * - ``make g150-bench-check``, ``g150-function-check``
+     - The sign-off's bench, and its coverage and mutants, at 6.667 ns
+   * - ``make g150-layout``
+     - Placement and the clock tree with the SRAM branches
+   * - ``make g150-timing-groups``
+     - The gates of section 16.4
+   * - ``make g150-TARGET``
+     - A layout or check target of the flow for the grade
+
+16.8 Sign-off names and targets
+-------------------------------
+
+The grade is signed off with signoff/thrift_bf_g150.toml, named
+``thrift_bf_g150``, which includes the locked
+signoff/thrift_bf_g150.limits.toml unchanged. Its goals and frozen table are
+the targets below, beside the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Setup slack, every mode, slow corner
+     - at least 0
+   * - Hold slack, both corners, every mode
+     - at least the flow's 0.1 ns margin
+   * - Frame, by the workload run
+     - exactly 1,048 cycles
+   * - Power in the frames window of section 16.6
+     - at most 53.7 mW
+   * - Pins, pin order, outline, ports
+     - as in release 2.1's final DEF, no exception
+   * - SRAM advance and skew
+     - at least 0.6 ns at the slow corner, reported at both; flip-flops'
+       skew at most 0.15 ns outside the SRAM branches
+   * - Congestion, IR drop
+     - no overflow, at most 90% per layer in the crossbar region, 3% per
+       rail

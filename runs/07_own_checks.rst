@@ -256,6 +256,32 @@ of CI.
      - The chain file written with the escaped names' backslashes dropped
      - "chains: 4 faults, such as {chain 0 in the order file differs from
        the layout}", exit 1
+   * - Pins kept from an earlier DEF (``flow/pins_kept.tcl``), commit
+       2e46c3b
+     - Release 2.1's final DEF without the pin of beam_tuser[3]; the same
+       DEF with a second shape on that pin
+     - "port beam_tuser[3] has no pin" (FLW-0965) and "has 2 shapes, one
+       expected" (FLW-0963), the session stopped. A read-back of the placed
+       shapes was taken out, because the pin command placed a shape off the
+       tracks and one inside the die exactly as given, so it could not fail.
+   * - Path group gates (``make g150-timing-groups``,
+       ``scripts/report_path_groups.tcl``), run gg-3
+     - The placed grade, whose lane pipeline reads +0.238 ns against the
+       gate of +0.40 ns
+     - "FAIL lane", "report_path_groups: FAIL, 1 check(s) failed", exit 2
+   * - Power window of the grade (``make g150-power-window``), run pw-g1
+     - Release 2.1's window (from 20,860 ns) at 6.667 ns
+     - "from_ns is after the first stave beat at 19273.854 ns", POWER
+       WINDOW FAIL
+   * - STALL at the nominal stave rate (``make eco-stall-rate``), run sr-1
+     - Release 2.0's RTL, and release 2.1's with the fault that drops the
+       set term
+     - STALL RATE FAIL on c_after and d_keep in both
+   * - Arrangement guards of the bench (``tb/thrift_bf_tb.sv``), run bn-3
+     - 15 scratch copies, each with one trial's phase, delay or window
+       changed
+     - Each run failed with "edges out of order" or "request captured ...
+       placed ..." naming the trial
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci

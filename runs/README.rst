@@ -12,7 +12,8 @@ and release 1.1 is commit 93f75bb (run rel-2). The four-lane derivative
 runs carry the prefix l4 or name it. Release 2.0 of ``thrift_bf`` is the
 layout of runs r20-2 and so-20-2, built again by run rel-4. Release 2.1 is
 the metal-only ECO of release 2.0 at commit 90a2d1d (run rel-5), signed off
-as ``thrift_bf_eco``.
+as ``thrift_bf_eco``. The runs of the speed grade ``thrift_bf_g150`` carry
+the prefix g or name it.
 
 .. list-table::
    :header-rows: 1
@@ -828,6 +829,156 @@ as ``thrift_bf_eco``.
      - 0
      - 483,875
      - 17_release_2_1_eco.rst
+   * - lk-2
+     - 8eb912d
+     - signoff lock with the grade's limits: LOCK PASS, 0 of 3 changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - pw-g1
+     - 2e46c3b
+     - grade's power window fixed at 19,260 ns on release 2.1's RTL at 6.667 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - bn-1
+     - 08722ed
+     - bench at 8.51 ns line for line against 7764aed: 6 derived lines differ in each of 2.0, 2.1, derivative
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - bn-2
+     - 08722ed
+     - bench on release 2.1's RTL at 6.667, 7.5 and 10 ns: 12 of 12 each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - bn-3
+     - 08722ed
+     - 15 trial guards broken in scratch copies: each failed its run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - fc-g1
+     - 08722ed
+     - function checks of thrift_bf, thrift_bf_eco, thrift_bf_l4, thrift_bf_g150 and faults, gatesim of the first three: all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - sr-1
+     - 09b8a88
+     - STALL bench at the nominal stave rate: 2.1 passes at 8.51 and 6.667 ns, 2.0 and the fault fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - at-1
+     - 6f02e2b
+     - stave_tdata[24] arc of 2.1 traced: coupling to rerouted net5134, +115 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - gs-1
+     - 2e46c3b
+     - synthesis of the grade at 6.667 ns, 28,903 cells
+     - -0.02 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - gp-1
+     - 2e46c3b
+     - placement of the grade, pins from release 2.1
+     - -0.451 (ideal)
+     - -57.456
+     - n/a
+     - n/a
+     - n/a
+     - 609,397
+     - 18_g150_bench_baseline.rst
+   * - gc-1
+     - 2e46c3b
+     - clock tree, SRAM branch of one buffer: advance 0.52 to 0.78 ns
+     - -0.212
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - gc-2
+     - 2e46c3b
+     - clock tree, branch of two buffers: advance 0.50 to 0.68 ns
+     - -0.043
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - gc-3
+     - 2e46c3b
+     - clock tree, taps up to the clk port: advance 0.59 to 0.77 ns
+     - +0.054
+     - n/a
+     - +0.099
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - gg-3
+     - 2e46c3b
+     - path groups of gp-1 and gc-3: lane +0.238 placed, SRAM read +0.060 after the tree
+     - +0.060 (SRAM read)
+     - n/a
+     - -0.200 (shift)
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - pw-g2
+     - 08722ed
+     - grade's power window with the period-independent bench: frames 98.5% of it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
