@@ -1548,9 +1548,9 @@ top module stays ``thrift_bf``, with the same ports, clocks (clk, reg_clk),
 modes (``func``, ``shift``) and port prefixes. A frame of 1,048 cycles takes
 6.99 us, so the 2,350 cycles of one stave sample cover stave rates up to
 63.8 kS/s. The grade is built in two steps. The first makes the testbench
-independent of the clk period and measures release 2.1's RTL at 150 MHz
-(section 16.8). The second changes the RTL within the rules below and lays
-out, closes and signs off the grade.
+independent of the clk period and measures release 2.1's RTL at 150 MHz.
+The second changes the RTL within the rules below and lays out, closes and
+signs off the grade.
 
 16.1 Clocks and port budgets
 ----------------------------
