@@ -1,5 +1,5 @@
 ===============================================================
-Runs lk-2 to gg-3: speed grade, bench for any clk period
+Runs lk-2 to rel-7: speed grade, bench for any clk period
 ===============================================================
 
 These runs prepared the speed grade ``thrift_bf_g150`` (Thrift-BF
@@ -577,8 +577,57 @@ needs no added stage at placement. Nothing in these figures shows that
 7 Releases unchanged
 ====================
 
-The rebuilds and sign-offs of the releases from a clean checkout at the
-final commit of this job are not run yet at this commit.
+Each release was rebuilt and signed off in a clone of depth 1 (no git
+history) with an empty HOME, 8 threads. The clones lay in one folder beside
+a copy of locked files left there by an earlier session, whose bench is
+release 1.1's. The sign-off compares the checkout with the lock folder
+beside it, so runs rel-6 and so-l4-4 failed their lock item on
+tb/thrift_bf_tb.sv and passed every other item. With that copy replaced by
+today's locked files (the three limits files), ``signoff lock`` passed in
+the clones, and the runs below were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - rel-6
+     - 016e0ec
+     - ``make signoff``
+     - final DEFs fc61694f (2.0) and 40368c45 (2.1) rebuilt; SIGNOFF FAIL
+       on the lock item alone (old copy), 31 other items passed with rel-5's
+       figures; 11 of 12 own steps, 58 min
+   * - so-l4-4, so-l4-5
+     - 016e0ec
+     - ``make signoff-l4``, twice
+     - final DEF e14100ac rebuilt; so-l4-4 failed the lock item alone (old
+       copy), so-l4-5 on the same build with today's lock: SIGNOFF PASS, 31
+       passed, record 16 of 16, 9 of 9 own steps
+   * - so-20-4
+     - 016e0ec
+     - ``make signoff-2.0`` after rel-6, today's lock
+     - SIGNOFF OPEN on the power goal alone (40.112 against 36.73 mW), 30
+       passed, record 16 of 16; 14 of 14 own steps, 59 min
+   * - gp-2, gc-4, gg-4
+     - 016e0ec
+     - ``make g150-layout g150-timing-groups`` after rel-6
+     - the figures of gp-1, gc-3 and gg-3 again, exit 2 on the lane gate
+   * - rel-7
+     - c41e7a9
+     - ``make signoff``, today's lock
+     - final DEFs fc61694f and 40368c45 rebuilt; SIGNOFF PASS
+       ``thrift_bf_eco``, 32 passed, record 16 of 16, power 40.119 mW,
+       setup +0.90524 ns, hold +0.11456 ns; 12 of 12 own steps, 66 min
+
+No run wrote ``runs/signoff.csv``, so no release's record rows changed.
+Run ci-17, ``.ci/run`` on a fresh clone of c41e7a9 with an empty HOME, gave
+26 of 26 steps in 16 min 41 s, with the STALL bench at both periods, the
+bench at 6.667 ns on release 2.1's RTL and the grade's power window among
+them. It ran beside rel-7 for most of its time. Later commits change
+documents and records only.
 
 8 Not run or not met
 ====================

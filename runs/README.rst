@@ -979,6 +979,86 @@ the prefix g or name it.
      - n/a
      - n/a
      - 18_g150_bench_baseline.rst
+   * - nm-1
+     - 8f01848
+     - ECO stage script under the name eco_stall.tcl through the flow's run target: ran like under another name
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - rel-6
+     - 016e0ec
+     - make signoff, clone without history: DEFs fc61694f and 40368c45, SIGNOFF FAIL on the lock item alone (an old copy of locked files beside the clone), 11 of 12 own steps
+     - +0.90524 (SO)
+     - 0
+     - +0.11456 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 18_g150_bench_baseline.rst
+   * - so-l4-4
+     - 016e0ec
+     - make signoff-l4, clone without history: DEF e14100ac, failed the lock item alone (the same old copy)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - so-l4-5
+     - 016e0ec
+     - make signoff-l4 on the same build with today's lock: SIGNOFF PASS, record 16 of 16, 9 of 9 own steps
+     - +1.3595 (SO)
+     - 0
+     - +0.1150 (SO)
+     - 0
+     - 0
+     - 483,875
+     - 18_g150_bench_baseline.rst
+   * - so-20-4
+     - 016e0ec
+     - make signoff-2.0: SIGNOFF OPEN on the power goal alone, record 16 of 16, 14 of 14 own steps
+     - +0.90519 (SO)
+     - 0
+     - +0.11492 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 18_g150_bench_baseline.rst
+   * - gp-2, gc-4, gg-4
+     - 016e0ec
+     - grade's placement, clock tree and path groups in the clone: the figures of gp-1, gc-3, gg-3
+     - +0.054
+     - n/a
+     - +0.099
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
+   * - rel-7
+     - c41e7a9
+     - make signoff, clone without history: DEFs fc61694f and 40368c45, SIGNOFF PASS thrift_bf_eco, record 16 of 16, 12 of 12 own steps
+     - +0.90524 (SO)
+     - 0
+     - +0.11456 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 18_g150_bench_baseline.rst
+   * - ci-17
+     - c41e7a9
+     - .ci/run on a fresh clone, empty HOME: 26 of 26 steps in 16 min 41 s, the STALL bench and the bench at 6.667 ns among them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18_g150_bench_baseline.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
