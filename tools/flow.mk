@@ -143,9 +143,11 @@ route: cts
 # when its input database or one of its scripts or constraints changes
 # content. laypnr's run target ends in tee, so the logs are read for the
 # verdict.
+# FLOW_ECO_EXTRA names further inputs of a level, such as its own constraints
+FLOW_ECO_EXTRA ?=
 FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ROOT)/flow/eco.tcl \
   $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_SDC) \
-  $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+  $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ECO_EXTRA)
 FLOW_ECO_LOGS   = $(FLOW_WORK)/logs/ihp-sg13g2/thrift_bf/$(FLOW_VARIANT)
 
 eco: route
@@ -194,8 +196,10 @@ final-def: final
 VIEWS_DIR  ?= $(FLOW_ROOT)/build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 
-# VIEWS_FROM=eco takes the views from the layout of the metal-only ECO
-VIEWS_FROM   ?= base
+# VIEWS_FROM=eco takes the views from the layout of the metal-only ECO, and
+# VIEWS_SDC_DIR names the level's constraints
+VIEWS_FROM    ?= base
+VIEWS_SDC_DIR ?= $(FLOW_ROOT)/constraints
 VIEWS_SOURCE  = $(if $(filter eco,$(VIEWS_FROM)),$(ECO_FINAL),$(FLOW_FINAL))
 VIEWS_MAKE    = $(if $(filter eco,$(VIEWS_FROM)),$(ECO_FLOW_MAKE),$(FLOW_MAKE))
 VIEWS_LAYOUT  = $(if $(filter eco,$(VIEWS_FROM)),eco-layout,final-def)
@@ -210,8 +214,8 @@ views: $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_WORK)/sdc
 	cp $(VIEWS_SOURCE)/final.gds $(VIEWS_DIR)/thrift_bf.gds
 	cp $(VIEWS_SOURCE)/final.v $(VIEWS_DIR)/thrift_bf.v
-	cp $(FLOW_ROOT)/constraints/*.sdc $(VIEWS_DIR)/sdc/
-	for file in $(FLOW_ROOT)/constraints/*.sdc; do \
+	cp $(VIEWS_SDC_DIR)/*.sdc $(VIEWS_DIR)/sdc/
+	for file in $(VIEWS_SDC_DIR)/*.sdc; do \
 	  sed '/set_driving_cell/d' $$file > $(VIEWS_WORK)/sdc/$$(basename $$file); \
 	done
 	VIEW_LEFS="$(FLOW_LEFS)" VIEW_DEF=$(VIEWS_SOURCE)/final.def VIEW_SPEF=$(VIEWS_WORK)/thrift_bf.nominal.spef \
@@ -223,7 +227,7 @@ views: $(VIEWS_LAYOUT)
 	VIEW_CORNER=slow $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_slow
 	VIEW_CORNER=fast $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_fast
 	for mode in func shift; do \
-	  VIEW_MODE=$$mode VIEW_MODE_SDC=$(FLOW_ROOT)/constraints/thrift_bf_$$mode.sdc $(VIEWS_RUN) \
+	  VIEW_MODE=$$mode VIEW_MODE_SDC=$(VIEWS_SDC_DIR)/thrift_bf_$$mode.sdc $(VIEWS_RUN) \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode; \
 	done
 	cd $(VIEWS_DIR) && for view in thrift_bf.gds thrift_bf.v thrift_bf.lef thrift_bf_slow.lib \

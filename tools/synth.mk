@@ -10,6 +10,7 @@ NETLIST   ?= build/synth/thrift_bf.v
 HINTS   ?= build/synth/stages
 
 SYNTH_THREADS := 4
+SYNTH_MARGINS ?=
 SYNTH_DIR     := build/synth
 SYNTH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SDC     := $(wildcard constraints/*.sdc)
@@ -31,13 +32,13 @@ EQ_BUDGET := 900
 # so the log is searched for it.
 synth: $(SYNTH_DIR)/thrift_bf.v
 
-$(SYNTH_DIR)/thrift_bf.v: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC)
+$(SYNTH_DIR)/thrift_bf.v: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_MARGINS)
 	test -n "$(RTL_LANES)" && test "$(LANES)" = "$(RTL_LANES)" || \
 	  { echo "synth: LANES = $(LANES), but the top module's default is '$(RTL_LANES)'"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) $(SYNTH_RTL) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
+	  $(if $(SYNTH_MARGINS),margins=$(SYNTH_MARGINS)) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	! grep -H 'SDC-002' $(SYNTH_DIR)/synth.log
 	python3 tools/cell_count.py $@ --top thrift_bf --title "Flat netlist, LANES = $(LANES)" \
 	  --top-row "flat" > $(SYNTH_DIR)/cell_count.rpt

@@ -6,7 +6,7 @@
 # Run settings
 # ------------------------------------------------------------------------------
 
-array set run {lanes 8 out build/synth threads 4 units 0}
+array set run {lanes 8 out build/synth threads 4 units 0 margins {}}
 set sources {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -62,6 +62,12 @@ if {$run(units)} {
 
 read_rtl -top thrift_bf -parameter LANES=$run(lanes) {*}$sources
 read_sdc -read_dir /opt/signoff constraints/thrift_bf_func.sdc
+
+# Margins of a level beyond its constraints, where synthesis must leave room
+# for what a part loses in layout
+if {$run(margins) ne ""} {
+  source $run(margins)
+}
 
 # Instantiated clock gates stay, also where the enable is constant
 set_dont_touch [get_cells -hierarchical *u_cell]
