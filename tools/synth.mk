@@ -52,10 +52,11 @@ CELLCOUNT_DIR := $(SYNTH_DIR)/units_lanes$(LANES)
 
 cellcount: $(CELLCOUNT_DIR)/cell_count.rpt
 
-$(CELLCOUNT_DIR)/cell_count.rpt: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC)
+$(CELLCOUNT_DIR)/cell_count.rpt: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_MARGINS)
 	mkdir -p $(CELLCOUNT_DIR)
 	rm -rf $(CELLCOUNT_DIR)/stages
-	gatesyn tools/synth.tcl lanes=$(LANES) out=$(CELLCOUNT_DIR) threads=$(SYNTH_THREADS) units=1 $(SYNTH_RTL) \
+	gatesyn tools/synth.tcl lanes=$(LANES) out=$(CELLCOUNT_DIR) threads=$(SYNTH_THREADS) units=1 \
+	  $(if $(SYNTH_MARGINS),margins=$(SYNTH_MARGINS)) $(SYNTH_RTL) \
 	  > $(CELLCOUNT_DIR)/synth.log 2>&1 || { tail -20 $(CELLCOUNT_DIR)/synth.log; exit 1; }
 	! grep -H 'SDC-002' $(CELLCOUNT_DIR)/synth.log
 	python3 tools/cell_count.py $(CELLCOUNT_DIR)/thrift_bf.v --top thrift_bf \
