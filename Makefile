@@ -86,6 +86,7 @@ CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -
 UTILIZATION_LIMIT ?= 48
 CONGESTION_LIMIT  ?= 90
 CHECK_FUNC_SDC    ?= constraints/thrift_bf_func.sdc
+CHECK_SDC_DIR     ?= constraints
 
 .PHONY: layout-checks check-congestion check-utilization check-clock-tree exceptions-report picture \
         check-hold-gate check-hold-gate-final
@@ -140,7 +141,7 @@ exceptions-report: exceptions-report-func exceptions-report-shift
 exceptions-report-%:
 	@mkdir -p $(CHECK_WORK)
 	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_MODE=$* \
-	CHECK_SDC=constraints/thrift_bf_$*.sdc \
+	CHECK_SDC=$(CHECK_SDC_DIR)/thrift_bf_$*.sdc \
 	$(CHECK_OPENROAD) scripts/report_exceptions.tcl > $(CHECK_WORK)/exceptions_$*.log 2>&1; \
 	status=$$?; sed -n '/^exception /,$$p' $(CHECK_WORK)/exceptions_$*.log | grep -v '^\[' | cut -c1-160; \
 	grep -q '^report_exceptions: PASS' $(CHECK_WORK)/exceptions_$*.log || status=1; exit $$status
@@ -551,25 +552,34 @@ G150_NETLIST  := $(abspath $(G150_SOURCE))/build/synth/thrift_bf.v
 G150_SDC      := $(abspath $(G150_SOURCE))/constraints
 G150_VARS      = CONFIG=$(G150_CONFIG) FLOW_WORK=$(G150_FLOW) FLOW_VARIANT=g150 \
                  FLOW_SETTINGS="flow/config.mk flow/config_g150.mk" \
-                 FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl flow/pins_kept.tcl $(wildcard g150/constraints/*.sdc)" \
+                 FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl flow/pins_kept.tcl flow/place_advance.tcl $(wildcard g150/constraints/*.sdc)" \
                  FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl" \
+                 FLOW_ECO_EXTRA="$(wildcard $(G150_SDC)/*.sdc)" \
                  FLOW_NETLIST=$(G150_NETLIST) FLOW_SDC=$(G150_SDC)/thrift_bf_flow.sdc \
                  EQUIVALENCE_SOURCE=$(G150_SOURCE) CHECK_WORK=$(G150_DIR)/checks \
                  CHECK_LAYOUT=$(G150_FLOW)/results/final.def CHECK_FUNC_SDC=$(G150_SDC)/thrift_bf_func.sdc \
                  HOLD_GATE_NETLIST=$(G150_NETLIST) SIM_DIR=$(G150_DIR)/sim \
                  SCAN_CHAINS=$(G150_FLOW)/results/ihp-sg13g2/thrift_bf/g150/scan_chains.txt \
                  SCAN_DEF=$(G150_FLOW)/placed.def SIGNOFF_EARLY_OUT=build/signoff/early_g150
-G150_TARGETS  := floorplan place place-def cts cts-def check-floorplan equivalence-placed scan-shift check-hold-gate \
-                 check-clock-tree early
+G150_TARGETS  := floorplan place place-def cts cts-def route eco final final-def check-floorplan equivalence-placed \
+                 scan-shift check-hold-gate check-clock-tree early
 
 .PHONY: g150-source g150-synth g150-function-check g150-bench-check g150-power-window g150-layout \
         g150-timing-groups
 
+# The faults of release 2.1 name files of its copy: the grade plants them in
+# its own copy, whose register port is release 2.1's.
+G150_FAULTS := $(G150_DIR)/faults
+
 g150-source:
 	$(call source_copy,$(G150_SOURCE),$(ECO_PATCHES),$(G150_DESIGN),g150)
+	mkdir -p $(G150_FAULTS)
+	for patch in eco/faults/*.patch; do \
+	  sed 's|build/eco/src/|build/g150/src/|g' $$patch > $(G150_FAULTS)/$$(basename $$patch); \
+	done
 
 g150-synth: g150-source
-	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) synth
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) synth SYNTH_MARGINS=tools/synth_g150.tcl
 	grep -q -- '-period 6.667' $(G150_SOURCE)/constraints/thrift_bf_clocks.sdc
 
 # The bench of release 2.1 on its RTL at clk 6.667 ns
@@ -618,6 +628,44 @@ g150-timing-groups:
 
 $(addprefix g150-,$(G150_TARGETS)): g150-%: g150-synth
 	$(MAKE) --no-print-directory $(G150_VARS) $*
+
+# The whole sign-off of the grade: its layout, the sign-off command, then the
+# project's checks on the routed layout and netlist. The frozen check reads
+# release 2.1's final DEF, so releases 2.0 and 2.1 are built first. The
+# simulations run in the grade's copy at clk 6.667 ns, with its bench.
+G150_LAYOUT     := $(G150_FLOW)/results
+G150_FINAL_V    := $(G150_LAYOUT)/final.v
+G150_CHECK_VARS  = $(G150_VARS) CHECK_LAYOUT=$(G150_LAYOUT)/final.def CHECK_DEF=$(G150_LAYOUT)/final.def \
+                   CHECK_CHAINS_FILE=$(G150_RESULTS)/scan_chains.txt HOLD_GATE_NETLIST=$(G150_FINAL_V) \
+                   SCAN_DEF=$(G150_LAYOUT)/final.def CHECK_SDC_DIR=$(G150_SDC) VIEWS_SDC_DIR=$(G150_SDC) \
+                   VIEWS_DIR=$(abspath $(G150_DIR)/views) VIEWS_REFERENCE=signoff/reference/release_2_0 \
+                   POWER_RUN=build/signoff/thrift_bf_g150 POWER_NETLIST=$(G150_FINAL_V) \
+                   PICTURE_FILE=doc/g150_layout.png
+G150_SIGNOFF_STEPS := views signoff-run check-floorplan equivalence-placed scan-shift g150-sim-final \
+                      check-hold-gate layout-checks check-views views-compare g150-power-window-final power-report
+
+.PHONY: signoff-g150 g150-sim-final g150-power-window-final g150-stall-rate
+
+signoff-g150: eco-layout g150-synth
+	$(MAKE) --no-print-directory $(G150_VARS) final-def
+	@$(call run_steps,signoff-g150,$(G150_SIGNOFF_STEPS),$(G150_CHECK_VARS))
+
+# Four-state checks of the copy's RTL and of the routed netlist, the reset
+# edge check and the STALL bench at the nominal stave rate, all at 6.667 ns
+g150-sim-final:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) xcheck-rtl reset-edge SIM_PERIOD=6.667
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) xcheck XCHECK_NETLIST=$(G150_FINAL_V) \
+	  SIM_PERIOD=6.667
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) stall-rate STALL_RATE_PERIOD=6.667
+
+g150-power-window-final:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) power-window \
+	  POWER_WINDOW_NETLIST=$(G150_FINAL_V) POWER_WINDOW_PLUSARGS=+period_ns=6.667 \
+	  POWER_WINDOW_CONFIG=$(abspath $(G150_CONFIG)) POWER_WINDOW_RUN=$(abspath $(G150_DIR))/sim/power_window_final
+
+# The STALL bench on the grade's RTL
+g150-stall-rate: g150-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) stall-rate STALL_RATE_PERIOD=6.667
 
 # ------------------------------------------------------------------------------
 # Earlier releases

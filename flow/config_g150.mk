@@ -16,10 +16,21 @@ export IO_CONSTRAINTS  = $(FLOW_SETUP)/pins_kept.tcl
 export PINS_START_DEF ?= $(REPOSITORY)/build/eco/flow/results/final.def
 
 # ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The placement repair sees the SRAM clock advance as an ideal latency and
+# aims past the specification's placement gate of 0.40 ns.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SETUP)/place_advance.tcl
+export PLACE_SETUP_MARGIN    = 0.45
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
 # The SRAM clock pins are clocked ahead of the bank output registers by a
-# designed amount at the slow corner, built in the tree before its repair.
+# designed amount at the slow corner, built in the tree before its repair,
+# each bank's branch trimmed into a band above it.
 export POST_CTS_TCL       = $(FLOW_SETUP)/cts_advance.tcl
-export SRAM_CLOCK_ADVANCE = 0.6
+export SRAM_CLOCK_ADVANCE = 0.72
+export SRAM_CLOCK_BAND    = 0.06

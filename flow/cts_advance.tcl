@@ -8,13 +8,21 @@
 # SRAM at least SRAM_CLOCK_ADVANCE ahead of its output registers at the slow
 # corner. The branch has a buffer beside the tap, so that the tap net keeps
 # its load, and one beside the SRAM, so that the clock pin gets a sharp edge:
-# a slow edge there lengthens the SRAM's access time. The tree's repair and
+# a slow edge there lengthens the SRAM's access time. A tap steps the
+# advance by a buffer or two inverters of the tree, so a branch that comes
+# out more than SRAM_CLOCK_BAND past the advance gets small buffers between
+# its two buffers, towards the band's centre: the worst read sits at the bank with the least advance and
+# the worst write into the SRAMs at the bank with the most. The tree's repair and
 # reports then follow in cts_repair.tcl, which reads the advance as built.
 source [file join [file dirname [info script]] common.tcl]
 
 set block   [ord::get_db_block]
 set advance $::env(SRAM_CLOCK_ADVANCE)
+set band    $::env(SRAM_CLOCK_BAND)
 set branch_cell sg13g2_buf_8
+set trim_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set tap_cells   {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set advances    {}
 
 # ------------------------------------------------------------------------------
 # Arrivals on the built tree
@@ -96,6 +104,34 @@ proc net_loads {net} {
   return $loads
 }
 
+# A trim buffer placed beside the pin buffer, ahead of its input, and its
+# removal
+proc branch_trim {block pin_buffer cell name} {
+  set trim  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set input [$pin_buffer findITerm A]
+  set trunk [$input getNet]
+  set net   [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $input disconnect
+  [$trim findITerm A] connect $trunk
+  [$trim findITerm X] connect $net
+  $input connect $net
+  lassign [$pin_buffer getLocation] x y
+  $trim setLocation [expr {$x + [[$pin_buffer getMaster] getWidth]}] $y
+  $trim setPlacementStatus PLACED
+  return $trim
+}
+
+proc branch_untrim {block pin_buffer trim} {
+  set input [$pin_buffer findITerm A]
+  set net   [$input getNet]
+  set trunk [[$trim findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $net
+  $input connect $trunk
+}
+
 # ------------------------------------------------------------------------------
 # One branch per SRAM
 # ------------------------------------------------------------------------------
@@ -172,13 +208,57 @@ foreach sram [get_cells -filter "ref_name == $::sram_master" *] {
   }
   estimate_parasitics -placement
   set ahead [expr {[output_register_arrival $sram] - [slow_arrival $clock_pin]}]
-  puts [format "SRAM clocks: %s ahead of its output registers by %.3f ns before, %.3f ns after, from %s, %d tree cells removed" \
-    $name $before $ahead [$chosen getName] $removed]
+
+  # Trim towards the band's centre: buffers between the two branch buffers,
+  # each time the one that brings the branch nearest the centre, as long as
+  # one brings it nearer
+  set trims {}
+  set centre [expr {$advance + $band / 2.0}]
+  while {$ahead > $advance + $band} {
+    set best [list "" $ahead]
+    foreach cell $trim_cells {
+      set trim [branch_trim $block $pin_buffer $cell sram_clock_trim_${index}_[llength $trims]]
+      estimate_parasitics -placement
+      set trial [expr {[output_register_arrival $sram] - [slow_arrival $clock_pin]}]
+      branch_untrim $block $pin_buffer $trim
+      if {abs($trial - $centre) < abs([lindex $best 1] - $centre)} {
+        set best [list $cell $trial]
+      }
+    }
+
+    # A smaller tap buffer slows the edge on the trunk, a finer step
+    set tap_master [[$buffer getMaster] getName]
+    foreach cell [lrange $tap_cells [expr {[lsearch $tap_cells $tap_master] + 1}] end] {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial [expr {[output_register_arrival $sram] - [slow_arrival $clock_pin]}]
+      $buffer swapMaster [[ord::get_db] findMaster $tap_master]
+      if {abs($trial - $centre) < abs([lindex $best 1] - $centre)} {
+        set best [list tap_$cell $trial]
+      }
+    }
+    if {[lindex $best 0] eq ""} {
+      break
+    }
+    if {[string match tap_* [lindex $best 0]]} {
+      $buffer swapMaster [[ord::get_db] findMaster [string range [lindex $best 0] 4 end]]
+    } else {
+      branch_trim $block $pin_buffer [lindex $best 0] sram_clock_trim_${index}_[llength $trims]
+    }
+    lappend trims [lindex $best 0]
+    estimate_parasitics -placement
+    set ahead [expr {[output_register_arrival $sram] - [slow_arrival $clock_pin]}]
+  }
+  lappend advances $ahead
+  puts [format "SRAM clocks: %s ahead of its output registers by %.3f ns before, %.3f ns after, from %s, %d tree cells removed, trimmed by %s" \
+    $name $before $ahead [$chosen getName] $removed [expr {[llength $trims] ? [join $trims {, }] : "nothing"}]]
   if {$ahead < $advance} {
     puts [format "SRAM clocks: %s reaches only %.3f ns of the %.3f ns advance" $name $ahead $advance]
   }
   incr index
 }
+puts [format "SRAM clocks: advance %.3f to %.3f ns at the slow corner, band %.3f ns" \
+  [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances] $band]
 
 detailed_placement
 

@@ -213,6 +213,10 @@ foreach {name sram_read arguments} $groups {
     }
   }
   group_line $status $name $setup $hold
+  if {$name ne "all" && [llength $setup] > 0} {
+    puts "Worst setup path of $name"
+    report_checks -path_delay max -group_path_count 1 -format full -fields {fanout} -digits 3 {*}$arguments
+  }
 }
 
 # SRAM clock pins against their output registers' clock pins

@@ -171,16 +171,19 @@ reason    = "synthesis gives each lane its own copy of the row bit and names the
 # Faults
 # ------------------------------------------------------------------------------
 
+# Release 2.1's faults, planted in the grade's copy (make g150-source writes
+# them from eco/faults with the copy's paths)
+
 # The STATUS read takes the sequencer's frame state itself again, as release
 # 1.0 did. The bench's status_reset test must catch it.
 [[fault]]
-patch = "eco/faults/busy_raw_state.patch"
+patch = "build/g150/faults/busy_raw_state.patch"
 fails = "bench"
 
 # STALL is never set. The runs that read STATUS after sets back to back
 # expect it set, the registers run among them.
 [[fault]]
-patch = "eco/faults/stall_set_dropped.patch"
+patch = "build/g150/faults/stall_set_dropped.patch"
 fails = "bench"
 
 # STALL is cleared by the compute reset between clk edges. The
@@ -190,13 +193,13 @@ fails = "bench"
 # change of the STALL read value between clk edges, but it is not a check
 # of this sign-off.
 [[fault]]
-patch = "eco/faults/stall_async_clear.patch"
+patch = "build/g150/faults/stall_async_clear.patch"
 fails = "bench:run/test=rst_reset,status_reset"
 
 # ID reads the identifier of release 2.0, which every run checks at its
 # start
 [[fault]]
-patch = "eco/faults/id_old_value.patch"
+patch = "build/g150/faults/id_old_value.patch"
 fails = "bench"
 
 # ------------------------------------------------------------------------------
