@@ -27,6 +27,17 @@ POPPY = timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) --build-thread
 # Four-state reset check
 # ------------------------------------------------------------------------------
 
+# SIM_PERIOD is the clk period in ns of the four-state and reset edge
+# checks (+period_ns). At another period than 8.51 ns each check runs in a
+# folder of its own, so two periods can run side by side.
+SIM_PERIOD     ?= 8.51
+SIM_PERIOD_RUN :=
+SIM_PERIOD_TAG :=
+ifneq ($(SIM_PERIOD),8.51)
+SIM_PERIOD_RUN := _$(SIM_PERIOD)ns
+SIM_PERIOD_TAG := , clk $(SIM_PERIOD) ns
+endif
+
 XCHECK_NETLIST ?= build/synth/thrift_bf.v
 XCHECK_BENCH   := tests/xcheck/xcheck_tb.sv
 XCHECK_CHECKS  := reset clear register frame unknown
@@ -37,17 +48,17 @@ define xcheck_run
 	mkdir -p $(1)
 	printf '%s\n' $(2) $(SIM_CELLS) $(SIM_SRAM) $(XCHECK_BENCH) > $(1)/files.f
 	start=$$(date +%s); \
-	$(POPPY) $(3) -f $(1)/files.f --top xcheck_tb > $(1)/sim.log 2>&1; status=$$?; \
+	$(POPPY) $(3) -f $(1)/files.f --top xcheck_tb +period_ns=$(SIM_PERIOD) > $(1)/sim.log 2>&1; status=$$?; \
 	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
-	$(SIM_VERDICT) "$@ ($(4))" $(1)/sim.log $$status "XCHECK PASS" xcheck $(XCHECK_CHECKS)
+	$(SIM_VERDICT) "$@ ($(4)$(SIM_PERIOD_TAG))" $(1)/sim.log $$status "XCHECK PASS" xcheck $(XCHECK_CHECKS)
 endef
 
 xcheck: $(XCHECK_NETLIST) $(SIM_CELLS) $(SIM_SRAM) $(XCHECK_BENCH) $(SIM_VERDICT)
-	$(call xcheck_run,$(SIM_DIR)/xcheck,$(XCHECK_NETLIST),-nospecify,$(XCHECK_NETLIST))
+	$(call xcheck_run,$(SIM_DIR)/xcheck$(SIM_PERIOD_RUN),$(XCHECK_NETLIST),-nospecify,$(XCHECK_NETLIST))
 
 xcheck-rtl: design.json $(SIM_RTL) $(SIM_CELLS) $(SIM_SRAM) $(XCHECK_BENCH) $(SIM_VERDICT)
 	test -n "$(SIM_RTL)"
-	$(call xcheck_run,$(SIM_DIR)/xcheck_rtl,$(SIM_RTL),,RTL)
+	$(call xcheck_run,$(SIM_DIR)/xcheck_rtl$(SIM_PERIOD_RUN),$(SIM_RTL),,RTL)
 
 # ------------------------------------------------------------------------------
 # Scan shift check
@@ -93,9 +104,9 @@ endif
 # ------------------------------------------------------------------------------
 
 # RESET_EDGE_RTL replaces the design's file list, for example with an older
-# RTL, and RESET_EDGE_RUN the run folder.
+# RTL, and RESET_EDGE_RUN the run folder. The clk period is SIM_PERIOD.
 RESET_EDGE_RTL    ?= $(SIM_RTL)
-RESET_EDGE_RUN    ?= $(SIM_DIR)/reset_edge
+RESET_EDGE_RUN    ?= $(SIM_DIR)/reset_edge$(SIM_PERIOD_RUN)
 RESET_EDGE_BENCH  := tests/reset_edge/reset_edge_checks.sv tests/reset_edge/reset_edge_tb.sv
 RESET_EDGE_CHECKS := P1 P2 P3 P4 P5 P6
 RESET_EDGE_NAME   := $(if $(filter-out $(SIM_RTL),$(RESET_EDGE_RTL)),RESET_EDGE_RTL,RTL)
@@ -108,9 +119,10 @@ reset-edge: design.json $(RESET_EDGE_RTL) $(SIM_CELLS) $(SIM_SRAM) $(RESET_EDGE_
 	mkdir -p $(RESET_EDGE_RUN)
 	printf '%s\n' $(RESET_EDGE_RTL) $(SIM_CELLS) $(SIM_SRAM) $(RESET_EDGE_BENCH) > $(RESET_EDGE_RUN)/files.f
 	start=$$(date +%s); \
-	$(POPPY) -f $(RESET_EDGE_RUN)/files.f --top reset_edge_tb > $(RESET_EDGE_RUN)/sim.log 2>&1; status=$$?; \
+	$(POPPY) -f $(RESET_EDGE_RUN)/files.f --top reset_edge_tb +period_ns=$(SIM_PERIOD) \
+	  > $(RESET_EDGE_RUN)/sim.log 2>&1; status=$$?; \
 	echo "simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
-	$(SIM_VERDICT) "$@ ($(RESET_EDGE_NAME))" $(RESET_EDGE_RUN)/sim.log $$status \
+	$(SIM_VERDICT) "$@ ($(RESET_EDGE_NAME)$(SIM_PERIOD_TAG))" $(RESET_EDGE_RUN)/sim.log $$status \
 	  "RESET EDGE PASS" "reset edge" $(RESET_EDGE_CHECKS)
 
 # ------------------------------------------------------------------------------
