@@ -6,7 +6,7 @@
 
 module xcheck_tb;
 
-  localparam real         CLK_PERIOD    = 8.51;
+  localparam real         CLK_DEFAULT   = 8.51;
   localparam real         REG_PERIOD    = 20.0;
   localparam real         REG_OFFSET    = 3.0;
   localparam real         DRIVE_DELAY   = 1.0;
@@ -89,11 +89,23 @@ module xcheck_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // The clk period in ns comes from +period_ns, CLK_DEFAULT without it. Every
+  // edge is placed at its own multiple of the half period, as in the
+  // testbench, so that half periods that are not a whole number of
+  // picoseconds do not round the same way each time and move the edges.
+  real period_ns = 0.0;
+
   initial begin
+    longint rises;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = CLK_DEFAULT;
+    check_period();
+    rises = 0;
     forever begin
-      #(CLK_PERIOD / 2.0);
+      rises++;
+      #((real'(rises) - 0.5) * period_ns - $realtime);
       clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
+      #(real'(rises) * period_ns - $realtime);
       clk = 1'b0;
     end
   end
@@ -279,6 +291,23 @@ module xcheck_tb;
     $finish;
   endfunction
 
+  // Guards of the clk period. Inputs are driven DRIVE_DELAY after a rising
+  // edge and stave_tready is sampled at the falling edge that follows, so
+  // the drive must come first. The first register read waits out the bank
+  // clear, up to CLEAR_LIMIT clk cycles, within ACK_LIMIT reg_clk cycles.
+  function automatic void check_period();
+    if (DRIVE_DELAY >= period_ns / 2.0) begin
+      $display("xcheck period FAIL clk period %0.3f ns: the drive %0.1f ns after a rising edge does not come before the falling edge",
+               period_ns, DRIVE_DELAY);
+      finish_failed("clk period too short for the drive delay");
+    end
+    if (CLEAR_LIMIT * period_ns >= ACK_LIMIT * REG_PERIOD) begin
+      $display("xcheck period FAIL clk period %0.3f ns: %0d clk cycles of bank clear do not fit the acknowledge limit of %0d reg_clk cycles",
+               period_ns, CLEAR_LIMIT, ACK_LIMIT);
+      finish_failed("clk period too long for the acknowledge limit");
+    end
+  endfunction
+
   // Watchdog, extended by the frame once the set is sent
   initial begin
     fork
@@ -286,7 +315,7 @@ module xcheck_tb;
       wait (check_cycles > 0);
     join_any
     if (check_cycles > 0)
-      #((check_cycles - cycle) * CLK_PERIOD + SETUP_NS);
+      #((check_cycles - cycle) * period_ns + SETUP_NS);
     $display("xcheck watchdog FAIL no end after %0.0f ns", $realtime);
     finish_failed("watchdog expired");
   end
