@@ -25,6 +25,16 @@ package reset_edge_results;
   int      busy_falls   = 0;
   realtime busy_fall_at = -1.0;
 
+  // Last access copy, and the last clk edges at which apply was high, a
+  // coefficient register loaded and the handshake was left busy
+  realtime     copy_at           = -1.0;
+  logic [7:0]  copy_address;
+  logic        copy_write;
+  logic [20:0] copy_data;
+  realtime     apply_at          = -1.0;
+  realtime     word_load_at      = -1.0;
+  realtime     handshake_busy_at = -1.0;
+
   // Instance path of the design unit that a check is bound to
   function automatic string bound_scope(string path);
     string marker;
@@ -109,6 +119,8 @@ module reset_edge_lane_check #(
   input logic rst_n
 );
 
+  import reset_edge_results::*;
+
   // The word enables are found upwards, in the lane that the check is bound to
   logic [WORDS-1:0] word_enable;
 
@@ -125,6 +137,11 @@ module reset_edge_lane_check #(
     .armed (rst_n),
     .value (word_enable)
   );
+
+  // A word enable high before the edge loads its coefficient register there
+  always @(posedge clk)
+    if ((|word_enable) === 1'b1)
+      word_load_at = $realtime;
 
 endmodule
 
@@ -280,6 +297,31 @@ module reset_edge_port_check (
           && {reg_addr, reg_we, reg_wdata} !== {address_q, write_q, data_q})
         windows[6]++;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access outcome
+  // ---------------------------------------------------------------------------
+
+  // apply is taken before the edge's updates, the handshake state 1 ps after
+  realtime outcome_edge = -1.0;
+
+  always @(posedge take_clk) begin
+    if (take_clk === 1'b1) begin
+      copy_at      = $realtime;
+      copy_address = address_q;
+      copy_write   = write_q;
+      copy_data    = data_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    outcome_edge = $realtime;
+    if (apply === 1'b1)
+      apply_at = outcome_edge;
+    #1ps;
+    if ((pending_q | ack_level_q | request_seen) !== 1'b0)
+      handshake_busy_at = outcome_edge;
   end
 
   // ---------------------------------------------------------------------------

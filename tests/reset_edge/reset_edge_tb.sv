@@ -8,8 +8,7 @@ module reset_edge_tb;
 
   import reset_edge_results::*;
 
-  localparam real         CLK_PERIOD   = 8.51;
-  localparam real         CLK_FIRST    = CLK_PERIOD / 2.0;
+  localparam real         CLK_DEFAULT  = 8.51;
   localparam real         REG_PERIOD   = 20.0;
   localparam real         REG_OFFSET   = 3.0;
   localparam real         DRIVE_DELAY  = 1.0;
@@ -56,6 +55,19 @@ module reset_edge_tb;
   // that follows a capture, negative after it
   localparam int          BUS_TRIALS = 4;
   localparam real         BUS_LEAD [BUS_TRIALS] = '{0.05, 0.3, 1.0, -0.05};
+
+  // The captures of the reg_rst_n trials above and of those while a request
+  // is synchronized lie AHEAD_LOW to AHEAD_HIGH ns ahead of a clk edge where
+  // the trial's arrangement allows that at the clk period (always at
+  // 8.51 ns), else within the window that it allows. The edges that a trial
+  // orders lie EDGE_GAP apart, and its guard fails below half of that (clk
+  // edges are rounded to the picosecond). The next PHASE_TRIES reg_clk edges
+  // are tried before reg_clk is stretched once to place the capture.
+  localparam real         AHEAD_LOW   = 4.0;
+  localparam real         AHEAD_HIGH  = 7.5;
+  localparam real         EDGE_GAP    = 0.02;
+  localparam int          PHASE_TRIES = 8;
+  localparam int          EDGE_RING   = 256;
 
   // ---------------------------------------------------------------------------
   // Ports and design
@@ -115,33 +127,55 @@ module reset_edge_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // The clk period in ns comes from +period_ns, CLK_DEFAULT without it. Every
+  // edge is placed at its own multiple of the half period, as in the
+  // testbench, so that half periods that are not a whole number of
+  // picoseconds do not round the same way each time and move the edges
+  // away from clk_edge_after.
+  real period_ns = 0.0;
+
   initial begin
+    longint rises;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = CLK_DEFAULT;
+    check_period();
+    rises = 0;
     forever begin
-      #(CLK_PERIOD / 2.0);
+      rises++;
+      #((real'(rises) - 0.5) * period_ns - $realtime);
       clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
+      #(real'(rises) * period_ns - $realtime);
       clk = 1'b0;
     end
   end
 
+  // The low phase is stretched once by reg_stretch, which pick_capture sets
+  // while reg_clk is high
+  real reg_stretch = 0.0;
+
   initial begin
     #(REG_OFFSET);
     forever begin
-      #(REG_PERIOD / 2.0);
+      #(REG_PERIOD / 2.0 + reg_stretch);
+      reg_stretch = 0.0;
       reg_clk = 1'b1;
       #(REG_PERIOD / 2.0);
       reg_clk = 1'b0;
     end
   end
 
-  // Rising clk edges, counted from 1
-  int clk_edges   = 0;
-  int ready_edge  = -1;
-  int ready_rises = 0;
-  bit ready_last  = 1'b0;
+  // Rising clk edges, counted from 1, the last EDGE_RING of them with their
+  // times
+  int      clk_edges   = 0;
+  int      ready_edge  = -1;
+  int      ready_rises = 0;
+  bit      ready_last  = 1'b0;
+  realtime rise_times [EDGE_RING];
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     clk_edges++;
+    rise_times[clk_edges % EDGE_RING] = $realtime;
+  end
 
   always @(negedge clk) begin
     if (stave_tready === 1'b1 && !ready_last) begin
@@ -153,12 +187,12 @@ module reset_edge_tb;
 
   // Time of the first rising clk edge after a given time
   function automatic realtime clk_edge_after(realtime at);
-    return CLK_FIRST + CLK_PERIOD * $floor((at - CLK_FIRST) / CLK_PERIOD + 1.0);
+    return period_ns / 2.0 + period_ns * $floor((at - period_ns / 2.0) / period_ns + 1.0);
   endfunction
 
   // Number of the rising clk edge nearest to a given time
   function automatic int edge_number(realtime at);
-    return int'($floor((at - CLK_FIRST) / CLK_PERIOD + 0.5)) + 1;
+    return int'($floor((at - period_ns / 2.0) / period_ns + 0.5)) + 1;
   endfunction
 
   // Frame length and acknowledge limit, set from CONFIG
@@ -179,6 +213,130 @@ module reset_edge_tb;
 
   string       problems[$];
   logic [31:0] read_data;
+
+  // ---------------------------------------------------------------------------
+  // Arrangement guards
+  // ---------------------------------------------------------------------------
+
+  // A trial whose arrangement does not hold at the clk period still runs,
+  // and the run fails
+  function automatic void arrangement_failed(string text);
+    $error("%s", text);
+    problems.push_back(text);
+  endfunction
+
+  function automatic real larger(real first, real second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic real smaller(real first, real second);
+    return first < second ? first : second;
+  endfunction
+
+  // Time of rising clk edge number, which has already passed
+  function automatic realtime rise_of(int number);
+    if (number < 1 || number > clk_edges || clk_edges - number >= EDGE_RING) begin
+      arrangement_failed($sformatf("clk edge %0d is not among the recorded edges", number));
+      return 0.0;
+    end
+    return rise_times[number % EDGE_RING];
+  endfunction
+
+  // The edges that a trial is built on must come in the order given
+  function automatic bit expect_order(string label, string names [$], realtime times [$]);
+    string listed;
+    bit    ordered;
+    listed  = "";
+    ordered = 1'b1;
+    foreach (times[i]) begin
+      if (i > 0) begin
+        listed = {listed, ", "};
+        if (times[i] - times[i - 1] < EDGE_GAP / 2.0)
+          ordered = 1'b0;
+      end
+      listed = {listed, $sformatf("%s %0.3f ns", names[i], times[i])};
+    end
+    if (!ordered)
+      arrangement_failed($sformatf("%s: edges out of order (%0.3f ns clk, %0.1f ns reg_clk): %s",
+                                   label, period_ns, REG_PERIOD, listed));
+    return ordered;
+  endfunction
+
+  // A reset lead ns before a clk edge must fall within the cycle that the
+  // edge ends
+  function automatic bit lead_fits(string name, real lead);
+    if (lead >= EDGE_GAP && lead <= period_ns - EDGE_GAP)
+      return 1'b1;
+    arrangement_failed($sformatf("%s: a lead of %0.2f ns does not fit in a clk period of %0.3f ns",
+                                 name, lead, period_ns));
+    return 1'b0;
+  endfunction
+
+  // Inputs are driven DRIVE_DELAY after a rising clk edge and stave_tready
+  // is sampled at the falling edge that follows, so the drive comes first
+  function automatic void check_period();
+    if (DRIVE_DELAY >= period_ns / 2.0) begin
+      $display("reset edge period FAIL clk period %0.3f ns: the drive %0.1f ns after a rising edge does not come before the falling edge",
+               period_ns, DRIVE_DELAY);
+      finish_failed("clk period too short for the drive delay");
+    end
+  endfunction
+
+  // Window of the time from a capture to the first clk edge after it, for
+  // a reset lead ns before the reg_clk edge that follows the capture (after
+  // it where lead is negative). The capture lies clear of clk edges, the
+  // reset comes after the second clk edge after the capture and before the
+  // third, where the access is copied, and the reg_clk edge after the
+  // capture comes before the copy as well. Where no capture allows the
+  // reg_clk edge before the copy, the window leaves it out, and where none
+  // allows the reset before the copy either, it only keeps the capture
+  // clear of clk edges. The trial's guard then fails. Trials that
+  // copy_can_follow finds too short for the reg_clk edge to precede the
+  // copy take late_edge_window instead.
+  function automatic void capture_window(real lead, output real low, output real high);
+    real copy_low;
+    low  = EDGE_GAP;
+    high = period_ns - EDGE_GAP;
+    copy_low = larger(low, REG_PERIOD - 2.0 * period_ns - lead + EDGE_GAP);
+    if (copy_low <= smaller(high, REG_PERIOD - period_ns - lead - EDGE_GAP)) begin
+      low  = copy_low;
+      high = smaller(high, REG_PERIOD - period_ns - lead - EDGE_GAP);
+      if (larger(low, REG_PERIOD - 2.0 * period_ns + EDGE_GAP) <= high)
+        low = larger(low, REG_PERIOD - 2.0 * period_ns + EDGE_GAP);
+    end
+    if (larger(low, AHEAD_LOW) <= smaller(high, AHEAD_HIGH)) begin
+      low  = larger(low, AHEAD_LOW);
+      high = smaller(high, AHEAD_HIGH);
+    end
+  endfunction
+
+  // Whether the copy at the third clk edge after a capture can come after
+  // an event that follows the capture by after ns. At most three clk
+  // periods lie between the capture and the copy.
+  function automatic bit copy_can_follow(real after);
+    return 3.0 * period_ns - after >= 2.0 * EDGE_GAP;
+  endfunction
+
+  // Window as in capture_window for a trial whose reg_clk edge after the
+  // capture cannot come before the copy. The edge and a reset after it come
+  // after the copy, and a reset lead ns ahead of the edge still lies
+  // between the second clk edge and the copy.
+  function automatic void late_edge_window(real lead, output real low, output real high);
+    low  = EDGE_GAP;
+    high = smaller(period_ns - EDGE_GAP, REG_PERIOD - 2.0 * period_ns - EDGE_GAP);
+    if (lead > 0.0) begin
+      low  = larger(low, REG_PERIOD - 2.0 * period_ns - lead + EDGE_GAP);
+      high = smaller(high, REG_PERIOD - period_ns - lead - EDGE_GAP);
+    end
+    if (larger(low, AHEAD_LOW) <= smaller(high, AHEAD_HIGH)) begin
+      low  = larger(low, AHEAD_LOW);
+      high = smaller(high, AHEAD_HIGH);
+    end
+  endfunction
+
+  function automatic real ahead_of_clk(realtime capture);
+    return clk_edge_after(capture) - capture;
+  endfunction
 
   task automatic clk_edge();
     @(posedge clk);
@@ -219,6 +377,30 @@ module reset_edge_tb;
     reg_wdata = data;
     reg_req   = 1'b1;
     capture   = $realtime - DRIVE_DELAY + REG_PERIOD;
+  endtask
+
+  // Returns after the reg_clk edge before the one that captures a request,
+  // which lies low to high ns ahead of a clk edge. Where none of the next
+  // PHASE_TRIES edges does, as where three clk periods come close to one
+  // reg_clk period and the phase hardly moves, the low phase of reg_clk is
+  // stretched once by a whole number of picoseconds, so that the capture
+  // lies in the middle of the window.
+  task automatic pick_capture(real low, real high, output realtime capture);
+    int  tries;
+    real stretch;
+    tries = 0;
+    do begin
+      reg_edge();
+      capture = $realtime - DRIVE_DELAY + REG_PERIOD;
+      tries++;
+    end while ((ahead_of_clk(capture) < low || ahead_of_clk(capture) > high) && tries < PHASE_TRIES);
+    if (ahead_of_clk(capture) < low || ahead_of_clk(capture) > high) begin
+      stretch = ahead_of_clk(capture) - (low + high) / 2.0;
+      stretch = stretch - period_ns * $floor(stretch / period_ns);
+      stretch = $floor(stretch * 1000.0 + 0.5) / 1000.0;
+      reg_stretch = stretch;
+      capture     = capture + stretch;
+    end
   endtask
 
   task automatic finish_request(string name);
@@ -280,16 +462,96 @@ module reset_edge_tb;
       problems.push_back($sformatf("%s: edge %0d already passed", name, edge_number));
       return;
     end
+    if (!lead_fits(name, lead))
+      return;
     wait (clk_edges == edge_number - 1);
-    #(CLK_PERIOD - lead);
+    #(period_ns - lead);
   endtask
 
   // Waits until lead ns before the edge at which an access captured at
   // capture is applied. The request synchronizer takes two clk edges and the
-  // copy one more, so the access applies at the fourth edge.
+  // copy one more, so the access applies at the fourth edge. The capture
+  // must lie clear of clk edges.
   task automatic before_apply(realtime capture, real lead);
-    #(clk_edge_after(capture) + 3.0 * CLK_PERIOD - lead - $realtime);
+    string label;
+    int    first;
+    label = $sformatf("rst_n trial %0.2f ns before an apply", lead);
+    first = edge_number(clk_edge_after(capture));
+    if (!lead_fits(label, lead))
+      return;
+    #(clk_edge_after(capture) + 3.0 * period_ns - lead - $realtime);
+    void'(expect_order(label, {"clk edge", "capture", "first clk edge", "third clk edge", "rst_n"},
+                       {rise_of(first - 1), capture, rise_of(first), rise_of(first + 2), $realtime}));
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Access outcome after reg_rst_n
+  // ---------------------------------------------------------------------------
+
+  function automatic void outcome_failed(string text);
+    $error("%s", text);
+    problems.push_back(text);
+  endfunction
+
+  function automatic string access_text(bit write, logic [7:0] address, logic [20:0] data);
+    if (write)
+      return $sformatf("write of %h to %h", data, address);
+    return $sformatf("read of %h", address);
+  endfunction
+
+  // The copy at the third clk edge after the capture must hold the
+  // captured access. The compute side sees the request fall at the second
+  // clk edge after reg_rst_n. An access that starts by that edge is applied
+  // whole and a later one is abandoned, and the handshake is idle after the
+  // third edge. No frame runs during these trials, so an access starts at
+  // the clk edge after the copy, where a read loads the read data register
+  // and a COEF write raises its enable (its register loads one edge later).
+  // Every arrangement of the trials is judged, and only a failure prints.
+  // Returns the outcome seen.
+  function automatic string reset_outcome(string label, int first, realtime fall, bit write,
+                                          logic [7:0] address, logic [20:0] data);
+    int    seen;
+    int    started;
+    string expected;
+    string observed;
+    string access;
+    seen     = edge_number(clk_edge_after(fall)) + 1;
+    expected = first + 3 <= seen ? "applied whole" : "abandoned";
+    access   = access_text(write, address, data);
+
+    if (write && address[7:6] == 2'b01)
+      started = word_load_at > copy_at ? edge_number(word_load_at) - 1 : 0;
+    else
+      started = apply_at > copy_at ? edge_number(apply_at) : 0;
+    if (started == 0)
+      observed = "abandoned";
+    else if (started <= seen)
+      observed = "applied whole";
+    else
+      observed = $sformatf("applied at clk edge %0d, after the request fall was seen at edge %0d",
+                           started, seen);
+
+    if (copy_at < 0.0 || edge_number(copy_at) != first + 2)
+      outcome_failed($sformatf("%s: no copy at clk edge %0d, the third after the capture (last copy at %0.3f ns)",
+                               label, first + 2, copy_at));
+    else if (copy_address !== address || copy_write !== write || (write && copy_data !== data))
+      outcome_failed($sformatf("%s: %s copied, %s captured", label,
+                               access_text(copy_write, copy_address, copy_data), access));
+    if (observed != expected)
+      outcome_failed($sformatf("%s: %s %s, expected %s", label, access, observed, expected));
+    if (edge_number(handshake_busy_at) > seen)
+      outcome_failed($sformatf("%s: handshake still busy after clk edge %0d, the third after reg_rst_n (last busy after edge %0d)",
+                               label, seen + 1, edge_number(handshake_busy_at)));
+    return $sformatf("%s %s", access, observed);
+  endfunction
+
+  // Trials whose reg_clk edge, or reset after it, had to come after the copy
+  function automatic void late_edge_note(string label, realtime capture, realtime fall, realtime copy,
+                                         string late, realtime late_at, string outcome);
+    $display("reset edge NOTE %s, clk period %0.3f ns: capture at %0.3f ns, reg_rst_n at %0.3f ns, copy at %0.3f ns, next reg_clk edge at %0.3f ns. The copy comes within three clk periods (%0.3f ns) of the capture, too soon for the %s %0.3f ns after the capture to come first, so the trial ran with the copy first and its hazard cannot occur at this period. Outcome: %s.",
+             label, period_ns, capture, fall, copy, capture + REG_PERIOD, 3.0 * period_ns, late,
+             late_at - capture, outcome);
+  endfunction
 
   // Starts a frame from one set, returns the edge at which it ends
   task automatic start_frame(output int frame_end);
@@ -358,7 +620,7 @@ module reset_edge_tb;
       wait (frame_cycles > 0);
     join_any
     if (frame_cycles > 0)
-      #(SETUP_NS + WATCHDOG_FRAMES * frame_cycles * CLK_PERIOD);
+      #(SETUP_NS + WATCHDOG_FRAMES * frame_cycles * period_ns);
     $display("reset edge watchdog FAIL no end after %0.0f ns", $realtime);
     finish_failed("watchdog expired");
   end
@@ -382,7 +644,7 @@ module reset_edge_tb;
     end
     lanes        = int'(read_data);
     frame_cycles = WRITE_CYCLES + 8192 / lanes + DRAIN_CYCLES;
-    ack_limit    = ACK_MARGIN + int'($ceil(frame_cycles * CLK_PERIOD / REG_PERIOD));
+    ack_limit    = ACK_MARGIN + int'($ceil(frame_cycles * period_ns / REG_PERIOD));
     $display("LANES %0d from CONFIG, frame of %0d clk cycles, acknowledge limit %0d reg_clk cycles",
              lanes, frame_cycles, ack_limit);
 
@@ -408,21 +670,36 @@ module reset_edge_tb;
     // reg_rst_n while a request is being synchronized, with new address and
     // data driven during the reset. The copy must come after the first
     // reg_clk edge of the reset, so the capture edge is picked at least 4 ns
-    // ahead of a clk edge.
+    // ahead of a clk edge (more than R - 2P, R the reg_clk and P the clk
+    // period). Where three clk periods are about R or less, no capture
+    // allows that, so a load at that edge cannot be copied. The edge is then
+    // placed after the copy and the trial is noted. The outcome is checked
+    // in both arrangements.
     for (int trial = 0; trial < 2; trial++) begin
-      real lead;
-      lead = trial == 0 ? 0.5 : 2.0;
-      do begin
-        reg_edge();
-        capture = $realtime - DRIVE_DELAY + REG_PERIOD;
-      end while (clk_edge_after(capture) - capture < 4.0
-                 || clk_edge_after(capture) - capture > 7.5);
+      real     lead;
+      real     low;
+      real     high;
+      realtime fall;
+      int      first;
+      bit      late_edge;
+      string   label;
+      string   outcome;
+      lead      = trial == 0 ? 0.5 : 2.0;
+      label     = $sformatf("reg_rst_n trial %0.1f ns before the reg_clk edge after a capture", lead);
+      late_edge = !copy_can_follow(REG_PERIOD);
+      if (late_edge)
+        late_edge_window(lead, low, high);
+      else
+        capture_window(lead, low, high);
+      pick_capture(low, high, capture);
+      first = edge_number(clk_edge_after(capture));
       reg_addr = ADDR_COUNT;
       reg_we   = 1'b0;
       reg_req  = 1'b1;
       #(capture + REG_PERIOD - lead - $realtime);
       $display("trial reg_rst_n %0.1f ns before the reg_clk edge after a capture at %0.3f ns",
                lead, capture);
+      fall      = $realtime;
       reg_rst_n = 1'b0;
       reg_req   = 1'b0;
       reg_we    = 1'b1;
@@ -433,18 +710,45 @@ module reset_edge_tb;
       reg_rst_n = 1'b1;
       repeat (RESET_HOLD)
         reg_edge();
+      wait (clk_edges >= first + 2);
+      outcome = reset_outcome(label, first, fall, 1'b0, ADDR_COUNT, '0);
+      if (!late_edge)
+        void'(expect_order(label, {"clk edge", "capture", "second clk edge", "reg_rst_n", "next reg_clk edge",
+                                   "third clk edge"},
+                           {rise_of(first - 1), capture, rise_of(first + 1), fall, capture + REG_PERIOD,
+                            rise_of(first + 2)}));
+      else if (expect_order(label, {"clk edge", "capture", "second clk edge", "reg_rst_n", "third clk edge",
+                                    "next reg_clk edge"},
+                            {rise_of(first - 1), capture, rise_of(first + 1), fall, rise_of(first + 2),
+                             capture + REG_PERIOD}))
+        late_edge_note(label, capture, fall, rise_of(first + 2), "next reg_clk edge", capture + REG_PERIOD,
+                       outcome);
     end
 
     // reg_rst_n just before or after the reg_clk edge that follows a
     // capture, while the master drives a COEF write to another address with
     // reg_req high. The capture lies 4 to 7.5 ns ahead of a clk edge, so
-    // clk copies the access after the reset has cleared the request.
+    // clk copies the access after the reset has cleared the request (more
+    // than R - 2P - lead ahead), and the reg_clk edge comes before the copy.
+    // Where three clk periods are about R or less, the reg_clk edge cannot
+    // come before the copy, so a load at that edge cannot be copied. The
+    // edge, and a reset after it, are then placed after the copy and the
+    // trial is noted. The outcome is checked in both arrangements.
     for (int trial = 0; trial < BUS_TRIALS; trial++) begin
-      do begin
-        reg_edge();
-        capture = $realtime - DRIVE_DELAY + REG_PERIOD;
-      end while (clk_edge_after(capture) - capture < 4.0
-                 || clk_edge_after(capture) - capture > 7.5);
+      real     low;
+      real     high;
+      realtime fall;
+      int      first;
+      string   label;
+      string   outcome;
+      bit      late_edge;
+      late_edge = !copy_can_follow(larger(REG_PERIOD, REG_PERIOD - BUS_LEAD[trial]));
+      if (late_edge)
+        late_edge_window(BUS_LEAD[trial], low, high);
+      else
+        capture_window(BUS_LEAD[trial], low, high);
+      pick_capture(low, high, capture);
+      first = edge_number(clk_edge_after(capture));
       reg_addr  = trial % 2 == 0 ? ADDR_COUNT : ADDR_SPARE;
       reg_we    = trial % 2 == 1;
       reg_wdata = COEF_OLD;
@@ -457,6 +761,7 @@ module reset_edge_tb;
       $display("trial reg_rst_n %0.2f ns %s the reg_clk edge after a capture at %0.3f ns, reg_req high",
                BUS_LEAD[trial] < 0.0 ? -BUS_LEAD[trial] : BUS_LEAD[trial],
                BUS_LEAD[trial] < 0.0 ? "after" : "before", capture);
+      fall      = $realtime;
       reg_rst_n = 1'b0;
       repeat (RESET_HOLD - 1)
         reg_edge();
@@ -465,6 +770,36 @@ module reset_edge_tb;
       reg_rst_n = 1'b1;
       repeat (RESET_HOLD)
         reg_edge();
+      wait (clk_edges >= first + 2);
+      label = $sformatf("reg_rst_n trial %0.2f ns %s the reg_clk edge after a capture, reg_req high",
+                        BUS_LEAD[trial] < 0.0 ? -BUS_LEAD[trial] : BUS_LEAD[trial],
+                        BUS_LEAD[trial] < 0.0 ? "after" : "before");
+      outcome = reset_outcome(label, first, fall, trial % 2 == 1,
+                              trial % 2 == 0 ? ADDR_COUNT : ADDR_SPARE, COEF_OLD[20:0]);
+      if (late_edge && BUS_LEAD[trial] < 0.0) begin
+        if (expect_order(label, {"clk edge", "capture", "second clk edge", "third clk edge",
+                                 "next reg_clk edge", "reg_rst_n"},
+                         {rise_of(first - 1), capture, rise_of(first + 1), rise_of(first + 2),
+                          capture + REG_PERIOD, fall}))
+          late_edge_note(label, capture, fall, rise_of(first + 2), "reg_rst_n", fall, outcome);
+      end else if (late_edge) begin
+        if (expect_order(label, {"clk edge", "capture", "second clk edge", "reg_rst_n", "third clk edge",
+                                 "next reg_clk edge"},
+                         {rise_of(first - 1), capture, rise_of(first + 1), fall, rise_of(first + 2),
+                          capture + REG_PERIOD}))
+          late_edge_note(label, capture, fall, rise_of(first + 2), "next reg_clk edge", capture + REG_PERIOD,
+                         outcome);
+      end else if (BUS_LEAD[trial] < 0.0) begin
+        void'(expect_order(label, {"clk edge", "capture", "second clk edge", "next reg_clk edge", "reg_rst_n",
+                                   "third clk edge"},
+                           {rise_of(first - 1), capture, rise_of(first + 1), capture + REG_PERIOD, fall,
+                            rise_of(first + 2)}));
+      end else begin
+        void'(expect_order(label, {"clk edge", "capture", "second clk edge", "reg_rst_n", "next reg_clk edge",
+                                   "third clk edge"},
+                           {rise_of(first - 1), capture, rise_of(first + 1), fall, capture + REG_PERIOD,
+                            rise_of(first + 2)}));
+      end
     end
 
     // rst_n alone while a FRAME_COUNT read, then a STATUS read, is applied,
