@@ -603,19 +603,24 @@ g150-layout: g150-synth eco-layout
 
 # Worst slack by path group at placement (ideal clocks) and after the clock
 # tree (propagated clocks), one corner and mode in each session. The gate is
-# the specification's for the first routing.
+# the specification's for the first routing. G150_GROUP_STAGES=route reads
+# the routed layout with extracted parasitics.
 G150_GATE_NS := 0.40
+
+G150_GROUP_STAGES ?= place cts
 
 g150-timing-groups:
 	@mkdir -p $(G150_DIR)/checks
-	@for stage in place cts; do \
-	  def=$(G150_RESULTS)/$$( [ $$stage = place ] && echo 3_place || echo 4_cts ).odb.def; \
+	@for stage in $(G150_GROUP_STAGES); do \
+	  case $$stage in place) def=$(G150_RESULTS)/3_place.odb.def;; cts) def=$(G150_RESULTS)/4_cts.odb.def;; \
+	    *) def=$(G150_LAYOUT)/final.def;; esac; \
 	  for corner in slow fast; do \
 	    libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
 	    for mode in func shift; do \
 	      CHECK_DEF=$$def CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$$libs" CHECK_CORNER=$$corner \
 	      CHECK_SDC=$(G150_SDC)/thrift_bf_$$mode.sdc CHECK_MODE=$$mode CHECK_STAGE=$$stage \
-	      CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl CHECK_GATE_NS=$$( [ $$corner = slow ] && echo $(G150_GATE_NS) ) \
+	      CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	      CHECK_GATE_NS=$$( [ $$corner = slow ] && echo $(G150_GATE_NS) ) \
 	        openroad -no_init -exit -threads 2 scripts/report_path_groups.tcl \
 	        > $(G150_DIR)/checks/groups_$${stage}_$${corner}_$$mode.log 2>&1 & \
 	    done; \

@@ -30,7 +30,11 @@ export PLACE_SETUP_MARGIN    = 0.45
 
 # The SRAM clock pins are clocked ahead of the bank output registers by a
 # designed amount at the slow corner, built in the tree before its repair,
-# each bank's branch trimmed into a band above it.
+# each bank's branch trimmed into a band above it. Leaves that come early
+# get a buffer, so that the registers' skew stays within the aim.
+export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.07 \
+                            -buf_list {$(CLOCK_TREE_CELLS)}
 export POST_CTS_TCL       = $(FLOW_SETUP)/cts_advance.tcl
 export SRAM_CLOCK_ADVANCE = 0.72
 export SRAM_CLOCK_BAND    = 0.06
+export CLOCK_SKEW_AIM     = 0.10

@@ -6,7 +6,8 @@
 # Liberty files of one corner (CHECK_LIBS) and its name (CHECK_CORNER), the
 # constraints of one mode (CHECK_SDC) and its name (CHECK_MODE), the layer
 # values for estimated parasitics (CHECK_RC_TCL) and the stage (CHECK_STAGE):
-# at place the clocks are ideal, after the clock tree they are propagated.
+# at place the clocks are ideal, after the clock tree they are propagated,
+# and a routed layout (route) is extracted with the rules of CHECK_RCX_RULES.
 # In the functional mode each group of the read schedule is reported, in the
 # shift mode the worst paths alone. CHECK_GATE_NS, if set, is the setup slack
 # that every functional group but the SRAM read must reach at placement. The
@@ -45,7 +46,7 @@ if {[llength $missing] > 0} {
 set corner $::env(CHECK_CORNER)
 set stage  $::env(CHECK_STAGE)
 set mode   $::env(CHECK_MODE)
-if {$stage ni {place cts} || $mode ni {func shift}} {
+if {$stage ni {place cts route} || $mode ni {func shift}} {
   report FAIL inputs "CHECK_STAGE $stage or CHECK_MODE $mode is not known"
   finish
 }
@@ -72,27 +73,66 @@ if {[catch {
   finish
 }
 set block [ord::get_db_block]
+set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
-    report FAIL inputs "[$net getName] is routed; this report estimates parasitics from placement only"
-    finish
+    incr routed
   }
+}
+if {($routed > 0) != ($stage eq "route")} {
+  report FAIL inputs "$routed routed nets at stage $stage: placed and tree stages are estimated, a routed layout is extracted"
+  finish
 }
 report INFO inputs "[file tail $::env(CHECK_DEF)], $stage, $corner corner, mode $mode"
 
 # The port budgets count from the clocks' mean arrival at their registers,
 # which the constraints' helper finds only on a built tree.
-if {$stage eq "cts"} {
+if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
   report FAIL inputs "reading $::env(CHECK_SDC) stopped: $message"
   finish
 }
-if {$stage eq "cts"} {
+if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# A routed layout is extracted with the platform's rules, and the timer reads
+# the extraction through a SPEF file whose capacitance is scaled as the
+# sign-off scales it for the corner.
+if {$stage eq "route"} {
+  set scale [expr {$corner eq "slow" ? 1.12 : 0.88}]
+  close [file tempfile spef path_groups_$corner.spef]
+  if {[catch {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
+    write_spef $spef.nominal
+    set input  [open $spef.nominal]
+    set output [open $spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set scaled 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    file delete $spef.nominal
+    if {!$scaled} {
+      error "no *C_UNIT line in the extracted SPEF"
+    }
+    read_spef $spef
+    file delete $spef
+  } message]} {
+    report FAIL inputs "extraction stopped: $message"
+    finish
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Groups by register name
@@ -220,7 +260,7 @@ foreach {name sram_read arguments} $groups {
 }
 
 # SRAM clock pins against their output registers' clock pins
-if {$stage eq "cts"} {
+if {$stage ne "place"} {
   foreach sram $srams {
     set name [get_full_name $sram]
     set clock_pin [get_pins $name/A_CLK]
