@@ -655,6 +655,23 @@ signoff-g150: eco-layout g150-synth
 	$(MAKE) --no-print-directory $(G150_VARS) final-def
 	@$(call run_steps,signoff-g150,$(G150_SIGNOFF_STEPS),$(G150_CHECK_VARS))
 
+# The README's picture of the grade, with the lanes and the SRAM clock
+# branches marked
+.PHONY: g150-picture
+g150-picture:
+	@mkdir -p $(G150_DIR)/checks
+	@nets=$$(grep -oE '^ *- sram_clock_(trunk_[0-9]+|branch_[0-9]+|trim_[0-9]+_[0-9]+_out) ' $(G150_LAYOUT)/final.def | \
+	  awk '{print $$2}' | sort -u); \
+	PICTURE_DEF=$(G150_LAYOUT)/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/g150_layout.png \
+	  PICTURE_MARK="g_lane* sram_clock_*" PICTURE_PATTERNS=1 PICTURE_MARK_LABEL="lanes, SRAM branches" \
+	  PICTURE_NETS="$$nets" PICTURE_NETS_LABEL="branch nets" klayout -b -r scripts/eco_picture.py \
+	  > $(G150_DIR)/checks/picture.log 2>&1; status=$$?; cat $(G150_DIR)/checks/picture.log; exit $$status
+
+# One step of the grade's sign-off on the standing layout, such as
+# g150-step-views
+g150-step-%:
+	$(MAKE) --no-print-directory $(G150_CHECK_VARS) $*
+
 # Four-state checks of the copy's RTL and of the routed netlist, the reset
 # edge check and the STALL bench at the nominal stave rate, all at 6.667 ns
 g150-sim-final:
@@ -671,6 +688,13 @@ g150-power-window-final:
 # The STALL bench on the grade's RTL
 g150-stall-rate: g150-source
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) stall-rate STALL_RATE_PERIOD=6.667
+
+# The grade's netlist against its RTL, and the four-state and reset edge
+# checks of its RTL at 6.667 ns
+.PHONY: g150-ci-checks
+g150-ci-checks: g150-synth
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) equivalence
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) xcheck-rtl xcheck reset-edge SIM_PERIOD=6.667
 
 # ------------------------------------------------------------------------------
 # Earlier releases
@@ -705,7 +729,8 @@ release-l4:
 CI_STEPS := model-test vectors-check function-check power-window synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
             check-floorplan equivalence-placed scan-shift early \
             l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early \
-            eco-function-check eco-ci-checks eco-power-window eco-stall-rate g150-bench-check g150-power-window
+            eco-function-check eco-ci-checks eco-power-window eco-stall-rate g150-bench-check g150-power-window \
+            g150-stall-rate g150-ci-checks
 
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))

@@ -2,6 +2,7 @@
 # eco_picture.py  Layout picture with spares and ECO nets marked
 # -----------------------------------------------------------------------------
 
+import fnmatch
 import os
 import re
 import sys
@@ -53,6 +54,12 @@ def_path = os.environ["PICTURE_DEF"]
 lef_paths = os.environ["PICTURE_LEFS"].split()
 out_path = os.environ["PICTURE_OUT"]
 extra_names = set(plain(name) for name in os.environ["PICTURE_MARK"].split())
+
+# PICTURE_PATTERNS=1 reads PICTURE_MARK as name patterns, each of which must
+# match, and the labels name what is marked
+patterns = os.environ.get("PICTURE_PATTERNS") == "1"
+mark_label = os.environ.get("PICTURE_MARK_LABEL", "spares used")
+nets_label = os.environ.get("PICTURE_NETS_LABEL", "rerouted nets")
 net_names = set(plain(name) for name in os.environ["PICTURE_NETS"].split())
 
 for path in [def_path] + lef_paths:
@@ -151,9 +158,11 @@ for instance in top.each_inst():
     if master.startswith(("sg13g2_fill", "sg13g2_decap")) or master not in sizes:
         continue
     box = db.DBox(0.0, 0.0, *sizes[master]).transformed(instance.dcplx_trans)
-    if name in extra_names:
+    matched = [pattern for pattern in extra_names if fnmatch.fnmatchcase(name, pattern)] \
+        if patterns else ([name] if name in extra_names else [])
+    if matched:
         changed.append(box)
-        found.add(name)
+        found.update(matched)
     elif name.startswith("spare_"):
         spares.append(box)
     elif box.width() > 50.0 and box.height() > 50.0:
@@ -215,8 +224,8 @@ x = die.right - 330.0 * scale
 y = die.top - step
 entries = [
     ("spare_rings", "spares", f"unused spares: {len(spares)} in {len(rings['spare_rings'])} clusters"),
-    ("changed_rings", "changed", f"spares used: {len(changed)} in {len(rings['changed_rings'])} groups"),
-    ("nets", "nets", f"rerouted nets: {len(routes)}, {length / 1000.0:.2f} mm"),
+    ("changed_rings", "changed", f"{mark_label}: {len(changed)} in {len(rings['changed_rings'])} groups"),
+    ("nets", "nets", f"{nets_label}: {len(routes)}, {length / 1000.0:.2f} mm"),
 ]
 for ring_key, fill_key, text in entries:
     swatch = db.DBox(x, y - 5.0 * scale, x + 10.0 * scale, y + 5.0 * scale)
