@@ -1547,10 +1547,10 @@ it in place of release 2.1's abstract and clock the beamformer faster. The
 top module stays ``thrift_bf``, with the same ports, clocks (clk, reg_clk),
 modes (``func``, ``shift``) and port prefixes. A frame of 1,048 cycles takes
 6.99 us, so the 2,350 cycles of one stave sample cover stave rates up to
-63.8 kS/s. The grade is built in two steps. The first makes the testbench
-independent of the clk period and measures release 2.1's RTL at 150 MHz.
-The second changes the RTL within the rules below and lays out, closes and
-signs off the grade.
+63.8 kS/s. The grade is built in two steps. The first made the testbench
+independent of the clk period and measured release 2.1's RTL at 150 MHz.
+The second changed the lanes within the rules below and laid out, closed
+and signed off the grade.
 
 16.1 Clocks and port budgets
 ----------------------------
@@ -1600,9 +1600,9 @@ The SRAM read, from A_CLK through A_DOUT into the bank output register, needs
 about 6.93 ns between aligned clocks at the slow corner (release 2.0 placed),
 and the grade leaves 6.467 ns after the setup uncertainty. Each SRAM's A_CLK
 is therefore clocked ahead of its bank output registers by a designed amount,
-at least 0.6 ns at the slow corner. The advance is built in the clk tree and
-never set as an ideal clock latency, so the sign-off's propagated clocks read
-it as built.
+the advance, 0.72 ns at the slow corner by the flow's estimate after the
+clock tree. The advance is built in the clk tree and never set as an ideal
+clock latency, so the sign-off's propagated clocks read it as built.
 
 Each SRAM has a branch of its own. Its clock pin is taken off its leaf after
 the tree is built and driven by two buffers (sg13g2_buf_8): one beside the
@@ -1610,9 +1610,20 @@ tap, so that the tap net keeps its load, and one beside the SRAM, so that
 A_CLK gets a sharp edge, because a slow clock edge lengthens the SRAM's
 access time (0.66 ns of slew cost about 0.2 ns in run gc-1). The tap is the
 nearest net of the leaf's polarity above it whose arrival leaves the SRAM at
-least 0.6 ns ahead at the slow corner, up to the clk port's own net. The
-bank output registers stay beside the SRAM pins. The flip-flops' skew target
-of section 8.5 applies outside the SRAM branches.
+least the advance ahead, up to the clk port's own net. A tap steps the
+advance by one buffer or two inverters of the tree, so a branch that comes
+out more than 0.06 ns past the advance is trimmed towards the middle of
+that band: small buffers (sg13g2_buf_1, _2 or _4) between its two buffers,
+or a smaller tap buffer. The worst read sits at the bank with the least
+advance and the worst write into the SRAMs at the bank with the most, so the
+band is margin lost on both. The bank output registers stay beside the SRAM
+pins.
+
+The branches load the nets that they tap, so the tree is built with a skew
+limit of 0.07 ns, and a leaf whose registers come more than 0.10 ns before
+the latest register after the branches are built gets a buffer between its
+driver and those registers. The flip-flops' skew target of section 8.5,
+0.15 ns, applies outside the SRAM branches.
 
 The advance moves these paths by its own amount:
 
@@ -1632,8 +1643,16 @@ The advance moves these paths by its own amount:
      - Loses the advance, against at least 2.2 ns of SRAM access time at
        the fast corner
 
+Placement times ideal clocks, where the advance does not exist yet. For the
+placement repair alone, the advance is set as the SRAM clock pins' ideal
+latency and the repair aims at 0.45 ns of setup slack, so that it neither
+spends itself on the SRAM read nor leaves the writes into the SRAMs short
+of the advance. Neither setting outlives the placement stage.
+
 The advance is reported at both corners by the clock tree stage
-(``4_cts_banks.rpt``) and by ``make g150-timing-groups``.
+(``4_cts_banks.rpt``), by ``make g150-timing-groups`` and by the clock tree
+check of the routed layout. The routed figures are in the grade's run
+record.
 
 16.3 Pipeline rule
 ------------------
@@ -1652,7 +1671,72 @@ that the FIFO never overflows.
 Each stage added from S7 on adds one clk cycle before beam_tvalid, so the
 beam latency N of section 4 is 2 plus the number of added stages. The
 grade's design description passes N to the testbench (``+beam_latency``).
-Release 2.1's RTL adds no stage, so its N is 2.
+
+The grade adds no stage, so its frame is 1,048 cycles and its N is 2, as
+in release 2.1. Two lane paths were shortened within their stages:
+
+* The fraction of each read is picked one stage earlier, from the tap of S2,
+  and registered beside the lane input register as the two weights 16 - f
+  and f. The interpolation of S4 then starts from registers, where it
+  started behind the sequencer's tap register of S3, its fan-out to eight
+  lanes and the word pick (2.6 ns before the multiply-add in run gp-1). The
+  two reads of a tap pick the same word, and coefficient words change only
+  while no frame runs, so the early pick reads the same value.
+* Each lane keeps its own copy of the sequencer's first-tap flag, so that
+  the flag drives only the 34 sum bits of its lane, where one flag drove 272
+  across the lanes.
+
+The table gives every register stage of the lanes and the adder as built.
+The stage of a register is that of the read whose data it holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 40 20
+
+   * - Stage
+     - Registers
+     - Path into them
+     - Loaded
+   * - S3
+     - sample, near_weight, far_weight
+     - Hop 2 data rotation; the fraction word of the tap of S2, and 16 - f
+     - Each read (load_input)
+   * - S4
+     - near_term, shading
+     - (16 - f) x[d] from near_weight and sample; the shading word of the
+       tap of S3
+     - First read of a tap (load_first)
+   * - S4
+     - interp
+     - near_term + f x[d + 1] from far_weight and sample
+     - Second read of a tap (load_interp)
+   * - S5
+     - low_product, high_product, sum_first
+     - interp times shading bits 5 to 0 and 11 to 6; the sequencer's
+       first-tap flag of S4
+     - Each tap (load_product); the flag at every edge
+   * - S6
+     - sum
+     - sum, or 0 on the first tap, plus both partial products
+     - Each tap (load_sum)
+   * - S7, S8
+     - Adder levels 1 and 2 (four and two sums)
+     - Pairwise sums of the lane sums, then of level 1
+     - Each beam
+   * - S9
+     - Adder level 3 (the beam sum)
+     - Sum of level 2
+     - Each beam
+   * - FIFO
+     - Entry of the beam
+     - Rounding of the beam sum (section 3)
+     - Each beam
+
+Synthesis of the grade keeps 0.45 ns of margin on every path into the lane
+registers (``tools/synth_g150.tcl``), because the lanes lost 0.4 to 0.6 ns
+from synthesis to the placed scan design. Synthesis counts 28,338 cells,
+5,600 of them registers, against 28,903 for release 2.1's RTL at 6.667 ns
+(runs gs-1 and gs-3).
 
 16.4 Timing gates
 -----------------
@@ -1676,7 +1760,13 @@ OCV and uncertainty in.
 
 ``make g150-timing-groups`` reports the worst setup and hold slack of each
 group below at both corners, placed and after the clock tree, and judges the
-gates at the slow corner. The groups are found by register and pin names.
+gates at the slow corner, in the open timer with the platform's layer values
+and the constraints of each mode. The flow's own timer reads the clock tree
+differently from these estimates (up to 0.35 ns of insertion in run gg-3),
+so the gates are judged in the open timer alone, and the final figures on
+the sign-off's extraction of the routed layout. With
+``G150_GROUP_STAGES=route`` the same report reads the routed layout with
+extracted parasitics. The groups are found by register and pin names.
 
 .. list-table::
    :header-rows: 1
@@ -1740,12 +1830,17 @@ ends with the run. The six frames fill 98.5% of it.
 The grade's copy is the tree with the patches of ``eco/`` and the files of
 ``g150/`` laid over them: its design description (clk 6.667 ns, every run of
 the testbench with ``+period_ns=6.667``) and the constraints whose figures
-differ. The grade's RTL changes will be added there as whole files. The copy
-synthesizes and simulates in ``build/g150/src``, and its layout runs the flow
-scripts of the checkout in the flow variant ``g150`` (``flow/config_g150.mk``)
-in ``build/g150/flow``. ``rtl/``, ``tb/``, ``tests/`` and the flow settings
-of the other products stay as they are, so releases 2.0, 2.1 and the
-derivative rebuild byte for byte.
+differ, and the three RTL files that the grade changes, whole
+(``beam_lane.sv``, ``beam_sequencer.sv`` and ``thrift_bf.sv``, the last with
+release 2.1's patch in it). The copy synthesizes and simulates in
+``build/g150/src``, and its layout runs the flow scripts of the checkout in
+the flow variant ``g150`` (``flow/config_g150.mk``) in ``build/g150/flow``.
+``rtl/``, ``tb/`` and the flow settings of the other products stay as they
+are, so releases 2.0, 2.1 and the derivative rebuild byte for byte. The
+project's four-state and reset edge checks take the clk period
+(``SIM_PERIOD``) and give the same logs as before at 8.51 ns. The scan shift
+check runs on the 40 ns tester clock alone, so it does not depend on the clk
+period. The grade's faults are release 2.1's, planted in the grade's copy.
 
 .. list-table::
    :header-rows: 1
@@ -1761,6 +1856,13 @@ derivative rebuild byte for byte.
      - Placement and the clock tree with the SRAM branches
    * - ``make g150-timing-groups``
      - The gates of section 16.4
+   * - ``make g150-stall-rate``, ``g150-ci-checks``
+     - The STALL bench at the nominal stave rate, and equivalence, four-state
+       and reset edge checks of the grade's RTL, at 6.667 ns
+   * - ``make signoff-g150``
+     - Releases 2.0 and 2.1 (whose final DEF the frozen check reads), the
+       grade's layout, the sign-off with ``signoff/thrift_bf_g150.toml`` and
+       the project's own checks of the grade
    * - ``make g150-TARGET``
      - A layout or check target of the flow for the grade
 
