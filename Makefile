@@ -598,7 +598,7 @@ g150-function-check: g150-source
 # RTL of release 2.1. The pins come from release 2.1's final DEF.
 G150_RESULTS := $(G150_FLOW)/results/ihp-sg13g2/thrift_bf/g150
 
-g150-layout: g150-synth eco-layout
+g150-layout: synth final-def eco-synth eco-layout g150-synth
 	$(MAKE) --no-print-directory $(G150_VARS) place-def cts-def
 
 # Worst slack by path group at placement (ideal clocks) and after the clock
@@ -651,7 +651,7 @@ G150_SIGNOFF_STEPS := views signoff-run check-floorplan equivalence-placed scan-
 
 .PHONY: signoff-g150 g150-sim-final g150-power-window-final g150-stall-rate
 
-signoff-g150: eco-layout g150-synth
+signoff-g150: synth place-def final-def eco-synth eco-layout g150-synth
 	$(MAKE) --no-print-directory $(G150_VARS) final-def
 	@$(call run_steps,signoff-g150,$(G150_SIGNOFF_STEPS),$(G150_CHECK_VARS))
 
