@@ -647,9 +647,10 @@ G150_CHECK_VARS  = $(G150_VARS) CHECK_LAYOUT=$(G150_LAYOUT)/final.def CHECK_DEF=
                    POWER_RUN=build/signoff/thrift_bf_g150 POWER_NETLIST=$(G150_FINAL_V) \
                    PICTURE_FILE=doc/g150_layout.png
 G150_SIGNOFF_STEPS := views signoff-run check-floorplan equivalence-placed scan-shift g150-sim-final \
-                      check-hold-gate layout-checks check-views views-compare g150-power-window-final power-report
+                      check-hold-gate layout-checks check-views views-compare g150-power-window-final power-report \
+                      g150-port-coupling
 
-.PHONY: signoff-g150 g150-sim-final g150-power-window-final g150-stall-rate
+.PHONY: signoff-g150 g150-sim-final g150-power-window-final g150-stall-rate g150-port-coupling
 
 signoff-g150: synth place-def final-def eco-synth eco-layout g150-synth
 	$(MAKE) --no-print-directory $(G150_VARS) final-def
@@ -679,6 +680,14 @@ g150-sim-final:
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) xcheck XCHECK_NETLIST=$(G150_FINAL_V) \
 	  SIM_PERIOD=6.667
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) stall-rate STALL_RATE_PERIOD=6.667
+
+# Coupling capacitance on the port nets, from the sign-off's extraction at
+# the slow corner
+g150-port-coupling:
+	@mkdir -p $(G150_DIR)/checks
+	@python3 scripts/port_coupling.py build/signoff/thrift_bf_g150/parasitics/slow_1p08V_125C.spef \
+	  > $(G150_DIR)/checks/port_coupling.txt; status=$$?; \
+	  sed -n '/^Largest/,$$p' $(G150_DIR)/checks/port_coupling.txt; exit $$status
 
 g150-power-window-final:
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) power-window \
