@@ -1150,10 +1150,10 @@ section 16) was reviewed against the requirements, the plan, the released
 project and the SRAM's slow and fast Liberty, by reading and small
 calculations. Findings G1 to G4 came from that review. Findings H1 to H6
 came up in the first part of the work, which made the testbench independent
-of the clk period and measured release 2.1's RTL at 150 MHz. Figures name
-the run that gave them, and the runs are described in the run record of
-the grade's first part. The grade's own RTL, layout and sign-off are not
-done yet, so rows whose check needs them say so.
+of the clk period and measured release 2.1's RTL at 150 MHz, and findings I1
+to I6 in the second, which changed the lanes, laid the grade out and closed
+it. Figures name the run that gave them, and the runs are described in the
+run records of the two parts.
 
 .. list-table::
    :header-rows: 1
@@ -1196,7 +1196,8 @@ done yet, so rows whose check needs them say so.
      - The bench on the grade's RTL and netlists, frame goal 1,048 in the
        grade's configuration
      - Release 2.1's RTL at 6.667 ns: frame 1,048 cycles (bn-2). The
-       grade's RTL is not written yet.
+       grade adds no stage: bench 16 of 16 and frame 1,048 cycles on its RTL
+       (bc-g1) and in its sign-off, beam latency 2.
    * - G3
      - With ideal clocks at placement the SRAM read reads -0.46 ns, which no
        lane change mends, and a lane path passed at -0.33 ns would route
@@ -1207,8 +1208,10 @@ done yet, so rows whose check needs them say so.
      - ``make g150-timing-groups`` on placement and the clock tree
      - Placed (gp-1): SRAM read -0.451 ns, every other group at least
        +0.50 ns but the lane pipeline, +0.238 ns. After the tree with the
-       advance (gc-3): SRAM read +0.060 ns. The lane paths need the RTL
-       changes of the second part.
+       advance (gc-3): SRAM read +0.060 ns. With the grade's RTL and the
+       placement repair against the advance (gp-5), every group but the
+       SRAM read at least +0.530 ns placed, lanes +0.686 ns; SRAM read
+       +0.222 ns after the tree (gc-6), +0.177 ns routed (gr-5).
    * - G4
      - The pin script centres pins against bank halos, so a moved bank
        moves all 89 bottom pins and the frozen check fails.
@@ -1217,8 +1220,8 @@ done yet, so rows whose check needs them say so.
        from release 2.1's final DEF and checks each placed shape.
      - Pin step, floorplan check, the grade's frozen check
      - 166 signal pins placed as in release 2.1's final DEF and the
-       floorplan check passes (gp-1). The frozen check needs the grade's
-       routed layout.
+       floorplan check passes (gp-1). The grade's frozen check passes, 4 of
+       4 items (so-g4).
    * - H1
      - The SRAM branch from a tap near the root, with one buffer, gave
        A_CLK 0.66 ns of slew, which lengthened the SRAM's access by 0.2 ns.
@@ -1234,19 +1237,24 @@ done yet, so rows whose check needs them say so.
        hop 1 (+1.085 ns), bounds a larger advance. A register added there
        would move the 16 write cycles of the frame.
      - Medium
-     - Listed for the second part: the path is shortened within its cycle.
-     - Path groups of the second part
-     - Open.
+     - The placement repair sees the advance as an ideal latency on the
+       SRAM clock pins and repairs the writes against it; no register is
+       added.
+     - Path groups of the grade
+     - sram_write +1.509 ns placed, +0.822 ns after the tree, +1.094 ns
+       routed (gp-5, gg-5).
    * - H3
      - The router's session and the open timer read the tree differently
        from placement: the registers' insertion 1.34 against 1.69 ns at the
        slow corner, so the advance reads 0.59 to 0.77 ns in the flow and
        0.62 to 0.98 ns in the path group report (gc-3).
      - Low
-     - Neither is final. The grade's advance and gates are judged again on
-       the extracted routed layout.
-     - Sign-off of the grade
-     - Open.
+     - Neither is final. The gates are judged in the open timer, and the
+       grade's advance and slack on the extracted routed layout.
+     - Sign-off of the grade, clock tree check of the routed layout
+     - Still apart on the final tree: SRAM read -0.005 ns after the tree
+       in the open timer and 0.707 to 0.808 ns of advance in the flow,
+       against +0.177 ns and 0.705 to 0.857 ns routed (gr-5).
    * - H4
      - In mode ``shift`` the open timer reads -0.200 ns of hold at the
        fast corner into the request synchronizer after the tree (gc-3),
@@ -1256,7 +1264,8 @@ done yet, so rows whose check needs them say so.
      - Judged after routing, as for release 2.0, whose chain met hold there
        after extraction.
      - Sign-off of the grade
-     - Open.
+     - The ECO stage's shift pass padded it with the other shift paths:
+       shift-mode hold +0.120 ns at the fast corner (gr-5).
    * - H5
      - The derivative's beam latency is 1, one adder level fewer, but its
        bench took the default of 2, so its frame end was one cycle early.
@@ -1273,4 +1282,63 @@ done yet, so rows whose check needs them say so.
        release 2.1.
      - Arc trace on both databases (at-1)
      - Coupling 14.7 fF at the slow corner; with it removed the arrival is
-       within 3 ps of release 2.0's.
+       within 3 ps of release 2.0's. For the grade, ``make
+       g150-port-coupling`` lists the coupling of every port net and the net
+       one cell in (Integration Notes, section 16.6).
+   * - I1
+     - The lane paths met the synthesis estimate and lost 0.4 to 0.6 ns in
+       the placed scan design, so the RTL changes alone raised the lane
+       group only from +0.238 to +0.269 ns placed (gp-3).
+     - High
+     - Synthesis keeps 0.45 ns of margin on every path into the lane
+       registers, so that it builds wide carry networks there.
+     - Path groups of the grade
+     - Lane group +0.492 ns (gp-4), +0.686 ns with the placement repair of
+       I2 (gp-5), +0.586 ns routed.
+   * - I2
+     - Placement repair stops at 0 ns and spent itself on the SRAM read,
+       which ideal clocks cannot meet: it strung seven buffers on one stave
+       data bit (stave_in +0.192 ns) and left the writes at +0.394 ns (gp-4).
+     - Medium
+     - For the placement repair alone, the advance is an ideal latency on
+       the SRAM clock pins and the repair aims at 0.45 ns.
+     - Path groups of the grade
+     - stave_in +0.530 ns, sram_write +1.509 ns placed (gp-5).
+   * - I3
+     - The tree builder bounds skew between registers that share paths and
+       left 207 ps over all registers, calling it within its limit; routed,
+       the registers' skew was 0.199 ns against 0.15 ns (gr-1).
+     - Medium
+     - The tree is built with a limit of 0.07 ns, and leaves still more than
+       0.10 ns early after the SRAM branches get a buffer, tried in three
+       sizes and kept only where it makes the leaf no later than the latest
+       register.
+     - Clock tree check of the routed layout
+     - 0.147 ns at the slow corner (gr-5); two earlier attempts (leaf
+       buffers alone 0.171 ns, leaf buffers on the extraction 0.341 ns)
+       are in the run record.
+   * - I4
+     - A branch buffer and its net had one name, so the sign-off's netlist
+       reader refused the layout, and its power, frozen and IR checks could
+       not run (gr-1).
+     - Medium
+     - Cells and nets of the SRAM branches are named apart.
+     - Sign-off of the grade
+     - power, frozen and ir pass (so-g3, so-g4).
+   * - I5
+     - The reset edge check judged the reg_rst_n trials only by P1 to P6 at
+       8.51 ns, so a compute side that ignores the abandon rule passed there.
+     - Medium
+     - The outcome of every reg_rst_n trial (applied whole or abandoned,
+       handshake idle) is checked in every arrangement.
+     - Reset edge check with that fault in a scratch copy
+     - The fault fails at 6.667, 7.5, 8.51 and 10 ns; the design passes.
+   * - I6
+     - At 6.667 ns six reset edge trials cannot place the reg_clk edge or
+       reset between the capture's next reg_clk edge and the copy, since
+       three clk periods end 1 ps after it.
+     - Low
+     - They run with the copy first, check that order's outcome and say so
+       in a NOTE line, as the main testbench does.
+     - Reset edge check at 6.667 ns
+     - PASS with six NOTE lines (re-g1).

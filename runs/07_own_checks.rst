@@ -282,6 +282,37 @@ of CI.
        changed
      - Each run failed with "edges out of order" or "request captured ...
        placed ..." naming the trial
+   * - Four-state check at any clk period (``tests/xcheck``), runs xk-g1
+     - +period_ns=2 (the drive delay past the falling edge) and
+       +period_ns=14 (600 clear cycles past the acknowledge limit), in
+       scratch copies
+     - "xcheck period FAIL ... does not come before the falling edge" and
+       "600 clk cycles of bank clear do not fit the acknowledge limit",
+       XCHECK FAIL
+   * - Reset edge check's arrangement guards (``tests/reset_edge``), run
+       re-g1
+     - Scratch copies with a lead of 9 ns in an 8.51 ns period, an apply
+       two periods after the capture, a ring of four recorded edges, the
+       reset moved before the second clk edge, and the old guard of the
+       bus trials at 6.667 ns
+     - "a lead of 9.00 ns does not fit", "edges out of order", "clk edge N
+       is not among the recorded edges", RESET EDGE FAIL in each
+   * - Reset edge check's reg_rst_n outcome, run re-g1
+     - A scratch RTL whose compute side keeps a copied access pending after
+       the request falls; a scratch bench with the expected outcome flipped
+     - "handshake still busy after clk edge ..., the third after
+       reg_rst_n" at 6.667, 7.5, 8.51 and 10 ns; "applied whole, expected
+       abandoned", RESET EDGE FAIL
+   * - Path groups of a routed layout (``scripts/report_path_groups.tcl``)
+     - The routed DEF of gr-5 given as the tree stage
+     - "35088 routed nets at stage cts ...", "report_path_groups: FAIL"
+   * - Register skew (``make check-clock-tree``), run gr-1
+     - The routed layout of gr-1, whose registers lie 0.199 ns apart
+     - "FAIL clk slow skew limit register skew 0.199 ns, at most 0.150 ns",
+       report_clock_tree: FAIL
+   * - Port coupling report (``scripts/port_coupling.py``)
+     - A missing SPEF, and a SPEF without a C_UNIT line
+     - "port_coupling: FAIL, cannot read ..." and "no C_UNIT line", exit 1
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci
