@@ -27,6 +27,20 @@ thrift_bf_eco,setup_slack_ns,0.905238
 thrift_bf_eco,synth_cells,27648
 thrift_bf_eco,timed_endpoints,24399
 thrift_bf_eco,wire_length_um,1.7968e+06
+thrift_bf_g150,bench_frame_cycles,1048
+thrift_bf_g150,cell_area_um2,637974
+thrift_bf_g150,core_area_um2,2.25895e+06
+thrift_bf_g150,die_area_um2,2.31196e+06
+thrift_bf_g150,excepted_endpoints,144
+thrift_bf_g150,exceptions,19
+thrift_bf_g150,hold_slack_ns,0.117011
+thrift_bf_g150,max_delays_ns,6.667
+thrift_bf_g150,period_ns,6.667
+thrift_bf_g150,power_mw,51.7301
+thrift_bf_g150,setup_slack_ns,0.176598
+thrift_bf_g150,synth_cells,28330
+thrift_bf_g150,timed_endpoints,24587
+thrift_bf_g150,wire_length_um,1.76727e+06
 thrift_bf_l4,bench_frame_cycles,2072
 thrift_bf_l4,cell_area_um2,483875
 thrift_bf_l4,core_area_um2,1.87433e+06

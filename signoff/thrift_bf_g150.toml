@@ -194,7 +194,7 @@ fails = "bench"
 # of this sign-off.
 [[fault]]
 patch = "build/g150/faults/stall_async_clear.patch"
-fails = "bench:run/test=rst_reset,status_reset"
+fails = "bench:run/test=rst_reset,status_reset,period_ns=6.667"
 
 # ID reads the identifier of release 2.0, which every run checks at its
 # start
