@@ -1697,3 +1697,255 @@ Power in the frames window is measured by the sign-off as for release 2.0
 release 2.0's 40.112 mW, and 0.070% of static drop on each rail, as before
 (run rel-5). The new register and its long set net draw little, because
 STALL rarely changes.
+
+16 Speed grade thrift_bf_g150
+=============================
+
+The speed grade is release 2.1's function with clk at 150 MHz (6.667 ns), in
+release 2.1's outline and pins (Thrift-BF Specification, section 16). A chip
+takes it in place of release 2.1's abstract. ``make signoff-g150`` writes its
+views into ``build/g150/views`` with release 2.1's file names. The figures
+of this section come from the grade's layout gr-5 and its sign-off run
+so-g4, described in the run record "Runs gs-2 to rel-8: speed grade, RTL,
+layout, closure, release". Release 2.1's figures are those of its views as
+run rel-7 rebuilt them.
+
+16.1 What a chip changes
+------------------------
+
+The cell, its ports, pin shapes, pin order, outline, notch and supply pins
+are those of release 2.1. The LEF's geometry equals release 2.0's reference
+LEF, which release 2.1's LEF equals line for line. Only the antenna figures
+of 759 LEF lines differ, because the wires behind the pins are new. A chip
+that takes the grade changes the following:
+
+* clk runs at up to 150 MHz. The port budgets are the same shares of the
+  period (section 16.2), so the stave and beam interfaces must be timed
+  again with the grade's Liberty views.
+* The Liberty views, the SPEF and the netlist are the grade's. Every arc
+  moves (section 16.4).
+* The stave rate may rise to 63.8 kS/s: a frame of 1,048 cycles takes
+  6.99 us of the 2,350 cycles of one stave sample.
+* The beam latency is unchanged: beam_tvalid rises with beam 127 of a frame
+  at the second clk edge after BUSY falls, as in release 2.1.
+
+Software sees no difference: the register map, STATUS.STALL and the ID
+0x5442_4602 are those of release 2.1, so software cannot tell the grade from
+release 2.1 by a register. The chip's own records must tell them apart.
+
+16.2 Clocks and port budgets
+----------------------------
+
+The table gives the budgets at the grade's clock beside release 2.1's. Each
+budget applies to both directions of its interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - thrift_bf_g150
+     - Release 2.1
+   * - clk period, setup uncertainty
+     - 6.667 ns, 0.200 ns
+     - 8.51 ns, 0.256 ns
+   * - Stave stream (35%)
+     - 2.333 ns
+     - 2.98 ns
+   * - Beam stream (50%, 20 fF)
+     - 3.333 ns
+     - 4.26 ns
+   * - Register port (45% of reg_clk)
+     - 9.0 ns
+     - 9.0 ns
+   * - Scan shift, both clock ports
+     - 40 ns
+     - 40 ns
+
+16.3 Clock insertion and the SRAM branches
+------------------------------------------
+
+The SRAMs' clock pins are clocked ahead of their bank output registers on
+branches of their own, so the clk insertion that the Liberty states spans
+from the SRAM pins to the latest register. The table gives it at zero slew,
+as ``scripts/liberty_insertion.py`` prints it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Clock
+     - Corner
+     - thrift_bf_g150, min to max (ns)
+     - Release 2.1, min to max (ns)
+   * - clk
+     - slow
+     - 0.383 to 1.314
+     - 1.162 to 1.388
+   * - clk
+     - fast
+     - 0.182 to 0.594
+     - 0.493 to 0.611
+   * - reg_clk
+     - slow
+     - 1.346 to 1.359
+     - 1.327 to 1.351
+   * - reg_clk
+     - fast
+     - 0.580 to 0.590
+     - 0.566 to 0.590
+
+The registers alone see 1.298 to 1.445 ns of insertion at the slow corner
+(skew 0.147 ns) and 0.562 to 0.644 ns at the fast corner, by the project's
+clock tree check of the routed layout. A chip that balances its own tree
+against the block must take the register figures, not the minimum, which
+is an SRAM pin.
+
+16.4 Port arcs against release 2.1
+----------------------------------
+
+The table gives the range of the change of each Liberty table's largest
+value, by interface and arc, against release 2.1's views (run rel-7's), as
+``scripts/compare_liberty.py`` lists them. A negative figure is a smaller
+value in the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Ports
+     - Arc
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - stave_* inputs
+     - Setup
+     - -1,200 to +819
+     - -526 to +213
+   * - stave_* inputs
+     - Hold
+     - -574 to +711
+     - -152 to +254
+   * - stave_tready
+     - Clock to output
+     - +224 to +272
+     - +123 to +140
+   * - beam_* outputs
+     - Clock to output
+     - -397 to +326
+     - -110 to +155
+   * - beam_tready
+     - Setup, hold
+     - -330 to -26, -48 to -46
+     - -119 to -54, +7 to +8
+   * - reg_* inputs
+     - Setup, hold
+     - -25 to +125, -94 to +29
+     - -20 to +44, -26 to +24
+   * - reg_ack, reg_rdata
+     - Clock to output
+     - -49 to +175
+     - -25 to +58
+   * - scan_in, scan_en
+     - Setup, hold
+     - -352 to +276, -98 to +239
+     - -170 to +105, -4 to +69
+   * - scan_out
+     - Clock to output
+     - -224 to +314
+     - -85 to +91
+   * - rst_n
+     - Recovery
+     - +869 to +1,501
+     - +319 to +576
+
+The stave inputs move most, because each stave data bit drives 64 staging
+registers through a buffer tree that placement and repair build anew. Every
+arc still lies within the budget of section 16.2 at the block's pins, which
+the sign-off's port budgets check. rst_n's recovery arc grows by up to
+1.5 ns, because the reset synchronizer's flip-flops were placed anew; rst_n
+is asynchronous and released through the synchronizer, so the arc bounds
+only the release edge against clk.
+
+16.5 Power and IR drop
+----------------------
+
+The sign-off measures 51.73 mW in the grade's frames window (from
+19,260 ns), against the target of 53.7 mW. The table gives it by group
+beside release 2.1's 40.119 mW (run rel-7) scaled by 8.51/6.667.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Group
+     - Release 2.1, scaled (mW)
+     - thrift_bf_g150 (mW)
+     - Change (mW)
+   * - SRAMs
+     - 22.953
+     - 22.936
+     - -0.017
+   * - Sequential
+     - 11.900
+     - 12.285
+     - +0.385
+   * - Combinational
+     - 11.018
+     - 11.247
+     - +0.229
+   * - Clock tree and gates
+     - 5.339
+     - 5.262
+     - -0.077
+   * - Total
+     - 51.209
+     - 51.730
+     - +0.521
+
+The lanes take +0.433 mW of the change: the weight registers beside each
+lane input register and the wider carry networks that synthesis built for
+the lane paths. The 319 hold cells draw 0.002 mW, and the SRAM clock
+branches 0.40 mW. The static IR drop is 0.11% on VDD and 0.10% on VSS
+(run so-g4), against 0.070% for release 2.1 and the limit of 3% per rail.
+
+16.6 Coupling on the port nets
+------------------------------
+
+``make g150-port-coupling`` lists the coupling capacitance of each port net
+and of the net one cell in (behind an input's buffer, ahead of an output's),
+from the sign-off's extraction at the slow corner. The table gives the
+largest of each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 26 42
+
+   * - Interface
+     - Coupling (fF)
+     - Net
+     - Largest neighbours (fF)
+   * - stave_*
+     - 40.3
+     - stave_tdata[24], one cell in (108.3 fF in all)
+     - the inner nets of stave_tdata[26] 21.3 and stave_tdata[9] 16.4
+   * - reg_*
+     - 9.2
+     - reg_wdata[14], one cell in (22.7 fF in all)
+     - the inner net of reg_wdata[19] 9.2
+   * - scan_*
+     - 5.7
+     - scan_in[3], one cell in
+     - a repair buffer's output net 5.6
+   * - beam_*
+     - 3.5
+     - beam_tdata[15], the port net (14.1 fF in all)
+     - an internal net 1.9
+   * - clk, rst_n, test_mode
+     - 0.1 or less
+     -
+     -
+
+The stave inputs' inner nets are long, because each bit feeds 64 staging
+registers, and they run beside each other. stave_tvalid and stave_tlast
+carry 21.3 and 13.4 fF of coupling one cell in. The timer counts coupling as
+load only. Crosstalk on these nets was not analysed.

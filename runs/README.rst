@@ -1059,6 +1059,96 @@ the prefix g or name it.
      - n/a
      - n/a
      - 18_g150_bench_baseline.rst
+   * - gs-2, gp-3
+     - a144a29
+     - grade's RTL (early fraction pick, local first-tap flag) synthesized and placed: 28,174 cells; lane group +0.269 ns placed
+     - -0.451 ideal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
+   * - gs-3, gp-4
+     - 0f478f8
+     - synthesis with 0.45 ns of margin on the lane paths: 28,338 cells; lane +0.492 ns, stave_in +0.192 ns placed
+     - -0.451 ideal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
+   * - gp-5, gc-4 to gc-6
+     - a144a29
+     - placement repair against the advance to 0.45 ns: every gate met placed (lane +0.686 ns); SRAM branches trimmed, 0.707 to 0.805 ns (flow); SRAM read +0.222 ns after the tree (open timer), the gate of the first routing
+     - +0.222 (read, tree)
+     - n/a
+     - -0.001 (tree)
+     - n/a
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
+   * - gr-1, so-g1, so-g2
+     - a144a29
+     - first route and ECO stage of gc-6; SO slack and electrical pass; the netlist reader refused a cell and a net of one name
+     - +0.19458 (SO)
+     - 0
+     - +0.11655 (SO)
+     - 0
+     - 0
+     - n/a
+     - 19_g150_closure.rst
+   * - gc-7, gc-8
+     - 5967bb7
+     - leaf buffers for skew: stopped, 1,853 buffers (gc-7) and SRAM pins taken for registers (gc-8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
+   * - gr-2, gr-3
+     - 5967bb7
+     - leaf buffers per leaf: routed register skew 0.171 ns; on the extraction in the ECO stage: 0.341 ns, dropped
+     - +0.215 (flow)
+     - n/a
+     - +0.121 (flow)
+     - 0
+     - 0
+     - n/a
+     - 19_g150_closure.rst
+   * - gr-4, gr-5
+     - 5967bb7
+     - tree built to 0.10 and 0.07 ns of skew: routed skew 0.163 and 0.147 ns; gr-5 kept, advance 0.705 to 0.857 ns slow, 0.324 to 0.380 ns fast
+     - +0.181 (flow)
+     - n/a
+     - +0.120 (flow)
+     - 0
+     - 0
+     - 637,974
+     - 19_g150_closure.rst
+   * - eq-g1, bc-g1, fc-g2, sr-g2
+     - a144a29
+     - grade's RTL: netlist equivalent, bench 16 of 16 with frame 1,048, coverage 100%, mutants pass, STALL bench pass, all at 6.667 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
+   * - so-g3, gg-5
+     - 5967bb7
+     - SO power 51.73 mW, frozen 4 of 4, IR pass on gr-5; path groups placed, after the tree and routed
+     - +0.177 (read, routed)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
