@@ -141,8 +141,27 @@ after (gp-5), by the worst path into its registers:
 
 Neither change adds a stage: the frame stays 1,048 cycles and the beam
 latency 2. Run eq-g1 proved gs-3's netlist equal to the grade's RTL
-(eqcheck EQUIVALENT, 10 s). Run gc-6 below opened the gate of the first
-routing with the SRAM read at +0.222 ns after the tree.
+(equivalent, 10 s). Run gc-6 below opened the gate of the first routing
+with the SRAM read at +0.222 ns after the tree. The gate lines of its path
+group report (``make g150-timing-groups``, open timer, slow corner, setup
+slack in ns)::
+
+  placed  INFO  sram_read    -0.451
+  placed  PASS  hop_1        +2.224
+  placed  PASS  sram_write   +1.509
+  placed  PASS  hop_2        +2.671
+  placed  PASS  lane         +0.686
+  placed  PASS  adder        +0.711
+  placed  PASS  stave_in     +0.530
+  placed  PASS  stave_out    +2.961
+  placed  PASS  beam_out     +0.737
+  placed  PASS  beam_in      +0.940
+  placed  PASS  crossing     +3.294
+  placed  PASS  register_io  +9.737
+  placed  PASS  coefficient  +1.270
+  tree    PASS  sram_read    +0.222
+  tree    INFO  sram_write   +0.597
+
 
 2 Function of the grade's RTL at 6.667 ns
 ==========================================
@@ -354,6 +373,12 @@ where the lanes' carry networks needed it.
      - No overflow after global routing (20.5% of the tracks used), no
        violation after the detailed route and after each ECO pass
      - 0 and 0
+   * - Scan, spares, floorplan
+     - Chains stitched by location after placement; spares placed after
+       detailed placement as in release 2.0
+     - 4 chains of 1,400 flops, shift passes on the routed netlist; 352
+       spares in 11 clusters; bank registers within 27.4 um of DOUT;
+       utilization 46.11%
 
 Before the hold repair, after the tree, the lane, adder, beam_in and
 coefficient groups read +0.031, +0.050, +0.238 and +0.046 ns at the fast
@@ -419,5 +444,13 @@ window on the routed netlist, the power report and the port coupling.
   trims are judged on placement estimates and the long branch wires come out
   differently once routed.
 * The register skew of 0.147 ns stays within its limit of 0.15 ns by 3 ps.
+* On the final tree (gr-5) the open timer reads the SRAM read at -0.005 ns
+  after the tree by placement estimates, under the aim of +0.15 ns that
+  gc-6 met (+0.222 ns). Routed and extracted it reads +0.177 ns, and the
+  sign-off's setup slack is +0.1766 ns; the tree was changed after gc-6 for
+  the register skew, and the gate was not judged again before the final
+  routing.
+* gc-4, gc-5 and gp-3 ran on working states between commits 78cf52b and
+  a144a29; the scripts committed are those of the last trial of each kind.
 * Crosstalk was not analysed; the coupling on the port nets is given in the
   Integration Notes, section 16.
