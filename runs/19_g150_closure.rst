@@ -436,6 +436,33 @@ design (6 sessions), the views against release 2.0's reference (LEF geometry
 equal, 759 antenna lines differ, Liberty 627 of 627 tables), the power
 window on the routed netlist, the power report and the port coupling.
 
+Run rel-8 was a clone of commit 12caa9d without git history, beside a lock
+folder equal to the locked files, with an empty HOME. ``make g150-layout
+g150-final-def`` (at 1cc759b, whose layout inputs equal 12caa9d's) rebuilt
+release 2.0 (final DEF fc61694f), release 2.1 (40368c45) and the grade
+(5c3d4978, the working build's md5) in 10 min 24 s on 8 threads, and ``make
+l4-layout`` the derivative (e14100ac). ``make signoff-g150
+SIGNOFF_FLAGS=--release`` then took 28 min 16 s::
+
+  PASS  faults       4 of 4 items passed
+  PASS  record       16 of 16 items passed
+  figures: bench_frame_cycles=1048 synth_cells=28330 power_mw=51.73 period_ns=6.667
+           setup_slack_ns=0.1766 hold_slack_ns=0.11701
+  SIGNOFF PASS thrift_bf_g150: 32 passed; not applicable: rebuilt, levels
+
+The log of that make call was overwritten by the next run in the same
+folder before its last lines were read, so the count line of the own steps
+was lost. Each step's own output in the clone reads PASS (floorplan, placed
+equivalence, scan shift, four-state and reset edge checks at 6.667 ns,
+STALL bench, hold gate, congestion, utilization, clock tree, exceptions,
+views read back, views compared, power window), and the steps were run
+again one by one in the clone (run rel-8s).
+
+Run ci-18, ``.ci/run`` on a fresh clone of 12caa9d with an empty HOME, gave
+28 of 28 steps in 16 min 20 s. The grade's steps in it are the locked bench
+at 6.667 ns (g150-bench-check), its power window, the STALL bench, and the
+equivalence, four-state and reset edge checks of its RTL (g150-ci-checks).
+
 8 Not run or not met
 ====================
 

@@ -1149,6 +1149,46 @@ the prefix g or name it.
      - n/a
      - n/a
      - 19_g150_closure.rst
+   * - so-g4
+     - 7545b79
+     - signoff run thrift_bf_g150 --record on gr-5: 30 passed, faults 3 of 4 (a run name without the period), record rows written
+     - +0.1766 (SO)
+     - 0
+     - +0.11701 (SO)
+     - 0
+     - 0
+     - 637,974
+     - 19_g150_closure.rst
+   * - fa-g1
+     - 12caa9d
+     - faults only, with the run name fixed: 4 of 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
+   * - rel-8
+     - 12caa9d
+     - make signoff-g150 SIGNOFF_FLAGS=--release, clone without history, empty HOME: DEFs fc61694f, 40368c45, e14100ac and the grade's 5c3d4978 rebuilt; SIGNOFF PASS thrift_bf_g150, 32 passed, record 16 of 16; own steps pass
+     - +0.1766 (SO)
+     - 0
+     - +0.11701 (SO)
+     - 0
+     - 0
+     - 637,974
+     - 19_g150_closure.rst
+   * - ci-18
+     - 12caa9d
+     - .ci/run on a fresh clone, empty HOME: 28 of 28 steps in 16 min 20 s, the grade's bench, STALL bench, equivalence, four-state and reset edge checks at 6.667 ns among them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19_g150_closure.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
@@ -1157,7 +1197,8 @@ edited by hand. The rows of ``thrift_bf`` were written by run so-10
 written by ``make signoff-l4 SIGNOFF_FLAGS=--record`` (run so-l4-1), which
 left those of ``thrift_bf`` as they were. The rows of ``thrift_bf_eco`` were
 written by ``make signoff SIGNOFF_FLAGS=--record`` of release 2.1 (run
-rel-5). At commit 93f75bb the release 1.0
+rel-5), and those of ``thrift_bf_g150`` by the grade's sign-off with the
+record (run so-g4). At commit 93f75bb the release 1.0
 layout passed the record check against the release 1.1 figures (run so-11),
 and the new layout of run nl-1 did not (setup slack 1.0285 against
 1.2509 ns). Release 2.0's figures differ from release 1.1's by more than the
