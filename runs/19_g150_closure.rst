@@ -386,6 +386,60 @@ corner in the open timer, and the worst path of all -0.022 ns. The 319 hold cell
 draw 0.002 mW in the frames window, because they sit on paths that rarely
 switch there (scan data inputs, coefficient words, the register port).
 
+5.1 Power
+---------
+
+The sign-off's power in the frames window is 51.73 mW against the target of
+53.7 mW (run so-g4). The table gives it by unit beside release 2.1's figure
+of run rel-7 scaled by 8.51/6.667 = 1.2765, from ``make power-report`` on
+both runs' instance files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Unit or group
+     - Release 2.1 scaled (mW)
+     - Grade (mW)
+     - Change (mW)
+   * - Lanes (8)
+     - 8.356
+     - 8.789
+     - +0.433
+   * - Delay banks (registers, gates)
+     - 1.455
+     - 1.481
+     - +0.026
+   * - Sequencer, register port, FIFO, adder, stave writer
+     - 2.808
+     - 2.774
+     - -0.034
+   * - SRAMs
+     - 22.953
+     - 22.936
+     - -0.017
+   * - Clock tree (with the SRAM branches)
+     - 4.595
+     - 4.484
+     - -0.111
+   * - Unnamed logic and repair cells
+     - 11.044
+     - 11.266
+     - +0.222
+   * - Total
+     - 51.209
+     - 51.730
+     - +0.521
+
+The added registers went into the lanes: 8 x 9 weight bits (16 - f and f)
+and 8 first-tap flags, less 8 x 4 fraction bits and the sequencer's flag,
+47 flip-flops in all (5,600 against 5,553 at synthesis). With the wider
+carry networks that the synthesis margin built, they take the lanes'
++0.433 mW. The placement repair to 0.45 ns upsized and buffered the
+unnamed logic, +0.222 mW. The SRAM branches draw 0.40 mW (16 branch
+buffers and 5 trims) and the one leaf buffer 0.003 mW, and the tree itself
+is smaller than release 2.1's. The 319 hold cells draw 0.002 mW.
+
 6 Notes at 6.667 ns
 ===================
 
