@@ -1651,8 +1651,9 @@ of the advance. Neither setting outlives the placement stage.
 
 The advance is reported at both corners by the clock tree stage
 (``4_cts_banks.rpt``), by ``make g150-timing-groups`` and by the clock tree
-check of the routed layout. The routed figures are in the grade's run
-record.
+check of the routed layout. Routed and extracted, the advance lies between
+0.705 and 0.857 ns at the slow corner and between 0.324 and 0.380 ns at the
+fast corner, and the registers' skew is 0.147 ns (run gr-5).
 
 16.3 Pipeline rule
 ------------------
