@@ -509,8 +509,9 @@ folder before its last lines were read, so the count line of the own steps
 was lost. Each step's own output in the clone reads PASS (floorplan, placed
 equivalence, scan shift, four-state and reset edge checks at 6.667 ns,
 STALL bench, hold gate, congestion, utilization, clock tree, exceptions,
-views read back, views compared, power window), and the steps were run
-again one by one in the clone (run rel-8s).
+views read back, views compared, power window), and run rel-8s ran the 11
+steps after the sign-off again one by one in the clone (``make
+g150-step-STEP``): 11 of 11 passed.
 
 Run ci-18, ``.ci/run`` on a fresh clone of 12caa9d with an empty HOME, gave
 28 of 28 steps in 16 min 20 s. The grade's steps in it are the locked bench
