@@ -518,6 +518,22 @@ Run ci-18, ``.ci/run`` on a fresh clone of 12caa9d with an empty HOME, gave
 at 6.667 ns (g150-bench-check), its power window, the STALL bench, and the
 equivalence, four-state and reset edge checks of its RTL (g150-ci-checks).
 
+The releases were then signed off again in the same clone, one after the
+other, each with its own make target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Run
+     - Command
+     - Result
+   * - rel-9
+     - ``make signoff``
+     - SIGNOFF PASS thrift_bf_eco, 32 passed, record 16 of 16, setup
+       +0.90524 ns, hold +0.11456 ns, 40.119 mW, as in rel-7; 12 of 12 own
+       steps; 57 min
+
 8 Not run or not met
 ====================
 

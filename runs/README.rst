@@ -1189,6 +1189,16 @@ the prefix g or name it.
      - n/a
      - n/a
      - 19_g150_closure.rst
+   * - rel-9
+     - 12caa9d
+     - make signoff in rel-8's clone: SIGNOFF PASS thrift_bf_eco, 32 passed, record 16 of 16, 12 of 12 own steps
+     - +0.90524 (SO)
+     - 0
+     - +0.11456 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 19_g150_closure.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
