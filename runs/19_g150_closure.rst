@@ -533,6 +533,11 @@ other, each with its own make target:
      - SIGNOFF PASS thrift_bf_eco, 32 passed, record 16 of 16, setup
        +0.90524 ns, hold +0.11456 ns, 40.119 mW, as in rel-7; 12 of 12 own
        steps; 57 min
+   * - so-20-5
+     - ``make signoff-2.0``
+     - SIGNOFF OPEN thrift_bf on the power goal alone (40.112 against
+       36.73 mW), 30 passed, record 16 of 16, setup +0.90519 ns, hold
+       +0.11492 ns; 14 of 14 own steps; 60 min
 
 8 Not run or not met
 ====================

@@ -1199,6 +1199,16 @@ the prefix g or name it.
      - 0
      - 626,970
      - 19_g150_closure.rst
+   * - so-20-5
+     - 12caa9d
+     - make signoff-2.0 in rel-8's clone: SIGNOFF OPEN on the power goal alone, 30 passed, record 16 of 16, 14 of 14 own steps
+     - +0.90519 (SO)
+     - 0
+     - +0.11492 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 19_g150_closure.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
