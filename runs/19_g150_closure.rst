@@ -538,6 +538,12 @@ other, each with its own make target:
      - SIGNOFF OPEN thrift_bf on the power goal alone (40.112 against
        36.73 mW), 30 passed, record 16 of 16, setup +0.90519 ns, hold
        +0.11492 ns; 14 of 14 own steps; 60 min
+   * - so-l4-6
+     - ``make signoff-l4``
+     - SIGNOFF PASS thrift_bf_l4, 31 passed, record 16 of 16, setup
+       +1.3595 ns, hold +0.11496 ns, 20.315 mW; 9 of 9 own steps, with the
+       period-independent four-state and reset edge checks at 8.51 ns;
+       final DEF e14100ac; 42 min
 
 8 Not run or not met
 ====================

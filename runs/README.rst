@@ -1209,6 +1209,16 @@ the prefix g or name it.
      - 0
      - 626,970
      - 19_g150_closure.rst
+   * - so-l4-6
+     - 12caa9d
+     - make signoff-l4 in rel-8's clone: SIGNOFF PASS thrift_bf_l4, 31 passed, record 16 of 16, 9 of 9 own steps, DEF e14100ac
+     - +1.3595 (SO)
+     - 0
+     - +0.11496 (SO)
+     - 0
+     - 0
+     - 483,875
+     - 19_g150_closure.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
