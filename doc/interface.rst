@@ -552,3 +552,56 @@ No port accepts a transfer while the logic behind it is in reset.
 
 When rst_n and reg_rst_n are asserted together, the effects of both apply, and
 the access in progress is abandoned (section 5).
+
+7 Deep-history derivative thrift_bf_h64
+=======================================
+
+The derivative ``thrift_bf_h64`` has the ports, handshakes, register map and
+outcomes of release 2.1 given above, with 64 samples of history per channel
+(Thrift-BF Specification, section 17). The differences seen at the ports and
+registers are listed below. Everything else applies unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - thrift_bf_h64
+     - Release 2.1
+   * - ID
+     - 0x5442_4603
+     - 0x5442_4602
+   * - CONFIG bits 11:8, HISTORY
+     - 1, a depth of 32 << 1 = 64 samples
+     - 0, a depth of 32 samples
+   * - COEF d
+     - bits 21:16, 0 to 63
+     - bits 20:16, 0 to 31
+   * - COEF bits ignored
+     - 31:22
+     - 31:21
+   * - COEF write refused, STATUS.COEF_RANGE set
+     - d = 63 and f > 0
+     - d = 31 and f > 0
+   * - Bank clear after rst_n
+     - 1,024 clk cycles, stave_tready rises at edge 1,026 (1,024 with
+       test_mode high)
+     - 512 cycles, edge 514 (512)
+   * - Stave rate served
+     - one set per 1,175 clk cycles (100 kS/s)
+     - one set per 2,350 clk cycles (50 kS/s)
+
+Bit 21 of a COEF word has become d[5]. Ignored bits must be written as
+zero, because a word with bit 21 set reads samples 32 or more frames old on
+the derivative. A word that release 2.1 accepts with bit 21 zero means the
+same on both.
+
+CONFIG holds LANES in bits 7:0 and HISTORY in bits 11:8. HISTORY reads 0 on
+every earlier product, so software can read the depth as 32 << HISTORY from
+any of them. The first register request after rst_n is acknowledged only
+after the bank clear of 1,024 cycles.
+
+After beam_tready has held the beam stream for T clk cycles, each following
+frame recovers 127 cycles of the stave period, so stave_tready stays low for
+part of about T/127 stave periods, and STATUS.STALL is set as in release
+2.1.

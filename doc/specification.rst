@@ -1897,3 +1897,161 @@ the targets below, beside the locked limits.
    * - Congestion, IR drop
      - no overflow, at most 90% per layer in the crossbar region, 3% per
        rail
+
+17 Deep-history derivative thrift_bf_h64
+========================================
+
+The derivative ``thrift_bf_h64`` is release 2.1's function (STATUS.STALL, the
+same units, ports, clocks and register port, LANES = 8) with 64 samples of
+history per channel instead of 32, held in eight
+RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs. It serves a wideband front end that
+streams 100 kS/s per channel. At that rate 64 samples span the same 640 us
+as release 2.1's 32 samples at 50 kS/s, so the array geometry and the
+steering of release 2.1 carry over. clk stays at 117.5 MHz (8.51 ns), which
+leaves 1,175 cycles per stave sample. The top module stays ``thrift_bf``
+with the clocks clk and reg_clk, the modes ``func`` and ``shift`` and the
+port prefixes ``stave_``, ``beam_``, ``reg_`` and ``scan_``. Every target of
+sections 8 to 10 applies, except the outline, which the derivative sizes
+for its own macros (section 17.5).
+
+17.1 History and addressing
+---------------------------
+
+The rules of section 3.1 hold with a history of 64. The table gives the
+figures that change, beside release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - thrift_bf_h64
+     - Release 2.1
+   * - Samples per channel
+     - 64
+     - 32
+   * - SRAM address of slot n of channel c
+     - 64 c + (n mod 64), 10 bits
+     - 32 c + (n mod 32), 9 bits
+   * - Slot of a read at delay d
+     - (w - d) mod 64
+     - (w - d) mod 32
+   * - Newest slot w after rst_n, before the first set
+     - 63
+     - 31
+   * - Integer delay d
+     - 0 to 63, COEF bits 21:16
+     - 0 to 31, COEF bits 20:16
+   * - Ignored COEF bits
+     - 31:22
+     - 31:21
+   * - Refused COEF write (STATUS.COEF_RANGE)
+     - d = 63 and f > 0
+     - d = 31 and f > 0
+   * - Bank clear after the synchronized rst_n release
+     - 1,024 cycles, stave_tready rises at edge 1,026
+     - 512 cycles, edge 514
+
+A read at d + 1 = 64 would fall outside the history, so d = 63 is allowed
+only with f = 0, as d = 31 is in release 2.1. A coefficient word that
+release 2.1 accepts, with bit 21 zero, means the same on the derivative.
+Bit 21 has become d[5], so software must write the ignored bits as zero.
+The first set is written to slot 0, and samples older than it read as zero
+from the bank clear. Register requests wait for the clear as in release
+2.1, so the first access is served only after stave_tready has risen.
+Interpolation, products, the sum, rounding and saturation are those of
+section 3.3, since no width there depends on the history.
+
+17.2 Identification
+-------------------
+
+Software and the testbench learn which block they drive from its
+registers, and every register value of the existing products stays as it
+is. The ID register reads 0x5442_4603. CONFIG gains the field HISTORY in
+bits 11:8, which holds log2 of the depth minus 5. It reads 0 on every
+earlier product and 1 on the derivative, so the depth is 32 << HISTORY
+samples. Software then takes the delay field, the range rule and the
+length of the bank clear from the depth. The testbench and the project's
+own benches read CONFIG after the first bank clear, and judge the recorded
+rise of stave_tready against the depth once it is known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Product
+     - ID
+     - CONFIG
+     - Depth
+   * - Releases 1.0 to 2.0
+     - 0x5442_4601
+     - 0x0000_0008
+     - 32
+   * - Four-lane derivative
+     - 0x5442_4601
+     - 0x0000_0004
+     - 32
+   * - Release 2.1, speed grade
+     - 0x5442_4602
+     - 0x0000_0008
+     - 32
+   * - Deep-history derivative
+     - 0x5442_4603
+     - 0x0000_0108
+     - 64
+
+17.3 Frame and stave rate
+-------------------------
+
+The frame stays 16 + 1,024 + 8 = 1,048 cycles, and 1,053 with a
+coefficient write between frames, against the 1,175 cycles of one stave
+sample at 100 kS/s (89%). After a backpressure stall of T cycles on the beam
+stream each frame recovers only 1,175 - 1,048 = 127 cycles, so the decimator
+is held off for about T/127 stave periods, against about one at release
+2.1's 2,350 cycles. STATUS.STALL reports it as in release 2.1.
+
+17.4 SRAM read
+--------------
+
+The 1024x16 gives A_DOUT 7.12 ns after A_CLK at the slow corner, against
+6.25 ns for the 512x16 (Liberty, both at the smallest load). The SRAM read
+into the bank output register, 6.93 ns in release 2.0's placed design,
+therefore grows to about 7.85 ns with the 5% derate, against the 8.25 ns
+left after the setup uncertainty, which leaves about +0.3 ns. Each bank
+output register stands within 30 um of its bank's data pins. The read is
+judged after the clock tree with propagated clocks, and again routed. An
+SRAM clock advance as in section 16.2 is built only if the routed read
+falls under +0.15 ns at the slow corner. Every other path has at least
++0.40 ns at placement (slow corner, scan flip-flops, clock gates, OCV and
+uncertainty in) before the first routing.
+
+17.5 Outline and floorplan
+--------------------------
+
+The outline follows the rule of section 8.1 with the derivative's macros:
+an L with W = 1.6 H and the notch of 0.4 W x 0.45 H at the upper right,
+sized for 46% utilization of the area that the SRAMs, their halos and the
+notch leave free. The SRAMs take 8 x 236.8 x 336.46 = 637,390 um2 and their
+halos a further 8 x (276.8 x 376.46 - 79,674) = 196,243 um2. The macro is
+as wide as the 512x16 and 1.76 times as tall, with its pins on the same
+236.8 um edge. Four banks stand on the top edge of the left arm in R0 with
+their pins down, and four along the bottom edge, right of the pin field, in
+MX with their pins up. The lanes, the sequencer and the crossbar sit by the
+inside corner between the rows, and the pins keep the edges of section 8.3.
+The standard-cell area of the derivative's first routed design sets the
+outline, which is then frozen and never grows.
+
+17.6 Power
+----------
+
+The workload's six frames back to back are timed by clk alone, so the
+frames window measures energy per frame and the stave rate does not enter
+it. The typical Liberty gives the 1024x16 a read of 26.49 pJ against 19.57
+pJ for the 512x16 (+35.4%, A_MEN and A_REN high, A_WEN low) and a write of
+32.92 pJ against 23.47 pJ (+40.3%). Release 2.0's 17.98 mW of SRAM power is
+the reads (8 banks x 117.5 MHz x 1,024/1,048 x 19.57 pJ), so the reads add
+about 6.36 mW and the 16 write cycles of each frame about 0.14 mW. The
+derivative may spend at most 5% more than release 2.1 with that difference,
+(40.119 + 6.49) x 1.05 = 48.9 mW in its frames window. The read schedule
+fixes the reads, so layout cannot recover the SRAMs' share. The figure
+rests on the SRAMs' typical model and is an estimate.
