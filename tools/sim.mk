@@ -11,9 +11,13 @@ SIM_TIMEOUT := 600
 SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELLS   := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-SIM_SRAM    := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# The SRAM model is that of the one entry of the design description's
+# macros. Without it the model's path names no file, and the runs stop.
+SIM_MACRO   := $(shell python3 -c 'import json; (m,) = json.load(open("design.json"))["macros"]; print(m)' 2>/dev/null)
+SIM_SRAM    := $(SIM_KIT)/sg13g2_sram/verilog/$(SIM_MACRO).v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_VERDICT := scripts/sim_verdict.sh
 
 # The SRAM model needs FUNCTIONAL. The RTL files carry no time unit, and
@@ -78,7 +82,7 @@ SCAN_GENERATOR := tests/scan/chain_lengths.tcl
 SCAN_CHAIN_IDS := 0 1 2 3
 SCAN_LEFS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-                  $(SIM_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+                  $(SIM_KIT)/sg13g2_sram/lef/$(SIM_MACRO).lef
 SCAN_INPUTS    := $(or $(SCAN_NETLIST),$(SCAN_DEF) $(SCAN_LEFS) tests/scan/stitched_netlist.tcl)
 
 scan-shift: $(SCAN_INPUTS) $(SCAN_CHAINS) $(SIM_CELLS) $(SIM_SRAM) $(SCAN_BENCH) $(SCAN_GENERATOR) $(SIM_VERDICT)

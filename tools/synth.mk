@@ -13,10 +13,14 @@ SYNTH_THREADS := 4
 SYNTH_MARGINS ?=
 SYNTH_DIR     := build/synth
 SYNTH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The SRAM macro is the one entry of the design description's macros, as in
+# the simulator's runs. Anything else leaves it empty, and the targets stop.
+SYNTH_MACRO   := $(shell python3 -c 'import json; (m,) = json.load(open("design.json"))["macros"]; print(m)' 2>/dev/null)
 SYNTH_SDC     := $(wildcard constraints/*.sdc)
 SYNTH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB   := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB      := $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIB      := $(SYNTH_KIT)/sg13g2_sram/lib/$(SYNTH_MACRO)_slow_1p08V_125C.lib
 
 EQ_DIR    := build/equivalence
 EQ_BUDGET := 900
@@ -35,9 +39,10 @@ synth: $(SYNTH_DIR)/thrift_bf.v
 $(SYNTH_DIR)/thrift_bf.v: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_MARGINS)
 	test -n "$(RTL_LANES)" && test "$(LANES)" = "$(RTL_LANES)" || \
 	  { echo "synth: LANES = $(LANES), but the top module's default is '$(RTL_LANES)'"; exit 1; }
+	test -n "$(SYNTH_MACRO)" || { echo "synth: design.json must name exactly one SRAM macro"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
+	gatesyn tools/synth.tcl lanes=$(LANES) sram=$(SYNTH_MACRO) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
 	  $(if $(SYNTH_MARGINS),margins=$(SYNTH_MARGINS)) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	! grep -H 'SDC-002' $(SYNTH_DIR)/synth.log
 	python3 tools/cell_count.py $@ --top thrift_bf --title "Flat netlist, LANES = $(LANES)" \
@@ -53,9 +58,10 @@ CELLCOUNT_DIR := $(SYNTH_DIR)/units_lanes$(LANES)
 cellcount: $(CELLCOUNT_DIR)/cell_count.rpt
 
 $(CELLCOUNT_DIR)/cell_count.rpt: tools/synth.tcl tools/cell_count.py design.json $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_MARGINS)
+	test -n "$(SYNTH_MACRO)" || { echo "cellcount: design.json must name exactly one SRAM macro"; exit 1; }
 	mkdir -p $(CELLCOUNT_DIR)
 	rm -rf $(CELLCOUNT_DIR)/stages
-	gatesyn tools/synth.tcl lanes=$(LANES) out=$(CELLCOUNT_DIR) threads=$(SYNTH_THREADS) units=1 \
+	gatesyn tools/synth.tcl lanes=$(LANES) sram=$(SYNTH_MACRO) out=$(CELLCOUNT_DIR) threads=$(SYNTH_THREADS) units=1 \
 	  $(if $(SYNTH_MARGINS),margins=$(SYNTH_MARGINS)) $(SYNTH_RTL) \
 	  > $(CELLCOUNT_DIR)/synth.log 2>&1 || { tail -20 $(CELLCOUNT_DIR)/synth.log; exit 1; }
 	! grep -H 'SDC-002' $(CELLCOUNT_DIR)/synth.log
@@ -72,6 +78,7 @@ $(CELLCOUNT_DIR)/cell_count.rpt: tools/synth.tcl tools/cell_count.py design.json
 # scan outputs are taken off both designs, because the RTL ties them low.
 equivalence: $(filter $(SYNTH_DIR)/thrift_bf.v,$(NETLIST))
 	test -f $(NETLIST) && test -d $(HINTS)
+	test -n "$(SYNTH_MACRO)" || { echo "equivalence: design.json must name exactly one SRAM macro"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs
 	gatesyn ref --top thrift_bf --lib $(STDCELL_LIB) --lib $(SRAM_LIB) -G LANES=$(LANES) \

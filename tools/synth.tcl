@@ -6,7 +6,7 @@
 # Run settings
 # ------------------------------------------------------------------------------
 
-array set run {lanes 8 out build/synth threads 4 units 0 margins {}}
+array set run {lanes 8 sram {} out build/synth threads 4 units 0 margins {}}
 set sources {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -17,6 +17,7 @@ foreach word $argv {
   }
 }
 if {![llength $sources]} { error "synth.tcl: no RTL files given" }
+if {$run(sram) eq ""} { error "synth.tcl: no SRAM macro given (sram=NAME)" }
 file mkdir $run(out)
 set_thread_count $run(threads)
 
@@ -26,10 +27,10 @@ set_thread_count $run(threads)
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/$run(sram)_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$run(sram).lef
 
 # The platform's dont-use list, less sg13g2_slgcp_1, which clock_gate instantiates
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
