@@ -1,19 +1,20 @@
 diff --git a/model/test_model.py b/model/test_model.py
-index 5123f69..3bd6543 100755
+index 5c910e7..4a48edb 100755
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -7,8 +7,8 @@ import unittest
+@@ -7,8 +7,9 @@ import unittest
  
  from thrift_bf_model import (ADDR_CONFIG, ADDR_FRAME_COUNT, ADDR_ID,
-                              ADDR_STATUS, BEAMS, ID_VALUE, RESET, SET_BEATS,
--                             ThriftBfModel, coefficient_word, round_half_away,
--                             split_sets, stave_word)
-+                             STATUS_STALL, ThriftBfModel, coefficient_word,
-+                             round_half_away, split_sets, stave_word)
+                              ADDR_STATUS, BEAMS, ID_DEEP_HISTORY, ID_VALUE,
+-                             RESET, SET_BEATS, ThriftBfModel, coefficient_word,
+-                             round_half_away, split_sets, stave_word)
++                             RESET, SET_BEATS, STATUS_STALL, ThriftBfModel,
++                             coefficient_word, round_half_away, split_sets,
++                             stave_word)
  
  
  def single_stave_set(stave, row0, row1=0):
-@@ -202,6 +202,7 @@ class Registers(unittest.TestCase):
+@@ -202,6 +203,7 @@ class Registers(unittest.TestCase):
  
      def test_values_after_reset(self):
          model = ThriftBfModel(lanes=4)
@@ -21,7 +22,7 @@ index 5123f69..3bd6543 100755
          self.assertEqual(model.read_register(ADDR_ID), ID_VALUE)
          self.assertEqual(model.read_register(ADDR_CONFIG), 4)
          self.assertEqual(model.read_register(ADDR_STATUS), 0)
-@@ -253,6 +254,29 @@ class Registers(unittest.TestCase):
+@@ -253,6 +255,29 @@ class Registers(unittest.TestCase):
          model.write_register(ADDR_STATUS, 3, framing_error=True)
          self.assertEqual(model.read_register(ADDR_STATUS), 1)
  
@@ -51,7 +52,7 @@ index 5123f69..3bd6543 100755
      def test_frame_count_wraps(self):
          model = ThriftBfModel()
          model.frame_count = 0xFFFFFFFF
-@@ -264,6 +288,7 @@ class Registers(unittest.TestCase):
+@@ -264,6 +289,7 @@ class Registers(unittest.TestCase):
      def test_reset_clears_registers(self):
          model = ThriftBfModel()
          model.flag_framing()
@@ -60,32 +61,33 @@ index 5123f69..3bd6543 100755
          model.frame([0] * SET_BEATS)
          model.reset()
 diff --git a/model/thrift_bf_model.py b/model/thrift_bf_model.py
-index de893fc..cda8b05 100644
+index 1484a93..e81cb9f 100644
 --- a/model/thrift_bf_model.py
 +++ b/model/thrift_bf_model.py
-@@ -17,9 +17,10 @@ ADDR_ID = 0x00
+@@ -19,10 +19,11 @@ ADDR_ID = 0x00
  ADDR_CONFIG = 0x01
  ADDR_STATUS = 0x02
  ADDR_FRAME_COUNT = 0x03
 -ID_VALUE = 0x54424601
 +ID_VALUE = 0x54424602
+ ID_DEEP_HISTORY = 0x54424603
  STATUS_FRAMING = 0x1
  STATUS_COEF_RANGE = 0x2
 +STATUS_STALL = 0x8
+ CONFIG_HISTORY_SHIFT = 8
  
  BEAM_MAX = (1 << 23) - 1
- BEAM_MIN = -(1 << 23)
-@@ -65,6 +66,7 @@ class ThriftBfModel:
-         self.history = [[[0] * HISTORY for _ in range(ROWS)] for _ in range(STAVES)]
+@@ -73,6 +74,7 @@ class ThriftBfModel:
+         self.newest = self.depth - 1
          self.coef_range = False
          self.framing = False
 +        self.stall = False
          self.frame_count = 0
          self.saturated = False
  
-@@ -96,13 +98,15 @@ class ThriftBfModel:
+@@ -108,13 +110,15 @@ class ThriftBfModel:
          if address == ADDR_CONFIG:
-             return self.lanes
+             return self.lanes | self.history_field << CONFIG_HISTORY_SHIFT
          if address == ADDR_STATUS:
 -            return (STATUS_FRAMING if self.framing else 0) | (STATUS_COEF_RANGE if self.coef_range else 0)
 +            return ((STATUS_FRAMING if self.framing else 0) | (STATUS_COEF_RANGE if self.coef_range else 0)
@@ -102,7 +104,7 @@ index de893fc..cda8b05 100644
          if COEF_BASE <= address < COEF_BASE + COEF_WORDS:
              self.write_coefficient(address, data)
          elif address == ADDR_STATUS:
-@@ -110,12 +114,20 @@ class ThriftBfModel:
+@@ -122,12 +126,20 @@ class ThriftBfModel:
                  self.framing = False
              if data & STATUS_COEF_RANGE:
                  self.coef_range = False
@@ -120,11 +122,11 @@ index de893fc..cda8b05 100644
 +    def flag_stall(self):
 +        self.stall = True
 +
-     # Frame
+     # Delay banks
  
-     def push_set(self, beats):
+     @property
 diff --git a/tests/reset_edge/reset_edge_checks.sv b/tests/reset_edge/reset_edge_checks.sv
-index d0ee7c0..5d20518 100644
+index ed51aab..62df856 100644
 --- a/tests/reset_edge/reset_edge_checks.sv
 +++ b/tests/reset_edge/reset_edge_checks.sv
 @@ -14,12 +14,14 @@ package reset_edge_results;
@@ -144,7 +146,7 @@ index d0ee7c0..5d20518 100644
  
    // Falls of the sequencer's frame state (BUSY), the last one at busy_fall_at
    int      busy_falls   = 0;
-@@ -187,9 +189,11 @@ module reset_edge_port_check (
+@@ -209,9 +211,11 @@ module reset_edge_port_check #(
    // Read value sources (P4)
    // ---------------------------------------------------------------------------
  
@@ -159,7 +161,7 @@ index d0ee7c0..5d20518 100644
    reset_edge_watch #(4, 1,  "framing_q")     u_framing     (clk, 1'b1, framing_q);
    reset_edge_watch #(4, 1,  "coef_range_q")  u_coef_range  (clk, 1'b1, coef_range_q);
    reset_edge_watch #(4, 32, "frame_count_q") u_frame_count (clk, 1'b1, frame_count_q);
-@@ -301,6 +305,7 @@ module reset_edge_port_check (
+@@ -351,6 +355,7 @@ module reset_edge_port_check #(
    logic settled_read;
    logic settled_status;
    logic settled_status_busy;
@@ -167,7 +169,7 @@ index d0ee7c0..5d20518 100644
  
    always @(posedge clk) begin
      #1ps;
-@@ -309,6 +314,7 @@ module reset_edge_port_check (
+@@ -359,6 +364,7 @@ module reset_edge_port_check #(
      settled_read        = (apply & ~access_write) === 1'b1;
      settled_status      = (framing_q | coef_range_q | (|frame_count_q)) === 1'b1;
      settled_status_busy = (access_address == 8'h02 && read_value[2]) === 1'b1;
@@ -175,7 +177,7 @@ index d0ee7c0..5d20518 100644
    end
  
    always @(negedge reg_rst_n) begin
-@@ -322,8 +328,9 @@ module reset_edge_port_check (
+@@ -372,8 +378,9 @@ module reset_edge_port_check #(
    always @(negedge rst_n) begin
      if ($realtime > 0) begin
        windows[3]   += settled_read;
@@ -188,10 +190,10 @@ index d0ee7c0..5d20518 100644
    end
  
 diff --git a/tests/reset_edge/reset_edge_tb.sv b/tests/reset_edge/reset_edge_tb.sv
-index 2a84ac6..ff4a5cf 100644
+index a8a1e89..cb76bb4 100644
 --- a/tests/reset_edge/reset_edge_tb.sv
 +++ b/tests/reset_edge/reset_edge_tb.sv
-@@ -328,19 +328,22 @@ module reset_edge_tb;
+@@ -618,19 +618,22 @@ module reset_edge_tb;
    // Sequence
    // ---------------------------------------------------------------------------
  
@@ -219,7 +221,7 @@ index 2a84ac6..ff4a5cf 100644
      if (verdict != "ok")
        problems.push_back($sformatf("P%0d", number));
    endfunction
-@@ -498,6 +501,22 @@ module reset_edge_tb;
+@@ -880,6 +883,22 @@ module reset_edge_tb;
        wait_clear("rst_n in mid-frame");
      end
  
@@ -240,9 +242,9 @@ index 2a84ac6..ff4a5cf 100644
 +    end
 +
      // rst_n alone while a COEF write waits for the frame end
-     reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
+     reg_access(1'b1, ADDR_COEF, coef_old, "COEF write of the old delay");
      start_frame(frame_end);
-@@ -534,7 +553,8 @@ module reset_edge_tb;
+@@ -916,7 +935,8 @@ module reset_edge_tb;
      report(2, "handshake changes checked", "request resets during an access");
      report(3, "read enable changes checked", "resets during a read");
      report(4, "status and count changes checked", "compute resets with a source set",
@@ -253,15 +255,15 @@ index 2a84ac6..ff4a5cf 100644
      report(6, "reg_clk edges in request reset checked", "with other values on the port");
      if (problems.size() == 0) begin
 diff --git a/tests/xcheck/xcheck_tb.sv b/tests/xcheck/xcheck_tb.sv
-index ca0c515..8dba0da 100644
+index 5662712..591fbf1 100644
 --- a/tests/xcheck/xcheck_tb.sv
 +++ b/tests/xcheck/xcheck_tb.sv
-@@ -21,7 +21,7 @@ module xcheck_tb;
+@@ -19,7 +19,7 @@ module xcheck_tb;
    localparam int          SECTOR_OFFSET = 8;
    localparam int          MAX_PRINTED   = 10;
-   localparam real         SETUP_NS      = 30000.0;
+   localparam real         SETUP_NS      = 40000.0;
 -  localparam logic [31:0] ID_VALUE      = 32'h5442_4601;
 +  localparam logic [31:0] ID_VALUE      = 32'h5442_4602;
+   localparam logic [31:0] ID_DEEP       = 32'h5442_4603;
    localparam logic [7:0]  ADDR_ID       = 8'h00;
    localparam logic [7:0]  ADDR_CONFIG   = 8'h01;
-   localparam logic [7:0]  ADDR_STATUS   = 8'h02;

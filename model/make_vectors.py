@@ -7,8 +7,8 @@ import os
 import random
 import sys
 
-from thrift_bf_model import (SET_BEATS, STAVES, ThriftBfModel, coefficient_word,
-                             stave_word)
+from thrift_bf_model import (BEAMS, HISTORY, SET_BEATS, STAVES, ThriftBfModel,
+                             coefficient_word, stave_word)
 
 SCRIPT = "model/make_vectors.py"
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
@@ -23,8 +23,8 @@ def write_hex(path, title, words):
             handle.write("%08x\n" % word)
 
 
-def write_case(name, description, coefficients, sets):
-    model = ThriftBfModel()
+def write_case(name, description, coefficients, sets, depth=HISTORY):
+    model = ThriftBfModel(depth=depth)
     for index, word in enumerate(coefficients):
         if not model.write_coefficient(0x40 + index, word):
             sys.exit("%s: coefficient %d breaks the range rule" % (name, index))
@@ -57,6 +57,11 @@ def write_case(name, description, coefficients, sets):
             "coefficients are written after rst_n and before the first set. Every\n"
             "file starts with one comment line. Run the script with python3 from any\n"
             "folder to rewrite the set.\n" % (frames, frames))
+        if depth != HISTORY:
+            handle.write(
+                "\nThe set needs a history of %d samples (CONFIG.HISTORY = %d). It must\n"
+                "start right after rst_n and its bank clear, with no set before it.\n"
+                % (depth, model.history_field))
     return beams
 
 
@@ -130,6 +135,86 @@ of both signs. Frame 4 has every sample at 32767. Seed 7919.
     print("limits: %d beams at 2^20, ties %d positive and %d negative" % (len(bound), positive, negative))
 
 
+# Case deep_basic
+
+def deep_basic_case():
+    depth = 64
+    generator = random.Random(40_961)
+
+    # Every delay once, in random order over both fans
+    delays = list(range(depth))
+    generator.shuffle(delays)
+    coefficients = []
+    for delay in delays:
+        fraction = generator.randint(0, 15)
+        shading = generator.randint(-2048, 2047)
+        if delay == depth - 1:
+            fraction, shading = 0, -2048
+        elif delay == depth - 2:
+            fraction = 15
+        elif delay in (31, 32):
+            fraction = max(fraction, 1)
+        coefficients.append(coefficient_word(delay, fraction, shading, depth))
+
+    sets = []
+    for _ in range(80):
+        sets.append([stave_word(random_sample(generator), random_sample(generator))
+                     for _ in range(SET_BEATS)])
+
+    write_case("deep_basic", """
+Random samples over the full 16-bit range, one in eight at -32768 or 32767,
+in 80 frames, so the 64-sample history wraps from slot 63 to slot 0 after
+frame 63. The 64 coefficients hold every delay 0 to 63 once, in random order
+over both fans. Delay 63 has fraction 0 and shading -2048, delay 62 has
+fraction 15, and delays 31 and 32 have nonzero fractions. The other fractions
+and shadings are random. In frames 0 to d - 1 a tap of delay d reads samples
+older than frame 0, which are zero. Seed 40961.
+""", coefficients, sets, depth)
+
+
+# Case deep_history
+
+def deep_history_sample(frame, stave, row):
+    return -32768 + 448 * frame + 5 * stave + 3 * row
+
+
+def deep_history_case():
+    depth = 64
+    frames = 72
+    coefficients = ([coefficient_word(63, 0, -2048, depth)] * 32
+                    + [coefficient_word(62, 8, -2048, depth)] * 32)
+    sets = [[stave_word(deep_history_sample(frame, stave, 0), deep_history_sample(frame, stave, 1))
+             for stave in range(STAVES)] for frame in range(frames)]
+
+    beams = write_case("deep_history", """
+Every horizontal tap has delay 63 and fraction 0, every tilted tap delay 62
+and fraction 8, and every shading is -2048. Sample s of row r in frame n is
+-32768 + 448 n + 5 s + 3 r, which is never zero and differs from frame to
+frame. The horizontal beams are zero in frames 0 to 62, and the tilted beams
+in frames 0 to 61, because they read samples older than frame 0. Frame 62
+gives the tilted beams half of frame 0. From frame 63 the horizontal beams
+read frame n - 63, and the tilted beams frames n - 62 and n - 63 in equal
+parts. Frame 64 is written to slot 0 after slot 63, so the horizontal beams
+of frames 64 to 71 must read frames 1 to 8, never the overwritten frame 0.
+""", coefficients, sets, depth)
+
+    # Zero exactly until the fan first reaches frame 0, then a new value in
+    # every frame, which the overwritten frame 0 would not give
+    first_read = (depth - 1, depth - 2)
+    for index, beam in enumerate(beams):
+        frame = index // BEAMS
+        if (beam.value == 0) != (frame < first_read[beam.index // STAVES]):
+            sys.exit("deep_history: beam %d of frame %d is %d" % (beam.index, frame, beam.value))
+    for index in range(BEAMS):
+        values = [beams[BEAMS * frame + index].value for frame in range(depth - 1, frames)]
+        if len(set(values)) != len(values):
+            sys.exit("deep_history: beam %d repeats a value after frame %d" % (index, depth - 1))
+    print("deep_history: horizontal beams zero to frame %d, tilted to frame %d, distinct in frames %d to %d"
+          % (first_read[0] - 1, first_read[1] - 1, depth - 1, frames - 1))
+
+
 if __name__ == "__main__":
     basic_case()
     limits_case()
+    deep_basic_case()
+    deep_history_case()

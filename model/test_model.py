@@ -6,9 +6,9 @@
 import unittest
 
 from thrift_bf_model import (ADDR_CONFIG, ADDR_FRAME_COUNT, ADDR_ID,
-                             ADDR_STATUS, BEAMS, ID_VALUE, RESET, SET_BEATS,
-                             ThriftBfModel, coefficient_word, round_half_away,
-                             split_sets, stave_word)
+                             ADDR_STATUS, BEAMS, ID_DEEP_HISTORY, ID_VALUE,
+                             RESET, SET_BEATS, ThriftBfModel, coefficient_word,
+                             round_half_away, split_sets, stave_word)
 
 
 def single_stave_set(stave, row0, row1=0):
@@ -270,6 +270,135 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.read_register(ADDR_STATUS), 0)
         self.assertEqual(model.read_register(ADDR_FRAME_COUNT), 0)
         self.assertEqual(model.shading[3], 0)
+
+
+class DeepHistory(unittest.TestCase):
+
+    def deep_word(self, delay, fraction, shading):
+        return coefficient_word(delay, fraction, shading, 64)
+
+    def test_depth_is_32_or_64(self):
+        self.assertEqual(ThriftBfModel().depth, 32)
+        with self.assertRaises(ValueError):
+            ThriftBfModel(depth=48)
+
+    def test_identity_and_config(self):
+        model = ThriftBfModel(depth=64)
+        self.assertEqual(ID_DEEP_HISTORY, 0x54424603)
+        self.assertEqual(model.read_register(ADDR_ID), 0x54424603)
+        self.assertEqual(model.read_register(ADDR_CONFIG), 0x108)
+        self.assertEqual(ThriftBfModel(lanes=4).read_register(ADDR_CONFIG), 4)
+        self.assertEqual(ThriftBfModel().read_register(ADDR_CONFIG), 8)
+        self.assertEqual(ThriftBfModel().read_register(ADDR_ID), ID_VALUE)
+
+    def test_bank_clear(self):
+        model = ThriftBfModel(depth=64)
+        self.assertEqual(model.bank_clear_cycles, 1024)
+        self.assertEqual(model.first_tready_edge(), 1026)
+        self.assertEqual(model.first_tready_edge(test_mode=True), 1024)
+        self.assertEqual(ThriftBfModel().bank_clear_cycles, 512)
+        self.assertEqual(ThriftBfModel().first_tready_edge(), 514)
+
+    # Bit 21 is d[5] at depth 64 and ignored at depth 32
+    def test_delay_field_is_bits_21_to_16(self):
+        word = 1 << 21 | 5 << 16 | 3 << 12 | 0x123
+        deep = ThriftBfModel(depth=64)
+        self.assertTrue(deep.write_coefficient(coefficient_address(0, 0), word))
+        self.assertEqual((deep.delay[0], deep.fraction[0], deep.shading[0]), (37, 3, 0x123))
+        self.assertEqual(self.deep_word(37, 3, 0x123), word)
+        shallow = ThriftBfModel()
+        self.assertTrue(shallow.write_coefficient(coefficient_address(0, 0), word))
+        self.assertEqual((shallow.delay[0], shallow.fraction[0], shallow.shading[0]), (5, 3, 0x123))
+
+    def test_bits_31_to_22_are_ignored(self):
+        model = ThriftBfModel(depth=64)
+        model.write_coefficient(coefficient_address(1, 4), 0xFFC00000 | self.deep_word(33, 2, -3))
+        self.assertEqual((model.delay[36], model.fraction[36], model.shading[36]), (33, 2, -3))
+        model.write_coefficient(coefficient_address(1, 4), 0xFFC00000 | self.deep_word(1, 2, 3))
+        self.assertEqual((model.delay[36], model.fraction[36], model.shading[36]), (1, 2, 3))
+
+    def test_delay_63_with_fraction_is_refused(self):
+        model = ThriftBfModel(depth=64)
+        address = coefficient_address(1, 31)
+        self.assertTrue(model.write_coefficient(address, self.deep_word(40, 2, 100)))
+        self.assertFalse(model.write_coefficient(address, self.deep_word(63, 1, -7)))
+        self.assertEqual(model.read_register(ADDR_STATUS), 2)
+        self.assertEqual((model.delay[63], model.fraction[63], model.shading[63]), (40, 2, 100))
+
+    def test_delay_63_without_fraction_is_accepted(self):
+        model = ThriftBfModel(depth=64)
+        self.assertTrue(model.write_coefficient(coefficient_address(0, 5), self.deep_word(63, 0, -2048)))
+        self.assertFalse(model.coef_range)
+        self.assertEqual((model.delay[5], model.fraction[5], model.shading[5]), (63, 0, -2048))
+
+    # d = 31 reaches x[32], which only the deep history holds
+    def test_delay_31_with_fraction_is_accepted(self):
+        model = ThriftBfModel(depth=64)
+        model.write_coefficient(coefficient_address(0, 0), self.deep_word(31, 4, 1024))
+        self.assertFalse(model.coef_range)
+        model.frame(single_stave_set(0, 100))
+        model.frame(single_stave_set(0, 200))
+        for _ in range(31):
+            beams = model.frame(single_stave_set(0, 0))
+        self.assertEqual(beams[8].total, (12 * 200 + 4 * 100) * 1024)
+
+    # Nonzero samples in every set, so only the cleared history reads zero
+    def test_history_is_zero_after_reset(self):
+        model = ThriftBfModel(depth=64)
+        model.write_coefficient(coefficient_address(0, 0), self.deep_word(63, 0, 2047))
+        model.write_coefficient(coefficient_address(0, 1), self.deep_word(62, 8, 2047))
+        for frame in range(63):
+            beams = model.frame(single_stave_set(0, 1000 + frame, 3000 + frame))
+            self.assertEqual(beams[8].total, 0 if frame < 62 else 8 * 3000 * 2047)
+        beams = model.frame(single_stave_set(0, 7, 9))
+        self.assertEqual(beams[8].total, (16 * 1000 + 8 * 3001 + 8 * 3000) * 2047)
+
+        model.reset()
+        model.write_coefficient(coefficient_address(0, 0), self.deep_word(63, 0, 2047))
+        for _ in range(63):
+            self.assertEqual(model.frame(single_stave_set(0, 5))[8].total, 0)
+
+    def test_first_set_is_written_to_slot_0(self):
+        model = ThriftBfModel(depth=64)
+        self.assertEqual(model.newest, 63)
+        model.push_set([stave_word(stave + 1, -stave - 1) for stave in range(SET_BEATS)])
+        self.assertEqual(model.newest, 0)
+
+        # Stave 21 is channel 4 + row of bank 5
+        self.assertEqual(model.bank_address(21, 0, 0), (5, 64 * 4))
+        self.assertEqual(model.bank_address(21, 1, 17), (5, 64 * 5 + 17))
+        self.assertEqual(model.banks[5][64 * 4], 22)
+        self.assertEqual(model.banks[5][64 * 5], -22)
+        self.assertEqual(sum(1 for bank in model.banks for word in bank if word), 128)
+
+    def test_slot_wraps_from_63_to_0(self):
+        model = ThriftBfModel(depth=64)
+        for frame in range(64):
+            model.push_set(single_stave_set(3, frame + 1))
+        self.assertEqual(model.newest, 63)
+        self.assertEqual(model.read_slot(63), 0)
+        self.assertEqual(model.sample(3, 0, 63), 1)
+
+        model.push_set(single_stave_set(3, 65))
+        self.assertEqual(model.newest, 0)
+        self.assertEqual(model.read_slot(1), 63)
+        self.assertEqual(model.read_slot(63), 1)
+        self.assertEqual(model.banks[3][0], 65)
+        self.assertEqual([model.sample(3, 0, age) for age in (0, 1, 62, 63)], [65, 64, 3, 2])
+
+    # Sets 0 to 65 back to back, the last two reads cross the wrap
+    def test_delay_63_reads_the_oldest_sample(self):
+        model = ThriftBfModel(depth=64)
+        model.write_coefficient(coefficient_address(0, 0), self.deep_word(63, 0, 2047))
+        model.write_coefficient(coefficient_address(1, 0), self.deep_word(62, 15, -2048))
+        totals = []
+        for frame in range(66):
+            beams = model.frame(single_stave_set(0, 10 * frame + 5))
+            totals.append((beams[8].total, beams[64 + 8].total))
+        self.assertEqual(totals[62], (0, 1 * 5 * -2048))
+        self.assertEqual(totals[63], (16 * 5 * 2047, (1 * 15 + 15 * 5) * -2048))
+        self.assertEqual(totals[64], (16 * 15 * 2047, (1 * 25 + 15 * 15) * -2048))
+        self.assertEqual(totals[65], (16 * 25 * 2047, (1 * 35 + 15 * 25) * -2048))
 
 
 if __name__ == "__main__":

@@ -9,6 +9,8 @@ FANS = 2
 BEAMS = 128
 HISTORY = 32
 SET_BEATS = 64
+BANKS = 8
+BANK_CHANNELS = 16
 
 COEF_BASE = 0x40
 COEF_WORDS = FANS * TAPS
@@ -18,8 +20,10 @@ ADDR_CONFIG = 0x01
 ADDR_STATUS = 0x02
 ADDR_FRAME_COUNT = 0x03
 ID_VALUE = 0x54424601
+ID_DEEP_HISTORY = 0x54424603
 STATUS_FRAMING = 0x1
 STATUS_COEF_RANGE = 0x2
+CONFIG_HISTORY_SHIFT = 8
 
 BEAM_MAX = (1 << 23) - 1
 BEAM_MIN = -(1 << 23)
@@ -54,15 +58,19 @@ class Beam:
 
 
 class ThriftBfModel:
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=8, depth=HISTORY):
+        if depth not in (32, 64):
+            raise ValueError("history depth %d is not 32 or 64" % depth)
         self.lanes = lanes
+        self.depth = depth
         self.reset()
 
     def reset(self):
         self.delay = [0] * COEF_WORDS
         self.fraction = [0] * COEF_WORDS
         self.shading = [0] * COEF_WORDS
-        self.history = [[[0] * HISTORY for _ in range(ROWS)] for _ in range(STAVES)]
+        self.banks = [[0] * (BANK_CHANNELS * self.depth) for _ in range(BANKS)]
+        self.newest = self.depth - 1
         self.coef_range = False
         self.framing = False
         self.frame_count = 0
@@ -73,12 +81,12 @@ class ThriftBfModel:
     def write_coefficient(self, address, data):
         if not COEF_BASE <= address < COEF_BASE + COEF_WORDS:
             raise ValueError("not a coefficient address: 0x%02x" % address)
-        delay = (data >> 16) & 0x1F
+        delay = (data >> 16) & (self.depth - 1)
         fraction = (data >> 12) & 0xF
         shading = signed(data, 12)
 
-        # d + 1 = 32 would read past the history
-        if delay == HISTORY - 1 and fraction > 0:
+        # d + 1 = depth would read past the history
+        if delay == self.depth - 1 and fraction > 0:
             self.coef_range = True
             return False
 
@@ -90,11 +98,15 @@ class ThriftBfModel:
 
     # Register map, accessed between frames, where BUSY reads 0
 
+    @property
+    def history_field(self):
+        return (self.depth // HISTORY).bit_length() - 1
+
     def read_register(self, address):
         if address == ADDR_ID:
-            return ID_VALUE
+            return ID_VALUE if self.depth == HISTORY else ID_DEEP_HISTORY
         if address == ADDR_CONFIG:
-            return self.lanes
+            return self.lanes | self.history_field << CONFIG_HISTORY_SHIFT
         if address == ADDR_STATUS:
             return (STATUS_FRAMING if self.framing else 0) | (STATUS_COEF_RANGE if self.coef_range else 0)
         if address == ADDR_FRAME_COUNT:
@@ -116,20 +128,39 @@ class ThriftBfModel:
     def flag_framing(self):
         self.framing = True
 
+    # Delay banks
+
+    @property
+    def bank_clear_cycles(self):
+        return BANK_CHANNELS * self.depth
+
+    # Counted in clk edges with rst_n high. The reset synchronizer takes the
+    # first two unless test_mode is high.
+    def first_tready_edge(self, test_mode=False):
+        return self.bank_clear_cycles + (0 if test_mode else 2)
+
+    def bank_address(self, stave, row, slot):
+        channel = ROWS * (stave // BANKS) + row
+        return stave % BANKS, self.depth * channel + slot
+
+    def read_slot(self, delay):
+        return (self.newest - delay) % self.depth
+
+    def sample(self, stave, row, age):
+        bank, address = self.bank_address(stave, row, self.read_slot(age))
+        return self.banks[bank][address]
+
     # Frame
 
     def push_set(self, beats):
         if len(beats) != SET_BEATS:
             raise ValueError("a set has %d beats, got %d" % (SET_BEATS, len(beats)))
+        self.newest = (self.newest + 1) % self.depth
         for stave, beat in enumerate(beats):
             samples = (signed(beat, 16), signed(beat >> 16, 16))
             for row in range(ROWS):
-                channel = self.history[stave][row]
-                channel.insert(0, samples[row])
-                channel.pop()
-
-    def sample(self, stave, row, age):
-        return self.history[stave][row][age]
+                bank, address = self.bank_address(stave, row, self.newest)
+                self.banks[bank][address] = samples[row]
 
     def beam(self, index):
         fan, direction = divmod(index, STAVES)
@@ -211,8 +242,8 @@ def split_sets(stream):
     return accepted, framing.discarded
 
 
-def coefficient_word(delay, fraction, shading):
-    return (delay & 0x1F) << 16 | (fraction & 0xF) << 12 | (shading & 0xFFF)
+def coefficient_word(delay, fraction, shading, depth=HISTORY):
+    return (delay & (depth - 1)) << 16 | (fraction & 0xF) << 12 | (shading & 0xFFF)
 
 
 def stave_word(row0, row1):

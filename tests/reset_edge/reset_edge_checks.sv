@@ -30,10 +30,13 @@ package reset_edge_results;
   realtime     copy_at           = -1.0;
   logic [7:0]  copy_address;
   logic        copy_write;
-  logic [20:0] copy_data;
+  logic [23:0] copy_data;
   realtime     apply_at          = -1.0;
   realtime     word_load_at      = -1.0;
   realtime     handshake_busy_at = -1.0;
+
+  // STATUS.COEF_RANGE as the register port holds it
+  logic        coef_range_level;
 
   // Instance path of the design unit that a check is bound to
   function automatic string bound_scope(string path);
@@ -149,37 +152,39 @@ endmodule
 // Register port (P2 to P6)
 // =============================================================================
 
-module reset_edge_port_check (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        reg_clk,
-  input logic        reg_rst_n,
+module reset_edge_port_check #(
+  parameter int DATA_BITS = 21
+) (
+  input logic                 clk,
+  input logic                 rst_n,
+  input logic                 reg_clk,
+  input logic                 reg_rst_n,
 
   // Request side
-  input logic        reg_we,
-  input logic [7:0]  reg_addr,
-  input logic [20:0] reg_wdata,
-  input logic        request_q,
-  input logic        hold_enable,
-  input logic [7:0]  address_q,
-  input logic        write_q,
-  input logic [20:0] data_q,
+  input logic                 reg_we,
+  input logic [7:0]           reg_addr,
+  input logic [DATA_BITS-1:0] reg_wdata,
+  input logic                 request_q,
+  input logic                 hold_enable,
+  input logic [7:0]           address_q,
+  input logic                 write_q,
+  input logic [DATA_BITS-1:0] data_q,
 
   // Compute side
-  input logic        take_clk,
-  input logic        busy,
-  input logic        request_seen,
-  input logic        pending_q,
-  input logic        ack_level_q,
-  input logic        apply,
-  input logic        coef_pending,
-  input logic        access_write,
-  input logic        read_enable,
-  input logic [7:0]  access_address,
-  input logic [31:0] read_value,
-  input logic        framing_q,
-  input logic        coef_range_q,
-  input logic [31:0] frame_count_q
+  input logic                 take_clk,
+  input logic                 busy,
+  input logic                 request_seen,
+  input logic                 pending_q,
+  input logic                 ack_level_q,
+  input logic                 apply,
+  input logic                 coef_pending,
+  input logic                 access_write,
+  input logic                 read_enable,
+  input logic [7:0]           access_address,
+  input logic [31:0]          read_value,
+  input logic                 framing_q,
+  input logic                 coef_range_q,
+  input logic [31:0]          frame_count_q
 );
 
   import reset_edge_results::*;
@@ -324,6 +329,9 @@ module reset_edge_port_check (
       handshake_busy_at = outcome_edge;
   end
 
+  always @(coef_range_q)
+    coef_range_level = coef_range_q;
+
   // ---------------------------------------------------------------------------
   // Frame ends
   // ---------------------------------------------------------------------------
@@ -382,7 +390,10 @@ bind beam_lane reset_edge_lane_check #(
   .rst_n (rst_n)
 );
 
-bind reg_port reset_edge_port_check u_reset_edge_check (
+// The data registers are as wide as the design's COEF fields
+bind reg_port reset_edge_port_check #(
+  .DATA_BITS ($bits(data_q))
+) u_reset_edge_check (
   .clk            (clk),
   .rst_n          (rst_n),
   .reg_clk        (reg_clk),

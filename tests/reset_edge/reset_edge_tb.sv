@@ -14,7 +14,6 @@ module reset_edge_tb;
   localparam real         DRIVE_DELAY  = 1.0;
   localparam int          RESET_CYCLES = 40;
   localparam int          RESET_HOLD   = 3;
-  localparam int          CLEAR_LIMIT  = 600;
   localparam int          ACK_MARGIN   = 32;
   localparam int          BEATS        = 64;
   localparam int          SHORT_BEATS  = 10;
@@ -26,10 +25,15 @@ module reset_edge_tb;
   localparam logic [7:0]  ADDR_COEF    = 8'h40;
   localparam logic [7:0]  ADDR_SPARE   = 8'h41;
 
-  // Delay 15 and delay 16 differ in all five delay bits (01111, 10000)
-  localparam logic [31:0] COEF_OLD     = 32'h000F_0400;
-  localparam logic [31:0] COEF_NEW     = 32'h0010_0400;
-  localparam logic [31:0] COEF_REFUSED = 32'h001F_1400;
+  // The bank clear writes a word for each of the 16 channels of a bank and
+  // each sample of history, after the two edges of the reset synchronizer.
+  // The wait for it covers the deepest history, and each rise is judged
+  // once CONFIG has given the depth.
+  localparam int          BANK_CHANNELS = 16;
+  localparam int          SYNC_EDGES    = 2;
+  localparam int          MAX_HISTORY   = 1;
+  localparam int          CLEAR_MARGIN  = 86;
+  localparam int          CLEAR_LIMIT   = BANK_CHANNELS * (32 << MAX_HISTORY) + SYNC_EDGES + CLEAR_MARGIN;
 
   // stave_tready rises at the 16th edge of a frame, and the frame ends at
   // edge 16 + 8,192/LANES + 8 (beam_tready high), where BUSY falls. The
@@ -37,6 +41,7 @@ module reset_edge_tb;
   localparam int          WRITE_CYCLES    = 16;
   localparam int          DRAIN_CYCLES    = 8;
   localparam int          WATCHDOG_FRAMES = 24;
+  localparam int          WATCHDOG_CLEARS = 12;
 
   // A frame-end trial must land within this many clk edges of the BUSY fall
   localparam int          END_WINDOW      = 2;
@@ -195,10 +200,20 @@ module reset_edge_tb;
     return int'($floor((at - period_ns / 2.0) / period_ns + 0.5)) + 1;
   endfunction
 
-  // Frame length and acknowledge limit, set from CONFIG
+  // Frame length, history depth and acknowledge limit, set from CONFIG
   int lanes        = 0;
   int frame_cycles = 0;
+  int depth        = 0;
+  int clear_edge   = 0;
+  int release_rise = -1;
   int ack_limit    = ACK_MARGIN;
+
+  // COEF words from the depth. The old and new delays, depth/2 - 1 and
+  // depth/2, differ in every delay bit (01111 and 10000 at depth 32), and
+  // the refused word has the largest delay with a fraction of 1.
+  logic [31:0] coef_old;
+  logic [31:0] coef_new;
+  logic [31:0] coef_refused;
 
   // frame_end_shift moves the frame-end trials by that many clk edges, to
   // see their landing check fail
@@ -438,6 +453,9 @@ module reset_edge_tb;
       reg_edge();
   endtask
 
+  // rst_n is released DRIVE_DELAY after a clk edge, so the count of edges
+  // waited is the number of the edge at which stave_tready rose. The rise
+  // after the first release is judged once CONFIG has been read.
   task automatic wait_clear(string name);
     int waited;
     waited = 0;
@@ -445,9 +463,19 @@ module reset_edge_tb;
       clk_edge();
       waited++;
     end
-    if (waited >= CLEAR_LIMIT)
+    if (stave_tready !== 1'b1)
       problems.push_back($sformatf("no bank clear end after %s", name));
+    else if (depth == 0)
+      release_rise = waited;
+    else
+      judge_clear(name, waited);
   endtask
+
+  function automatic void judge_clear(string name, int rise);
+    if (rise != clear_edge)
+      problems.push_back($sformatf("stave_tready rose at clk edge %0d after %s, expected at %0d for a history of %0d samples",
+                                   rise, name, clear_edge, depth));
+  endfunction
 
   task automatic compute_reset();
     rst_n = 1'b0;
@@ -493,7 +521,7 @@ module reset_edge_tb;
     problems.push_back(text);
   endfunction
 
-  function automatic string access_text(bit write, logic [7:0] address, logic [20:0] data);
+  function automatic string access_text(bit write, logic [7:0] address, logic [23:0] data);
     if (write)
       return $sformatf("write of %h to %h", data, address);
     return $sformatf("read of %h", address);
@@ -509,7 +537,7 @@ module reset_edge_tb;
   // Every arrangement of the trials is judged, and only a failure prints.
   // Returns the outcome seen.
   function automatic string reset_outcome(string label, int first, realtime fall, bit write,
-                                          logic [7:0] address, logic [20:0] data);
+                                          logic [7:0] address, logic [23:0] data);
     int    seen;
     int    started;
     string expected;
@@ -620,7 +648,7 @@ module reset_edge_tb;
       wait (frame_cycles > 0);
     join_any
     if (frame_cycles > 0)
-      #(SETUP_NS + WATCHDOG_FRAMES * frame_cycles * period_ns);
+      #(SETUP_NS + (WATCHDOG_FRAMES * frame_cycles + WATCHDOG_CLEARS * clear_edge) * period_ns);
     $display("reset edge watchdog FAIL no end after %0.0f ns", $realtime);
     finish_failed("watchdog expired");
   end
@@ -636,27 +664,43 @@ module reset_edge_tb;
     reg_rst_n = 1'b1;
     wait_clear("release");
 
-    // Frame length from CONFIG. A COEF write may wait for a whole frame.
+    // Frame length and history depth from CONFIG, LANES in bits 7:0 and
+    // HISTORY in bits 11:8 (32 << HISTORY samples). A COEF write may wait
+    // for a whole frame, and a request during rst_n for the bank clear.
     reg_access(1'b0, ADDR_CONFIG, '0, "CONFIG read");
-    if ((read_data inside {32'd4, 32'd8}) !== 1'b1) begin
+    if ((read_data[7:0] inside {8'd4, 8'd8}) !== 1'b1) begin
       $display("reset edge scenario FAIL CONFIG reads %h, so LANES is neither 4 nor 8", read_data);
       finish_failed("no frame length");
     end
-    lanes        = int'(read_data);
+    if ($isunknown(read_data) || read_data[31:12] != '0 || read_data[11:8] > MAX_HISTORY) begin
+      $display("reset edge scenario FAIL CONFIG reads %h, so the history depth is not known", read_data);
+      finish_failed("no history depth");
+    end
+    lanes        = int'(read_data[7:0]);
+    depth        = 32 << read_data[11:8];
+    clear_edge   = BANK_CHANNELS * depth + SYNC_EDGES;
+    coef_old     = {10'b0, 6'(depth / 2 - 1), 16'h0400};
+    coef_new     = {10'b0, 6'(depth / 2), 16'h0400};
+    coef_refused = {10'b0, 6'(depth - 1), 16'h1400};
     frame_cycles = WRITE_CYCLES + 8192 / lanes + DRAIN_CYCLES;
-    ack_limit    = ACK_MARGIN + int'($ceil(frame_cycles * period_ns / REG_PERIOD));
+    ack_limit    = ACK_MARGIN + int'($ceil((frame_cycles > clear_edge ? frame_cycles : clear_edge)
+                                           * period_ns / REG_PERIOD));
     $display("LANES %0d from CONFIG, frame of %0d clk cycles, acknowledge limit %0d reg_clk cycles",
              lanes, frame_cycles, ack_limit);
+    if (depth != 32)
+      $display("history of %0d samples from CONFIG, bank clear of %0d clk cycles, COEF words %h, %h and %h (refused)",
+               depth, clear_edge - SYNC_EDGES, coef_old, coef_new, coef_refused);
+    judge_clear("release", release_rise);
 
     // reg_rst_n alone near the end of a frame with a COEF write waiting
     for (int trial = 0; trial < TRIALS; trial++) begin
       int falls;
       int trial_edge;
-      reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
+      reg_access(1'b1, ADDR_COEF, coef_old, "COEF write of the old delay");
       start_frame(frame_end);
       falls = busy_falls;
       wait (clk_edges >= ready_edge + WRITE_AFTER);
-      raise_request(1'b1, ADDR_COEF, COEF_NEW, capture);
+      raise_request(1'b1, ADDR_COEF, coef_new, capture);
       before_edge(frame_end + TRIAL_EDGE[trial] + frame_end_shift, TRIAL_LEAD[trial],
                   "reg_rst_n trial");
       trial_edge = clk_edges + 1;
@@ -704,7 +748,7 @@ module reset_edge_tb;
       reg_req   = 1'b0;
       reg_we    = 1'b1;
       reg_addr  = ADDR_COEF;
-      reg_wdata = COEF_NEW;
+      reg_wdata = coef_new;
       repeat (RESET_HOLD)
         reg_edge();
       reg_rst_n = 1'b1;
@@ -751,12 +795,12 @@ module reset_edge_tb;
       first = edge_number(clk_edge_after(capture));
       reg_addr  = trial % 2 == 0 ? ADDR_COUNT : ADDR_SPARE;
       reg_we    = trial % 2 == 1;
-      reg_wdata = COEF_OLD;
+      reg_wdata = coef_old;
       reg_req   = 1'b1;
       #(capture + DRIVE_DELAY - $realtime);
       reg_addr  = ADDR_COEF;
       reg_we    = 1'b1;
-      reg_wdata = COEF_NEW;
+      reg_wdata = coef_new;
       #(capture + REG_PERIOD - BUS_LEAD[trial] - $realtime);
       $display("trial reg_rst_n %0.2f ns %s the reg_clk edge after a capture at %0.3f ns, reg_req high",
                BUS_LEAD[trial] < 0.0 ? -BUS_LEAD[trial] : BUS_LEAD[trial],
@@ -775,7 +819,7 @@ module reset_edge_tb;
                         BUS_LEAD[trial] < 0.0 ? -BUS_LEAD[trial] : BUS_LEAD[trial],
                         BUS_LEAD[trial] < 0.0 ? "after" : "before");
       outcome = reset_outcome(label, first, fall, trial % 2 == 1,
-                              trial % 2 == 0 ? ADDR_COUNT : ADDR_SPARE, COEF_OLD[20:0]);
+                              trial % 2 == 0 ? ADDR_COUNT : ADDR_SPARE, coef_old[23:0]);
       if (late_edge && BUS_LEAD[trial] < 0.0) begin
         if (expect_order(label, {"clk edge", "capture", "second clk edge", "third clk edge",
                                  "next reg_clk edge", "reg_rst_n"},
@@ -808,7 +852,10 @@ module reset_edge_tb;
       logic [7:0] address;
       address = trial == 0 ? ADDR_COUNT : ADDR_STATUS;
       send_set(SHORT_BEATS);
-      reg_access(1'b1, ADDR_SPARE, COEF_REFUSED, "refused COEF write");
+      reg_access(1'b1, ADDR_SPARE, coef_refused, "refused COEF write");
+      if (coef_range_level !== 1'b1)
+        problems.push_back($sformatf("COEF_RANGE %b after a write of %h, which a history of %0d samples refuses",
+                                     coef_range_level, coef_refused, depth));
       raise_request(1'b0, address, '0, capture);
       before_apply(capture, 0.3);
       $display("trial rst_n 0.3 ns before a read of %h is applied at %0.3f ns", address, $realtime);
@@ -834,10 +881,10 @@ module reset_edge_tb;
     end
 
     // rst_n alone while a COEF write waits for the frame end
-    reg_access(1'b1, ADDR_COEF, COEF_OLD, "COEF write of delay 15");
+    reg_access(1'b1, ADDR_COEF, coef_old, "COEF write of the old delay");
     start_frame(frame_end);
     wait (clk_edges >= ready_edge + WRITE_AFTER);
-    raise_request(1'b1, ADDR_COEF, COEF_NEW, capture);
+    raise_request(1'b1, ADDR_COEF, coef_new, capture);
     before_edge(ready_edge + 4 * WRITE_AFTER, 0.3, "rst_n trial");
     $display("trial rst_n 0.3 ns before a clk edge while a COEF write waits at %0.3f ns", $realtime);
     fork
@@ -849,7 +896,7 @@ module reset_edge_tb;
     join
 
     // rst_n alone while a COEF write is applied between frames
-    raise_request(1'b1, ADDR_COEF, COEF_OLD, capture);
+    raise_request(1'b1, ADDR_COEF, coef_old, capture);
     before_apply(capture, 0.3);
     $display("trial rst_n 0.3 ns before a COEF write is applied at %0.3f ns", $realtime);
     fork

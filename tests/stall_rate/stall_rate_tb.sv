@@ -7,7 +7,7 @@
 module stall_rate_tb;
 
   localparam real         REG_PERIOD    = 20.0;
-  localparam longint      STAVE_PERIOD  = 2350;
+  localparam longint      BASE_PERIOD   = 2350;
   localparam int          BEATS         = 64;
   localparam int          BEAMS         = 128;
   localparam int          COEFS         = 64;
@@ -16,8 +16,7 @@ module stall_rate_tb;
   localparam int          RESET_CYCLES  = 8;
   localparam int          CLEAR_LIMIT   = 2048;
   localparam int          NOMINAL_SETS  = 6;
-  localparam int          OVERRUN_SETS  = 8;
-  localparam int          TOTAL_SETS    = 3 * NOMINAL_SETS + OVERRUN_SETS;
+  localparam int          SPARE_SETS    = 6;
   localparam int          LIGHT_WINDOW  = 200;
   localparam int          MAX_READS     = 8192;
   localparam int          MAX_PRINTED   = 10;
@@ -29,6 +28,15 @@ module stall_rate_tb;
   localparam logic [31:0] STATUS_STALL  = 32'h8;
   localparam logic [31:0] STATUS_BUSY   = 32'h4;
   localparam logic [31:0] STATUS_OTHERS = 32'h3;
+
+  // History depth, 32 << HISTORY samples. The bank clear writes a word for
+  // each of the 16 channels of a bank and each sample, after the two edges
+  // of the reset synchronizer.
+  localparam int          BANK_CHANNELS = 16;
+  localparam int          SYNC_EDGES    = 2;
+  localparam int          MAX_HISTORY   = 1;
+  localparam logic [31:0] ID_SHALLOW    = 32'h5442_4602;
+  localparam logic [31:0] ID_DEEP       = 32'h5442_4603;
 
   // Cases, also the index of the per-case counts
   localparam int          SETUP         = 0;
@@ -102,20 +110,27 @@ module stall_rate_tb;
   real         drive_delay;
   real         reg_drive;
   real         watchdog_ns;
+  real         set_up_watchdog_ns;
   int          ack_limit;
   int          lanes;
   int          frame_cycles;
   int          light_low;
+  int          depth;
+  longint      stave_period;
+  longint      slack;
+  int          overrun_sets;
+  int          total_sets;
   longint      clk_edges        = 0;
   longint      release_edge     = 0;
+  longint      ready_rise       = 0;
   int          case_index       = SETUP;
   int          sink_mode        = SINK_READY;
   int          failures         = 0;
   logic [31:0] random_state     = 32'h2545_f491;
 
   // Stave source
-  logic [31:0] offered    [TOTAL_SETS][BEATS];
-  logic [20:0] coefs      [COEFS];
+  logic [31:0] offered    [][BEATS];
+  logic [31:0] coefs      [COEFS];
   longint      source_start     = 0;
   int          source_set       = -1;
   int          source_beat      = 0;
@@ -124,9 +139,9 @@ module stall_rate_tb;
   bit          source_done      = 1'b0;
 
   // Stave monitor
-  logic [31:0] accepted   [TOTAL_SETS][BEATS];
-  longint      complete_edge [TOTAL_SETS];
-  int          complete_case [TOTAL_SETS];
+  logic [31:0] accepted   [][BEATS];
+  longint      complete_edge [];
+  int          complete_case [];
   bit          armed            = 1'b0;
   int          beats_accepted   = 0;
   int          sets_complete    = 0;
@@ -137,7 +152,7 @@ module stall_rate_tb;
   realtime     held_first_time [CASES];
 
   // Beam monitor
-  longint      tlast_edge [TOTAL_SETS];
+  longint      tlast_edge [];
   int          beams_delivered  = 0;
   int          beams_compared   = 0;
   int          order_faults     = 0;
@@ -314,17 +329,18 @@ module stall_rate_tb;
   // Stave source
   // ---------------------------------------------------------------------------
 
-  // Beat b of set s is offered from clk edge source_start + s * 2350 +
-  // b * 2350 / 64 on and held until it is taken. Beats behind this schedule
-  // follow each other with no gap, so the source catches up after a wait.
+  // Beat b of set s is offered from clk edge source_start + s * P +
+  // b * P / 64 on, P the stave period, and held until it is taken. Beats
+  // behind this schedule follow each other with no gap, so the source
+  // catches up after a wait.
   task automatic stave_source();
     longint      due;
     bit          taken;
     logic [31:0] junk;
 
-    for (int set = 0; set < TOTAL_SETS; set++) begin
+    for (int set = 0; set < total_sets; set++) begin
       for (int beat = 0; beat < BEATS; beat++) begin
-        due = source_start + longint'(set) * STAVE_PERIOD + longint'(beat) * STAVE_PERIOD / BEATS;
+        due = source_start + longint'(set) * stave_period + longint'(beat) * stave_period / BEATS;
         while (clk_edges < due)
           drive_edge();
         if (clk_edges - due > source_lag)
@@ -397,7 +413,7 @@ module stall_rate_tb;
       stave = (direction - 8 + position + 64) % 64;
       for (int row = 0; row < 2; row++) begin
         tap = 2 * position + row;
-        delay = int'(coefs[32 * fan + tap][20:16]);
+        delay = int'(coefs[32 * fan + tap][21:16]) & (depth - 1);
         fraction = int'(coefs[32 * fan + tap][15:12]);
         shading = longint'($signed(coefs[32 * fan + tap][11:0]));
         sum += ((16 - fraction) * sample_of(frame, delay, stave, row)
@@ -442,7 +458,7 @@ module stall_rate_tb;
 
       // Accepted beats
       if (stave_tvalid === 1'b1 && stave_tready === 1'b1) begin
-        if (sets_complete >= TOTAL_SETS) begin
+        if (sets_complete >= total_sets) begin
           framing_faults++;
           print_fault(framing_faults, "beat accepted after the last set");
         end else begin
@@ -533,11 +549,55 @@ module stall_rate_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run figures
+  // ---------------------------------------------------------------------------
+
+  // The stave period is BASE_PERIOD clk cycles at a depth of 32 samples and
+  // halves for each step of HISTORY. After case c holds the beams for one
+  // stave period, each set wins back its slack, the period less the frame,
+  // so beats are held for up to period / slack sets. Case d starts
+  // SPARE_SETS sets after those.
+  function automatic void set_figures(int history, int frame);
+    stave_period = BASE_PERIOD >> history;
+    slack = stave_period - frame;
+    overrun_sets = int'((stave_period + slack - 1) / slack) + SPARE_SETS;
+    total_sets = 3 * NOMINAL_SETS + overrun_sets;
+    ack_limit = 64 + int'(4.0 * stave_period * period_ns / REG_PERIOD);
+    watchdog_ns = 1.5 * (total_sets + 10) * stave_period * period_ns;
+  endfunction
+
+  // The set arrays keep their contents as they grow, and the samples of
+  // the new sets are drawn in set order
+  function automatic void size_sets(int sets);
+    int drawn;
+    drawn = offered.size();
+    offered = new[sets](offered);
+    accepted = new[sets](accepted);
+    complete_edge = new[sets](complete_edge);
+    complete_case = new[sets](complete_case);
+    tlast_edge = new[sets](tlast_edge);
+    for (int set = drawn; set < sets; set++) begin
+      tlast_edge[set] = 0;
+      for (int beat = 0; beat < BEATS; beat++)
+        offered[set][beat] = random_word();
+    end
+  endfunction
+
+  task automatic watchdog();
+    #(watchdog_ns - $realtime);
+    abort_run("watchdog", $sformatf("no end after %0.0f ns", $realtime));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
   initial begin
     logic [31:0] data;
+    logic [31:0] id_read;
+    logic [31:0] id_expected;
+    int          history;
+    int          delay;
     int          reads;
     int          stall_reads;
     int          other_reads;
@@ -558,8 +618,11 @@ module stall_rate_tb;
       period_ns = 8.51;
     drive_delay = period_ns / 8.0;
     reg_drive = REG_PERIOD / 10.0;
-    ack_limit = 64 + int'(4.0 * STAVE_PERIOD * period_ns / REG_PERIOD);
-    watchdog_ns = 1.5 * (TOTAL_SETS + 10) * STAVE_PERIOD * period_ns;
+
+    // Until CONFIG is read, the figures of a depth of 32 samples and eight
+    // lanes hold
+    set_figures(0, WRITE_CYCLES + 8192 / 8 + DRAIN_CYCLES);
+    set_up_watchdog_ns = watchdog_ns;
     $display("clk period %0.3f ns, reg_clk period %0.1f ns, watchdog %0.0f ns", period_ns, REG_PERIOD,
              watchdog_ns);
     for (int index = 0; index < CASES; index++) begin
@@ -567,19 +630,14 @@ module stall_rate_tb;
       held_first[index] = 0;
       held_first_time[index] = 0.0;
     end
-    for (int set = 0; set < TOTAL_SETS; set++) begin
-      tlast_edge[set] = 0;
-      for (int beat = 0; beat < BEATS; beat++)
-        offered[set][beat] = random_word();
-    end
+    size_sets(total_sets);
 
     fork
       clk_generator();
       reg_clk_generator();
       beam_sink();
-      begin
-        #(watchdog_ns);
-        abort_run("watchdog", $sformatf("no end after %0.0f ns", $realtime));
+      begin : set_up_watchdog
+        watchdog();
       end
     join_none
 
@@ -594,25 +652,56 @@ module stall_rate_tb;
       if (clk_edges - release_edge > CLEAR_LIMIT)
         abort_run("reset", $sformatf("stave_tready low %0d clk edges after the release of rst_n", CLEAR_LIMIT));
     end
-    $display("stave_tready high at clk edge %0d after the release of rst_n", clk_edges - release_edge);
+    ready_rise = clk_edges - release_edge;
+    $display("stave_tready high at clk edge %0d after the release of rst_n", ready_rise);
 
-    // Identity and frame length
-    reg_read(ADDR_ID, data);
-    $display("ID reads %h", data);
+    // Identity, frame length and history depth. CONFIG holds LANES in bits
+    // 7:0 and HISTORY in bits 11:8. The first register read is served only
+    // after the bank clear, so the clear and the ID are judged here.
+    reg_read(ADDR_ID, id_read);
+    $display("ID reads %h", id_read);
     reg_read(ADDR_CONFIG, data);
-    lanes = int'(data);
+    lanes = int'(data[7:0]);
     if (lanes != 4 && lanes != 8)
       abort_run("config", $sformatf("CONFIG reads %h, so LANES is neither 4 nor 8", data));
+    if ($isunknown(data) || data[31:12] != '0 || data[11:8] > MAX_HISTORY)
+      abort_run("config", $sformatf("CONFIG reads %h, so the history depth is not known", data));
+    history = int'(data[11:8]);
+    depth = 32 << history;
     frame_cycles = WRITE_CYCLES + 8192 / lanes + DRAIN_CYCLES;
-    light_low = int'(LIGHT_WINDOW * 3 * (STAVE_PERIOD - frame_cycles) / (4 * STAVE_PERIOD));
+    if (frame_cycles >= (BASE_PERIOD >> history))
+      abort_run("config", $sformatf("a frame of %0d clk cycles does not fit in the stave period of %0d",
+                                    frame_cycles, BASE_PERIOD >> history));
+    set_figures(history, frame_cycles);
+    size_sets(total_sets);
+    light_low = int'(LIGHT_WINDOW * 3 * (stave_period - frame_cycles) / (4 * stave_period));
     $display("LANES %0d, frame of %0d clk cycles, light backpressure low %0d of every %0d cycles",
              lanes, frame_cycles, light_low, LIGHT_WINDOW);
+    if (watchdog_ns != set_up_watchdog_ns) begin
+      disable set_up_watchdog;
+      fork
+        watchdog();
+      join_none
+      $display("history of %0d samples, one set per %0d clk cycles, slack %0d clk cycles per set, case d after set %0d of %0d, watchdog %0.0f ns",
+               depth, stave_period, slack, 2 * NOMINAL_SETS + overrun_sets, total_sets, watchdog_ns);
+    end
 
-    // Coefficients, delays 0 to 3
+    if (ready_rise != BANK_CHANNELS * depth + SYNC_EDGES)
+      report("reset", 1'b0, $sformatf("stave_tready rose at clk edge %0d after the release of rst_n, expected at %0d for a history of %0d samples",
+                                      ready_rise, BANK_CHANNELS * depth + SYNC_EDGES, depth));
+    id_expected = depth > 32 ? ID_DEEP : ID_SHALLOW;
+    if (id_read !== id_expected)
+      report("id", 1'b0, $sformatf("ID reads %h, expected %h for a history of %0d samples", id_read,
+                                   id_expected, depth));
+
+    // Coefficients, delays 0 to 3, and on a deeper history also depth/2 to
+    // depth/2 + 3, which reach into the older half of it. No word has the
+    // largest delay, so the range rule refuses none.
     for (int index = 0; index < COEFS; index++) begin
       data = random_word();
-      coefs[index] = {5'(data[17:16]), data[15:0]};
-      reg_write(ADDR_COEF + 8'(index), {11'b0, coefs[index]});
+      delay = int'(data[17:16]) + (depth > 32 && data[18] ? depth / 2 : 0);
+      coefs[index] = {10'b0, 6'(delay), data[15:0]};
+      reg_write(ADDR_COEF + 8'(index), coefs[index]);
     end
     reg_read(ADDR_STATUS, data);
     if (data !== '0)
@@ -648,9 +737,9 @@ module stall_rate_tb;
     nominal_reads(NOMINAL_SETS, NOMINAL_SETS, reads, stall_reads, other_reads);
     sink_mode = SINK_READY;
     longest = longest_frame(CASE_B);
-    report("b_frames", longest > frame_cycles && longest < STAVE_PERIOD,
+    report("b_frames", longest > frame_cycles && longest < stave_period,
            $sformatf("longest set to beam_tlast %0d clk cycles, more than the frame's %0d and less than %0d",
-                     longest, frame_cycles, STAVE_PERIOD));
+                     longest, frame_cycles, stave_period));
     report("b_status", reads > 0 && stall_reads == 0 && other_reads == 0,
            $sformatf("%0d STATUS reads over %0d sets, %0d with STALL set, %0d with another flag",
                      reads, NOMINAL_SETS, stall_reads, other_reads));
@@ -669,16 +758,16 @@ module stall_rate_tb;
     drive_edge();
     sink_mode = SINK_HELD;
     hold_edge = clk_edges;
-    wait_edges(STAVE_PERIOD);
+    wait_edges(stave_period);
     sink_mode = SINK_READY;
     $display("beam_tready held low from clk edge %0d to %0d", hold_edge, clk_edges);
-    wait_set(2 * NOMINAL_SETS + OVERRUN_SETS, 0);
+    wait_set(2 * NOMINAL_SETS + overrun_sets, 0);
     polling = 1'b0;
     wait (poller_done);
 
     longest = longest_frame(CASE_C);
-    report("c_overrun", longest > STAVE_PERIOD,
-           $sformatf("longest set to beam_tlast %0d clk cycles, more than %0d", longest, STAVE_PERIOD));
+    report("c_overrun", longest > stave_period,
+           $sformatf("longest set to beam_tlast %0d clk cycles, more than %0d", longest, stave_period));
     stall_edge = held_first[CASE_C];
     report("c_held", held_count[CASE_C] > 0,
            $sformatf("%0d clk edges with a beat held off, the first at edge %0d (%0d after the release of rst_n, %0.3f ns), the last at %0d",
@@ -737,13 +826,13 @@ module stall_rate_tb;
     clear_edge = clk_edges;
     reg_write(ADDR_STATUS, STATUS_STALL);
     reg_read(ADDR_STATUS, data);
-    report("d_clear", (data & ~STATUS_BUSY) === '0 && clk_edges - held_last > STAVE_PERIOD,
+    report("d_clear", (data & ~STATUS_BUSY) === '0 && clk_edges - held_last > stave_period,
            $sformatf("STATUS reads %h after a write of 1 to bit 3 raised at clk edge %0d, %0d clk edges after the last held beat, source %0d clk edges behind at most",
                      data, clear_edge, clear_edge - held_last, source_lag));
     reads = 0;
     stall_reads = 0;
     other_reads = 0;
-    nominal_reads(2 * NOMINAL_SETS + OVERRUN_SETS + 1, NOMINAL_SETS - 1, reads, stall_reads, other_reads);
+    nominal_reads(2 * NOMINAL_SETS + overrun_sets + 1, NOMINAL_SETS - 1, reads, stall_reads, other_reads);
     report("d_status", reads > 0 && stall_reads == 0 && other_reads == 0,
            $sformatf("%0d STATUS reads over %0d sets after the clear, %0d with STALL set, %0d with another flag",
                      reads, NOMINAL_SETS - 1, stall_reads, other_reads));
@@ -751,26 +840,26 @@ module stall_rate_tb;
     // Every set as beams
     wait (source_done);
     waited = 0;
-    while (beams_delivered < TOTAL_SETS * BEAMS && waited < 4 * STAVE_PERIOD) begin
+    while (beams_delivered < total_sets * BEAMS && waited < 4 * stave_period) begin
       drive_edge();
       waited++;
     end
     wait_edges(4 * frame_cycles);
     report("d_held", held_count[CASE_D] == 0,
            $sformatf("%0d clk edges with a beat held off after case c", held_count[CASE_D]));
-    report("beats", beats_offered == TOTAL_SETS * BEATS && beats_accepted == beats_offered
-                    && sets_complete == TOTAL_SETS && framing_faults == 0,
+    report("beats", beats_offered == total_sets * BEATS && beats_accepted == beats_offered
+                    && sets_complete == total_sets && framing_faults == 0,
            $sformatf("%0d beats offered, %0d accepted in %0d sets of %0d, %0d framing faults",
-                     beats_offered, beats_accepted, sets_complete, TOTAL_SETS, framing_faults));
-    report("beams", beams_delivered == TOTAL_SETS * BEAMS && order_faults == 0 && early_faults == 0
+                     beats_offered, beats_accepted, sets_complete, total_sets, framing_faults));
+    report("beams", beams_delivered == total_sets * BEAMS && order_faults == 0 && early_faults == 0
                     && hold_faults == 0,
            $sformatf("%0d beams delivered of %0d, %0d order, %0d early and %0d hold faults",
-                     beams_delivered, TOTAL_SETS * BEAMS, order_faults, early_faults, hold_faults));
-    report("values", beams_compared == TOTAL_SETS * BEAMS && value_faults == 0,
+                     beams_delivered, total_sets * BEAMS, order_faults, early_faults, hold_faults));
+    report("values", beams_compared == total_sets * BEAMS && value_faults == 0,
            $sformatf("%0d beams compared with the model, %0d differ", beams_compared, value_faults));
     reg_read(ADDR_COUNT, data);
-    report("frames", data === 32'(TOTAL_SETS),
-           $sformatf("FRAME_COUNT reads %0d, %0d sets sent", data, TOTAL_SETS));
+    report("frames", data === 32'(total_sets),
+           $sformatf("FRAME_COUNT reads %0d, %0d sets sent", data, total_sets));
 
     $display("%0d clk edges, %0.1f ns simulated", clk_edges, $realtime);
     if (failures == 0) begin

@@ -13,19 +13,28 @@ module xcheck_tb;
   localparam int          RESET_CYCLES  = 40;
   localparam int          IDLE_CYCLES   = 512;
   localparam int          BEAM_LATENCY  = 32;
-  localparam int          CLEAR_CYCLES  = 512;
-  localparam int          CLEAR_LIMIT   = 600;
-  localparam int          ACK_LIMIT     = 400;
+  localparam int          ACK_LIMIT     = 600;
   localparam int          BEATS         = 64;
   localparam int          BEAMS         = 128;
   localparam int          SECTOR_OFFSET = 8;
   localparam int          MAX_PRINTED   = 10;
-  localparam real         SETUP_NS      = 30000.0;
+  localparam real         SETUP_NS      = 40000.0;
   localparam logic [31:0] ID_VALUE      = 32'h5442_4601;
+  localparam logic [31:0] ID_DEEP       = 32'h5442_4603;
   localparam logic [7:0]  ADDR_ID       = 8'h00;
   localparam logic [7:0]  ADDR_CONFIG   = 8'h01;
   localparam logic [7:0]  ADDR_STATUS   = 8'h02;
   localparam logic [7:0]  ADDR_COEF     = 8'h40;
+
+  // The bank clear writes a word for each of the 16 channels of a bank and
+  // each sample of history, after the two edges of the reset synchronizer.
+  // stave_tready is awaited up to CLEAR_MARGIN cycles past the clear of
+  // the deepest history.
+  localparam int          BANK_CHANNELS = 16;
+  localparam int          SYNC_EDGES    = 2;
+  localparam int          MAX_HISTORY   = 1;
+  localparam int          CLEAR_MARGIN  = 86;
+  localparam int          CLEAR_LIMIT   = BANK_CHANNELS * (32 << MAX_HISTORY) + SYNC_EDGES + CLEAR_MARGIN;
 
   // Fan 0, tap 0: delay 0, fraction 0, shading 0.5. Beam k of fan 0 then
   // carries half the row 0 sample of stave k - 8.
@@ -257,6 +266,10 @@ module xcheck_tb;
   // ---------------------------------------------------------------------------
 
   int          clear_cycles = -1;
+  bit          clear_seen   = 1'b0;
+  int          depth        = 0;
+  int          clear_edge   = 0;
+  logic [31:0] id_expected;
   int          lanes;
   string       lanes_source = "CONFIG";
   int          frame_cycles;
@@ -294,7 +307,8 @@ module xcheck_tb;
   // Guards of the clk period. Inputs are driven DRIVE_DELAY after a rising
   // edge and stave_tready is sampled at the falling edge that follows, so
   // the drive must come first. The first register read waits out the bank
-  // clear, up to CLEAR_LIMIT clk cycles, within ACK_LIMIT reg_clk cycles.
+  // clear, up to CLEAR_LIMIT clk cycles at the deepest history, within
+  // ACK_LIMIT reg_clk cycles.
   function automatic void check_period();
     if (DRIVE_DELAY >= period_ns / 2.0) begin
       $display("xcheck period FAIL clk period %0.3f ns: the drive %0.1f ns after a rising edge does not come before the falling edge",
@@ -343,7 +357,8 @@ module xcheck_tb;
     reg_rst_n = 1'b1;
     released  = 1'b1;
 
-    // Register traffic, the first read waiting out the bank clear
+    // Register traffic, the first read waiting out the bank clear. The rise
+    // of stave_tready is judged once CONFIG has given the history depth.
     fork
       begin
         reg_access(1'b0, ADDR_ID, '0, id_read, id_acknowledged);
@@ -354,18 +369,32 @@ module xcheck_tb;
         while (stave_tready !== 1'b1 && cycle < CLEAR_LIMIT)
           clk_edge();
         clear_cycles = cycle;
+        clear_seen   = stave_tready === 1'b1;
       end
     join
-    report("clear", clear_cycles >= CLEAR_CYCLES && clear_cycles < CLEAR_LIMIT,
-           $sformatf("stave_tready rose %0d cycles after release", clear_cycles));
-    report("register", id_acknowledged && id_read === ID_VALUE && config_acknowledged
-                       && config_read inside {32'd4, 32'd8} && coef_acknowledged,
-           $sformatf("ID read %h, CONFIG read %h, coefficient write %s", id_read, config_read,
-                     coef_acknowledged ? "acknowledged" : "not acknowledged"));
+
+    // History depth from CONFIG bits 11:8, 32 << HISTORY samples
+    if (config_acknowledged && !$isunknown(config_read) && config_read[31:12] == '0
+        && config_read[11:8] <= MAX_HISTORY)
+      depth = 32 << config_read[11:8];
+    clear_edge  = BANK_CHANNELS * depth + SYNC_EDGES;
+    id_expected = depth > 32 ? ID_DEEP : ID_VALUE;
+
+    report("clear", depth > 0 && clear_seen && clear_cycles == clear_edge,
+           {clear_seen ? $sformatf("stave_tready rose %0d cycles after release", clear_cycles)
+                       : $sformatf("stave_tready still low %0d cycles after release", clear_cycles),
+            depth == 0 ? ", no history depth from CONFIG"
+            : clear_cycles == clear_edge ? ""
+            : $sformatf(", expected at %0d for a history of %0d samples", clear_edge, depth)});
+    report("register", id_acknowledged && id_read === id_expected && config_acknowledged
+                       && config_read[7:0] inside {8'd4, 8'd8} && depth > 0 && coef_acknowledged,
+           $sformatf("ID read %h, CONFIG read %h, coefficient write %s%s", id_read, config_read,
+                     coef_acknowledged ? "acknowledged" : "not acknowledged",
+                     id_read === id_expected || depth == 0 ? "" : $sformatf(", ID %h expected", id_expected)));
 
     // Frame length from LANES. force_lanes replaces CONFIG, to see the frame
     // check fail on a wrong length.
-    lanes = int'(config_read);
+    lanes = int'(config_read[7:0]);
     if ($value$plusargs("force_lanes=%d", lanes))
       lanes_source = "force_lanes";
     if (!(lanes inside {4, 8}) || $isunknown(config_read)) begin
