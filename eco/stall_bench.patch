@@ -1,5 +1,5 @@
 diff --git a/tb/thrift_bf_tb.sv b/tb/thrift_bf_tb.sv
-index 0668233..5f2ff24 100644
+index 01f7014..f783b1d 100644
 --- a/tb/thrift_bf_tb.sv
 +++ b/tb/thrift_bf_tb.sv
 @@ -10,7 +10,7 @@
@@ -8,10 +8,10 @@ index 0668233..5f2ff24 100644
  
 -  localparam logic [31:0] ID_VALUE       = 32'h5442_4601;
 +  localparam logic [31:0] ID_VALUE       = 32'h5442_4602;
+   localparam logic [31:0] ID_DEEP        = 32'h5442_4603;
    localparam logic [7:0]  ADDR_ID        = 8'h00;
    localparam logic [7:0]  ADDR_CONFIG    = 8'h01;
-   localparam logic [7:0]  ADDR_STATUS    = 8'h02;
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
    localparam logic [31:0] STATUS_FRAMING = 32'h1;
    localparam logic [31:0] STATUS_RANGE   = 32'h2;
    localparam logic [31:0] STATUS_BUSY    = 32'h4;
@@ -20,14 +20,14 @@ index 0668233..5f2ff24 100644
    localparam logic [31:0] COEF_DELAY_16  = 32'h0010_05dc;
  
 @@ -30,6 +31,7 @@
-   localparam longint READY_EDGE      = 514;
-   localparam longint READY_EDGE_TEST = 512;
+   localparam int  MAX_HISTORY    = 64;
+   localparam int  BANK_CHANNELS  = 16;
    localparam longint WRITE_DELAY     = 5;
 +  localparam real    STAVE_PERIOD_NS = 20000.0;
-   localparam int  SET_RING       = 64;
+   localparam int  SET_RING       = 2 * MAX_HISTORY;
    localparam int  MAX_SETS       = 128;
    localparam int  MAX_EPOCHS     = 64;
-@@ -167,6 +169,11 @@
+@@ -176,6 +178,11 @@
    bit          dropping          = 1'b0;
    bit          expect_framing    = 1'b0;
    bit          expect_coef_range = 1'b0;
@@ -37,9 +37,9 @@ index 0668233..5f2ff24 100644
 +  longint      stall_rise_edge   = 0;
 +  longint      set_end_edge      = 0;
  
-   logic [20:0] epoch_table    [MAX_EPOCHS][COEFS];
+   logic [21:0] epoch_table    [MAX_EPOCHS][COEFS];
    int          epoch_first    [MAX_EPOCHS];
-@@ -538,6 +545,8 @@
+@@ -553,6 +560,8 @@
      dropping = 1'b0;
      expect_framing = 1'b0;
      expect_coef_range = 1'b0;
@@ -48,7 +48,7 @@ index 0668233..5f2ff24 100644
      epoch_count = 1;
      epoch_first[0] = 0;
      for (int i = 0; i < coef_total; i++)
-@@ -575,6 +584,7 @@
+@@ -590,6 +599,7 @@
      end else if (beat_index == BEATS - 1) begin
        set_ring[sets_total % SET_RING] = beat_buffer;
        sets_total++;
@@ -56,7 +56,7 @@ index 0668233..5f2ff24 100644
        beat_index = 0;
      end else begin
        beat_index++;
-@@ -679,6 +689,17 @@
+@@ -703,6 +713,17 @@
      end else if (judge) begin
        stave_monitor();
        beam_monitor();
@@ -74,7 +74,7 @@ index 0668233..5f2ff24 100644
        // rst_n is released at the drive point, so edge 1 is the first edge
        // counted after rst_release_cycle.
        if (stave_tready && !tready_seen) begin
-@@ -910,6 +931,24 @@
+@@ -934,6 +955,24 @@
      wait_staves();
    endtask
  
@@ -99,7 +99,7 @@ index 0668233..5f2ff24 100644
    task automatic abort_staves();
      stave_abort = 1'b1;
      wait_staves();
-@@ -1069,21 +1108,34 @@
+@@ -1093,21 +1132,34 @@
        fail($sformatf("%s: address %h reads %h, expected %h (mask %h)", what, addr, data, expected, mask));
    endtask
  
@@ -136,7 +136,7 @@ index 0668233..5f2ff24 100644
    endtask
  
    // ===========================================================================
-@@ -2459,6 +2511,8 @@
+@@ -2597,6 +2649,8 @@
          stave_quiet();
          wait_cycles(10);
          previous = STATUS_FRAMING | STATUS_RANGE;
@@ -145,7 +145,7 @@ index 0668233..5f2ff24 100644
        end
        reg_raise(1'b0, address, '0);
        @(posedge reg_clk);
-@@ -2546,12 +2600,14 @@
+@@ -2684,12 +2738,14 @@
    // Test: status_reset
    // ===========================================================================
  
@@ -165,7 +165,7 @@ index 0668233..5f2ff24 100644
      real capture_time;
      real rise;
  
-@@ -2561,7 +2617,7 @@
+@@ -2699,7 +2755,7 @@
        rise = $realtime;
      end while (rise + 2.0 * REG_PERIOD <= capture_time);
      if (rise + REG_PERIOD > capture_time) begin
@@ -174,7 +174,7 @@ index 0668233..5f2ff24 100644
        finish_bench();
      end
      #(REG_DRIVE);
-@@ -2570,13 +2626,17 @@
+@@ -2708,13 +2764,17 @@
      placed_edge = apply_edge - 4;
      placed_armed = 1'b1;
      reg_addr = addr;
@@ -195,7 +195,7 @@ index 0668233..5f2ff24 100644
    task automatic finish_read(output logic [31:0] data);
      bit seen;
      reg_wait_ack(seen);
-@@ -2586,11 +2646,12 @@
+@@ -2724,11 +2784,12 @@
    endtask
  
    // A STATUS or FRAME_COUNT read is applied at edge T, some 80 edges into
@@ -213,7 +213,7 @@ index 0668233..5f2ff24 100644
      longint      apply_edge;
      real         fall_time;
      logic [31:0] previous;
-@@ -2599,6 +2660,8 @@
+@@ -2737,6 +2798,8 @@
  
      label = $sformatf("read of %h with rst_n %0.2f ns before edge T%s%0d", addr, lead,
                        step < 0 ? "-" : "+", step < 0 ? -step : step);
@@ -222,7 +222,7 @@ index 0668233..5f2ff24 100644
  
      // Both sticky bits, and a frame counted for FRAME_COUNT
      make_random_set(40);
-@@ -2616,11 +2679,15 @@
+@@ -2754,11 +2817,15 @@
      wait_staves();
      status_expect($sformatf("%s: STATUS with the set one beat short", label), 0);
      queue_beats(42, BEATS - 1, 1, BEATS - 1);
@@ -239,7 +239,7 @@ index 0668233..5f2ff24 100644
      else
        previous = 32'(sets_total - 1);
  
-@@ -2646,11 +2713,11 @@
+@@ -2784,11 +2851,11 @@
      if (addr == ADDR_STATUS) begin
        if (data[2] !== (step >= 0))
          fail($sformatf("%s: BUSY reads %b, expected %b", label, data[2], step >= 0));
@@ -256,7 +256,7 @@ index 0668233..5f2ff24 100644
      end else if (data !== previous && data !== 32'h0) begin
        fail($sformatf("%s: FRAME_COUNT reads %h, neither %h nor zero", label, data, previous));
      end
-@@ -2676,15 +2743,16 @@
+@@ -2814,15 +2881,16 @@
      raise_read_at(ADDR_STATUS, end_edge + longint'(step), 0.4 * period_ns);
      finish_read(data);
      note($sformatf("%s: %h", label, data));
@@ -277,7 +277,7 @@ index 0668233..5f2ff24 100644
  
      // An earlier test of the same run may leave test mode on
      if (test_mode) begin
-@@ -2718,6 +2786,33 @@
+@@ -2856,6 +2924,33 @@
        frame_end_trial(step);
      status_expect("STATUS after the frame end reads", 0);
      check_frame_count("FRAME_COUNT after the frame end reads");
@@ -311,7 +311,7 @@ index 0668233..5f2ff24 100644
    endtask
  
    // ===========================================================================
-@@ -2821,11 +2916,48 @@
+@@ -2959,11 +3054,48 @@
    // Test: registers
    // ===========================================================================
  
@@ -328,7 +328,7 @@ index 0668233..5f2ff24 100644
 +
 +    label = $sformatf("write of 1 to STALL and COEF_RANGE applied at edge R%s%0d", offset < 0 ? "-" : "+",
 +                      offset < 0 ? -offset : offset);
-+    coef_write(9, coef_word(31, 2, 9), sets_total);
++    coef_write(9, coef_word(max_delay, 2, 9), sets_total);
 +    taken = sets_total;
 +    queue_beats(index, 1, BEATS - 1, BEATS - 1);
 +    queue_beats(index + 1, 0, 1, BEATS - 1);
@@ -354,14 +354,14 @@ index 0668233..5f2ff24 100644
 +
    function automatic logic [31:0] register_value(logic [7:0] addr);
      case (addr)
-       ADDR_ID:     return ID_VALUE;
-       ADDR_CONFIG: return 32'(lanes);
+       ADDR_ID:     return id_value;
+       ADDR_CONFIG: return config_value;
 -      ADDR_STATUS: return {30'b0, expect_coef_range, expect_framing};
 +      ADDR_STATUS: return {28'b0, expect_stall, 1'b0, expect_coef_range, expect_framing};
        ADDR_FRAMES: return 32'(sets_total);
        default:     return 32'h0;
      endcase
-@@ -3036,6 +3168,64 @@
+@@ -3174,6 +3306,64 @@
      // Coefficients still read as 0
      for (int i = 0; i < coef_total; i += 9)
        reg_expect(ADDR_COEF + 8'(i), 32'h0, '1, "COEF read after frames");
@@ -378,7 +378,7 @@ index 0668233..5f2ff24 100644
 +    send_sets(4, 2);
 +    wait_idle();
 +    reg_expect(ADDR_STATUS, STATUS_STALL, STATUS_STALL, "STALL after sets back to back");
-+    coef_write(9, coef_word(31, 2, 9), sets_total);
++    coef_write(9, coef_word(max_delay, 2, 9), sets_total);
 +    send_set(0, 20, 21);
 +    stave_quiet();
 +    wait_cycles(10);
@@ -399,7 +399,7 @@ index 0668233..5f2ff24 100644
 +    reg_expect(ADDR_STATUS, 32'h0, '1, "STATUS after STALL cleared");
 +    send_sets(6, 2);
 +    wait_idle();
-+    coef_write(9, coef_word(31, 2, 9), sets_total);
++    coef_write(9, coef_word(max_delay, 2, 9), sets_total);
 +    status_clear(STATUS_STALL);
 +    status_expect("STALL cleared alone", 0);
 +    reg_expect(ADDR_STATUS, STATUS_RANGE, '1, "COEF_RANGE left by the STALL clear");

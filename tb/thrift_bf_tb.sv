@@ -11,6 +11,7 @@ module thrift_bf_tb;
   // ===========================================================================
 
   localparam logic [31:0] ID_VALUE       = 32'h5442_4601;
+  localparam logic [31:0] ID_DEEP        = 32'h5442_4603;
   localparam logic [7:0]  ADDR_ID        = 8'h00;
   localparam logic [7:0]  ADDR_CONFIG    = 8'h01;
   localparam logic [7:0]  ADDR_STATUS    = 8'h02;
@@ -26,11 +27,10 @@ module thrift_bf_tb;
   localparam int  BEATS          = 64;
   localparam int  BEAMS          = 128;
   localparam int  COEFS          = 64;
-  localparam longint BANK_CLEAR      = 512;
-  localparam longint READY_EDGE      = 514;
-  localparam longint READY_EDGE_TEST = 512;
+  localparam int  MAX_HISTORY    = 64;
+  localparam int  BANK_CHANNELS  = 16;
   localparam longint WRITE_DELAY     = 5;
-  localparam int  SET_RING       = 64;
+  localparam int  SET_RING       = 2 * MAX_HISTORY;
   localparam int  MAX_SETS       = 128;
   localparam int  MAX_EPOCHS     = 64;
   localparam int  MAX_FRAMES     = 1024;
@@ -115,10 +115,19 @@ module thrift_bf_tb;
   int          errors            = 0;
   int          lanes             = 0;
   int          frame_length      = 0;
+  int          history           = 0;
+  int          max_delay         = 0;
+  logic [31:0] id_value          = ID_VALUE;
+  logic [31:0] config_value      = '0;
+  longint      bank_clear        = BANK_CHANNELS * MAX_HISTORY;
+  longint      ready_edge        = 0;
+  longint      ready_edge_test   = 0;
   int          reg_timeout       = 6000;
   longint      rst_release_cycle = 0;
   bit          tready_seen       = 1'b0;
   bit          tready_before     = 1'b0;
+  longint      first_rise_edge   = 0;
+  bit          first_rise_test   = 1'b0;
   longint      tready_rise_cycle = 0;
   bit          reg_reading       = 1'b0;
   longint      reg_raise_cycle   = 0;
@@ -168,7 +177,7 @@ module thrift_bf_tb;
   bit          expect_framing    = 1'b0;
   bit          expect_coef_range = 1'b0;
 
-  logic [20:0] epoch_table    [MAX_EPOCHS][COEFS];
+  logic [21:0] epoch_table    [MAX_EPOCHS][COEFS];
   int          epoch_first    [MAX_EPOCHS];
   int          epoch_count       = 1;
 
@@ -411,6 +420,12 @@ module thrift_bf_tb;
     return 0;
   endfunction
 
+  // The delay field is bits 20:16 at depth 32 and 21:16 at depth 64. Bits
+  // above it are ignored by the design.
+  function automatic int coef_delay(logic [21:0] coef);
+    return int'(coef[21:16]) % history;
+  endfunction
+
   function automatic longint beam_sum(int frame, int beam, int epoch);
     int          fan;
     int          direction;
@@ -422,7 +437,7 @@ module thrift_bf_tb;
     int          near;
     int          far;
     int          interpolated;
-    logic [20:0] coef;
+    logic [21:0] coef;
     longint      sum;
     sum = 0;
     fan = beam / 64;
@@ -432,11 +447,11 @@ module thrift_bf_tb;
       for (int row = 0; row < rows; row++) begin
         tap = 2 * position + row;
         coef = epoch_table[epoch][32 * fan + tap];
-        delay = int'(coef[20:16]);
+        delay = coef_delay(coef);
         fraction = int'(coef[15:12]);
         shading = int'($signed(coef[11:0]));
-        if (delay == 31 && fraction != 0)
-          fail("model: coefficient with d = 31 and f > 0 in use");
+        if (delay == max_delay && fraction != 0)
+          fail($sformatf("model: coefficient with d = %0d and f > 0 in use", max_delay));
         near = sample_at(frame, stave, row, delay);
         far = fraction == 0 ? 0 : sample_at(frame, stave, row, delay + 1);
         interpolated = (16 - fraction) * near + fraction * far;
@@ -495,7 +510,7 @@ module thrift_bf_tb;
   // Coefficient sets are kept as epochs, each used from its first frame on.
   function automatic void model_coef_write(int index, logic [31:0] data, int first_frame);
     int last;
-    if (data[20:16] == 5'd31 && data[15:12] != 4'd0) begin
+    if (coef_delay(data[21:0]) == max_delay && data[15:12] != 4'd0) begin
       expect_coef_range = 1'b1;
       return;
     end
@@ -514,7 +529,7 @@ module thrift_bf_tb;
       epoch_count++;
       last++;
     end
-    epoch_table[last][index] = data[20:0];
+    epoch_table[last][index] = data[21:0];
   endfunction
 
   // A write whose outcome depends on reset timing becomes a candidate epoch.
@@ -522,7 +537,7 @@ module thrift_bf_tb;
   function automatic void model_coef_either(int index, logic [31:0] data, int frame);
     for (int i = 0; i < coef_total; i++)
       epoch_table[epoch_count][i] = epoch_table[epoch_count - 1][i];
-    epoch_table[epoch_count][index] = data[20:0];
+    epoch_table[epoch_count][index] = data[21:0];
     epoch_first[epoch_count] = NO_FRAME;
     either_epoch = epoch_count;
     epoch_count++;
@@ -670,10 +685,19 @@ module thrift_bf_tb;
     beams_seen++;
   endfunction
 
+  // The edge depends on the depth. A register request waits for the first
+  // bank clear, so that rise is recorded and judged once CONFIG is read.
+  function automatic void check_first_rise();
+    longint expected;
+    expected = first_rise_test ? ready_edge_test : ready_edge;
+    if (first_rise_edge != expected)
+      fail($sformatf("stave_tready rose at edge %0d after the release of rst_n, expected %0d",
+                     first_rise_edge, expected));
+  endfunction
+
   // Outputs are sampled at the falling edge, where they hold the values that
   // the next rising edge transfers.
   always @(negedge clk) begin
-    longint ready_edge;
     if (!rst_n) begin
       model_reset();
     end else if (judge) begin
@@ -683,10 +707,10 @@ module thrift_bf_tb;
       // counted after rst_release_cycle.
       if (stave_tready && !tready_seen) begin
         tready_seen = 1'b1;
-        ready_edge = test_mode ? READY_EDGE_TEST : READY_EDGE;
-        if (cycle - rst_release_cycle != ready_edge)
-          fail($sformatf("stave_tready rose at edge %0d after the release of rst_n, expected %0d",
-                         cycle - rst_release_cycle, ready_edge));
+        first_rise_edge = cycle - rst_release_cycle;
+        first_rise_test = test_mode;
+        if (history != 0)
+          check_first_rise();
       end
       if (stave_tready && !tready_before)
         tready_rise_cycle = cycle;
@@ -1091,7 +1115,7 @@ module thrift_bf_tb;
   // ===========================================================================
 
   function automatic logic [31:0] coef_word(int delay, int fraction, int shading);
-    return {11'b0, 5'(delay), 4'(fraction), 12'(shading)};
+    return {10'b0, 6'(delay), 4'(fraction), 12'(shading)};
   endfunction
 
   function automatic logic [31:0] random_coef(bit upper_junk, int delay_limit);
@@ -1100,16 +1124,22 @@ module thrift_bf_tb;
     int          fraction;
     word = rand32(3);
     delay = rand_below(3, delay_limit);
-    fraction = delay == 31 ? 0 : rand_below(3, 16);
-    word[20:16] = 5'(delay);
+    fraction = delay == max_delay ? 0 : rand_below(3, 16);
+    if (history == 64)
+      word[21:16] = 6'(delay);
+    else
+      word[20:16] = 5'(delay);
     word[15:12] = 4'(fraction);
     case (rand_below(3, 16))
       0: word[11:0] = 12'h800;
       1: word[11:0] = 12'h7ff;
       default: ;
     endcase
-    if (!upper_junk)
-      word[31:21] = '0;
+    if (!upper_junk) begin
+      word[31:22] = '0;
+      if (history == 32)
+        word[21] = 1'b0;
+    end
     return word;
   endfunction
 
@@ -1153,7 +1183,7 @@ module thrift_bf_tb;
   task automatic wait_bank_clear();
     while (!tready_seen) begin
       drive_edge();
-      if (cycle - rst_release_cycle > 4 * BANK_CLEAR) begin
+      if (cycle - rst_release_cycle > 4 * bank_clear) begin
         fail("stave_tready never rose after reset");
         finish_bench();
       end
@@ -1257,7 +1287,9 @@ module thrift_bf_tb;
   // ===========================================================================
 
   task automatic bench_start();
+    logic [31:0] identity;
     logic [31:0] data;
+    int          history_code;
 
     // Reset acts before any output is judged
     wait_cycles(8);
@@ -1268,21 +1300,43 @@ module thrift_bf_tb;
     reg_edge();
     reg_rst_n = 1'b1;
 
-    // Identity and lane count
-    reg_read(ADDR_ID, data);
-    if (data !== ID_VALUE)
-      fail($sformatf("ID reads %h", data));
+    // Identity, lane count and history depth. Both reads wait for the bank
+    // clear, whose length follows the depth, so ID is judged after CONFIG.
+    reg_read(ADDR_ID, identity);
     reg_read(ADDR_CONFIG, data);
     lanes = int'(data[7:0]);
-    if (data[31:8] !== '0)
+    history_code = int'(data[11:8]);
+    if (data[31:12] !== '0)
       fail($sformatf("CONFIG reads %h", data));
     if (lanes != 4 && lanes != 8) begin
       fail($sformatf("CONFIG gives LANES = %0d", lanes));
       finish_bench();
+      return;
     end
+    if (history_code > 1) begin
+      fail($sformatf("CONFIG gives HISTORY = %0d", history_code));
+      finish_bench();
+      return;
+    end
+
+    // Values that follow the depth
+    history = 32 << history_code;
+    max_delay = history - 1;
+    bank_clear = BANK_CHANNELS * history;
+    ready_edge = bank_clear + 2;
+    ready_edge_test = bank_clear;
+    id_value = history == 64 ? ID_DEEP : ID_VALUE;
+    config_value = {20'b0, 4'(history_code), 8'(lanes)};
+    if (identity !== id_value)
+      fail($sformatf("ID reads %h", identity));
+    if (tready_seen)
+      check_first_rise();
+
     frame_length = 16 + 8192 / lanes + 8;
     reg_timeout = 4 * frame_length + 2000;
     note($sformatf("LANES = %0d, frame length %0d cycles", lanes, frame_length));
+    if (history != 32)
+      note($sformatf("HISTORY = %0d, %0d samples, bank clear %0d cycles", history_code, history, bank_clear));
 
     wait_bank_clear();
   endtask
@@ -1310,9 +1364,27 @@ module thrift_bf_tb;
   // Test: vectors
   // ===========================================================================
 
+  // The deep sets expect a history cleared by rst_n before their first set
+  task automatic clear_history();
+    rst_n = 1'b0;
+    wait_cycles(8);
+    release_rst_n();
+    wait_bank_clear();
+  endtask
+
   task automatic test_vectors();
     run_case("tests/cases/basic", 40);
     check_frame_count("FRAME_COUNT after the vectors");
+
+    // Depth 64 only
+    if (history == 64) begin
+      clear_history();
+      run_case("tests/cases/deep_basic", 80);
+      check_frame_count("FRAME_COUNT after the deep_basic vectors");
+      clear_history();
+      run_case("tests/cases/deep_history", 72);
+      check_frame_count("FRAME_COUNT after the deep_history vectors");
+    end
   endtask
 
   // ===========================================================================
@@ -1329,6 +1401,69 @@ module thrift_bf_tb;
       fail($sformatf("boundary %s has wrong beams", name));
   endtask
 
+  // At depth 64 bit 21 is the top bit of d. Even words hold d = 32 to 63
+  // with bit 21 set, and odd words d = 0 to 31 with junk in bits 31:22,
+  // which must change nothing. The random sets sent before fill the
+  // history, so every deep tap reads a real sample.
+  task automatic deep_delay_checks();
+    logic [31:0] word;
+    int          step;
+    int          delay;
+    int          fraction;
+    int          first;
+    int          epoch;
+    int          changed;
+
+    first = sets_total;
+    for (int index = 0; index < coef_total; index++) begin
+      step = index / 2;
+      delay = (step * 13) % 32;
+      if (index % 2 == 0) begin
+        delay = delay + 32;
+        fraction = delay == max_delay ? 0 : (step * 7) % 16;
+        word = coef_word(delay, fraction, 2047 - 131 * step);
+      end else begin
+        fraction = (step * 3) % 16;
+        word = coef_word(delay, fraction, -1900 + 117 * step);
+        word[31:22] = 10'(rand32(3)) | 10'h1;
+      end
+      coef_write(index, word, first);
+    end
+    status_expect("STATUS after words with bit 21 set or junk in bits 31:22", 0);
+
+    // d = 63 with f > 0 is refused with junk above it too
+    word = coef_word(max_delay, 1, 100);
+    word[31:22] = 10'h2a5;
+    coef_write(1, word, first);
+    status_expect($sformatf("COEF_RANGE after d = %0d, f = 1 with junk in bits 31:22", max_delay), 0);
+    status_clear(STATUS_RANGE);
+
+    for (int i = 66; i < 69; i++)
+      make_random_set(i);
+    send_sets(66, 3);
+    wait_idle();
+
+    // The first of these frames must differ with bit 21 dropped
+    epoch = epoch_of(first);
+    if (epoch_count == MAX_EPOCHS) begin
+      fail("model: out of coefficient epochs");
+      return;
+    end
+    for (int i = 0; i < coef_total; i++) begin
+      epoch_table[epoch_count][i] = epoch_table[epoch][i];
+      epoch_table[epoch_count][i][21] = 1'b0;
+    end
+    changed = 0;
+    for (int beam = 0; beam < BEAMS; beam++)
+      if (model_beam(first, beam, epoch) !== model_beam(first, beam, epoch_count))
+        changed++;
+    note($sformatf("bit 21: %0d of %0d beams of frame %0d change when d - 32 is read", changed, BEAMS, first));
+    if (changed == 0)
+      fail("bit 21 test cannot tell d from d - 32");
+    status_expect("STATUS after the deep delay frames", 0);
+    check_frame_count("FRAME_COUNT after the deep delay frames");
+  endtask
+
   task automatic test_random();
     int frames;
     frames = 66;
@@ -1336,14 +1471,14 @@ module thrift_bf_tb;
       make_random_set(i);
 
     // Full-range coefficients with junk in the ignored bits
-    load_random_coefs(1'b1, 32);
+    load_random_coefs(1'b1, history);
     send_sets(0, 20);
     wait_idle();
     check_frame_count("FRAME_COUNT after the first random frames");
 
-    // New coefficients, then twice past the 32-slot history, which also
-    // takes FRAME_COUNT past 64
-    load_random_coefs(1'b1, 32);
+    // New coefficients, then past the history (twice at depth 32), which
+    // also takes FRAME_COUNT past 64
+    load_random_coefs(1'b1, history);
     send_sets(20, frames - 20);
     wait_idle();
 
@@ -1352,6 +1487,9 @@ module thrift_bf_tb;
     report_boundary("fan 1 k 7 to 8", 71, 72);
     report_boundary("fan 1 k 63 to next frame", 127, 0);
     check_frame_count("FRAME_COUNT after the random frames");
+
+    if (history == 64)
+      deep_delay_checks();
   endtask
 
   // ===========================================================================
@@ -1378,7 +1516,7 @@ module thrift_bf_tb;
     reg_reset_pulse(3);
     wait_cycles(20);
     ready_mode = 1;
-    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after reg_rst_n with beams waiting");
+    reg_expect(ADDR_ID, id_value, '1, "ID after reg_rst_n with beams waiting");
 
     send_sets(2, frames - 2);
     wait_beams(frames * BEAMS);
@@ -1485,7 +1623,7 @@ module thrift_bf_tb;
     // BUSY falls is free, so the interval to frame 8 may hold a write delay.
     wait_beams(7 * BEAMS);
     wait_cycles(100);
-    data = coef_word(31, 4, 77);
+    data = coef_word(max_delay, 4, 77);
     model_coef_write(5, data, 8);
     reg_write(ADDR_COEF + 8'd5, data);
     status_expect("COEF_RANGE after a write refused during a frame", -1);
@@ -1565,12 +1703,12 @@ module thrift_bf_tb;
       coef_write(index, words[index], sets_total);
       next_phase(step);
       case (i % 8)
-        0: reg_expect(ADDR_ID, ID_VALUE, '1, "ID between writes");
-        1: reg_expect(ADDR_CONFIG, 32'(lanes), '1, "CONFIG between writes");
+        0: reg_expect(ADDR_ID, id_value, '1, "ID between writes");
+        1: reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG between writes");
         2: status_expect("STATUS between writes", 0);
         3: check_frame_count("FRAME_COUNT between writes");
         4: begin
-          coef_write(index, coef_word(31, 9, 1000), sets_total);
+          coef_write(index, coef_word(max_delay, 9, 1000), sets_total);
           next_phase(step);
           status_expect("STATUS after a refused write", 0);
           next_phase(step);
@@ -1599,8 +1737,8 @@ module thrift_bf_tb;
     while (beams_seen < 7 * BEAMS - 64) begin
       next_phase(step);
       case (reads % 5)
-        0: reg_expect(ADDR_ID, ID_VALUE, '1, "ID during frames");
-        1: reg_expect(ADDR_CONFIG, 32'(lanes), '1, "CONFIG during frames");
+        0: reg_expect(ADDR_ID, id_value, '1, "ID during frames");
+        1: reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG during frames");
         2: status_expect("STATUS during frames", -1);
         3: reg_expect(ADDR_COEF + 8'(reads % COEFS), 32'h0, '1, "COEF read during frames");
         default: begin
@@ -1652,7 +1790,7 @@ module thrift_bf_tb;
     string       label;
 
     load_random_coefs(1'b0, 4);
-    coef_write(5, coef_word(31, 3, 100), sets_total);
+    coef_write(5, coef_word(max_delay, 3, 100), sets_total);
 
     // Reset 2 ns after a capture 1 ns after a clk edge: the request
     // register falls before clk samples it, so the write is abandoned
@@ -1681,7 +1819,7 @@ module thrift_bf_tb;
     model_coef_write(12, word, sets_total);
     #(3.0);
     reg_reset_pulse(3);
-    reg_expect(ADDR_ID, ID_VALUE, '1, "ID in the first cycle after reg_rst_n");
+    reg_expect(ADDR_ID, id_value, '1, "ID in the first cycle after reg_rst_n");
 
     // reg_req held high through reg_rst_n: served as a new request
     word = random_coef(1'b0, 2);
@@ -1741,7 +1879,7 @@ module thrift_bf_tb;
     @(posedge reg_clk);
     #(30.0);
     reg_reset_pulse(2);
-    reg_expect(ADDR_CONFIG, 32'(lanes), '1, "CONFIG in the first cycle after reg_rst_n");
+    reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG in the first cycle after reg_rst_n");
     model_coef_either(13, word, sets_total);
 
     make_random_set(0);
@@ -1766,7 +1904,7 @@ module thrift_bf_tb;
       fail("coefficient write acknowledged while its frame runs");
     #(5.0);
     reg_reset_pulse(4);
-    reg_expect(ADDR_ID, ID_VALUE, '1, "ID in the first cycle after reg_rst_n, frames running");
+    reg_expect(ADDR_ID, id_value, '1, "ID in the first cycle after reg_rst_n, frames running");
 
     // Reset a few cycles before the frame ends: applied whole or not at all
     wait_beams((base + 2) * BEAMS);
@@ -1777,7 +1915,7 @@ module thrift_bf_tb;
     reg_raise(1'b1, ADDR_COEF + 8'd51, word);
     wait_until_cycle(frame_end - 4);
     reg_reset_pulse(3);
-    reg_expect(ADDR_CONFIG, 32'(lanes), '1, "CONFIG after reg_rst_n near the frame end");
+    reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG after reg_rst_n near the frame end");
 
     // Reset in mid-traffic with no request
     wait_beams((base + 4) * BEAMS);
@@ -2073,14 +2211,14 @@ module thrift_bf_tb;
     bus_change_trial(0.05, 1.0, 1'b0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF + 8'd1,
                      coef_word(3, 5, -600));
     bus_change_trial(0.3, 1.0, 1'b0, 1'b0, ADDR_ID, '0, 1'b1, ADDR_COEF, COEF_DELAY_16);
-    coef_write(5, coef_word(31, 3, 100), sets_total);
+    coef_write(5, coef_word(max_delay, 3, 100), sets_total);
     bus_change_trial(1.0, 1.0, 1'b0, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_STATUS,
                      STATUS_FRAMING | STATUS_RANGE);
     status_clear(STATUS_RANGE);
     bus_change_trial(-0.05, 6.0, 1'b1, 1'b1, ADDR_COEF, COEF_DELAY_16, 1'b1, ADDR_COEF,
                      coef_word(7, 2, 1500));
 
-    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after the reset trials");
+    reg_expect(ADDR_ID, id_value, '1, "ID after the reset trials");
     status_expect("STATUS after the reset trials", 0);
     check_frame_count("FRAME_COUNT after the reset trials");
   endtask
@@ -2216,7 +2354,7 @@ module thrift_bf_tb;
     make_random_set(1);
     queue_sets(1, 1);
     reg_finish(ignored);
-    if (expected == 2 && reg_ack_cycle - rst_release_cycle <= READY_EDGE)
+    if (expected == 2 && reg_ack_cycle - rst_release_cycle <= ready_edge)
       fail($sformatf("%s: write acknowledged at cycle %0d, before the bank clear after the release at %0d",
                      label, reg_ack_cycle, rst_release_cycle));
     if (expected == 1
@@ -2300,11 +2438,11 @@ module thrift_bf_tb;
       fail($sformatf("%s: edge %0d falls %0.3f ns after a clk edge, the steady capture %0.3f ns",
                      label, take_edge, take_phase, steady_phase));
     note($sformatf("%s: acknowledged %0d reg_clk cycles after it, %0d in steady state", label, first, steady));
-    if (reg_rdata === 32'(lanes))
+    if (reg_rdata === config_value)
       fail($sformatf("%s: CONFIG returned, so the request was captured an edge early", label));
     else if (reg_rdata === 32'h0)
       fail($sformatf("%s: zero returned, so the request was captured an edge late", label));
-    else if (reg_rdata !== ID_VALUE)
+    else if (reg_rdata !== id_value)
       fail($sformatf("%s: %h returned", label, reg_rdata));
     if (first != steady)
       fail($sformatf("%s: acknowledged %0d reg_clk cycles after that edge, %0d in steady state",
@@ -2323,7 +2461,7 @@ module thrift_bf_tb;
 
     // Sticky bits and coefficients before the reset
     load_random_coefs(1'b0, 4);
-    coef_write(7, coef_word(31, 1, 5), sets_total);
+    coef_write(7, coef_word(max_delay, 1, 5), sets_total);
     make_random_set(20);
     send_set(20, 5, 6);
     stave_quiet();
@@ -2351,7 +2489,7 @@ module thrift_bf_tb;
     reg_finish(data);
     if (data !== 32'h0)
       fail($sformatf("STATUS reads %h after rst_n", data));
-    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
+    if (reg_ack_cycle - rst_release_cycle <= ready_edge)
       fail("read raised during rst_n served before the bank clear");
     check_frame_count("FRAME_COUNT after rst_n");
     wait_staves();
@@ -2388,7 +2526,7 @@ module thrift_bf_tb;
     wait_cycles(10);
     release_rst_n();
     coef_write(4, coef_word(0, 0, 900), 0);
-    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
+    if (reg_ack_cycle - rst_release_cycle <= ready_edge)
       fail("write after rst_n served before the bank clear");
     make_random_set(7);
     send_sets(7, 1);
@@ -2409,7 +2547,7 @@ module thrift_bf_tb;
     expect_order("rst_n just after a capture", {"capture", "rst_n", "second clk edge"},
                  {capture_time, fall_time, rise_of(capture_edge + 2)});
     reg_wait_ack(seen);
-    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
+    if (reg_ack_cycle - rst_release_cycle <= ready_edge)
       fail("request raised before rst_n served before the bank clear");
     reg_lower();
     reg_wait_ack_low();
@@ -2434,7 +2572,7 @@ module thrift_bf_tb;
     wait_cycles(15);
     release_rst_n();
     reg_wait_ack(seen);
-    if (reg_ack_cycle - rst_release_cycle <= READY_EDGE)
+    if (reg_ack_cycle - rst_release_cycle <= ready_edge)
       fail("waiting write served before the bank clear");
     reg_lower();
     reg_wait_ack_low();
@@ -2454,7 +2592,7 @@ module thrift_bf_tb;
       if (trial == 0) begin
         previous = 32'(sets_total);
       end else begin
-        coef_write(9, coef_word(31, 5, 9), 0);
+        coef_write(9, coef_word(max_delay, 5, 9), 0);
         send_set(20, 5, 6);
         stave_quiet();
         wait_cycles(10);
@@ -2603,7 +2741,7 @@ module thrift_bf_tb;
     // Both sticky bits, and a frame counted for FRAME_COUNT
     make_random_set(40);
     send_set(40, 5, 6);
-    coef_write(9, coef_word(31, 5, 9), 0);
+    coef_write(9, coef_word(max_delay, 5, 9), 0);
     if (addr == ADDR_FRAMES) begin
       make_random_set(41);
       send_sets(41, 1);
@@ -2798,17 +2936,17 @@ module thrift_bf_tb;
     wait_idle();
     expect_model_value(sets_total - 1, -1048064, "full scale with w = 2047");
 
-    // Range rule: d = 31 with f > 0 is refused, d = 31 with f = 0 is taken
+    // Range rule: d = depth - 1 with f > 0 is refused, with f = 0 it is taken
     load_random_coefs(1'b0, 3);
     status_expect("STATUS before the range rule", 0);
-    coef_write(5, coef_word(31, 1, 100), sets_total);
-    status_expect("COEF_RANGE after d = 31, f = 1", 0);
-    coef_write(63, coef_word(31, 15, -5), sets_total);
+    coef_write(5, coef_word(max_delay, 1, 100), sets_total);
+    status_expect($sformatf("COEF_RANGE after d = %0d, f = 1", max_delay), 0);
+    coef_write(63, coef_word(max_delay, 15, -5), sets_total);
     status_clear(STATUS_RANGE);
     status_expect("COEF_RANGE cleared", 0);
-    coef_write(5, coef_word(31, 0, -2048), sets_total);
-    coef_write(63, coef_word(30, 15, 2047), sets_total);
-    coef_write(40, coef_word(31, 8, 2047), sets_total);
+    coef_write(5, coef_word(max_delay, 0, -2048), sets_total);
+    coef_write(63, coef_word(max_delay - 1, 15, 2047), sets_total);
+    coef_write(40, coef_word(max_delay, 8, 2047), sets_total);
     status_expect("COEF_RANGE after a refused and two accepted writes", 0);
     for (int i = 8; i < 12; i++)
       make_random_set(i);
@@ -2823,8 +2961,8 @@ module thrift_bf_tb;
 
   function automatic logic [31:0] register_value(logic [7:0] addr);
     case (addr)
-      ADDR_ID:     return ID_VALUE;
-      ADDR_CONFIG: return 32'(lanes);
+      ADDR_ID:     return id_value;
+      ADDR_CONFIG: return config_value;
       ADDR_STATUS: return {30'b0, expect_coef_range, expect_framing};
       ADDR_FRAMES: return 32'(sets_total);
       default:     return 32'h0;
@@ -2845,8 +2983,8 @@ module thrift_bf_tb;
     reg_write(ADDR_ID, 32'hffff_ffff);
     reg_write(ADDR_CONFIG, 32'h0000_0000);
     reg_write(ADDR_FRAMES, 32'h1234_5678);
-    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after a write");
-    reg_expect(ADDR_CONFIG, 32'(lanes), '1, "CONFIG after a write");
+    reg_expect(ADDR_ID, id_value, '1, "ID after a write");
+    reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG after a write");
     check_frame_count("FRAME_COUNT after a write");
 
     // Coefficients, then unmapped writes that would alias them
@@ -2871,7 +3009,7 @@ module thrift_bf_tb;
     end
 
     // STATUS fields and write-one-to-clear
-    coef_write(9, coef_word(31, 2, 9), sets_total);
+    coef_write(9, coef_word(max_delay, 2, 9), sets_total);
     make_random_set(0);
     send_set(0, 20, 21);
     stave_quiet();
@@ -2893,7 +3031,7 @@ module thrift_bf_tb;
     status_expect("FRAMING cleared alone", 0);
     status_clear(STATUS_RANGE);
     status_expect("COEF_RANGE cleared", 0);
-    coef_write(9, coef_word(31, 2, 9), sets_total);
+    coef_write(9, coef_word(max_delay, 2, 9), sets_total);
     send_set(0, 20, 21);
     stave_quiet();
     wait_cycles(10);
@@ -2904,7 +3042,7 @@ module thrift_bf_tb;
 
     // An address, write flag and data changed while reg_req is high are
     // ignored, and the access captured with the request applies.
-    coef_write(9, coef_word(31, 2, 9), sets_total);
+    coef_write(9, coef_word(max_delay, 2, 9), sets_total);
     send_set(0, 20, 21);
     stave_quiet();
     wait_cycles(10);
@@ -2914,7 +3052,7 @@ module thrift_bf_tb;
     reg_addr = ADDR_STATUS;
     reg_wdata = STATUS_FRAMING | STATUS_RANGE;
     reg_wait_ack(seen);
-    if (reg_rdata !== ID_VALUE)
+    if (reg_rdata !== id_value)
       fail($sformatf("read of ID with a STATUS write driven after its capture returned %h", reg_rdata));
     reg_lower();
     reg_wait_ack_low();
@@ -2954,7 +3092,7 @@ module thrift_bf_tb;
         fail($sformatf("request raised %0d edges after reg_req fell: no new acknowledge", gap));
       if (gap == 2)
         model_coef_write(30, word, sets_total);
-      else if (reg_rdata !== 32'(lanes))
+      else if (reg_rdata !== config_value)
         fail($sformatf("CONFIG raised %0d edges after reg_req fell reads %h", gap, reg_rdata));
       reg_lower();
       reg_wait_ack_low();
@@ -2976,7 +3114,7 @@ module thrift_bf_tb;
         @(negedge reg_clk);
         if (reg_ack) begin
           last_high = edge_number;
-          if (reg_rdata !== ID_VALUE)
+          if (reg_rdata !== id_value)
             fail($sformatf("withdrawn read of ID acknowledged with %h", reg_rdata));
         end
       end
