@@ -28,6 +28,19 @@ name = "shift"
 sdc  = ["build/h64/src/constraints/thrift_bf_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Power is averaged over the six frames of the workload run, by release
+# 2.0's rule: from 25,240 ns, after the handshake of the last of its 64
+# coefficient writes has ended (acknowledge low at 25,233 ns) and before the
+# first stave beat (25,253.425 ns), to the end of the run. The bank clear of
+# 1,024 cycles opens it 4,380 ns later than release 2.1's. The window was
+# fixed on the derivative's RTL before any layout.
+[power]
+from_ns = 25240
+
+# ------------------------------------------------------------------------------
 # Targets of the derivative
 # ------------------------------------------------------------------------------
 
