@@ -94,9 +94,14 @@ place-def: place
 	$(FLOW_MAKE) 3_place.odb.def
 	cp $(FLOW_RESULTS)/3_place.odb.def $(FLOW_PLACED)
 
+# The SRAM named by the last line "export SRAM = NAME" in the level's
+# settings, read when a recipe needs it
+FLOW_SRAM = $(or $(lastword $(shell sed -n 's/^export  *SRAM *:\{0,1\}= *\([A-Za-z0-9_]*\) *$$/\1/p' \
+  $(addprefix $(FLOW_ROOT)/,$(FLOW_SETTINGS)))),$(error no SRAM in the flow settings $(FLOW_SETTINGS)))
+
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(FLOW_SRAM).lef
 
 CHECK_DEF          ?= $(FLOW_PLACED)
 CHECK_NETLIST_FILE ?= $(FLOW_RESULTS)/1_2_yosys.v
@@ -106,7 +111,7 @@ check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(FLOW_LEFS)" \
 	CHECK_CONFIG="$(addprefix $(FLOW_ROOT)/,$(FLOW_SETTINGS))" CHECK_NETLIST=$(CHECK_NETLIST_FILE) \
 	CHECK_CHAINS=$(CHECK_CHAINS_FILE) \
-	openroad -no_init -exit -threads 8 $(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(FLOW_WORK)/check_floorplan.log; exit $$status
 
