@@ -78,10 +78,10 @@ equivalence-placed: place-def $(PLACED_NETLIST)
 CHECK_WORK      ?= build/checks
 CHECK_LAYOUT    ?= build/flow/results/final.def
 CHECK_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
-CHECK_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist
+CHECK_SRAM       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(FLOW_SRAM)
 CHECK_OPENROAD  := openroad -no_init -exit -threads 4
-CHECK_LIBS_slow := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM)_slow_1p08V_125C.lib
-CHECK_LIBS_fast := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
+CHECK_LIBS_slow  = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBS_fast  = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
 CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -n 20 $(1)
 UTILIZATION_LIMIT ?= 48
 CONGESTION_LIMIT  ?= 90
@@ -553,7 +553,7 @@ G150_SDC      := $(abspath $(G150_SOURCE))/constraints
 G150_VARS      = CONFIG=$(G150_CONFIG) FLOW_WORK=$(G150_FLOW) FLOW_VARIANT=g150 \
                  FLOW_SETTINGS="flow/config.mk flow/config_g150.mk" \
                  FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl flow/pins_kept.tcl flow/place_advance.tcl $(wildcard g150/constraints/*.sdc)" \
-                 FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl" \
+                 FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl flow/cts_leaves.tcl" \
                  FLOW_ECO_EXTRA="$(wildcard $(G150_SDC)/*.sdc)" \
                  FLOW_NETLIST=$(G150_NETLIST) FLOW_SDC=$(G150_SDC)/thrift_bf_flow.sdc \
                  EQUIVALENCE_SOURCE=$(G150_SOURCE) CHECK_WORK=$(G150_DIR)/checks \
@@ -704,6 +704,128 @@ g150-stall-rate: g150-source
 g150-ci-checks: g150-synth
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) equivalence
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(G150_SOURCE) xcheck-rtl xcheck reset-edge SIM_PERIOD=6.667
+
+# ------------------------------------------------------------------------------
+# Deep-history derivative thrift_bf_h64
+# ------------------------------------------------------------------------------
+
+H64_DIR      := build/h64
+H64_SOURCE   := $(H64_DIR)/src
+H64_PATCHES  := $(sort $(wildcard h64/*.patch))
+H64_DESIGN   := $(H64_DIR)/design.json
+H64_CONFIG   := signoff/thrift_bf_h64.toml
+
+# Sources, synthesis and function
+
+# The derivative is release 2.1 with 64 samples of history: a copy of the
+# checkout with the patches of eco/ and then those of h64/, which
+# synthesizes and simulates in its own build folder. The faults of h64/faults
+# name files of that copy.
+.PHONY: h64-source h64-synth h64-bench-check h64-function-check h64-ci-checks h64-stall-rate h64-power-window
+
+h64-source:
+	$(call source_copy,$(H64_SOURCE),$(ECO_PATCHES) $(H64_PATCHES),$(H64_DESIGN))
+
+# The copy's synthesis takes the SRAM macro from its design description
+h64-synth: h64-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) synth
+	grep -q 'RM_IHPSG13_1P_1024x16_c2_bm_bist' $(H64_SOURCE)/build/synth/thrift_bf.v
+
+h64-bench-check: h64-source
+	signoff run $(H64_CONFIG) --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/bench_h64
+
+h64-function-check: h64-source
+	signoff run $(H64_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/function_h64
+
+# The copy's netlist against its RTL, and the four-state and reset edge
+# checks of its RTL and netlist
+h64-ci-checks: h64-synth
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) equivalence
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) xcheck-rtl xcheck reset-edge
+
+# The STALL bench at the derivative's nominal stave rate, one set per 1,175
+# cycles, which it takes from CONFIG.HISTORY
+h64-stall-rate: h64-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) stall-rate STALL_RATE_PERIOD=8.51
+
+# The workload's frames against the derivative's power window, on its RTL
+h64-power-window: h64-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) power-window \
+	  POWER_WINDOW_CONFIG=$(abspath $(H64_CONFIG))
+
+# Layout and checks
+
+# The derivative's layout runs the flow scripts of the checkout in the flow
+# variant h64, with its own settings (the 1024x16 SRAM and an outline sized
+# for it), the copy's netlist and constraints, and its own build root. The
+# layout and check targets listed in H64_TARGETS run as h64-TARGET after the
+# copy's synthesis. h64-step-TARGET runs one of them on the standing netlist
+# and layout. The checks read the routed layout, or the one that H64_LAYOUT
+# names (such as the placed DEF).
+H64_FLOW      := $(abspath $(H64_DIR)/flow)
+H64_LAYOUT    ?= $(H64_FLOW)/results/final.def
+H64_NETLIST   := $(abspath $(H64_SOURCE))/build/synth/thrift_bf.v
+H64_SDC       := $(abspath $(H64_SOURCE))/constraints
+H64_RESULTS   := $(H64_FLOW)/results/ihp-sg13g2/thrift_bf/h64
+H64_CHECKS    := $(H64_FLOW)/checks
+H64_SETTINGS  := flow/config.mk flow/config_h64.mk
+H64_VARS       = CONFIG=$(H64_CONFIG) FLOW_WORK=$(H64_FLOW) FLOW_VARIANT=h64 FLOW_THREADS=4 \
+                 FLOW_SETTINGS="$(H64_SETTINGS)" \
+                 FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl $(wildcard $(H64_SDC)/*.sdc)" \
+                 FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_leaves.tcl" \
+                 FLOW_ECO_EXTRA="$(wildcard $(H64_SDC)/*.sdc)" \
+                 FLOW_NETLIST=$(H64_NETLIST) FLOW_SDC=$(H64_SDC)/thrift_bf_flow.sdc \
+                 EQUIVALENCE_SOURCE=$(H64_SOURCE) CHECK_WORK=$(H64_CHECKS) \
+                 CHECK_LAYOUT=$(H64_LAYOUT) CHECK_FUNC_SDC=$(H64_SDC)/thrift_bf_func.sdc \
+                 CHECK_SDC_DIR=$(H64_SDC) HOLD_GATE_NETLIST=$(H64_NETLIST) SIM_DIR=$(H64_DIR)/sim \
+                 SCAN_CHAINS=$(H64_RESULTS)/scan_chains.txt SCAN_DEF=$(H64_FLOW)/placed.def \
+                 SIGNOFF_EARLY_OUT=build/signoff/early_h64 PICTURE_FILE=doc/h64_layout.png
+H64_TARGETS   := floorplan place place-def cts cts-def route eco final final-def check-floorplan \
+                 equivalence-placed scan-shift check-hold-gate check-congestion check-utilization \
+                 check-clock-tree exceptions-report picture early
+
+.PHONY: h64-timing-groups
+
+$(addprefix h64-,$(H64_TARGETS)): h64-%: h64-synth
+	$(MAKE) --no-print-directory $(H64_VARS) $*
+
+# One target on the standing netlist and layout, such as h64-step-place-def
+h64-step-%:
+	$(MAKE) --no-print-directory $(H64_VARS) $*
+
+# Worst slack by path group, one corner and mode in each session: placed
+# (ideal clocks), after the clock tree (propagated clocks) or routed
+# (extracted), as H64_GROUP_STAGES lists. At the slow corner every group but
+# the SRAM read must keep the gate at placement, and the SRAM read must keep
+# 0 after the tree.
+H64_GATE_NS      := 0.40
+H64_GROUP_STAGES ?= place
+
+# The LEFs and Liberty files follow the derivative's SRAM.
+h64-timing-groups: FLOW_SETTINGS = $(H64_SETTINGS)
+h64-timing-groups:
+	@mkdir -p $(H64_CHECKS)
+	@for stage in $(H64_GROUP_STAGES); do \
+	  case $$stage in place) def=$(H64_RESULTS)/3_place.odb.def;; cts) def=$(H64_RESULTS)/4_cts.odb.def;; \
+	    *) def=$(H64_FLOW)/results/final.def;; esac; \
+	  for corner in slow fast; do \
+	    libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
+	    for mode in func shift; do \
+	      CHECK_DEF=$$def CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$$libs" CHECK_CORNER=$$corner \
+	      CHECK_SDC=$(H64_SDC)/thrift_bf_$$mode.sdc CHECK_MODE=$$mode CHECK_STAGE=$$stage \
+	      CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	      CHECK_GATE_NS=$$( [ $$corner = slow ] && echo $(H64_GATE_NS) ) \
+	        openroad -no_init -exit -threads 2 scripts/report_path_groups.tcl \
+	        > $(H64_CHECKS)/groups_$${stage}_$${corner}_$$mode.log 2>&1 & \
+	    done; \
+	  done; \
+	done; wait
+	@failed=0; for stage in $(H64_GROUP_STAGES); do \
+	  for log in $(H64_CHECKS)/groups_$${stage}_*.log; do \
+	    echo "--- $$(basename $$log .log)"; grep -E '^(PASS|FAIL|INFO) ' $$log | grep -v ' inputs '; \
+	    grep -q '^report_path_groups: PASS' $$log || { tail -3 $$log; failed=$$((failed + 1)); }; \
+	  done; \
+	done; test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Earlier releases

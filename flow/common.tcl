@@ -24,7 +24,11 @@ set ::notch_height_share   0.45
 set ::core_margin_x        10.08
 set ::core_margin_y        7.56
 
-set ::sram_master          RM_IHPSG13_1P_512x16_c2_bm_bist
+# The level's flow settings name the delay-bank SRAM.
+if {![info exists ::env(SRAM)] || $::env(SRAM) eq ""} {
+  utl::error FLW 905 "SRAM is not set to a macro in the flow settings."
+}
+set ::sram_master          $::env(SRAM)
 set ::sram_halo            20.0
 set ::sram_count           8
 

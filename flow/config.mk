@@ -15,8 +15,11 @@ export SDC_FILE       ?= $(REPOSITORY)/constraints/thrift_bf_flow.sdc
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
+# Delay-bank SRAM. The hooks, the flow's make include and the layout checks
+# read the macro from this line, and a level's own file may override it.
+export SRAM      = RM_IHPSG13_1P_512x16_c2_bm_bist
+
 SRAM_VIEWS       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM             = RM_IHPSG13_1P_512x16_c2_bm_bist
 CELL_VIEWS       = $(PLATFORM_DIR)/lib
 
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef

@@ -37,8 +37,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # and VSS! to the TopMetal1 straps. A pair every 20 um, each strap 1.8 um
 # wide, takes about 23% of the Metal5 tracks over the bank and leaves the rest
 # to signals.
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x16_c2_bm_bist \
-  -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $::env(SRAM) -voltage_domains CORE
 
 add_pdn_stripe -grid sram -layer Metal5 -width 1.80 -pitch 20.00 -offset 5.00 -spacing 8.20
 

@@ -110,7 +110,7 @@ foreach file $::env(CHECK_CONFIG) {
 }
 
 set problems {}
-foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER FASTROUTE_TCL} {
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER FASTROUTE_TCL SRAM} {
   if {![dict exists $settings $name]} {
     lappend problems "$name not found"
   } elseif {[string match {*$(*} [dict get $settings $name]]} {
@@ -286,7 +286,7 @@ for {set i 0} {$i < [llength $queue]} {incr i} {
 # Hop 1, sequencer to SRAM address pins
 # ------------------------------------------------------------------------------
 
-set sram_master  RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram_master  [dict get $settings SRAM]
 set address_pins A_ADDR*
 
 set srams 0

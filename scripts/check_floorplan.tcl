@@ -21,7 +21,6 @@ set utilization_target   46.0
 set utilization_band     1.0
 set placed_utilization   56.0
 
-set sram_master          RM_IHPSG13_1P_512x16_c2_bm_bist
 set sram_count           8
 set halo                 20.0
 set register_reach       30.0
@@ -154,10 +153,27 @@ if {[llength $problems] == 0} {
     lappend problems "signals routed up to $high, above $top_signal_layer"
   }
 }
+
+# The banks are instances of the level's SRAM, which must be a block of the
+# LEFs.
+set sram_master ""
+set sram "NULL"
+if {![dict exists $settings SRAM]} {
+  lappend problems "SRAM not found"
+} else {
+  set sram_master [dict get $settings SRAM]
+  set sram [[ord::get_db] findMaster $sram_master]
+  if {$sram eq "NULL" || ![$sram isBlock]} {
+    lappend problems "SRAM $sram_master is no block in the LEFs"
+  }
+}
 if {[llength $problems] > 0} {
   report FAIL settings [join $problems {; }]
 } else {
-  report PASS settings "signal routing $low to $high"
+  report PASS settings "signal routing $low to $high, banks of $sram_master"
+}
+if {$sram eq "NULL"} {
+  finish
 }
 
 # ------------------------------------------------------------------------------
@@ -321,7 +337,6 @@ foreach row [$block getRows] {
 }
 lassign $rows_box core_x0 core_y0 core_x1 core_y1
 
-set sram [[ord::get_db] findMaster $sram_master]
 set sram_width  [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 

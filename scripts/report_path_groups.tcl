@@ -138,9 +138,21 @@ if {$stage eq "route"} {
 # Groups by register name
 # ------------------------------------------------------------------------------
 
-set srams [get_cells -filter "ref_name == RM_IHPSG13_1P_512x16_c2_bm_bist" *]
+# The banks are the design's block instances, all of one SRAM master.
+set sram_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+set sram_masters [lsort -unique $sram_masters]
+if {[llength $sram_masters] != 1} {
+  report FAIL inputs "SRAM masters [expr {[llength $sram_masters] ? $sram_masters : "none"}], one expected"
+  finish
+}
+set srams [get_cells -filter "ref_name == [lindex $sram_masters 0]" *]
 if {[llength $srams] != 8} {
-  report FAIL inputs "[llength $srams] SRAMs found, 8 expected"
+  report FAIL inputs "[llength $srams] SRAMs of [lindex $sram_masters 0] found, 8 expected"
   finish
 }
 # The read address pins, and the write data and enables
