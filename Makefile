@@ -772,7 +772,7 @@ H64_SETTINGS  := flow/config.mk flow/config_h64.mk
 H64_VARS       = CONFIG=$(H64_CONFIG) FLOW_WORK=$(H64_FLOW) FLOW_VARIANT=h64 FLOW_THREADS=4 \
                  FLOW_SETTINGS="$(H64_SETTINGS)" \
                  FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl $(wildcard $(H64_SDC)/*.sdc)" \
-                 FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_leaves.tcl" \
+                 FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl flow/cts_leaves.tcl" \
                  FLOW_ECO_EXTRA="$(wildcard $(H64_SDC)/*.sdc)" \
                  FLOW_NETLIST=$(H64_NETLIST) FLOW_SDC=$(H64_SDC)/thrift_bf_flow.sdc \
                  EQUIVALENCE_SOURCE=$(H64_SOURCE) CHECK_WORK=$(H64_CHECKS) \
@@ -782,7 +782,7 @@ H64_VARS       = CONFIG=$(H64_CONFIG) FLOW_WORK=$(H64_FLOW) FLOW_VARIANT=h64 FLO
                  SIGNOFF_EARLY_OUT=build/signoff/early_h64 PICTURE_FILE=doc/h64_layout.png
 H64_TARGETS   := floorplan place place-def cts cts-def route eco final final-def check-floorplan \
                  equivalence-placed scan-shift check-hold-gate check-congestion check-utilization \
-                 check-clock-tree exceptions-report picture early
+                 check-clock-tree exceptions-report early
 
 .PHONY: h64-timing-groups
 
@@ -827,6 +827,60 @@ h64-timing-groups:
 	  done; \
 	done; test $$failed -eq 0
 
+# The whole sign-off of the derivative: its layout, the sign-off command, then
+# the project's checks on the routed layout and netlist. The simulations run
+# in the derivative's copy, with its bench. Its LEF has an outline of its
+# own, so no earlier release's views are its reference.
+H64_FINAL_V      := $(H64_FLOW)/results/final.v
+H64_CHECK_VARS    = $(H64_VARS) CHECK_LAYOUT=$(H64_FLOW)/results/final.def CHECK_DEF=$(H64_FLOW)/results/final.def \
+                    CHECK_CHAINS_FILE=$(H64_RESULTS)/scan_chains.txt HOLD_GATE_NETLIST=$(H64_FINAL_V) \
+                    SCAN_DEF=$(H64_FLOW)/results/final.def VIEWS_SDC_DIR=$(H64_SDC) \
+                    VIEWS_DIR=$(abspath $(H64_DIR)/views) POWER_RUN=build/signoff/thrift_bf_h64 \
+                    POWER_NETLIST=$(H64_FINAL_V)
+H64_SIGNOFF_STEPS := views signoff-run check-floorplan equivalence-placed scan-shift h64-sim-final \
+                     check-hold-gate layout-checks check-views h64-power-window-final power-report \
+                     h64-port-coupling
+
+.PHONY: signoff-h64 h64-sim-final h64-power-window-final h64-port-coupling h64-picture
+
+signoff-h64: h64-synth
+	$(MAKE) --no-print-directory $(H64_VARS) final-def
+	@$(call run_steps,signoff-h64,$(H64_SIGNOFF_STEPS),$(H64_CHECK_VARS))
+
+# One step of the derivative's sign-off on the standing layout, such as
+# h64-signoff-step-views
+h64-signoff-step-%:
+	$(MAKE) --no-print-directory $(H64_CHECK_VARS) $*
+
+# Four-state checks of the copy's RTL and of the routed netlist, the reset
+# edge check and the STALL bench at one set per 1,175 cycles
+h64-sim-final:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) xcheck-rtl reset-edge
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) xcheck XCHECK_NETLIST=$(H64_FINAL_V)
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) stall-rate STALL_RATE_PERIOD=8.51
+
+h64-power-window-final:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) power-window \
+	  POWER_WINDOW_NETLIST=$(H64_FINAL_V) POWER_WINDOW_CONFIG=$(abspath $(H64_CONFIG)) \
+	  POWER_WINDOW_RUN=$(abspath $(H64_DIR))/sim/power_window_final
+
+# Coupling capacitance on the port nets, from the sign-off's extraction at
+# the slow corner
+h64-port-coupling:
+	@mkdir -p $(H64_CHECKS)
+	@python3 scripts/port_coupling.py build/signoff/thrift_bf_h64/parasitics/slow_1p08V_125C.spef \
+	  > $(H64_CHECKS)/port_coupling.txt; status=$$?; \
+	  sed -n '/^Largest/,$$p' $(H64_CHECKS)/port_coupling.txt; exit $$status
+
+# The README's picture of the derivative, with the lanes and the banks
+# (SRAMs and output registers) marked
+h64-picture:
+	@mkdir -p $(H64_CHECKS)
+	@PICTURE_DEF=$(H64_FLOW)/results/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/h64_layout.png \
+	  PICTURE_MARK="g_lane* g_bank*" PICTURE_PATTERNS=1 PICTURE_MARK_LABEL="lanes, banks" PICTURE_NETS="" \
+	  klayout -b -r scripts/eco_picture.py > $(H64_CHECKS)/picture.log 2>&1; status=$$?; \
+	  cat $(H64_CHECKS)/picture.log; exit $$status
+
 # ------------------------------------------------------------------------------
 # Earlier releases
 # ------------------------------------------------------------------------------
@@ -857,14 +911,31 @@ release-l4:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := model-test vectors-check function-check power-window synth check-hold-gate xcheck-rtl xcheck reset-edge place-def \
-            check-floorplan equivalence-placed scan-shift early \
-            l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early \
-            eco-function-check eco-ci-checks eco-power-window eco-stall-rate g150-bench-check g150-power-window \
-            g150-stall-rate g150-ci-checks
+# Two streams run side by side, with their output kept apart, so that CI
+# stays within its time. The second stream builds only the copies of
+# release 2.1, the grade and the deep-history derivative, in build folders
+# of their own.
+CI_STEPS_BASE := model-test vectors-check function-check power-window synth check-hold-gate xcheck-rtl xcheck \
+                 reset-edge place-def check-floorplan equivalence-placed scan-shift early \
+                 l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early
+CI_STEPS_COPY := eco-function-check eco-ci-checks eco-power-window eco-stall-rate g150-bench-check g150-power-window \
+                 g150-stall-rate g150-ci-checks h64-function-check h64-stall-rate h64-power-window h64-ci-checks \
+                 h64-place-def h64-check-floorplan h64-early
+
+.PHONY: ci-base ci-copy
 
 ci:
-	@$(call run_steps,ci,$(CI_STEPS))
+	@mkdir -p build
+	@$(MAKE) --no-print-directory -k -j 2 ci-base ci-copy > /dev/null 2>&1; \
+	cat build/ci_base.log build/ci_copy.log; \
+	grep -h '^ci-[a-z]*: ' build/ci_base.log build/ci_copy.log | \
+	  awk '{p += $$2; f += $$4} END {printf "ci: %d passed, %d failed\n", p, f; exit (f > 0 || NR != 2)}'
+
+ci-base:
+	@{ $(call run_steps,ci-base,$(CI_STEPS_BASE),-j 1); } > build/ci_base.log 2>&1
+
+ci-copy:
+	@{ $(call run_steps,ci-copy,$(CI_STEPS_COPY),-j 1); } > build/ci_copy.log 2>&1
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff build/vectors build/views build/sim build/checks \

@@ -26,10 +26,16 @@ export OUTLINE_CELL_AREA = 631698.0
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The first routed run left the registers 0.149 ns apart against the 0.15 ns
-# limit. The tree is built to 0.07 ns, and leaves more than CLOCK_SKEW_AIM
-# ahead of the latest register then get a buffer (cts_leaves.tcl).
-export CTS_ARGS       = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.07 \
-                        -buf_list {$(CLOCK_TREE_CELLS)}
-export POST_CTS_TCL   = $(FLOW_SETUP)/cts_balance.tcl
-export CLOCK_SKEW_AIM = 0.08
+# The tree is built to 0.07 ns. With that tree the SRAM pins came no earlier
+# than their output registers, and the repair's move of each pin up the tree
+# hung a distant SRAM on a small inverter (0.26 ns on that stage), which left
+# the registers 0.245 ns apart routed. Each SRAM gets a branch of its own
+# instead, as in the grade, tapped and trimmed to come 0.10 to 0.16 ns ahead
+# of its output registers at the slow corner. Leaves more than
+# CLOCK_SKEW_AIM ahead of the latest register then get a buffer.
+export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.07 \
+                            -buf_list {$(CLOCK_TREE_CELLS)}
+export POST_CTS_TCL       = $(FLOW_SETUP)/cts_advance.tcl
+export SRAM_CLOCK_ADVANCE = 0.10
+export SRAM_CLOCK_BAND    = 0.06
+export CLOCK_SKEW_AIM     = 0.08
