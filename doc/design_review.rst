@@ -1342,3 +1342,136 @@ run records of the two parts.
        in a NOTE line, as the main testbench does.
      - Reset edge check at 6.667 ns
      - PASS with six NOTE lines (re-g1).
+
+11 Deep-history derivative review
+=================================
+
+The plan of the deep-history derivative ``thrift_bf_h64`` (Thrift-BF
+Specification, section 17) was reviewed in one round against the
+requirements and the plan, with the released specification, interface and
+testbench and the 1024x16 and 512x16 SRAM LEF and Liberty files as facts, by
+reading and small calculations. Findings K1 to K4 came from that review and
+were fixed in the plan before any design work. The round found no failing
+case in the SRAM read at the slow corner (about +0.3 ns before any
+advance), the hops, the outline arithmetic, the frame of 1,048 and 1,053
+cycles against 1,175, or the cell ceiling; these were read, not run.
+Findings from the work on the derivative follow as L rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - K1
+     - The power goal was built on the Liberty entry of a deselected macro
+       (0.5466 against 0.5315 pJ, A_MEN low). The read entries are 26.49
+       and 19.57 pJ (+35.4%) and the writes 32.92 and 23.47 pJ (+40.3%),
+       so the derivative starts near 40.119 + 6.49 = 46.6 mW against a goal
+       of 42.6 mW, which the read schedule makes unreachable.
+     - High
+     - Goal derived from the access entries, (40.119 + 6.49) x 1.05 =
+       48.9 mW, in the locked limits with its derivation.
+     - The sign-off's power figure in the frames window, with the report
+       by unit beside release 2.1's
+     - K1_RESULT
+   * - K2
+     - The STALL bench's case d fails at 1,175 cycles per set. Case c holds
+       beam_tready low for 1,175 edges, frame 12 ends about 1,121 cycles
+       late, and frames of 1,048 cycles recover 127 cycles a set, so sets
+       14 to 21 all have held beats. Case d starts at set 20 and finds held
+       edges and STALL set again after its clearing write.
+     - Medium
+     - The STALL bench derives its overrun sets (at least 11 to case d at
+       1,175 cycles), arrays and watchdog from the slack per set. The
+       Integration Notes give the recovery of T/127 stave periods.
+     - STALL bench at 1,175 cycles per set on the derivative, and at 2,350
+       on release 2.1
+     - PASS at 1,175 cycles per set, 16 overrun sets, sets 14 to 21 held
+       and case d clear (run fc-h2); release 2.1's log at 2,350 unchanged
+       line for line.
+   * - K3
+     - A register request during the first bank clear is served only after
+       it ends, so the depth read from the design arrives after
+       stave_tready's first rise (edge 1,026), which the benches judged
+       against a constant 514 at the edge itself. The four-state and reset
+       edge benches stopped waiting after 600 edges.
+     - Low
+     - The benches wait up to the deepest clear plus the synchronizer
+       edges, record the rise, and judge it once the depth has been read.
+     - The testbench, four-state and reset edge checks at depth 64, and at
+       depth 32 with logs unchanged line for line
+     - Rise at edge 1,026 in the testbench, four-state and reset edge
+       checks (fc-h1, fc-h2); 48 testbench and 15 own logs at depth 32
+       unchanged line for line; a rise one edge late fails each.
+   * - K4
+     - The random coefficient words fill bits 31:21 with junk, and bit 21
+       is d[5] on the derivative, so d = 30 with f > 0 becomes 62 and reads
+       x[63]. test_random's 66 sets back to back reach 65 sets back, past
+       the bench model's ring of 64 sets.
+     - Medium
+     - The model's ring holds at least history + 2 sets. At depth 64 the
+       junk goes to bits 31:22, with a directed test of bit 21, and the
+       Interface says that bit 21 is d[5] and that ignored bits must be
+       written as zero.
+     - test_random and the register test at depth 64, the vector sets with
+       delays up to 63
+     - Bench 16 of 16 at depth 64 with deep_basic and deep_history (fc-h1);
+       with the ring at 64 sets the random run fails with "set has left
+       the history ring", and with bit 21 dropped from the RTL the random
+       and vectors runs fail.
+   * - L1
+     - Release 2.0's tree repair moves an SRAM clock pin up the tree when it
+       comes less than 0.06 ns ahead of its output registers. With a tree
+       built to 0.07 ns every SRAM came level with its registers, and the
+       moves hung banks 0 to 2 on one sg13g2_inv_2 (0.26 ns on that stage):
+       routed register skew 0.245 ns and bank 0 clocked 0.040 ns after its
+       registers (hr-2).
+     - High
+     - Each SRAM gets a branch of its own as in the grade, trimmed to come
+       0.10 to 0.16 ns ahead of its output registers at the slow corner.
+     - Clock tree check of the routed layout
+     - Skew 0.144 ns, SRAMs 0.120 to 0.234 ns ahead, flow's setup +0.475
+       ns (hr-3).
+   * - L2
+     - The reset edge check's binding took a fixed width of the register
+       port's write data, so at depth 64 bit 21 was cut off without a
+       message.
+     - Medium
+     - The width is taken from the design.
+     - Reset edge check at depth 64
+     - PASS; the range fault of d = 31 fails it (fc-h2).
+   * - L3
+     - The first register read waits for the clear of 1,024 cycles, which
+       the four-state bench's acknowledge limit of 400 reg_clk cycles did
+       not cover.
+     - Low
+     - Limit 600 reg_clk cycles and 40 us of set-up time, so the bench's
+       period guard now fails above about 10.8 ns of clk period.
+     - Four-state check at depth 64, and at 11 ns
+     - PASS at 8.51 ns; the guard fails at 11 ns (fc-h2).
+   * - L4
+     - The testbench went on after ending on a wrong LANES or HISTORY, so
+       lines came after its BENCH FAIL line.
+     - Low
+     - It returns at once.
+     - The testbench with HISTORY = 2 planted
+     - One BENCH FAIL line, the last (fc-h1).
+   * - L5
+     - The registers run's paced STALL check sends one set per 20,000 ns on
+       the derivative too, its 50 kS/s, not the derivative's 1,175 cycles.
+     - Low
+     - None in the testbench. The STALL bench runs the derivative's rate.
+     - STALL bench at 1,175 cycles per set
+     - Open as a weakness of the testbench.
+   * - L6
+     - The farthest bank output register stands 29.7 um from its data pin,
+       against 30 um.
+     - Low
+     - None, it holds.
+     - Floorplan check of the placed and routed layouts
+     - PASS, 29.7 um (hp-1).

@@ -55,6 +55,13 @@ max    = 1048
 figure = "hold_slack_ns"
 min    = 0.1
 
+# Outline frozen from the first routed standard-cell area (631,698 um2) at
+# 46% utilization of the free area: 2,074.56 x 1,296.54 um bounding box; it
+# never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 2689751
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
@@ -150,7 +157,7 @@ reason = "no register holds write data above bit 21, and the specification has t
 
 [[retimed]]
 registers = ["u_beam_sequencer.lane_address", "u_beam_sequencer.address_row"]
-reason    = "synthesis gives each lane its own copy of the row bit and names the 72 address flops as one bus, so they do not pair by name with the RTL's 64 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
+reason    = "synthesis gives each lane its own copy of the row bit and names the address flops as one bus, so they do not pair by name with the RTL's 72 address flops and one row flop; the project's equivalence run proves the synthesized netlist equal to the RTL"
 
 # ------------------------------------------------------------------------------
 # Faults
