@@ -2041,6 +2041,42 @@ inside corner between the rows, and the pins keep the edges of section 8.3.
 The standard-cell area of the derivative's first routed design sets the
 outline, which is then frozen and never grows.
 
+The first routed design, in an outline sized for an estimate of 640,000
+um2, held 631,698 um2 of standard cells (34,145 cells, fill left out). The
+flow sizes the outline from that area, and the table gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - thrift_bf_h64
+     - Release 2.1
+   * - Bounding box W x H
+     - 2,074.56 x 1,296.54 um
+     - 1,923.36 x 1,202.04 um
+   * - Die area (bounding box), at most
+     - 2,689,751 um2
+     - 2,311,956 um2
+   * - Notch, from its lower-left corner to the upper right
+     - 829.92 x 582.12 um, from (1,244.64, 714.42)
+     - 769.44 x 540.54 um
+   * - SRAM area
+     - 637,390 um2
+     - 362,474 um2
+   * - Free area
+     - 1,374,350 um2
+     - see section 8.1
+   * - Standard-cell area that sizes the outline
+     - 631,698 um2, 45.96% of the free area
+     - 633,982 um2
+
+The banks of the top row stand at y = 952.52 um with their pins down, and
+those of the bottom row at y = 7.56 um, right of the pin field, with their
+pins up. The bottom arm leaves about 350 um of core between the bottom
+row's halo and the notch. The farthest bank output register stands 29.7 um
+from its data pin.
+
 17.6 Power
 ----------
 
@@ -2055,3 +2091,91 @@ derivative may spend at most 5% more than release 2.1 with that difference,
 (40.119 + 6.49) x 1.05 = 48.9 mW in its frames window. The read schedule
 fixes the reads, so layout cannot recover the SRAMs' share. The figure
 rests on the SRAMs' typical model and is an estimate.
+
+17.7 Clock tree
+---------------
+
+The tree is built as in section 8.5 with a skew limit of 0.07 ns. With that
+tree the SRAM pins came level with their output registers, and release
+2.0's repair, which moves an SRAM pin up the tree when it comes less than
+0.06 ns ahead of its registers, then loaded small inverters with distant
+SRAM pins. Each SRAM therefore gets a branch of its own as in section 16.2,
+tapped and trimmed to come 0.10 to 0.16 ns ahead of its output registers at
+the slow corner by the flow's estimate (``SRAM_CLOCK_ADVANCE`` 0.10,
+``SRAM_CLOCK_BAND`` 0.06). This also keeps the bank output registers from
+capturing A_DOUT early. Leaves more than 0.08 ns ahead of the latest
+register get a buffer where one fits. The register skew limit of 0.15 ns
+applies outside the SRAM branches.
+
+17.8 Sources and builds
+-----------------------
+
+The derivative's copy is the tree with the patches of ``eco/`` and then the
+four patches of ``h64/`` applied: ``delay_field.patch`` (the 6-bit delay
+in COEF bits 21:16 and the range rule at 63), ``history_64.patch`` (the
+clear of 1,024 addresses, the 6-bit slot from 63, the 10-bit address),
+``id_config.patch`` (ID and CONFIG.HISTORY) and ``sram_1024.patch`` (the
+1024x16 behind ``bank_sram`` and the design description's macro). Each
+change is a width or a value. Synthesis, simulation and the flow take the
+SRAM macro from the design description and the flow settings. The copy
+synthesizes and simulates in ``build/h64/src``, and its layout runs the flow
+scripts of the checkout in the flow variant ``h64``
+(``flow/config_h64.mk``) in ``build/h64/flow``. The testbench, the model
+and the project's own benches read the depth from CONFIG.HISTORY, so one
+copy of each serves every product. The derivative's faults are those of
+release 2.1 written again on its register port, and one of the range rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Action
+   * - ``make h64-source``, ``h64-synth``
+     - The copy and its synthesis
+   * - ``make h64-bench-check``, ``h64-function-check``
+     - The sign-off's bench, and its coverage and mutants
+   * - ``make h64-stall-rate``, ``h64-power-window``, ``h64-ci-checks``
+     - The STALL bench at one set per 1,175 cycles, the power window on
+       the RTL, and equivalence, four-state and reset edge checks
+   * - ``make h64-timing-groups``
+     - Worst slack by path group, placed, after the tree or routed
+       (``H64_GROUP_STAGES``)
+   * - ``make signoff-h64``
+     - The layout, the sign-off with ``signoff/thrift_bf_h64.toml`` and the
+       project's own checks on the routed layout
+   * - ``make h64-TARGET``, ``h64-step-TARGET``
+     - A layout or check target of the flow for the derivative, after its
+       synthesis or on the standing netlist
+
+17.9 Sign-off names and targets
+-------------------------------
+
+The derivative is signed off with signoff/thrift_bf_h64.toml, named
+``thrift_bf_h64``, which includes the locked
+signoff/thrift_bf_h64.limits.toml unchanged. Its goals are the targets
+below, beside the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Setup slack, every mode, slow corner
+     - at least 0; the SRAM read routed at least +0.15 ns
+   * - Hold slack, both corners, every mode
+     - at least the flow's 0.1 ns margin
+   * - Frame, by the workload run
+     - exactly 1,048 cycles, at most 1,175
+   * - Die area
+     - at most 2,689,751 um2, the frozen outline
+   * - Macro area
+     - at least 637,000 um2
+   * - Power in the frames window of section 17.6
+     - at most 48.9 mW
+   * - Cells
+     - at most 58,000
+   * - Register skew outside the SRAM branches, IR drop, congestion
+     - at most 0.15 ns at the slow corner; 3% per rail; no overflow and at
+       most 90% per layer in the crossbar region
