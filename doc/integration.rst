@@ -1949,3 +1949,164 @@ The stave inputs' inner nets are long, because each bit feeds 64 staging
 registers, and they run beside each other. stave_tvalid and stave_tlast
 carry 21.3 and 13.4 fF of coupling one cell in. The timer counts coupling as
 load only. Crosstalk on these nets was not analysed.
+
+17 Deep-history derivative thrift_bf_h64
+========================================
+
+The deep-history derivative is release 2.1's function with 64 samples of
+history per channel in eight RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs, for a
+front end that streams 100 kS/s per channel (Thrift-BF Specification,
+section 17). Its cell is named ``thrift_bf`` like release 2.1's, so a chip
+holds one of the two products. ``make signoff-h64`` writes its views into
+``build/h64/views`` with release 2.1's file names. The figures of this
+section come from the derivative's layout hr-3 and the views built from it
+(run vw-h1), described in the run record "Runs fc-h1 to rel-h1:
+deep-history derivative, function to sign-off". Release 2.1's figures are
+those of the committed reference views of release 2.0, whose LEF release
+2.1 keeps.
+
+17.1 What a chip changes
+------------------------
+
+The derivative is larger than release 2.1, with the same L and the notch at
+the upper right, so the chip's floorplan changes around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - thrift_bf_h64
+     - Release 2.1
+   * - Bounding box W x H
+     - 2,074.56 x 1,296.54 um
+     - 1,923.36 x 1,202.04 um
+   * - Notch, W x H, from its lower-left corner
+     - 829.92 x 582.12 um from (1,244.64, 714.42)
+     - 769.44 x 540.54 um
+   * - Pins
+     - 168: beam_* on the left edge (42, Metal3), stave_* on the notch's
+       vertical inner edge (35, Metal3), the register port, clocks, resets,
+       scan and test_mode on the bottom edge left of the banks (89,
+       Metal2), supplies on TopMetal1 (2)
+     - the same sides and layers
+   * - SRAMs
+     - eight 1024x16, 637,390 um2
+     - eight 512x16
+
+The decimator sits in the notch, which grows to 829.92 x 582.12 um. The
+chip must confirm that the decimator for 100 kS/s fits in it, and that its
+stave outputs reach the notch's inner edge, where the stave pins stand
+between y = 976.08 and 1,047.48 um.
+
+The chip changes the following beyond the outline:
+
+* Software reads ID 0x5442_4603 and CONFIG.HISTORY = 1, and from it the
+  depth of 64 samples (Interface, section 7). Every other register reads as
+  in release 2.1.
+* COEF bit 21 is d[5]. Software for release 2.1 that writes ignored bits as
+  zero keeps its meaning. Software that writes junk above bit 20 does not.
+* The first register access after rst_n is acknowledged after the bank
+  clear of 1,024 cycles (8.7 us), against 512 cycles in release 2.1.
+* The stave rate is 100 kS/s, one set per 1,175 clk cycles. A frame takes
+  1,048 cycles, so after beam_tready has held the beam stream for T clk
+  cycles each following frame recovers only 127 cycles of the stave
+  period. The decimator is then held off, with stave_tready low for part
+  of each period, for about T/127 stave periods, against about one at
+  release 2.1's 2,350 cycles. A stall of one stave period (1,175 cycles)
+  spans about 9 periods. STATUS.STALL reports it as in release 2.1.
+* The Liberty views, SPEF and netlist are the derivative's, and every arc
+  moves (section 17.3).
+
+17.2 Clock insertion
+--------------------
+
+The SRAMs' clock pins are clocked ahead of their bank output registers on
+branches of their own, so the clk insertion that the Liberty states spans
+from the SRAM pins to the latest register. The table gives it at zero slew,
+as ``scripts/liberty_insertion.py`` prints it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Clock
+     - Corner
+     - thrift_bf_h64, min to max (ns)
+     - Release 2.1, min to max (ns)
+   * - clk
+     - slow
+     - 0.953 to 1.246
+     - 1.162 to 1.388
+   * - clk
+     - fast
+     - 0.457 to 0.589
+     - 0.492 to 0.611
+   * - reg_clk
+     - slow
+     - 1.324 to 1.351
+     - 1.326 to 1.351
+   * - reg_clk
+     - fast
+     - 0.583 to 0.607
+     - 0.566 to 0.590
+
+The registers alone see 1.195 to 1.339 ns of insertion at the slow corner
+(skew 0.144 ns) and 0.549 to 0.622 ns at the fast corner, by the project's
+clock tree check of the routed layout, and the SRAM pins 1.046 to 1.186 ns
+and 0.489 to 0.536 ns. A chip that balances its own tree against the block
+must take the register figures.
+
+17.3 Port arcs against release 2.1
+----------------------------------
+
+The table gives the range of the change of each Liberty table's largest
+value, by interface and arc, against the reference views, as
+``scripts/compare_liberty.py`` lists them. A negative figure is a smaller
+value in the derivative. The derivative's views hold four tables more:
+the setup and hold arcs of reg_wdata[21], which is now read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - Interface
+     - Arc
+     - Slow (ps)
+     - Fast (ps)
+   * - stave_*
+     - setup
+     - -1,156 to +1,391
+     - -546 to +567
+   * - stave_*
+     - hold
+     - -1,241 to +625
+     - -383 to +221
+   * - beam_*
+     - output
+     - -531 to +472
+     - -139 to +226
+   * - reg_*
+     - setup
+     - -49 to +140
+     - -31 to +32
+   * - reg_*
+     - hold
+     - -118 to +20
+     - -16 to +26
+   * - reg_*
+     - output
+     - -109 to +87
+     - -23 to +50
+   * - scan_*
+     - setup, hold, output
+     - -430 to +524
+     - -125 to +196
+   * - rst_n, test_mode
+     - setup
+     - +3 to +1,445
+     - -50 to +521
+
+The stave and beam interfaces must be timed again with the derivative's
+views, because their registers stand in other places. Every arc stays
+within the port budgets of the specification, which the sign-off checks.

@@ -1,0 +1,241 @@
+=====================================================================
+Runs fc-h1 to rel-h1: deep-history derivative, function to sign-off
+=====================================================================
+
+These runs build the deep-history derivative ``thrift_bf_h64`` (Thrift-BF
+Specification, section 17): the testbench and the project's own benches
+that learn the history depth from CONFIG.HISTORY, the RTL as patches over
+release 2.1, the first synthesis, the outline, placement, clock tree and
+routing, and the sign-off. Timing figures are at the slow corner with OCV
+and uncertainty unless a corner is named. "Open timer" marks ``make
+h64-timing-groups``, "flow" the layout flow's own timer, and "SO" the
+sign-off command.
+
+1 Function (fc-h1, fc-h2, pw-h1)
+================================
+
+The testbench reads CONFIG after the first bank clear and takes the depth's
+delay field, range rule, clear length, stave_tready rise, ID and CONFIG
+from it. The rise is recorded and judged once the depth is known, because
+the first register read is served only after the clear (K3). Its model
+keeps a ring of 128 sets (K4). At depth 64 it puts junk in bits 31:22 only,
+runs a directed check of bit 21 at the end of the random run, and runs the
+vector sets ``deep_basic`` (80 frames, every delay 0 to 63 once, the wrap
+of slot 63 to 0) and ``deep_history`` (72 frames, d = 63 with f = 0 against
+d = 62 with f = 8, zero beams exactly up to frame 62) after a reset each.
+The model and the vector generator take the depth as a parameter, and the
+existing sets are written byte for byte as before.
+
+At depth 32 the 48 testbench logs of releases 2.0 and 2.1, the grade and
+the four-lane derivative (12 runs each) are unchanged line for line against
+the logs of the bench before the change, except Verilator's own line
+numbers and times. The 15 logs of the four-state, reset edge and STALL
+benches of the same products are unchanged line for line.
+
+Run fc-h1 (``make h64-function-check``, commit 1983f77) gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 142 s
+   PASS  mutants      2 of 2 items passed, 240 s
+   figures: bench_frame_cycles=1048
+
+Mutants 1, 8, 10 and 17 were set aside by the sign-off's rule, as for
+release 2.1. Runs fc-h2 are the own benches on the derivative's copy at
+8.51 ns: four-state on the RTL and the synthesized netlist (stave_tready
+at edge 1,026, ID 54424603, CONFIG 00000108), reset edge P1 to P6, and the
+STALL bench at one set per 1,175 cycles with 16 overrun sets, sets 14 to
+21 held and case d clear, 34 sets and 4,352 beams against the model (K2).
+Run pw-h1 fixed the power window on the derivative's RTL before any layout:
+from 25,240 ns, the last coefficient acknowledge falling at 25,233 ns and
+the first stave beat at 25,253.425 ns, the six frames filling 98.5% of it.
+
+Each new guard was seen to fail once, in a scratch copy: HISTORY read as
+2, the bench taking depth 64 on a depth-32 design, a rise one edge late at
+both depths, ID 0x5442_4602 on the derivative, bit 21 dropped from the
+RTL, the ring back at 64 sets, the old delay field at depth 64, a clear of
+1,023 addresses, the range rule at d = 31, eight overrun sets on the
+derivative, a stave period of 1,000 cycles, and the four-state bench at 11
+ns.
+
+2 RTL and first synthesis (syn-h1, eq-h1)
+=========================================
+
+The RTL is four patches over release 2.1's copy, each a width or a value
+(specification section 17.8). Run syn-h1 synthesized it at commit c66c3d3.
+The table gives cells by unit, each unit kept, against release 2.1's RTL
+synthesized the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Release 2.1
+     - thrift_bf_h64
+     - Change
+   * - stave_writer
+     - 4,322
+     - 4,332
+     - +10
+   * - beam_sequencer
+     - 515
+     - 601
+     - +86
+   * - stave_crossbar
+     - 1,140
+     - 1,191
+     - +51
+   * - beam_lane, 8
+     - 19,531
+     - 19,609
+     - +78
+   * - beam_adder
+     - 1,602
+     - 1,570
+     - -32
+   * - reg_port and top
+     - 717
+     - 721
+     - +4
+   * - reset_sync, delay_bank, beam_fifo
+     - 6, 240, 393
+     - 6, 240, 393
+     - 0
+   * - All units
+     - 28,466
+     - 28,663
+     - +197
+   * - Registers
+     - 5,553
+     - 5,629
+     - +76
+
+The flat netlist holds 27,775 cells (27,648 for release 2.1), against the
+ceiling of 58,000. Synthesis estimated the SRAM read into the bank output
+register at +0.140 ns with its layout estimate, against +1.463 ns less
+0.905 ns for release 2.1, and the SRAM address paths at about +6.36 ns.
+Run eq-h1 proved the netlist equal to the RTL (``make -C build/h64/src
+equivalence``, the eight SRAMs compared at their pins), and a planted
+range fault made it fail. The sign-off's rtl, structure, crossings, macros
+and size checks passed (run pre-h1, 7, 7, 7, 7 and 2 items).
+
+3 Outline and placement (hr-1, hp-1)
+====================================
+
+Run hr-1 laid the derivative out in an outline sized for an estimate of
+640,000 um2 and routed it, to measure the standard-cell area. It held
+631,698 um2 in 34,145 cells without fill. That figure sizes the frozen
+outline: 2,074.56 x 1,296.54 um (W/H 1.6001), notch from (1,244.64,
+714.42) um, free area 1,374,350 um2, 45.96% utilization by the sizing
+area. hr-1 itself routed with no violations and no overflow, the flow's
+setup at +0.321 ns (SRAM read of bank 3) and hold at +0.120 ns, and
+register skew 0.149 ns.
+
+Run hp-1 placed the frozen outline. The project's floorplan check passed
+13 of 13: banks 0 to 3 in R0 on the top core edge, 4 to 7 in MX on the
+bottom edge right of the pin field, the farthest output register 29.7 um
+from its data pin, 4 chains of 1,407 or 1,408 flops, 352 spares in 11
+clusters. The congestion estimate had no overflow and Metal2 at 57.0% in
+the crossbar region. The table gives the worst placed slack by group in
+the open timer, at the slow corner with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Slack (ns)
+     - Gate of +0.40 ns
+   * - lane
+     - +0.547
+     - PASS
+   * - adder
+     - +0.929
+     - PASS
+   * - sram_write
+     - +1.048
+     - PASS
+   * - beam_out, beam_in
+     - +1.235, +1.429
+     - PASS
+   * - stave_in, stave_out
+     - +1.619, +3.977
+     - PASS
+   * - coefficient
+     - +2.487
+     - PASS
+   * - hop_1, hop_2
+     - +2.695, +4.802
+     - PASS
+   * - crossing, register_io
+     - +4.392, +9.766
+     - PASS
+   * - sram_read, ideal clocks
+     - +0.423
+     - judged after the tree
+
+Mode ``shift`` had +16.041 ns of setup. Hold with ideal clocks was -0.044
+ns at the fast corner into the SRAMs' A_DIN, which the tree's repair then
+mends. The early sign-off passed lock, constrained (19 of 19), exceptions
+(3 of 3) and sdc (23 of 23).
+
+4 Clock tree and SRAM read (hr-2, tr-1, hr-3)
+=============================================
+
+Run hr-2 built the tree with a limit of 0.07 ns, against 0.15 ns in hr-1,
+to gain skew margin. The tree builder's estimate was 0.058 ns, but every
+SRAM pin came level with its output registers, so release 2.0's repair,
+which moves a pin up the tree when it comes less than 0.06 ns ahead, moved
+all eight. Banks 0 to 2 landed on one sg13g2_inv_2 net far from them. The
+routed clock tree check read:
+
+.. code-block:: text
+
+   FAIL  clk slow skew limit      register skew 0.245 ns, at most 0.150 ns (CHECK_SKEW_MAX_NS)
+         12     1.255  sg13g2_inv_2           clkbuf_11_6_0_clk
+   FAIL  clk slow SRAM early      bank offset min -0.040 ns at g_bank[0].u_delay_bank.u_sram.u_sram
+
+The stage of clkbuf_11_6_0_clk took 0.263 ns with the SRAM loads on it.
+Run hr-3 gave each SRAM a branch of its own, as the grade does, tapped and
+trimmed to come 0.10 to 0.16 ns ahead of its output registers by the flow's
+estimate (0.103 to 0.186 ns as built). The table compares the routed
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - hr-1
+     - hr-2
+     - hr-3
+   * - Register skew, slow, routed (ns)
+     - 0.149
+     - 0.245
+     - 0.144
+   * - SRAM ahead of its output registers, slow (ns)
+     - 0.066 or more
+     - -0.040 to 0.111
+     - 0.120 to 0.234
+   * - Flow's setup after the ECO stage (ns)
+     - +0.321
+     - +0.210
+     - +0.475
+   * - Flow's hold after the ECO stage, fast (ns)
+     - +0.120
+     - +0.120
+     - +0.120
+
+The SRAM read was never under +0.15 ns routed in the flow's timer, so no
+advance was built for it. The branches serve the rule that the bank output
+register is clocked after its SRAM, and leave the read +0.10 ns or more
+better than a tree without them. Run tr-1 tried a tree limit of 0.04 ns
+and a leaf aim of 0.05 ns to gain skew margin: the tree builder built the
+same tree (it reports 55.7 ps as passing 40 ps), no leaf buffer fitted
+under the latest register, and the routed skew stayed at 0.144 ns. hr-3's
+register skew is 6 ps inside the limit, estimated at 0.090 ns at the tree
+and 0.144 ns routed, and that margin stays an open item.
