@@ -872,12 +872,16 @@ h64-port-coupling:
 	  > $(H64_CHECKS)/port_coupling.txt; status=$$?; \
 	  sed -n '/^Largest/,$$p' $(H64_CHECKS)/port_coupling.txt; exit $$status
 
-# The README's picture of the derivative, with the lanes and the banks
-# (SRAMs and output registers) marked
+# The README's picture of the derivative, with the lanes, the bank output
+# registers and the SRAM clock branches marked
+h64-picture: FLOW_SETTINGS = $(H64_SETTINGS)
 h64-picture:
 	@mkdir -p $(H64_CHECKS)
-	@PICTURE_DEF=$(H64_FLOW)/results/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/h64_layout.png \
-	  PICTURE_MARK="g_lane* g_bank*" PICTURE_PATTERNS=1 PICTURE_MARK_LABEL="lanes, banks" PICTURE_NETS="" \
+	@nets=$$(grep -oE '^ *- sram_clock_(trunk_[0-9]+|branch_[0-9]+|trim_[0-9]+_[0-9]+_out) ' \
+	  $(H64_FLOW)/results/final.def | awk '{print $$2}' | sort -u); \
+	PICTURE_DEF=$(H64_FLOW)/results/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/h64_layout.png \
+	  PICTURE_MARK="g_lane* g_bank*read_data*" PICTURE_PATTERNS=1 PICTURE_MARK_LABEL="lanes, bank registers" \
+	  PICTURE_NETS="$$nets" PICTURE_NETS_LABEL="SRAM branch nets" \
 	  klayout -b -r scripts/eco_picture.py > $(H64_CHECKS)/picture.log 2>&1; status=$$?; \
 	  cat $(H64_CHECKS)/picture.log; exit $$status
 
