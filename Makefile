@@ -714,6 +714,7 @@ H64_SOURCE   := $(H64_DIR)/src
 H64_PATCHES  := $(sort $(wildcard h64/*.patch))
 H64_DESIGN   := $(H64_DIR)/design.json
 H64_CONFIG   := signoff/thrift_bf_h64.toml
+H64_SRAM     := RM_IHPSG13_1P_1024x16_c2_bm_bist
 
 # Sources, synthesis and function
 
@@ -729,7 +730,7 @@ h64-source:
 # The copy's synthesis takes the SRAM macro from its design description
 h64-synth: h64-source
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(H64_SOURCE) synth
-	grep -q 'RM_IHPSG13_1P_1024x16_c2_bm_bist' $(H64_SOURCE)/build/synth/thrift_bf.v
+	grep -q '$(H64_SRAM)' $(H64_SOURCE)/build/synth/thrift_bf.v
 
 h64-bench-check: h64-source
 	signoff run $(H64_CONFIG) --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/bench_h64
@@ -779,7 +780,7 @@ H64_VARS       = CONFIG=$(H64_CONFIG) FLOW_WORK=$(H64_FLOW) FLOW_VARIANT=h64 FLO
                  CHECK_LAYOUT=$(H64_LAYOUT) CHECK_FUNC_SDC=$(H64_SDC)/thrift_bf_func.sdc \
                  CHECK_SDC_DIR=$(H64_SDC) HOLD_GATE_NETLIST=$(H64_NETLIST) SIM_DIR=$(H64_DIR)/sim \
                  SCAN_CHAINS=$(H64_RESULTS)/scan_chains.txt SCAN_DEF=$(H64_FLOW)/placed.def \
-                 SIGNOFF_EARLY_OUT=build/signoff/early_h64 PICTURE_FILE=doc/h64_layout.png
+                 SIGNOFF_EARLY_OUT=build/signoff/early_h64 PICTURE_FILE=doc/h64_layout.png SIM_MACRO=$(H64_SRAM)
 H64_TARGETS   := floorplan place place-def cts cts-def route eco final final-def check-floorplan \
                  equivalence-placed scan-shift check-hold-gate check-congestion check-utilization \
                  check-clock-tree exceptions-report early
