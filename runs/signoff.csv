@@ -41,6 +41,20 @@ thrift_bf_g150,setup_slack_ns,0.176598
 thrift_bf_g150,synth_cells,28330
 thrift_bf_g150,timed_endpoints,24587
 thrift_bf_g150,wire_length_um,1.76727e+06
+thrift_bf_h64,bench_frame_cycles,1048
+thrift_bf_h64,cell_area_um2,643526
+thrift_bf_h64,core_area_um2,2.63255e+06
+thrift_bf_h64,die_area_um2,2.68975e+06
+thrift_bf_h64,excepted_endpoints,146
+thrift_bf_h64,exceptions,19
+thrift_bf_h64,hold_slack_ns,0.117539
+thrift_bf_h64,max_delays_ns,8.51
+thrift_bf_h64,period_ns,8.51
+thrift_bf_h64,power_mw,47.0962
+thrift_bf_h64,setup_slack_ns,0.476261
+thrift_bf_h64,synth_cells,27775
+thrift_bf_h64,timed_endpoints,24777
+thrift_bf_h64,wire_length_um,1.79508e+06
 thrift_bf_l4,bench_frame_cycles,2072
 thrift_bf_l4,cell_area_um2,483875
 thrift_bf_l4,core_area_um2,1.87433e+06
