@@ -1378,7 +1378,9 @@ Findings from the work on the derivative follow as L rows.
        48.9 mW, in the locked limits with its derivation.
      - The sign-off's power figure in the frames window, with the report
        by unit beside release 2.1's
-     - K1_RESULT
+     - 47.096 mW against 48.9 mW (rel-h1); SRAMs +6.23 mW and clock tree
+       +0.60 mW against release 2.1's 40.119 mW (pw-21), Integration
+       Notes, section 17.4.
    * - K2
      - The STALL bench's case d fails at 1,175 cycles per set. Case c holds
        beam_tready low for 1,175 edges, frame 12 ends about 1,121 cycles
@@ -1469,6 +1471,14 @@ Findings from the work on the derivative follow as L rows.
      - STALL bench at 1,175 cycles per set
      - Open as a weakness of the testbench.
    * - L6
+     - The scan shift step of the sign-off built its stitched netlist with
+       the LEF of the top-level design description's 512x16, so the
+       derivative's DEF had undefined banks and the step stopped (rel-h1).
+     - Medium
+     - The derivative's steps take its SRAM (``SIM_MACRO``).
+     - Scan shift on the routed layout
+     - PASS, 4 chains, at fe35be9 on rel-h1's layout.
+   * - L7
      - The farthest bank output register stands 29.7 um from its data pin,
        against 30 um.
      - Low

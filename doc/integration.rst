@@ -2110,3 +2110,93 @@ the setup and hold arcs of reg_wdata[21], which is now read.
 The stave and beam interfaces must be timed again with the derivative's
 views, because their registers stand in other places. Every arc stays
 within the port budgets of the specification, which the sign-off checks.
+
+17.4 Power and IR drop
+----------------------
+
+The derivative may spend at most 48.9 mW in its frames window, release
+2.1's 40.119 mW plus the 1024x16's larger read and write energies (+6.49
+mW), with 5% more (Thrift-BF Specification, section 17.6). The table gives
+the sign-off's figures by cell group beside release 2.1's in its own
+window, both from the workload's six frames (runs rel-h1 and pw-21). The
+SRAM figures rest on the macros' typical model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - thrift_bf_h64 (mW)
+     - Release 2.1 (mW)
+     - Change (mW)
+   * - SRAM macros
+     - 24.212
+     - 17.982
+     - +6.230
+   * - Clock tree
+     - 4.198
+     - 3.600
+     - +0.598
+   * - Clock gates
+     - 0.604
+     - 0.583
+     - +0.021
+   * - Sequential cells
+     - 9.420
+     - 9.323
+     - +0.097
+   * - Combinational cells
+     - 8.663
+     - 8.632
+     - +0.031
+   * - Total
+     - 47.096
+     - 40.119
+     - +6.977
+
+The SRAMs take 6.23 mW more, against the 6.49 mW of the estimate from the
+Liberty's access energies. The clock tree takes 0.60 mW more, because it
+spans a larger die (283,958 um of clock wire) and carries the SRAM
+branches. The lanes, sequencer and register port change by less than
+0.05 mW each. The sign-off's static IR drop check passed on both rails
+against the 3% limit.
+
+17.5 Coupling on the port nets
+------------------------------
+
+``make h64-port-coupling`` lists the coupling capacitance of each port net
+and of the net one cell in, from the sign-off's extraction at the slow
+corner. The table gives the largest of each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Interface
+     - Coupling (fF)
+     - Net
+     - Largest neighbours (fF)
+   * - stave_*
+     - 39.19
+     - stave_tdata[14], one cell in
+     - 13.69, 12.96 and 9.73 on three inner stave nets
+   * - reg_*
+     - 8.92
+     - reg_wdata[19], one cell in
+     - 8.69 on one net
+   * - scan_*
+     - 6.54
+     - scan_out[0], one cell in
+     - 3.23 and 3.04
+   * - beam_*
+     - 4.76
+     - beam_tdata[4], one cell in
+     - 1.07 on an output buffer's net
+   * - clk, rst_n, test_mode
+     - 0.05 or less
+     -
+     -
+
+As in release 2.1 and the grade, the stave inputs' inner nets are long,
+because each bit feeds 64 staging registers. The timer counts coupling as
+load only. Crosstalk on these nets was not analysed.

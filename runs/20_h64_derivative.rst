@@ -239,3 +239,66 @@ same tree (it reports 55.7 ps as passing 40 ps), no leaf buffer fitted
 under the latest register, and the routed skew stayed at 0.144 ns. hr-3's
 register skew is 6 ps inside the limit, estimated at 0.090 ns at the tree
 and 0.144 ns routed, and that margin stays an open item.
+
+5 Sign-off (rel-h1, rel-h1r)
+============================
+
+Run rel-h1 is ``make signoff-h64 SIGNOFF_FLAGS=--record`` in a clean clone
+of commit cd705a7 without git history, with an empty HOME and the lock
+beside it. It rebuilt the copy, its synthesis and the layout (final DEF
+f88cbeac, equal to the working build's hr-3) in about 8 minutes on 4
+threads, and the sign-off gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 258 s
+   PASS  power        4 of 4 items passed, 724 s
+   PASS  drc          3 of 3 items passed, 2980 s
+   PASS  faults       5 of 5 items passed, 169 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_cycles=1048 synth_cells=27775 die_area_um2=2.6898e+06 ...
+            power_mw=47.096 period_ns=8.51 setup_slack_ns=0.47626 hold_slack_ns=0.11754
+   SIGNOFF PASS thrift_bf_h64: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The whole run took 67 minutes, 50 of them in the DRC's extra rules, which
+run on one core each. Of the 12 own steps, 11 passed. The scan shift step
+failed: it built the stitched netlist with the 512x16 LEF, which the
+top-level design description names, and the DEF's 1024x16 banks were
+undefined (ODB-0421). The step now takes the derivative's SRAM
+(``SIM_MACRO``), and at commit fe35be9 it passed in the same clone on the
+same layout: four chains of 1,407, 1,407, 1,407 and 1,408 flops, 4,246 or
+4,249 bits each, none wrong or unknown. The other steps gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Step
+     - Result
+   * - Floorplan check
+     - 13 of 13; placed cells 643,526 um2, 46.82% of the free area
+   * - Placed netlist against the RTL
+     - equivalent
+   * - Four-state (RTL and routed netlist), reset edge, STALL bench
+     - pass; stave_tready at edge 1,026; STALL 17 checks at 1,175 cycles
+   * - Hold gate of the register port
+     - pass on the routed netlist (34,662 cells)
+   * - Congestion
+     - no overflow; crossbar region Metal2 59.7%, Metal3 54.0%, Metal1
+       43.7%
+   * - Utilization
+     - 46.82% (limit 48%)
+   * - Clock tree
+     - slow: registers 1.195 to 1.339 ns, skew 0.144 ns; SRAMs 0.120 to
+       0.234 ns ahead of their output registers; fast: skew 0.073 ns,
+       SRAMs 0.051 to 0.105 ns ahead
+   * - Exceptions, both modes
+     - pass
+   * - Views and their check
+     - GDS, LEF, Liberty and SPEF at both corners, netlist, SDC per mode;
+       check-views 6 of 6 sessions
+   * - Power window on the routed netlist
+     - pass, the six frames fill 98.5% of the window from 25,240 ns
+   * - Port coupling
+     - largest stave_tdata[14], 39.19 fF one cell in; reg 8.92 fF, scan
+       6.54 fF, beam 4.76 fF
