@@ -314,7 +314,42 @@ of CI.
      - A missing SPEF, and a SPEF without a C_UNIT line
      - "port_coupling: FAIL, cannot read ..." and "no C_UNIT line", exit 1
 
+   * - Testbench's depth guards (``tb/thrift_bf_tb.sv``), runs fc-h1
+     - Scratch copies: HISTORY read as 2, depth 64 taken on a depth-32
+       design, the expected rise one edge late, ID 0x5442_4602 on the
+       deep-history derivative, bit 21 dropped from its RTL, the set ring
+       back at 64 sets, the old delay field at depth 64, no deep words for
+       the bit-21 guard
+     - "CONFIG gives HISTORY = 2", ID and rise edge failures, "ID reads
+       54424602", failures of the random and vectors runs, "set has left
+       the history ring", "cannot tell d from d - 32"; BENCH FAIL in each
+   * - Own benches' depth guards (``tests/xcheck``, ``tests/reset_edge``,
+       ``tests/stall_rate``), runs fc-h2
+     - Scratch RTL with ID 0x5442_4602, the range rule at d = 31, a clear
+       of 1,023 addresses, HISTORY = 2; the STALL bench with eight overrun
+       sets at depth 64, a stave period of 1,000 cycles and a shortened
+       watchdog; the four-state bench at 11 ns
+     - register and id FAIL, "COEF_RANGE 0 after a write of 003f1400",
+       rise at edge 1,025 in all three benches, "history depth not known",
+       d_clear, d_status and d_held FAIL, "frame does not fit", the
+       watchdog at its new deadline, the period guard; FAIL in each
+   * - Model and vector generator at depth 64 (``model/``)
+     - 21 planted faults of the model and the generator in scratch copies;
+       a corrupted line of the committed deep_basic set
+     - each caught by a unit test, the generator's own check or the vectors
+       compare; vectors-check exit 2
+   * - SRAM macro from the design description (``tools/synth.mk``,
+       ``tools/sim.mk``) and from the flow settings (``tools/flow.mk``,
+       ``flow/common.tcl``, ``scripts/check_floorplan.tcl``,
+       ``scripts/report_path_groups.tcl``)
+     - A design description with no macro and with two; flow settings
+       without SRAM; a DEF with two SRAM masters; release 2.1's netlist
+       under the 1024x16 grep of ``h64-synth``
+     - synthesis, cell count and equivalence stop with a message; FLW 905;
+       "exactly one master" failures; the grep fails
+
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci
-CI_STEPS="model-test no-such-step"`` printed ``ci: 1 passed, 1 failed`` and
-exited 2.
+CI_STEPS_BASE="model-test no-such-step" CI_STEPS_COPY=model-test`` printed
+``ci-copy: 1 passed, 0 failed`` and ``ci: 2 passed, 1 failed`` and exited
+with an error.

@@ -13,7 +13,8 @@ runs carry the prefix l4 or name it. Release 2.0 of ``thrift_bf`` is the
 layout of runs r20-2 and so-20-2, built again by run rel-4. Release 2.1 is
 the metal-only ECO of release 2.0 at commit 90a2d1d (run rel-5), signed off
 as ``thrift_bf_eco``. The runs of the speed grade ``thrift_bf_g150`` carry
-the prefix g or name it.
+the prefix g or name it, and those of the deep-history derivative
+``thrift_bf_h64`` the suffix h or name it.
 
 .. list-table::
    :header-rows: 1
@@ -1219,6 +1220,86 @@ the prefix g or name it.
      - 0
      - 483,875
      - 19_g150_closure.rst
+   * - fc-h1
+     - 1983f77
+     - make h64-function-check: lock, design, bench 16 of 16 at depth 64, coverage 3 of 3, mutants 2 of 2, frame 1,048
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20_h64_derivative.rst
+   * - syn-h1
+     - c66c3d3
+     - synthesis of the deep-history derivative: 28,663 cells by unit, 27,775 flat, 5,629 registers
+     - +0.140 (estimate, SRAM read)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20_h64_derivative.rst
+   * - hr-1
+     - c66c3d3
+     - route in an outline for 640,000 um2, to freeze the outline from its cell area
+     - +0.321 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - 631,698
+     - 20_h64_derivative.rst
+   * - hp-1
+     - a2118ed
+     - placement in the frozen outline: every group but the SRAM read +0.547 ns or more, floorplan check 13 of 13
+     - +0.423 ideal (SRAM read)
+     - n/a
+     - n/a
+     - 0 (estimate)
+     - n/a
+     - 604,948
+     - 20_h64_derivative.rst
+   * - hr-2
+     - a2118ed
+     - route with a tree limit of 0.07 ns: SRAM pins moved up the tree, register skew 0.245 ns, bank 0 late
+     - +0.210 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - n/a
+     - 20_h64_derivative.rst
+   * - tr-1
+     - fd20a0b
+     - route with a tree limit of 0.04 ns and leaf aim 0.05 ns: the same tree as hr-3, skew 0.144 ns
+     - +0.475 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - n/a
+     - 20_h64_derivative.rst
+   * - hr-3
+     - fd20a0b
+     - route with SRAM branches 0.10 to 0.16 ns ahead: register skew 0.144 ns, final DEF f88cbeac
+     - +0.475 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - 643,526
+     - 20_h64_derivative.rst
+   * - rel-h1
+     - cd705a7
+     - make signoff-h64 SIGNOFF_FLAGS=--record in a clean clone, empty HOME: SIGNOFF PASS thrift_bf_h64, 30 passed, 11 of 12 own steps (scan shift on the wrong LEF, passed at fe35be9)
+     - +0.47626 (SO)
+     - 0
+     - +0.11754 (SO)
+     - 0
+     - 0
+     - 643,526
+     - 20_h64_derivative.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
@@ -1227,8 +1308,9 @@ edited by hand. The rows of ``thrift_bf`` were written by run so-10
 written by ``make signoff-l4 SIGNOFF_FLAGS=--record`` (run so-l4-1), which
 left those of ``thrift_bf`` as they were. The rows of ``thrift_bf_eco`` were
 written by ``make signoff SIGNOFF_FLAGS=--record`` of release 2.1 (run
-rel-5), and those of ``thrift_bf_g150`` by the grade's sign-off with the
-record (run so-g4). At commit 93f75bb the release 1.0
+rel-5), those of ``thrift_bf_g150`` by the grade's sign-off with the
+record (run so-g4), and those of ``thrift_bf_h64`` by ``make signoff-h64
+SIGNOFF_FLAGS=--record`` in a clean clone (run rel-h1). At commit 93f75bb the release 1.0
 layout passed the record check against the release 1.1 figures (run so-11),
 and the new layout of run nl-1 did not (setup slack 1.0285 against
 1.2509 ns). Release 2.0's figures differ from release 1.1's by more than the
