@@ -302,3 +302,87 @@ same layout: four chains of 1,407, 1,407, 1,407 and 1,408 flops, 4,246 or
    * - Port coupling
      - largest stave_tdata[14], 39.19 fF one cell in; reg 8.92 fF, scan
        6.54 fF, beam 4.76 fF
+
+6 Power (pw-h1, rel-h1, pw-21)
+==============================
+
+The window was fixed on the RTL before any layout (run pw-h1, section 1).
+Run pw-21 is ``signoff run signoff/thrift_bf_eco.toml --only power`` on
+release 2.1's layout in the working build (final DEF 40368c45), for the
+report by unit beside the derivative's. The table gives ``make
+power-report`` of both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit or group
+     - thrift_bf_h64, rel-h1 (mW)
+     - Release 2.1, pw-21 (mW)
+     - Change (mW)
+   * - SRAM macros
+     - 24.212
+     - 17.982
+     - +6.230
+   * - Clock tree
+     - 4.198
+     - 3.600
+     - +0.598
+   * - Lanes, 8
+     - 6.588
+     - 6.546
+     - +0.042
+   * - Delay banks (output registers and gates)
+     - 1.152
+     - 1.140
+     - +0.012
+   * - Sequencer
+     - 0.850
+     - 0.808
+     - +0.042
+   * - Stave writer
+     - 0.558
+     - 0.541
+     - +0.017
+   * - Register port, output FIFO, beam adder
+     - 0.324, 0.147, 0.389
+     - 0.314, 0.147, 0.389
+     - +0.010, 0, 0
+   * - Unnamed logic, repair cells
+     - 7.019, 1.438
+     - 7.080, 1.534
+     - -0.061, -0.096
+   * - Cells matched to no unit (the SRAM branch cells)
+     - 0.190
+     - none
+     - +0.190
+   * - Total
+     - 47.096
+     - 40.119
+     - +6.977
+
+The SRAMs' 6.23 mW come from the larger read and write energies, as the
+goal's derivation expects (6.49 mW). The clock tree's 0.60 mW and the
+branch cells' 0.19 mW come from the larger die and the SRAM branches. The
+derivative stays 1.80 mW under its goal of 48.9 mW. The SRAM figures rest
+on the macros' typical model and are estimates.
+
+7 Continuous integration and the other products (ci-h1, ci-h2)
+===============================================================
+
+CI now runs two streams side by side: the checkout and the four-lane
+derivative in one, and the copies of release 2.1, the grade and the
+deep-history derivative in the other, each in build folders of its own.
+Run ci-h1 (commit fd20a0b, a fresh clone, empty HOME) took 13 min 52 s and
+passed 34 of 35 steps. Its failed step, release 2.0's function check, found
+files in its output folder that a first, stopped start of the same run had
+left in the same clone path, so it says nothing of the design; ci-h2 at
+commit fa48e68 in a new clone passed 35 of 35 in 16 min 49 s.
+
+The flow scripts that the derivative changed (the SRAM setting, the skew
+balance moved into ``flow/cts_leaves.tcl``) were checked against the other
+products' final DEFs, which must not change. In the working build, release
+2.0's (fc61694f), release 2.1's (40368c45) and the grade's (5c3d4978) were
+rebuilt at the commits of this record and matched. The four-lane
+derivative's (e14100ac) was matched in a scratch build before the skew
+balance moved, with the same netlist. OTHER_PRODUCTS

@@ -1300,6 +1300,26 @@ the prefix g or name it, and those of the deep-history derivative
      - 0
      - 643,526
      - 20_h64_derivative.rst
+   * - ci-h2
+     - fa48e68
+     - .ci/run on a fresh clone, empty HOME: 35 of 35 steps in 16 min 49 s, two streams, the derivative's function, STALL, power window, four-state, reset edge, equivalence, placement, floorplan and early checks among them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20_h64_derivative.rst
+   * - pw-21
+     - fe35be9
+     - signoff run signoff/thrift_bf_eco.toml --only power on release 2.1's layout (DEF 40368c45) in the working build: 40.119 mW, report by unit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 626,970
+     - 20_h64_derivative.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
