@@ -2158,8 +2158,10 @@ The SRAMs take 6.23 mW more, against the 6.49 mW of the estimate from the
 Liberty's access energies. The clock tree takes 0.60 mW more, because it
 spans a larger die (283,958 um of clock wire) and carries the SRAM
 branches. The lanes, sequencer and register port change by less than
-0.05 mW each. The sign-off's static IR drop check passed on both rails
-against the 3% limit.
+0.05 mW each. The sign-off's static IR drop is 0.067% on VDD and 0.092%
+on VSS, against the 3% limit, with ideal supplies at the 30 pin shapes of
+each rail on TopMetal1 (run rel-h1r). A chip adds its own drop to the
+block's.
 
 17.5 Coupling on the port nets
 ------------------------------

@@ -303,6 +303,23 @@ same layout: four chains of 1,407, 1,407, 1,407 and 1,408 flops, 4,246 or
      - largest stave_tdata[14], 39.19 fF one cell in; reg 8.92 fF, scan
        6.54 fF, beam 4.76 fF
 
+Run rel-h1r is ``make h64-signoff-step-signoff-run SIGNOFF_FLAGS=--release``
+in the same clone on the same build, after the clone was brought to commit
+fe35be9, which holds the record rows of rel-h1 and the scan shift fix. It
+gave the same figures, the record check passing on them:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 902 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  faults       5 of 5 items passed, 193 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS thrift_bf_h64: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its IR items read 0.067% (0.804 mV) on VDD and 0.092% (1.1 mV) on VSS.
+The DRC took 18 minutes here against 50 minutes in rel-h1, where other
+runs shared the machine.
+
 6 Power (pw-h1, rel-h1, pw-21)
 ==============================
 
