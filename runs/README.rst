@@ -1300,6 +1300,16 @@ the prefix g or name it, and those of the deep-history derivative
      - 0
      - 643,526
      - 20_h64_derivative.rst
+   * - rel-h1r
+     - fe35be9
+     - signoff run --release on rel-h1's build in its clone: SIGNOFF PASS thrift_bf_h64, 31 passed, record 16 of 16; scan shift step passed on the same layout
+     - +0.47626 (SO)
+     - 0
+     - +0.11754 (SO)
+     - 0
+     - 0
+     - 643,526
+     - 20_h64_derivative.rst
    * - ci-h2
      - fa48e68
      - .ci/run on a fresh clone, empty HOME: 35 of 35 steps in 16 min 49 s, two streams, the derivative's function, STALL, power window, four-state, reset edge, equivalence, placement, floorplan and early checks among them
