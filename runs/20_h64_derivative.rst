@@ -402,4 +402,55 @@ products' final DEFs, which must not change. In the working build, release
 2.0's (fc61694f), release 2.1's (40368c45) and the grade's (5c3d4978) were
 rebuilt at the commits of this record and matched. The four-lane
 derivative's (e14100ac) was matched in a scratch build before the skew
-balance moved, with the same netlist. OTHER_PRODUCTS
+balance moved, with the same netlist.
+
+The whole sign-offs of the other products then ran one at a time in
+rel-h1's clone at commit fe35be9, without history and with an empty HOME.
+The table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Target
+     - Run
+     - Result
+     - Final DEF
+   * - ``make signoff``, release 2.1
+     - so-21h
+     - SIGNOFF PASS thrift_bf_eco, 32 passed, record 16 of 16; own steps
+       12 of 12; 52 min 28 s
+     - 2.0 fc61694f, 2.1 40368c45
+   * - ``make signoff-g150``, the grade
+     - so-g150h
+     - SIGNOFF PASS thrift_bf_g150, 32 passed, frozen 4 of 4, faults 4 of
+       4, record 16 of 16; own steps 13 of 13; 60 min 7 s
+     - 5c3d4978
+   * - ``make signoff-l4``, the four-lane derivative
+     - so-l4h
+     - SIGNOFF PASS thrift_bf_l4, 31 passed, faults 1 of 1, record 16 of 16;
+       own steps 9 of 9; 38 min 2 s
+     - e14100ac
+   * - ``make signoff-2.0``, release 2.0
+     - none
+     - not run again in this session, for time; its final DEF was
+       rebuilt in so-21h and its function checks pass in ci-h2
+     - fc61694f
+
+Their DRC took 28 to 45 minutes of each run, in the extra rules on one
+core each.
+
+8 What failed or was not run
+============================
+
+* hr-2 and tr-1 are recorded above. hr-2's tree was replaced, and tr-1's
+  settings were not kept.
+* The scan shift step of rel-h1 failed on the wrong LEF, and passed on the
+  same layout after the fix.
+* ci-h1's failed step came from a stopped first start in the same clone
+  path.
+* The register skew margin of hr-3 is 6 ps.
+* Crosstalk was not analysed.
+* Release 2.0's whole sign-off was not run again in this session.
+* The testbench's registers run paces its STALL check at 20,000 ns a set
+  on the derivative too.

@@ -1330,6 +1330,36 @@ the prefix g or name it, and those of the deep-history derivative
      - n/a
      - 626,970
      - 20_h64_derivative.rst
+   * - so-21h
+     - fe35be9
+     - make signoff in rel-h1's clone: SIGNOFF PASS thrift_bf_eco, 32 passed, record 16 of 16, 12 of 12 own steps, DEFs fc61694f and 40368c45
+     - +0.90524 (SO)
+     - 0
+     - +0.11456 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 20_h64_derivative.rst
+   * - so-g150h
+     - fe35be9
+     - make signoff-g150 in rel-h1's clone: SIGNOFF PASS thrift_bf_g150, 32 passed, record 16 of 16, 13 of 13 own steps, DEF 5c3d4978
+     - +0.1766 (SO)
+     - 0
+     - +0.11701 (SO)
+     - 0
+     - 0
+     - 637,970
+     - 20_h64_derivative.rst
+   * - so-l4h
+     - fe35be9
+     - make signoff-l4 in rel-h1's clone: SIGNOFF PASS thrift_bf_l4, 31 passed, record 16 of 16, 9 of 9 own steps, DEF e14100ac
+     - +1.3595 (SO)
+     - 0
+     - +0.11496 (SO)
+     - 0
+     - 0
+     - 483,875
+     - 20_h64_derivative.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
