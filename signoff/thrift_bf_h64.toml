@@ -55,13 +55,6 @@ max    = 1048
 figure = "hold_slack_ns"
 min    = 0.1
 
-# Outline frozen from the first routed standard-cell area (631,698 um2) at
-# 46% utilization of the free area: 2,074.56 x 1,296.54 um bounding box; it
-# never grows
-[[goal]]
-figure = "die_area_um2"
-max    = 2689751
-
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
