@@ -7,7 +7,14 @@
 # ------------------------------------------------------------------------------
 
 set ::outline_aspect       1.6
-set ::outline_utilization  0.46
+
+# Utilization of the free area at which the outline is sized, a setting of
+# the level (0.46 for thrift_bf)
+if {![info exists ::env(OUTLINE_UTILIZATION)] || ![string is double -strict $::env(OUTLINE_UTILIZATION)] \
+    || $::env(OUTLINE_UTILIZATION) <= 0.0 || $::env(OUTLINE_UTILIZATION) >= 1.0} {
+  utl::error FLW 906 "OUTLINE_UTILIZATION is not set to a fraction in the flow settings."
+}
+set ::outline_utilization  $::env(OUTLINE_UTILIZATION)
 
 # The outline is sized from the standard-cell area of the level's first
 # routed design, a setting of the level, not from the netlist, so that it

@@ -36,12 +36,21 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# floorplan.tcl sets the die and core at 46% utilization of the free area
-# for the cell area below, so no utilization or area is given to the flow.
+# floorplan.tcl sets the die and core at the level's utilization of the free
+# area for the cell area below, so no utilization or area is given to the
+# flow.
 # The area is the standard-cell area of the level's first routed design
 # (run rt-6 for thrift_bf), frozen with the RTL. A level's own settings file
 # overrides it.
 export OUTLINE_CELL_AREA   = 633982.0
+
+# Outline rule of the level: the utilization of the free area that sizes the
+# outline, the floorplan check's band around it in points, and the check's
+# ceiling on placed cells in percent of the free area. A level's own file
+# may override them.
+export OUTLINE_UTILIZATION        = 0.46
+export OUTLINE_UTILIZATION_BAND   = 1.0
+export PLACED_UTILIZATION_CEILING = 56
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SETUP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SETUP)/notch.tcl

@@ -8,9 +8,12 @@
 
 # The notch corner is snapped to whole sites across x and whole rows across
 # y. The outline grows by whole rows, and one row adds about 0.6 % of free
-# area, so the utilization that sized it lies within one point of 46 %. Since
-# the freeze the outline is sized from the routed design's cell area, which
-# the flow's common.tcl holds, and the placed cells stay below that.
+# area, so the utilization that sized it lies within a band of the level's
+# sizing utilization. The outline is sized from the routed design's frozen
+# cell area, and the placed cells stay below a ceiling. The sizing
+# utilization (OUTLINE_UTILIZATION), the band (OUTLINE_UTILIZATION_BAND) and
+# the ceiling (PLACED_UTILIZATION_CEILING) are settings of the level, read
+# below; the values here apply where the settings give none.
 set aspect_target        1.6
 set aspect_tolerance     0.005
 set notch_width_share    0.40
@@ -172,6 +175,28 @@ if {[llength $problems] > 0} {
 } else {
   report PASS settings "signal routing $low to $high, banks of $sram_master"
 }
+
+# Outline rule of the level
+set rule_problems {}
+foreach {name variable scale} {OUTLINE_UTILIZATION utilization_target 100.0 \
+    OUTLINE_UTILIZATION_BAND utilization_band 1.0 PLACED_UTILIZATION_CEILING placed_utilization 1.0} {
+  if {![dict exists $settings $name]} {
+    continue
+  }
+  set value [dict get $settings $name]
+  if {![string is double -strict $value] || $value <= 0.0} {
+    lappend rule_problems "$name is not a positive number ($value)"
+    continue
+  }
+  set $variable [expr {$scale * $value}]
+}
+if {[llength $rule_problems] > 0} {
+  report FAIL outline_rule [join $rule_problems {; }]
+} else {
+  report PASS outline_rule [format "sized at %.1f %% +- %.1f, placed at most %.1f %%" \
+    $utilization_target $utilization_band $placed_utilization]
+}
+
 if {$sram eq "NULL"} {
   finish
 }
