@@ -32,7 +32,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
   -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-def check-floorplan flow-inputs cts cts-def route eco final final-def views
+.PHONY: floorplan place place-def check-floorplan flow-inputs cts cts-def global-route global-route-def route eco final final-def views
 
 # The flow's own rules rebuild a stage when its input database changes. A
 # stage also runs again when one of its hooks changes content: the hooks'
@@ -131,6 +131,17 @@ cts: place
 cts-def: cts
 	rm -f $(FLOW_RESULTS)/4_cts.odb.def
 	$(FLOW_MAKE) 4_cts.odb.def
+
+# Global routing alone, with its hook, for trials judged before detailed
+# routing; route takes its database as it stands
+global-route: cts
+	$(call drop_stale,5_1_grt.odb,$(FLOW_ROUTE_HOOKS))
+	$(FLOW_MAKE) grt
+	$(call keep_hooks,5_1_grt.odb)
+
+global-route-def: global-route
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb.def
+	$(FLOW_MAKE) 5_1_grt.odb.def
 
 route: cts
 	$(call drop_stale,5_1_grt.odb,$(FLOW_ROUTE_HOOKS))
