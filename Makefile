@@ -84,6 +84,7 @@ CHECK_LIBS_slow  = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CH
 CHECK_LIBS_fast  = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
 CHECK_SHOW       = grep -E '^(PASS|FAIL)  |^[a-z_]+: (PASS|FAIL)' $(1) || tail -n 20 $(1)
 UTILIZATION_LIMIT ?= 48
+UTILIZATION_SIZING ?= 46
 CONGESTION_LIMIT  ?= 90
 CHECK_FUNC_SDC    ?= constraints/thrift_bf_func.sdc
 CHECK_SDC_DIR     ?= constraints
@@ -103,6 +104,7 @@ check-congestion:
 check-utilization:
 	@mkdir -p $(CHECK_WORK)
 	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(FLOW_LEFS)" CHECK_UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	CHECK_SIZING_TARGET=$(UTILIZATION_SIZING) \
 	$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECK_WORK)/utilization.log 2>&1; \
 	status=$$?; $(call CHECK_SHOW,$(CHECK_WORK)/utilization.log); exit $$status
 
@@ -885,6 +887,196 @@ h64-picture:
 	  PICTURE_NETS="$$nets" PICTURE_NETS_LABEL="SRAM branch nets" \
 	  klayout -b -r scripts/eco_picture.py > $(H64_CHECKS)/picture.log 2>&1; status=$$?; \
 	  cat $(H64_CHECKS)/picture.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Compact derivative thrift_bf_u65
+# ------------------------------------------------------------------------------
+
+U65_DIR      := build/u65
+U65_SOURCE   := $(U65_DIR)/src
+U65_DESIGN   := $(U65_DIR)/design.json
+U65_CONFIG   := signoff/thrift_bf_u65.toml
+U65_FAULTS   := $(U65_DIR)/faults
+
+# Sources and synthesis
+
+# The derivative is release 2.1 in a smaller outline: a copy of the checkout
+# with the patches of eco/, byte for byte release 2.1's copy, with a design
+# description and build folder of its own. Release 2.1's faults are written
+# with the copy's paths.
+.PHONY: u65-source u65-synth u65-netlist-check
+
+u65-source:
+	$(call source_copy,$(U65_SOURCE),$(ECO_PATCHES),$(U65_DESIGN))
+	mkdir -p $(U65_FAULTS)
+	for patch in eco/faults/*.patch; do \
+	  sed 's|build/eco/src/|build/u65/src/|g' $$patch > $(U65_FAULTS)/$$(basename $$patch); \
+	done
+
+u65-synth: u65-source
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(U65_SOURCE) synth
+
+# The copy's netlist must be release 2.1's netlist byte for byte
+u65-netlist-check: u65-synth eco-synth
+	cmp $(U65_SOURCE)/build/synth/thrift_bf.v $(ECO_SOURCE)/build/synth/thrift_bf.v
+	@echo "u65-netlist-check: PASS, the netlist equals release 2.1's ($$(md5sum < $(ECO_NETLIST) | cut -c1-8))"
+
+# Layout and checks
+
+# The derivative's layout runs the flow scripts of the checkout in the flow
+# variant u65, with its own settings (the outline rule at 65%, its density),
+# the copy's netlist and constraints, and its own build root. The layout and
+# check targets listed in U65_TARGETS run as u65-TARGET after the copy's
+# synthesis, and u65-step-TARGET runs one of them on the standing netlist and
+# layout. The checks read the routed layout, or the one that U65_LAYOUT
+# names (such as the placed DEF).
+U65_FLOW      := $(abspath $(U65_DIR)/flow)
+U65_LAYOUT    ?= $(U65_FLOW)/results/final.def
+U65_NETLIST   := $(abspath $(U65_SOURCE))/build/synth/thrift_bf.v
+U65_SDC       := $(abspath $(U65_SOURCE))/constraints
+U65_RESULTS   := $(U65_FLOW)/results/ihp-sg13g2/thrift_bf/u65
+U65_CHECKS    := $(U65_FLOW)/checks
+U65_SETTINGS  := flow/config.mk flow/config_u65.mk
+U65_UTILIZATION_LIMIT := 66.9
+U65_VARS       = CONFIG=$(U65_CONFIG) FLOW_WORK=$(U65_FLOW) FLOW_VARIANT=u65 FLOW_THREADS=4 \
+                 FLOW_SETTINGS="$(U65_SETTINGS)" \
+                 FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl $(wildcard $(U65_SDC)/*.sdc)" \
+                 FLOW_ECO_EXTRA="$(wildcard $(U65_SDC)/*.sdc)" \
+                 FLOW_NETLIST=$(U65_NETLIST) FLOW_SDC=$(U65_SDC)/thrift_bf_flow.sdc \
+                 EQUIVALENCE_SOURCE=$(U65_SOURCE) CHECK_WORK=$(U65_CHECKS) \
+                 CHECK_LAYOUT=$(U65_LAYOUT) CHECK_FUNC_SDC=$(U65_SDC)/thrift_bf_func.sdc \
+                 CHECK_SDC_DIR=$(U65_SDC) HOLD_GATE_NETLIST=$(U65_NETLIST) SIM_DIR=$(U65_DIR)/sim \
+                 SCAN_CHAINS=$(U65_RESULTS)/scan_chains.txt SCAN_DEF=$(U65_FLOW)/placed.def \
+                 UTILIZATION_LIMIT=$(U65_UTILIZATION_LIMIT) UTILIZATION_SIZING=65 SIGNOFF_EARLY_OUT=build/signoff/early_u65 \
+                 PICTURE_FILE=doc/u65_layout.png
+U65_TARGETS   := floorplan place place-def cts cts-def global-route global-route-def route eco final final-def check-floorplan \
+                 equivalence-placed scan-shift check-hold-gate check-congestion check-utilization \
+                 check-clock-tree exceptions-report early
+
+.PHONY: u65-timing-groups u65-floorplan-rule-check
+
+$(addprefix u65-,$(U65_TARGETS)): u65-%: u65-synth
+	$(MAKE) --no-print-directory $(U65_VARS) $*
+
+# One target on the standing netlist and layout, such as u65-step-place-def
+u65-step-%:
+	$(MAKE) --no-print-directory $(U65_VARS) $*
+
+# Worst slack by path group, one corner and mode in each session: placed
+# (ideal clocks), after the clock tree (propagated clocks) or routed
+# (extracted), as U65_GROUP_STAGES lists. At the slow corner every group must
+# keep the gate at placement.
+U65_GATE_NS      := 0.40
+U65_GROUP_STAGES ?= place
+
+u65-timing-groups:
+	@mkdir -p $(U65_CHECKS)
+	@for stage in $(U65_GROUP_STAGES); do \
+	  case $$stage in place) def=$(U65_RESULTS)/3_place.odb.def;; cts) def=$(U65_RESULTS)/4_cts.odb.def;; \
+	    *) def=$(U65_FLOW)/results/final.def;; esac; \
+	  for corner in slow fast; do \
+	    libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
+	    for mode in func shift; do \
+	      CHECK_DEF=$$def CHECK_LEFS="$(FLOW_LEFS)" CHECK_LIBS="$$libs" CHECK_CORNER=$$corner \
+	      CHECK_SDC=$(U65_SDC)/thrift_bf_$$mode.sdc CHECK_MODE=$$mode CHECK_STAGE=$$stage \
+	      CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	      CHECK_GATE_NS=$$( [ $$corner = slow ] && echo $(U65_GATE_NS) ) \
+	        openroad -no_init -exit -threads 2 scripts/report_path_groups.tcl \
+	        > $(U65_CHECKS)/groups_$${stage}_$${corner}_$$mode.log 2>&1 & \
+	    done; \
+	  done; \
+	done; wait
+	@failed=0; for stage in $(U65_GROUP_STAGES); do \
+	  for log in $(U65_CHECKS)/groups_$${stage}_*.log; do \
+	    echo "--- $$(basename $$log .log)"; grep -E '^(PASS|FAIL|INFO) ' $$log | grep -v ' inputs '; \
+	    grep -q '^report_path_groups: PASS' $$log || { tail -3 $$log; failed=$$((failed + 1)); }; \
+	  done; \
+	done; test $$failed -eq 0
+
+# The floorplan check on the derivative's placed outline with release 2.1's
+# rule (46%, one point, 56%) must fail: it shows that the check reads the
+# level's own rule.
+u65-floorplan-rule-check:
+	@mkdir -p $(U65_CHECKS)
+	@$(MAKE) --no-print-directory $(U65_VARS) FLOW_SETTINGS=flow/config.mk FLOW_WORK=$(U65_CHECKS)/rule \
+	  CHECK_DEF=$(U65_FLOW)/placed.def CHECK_NETLIST_FILE=$(U65_RESULTS)/1_2_yosys.v \
+	  CHECK_CHAINS_FILE=$(U65_RESULTS)/scan_chains.txt check-floorplan > $(U65_CHECKS)/rule_check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)  (outline_rule|utilization)' $(U65_CHECKS)/rule_check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  utilization' $(U65_CHECKS)/rule_check.log; then \
+	    echo "u65-floorplan-rule-check: PASS, release 2.1's rule fails the derivative's outline"; \
+	  else \
+	    echo "u65-floorplan-rule-check: FAIL, release 2.1's rule did not fail the derivative's outline"; exit 1; \
+	  fi
+
+# The whole sign-off of the derivative: its layout, the sign-off command, then
+# the project's checks on the routed layout and netlist. The frozen check
+# reads release 2.1's final DEF, so releases 2.0 and 2.1 are built first. The
+# simulations run in the derivative's copy, with release 2.1's bench.
+U65_FINAL_V       := $(U65_FLOW)/results/final.v
+U65_FINAL_NETLIST := $(U65_FLOW)/final_netlist.v
+U65_CHECK_VARS     = $(U65_VARS) CHECK_LAYOUT=$(U65_FLOW)/results/final.def CHECK_DEF=$(U65_FLOW)/results/final.def \
+                     CHECK_CHAINS_FILE=$(U65_RESULTS)/scan_chains.txt HOLD_GATE_NETLIST=$(U65_FINAL_V) \
+                     SCAN_DEF=$(U65_FLOW)/results/final.def VIEWS_SDC_DIR=$(U65_SDC) \
+                     VIEWS_DIR=$(abspath $(U65_DIR)/views) POWER_RUN=build/signoff/thrift_bf_u65 \
+                     POWER_NETLIST=$(U65_FINAL_V)
+U65_SIGNOFF_STEPS := views signoff-run check-floorplan u65-equivalence-final scan-shift u65-sim-final \
+                     check-hold-gate layout-checks check-views u65-power-window-final power-report \
+                     u65-port-coupling
+
+.PHONY: signoff-u65 u65-equivalence-final u65-sim-final u65-power-window-final u65-port-coupling u65-picture \
+        u65-ci-checks
+
+signoff-u65: synth place-def final-def eco-synth eco-layout u65-synth
+	$(MAKE) --no-print-directory $(U65_VARS) final-def
+	@$(call run_steps,signoff-u65,$(U65_SIGNOFF_STEPS),$(U65_CHECK_VARS))
+
+# One step of the derivative's sign-off on the standing layout, such as
+# u65-signoff-step-views
+u65-signoff-step-%:
+	$(MAKE) --no-print-directory $(U65_CHECK_VARS) $*
+
+# The routed netlist, with its scan chains, against the copy's RTL
+u65-equivalence-final:
+	NETLIST_DEF=$(U65_FLOW)/results/final.def NETLIST_LEFS="$(FLOW_LEFS)" NETLIST_OUT=$(U65_FINAL_NETLIST) \
+	  openroad -no_init -exit -threads 4 tests/scan/stitched_netlist.tcl > $(U65_FLOW)/final_netlist.log 2>&1
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(U65_SOURCE) equivalence NETLIST=$(U65_FINAL_NETLIST)
+
+# Four-state checks of the copy's RTL and of the routed netlist, the reset
+# edge check and the STALL bench at the nominal stave rate
+u65-sim-final:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(U65_SOURCE) xcheck-rtl reset-edge
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(U65_SOURCE) xcheck XCHECK_NETLIST=$(U65_FINAL_V)
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(U65_SOURCE) stall-rate STALL_RATE_PERIOD=8.51
+
+# The workload's frames against the power window, on the routed netlist
+u65-power-window-final:
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(U65_SOURCE) power-window \
+	  POWER_WINDOW_NETLIST=$(U65_FINAL_V) POWER_WINDOW_CONFIG=$(abspath $(U65_CONFIG)) \
+	  POWER_WINDOW_RUN=$(abspath $(U65_DIR))/sim/power_window_final
+
+# Coupling capacitance on the port nets, from the sign-off's extraction at
+# the slow corner
+u65-port-coupling:
+	@mkdir -p $(U65_CHECKS)
+	@python3 scripts/port_coupling.py build/signoff/thrift_bf_u65/parasitics/slow_1p08V_125C.spef \
+	  > $(U65_CHECKS)/port_coupling.txt; status=$$?; \
+	  sed -n '/^Largest/,$$p' $(U65_CHECKS)/port_coupling.txt; exit $$status
+
+# The copy's netlist against release 2.1's, and the hold gate's structure in
+# it; the function checks are release 2.1's and run once, in its copy
+u65-ci-checks: u65-netlist-check
+	$(MAKE) --no-print-directory $(U65_VARS) check-hold-gate
+
+# The README's picture of the derivative, with the lanes, the bank output
+# registers and the crossbar marked
+u65-picture: FLOW_SETTINGS = $(U65_SETTINGS)
+u65-picture:
+	@mkdir -p $(U65_CHECKS)
+	@PICTURE_DEF=$(U65_FLOW)/results/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/u65_layout.png \
+	  PICTURE_MARK="g_lane* g_bank*read_data*" PICTURE_PATTERNS=1 \
+	  PICTURE_MARK_LABEL="lanes, bank registers" \
+	  klayout -b -r scripts/eco_picture.py > $(U65_CHECKS)/picture.log 2>&1; status=$$?; \
+	  cat $(U65_CHECKS)/picture.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Earlier releases

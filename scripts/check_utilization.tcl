@@ -8,13 +8,17 @@
 
 # The outline was frozen at 46 % of the free area. The layout is held to 48 %,
 # which leaves two points for the post-route ECO and later repairs.
-# CHECK_UTILIZATION_LIMIT (in percent) can set another bound.
+# CHECK_UTILIZATION_LIMIT and CHECK_SIZING_TARGET (in percent) set a level's
+# own bound and the utilization that it was sized for.
 set sizing_target      46.0
 set utilization_limit  48.0
 set halo               20.0
 
 if {[info exists ::env(CHECK_UTILIZATION_LIMIT)] && $::env(CHECK_UTILIZATION_LIMIT) ne ""} {
   set utilization_limit $::env(CHECK_UTILIZATION_LIMIT)
+}
+if {[info exists ::env(CHECK_SIZING_TARGET)] && $::env(CHECK_SIZING_TARGET) ne ""} {
+  set sizing_target $::env(CHECK_SIZING_TARGET)
 }
 
 set failures 0
