@@ -2179,3 +2179,190 @@ below, beside the locked limits.
    * - Register skew outside the SRAM branches, IR drop, congestion
      - at most 0.15 ns at the slow corner; 3% per rail; no overflow and at
        most 90% per layer in the crossbar region
+
+18 Compact derivative thrift_bf_u65
+===================================
+
+The derivative ``thrift_bf_u65`` is release 2.1 laid out again in a smaller
+L, for a chip whose floorplan needs area back. The function is release
+2.1's exactly: STATUS.STALL, ID 0x5442_4602, the same register map, ports,
+clocks, frame and testbench. The RTL is release 2.1's patched copy byte for
+byte and is synthesized by the same script, so the netlist is release 2.1's
+synthesized netlist. Only the implementation changes: the outline, the
+floorplan, the placement density, the clock tree, the routing and the
+views. The top module stays ``thrift_bf`` (LANES = 8), with the clocks clk
+and reg_clk, the modes ``func`` and ``shift`` and the port prefixes
+``stave_``, ``beam_``, ``reg_`` and ``scan_``. Every target of sections 8
+to 10 and of release 2.1 applies, except the utilization that sizes the
+outline, which is 65% here instead of 46% (section 18.1).
+
+18.1 Outline
+------------
+
+The outline keeps the rule of section 8.1: an L with W = 1.6 H and the
+notch of 0.4 W x 0.45 H at the upper right. The free area is sized for 65%
+utilization by the standard-cell area of the derivative's first routed
+design, measured in a trial outline, and is then frozen. With release
+2.1's routed cell area of 626,970 um^2 the formula of section 8.1 gives
+
+   A_free = 626,970 / 0.65 = 964,570 um^2
+
+   W H = (964,570 + 512,279) / 0.82 = 1,801,000 um^2
+
+so H is about 1,061 um and W about 1,698 um, 22% below release 2.1's
+2,311,956 um^2. The flow's exact computation (core margins, halos clipped
+to the core, whole rows and sites) gave 1,699.68 x 1,062.18 um for that
+area, the trial outline. The die may not exceed 1,849,564 um^2, 80% of
+release 2.1's. That holds only while the first routed cell area stays under
+about 652,940 um^2. A larger trial area must be traced to its cause and
+brought down before the freeze, and is never answered by a higher
+utilization.
+
+The trial route (run ut-1) held 625,463.6 um^2 of standard cells, 1,506
+um^2 less than release 2.1, so the outline was frozen from that area. The
+sizing utilization, the floorplan check's band around it and its ceiling
+on placed cells are settings of each level (``OUTLINE_UTILIZATION``,
+``OUTLINE_UTILIZATION_BAND``, ``PLACED_UTILIZATION_CEILING``), with release
+2.1's 46%, one point and 56% as the shared values. The frozen figures are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - thrift_bf_u65
+     - Release 2.1
+   * - Bounding box W x H
+     - 1,693.44 x 1,058.40 um
+     - 1,923.36 x 1,202.04 um
+   * - Die area (bounding box)
+     - 1,792,337 um^2
+     - 2,311,956 um^2
+   * - Notch, from its lower-left corner to the upper right
+     - 677.28 x 476.28 um, from (1,016.16, 582.12)
+     - 769.44 x 540.54 um
+   * - Free area
+     - 963,587 um^2
+     - 1,383,495 um^2
+   * - Standard-cell area that sizes the outline
+     - 625,463.6 um^2, 64.91% of the free area
+     - 633,982 um^2, 45.82%
+   * - Floorplan check: sized band, placed ceiling
+     - 65% +- 1 point, 66%
+     - 46% +- 1 point, 56%
+   * - Routed utilization, at most
+     - 66.9% (frozen 64.91% plus two points)
+     - 48%
+
+18.2 Floorplan
+--------------
+
+At W = 1,693.44 um the left arm is 1,016.16 um wide, below the 1,087.36 um
+that four top banks, their halos and both core margins need (section 8.2).
+Banks 0 to 2 therefore stand on the top edge of the left arm in R0 with
+their pins down, and banks 3 to 7 along the bottom edge in MX with their
+pins up. The bottom row with its halos takes 5 x 276.8 = 1,384 um, which
+leaves about 315 um at the bottom left for the 89 pins of the register
+port, clocks, resets, scan and test_mode (about 211 um at their pitch).
+The bottom arm is 582.12 um tall: the bottom row and its halo take about
+219 um and leave about 355 um of core below the notch, and the left arm
+has about 620 um of core between the rows. Each bank output register stays
+within 30 um of its SRAM's data pins.
+
+The lanes, sequencer and crossbar lie by the inside corner, the beam adder
+and FIFO toward the left edge and the register port bottom left, as in
+release 2.1. The pins keep release 2.1's edges and their order along each
+edge (stave_* on the notch's vertical inner edge, beam_* on the left edge,
+the rest on the bottom), at new positions on the shorter edges. The scripts
+are release 2.1's, which find the banks, pins and units by query.
+
+18.3 Placement and clock tree
+-----------------------------
+
+The placed cells fill about 61% of the free area, and the clock tree and
+repairs add about four points. The placer's target density is 0.72, which
+leaves the lane and crossbar cluster about 15% above the mean. It was set
+from the trial's first placement: global routing had no overflow, the
+crossbar region read 63.4% on Metal2, its busiest layer, and the 95th
+percentile of signal pins per um^2 (20 um bins) was 0.285, against 0.253 in
+release 2.1. No cell padding is set, because no GCell ran over capacity.
+
+The clock tree keeps release 2.1's rule: inverters, clusters of at most
+eight sinks, a skew bound of 0.15 ns, and each bank output register clocked
+after its SRAM by the tree's repair. The tree is built for skew alone
+(``-no_timing``). With the data paths in view, the tree builder could not
+join an inverter tree to the clk port on the trial placement, while the
+same inverters built for skew alone reached it with 78 ps of skew. The
+register skew is reported at the slow corner beside the tree builder's
+estimate, and the insertion at both corners beside release 2.1's.
+
+18.4 Sources and builds
+-----------------------
+
+The derivative's copy is the tree with the patches of ``eco/`` applied,
+byte for byte release 2.1's copy, in ``build/u65/src``, with a design
+description of its own (``build/u65/design.json``). Release 2.1's faults are
+written into ``build/u65/faults`` with the copy's paths. The layout runs
+the flow scripts of the checkout in the flow variant ``u65``
+(``flow/config_u65.mk``) in ``build/u65/flow``. The function checks of the
+RTL are release 2.1's and run once, in release 2.1's copy. The table lists
+the derivative's make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Action
+   * - ``make u65-source``, ``u65-synth``, ``u65-netlist-check``
+     - The copy, its synthesis, and its netlist against release 2.1's,
+       byte for byte
+   * - ``make u65-timing-groups``
+     - Worst slack by path group, placed, after the tree or routed
+       (``U65_GROUP_STAGES``)
+   * - ``make u65-floorplan-rule-check``
+     - The floorplan check with release 2.1's rule on the derivative's
+       placed outline, which must fail
+   * - ``make signoff-u65``
+     - The layout, the sign-off with ``signoff/thrift_bf_u65.toml`` and the
+       project's own checks on the routed layout
+   * - ``make u65-TARGET``, ``u65-step-TARGET``
+     - A layout or check target of the flow for the derivative, after its
+       synthesis or on the standing netlist
+
+18.5 Sign-off names and targets
+-------------------------------
+
+The derivative is signed off with signoff/thrift_bf_u65.toml, named
+``thrift_bf_u65``, which includes the locked
+signoff/thrift_bf_u65.limits.toml unchanged. Its ``[frozen]`` table keeps
+the ports and the pin order of release 2.1's final DEF, with no exception.
+Its goals are the targets below, beside the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Die area
+     - at most 1,849,564 um^2 (locked); the frozen outline, 1,792,337 um^2
+   * - Setup slack, func, slow corner
+     - at least +0.43 ns, release 2.1's goal; at least 0 in every mode
+   * - Hold slack, both corners, every mode
+     - at least the flow's 0.1 ns margin
+   * - Frame, by the workload run
+     - exactly 1,048 cycles, at most 2,350
+   * - Power in release 2.1's frames window (from 20,860 ns)
+     - at most 40.31 mW, an estimate on the SRAMs' typical model
+   * - Register skew, slow corner
+     - at most 0.15 ns, beside the tree builder's estimate
+   * - Routed utilization
+     - at most 66.9% of the free area
+   * - IR drop, congestion
+     - 3% per rail; no overflow and at most 90% per layer in the crossbar
+       region
+   * - Spare cells, scan
+     - 352 in 11 clusters; four chains within one flop, with the lockup
+       latch
