@@ -159,8 +159,12 @@ route: cts
 # when its input database or one of its scripts or constraints changes
 # content. laypnr's run target ends in tee, so the logs are read for the
 # verdict.
-# FLOW_ECO_EXTRA names further inputs of a level, such as its own constraints
-FLOW_ECO_EXTRA ?=
+# FLOW_ECO_EXTRA names further inputs of a level, such as its own constraints.
+# FLOW_ECO_PASSES=skew func shift balances the routed clock leaves first
+# (eco_skew.tcl), and the functional pass then starts from its database.
+FLOW_ECO_EXTRA      ?=
+FLOW_ECO_PASSES     ?= func shift
+FLOW_ECO_FUNC_INPUT  = $(if $(filter skew,$(FLOW_ECO_PASSES)),5_3_skew.odb)
 FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ROOT)/flow/eco.tcl \
   $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_SDC) \
   $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ECO_EXTRA)
@@ -172,11 +176,12 @@ eco: route
 	    cmp -s $(FLOW_RESULTS)/5_4_eco.inputs.new $(FLOW_RESULTS)/5_4_eco.inputs; then \
 	  echo "eco: inputs unchanged, 5_4_eco.odb kept"; \
 	else \
-	  rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_4_eco.inputs; \
-	  for mode in func shift; do \
+	  rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_3_skew.odb $(FLOW_RESULTS)/5_4_eco.inputs; \
+	  for mode in $(FLOW_ECO_PASSES); do \
 	    log=$(FLOW_ECO_LOGS)/5_4_eco_$$mode.log; \
-	    ECO_MODE=$$mode $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco_$$mode > /dev/null; \
+	    script=eco.tcl; [ $$mode = skew ] && script=eco_skew.tcl; \
+	    ECO_MODE=$$mode ECO_FUNC_INPUT=$(FLOW_ECO_FUNC_INPUT) $(FLOW_MAKE) run \
+	      RUN_SCRIPT=$(FLOW_ROOT)/flow/$$script RUN_LOG_NAME_STEM=5_4_eco_$$mode > /dev/null; \
 	    if grep -q '^ECO: wrote' $$log && ! grep -q -E '^\[ERROR|^Error' $$log; then \
 	      grep '^ECO' $$log | grep -v '^ECO:   .* (sg13g2_'; \
 	    else \
