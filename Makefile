@@ -941,7 +941,9 @@ U65_UTILIZATION_LIMIT := 66.9
 U65_VARS       = CONFIG=$(U65_CONFIG) FLOW_WORK=$(U65_FLOW) FLOW_VARIANT=u65 FLOW_THREADS=4 \
                  FLOW_SETTINGS="$(U65_SETTINGS)" \
                  FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl $(wildcard $(U65_SDC)/*.sdc)" \
-                 FLOW_ECO_EXTRA="$(wildcard $(U65_SDC)/*.sdc)" \
+                 FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl flow/cts_leaves.tcl" \
+                 FLOW_ECO_EXTRA="$(wildcard $(U65_SDC)/*.sdc) $(abspath flow/eco_skew.tcl)" \
+                 FLOW_ECO_PASSES="skew func shift" \
                  FLOW_NETLIST=$(U65_NETLIST) FLOW_SDC=$(U65_SDC)/thrift_bf_flow.sdc \
                  EQUIVALENCE_SOURCE=$(U65_SOURCE) CHECK_WORK=$(U65_CHECKS) \
                  CHECK_LAYOUT=$(U65_LAYOUT) CHECK_FUNC_SDC=$(U65_SDC)/thrift_bf_func.sdc \
@@ -997,7 +999,7 @@ u65-timing-groups:
 # rule (46%, one point, 56%) must fail: it shows that the check reads the
 # level's own rule.
 u65-floorplan-rule-check:
-	@mkdir -p $(U65_CHECKS)
+	@mkdir -p $(U65_CHECKS)/rule
 	@$(MAKE) --no-print-directory $(U65_VARS) FLOW_SETTINGS=flow/config.mk FLOW_WORK=$(U65_CHECKS)/rule \
 	  CHECK_DEF=$(U65_FLOW)/placed.def CHECK_NETLIST_FILE=$(U65_RESULTS)/1_2_yosys.v \
 	  CHECK_CHAINS_FILE=$(U65_RESULTS)/scan_chains.txt check-floorplan > $(U65_CHECKS)/rule_check.log 2>&1; \
@@ -1020,11 +1022,11 @@ U65_CHECK_VARS     = $(U65_VARS) CHECK_LAYOUT=$(U65_FLOW)/results/final.def CHEC
                      VIEWS_DIR=$(abspath $(U65_DIR)/views) POWER_RUN=build/signoff/thrift_bf_u65 \
                      POWER_NETLIST=$(U65_FINAL_V)
 U65_SIGNOFF_STEPS := views signoff-run check-floorplan u65-equivalence-final scan-shift u65-sim-final \
-                     check-hold-gate layout-checks check-views u65-power-window-final power-report \
-                     u65-port-coupling
+                     check-hold-gate layout-checks check-views u65-views-compare u65-power-window-final \
+                     power-report u65-port-coupling
 
 .PHONY: signoff-u65 u65-equivalence-final u65-sim-final u65-power-window-final u65-port-coupling u65-picture \
-        u65-ci-checks
+        u65-ci-checks u65-views-compare
 
 signoff-u65: synth place-def final-def eco-synth eco-layout u65-synth
 	$(MAKE) --no-print-directory $(U65_VARS) final-def
@@ -1061,6 +1063,28 @@ u65-port-coupling:
 	@python3 scripts/port_coupling.py build/signoff/thrift_bf_u65/parasitics/slow_1p08V_125C.spef \
 	  > $(U65_CHECKS)/port_coupling.txt; status=$$?; \
 	  sed -n '/^Largest/,$$p' $(U65_CHECKS)/port_coupling.txt; exit $$status
+
+# The derivative's Liberty views against release 2.1's, whose views are
+# those of the committed reference of release 2.0 (release 2.1 keeps its
+# LEF): each port arc's change and the clock insertion of both. The LEF has
+# an outline of its own, so only its port list is compared.
+U65_VIEWS_REFERENCE := signoff/reference/release_2_0
+
+u65-views-compare:
+	@mkdir -p $(U65_CHECKS)
+	@sed -n 's/^ *PIN \([^ ]*\) *$$/\1/p' $(U65_VIEWS_REFERENCE)/thrift_bf.lef | sort > $(U65_CHECKS)/lef_pins_reference.txt
+	@sed -n 's/^ *PIN \([^ ]*\) *$$/\1/p' $(U65_DIR)/views/thrift_bf.lef | sort > $(U65_CHECKS)/lef_pins.txt
+	@test -s $(U65_CHECKS)/lef_pins.txt && diff $(U65_CHECKS)/lef_pins_reference.txt $(U65_CHECKS)/lef_pins.txt || \
+	  { echo "u65-views-compare: FAIL, the LEF's pins differ from release 2.1's"; exit 1; }
+	@echo "u65-views-compare: LEF pins equal to release 2.1's ($$(wc -l < $(U65_CHECKS)/lef_pins.txt))"
+	@for corner in slow fast; do \
+	  python3 scripts/compare_liberty.py $(U65_VIEWS_REFERENCE)/thrift_bf_$$corner.lib \
+	    $(U65_DIR)/views/thrift_bf_$$corner.lib > $(U65_CHECKS)/liberty_$$corner.txt || \
+	    { cat $(U65_CHECKS)/liberty_$$corner.txt; echo "u65-views-compare: FAIL at the $$corner corner"; exit 1; }; \
+	  echo "--- $$corner corner"; tail -3 $(U65_CHECKS)/liberty_$$corner.txt; \
+	done
+	@python3 scripts/liberty_insertion.py $(foreach corner,slow fast,\
+	  $(U65_VIEWS_REFERENCE)/thrift_bf_$(corner).lib $(U65_DIR)/views/thrift_bf_$(corner).lib)
 
 # The copy's netlist against release 2.1's, and the hold gate's structure in
 # it; the function checks are release 2.1's and run once, in its copy

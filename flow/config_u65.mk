@@ -34,9 +34,28 @@ export PLACE_DENSITY = 0.72
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Built for skew alone. With the data paths in view the tree builder could
-# not join an inverter tree to the clk port in this outline (CTS-0900 on the
-# trial placement), while the same inverters built for skew alone reached it
-# with 78 ps of skew. Release 2.1's repair then times the tree as built.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15 -no_timing \
-                  -buf_list {$(CLOCK_TREE_CELLS)}
+# Built for skew alone, to 0.07 ns. With the data paths in view the tree
+# builder could not join an inverter tree to the clk port in this outline
+# (CTS-0900 on the trial placement), while the same inverters built for skew
+# alone reached it. Release 2.1's repair then moved the SRAM pins of banks
+# 5 to 7 onto one mid-level net, whose extra load left the registers below
+# it late: 0.276 ns of register skew routed (run ur-1). Each SRAM gets a
+# branch of its own instead, as in the deep-history derivative, tapped and
+# trimmed to come 0.10 to 0.16 ns ahead of its output registers at the slow
+# corner, and leaves more than CLOCK_SKEW_AIM ahead of the latest register
+# get a buffer.
+export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.07 -no_timing \
+                            -buf_list {$(CLOCK_TREE_CELLS)}
+export POST_CTS_TCL       = $(FLOW_SETUP)/cts_advance.tcl
+export SRAM_CLOCK_ADVANCE = 0.10
+export SRAM_CLOCK_BAND    = 0.06
+export CLOCK_SKEW_AIM     = 0.08
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The routed clock leaves are balanced before the ECO's repair (eco_skew.tcl):
+# leaves whose registers come more than this before the latest register get
+# a buffer.
+export ECO_CLOCK_SKEW_AIM = 0.13

@@ -9,9 +9,15 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # with the flow's constraints. The shift pass repairs hold with the shift
 # mode's constraints, which time the crossings between the clocks with hold,
 # as both clock ports then carry one tester clock.
+# A level whose routed clock leaves are balanced first (eco_skew.tcl) starts
+# the functional pass from that pass's database.
 set mode $::env(ECO_MODE)
+set start 5_3_fillcell.odb
+if {[info exists ::env(ECO_FUNC_INPUT)] && $::env(ECO_FUNC_INPUT) ne ""} {
+  set start $::env(ECO_FUNC_INPUT)
+}
 set passes [dict create \
-  func  [list 5_3_fillcell.odb 5_4_eco_func.odb] \
+  func  [list $start 5_4_eco_func.odb] \
   shift [list 5_4_eco_func.odb 5_4_eco.odb]]
 if {![dict exists $passes $mode]} {
   utl::error FLW 953 "ECO: no pass for mode $mode."

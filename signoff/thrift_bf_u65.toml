@@ -67,6 +67,13 @@ max    = 1048
 figure = "hold_slack_ns"
 min    = 0.1
 
+# Outline frozen from the first routed standard-cell area (625,463.6 um2,
+# run ut-1) at 65% utilization of the free area: 1,693.44 x 1,058.40 um
+# bounding box; it never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 1792337
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
