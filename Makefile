@@ -916,10 +916,17 @@ u65-source:
 u65-synth: u65-source
 	env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(U65_SOURCE) synth
 
-# The copy's netlist must be release 2.1's netlist byte for byte
-u65-netlist-check: u65-synth eco-synth
-	cmp $(U65_SOURCE)/build/synth/thrift_bf.v $(ECO_SOURCE)/build/synth/thrift_bf.v
-	@echo "u65-netlist-check: PASS, the netlist equals release 2.1's ($$(md5sum < $(ECO_NETLIST) | cut -c1-8))"
+# The copy's netlist must be release 2.1's synthesized netlist byte for byte,
+# whose md5 is given here so that the check needs no build of release 2.1;
+# where that build stands, the two files are compared as well.
+ECO_NETLIST_MD5 := 3c77cd3dc8de62e62a07372a8d6e3554
+
+u65-netlist-check: u65-synth
+	@test "$$(md5sum < $(U65_SOURCE)/build/synth/thrift_bf.v | cut -c1-32)" = "$(ECO_NETLIST_MD5)" || \
+	  { echo "u65-netlist-check: FAIL, the netlist is not release 2.1's (md5 $(ECO_NETLIST_MD5))"; exit 1; }
+	@if [ -s $(ECO_NETLIST) ]; then cmp $(U65_SOURCE)/build/synth/thrift_bf.v $(ECO_NETLIST) || \
+	  { echo "u65-netlist-check: FAIL, the netlist differs from $(ECO_NETLIST)"; exit 1; }; fi
+	@echo "u65-netlist-check: PASS, the netlist is release 2.1's (md5 $(ECO_NETLIST_MD5))"
 
 # Layout and checks
 
@@ -1091,14 +1098,19 @@ u65-views-compare:
 u65-ci-checks: u65-netlist-check
 	$(MAKE) --no-print-directory $(U65_VARS) check-hold-gate
 
-# The README's picture of the derivative, with the lanes, the bank output
-# registers and the crossbar marked
+# The README's picture of the derivative, with the lanes and the bank output
+# registers marked, and the box of the crossbar's hop cells that the
+# congestion check (make u65-signoff-step-check-congestion) wrote
 u65-picture: FLOW_SETTINGS = $(U65_SETTINGS)
 u65-picture:
 	@mkdir -p $(U65_CHECKS)
-	@PICTURE_DEF=$(U65_FLOW)/results/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/u65_layout.png \
+	@box=$$(sed -n 's/^Box  *\([0-9.]*\) to \([0-9.]*\) x \([0-9.]*\) to \([0-9.]*\) um.*/\1 \3 \2 \4/p' \
+	  $(U65_CHECKS)/congestion_region.txt); \
+	test -n "$$box" || { echo "u65-picture: FAIL, no crossbar box in $(U65_CHECKS)/congestion_region.txt"; exit 1; }; \
+	PICTURE_DEF=$(U65_FLOW)/results/final.def PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_OUT=doc/u65_layout.png \
 	  PICTURE_MARK="g_lane* g_bank*read_data*" PICTURE_PATTERNS=1 \
-	  PICTURE_MARK_LABEL="lanes, bank registers" \
+	  PICTURE_MARK_LABEL="lanes, bank registers" PICTURE_NETS=" " \
+	  PICTURE_BOX="$$box" PICTURE_BOX_LABEL="crossbar region: hop cells + 20 um" \
 	  klayout -b -r scripts/eco_picture.py > $(U65_CHECKS)/picture.log 2>&1; status=$$?; \
 	  cat $(U65_CHECKS)/picture.log; exit $$status
 
@@ -1135,10 +1147,13 @@ release-l4:
 # Two streams run side by side, with their output kept apart, so that CI
 # stays within its time. The second stream builds only the copies of
 # release 2.1, the grade and the deep-history derivative, in build folders
-# of their own.
+# of their own. The compact derivative's function is release 2.1's, so the
+# first stream only synthesizes, places and checks its copy.
 CI_STEPS_BASE := model-test vectors-check function-check power-window synth check-hold-gate xcheck-rtl xcheck \
                  reset-edge place-def check-floorplan equivalence-placed scan-shift early \
-                 l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early
+                 l4-function-check l4-synth l4-ci-checks l4-place-def l4-check-floorplan l4-early \
+                 u65-ci-checks u65-place-def u65-check-floorplan u65-floorplan-rule-check u65-equivalence-placed \
+                 u65-early
 CI_STEPS_COPY := eco-function-check eco-ci-checks eco-power-window eco-stall-rate g150-bench-check g150-power-window \
                  g150-stall-rate g150-ci-checks h64-function-check h64-stall-rate h64-power-window h64-ci-checks \
                  h64-place-def h64-check-floorplan h64-early

@@ -62,6 +62,18 @@ mark_label = os.environ.get("PICTURE_MARK_LABEL", "spares used")
 nets_label = os.environ.get("PICTURE_NETS_LABEL", "rerouted nets")
 net_names = set(plain(name) for name in os.environ["PICTURE_NETS"].split())
 
+# PICTURE_BOX="X0 Y0 X1 Y1" (um) draws a region's outline, named by
+# PICTURE_BOX_LABEL
+region_box = None
+if os.environ.get("PICTURE_BOX"):
+    try:
+        region_box = db.DBox(*[float(value) for value in os.environ["PICTURE_BOX"].split()])
+    except (TypeError, ValueError):
+        fail(f"PICTURE_BOX '{os.environ['PICTURE_BOX']}' is not four numbers")
+    if region_box.empty() or region_box.width() <= 0 or region_box.height() <= 0:
+        fail(f"PICTURE_BOX '{os.environ['PICTURE_BOX']}' is no box")
+box_label = os.environ.get("PICTURE_BOX_LABEL", "region")
+
 for path in [def_path] + lef_paths:
     if not os.path.isfile(path):
         fail(f"no file {path}")
@@ -196,7 +208,7 @@ picture.dbu = layout.dbu
 canvas = picture.create_cell("picture")
 layers = {}
 for number, key in enumerate(("die", "cells", "macros", "spares", "changed",
-                              "spare_rings", "changed_rings", "nets", "legend")):
+                              "spare_rings", "changed_rings", "nets", "legend", "box")):
     layers[key] = picture.layer(db.LayerInfo(number + 1, 0, key))
 
 canvas.shapes(layers["die"]).insert(die)
@@ -225,8 +237,14 @@ y = die.top - step
 entries = [
     ("spare_rings", "spares", f"unused spares: {len(spares)} in {len(rings['spare_rings'])} clusters"),
     ("changed_rings", "changed", f"{mark_label}: {len(changed)} in {len(rings['changed_rings'])} groups"),
-    ("nets", "nets", f"{nets_label}: {len(routes)}, {length / 1000.0:.2f} mm"),
 ]
+if net_names:
+    entries.append(("nets", "nets", f"{nets_label}: {len(routes)}, {length / 1000.0:.2f} mm"))
+if region_box is not None:
+    frame = db.DPolygon(region_box)
+    frame.insert_hole(region_box.enlarged(-2.0 * scale, -2.0 * scale))
+    canvas.shapes(layers["box"]).insert(frame)
+    entries.append(("box", "box", f"{box_label}"))
 for ring_key, fill_key, text in entries:
     swatch = db.DBox(x, y - 5.0 * scale, x + 10.0 * scale, y + 5.0 * scale)
     canvas.shapes(layers[fill_key]).insert(swatch)
@@ -248,6 +266,7 @@ styles = {
     "changed_rings": ("#ff3cff", "#ff3cff", 0),
     "nets":          ("#00e5ff", "#00e5ff", 0),
     "legend":        ("#ffffff", None,      1),
+    "box":           ("#ff8c00", "#ff8c00", 0),
 }
 
 view = lay.LayoutView()
