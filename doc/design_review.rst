@@ -1485,3 +1485,137 @@ Findings from the work on the derivative follow as L rows.
      - None, it holds.
      - Floorplan check of the placed and routed layouts
      - PASS, 29.7 um (hp-1).
+
+12 Compact derivative review
+============================
+
+The plan of the compact derivative ``thrift_bf_u65`` (Thrift-BF
+Specification, section 18) was reviewed in one round against the
+requirements and the plan, with the released specification, the run
+records of release 2.1 and the deep-history derivative, the flow's outline
+script and the floorplan check as facts, by reading and a copy of the
+outline rule that reproduces release 2.1's and the four-lane derivative's
+outlines exactly. Findings U1 to U3 came from that review and were fixed in
+the plan before the work. The round found no failing case in the notch,
+the three banks on top and five on the bottom, the pins, the rows, the
+frozen pin order against release 2.1, the bank output registers, the hop
+lengths, the crossbar congestion estimate (about 75% on Metal2), IR drop,
+setup against +0.43 ns, or power with the same RTL, bench and window; these
+were read, not run. Findings from the work on the derivative follow as V
+rows. The runs are in "Runs ut-1 to rel-u1: compact derivative, outline to
+sign-off".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - U1
+     - The outline script fixed the sizing utilization at 0.46 in code, so
+       a level that gives only its cell area comes out at 1,917.12 x
+       1,198.26 um, 24% over the goal. Sized at 65%, the floorplan check
+       fails it twice: the sized utilization must lie within one point of
+       46%, and placed cells under 56% of the free area.
+     - High
+     - ``OUTLINE_UTILIZATION``, ``OUTLINE_UTILIZATION_BAND`` and
+       ``PLACED_UTILIZATION_CEILING`` are settings of each level, with
+       release 2.1's 0.46, one point and 56% as shared values. The check
+       reports the rule that it applies.
+     - The floorplan check on the derivative's layouts;
+       ``make u65-floorplan-rule-check``; md5s of the five earlier final
+       DEFs in a clean clone
+     - 14 of 14 on the routed layout (ur-4); release 2.1's rule fails it
+       (65.79% against 46% +- 1); five final DEFs byte for byte (section 8
+       of the record).
+   * - U2
+     - Register skew read 0.142 to 0.152 ns routed on every product against
+       tree estimates of 0.058 to 0.111 ns, so a tighter target than
+       0.15 ns had no means behind it.
+     - High
+     - The limit stays 0.15 ns, reported beside the tree builder's
+       estimate, with the source of the difference.
+     - The clock tree check of the routed derivative at both corners
+     - 0.143 ns routed against a 0.121 ns estimate (ur-4); the difference
+       arises in the leaf wires, which the routed leaf balance (V3)
+       answers. 7 ps of margin, open across products.
+   * - U3
+     - A first routed cell area above 652,940 um^2 breaks the die goal at
+       65%, and above 673,031 um^2 even the goal's largest outline is over
+       67% at the freeze.
+     - Medium
+     - A trial area over about 652,940 um^2 is traced and brought down
+       before the freeze; the routed limit is the frozen utilization plus
+       two points.
+     - The trial's cell area by class; the utilization check of the routed
+       derivative
+     - 625,463.6 um^2 in the trial (ut-1), 1,506 um^2 under release 2.1;
+       routed 65.56% against 66.9% (ur-4).
+   * - V1
+     - With the data paths in view, the tree builder stopped on the trial
+       placement with CTS-0900 (the tree does not reach its root) when
+       built of inverters alone. Buffers or ``-no_timing`` let it finish.
+     - Medium
+     - The derivative's tree is built with ``-no_timing`` under release
+       2.1's bound, and timed in the repair after it.
+     - The tree stage of every derivative run
+     - Built in ut-1 to ur-4; estimate 78 to 121 ps.
+   * - V2
+     - Release 2.1's SRAM repair moves each SRAM's clock pin up the tree.
+       In this outline it hung banks 5, 6 and 7 on one mid-level net, whose
+       load made the registers below it late: register skew 0.276 ns, and
+       bank 7's SRAM 8 ps after its earliest output register.
+     - High
+     - Each SRAM gets a branch of its own, 0.10 to 0.16 ns ahead of its
+       output registers, as in the deep-history derivative.
+     - The clock tree check at both corners (``CHECK_SRAM_EARLY``)
+     - ur-1 failed both checks; ur-4 passes, every SRAM at least 0.088 ns
+       (slow) and 0.034 ns (fast) ahead.
+   * - V3
+     - The leaf balance on placement estimates does not hold after
+       routing: 0.121 ns estimated, 0.162 ns routed (ur-2), and the leaves
+       that routed earliest were not those that the estimate found early.
+     - High
+     - A skew pass opens the ECO stage (``flow/eco_skew.tcl``): extracted
+       arrivals, a buffer on each leaf more than 0.13 ns before the latest
+       register, only the changed nets routed again.
+     - The clock tree check of the routed layout
+     - 45 leaf buffers, 0.143 ns routed (ur-4).
+   * - V4
+     - The routed cell area grew 6,236 um^2 over the frozen area, most of
+       it clock tree (SRAM branches, leaf buffers), so 1.34 of the two
+       points of growth are left for later ECOs.
+     - Low
+     - None: the outline never grows, and the limit holds.
+     - The utilization check
+     - 65.56% against 66.9% (ur-4).
+   * - V5
+     - The skew pass and the ECO's start database changed the shared ECO
+       script and the flow's make include, which every product's ECO stage
+       reads, so its checksum reruns that stage on each product.
+     - Medium
+     - The pass runs only where a level lists it (``FLOW_ECO_PASSES``), and
+       the other products' final DEFs are rebuilt and compared.
+     - md5s of the five earlier final DEFs after the change
+     - See section 8 of the record.
+   * - V6
+     - The first skew pass (ur-3) read the flow's constraints without the
+       scan hop bounds, so its slack table read -4.78 ns on an unbounded
+       scan hop.
+     - Low
+     - The pass reads the constraints as the functional pass does.
+     - The pass's slack table
+     - +1.1768 ns before and after the balance (ur-4).
+   * - V7
+     - The README had grown past 800 lines, with every product's full
+       targets table and status.
+     - Low
+     - The README keeps one short table a product, the releases, the
+       status in a few lines and how to build; the full tables moved to
+       each product's run record.
+     - Reading
+     - 266 lines.

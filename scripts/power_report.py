@@ -23,10 +23,13 @@ PARTS   = ("internal_w", "switching_w", "leakage_w", "total_w")
 # ------------------------------------------------------------------------------
 
 # Clock tree buffers are found by the names that the tree builder (clkbuf_*,
-# clkload*) and the clock tree repair (clk_root*, reg_clk_root*,
-# reg_clk_delay*) give them. Every buffer on a clock path of the four-lane
-# layout carries one of these names.
-CLOCK_TREE  = re.compile(r"(clkbuf_|clkload|(reg_)?clk_root|reg_clk_delay)")
+# clkload*), the clock tree repair (clk_root*, reg_clk_root*,
+# reg_clk_delay*), the SRAM branches (sram_clock_*) and the leaf balance of
+# the tree and of the routed layout (clock_balance_*, eco_clock_balance_*)
+# give them. Every buffer on a clock path of the four-lane layout carries one
+# of the first names; the SRAM branches and leaf buffers of the later layouts
+# were counted as combinational cells before they were named here.
+CLOCK_TREE  = re.compile(r"(clkbuf_|clkload|(reg_)?clk_root|reg_clk_delay|sram_clock_|(eco_)?clock_balance_)")
 SRAM        = re.compile(r"RM_IHPSG13_")
 CLOCK_GATE  = re.compile(r"sg13g2_s?lgcp")
 SEQUENTIAL  = re.compile(r"sg13g2_(s?df|dl[hl])")

@@ -1,0 +1,330 @@
+=================================================================
+Runs ut-1 to rel-u1: compact derivative, outline to sign-off
+=================================================================
+
+These runs lay out the compact derivative ``thrift_bf_u65`` (Thrift-BF
+Specification, section 18): release 2.1's netlist in an L sized at 65%
+utilization of the free area. They cover the trial outline and its cell
+area, the freeze, the density, the clock tree, the routed clock balance,
+the ECO and the sign-off. Timing figures are at the slow corner with OCV
+and uncertainty unless a corner is named. "Flow" marks the layout flow's
+own timer (the ECO stage's extraction), "open timer" ``make
+u65-timing-groups`` and the project's checks, and "SO" the sign-off
+command. Every run used 4 threads.
+
+1 Source and rule (U1)
+======================
+
+The derivative's copy is the checkout with the patches of ``eco/``, so its
+synthesized netlist is release 2.1's byte for byte (md5 3c77cd3d, ``make
+u65-netlist-check``). The sizing utilization, the floorplan check's band
+and its placed ceiling became settings of each level (``OUTLINE_UTILIZATION``,
+``OUTLINE_UTILIZATION_BAND``, ``PLACED_UTILIZATION_CEILING``), with release
+2.1's 46%, one point and 56% in the shared settings. The check prints the
+rule that it applies. With release 2.1's rule, the check fails the
+derivative's placed outline (``make u65-floorplan-rule-check``):
+
+.. code-block:: text
+
+   PASS  outline_rule       sized at 46.0 % +- 1.0, placed at most 56.0 %
+   FAIL  utilization        free area 963587 um2; frozen cell area 633982 um2 = 65.79 %; ...
+   u65-floorplan-rule-check: PASS, release 2.1's rule fails the derivative's outline
+
+The five earlier final DEFs were rebuilt after the change in a clean clone
+(section 8).
+
+2 Trial outline and cell area (ut-1, U3)
+========================================
+
+The trial outline was sized for release 2.1's routed cell area, 626,970
+um^2: 1,699.68 x 1,062.18 um, notch from (1,020.00, 585.90), free area
+975,302.5 um^2, 64.28% at that area, three banks on top and five on the
+bottom. The placement at a target density of 0.72 held 599,035 um^2 of
+cells (61.42% of the free area), and every path group but the SRAM read
+(which placement judges with ideal clocks) kept at least +1.38 ns.
+
+The clock tree builder stopped on the first try with ``CTS-0900`` (the tree
+does not reach its root) when it built with the data paths in view. The same
+call with buffers allowed, or with ``-no_timing``, built a tree (237 ps
+and 78 ps of skew by its estimate), and other options (root cell, NDR,
+tree balance, gate clones) did not change the stop. The derivative builds
+its tree with ``-no_timing`` under release 2.1's skew bound and leaves the
+timing to the repair after the tree. These tries ran on the trial's placed
+database outside the flow and are not kept.
+
+The trial then ran to the end of the ECO stage: flow setup +0.826 ns,
+hold +0.120 ns after 153 ECO cells, no overflow and no routing violation.
+Its routed standard-cell area by class (``scripts/cell_area_classes.py``,
+fill and SRAMs left out) is given below beside release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Class
+     - ut-1 (um^2)
+     - Release 2.1 (um^2)
+     - Change (um^2)
+   * - Logic (synthesis, scan flops, ties)
+     - 568,034.2
+     - 566,613.5
+     - +1,420.7
+   * - Buffers and repair
+     - 27,225.1
+     - 29,683.6
+     - -2,458.5
+   * - Hold cells
+     - 4,405.4
+     - 2,923.0
+     - +1,482.4
+   * - Spares
+     - 4,829.9
+     - 4,829.9
+     - 0
+   * - Clock tree
+     - 20,969.0
+     - 22,919.5
+     - -1,950.5
+   * - Total
+     - 625,463.6
+     - 626,969.5
+     - -1,505.9
+
+The total is 27,476 um^2 under the 652,940 um^2 at which the 65% outline
+would break the die goal, so nothing had to be traced and brought down
+before the freeze. The shorter wires took 2,459 um^2 of repair buffers and
+1,951 um^2 of clock tree off, and the fast corner's hold took 1,482 um^2
+more, because the shorter wires leave less delay on short paths.
+
+3 Freeze and floorplan (ur-1)
+=============================
+
+``OUTLINE_CELL_AREA`` was set to the trial's 625,463.6 um^2, and the flow's
+outline rule gave the frozen outline:
+
+.. code-block:: text
+
+   Outline: cell area for sizing     625463.6 um2 (OUTLINE_CELL_AREA, from the first routed run)
+   Outline: bounding box W x H     1693.44 x 1058.40 um (W/H 1.600)
+   Outline: notch from             1016.16, 582.12 um to the upper-right corner
+   Outline: free area                963586.9 um2
+   Outline: utilization            64.91 % (target 65.0 %)
+   Outline: bank rows              3 on top, 5 on the bottom
+
+The die is 1,792,337 um^2, 22.5% under release 2.1's 2,311,956 um^2 and
+3.1% under the locked 1,849,564 um^2. It is in the derivative's
+configuration as a goal. The notch is 677.28 x 476.28 um. The floorplan
+check passes 14 of 14 on the routed layout: three banks on top in R0 and
+five on the bottom in MX with their pins facing the core, the farthest bank
+output register 27.3 um from its data pin, the pins on their edges, four
+chains of 1,388 to 1,389 flops, 352 spares in 11 clusters.
+
+The first placement in the frozen outline gave every path group at least
++1.375 ns by the open timer (lane), against the +0.40 ns gate, and the SRAM
+read +1.335 ns with ideal clocks:
+
+.. code-block:: text
+
+   PASS  hop_1          setup   +4.328 g_bank[0].u_delay_bank.u_sram.u_sram/A_ADDR[3]
+   PASS  lane           setup   +1.375 g_lane[7].u_beam_lane.sum[33]$_DFF_P_/D
+   PASS  adder          setup   +1.407 u_beam_adder.g_level[2].node_q[70]$_DFF_P_/D
+   PASS  beam_out       setup   +1.932 beam_tdata[25]
+   PASS  beam_in        setup   +1.993 u_beam_sequencer.credit_q[3]$_DFF_PP1_/D
+
+4 Density and congestion
+========================
+
+The placed cells fill about 61% of the free area, and the tree and the
+repairs add about four points. The target density of 0.72 leaves the lane
+and crossbar cluster about 15% above the mean. It was judged on the trial's
+first placement with the project's congestion check, which routes the
+placed design globally: no GCell of the die over capacity, and the crossbar
+region read 56.6, 63.4, 57.7, 21.2 and 14.6% on Metal1 to Metal5. Signal
+pins per um^2 in 20 um bins (``scripts/pin_density.py``) read a mean of
+0.125 and a 95th percentile of 0.285 in the crossbar box, against 0.113 and
+0.253 in release 2.1's routed layout, so the crossbar's pins grew denser by
+about 13%, far less than the 1.41 of the area ratio, because the placer
+already clusters them at 46%. No cell padding was set, because no GCell ran
+over. The routed layout (ur-4) reads:
+
+.. code-block:: text
+
+   PASS  overflow     no GCell of the die over capacity on any layer
+   PASS  Metal2       region 24283 / 35770 tracks = 67.9 % (limit 90 %), ...
+   PASS  Metal3       region 38164 / 61234 tracks = 62.3 % (limit 90 %), ...
+
+The table gives the crossbar region's usage by layer. Release 2.1 read
+53.1% on Metal2, its busiest layer, in the same check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layer
+     - ut-1, first placement (%)
+     - ur-4, routed (%)
+     - Limit (%)
+   * - Metal1
+     - 56.6
+     - 56.5
+     - 90
+   * - Metal2
+     - 63.4
+     - 67.9
+     - 90
+   * - Metal3
+     - 57.7
+     - 62.3
+     - 90
+   * - Metal4
+     - 21.2
+     - 22.9
+     - 90
+   * - Metal5
+     - 14.6
+     - 17.0
+     - 90
+
+Metal2 at 67.9% is 1.28 times release 2.1's 53.1%, under the review's
+estimate of about 75% (1.41 times).
+
+5 Clock tree (ur-1, ur-2, ur-4, U2)
+===================================
+
+Run ur-1 kept release 2.1's tree: inverters, clusters of eight, a bound
+of 0.15 ns, and the repair that moves each SRAM's clock pin up the tree
+until it comes before its output registers. The tree builder's estimate was
+103.2 ps (with 50.1 ps reserved for routing), but the repair hung the
+clock pins of banks 5, 6 and 7 on one mid-level net, ``clknet_13_2_0_clk``.
+Their load made every register below that net late: the routed register
+skew read 0.276 ns, and bank 7's SRAM came 8 ps after its earliest output
+register.
+
+Run ur-2 took the deep-history derivative's method: the tree built to
+0.07 ns (still ``-no_timing``), each SRAM on a branch of its own tapped
+0.10 to 0.16 ns ahead of its output registers (built 0.101 to 0.135 ns),
+and a buffer on each leaf more than 0.08 ns before the latest register.
+The estimate after the leaf buffers was 0.121 ns, and the routed skew
+0.162 ns. The routed leaves that came earliest were not those that the
+estimate had found early: routing moves single leaves by up to about 50 ps
+either way, so no balance on placement estimates holds to the end.
+
+Run ur-4 therefore balances the leaves again on the routed database, as
+the first pass of the ECO stage (``flow/eco_skew.tcl``,
+``ECO_CLOCK_SKEW_AIM`` = 0.13 ns). It reads the extracted arrivals, gives
+each leaf whose registers come more than 0.13 ns before the latest a
+buffer whose size is judged by the change it makes to the estimate, routes
+only the changed nets and extracts again. Run ur-3 was the same pass with
+the scan hop bounds left out of its slack table (which then read -4.78 ns
+for an unbounded scan hop); its tree was the same.
+
+.. code-block:: text
+
+   ECO: extracted, registers 1.3045 to 1.4753 ns, skew 0.1709 ns
+   ECO: 45 leaf buffers added
+   ECO: 0 routing violations, 0 nets without wires
+   ECO: extracted, registers 1.3316 to 1.4799 ns, skew 0.1483 ns
+
+The ECO's figures carry the late OCV derate, so they read about 5% above
+the project's clock tree check. The table sets the tree builder's estimate
+beside the routed figure of the check (``make u65-signoff-step-check-clock-tree``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Run
+     - Tree
+     - Estimate (ns)
+     - Routed (ns)
+     - SRAM offset (ns)
+   * - ur-1
+     - release 2.1's repair
+     - 0.103 (+0.050 reserve)
+     - 0.276
+     - -0.008 to 0.233
+   * - ur-2
+     - SRAM branches, leaf buffers
+     - 0.121
+     - 0.162
+     - 0.088 to 0.165
+   * - ur-4
+     - as ur-2, and the routed leaf balance
+     - 0.121
+     - 0.143
+     - 0.088 to 0.290
+   * - hr-3 (thrift_bf_h64)
+     - SRAM branches, leaf buffers
+     - 0.090
+     - 0.144
+     - 0.120 to 0.234
+
+The difference between estimate and routed figure arises in the leaf wires
+(the routes of the leaf nets and the register pins' detours), which the
+placement estimate does not see; the SRAM rule and the repair add to it
+only where they load a net (ur-1). In ur-4 the registers see 1.261 to 1.403
+ns at the slow corner (skew 0.143 ns, 7 ps of margin) and 0.537 to 0.644
+ns at the fast corner (0.106 ns). The SRAM pins see 1.112 to 1.252 ns and
+0.498 to 0.571 ns, and every SRAM comes at least 0.088 ns (slow) and
+0.034 ns (fast) before its output registers. The tree has 1,795 inverters,
+64 buffers and 190 clock gates on 260,006 um of wire. The Liberty views
+give clk 0.956 to 1.247 ns (slow) and 0.455 to 0.601 ns (fast), against
+release 2.1's 1.162 to 1.388 ns and 0.492 to 0.611 ns.
+
+6 Route and ECO (ur-4)
+======================
+
+The ECO stage's functional pass added 185 cells (hold cells and their
+repair) and the shift pass 32, each routed with no violation:
+
+.. code-block:: text
+
+   ECO: extracted, after the repair
+   ECO:   slow  corner  setup  +1.1767 ns  hold  +0.3509 ns
+   ECO:   fast  corner  setup  +3.0794 ns  hold  +0.1200 ns
+
+The routed standard-cell area is 631,699.7 um^2, 6,236 um^2 over the
+frozen 625,463.6 um^2, most of it in the clock tree (26,272.5 um^2 against
+20,969.0 um^2 in ut-1: the SRAM branches, the leaf buffers and the 45
+routed balance buffers). The project's utilization check reads 65.56%
+against its limit of 66.9% (the frozen 64.91% plus two points). The final
+DEF's md5 is 8e2ce529.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Class
+     - ur-4 (um^2)
+     - ut-1 (um^2)
+     - Change (um^2)
+   * - Logic
+     - 569,251.7
+     - 568,034.2
+     - +1,217.5
+   * - Buffers and repair
+     - 27,388.4
+     - 27,225.1
+     - +163.3
+   * - Hold cells
+     - 3,957.2
+     - 4,405.4
+     - -448.2
+   * - Spares
+     - 4,829.9
+     - 4,829.9
+     - 0
+   * - Clock tree
+     - 26,272.5
+     - 20,969.0
+     - +5,303.5
+   * - Total
+     - 631,699.7
+     - 625,463.6
+     - +6,236.1
+
+The sign-off's timing on this layout (run so-u1, ``--only`` the layout and
+timing checks) read setup +1.2536 ns and hold +0.11715 ns, slack 36 of 36,
+electrical 19 of 19, frozen 2 of 2 (ports and pin order against release
+2.1's final DEF), placement, macros, grid, routing, antenna and corners
+passing.
