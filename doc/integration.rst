@@ -2202,3 +2202,256 @@ corner. The table gives the largest of each interface.
 As in release 2.1 and the grade, the stave inputs' inner nets are long,
 because each bit feeds 64 staging registers. The timer counts coupling as
 load only. Crosstalk on these nets was not analysed.
+
+18 Compact derivative thrift_bf_u65
+===================================
+
+The compact derivative is release 2.1 laid out again in a smaller L, sized
+at 65% utilization of the free area instead of 46% (Thrift-BF
+Specification, section 18). Its cell is named ``thrift_bf`` and it reads ID
+0x5442_4602 like release 2.1, with the same ports, registers, clocks and
+function, so a chip holds one of the two and its software sees no
+difference. ``make signoff-u65`` writes its views into ``build/u65/views``
+with release 2.1's file names. The figures of this section come from the
+derivative's layout ur-4 and its views, described in "Runs ut-1 to
+rel-u1: compact derivative, outline to sign-off". Release 2.1's figures
+are those of the committed reference views of release 2.0, whose LEF
+release 2.1 keeps, and of release 2.1's sign-off.
+
+18.1 What a chip changes
+------------------------
+
+The derivative is 22.5% smaller than release 2.1, with the same L and the
+notch at the upper right, so the chip's floorplan changes around it. The
+table gives the outline and pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - thrift_bf_u65
+     - Release 2.1
+   * - Bounding box W x H
+     - 1,693.44 x 1,058.40 um, 1,792,337 um^2
+     - 1,923.36 x 1,202.04 um, 2,311,956 um^2
+   * - Notch, W x H, from its lower-left corner
+     - 677.28 x 476.28 um from (1,016.16, 582.12)
+     - 769.44 x 540.54 um from (1,153.92, 661.50)
+   * - stave_* (35, Metal3), notch's vertical inner edge
+     - x = 1,015.42 um, y = 790.86 to 862.26 um
+     - x = 1,153.18 um, y = 902.58 to 973.98 um
+   * - beam_* (42, Metal3), left edge
+     - y = 390.60 to 476.70 um
+     - y = 462.42 to 548.52 um
+   * - Register port, clocks, resets, scan, test_mode (89, Metal2), bottom
+       edge left of the banks
+     - x = 69.60 to 280.80 um
+     - x = 322.56 to 533.76 um
+   * - Supplies (2, TopMetal1)
+     - VDD on 26 and VSS on 24 strap shapes of the grid over the L
+     - the same grid on the larger L
+   * - SRAMs
+     - three on the top edge of the left arm, five on the bottom edge
+     - four and four
+
+The pins keep release 2.1's names, edges, layers and order along each
+edge, which the sign-off holds to release 2.1's final DEF. The decimator
+sits in the notch, which shrinks to 677.28 x 476.28 um from 769.44 x
+540.54 um, so the chip must confirm that the decimator fits and that its
+stave outputs reach the notch's inner edge between y = 790.86 and 862.26
+um. Every port arc moves (section 18.3), so the stave, beam and register
+interfaces are timed again with the derivative's views.
+
+18.2 Clock insertion
+--------------------
+
+The SRAMs' clock pins are clocked ahead of their bank output registers on
+branches of their own, as in the deep-history derivative, so the clk
+insertion that the Liberty states spans from the SRAM pins to the latest
+register. The table gives it at zero slew, as ``scripts/liberty_insertion.py``
+prints it (``make u65-signoff-step-u65-views-compare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Clock
+     - Corner
+     - thrift_bf_u65, min to max (ns)
+     - Release 2.1, min to max (ns)
+   * - clk
+     - slow
+     - 0.956 to 1.247
+     - 1.162 to 1.388
+   * - clk
+     - fast
+     - 0.455 to 0.601
+     - 0.492 to 0.611
+   * - reg_clk
+     - slow
+     - 1.260 to 1.273
+     - 1.326 to 1.351
+   * - reg_clk
+     - fast
+     - 0.545 to 0.559
+     - 0.566 to 0.590
+
+The registers alone see 1.261 to 1.403 ns of insertion at the slow corner
+(skew 0.143 ns) and 0.537 to 0.644 ns at the fast corner, by the project's
+clock tree check of the routed layout, and the SRAM pins 1.112 to 1.252 ns
+and 0.498 to 0.571 ns. A chip that balances its own tree against the block
+must take the register figures.
+
+18.3 Port arcs against release 2.1
+----------------------------------
+
+The table gives the range of the change of each Liberty table's largest
+value, by interface and arc, against the reference views, as
+``scripts/compare_liberty.py`` lists them. A negative figure is a smaller
+value in the derivative. Both views hold the same 627 tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - Interface
+     - Arc
+     - Slow (ps)
+     - Fast (ps)
+   * - stave_*
+     - setup
+     - -1,024 to +1,337
+     - -443 to +521
+   * - stave_*
+     - hold
+     - -763 to +555
+     - -253 to +196
+   * - stave_tready
+     - output
+     - +159 to +220
+     - +101 to +120
+   * - beam_*
+     - output
+     - -606 to +63
+     - -170 to +67
+   * - beam_tready
+     - setup, hold
+     - -345 to +236
+     - -59 to +30
+   * - reg_*
+     - setup
+     - +26 to +223
+     - +6 to +88
+   * - reg_*
+     - hold
+     - -198 to -43
+     - -61 to -15
+   * - reg_*
+     - output
+     - -207 to +61
+     - -70 to +18
+   * - scan_*
+     - setup, hold, output
+     - -975 to +1,009
+     - -309 to +324
+   * - rst_n, test_mode
+     - setup
+     - +111 to +1,605
+     - +38 to +654
+
+Every arc stays within the port budgets of the specification, which the
+sign-off checks.
+
+18.4 Power and IR drop
+----------------------
+
+The derivative may spend at most 40.31 mW in release 2.1's frames window
+(from 20,860 ns), release 2.1's goal. The table gives the sign-off's
+figures by cell group beside release 2.1's, both from the workload's six
+frames (runs so-u2 and pw-21). The SRAM figures rest on the macros' typical
+model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - thrift_bf_u65 (mW)
+     - Release 2.1 (mW)
+     - Change (mW)
+   * - SRAM macros
+     - 17.981
+     - 17.982
+     - -0.001
+   * - Clock tree
+     - 3.673
+     - 3.600
+     - +0.073
+   * - Clock gates
+     - 0.584
+     - 0.583
+     - +0.001
+   * - Sequential cells
+     - 9.298
+     - 9.323
+     - -0.025
+   * - Combinational cells
+     - 8.525
+     - 8.632
+     - -0.107
+   * - Total
+     - 40.061
+     - 40.119
+     - -0.058
+
+By unit (``make power-units``), the stave writer takes 0.122 mW less and
+the lanes 0.068 mW less, because the stave and hop wires are shorter. The
+beam adder takes 0.050 mW more. The clock tree's switching power falls by
+0.108 mW with the shorter tree, while its internal power rises by 0.181
+mW with the SRAM branches and the 62 leaf buffers. The sign-off's static IR
+drop is 0.0765% on VDD and 0.0563% on VSS against the 3% limit, with ideal
+supplies at the 26 and 24 pin shapes of the rails on TopMetal1 (run
+so-u2). A chip adds its own drop to the block's.
+
+18.5 Coupling on the port nets
+------------------------------
+
+``make u65-port-coupling`` lists the coupling capacitance of each port net
+and of the net one cell in, from the sign-off's extraction at the slow
+corner. The table gives the largest of each interface beside release
+2.1's (runs so-u1 and so-21u).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Interface
+     - thrift_bf_u65 (fF)
+     - Release 2.1 (fF)
+     - Largest neighbours in the derivative (fF)
+   * - stave_*
+     - 69.90, stave_tdata[14], one cell in
+     - 44.95, stave_tdata[24], one cell in
+     - 23.06, 22.47 and 12.19
+   * - scan_*
+     - 29.55, scan_in[3], one cell in
+     - 14.87, scan_out[3], one cell in
+     - 13.19, 6.14 and 4.01
+   * - reg_*
+     - 7.11, reg_wdata[11], one cell in
+     - 7.00, reg_rdata[12], one cell in
+     - 6.77
+   * - beam_*
+     - 4.47, beam_tready, one cell in
+     - 3.94, beam_tdata[8], one cell in
+     - 1.29 and 0.99
+   * - clk, rst_n, test_mode
+     - 0.76 or less
+     - 0.90 or less
+     -
+
+The stave inputs' inner nets are long, because each bit feeds 64 staging
+registers, and the denser routing puts more neighbours beside them: the
+largest coupling grows by 1.56 times. The timer counts coupling as load
+only. Crosstalk on these nets was not analysed.

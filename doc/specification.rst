@@ -2289,11 +2289,19 @@ percentile of signal pins per um^2 (20 um bins) was 0.285, against 0.253 in
 release 2.1. No cell padding is set, because no GCell ran over capacity.
 
 The clock tree keeps release 2.1's rule: inverters, clusters of at most
-eight sinks, a skew bound of 0.15 ns, and each bank output register clocked
-after its SRAM by the tree's repair. The tree is built for skew alone
-(``-no_timing``). With the data paths in view, the tree builder could not
-join an inverter tree to the clk port on the trial placement, while the
-same inverters built for skew alone reached it with 78 ps of skew. The
+eight sinks, and each bank output register clocked after its SRAM. The
+tree is built for skew alone (``-no_timing``), to 0.07 ns. With the data
+paths in view, the tree builder could not join an inverter tree to the clk
+port on the trial placement, while the same inverters built for skew alone
+reached it. Release 2.1's repair, which moves each SRAM's clock pin up the
+tree, hung three SRAMs on one net in this outline and left the registers
+below it late, so each SRAM gets a branch of its own instead, tapped and
+trimmed to come 0.10 to 0.16 ns ahead of its output registers at the slow
+corner, as in the deep-history derivative, and leaves more than 0.08 ns
+before the latest register get a buffer. Routing then moves single leaves
+by up to about 50 ps, so the ECO stage opens with a pass on the routed and
+extracted layout that buffers each leaf more than 0.13 ns before the latest
+register (``ECO_CLOCK_SKEW_AIM``) and routes only the changed nets. The
 register skew is reported at the slow corner beside the tree builder's
 estimate, and the insertion at both corners beside release 2.1's.
 

@@ -347,6 +347,37 @@ of CI.
        under the 1024x16 grep of ``h64-synth``
      - synthesis, cell count and equivalence stop with a message; FLW 905;
        "exactly one master" failures; the grep fails
+   * - Outline rule as level settings (``scripts/check_floorplan.tcl``,
+       ``flow/common.tcl``), run ur-4
+     - The compact derivative's placed outline checked with release 2.1's
+       rule (``make u65-floorplan-rule-check``); the shared Tcl read
+       without ``OUTLINE_UTILIZATION`` and with it at 1.2
+     - "65.79 %, target 46.0 +- 1.0 %" FAIL, which the target turns into
+       its PASS; FLW-0906 in both
+   * - Derivative's netlist against release 2.1's (``make u65-netlist-check``)
+     - The md5 of release 2.1's netlist with its last digit changed
+     - "the netlist is not release 2.1's", exit 2
+   * - Cell area by class and pin density (``scripts/cell_area_classes.py``,
+       ``scripts/pin_density.py``)
+     - A file without a COMPONENTS section; the technology LEF alone, so
+       that no cell has a size; a box that holds every bin
+     - "no COMPONENTS section", "masters not in the LEFs", "the box holds
+       all or none of the bins"; exit 1 in each
+   * - Register skew and the SRAM rule (``scripts/report_clock_tree.tcl``)
+       on the derivative
+     - The routed layouts of runs ur-1 and ur-2
+     - "register skew 0.276 ns, at most 0.150 ns" and "bank offset min
+       -0.008 ns" (ur-1), "register skew 0.162 ns" (ur-2); FAIL
+   * - Derivative's views against release 2.1's (``make u65-views-compare``)
+     - A reference LEF without the pin beam_tdata[0]
+     - "the LEF's pins differ from release 2.1's", exit 2
+   * - Region box of the picture (``scripts/eco_picture.py``)
+     - ``PICTURE_BOX`` of three numbers
+     - "is not four numbers", exit 1
+   * - Routed clock leaf balance (``flow/eco_skew.tcl``)
+     - Not run on a bad input: its failure on routing violations or
+       unrouted nets after the balance was not provoked
+     - not seen to fail
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci
