@@ -13,8 +13,9 @@ runs carry the prefix l4 or name it. Release 2.0 of ``thrift_bf`` is the
 layout of runs r20-2 and so-20-2, built again by run rel-4. Release 2.1 is
 the metal-only ECO of release 2.0 at commit 90a2d1d (run rel-5), signed off
 as ``thrift_bf_eco``. The runs of the speed grade ``thrift_bf_g150`` carry
-the prefix g or name it, and those of the deep-history derivative
-``thrift_bf_h64`` the suffix h or name it.
+the prefix g or name it, those of the deep-history derivative
+``thrift_bf_h64`` the suffix h or name it, and those of the compact
+derivative ``thrift_bf_u65`` the prefix u or the suffix u.
 
 .. list-table::
    :header-rows: 1
@@ -1360,6 +1361,87 @@ the prefix g or name it, and those of the deep-history derivative
      - 0
      - 483,875
      - 20_h64_derivative.rst
+
+   * - ut-1
+     - 9d07e18
+     - trial outline sized for release 2.1's 626,970 um2 at 65% (1,699.68 x 1,062.18 um), through the ECO stage; tree built with -no_timing after CTS-0900; routed cell area 625,463.6 um2 by class
+     - +0.826 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - 625,464
+     - 21_u65_derivative.rst
+   * - ur-1
+     - 9d07e18
+     - frozen outline 1,693.44 x 1,058.40 um, release 2.1's tree and SRAM repair: register skew 0.276 ns routed, bank 7's SRAM 8 ps after its register
+     - +0.982 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - 624,732
+     - 21_u65_derivative.rst
+   * - ur-2
+     - ef4cbc8
+     - SRAM branches and leaf buffers at the tree (estimate 0.121 ns): register skew 0.162 ns routed
+     - +1.177 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - n/a
+     - 21_u65_derivative.rst
+   * - ur-3
+     - ef4cbc8
+     - routed leaf balance before the ECO, 45 buffers; its slack table without the scan hop bounds
+     - +1.177 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - 631,700
+     - 21_u65_derivative.rst
+   * - ur-4
+     - ef4cbc8
+     - as ur-3 with the scan hop bounds: register skew 0.143 ns slow, 0.106 ns fast; utilization 65.56%; crossbar Metal2 67.9%; final DEF 8e2ce529; own steps on it passed
+     - +1.177 (flow)
+     - 0
+     - +0.120 (flow)
+     - 0
+     - 0
+     - 631,700
+     - 21_u65_derivative.rst
+   * - so-u1
+     - faea569
+     - signoff run --only the layout and timing checks on ur-4 in the working build: slack 36 of 36, electrical 19 of 19, frozen 2 of 2 (ports, pin order against release 2.1)
+     - +1.2536 (SO)
+     - 0
+     - +0.11715 (SO)
+     - 0
+     - n/a
+     - 631,700
+     - 21_u65_derivative.rst
+   * - so-u2
+     - faea569
+     - signoff run --only power,ir on ur-4: 40.061 mW in the frames window; IR 0.0765% VDD, 0.0563% VSS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 631,700
+     - 21_u65_derivative.rst
+   * - so-21u
+     - 6730717
+     - make signoff in the clone others at 6730717 (the outline rule as settings): SIGNOFF PASS thrift_bf_eco, 32 passed; DEFs fc61694f and 40368c45 rebuilt
+     - +0.90524 (SO)
+     - 0
+     - +0.11456 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 21_u65_derivative.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
