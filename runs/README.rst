@@ -1443,6 +1443,17 @@ derivative ``thrift_bf_u65`` the prefix u or the suffix u.
      - 626,970
      - 21_u65_derivative.rst
 
+   * - ci-u1
+     - faea569
+     - .ci/run on a fresh clone, empty HOME: 41 of 41 steps in 19 min 6 s (1,146 s), two streams, the compact derivative's netlist check, hold gate, placement, floorplan and rule checks, placed equivalence and early sign-off among them, beside two other runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21_u65_derivative.rst
+
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
 edited by hand. The rows of ``thrift_bf`` were written by run so-10
