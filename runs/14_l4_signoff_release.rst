@@ -153,3 +153,86 @@ netlist, its placement, the floorplan check of the placed DEF (``224 cells
 in 7 clusters of 32, 4 lanes``) and the early sign-off, which gave SIGNOFF
 PARTIAL with lock, constrained, sdc and exceptions passing, as intended for
 a placed design.
+
+4 Targets against results
+=========================
+
+The derivative's release is commit cc07269 (run rel-3, section 2). Releases
+2.0 and 2.1 leave its netlist and final DEF (md5 e14100ac) unchanged. ``make
+signoff-l4`` ran again at commits 1ea082f (run so-l4-2), a68c917 (run
+so-l4-3), 016e0ec (run so-l4-5), where its bench takes its beam latency of
+1, and 12caa9d (run so-l4-6), with the period-independent four-state and
+reset edge checks, and it gave SIGNOFF PASS at fe35be9 too (run so-l4h).
+The derivative does not take STALL. It reads ID 0x5442_4601, and its
+netlist and final DEF stay those of its release. The table gives its
+targets against the measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 8 8 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Commit
+     - Run
+     - Status
+   * - Frame cycles at LANES = 4, sets back to back
+     - at most 2,350
+     - 2,072
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - Die area, frozen outline
+     - at most 1,922,648 um2
+     - 1,922,647 um2 (1,753.92 x 1,096.20 um, notch kept)
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - Utilization over the free area, routed
+     - at most 48%
+     - 45.22%
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - Setup and hold slack, every mode and corner
+     - at least 0; hold with the 0.1 ns margin
+     - +1.3595 ns; +0.1150 ns
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - clk insertion and skew, slow and fast corner
+     - reported
+     - 1.457 to 1.609 ns (0.152), 0.608 to 0.688 ns (0.080)
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - Overflow; crossbar region; IR drop per rail
+     - 0; at most 90%; at most 3%
+     - 0; 57.3% (Metal2); 0.051% (VDD), 0.057% (VSS)
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - Power over the whole workload run
+     - none
+     - 20.31 mW, set-up phase included (no window)
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - Bench, coverage, mutants, DRC, LVS, equivalence
+     - pass
+     - 12 of 12 runs; 100%; 30 of 30 and 20 of 20; none; pass
+     - 3bca046
+     - so-l4-1
+     - closed
+   * - Whole sign-off with the record, today's lock
+     - SIGNOFF PASS and every own step
+     - SIGNOFF PASS, 31 passed, record 16 of 16, 9 of 9 own steps, final
+       DEF e14100ac rebuilt in a clone without history
+     - 016e0ec, 12caa9d
+     - so-l4-5, so-l4-6 (so-l4-3 at a68c917 alike)
+     - closed
+
+The derivative is built and signed off by ``make signoff-l4`` in the
+checkout, or by ``make release-l4`` and then ``make signoff-l4`` in its
+work tree.

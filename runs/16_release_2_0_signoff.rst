@@ -370,3 +370,26 @@ power window, tree and gating", the rest in "Runs so-20-1 to ci-14: release
      - ci-13
      - closed
 
+Release 2.0 stays not signed off. Its power goal (at most 36.73 mW in the
+frames window) was missed at 40.112 mW after three attempts and stays in
+``tb/pending``, and its own configuration keeps that goal. ``make
+signoff-2.0`` gave SIGNOFF OPEN on that goal alone again at 016e0ec (run
+so-20-4) and at 12caa9d (run so-20-5). A metal-only change cannot reach the
+goal, so release 2.1 is held to at most 0.5% above release 2.0 instead, and
+reads 40.119 mW.
+
+``make releases`` rebuilds releases 1.0, 1.1 and the four-lane derivative's
+release in work trees under ``build/releases``, each beside a lock folder
+made of its commit's own locked files. A whole sign-off in such a tree is
+held to those files. Beside today's lock its lock item fails, because the
+bench of release 1.1 and the derivative's die area were locked after those
+commits. ``make releases`` needs the git history, and in a clone without it
+stops with "commit ... does not exist".
+
+The open items of release 2.0 and the earlier releases are listed below.
+
+* Release 2.0's power goal is missed (40.112 mW against 36.73 mW), and
+  release 2.0 stays not signed off.
+* The cause of run nl-1's hold miss in release 1.1's time was not traced.
+* Whole sign-offs of releases 1.0 and 1.1 were not run again. Their final
+  DEFs were rebuilt and matched in run rel-4.

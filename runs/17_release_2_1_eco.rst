@@ -406,3 +406,168 @@ sticky-bit sweep assumes that a STATUS write applies at the clk edge of a
 read captured with it, which the interface does not state. The cause of run
 nl-1's hold miss was not traced.
 
+13 Targets against results
+==========================
+
+Release 2.1's targets are given below against the measured figures, with
+the commit and run of each. Run rel-5 (section 6) is ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 90a2d1d with an empty
+HOME, which rebuilt release 2.0's database and ran the ECO stage. Run rel-5r
+(section 7) is ``signoff run signoff/thrift_bf_eco.toml --release`` on the
+same build. Release 2.0's table is in "Runs so-20-1 to ci-14: release 2.0
+sign-off and release", section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 8 8 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Commit
+     - Run
+     - Status
+   * - Base layers, pins, pin order, outline, ports against release 2.0
+     - kept, no exception
+     - frozen 5 of 5; cells added, removed, resized, moved 0; 37 nets
+       rerouted, no other
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - GDS layers changed
+     - metal and via only
+     - Metal1 to Metal5, Via1 to Via4; base layers unchanged
+     - 90a2d1d
+     - eco-1, rel-5
+     - closed
+   * - Spare cells used
+     - spares only
+     - 13 of 352: 10 beside the register port, 3 in the sequencer's cluster
+     - 90a2d1d
+     - eco-1, rel-5
+     - closed
+   * - Function: equivalence with the 2.1 RTL, RTL check, bench
+     - pass
+     - equiv 6 of 6, rtl 7 of 7, bench 16 of 16, gatesim 24 of 24, faults
+       4 of 4
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Bench: release 1.1's stimuli kept, STALL tests in other runs
+     - workload unchanged
+     - 12 runs, frame times and window equal to release 2.0's line for line
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 100% lines and branches; 30 of 30 and 20 of 20
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Setup slack, func, slow corner
+     - at least +0.43 ns; at least 0 in every mode
+     - +0.905 ns; shift +16.41 ns
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Hold slack, both corners, both modes
+     - at least 0.1 ns
+     - +0.115 ns (fast)
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - clk insertion and skew, slow corner, new sink included
+     - at most 1.8 ns and 0.15 ns
+     - 1.291 to 1.433 ns, skew 0.142 ns (5,484 registers); fast 0.540 to
+       0.626 ns, skew 0.085 ns
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Scan
+     - 4 chains within one flop, the new flop in one, shift passes
+     - 1,389, 1,388, 1,388, 1,388; shift passes on the ECO layout
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Power in the frames window
+     - at most 40.31 mW
+     - 40.119 mW (release 2.0: 40.112 mW)
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - LEF against release 2.0's; Liberty arcs
+     - equal; compared at both corners
+     - equal, 0 lines differ; largest arc change +0.114 ns slow and
+       +0.033 ns fast at stave_tdata[24], clk insertion within 1 ps
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - DRC, LVS, antenna, routing, IR drop per rail
+     - none; at most 3%
+     - none; 0.070% (VDD), 0.070% (VSS)
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Utilization; overflow; crossbar region
+     - at most 48%; 0; at most 90%
+     - 45.32%; 0; 53.1% on Metal2, the highest
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Whole sign-off from a clean checkout, empty HOME
+     - SIGNOFF PASS and every own step
+     - SIGNOFF PASS, 31 passed, record rows written; 12 of 12 own steps;
+       50 min; start DEF fc61694f rebuilt, ECO DEF 40368c45
+     - 90a2d1d
+     - rel-5
+     - closed
+   * - Whole sign-off again, clone without history, empty HOME
+     - SIGNOFF PASS and every own step
+     - SIGNOFF PASS, 32 passed, record 16 of 16, same figures; 12 of 12
+       own steps; final DEFs fc61694f and 40368c45 rebuilt; again at
+       12caa9d with the grade's changes in the tree (run rel-9, 57 min)
+     - c41e7a9, 12caa9d
+     - rel-7, rel-9
+     - closed
+   * - Release bars on the same build
+     - ``--release`` PASS
+     - SIGNOFF PASS, 32 passed, record 16 of 16, 15 min
+     - 90a2d1d
+     - rel-5r
+     - closed
+   * - Continuous integration, fresh clone, empty HOME
+     - under 20 minutes
+     - 23 of 23 steps in 14 min 52 s (ci-16); 14 min 12 s at ac04a80
+       (ci-15)
+     - a68c917
+     - ci-16
+     - closed
+
+Release 2.1 of ``thrift_bf`` is signed off. ``make signoff`` from a clean
+checkout gave SIGNOFF PASS for ``thrift_bf_eco`` with every own step (run
+rel-5), and ``signoff run signoff/thrift_bf_eco.toml --release`` on the same
+build gave SIGNOFF PASS with the record check (run rel-5r). ``make signoff``
+gave SIGNOFF PASS again at 12caa9d (run rel-9) and at fe35be9 (run so-21h).
+Release 2.0 misses its own power goal, which a metal-only change cannot
+reach, so release 2.1 is held to at most 0.5% above release 2.0 instead and
+reads 40.119 mW.
+
+The open items of release 2.1 are listed below.
+
+* Three stave ports' Liberty arcs move with the ECO. stave_tdata[24]'s
+  moves by 0.11 ns at the slow corner through coupling to the rerouted
+  stave_tvalid net (Integration Notes, section 15.3, run at-1). Crosstalk
+  was not analysed, and the chip must re-time the stave interface.
+* The sign-off proves all but 618 of 17,470 compare points of the routed
+  netlist against the RTL and covers those, the lanes' partial products, by
+  random runs of 20,000 cycles.
+* STALL set by beam_tready backpressure at the nominal stave rate is
+  tested by a bench of its own (``make eco-stall-rate``, run sr-1), not by
+  the design's bench that the sign-off runs.
+* Mutant 15 (a lane's first-read gate held open) changes no output, so the
+  design's own bench cannot catch it. The sign-off sets it aside, and the
+  lane gate bench, an extra bench that does not count at a release, fails
+  on it.
+* The SRAMs are the kit's black boxes in DRC and LVS, and the power figures
+  rest on the SRAMs' typical model.

@@ -563,3 +563,173 @@ other, each with its own make target:
   a144a29; the scripts committed are those of the last trial of each kind.
 * Crosstalk was not analysed; the coupling on the port nets is given in the
   Integration Notes, section 16.
+
+9 Targets against results
+=========================
+
+The grade is release 2.1's function with clk at 6.667 ns, in release 2.1's
+outline and pins (Thrift-BF Specification, section 16). Its lanes pick the
+fraction one stage earlier and keep their own first-tap flag, with no stage
+added, and its SRAMs are clocked ahead of their bank output registers on
+branches of their own. Run so-g4 is ``signoff run
+signoff/thrift_bf_g150.toml --record`` on layout gr-5, which wrote the
+grade's rows of ``runs/signoff.csv``. Run rel-8 is ``make signoff-g150
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 12caa9d without git
+history and with an empty HOME, which rebuilt releases 2.0 and 2.1 and the
+grade and gave the same figures (section 7). The runs of the first part are
+in "Runs lk-2 to rel-7: speed grade, bench for any clk period". The table
+gives the targets against the measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 8 8 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Commit
+     - Run
+     - Status
+   * - Setup slack, every mode, slow corner
+     - at least 0
+     - +0.1766 ns (SO, func); shift +16.49 ns
+     - 7545b79
+     - so-g4
+     - closed
+   * - Hold slack, both corners, every mode
+     - at least 0.1 ns
+     - +0.117 ns (SO); 319 hold cells, 0.002 mW
+     - 7545b79
+     - so-g4
+     - closed
+   * - Every path but the SRAM read, placed
+     - at least +0.40 ns
+     - lane +0.686 ns, every other group +0.530 ns or more
+     - a144a29
+     - gp-5
+     - closed
+   * - SRAM read after the tree; read and write routed
+     - at least 0 (aim +0.15 ns); +0.15 ns
+     - +0.222 ns after the tree (gc-6); +0.177 and +1.094 ns routed
+       (open timer)
+     - 5967bb7
+     - gc-6, gg-5
+     - closed
+   * - SRAM clock advance, slow and fast corner
+     - about 0.6 ns, narrow band, reported
+     - 0.705 to 0.857 ns slow, 0.324 to 0.380 ns fast, routed
+     - 5967bb7
+     - gr-5
+     - closed, band 0.15 ns
+   * - Register skew outside the SRAM branches, slow corner
+     - at most 0.15 ns
+     - 0.147 ns (1.298 to 1.445 ns); fast 0.082 ns
+     - 5967bb7
+     - gr-5
+     - closed
+   * - Frame, beam latency
+     - exactly 1,048 cycles, no stage in S0 to S6
+     - 1,048 cycles, latency 2, no stage added
+     - 7545b79
+     - so-g4
+     - closed
+   * - Power in the frames window (from 19,260 ns)
+     - at most 53.7 mW
+     - 51.73 mW (release 2.1 scaled: 51.21 mW)
+     - 7545b79
+     - so-g4
+     - closed
+   * - Function: bench, gatesim, equivalence, rtl, coverage, mutants,
+       faults
+     - pass
+     - 16 of 16, 24 of 24, 6 of 6, 7 of 7, 100%, 2 of 2, faults 4 of 4
+       after the fault's run name was fixed (3 of 4 in so-g4)
+     - 7545b79
+     - so-g4, fa-g1
+     - closed
+   * - STALL bench, four-state and reset edge checks at 6.667 ns
+     - pass
+     - pass; six reset edge trials run with the copy first and say so
+     - 7545b79
+     - sr-g2, re-g1
+     - closed
+   * - Pins, pin order, outline, ports against release 2.1
+     - kept, no exception
+     - frozen 4 of 4; LEF geometry equal, 759 antenna lines differ
+     - 7545b79
+     - so-g4
+     - closed
+   * - Cells, die area
+     - at most 60,000; at most 2,311,956 um2
+     - 28,330 at synthesis; 1,923.36 x 1,202.04 um, release 2.1's
+     - 7545b79
+     - so-g4
+     - closed
+   * - Utilization, overflow, crossbar region, IR drop
+     - reported; 0; at most 90%; at most 3%
+     - 46.11%; 0; 56.4% on Metal2; 0.11% (VDD), 0.10% (VSS)
+     - 7545b79
+     - so-g4
+     - closed
+   * - DRC, LVS, antenna
+     - none
+     - none
+     - 7545b79
+     - so-g4
+     - closed
+   * - Whole sign-off from a clean checkout with the release bars, empty
+       HOME
+     - SIGNOFF PASS, ``--release``, every own step
+     - SIGNOFF PASS thrift_bf_g150, 32 passed, record 16 of 16; own steps
+       passed; final DEFs fc61694f, 40368c45 and 5c3d4978; 38 min 40 s on 8
+       threads (layouts 10 min 24 s)
+     - 12caa9d
+     - rel-8
+     - closed
+   * - Continuous integration with the locked bench and the STALL bench at
+       6.667 ns on the grade's RTL, fresh clone, empty HOME
+     - under 20 minutes
+     - 28 of 28 steps in 16 min 20 s
+     - 12caa9d
+     - ci-18
+     - closed
+
+The grade is signed off. ``make signoff-g150 SIGNOFF_FLAGS=--release`` from
+a clean checkout gave SIGNOFF PASS of ``thrift_bf_g150`` with the release
+bars and the record check, and its own steps passed (run rel-8). The first
+sign-off of its layout, with the record (run so-g4), passed every item but
+one fault, whose expected run name lacked the period. With that name fixed
+the faults item passed 4 of 4 (run fa-g1). Its frozen check reads release
+2.1's final DEF, so a clean checkout builds releases 2.0 and 2.1 first. In
+run rel-8 the three layouts took 10 min 24 s on 8 threads (final DEFs
+fc61694f, 40368c45 and the grade's 5c3d4978, equal to the working build's),
+and the views, sign-off and own steps 28 min 16 s. ``make signoff-g150``
+gave SIGNOFF PASS again at fe35be9 with 13 of 13 own steps (run so-g150h).
+
+The open items of the grade are listed below.
+
+* At 6.667 ns three clk periods end 1 ps after a reg_clk period, so the
+  main testbench's two other-address trials and six trials of the reset
+  edge check cannot place a reg_clk edge or reset between the capture's
+  next reg_clk edge and the copy of the access. They run with the copy
+  first, check that order's outcome and say so in NOTE lines (section 6).
+* The SRAM advance lies in a band of 0.15 ns after routing (0.705 to 0.857
+  ns), wider than the 0.06 ns that the tree stage's trims reach by the
+  flow's estimate, and the register skew of 0.147 ns is 3 ps inside the
+  limit. The open timer and the flow still read the tree's estimates apart
+  (Thrift-BF Design Review, H3). The figures of the table are from the
+  routed extraction.
+* Crosstalk on the grade's stave inputs was not analysed. The net one cell
+  in from stave_tdata[24] carries 40.3 fF of coupling (Integration Notes,
+  section 16.6).
+
+The picture shows the grade as routed in run gr-5, drawn by ``make
+g150-picture``.
+
+.. figure:: ../doc/g150_layout.png
+   :width: 400
+   :alt: Routed layout of the speed grade thrift_bf_g150, lanes and SRAM clock branches marked
+
+   The speed grade thrift_bf_g150, routed: the cells of the eight lanes and
+   of the SRAM clock branches in magenta, the branch nets in cyan, the
+   spare cells in yellow (run gr-5, ``make g150-picture``)

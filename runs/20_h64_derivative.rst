@@ -454,3 +454,170 @@ core each.
 * Release 2.0's whole sign-off was not run again in this session.
 * The testbench's registers run paces its STALL check at 20,000 ns a set
   on the derivative too.
+
+9 Targets against results
+=========================
+
+The derivative is release 2.1's function with 64 samples of history per
+channel in eight RM_IHPSG13_1P_1024x16_c2_bm_bist SRAMs (Thrift-BF
+Specification, section 17). Its RTL is release 2.1's with four patches of
+widths and values, it reads ID 0x5442_4603 and CONFIG.HISTORY = 1, and one
+testbench serves it and every earlier product. Run rel-h1 (section 5) is
+``make signoff-h64 SIGNOFF_FLAGS=--record`` in a clean clone of commit
+cd705a7 without git history and with an empty HOME, which built the
+derivative and wrote its rows of ``runs/signoff.csv``. Its layout's final
+DEF f88cbeac equals the working build's (run hr-3). The table gives the
+targets against the measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 8 8 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Commit
+     - Run
+     - Status
+   * - Setup slack, every mode, slow corner
+     - at least 0
+     - +0.4763 ns (SO, func); flow +0.475 ns, at the SRAM read of bank 5
+     - cd705a7
+     - rel-h1
+     - closed
+   * - Hold slack, both corners, every mode
+     - at least 0.1 ns
+     - +0.1175 ns (SO); 250 hold cells in the ECO stage
+     - cd705a7
+     - rel-h1
+     - closed
+   * - Every path but the SRAM read, placed
+     - at least +0.40 ns
+     - lane +0.547 ns, every other group +0.929 ns or more
+     - a2118ed
+     - hp-1
+     - closed
+   * - SRAM read, routed, slow corner
+     - at least +0.15 ns, an advance only if needed
+     - +0.475 ns (flow), so no advance for the read; SRAM branches 0.10
+       to 0.16 ns ahead of their output registers by the flow's estimate,
+       0.120 to 0.234 ns routed
+     - cd705a7
+     - hr-3
+     - closed
+   * - Register skew outside the SRAM branches, slow corner
+     - at most 0.15 ns, with more margin than the grade's 3 ps
+     - 0.144 ns (1.195 to 1.339 ns); fast 0.073 ns
+     - cd705a7
+     - hr-3, rel-h1
+     - closed, 6 ps of margin
+   * - Frame
+     - 1,048 cycles, at most 1,175
+     - 1,048 cycles
+     - cd705a7
+     - rel-h1
+     - closed
+   * - Power in the frames window (from 25,240 ns)
+     - at most 48.9 mW (estimate, typical SRAM model)
+     - 47.096 mW, SRAMs 24.212 mW
+     - cd705a7
+     - rel-h1
+     - closed
+   * - Function: bench, gatesim, equivalence, rtl, coverage, mutants,
+       faults
+     - pass
+     - 16 of 16, 24 of 24, 6 of 6, 7 of 7, 100%, 2 of 2, faults 5 of 5
+     - cd705a7
+     - rel-h1
+     - closed
+   * - STALL bench at 1,175 cycles per set, four-state and reset edge
+       checks, scan shift
+     - pass
+     - pass; scan shift 4 chains of 1,407 or 1,408 flops (the step failed
+       in rel-h1 on the 512x16 LEF and passed after the fix)
+     - fe35be9
+     - rel-h1
+     - closed
+   * - Depth-32 logs of releases 2.0 and 2.1, the grade and the four-lane
+       derivative
+     - unchanged line for line
+     - 48 testbench logs and 15 own bench logs unchanged
+     - 1983f77
+     - fc-h1, fc-h2
+     - closed
+   * - Cells, macro area, die area
+     - at most 58,000; at least 637,000 um2; frozen
+     - 27,775 at synthesis; 637,390 um2; 2,074.56 x 1,296.54 um, 2,689,750
+       um2
+     - cd705a7
+     - rel-h1
+     - closed
+   * - Utilization, overflow, crossbar region, IR drop
+     - at most 48%; 0; at most 90%; at most 3%
+     - 46.82%; 0; 59.7% on Metal2; 0.067% (VDD), 0.092% (VSS)
+     - cd705a7
+     - rel-h1
+     - closed
+   * - DRC, LVS, antenna
+     - none
+     - none
+     - cd705a7
+     - rel-h1
+     - closed
+   * - Whole sign-off from a clean checkout, empty HOME, with the record;
+       the release bars on the same build
+     - SIGNOFF PASS; ``--release`` PASS
+     - SIGNOFF PASS thrift_bf_h64, 30 passed (rel-h1); with
+       ``--release`` on the same build SIGNOFF PASS, 31 passed, record 16
+       of 16 (rel-h1r)
+     - cd705a7, fe35be9
+     - rel-h1, rel-h1r
+     - closed
+   * - Continuous integration with the derivative's checks, fresh clone,
+       empty HOME
+     - under 20 minutes
+     - 35 of 35 steps in 16 min 49 s, two streams side by side
+     - fa48e68
+     - ci-h2
+     - closed
+
+The derivative is signed off. ``make signoff-h64 SIGNOFF_FLAGS=--record``
+from a clean checkout without history and with an empty HOME gave SIGNOFF
+PASS of ``thrift_bf_h64`` with 30 items (run rel-h1). ``signoff run
+signoff/thrift_bf_h64.toml --release`` on the same build at commit fe35be9,
+which holds its record rows, gave SIGNOFF PASS with the release bars and
+the record check, 31 passed (run rel-h1r). Its own steps passed, the scan
+shift step after its LEF was corrected (section 5). In the same clone at
+commit fe35be9 the other products' final DEFs rebuilt byte for byte
+(fc61694f, 40368c45, 5c3d4978, e14100ac). ``make signoff`` gave SIGNOFF PASS
+of release 2.1 with 12 of 12 own steps (run so-21h), ``make signoff-g150``
+SIGNOFF PASS of the grade with 13 of 13 (so-g150h), and ``make
+signoff-l4`` SIGNOFF PASS of the four-lane derivative with 9 of 9
+(so-l4h). Release 2.0's whole sign-off was not run again in this session,
+for time (section 7).
+
+The open items of the derivative are listed below.
+
+* The register skew is 0.144 ns against 0.15 ns, 6 ps of margin. The tree
+  builder's estimate was 0.090 ns, a tighter tree limit built the same tree
+  (run tr-1), and no leaf buffer fits under the latest register (section
+  4).
+* The testbench paces the registers run's STALL check at one set per
+  20,000 ns, release 2.1's rate. The STALL bench runs the derivative's
+  1,175 cycles.
+* Crosstalk was not analysed. The largest port-net coupling is 39.19 fF on
+  stave_tdata[14]'s inner net (Integration Notes, section 17.5).
+* The DRC took 50 minutes in run rel-h1 and 18 minutes in run rel-h1r, in
+  the extra rules, which run on one core each.
+
+The picture shows the derivative as routed in run hr-3, drawn by ``make
+h64-picture``.
+
+.. figure:: ../doc/h64_layout.png
+   :width: 400
+   :alt: Routed layout of the deep-history derivative thrift_bf_h64, lanes, bank output registers and SRAM clock branches marked
+
+   The deep-history derivative thrift_bf_h64, routed: the eight 1024 x 16
+   banks in green, the cells of the lanes and the bank output registers in
+   magenta, the SRAM clock branch nets in cyan, the spare cells in yellow
+   (run hr-3, ``make h64-picture``)
