@@ -301,6 +301,7 @@ endef
 .PHONY: eco-layout eco-timing
 
 eco-layout: final-def
+	@mkdir -p $(dir $(ECO_WORK))
 	@test "$$(md5sum < $(FLOW_FINAL)/final.def | cut -c1-32)" = "$(ECO_START_MD5)" || \
 	  { echo "eco-layout: FAIL, the start's final DEF is not release 2.0's (md5 $(ECO_START_MD5))"; exit 1; }
 	@cat $(FLOW_FINAL)/final.def $(ECO_SCRIPTS) | sha1sum > $(ECO_WORK).inputs.new
