@@ -328,3 +328,55 @@ timing checks) read setup +1.2536 ns and hold +0.11715 ns, slack 36 of 36,
 electrical 19 of 19, frozen 2 of 2 (ports and pin order against release
 2.1's final DEF), placement, macros, grid, routing, antenna and corners
 passing.
+
+7 Power (so-u2)
+===============
+
+The sign-off's power check runs the workload's six frames on the routed
+netlist and reads the switching from release 2.1's window, from 20,860 ns
+(``make u65-power-window-final``), against the locked 40.31 mW. Run so-u2
+read 40.061 mW, 0.058 mW below release 2.1's 40.119 mW (run pw-21). The
+figure rests on the SRAMs' typical model (17.981 mW of it) and is an
+estimate. ``make power-units`` splits the cells by unit from the same
+activity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit or group
+     - thrift_bf_u65 (mW)
+     - Release 2.1 (mW)
+     - Change (mW)
+   * - SRAM macros
+     - 17.981
+     - 17.982
+     - -0.001
+   * - Clock tree
+     - 3.673
+     - 3.600
+     - +0.073
+   * - Clock gates
+     - 0.584
+     - 0.583
+     - +0.001
+   * - Sequential cells
+     - 9.298
+     - 9.323
+     - -0.025
+   * - Combinational cells
+     - 8.525
+     - 8.632
+     - -0.107
+   * - Total
+     - 40.061
+     - 40.119
+     - -0.058
+
+The stave writer takes 0.122 mW less and the lanes 0.068 mW less, because
+the stave and hop wires are shorter in the smaller outline; the beam adder
+takes 0.050 mW more, which was not traced further. In the clock tree the
+switching power falls by 0.108 mW with the shorter tree, while the
+internal power rises by 0.181 mW with the SRAM branches and the 62 leaf
+buffers, so the tree costs 0.073 mW more in all. The static IR drop is
+0.0765% on VDD and 0.0563% on VSS against the 3% limit (run so-u2).
