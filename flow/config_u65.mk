@@ -59,3 +59,10 @@ export CLOCK_SKEW_AIM     = 0.08
 # leaves whose registers come more than this before the latest register get
 # a buffer.
 export ECO_CLOCK_SKEW_AIM = 0.13
+
+# The clk root stands about 500 um from the clk pin in this outline, and the
+# port then drove that wire itself: the Liberty model lumped it into the pin
+# and read every clk port arc 11 to 16 ps optimistic against the routed
+# design (run rel-u1's views check). The skew pass puts a buffer at the pin
+# where the root stands farther than this, in um.
+export ECO_CLOCK_PORT_REACH = 50

@@ -12,6 +12,15 @@
 # extracted ones: of the sizes that keep the leaf no later than the latest
 # register, the one that brings it latest. Only the new cells move, and only
 # the nets that they touch are routed again.
+#
+# The pass also puts a buffer at the clk pin where the tree's root stands
+# farther than ECO_CLOCK_PORT_REACH from it. A tree built for skew alone
+# has its root at its centre, about 500 um from the pin in the compact
+# derivative, and the port then drives that wire itself: the chip's driver
+# carries it, and the block's Liberty model can only lump it into the pin,
+# so the model's clk insertion comes out later than the routed design's and
+# every clk port arc optimistic (11 to 16 ps). The buffer stands above the
+# whole tree, so it delays every sink alike and leaves the skew as it was.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -85,6 +94,72 @@ proc leaf_unbalance {balance} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock port buffer
+# ------------------------------------------------------------------------------
+
+# The port's loads move onto a new net behind a buffer at the pin. The port
+# net's old wire goes, and both nets are routed again with the port net's
+# rule. Returns the buffer's name, or an empty string where every load is
+# within the reach.
+proc clock_port_buffer {block port reach_um} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 957 "ECO: no net on the clock port $port."
+  }
+  set net    [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    utl::error FLW 958 "ECO: the clock port $port drives no pin."
+  }
+  set units  [$block getDbUnitsPerMicron]
+  set pin    [$bterm getBBox]
+  set px     [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py     [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set reach  0
+  set names  {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach [expr {max($reach, abs($lx - $px) + abs($ly - $py))}]
+    lappend names [[$iterm getInst] getName]
+  }
+  set reach [expr {$reach / double($units)}]
+  if {$reach <= $reach_um} {
+    puts [format "ECO: clock port %s reaches %s within %.1f um, no buffer" $port [join $names {, }] $reach]
+    return ""
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set name   ${port}_root_port
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner  [odb::dbNet_create $block ${name}_out]
+  $inner setSigType CLOCK
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $inner setNonDefaultRule $rule
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set core [$block getCoreArea]
+  set x [expr {$px - [$master getWidth] / 2}]
+  set y [expr {$py - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "ECO: clock port %s was %.1f um from %s; %s placed at the pin" \
+    $port $reach [join $names {, }] $name]
+  return $name
+}
+
+# ------------------------------------------------------------------------------
 # Extracted arrivals
 # ------------------------------------------------------------------------------
 
@@ -116,6 +191,11 @@ global_route -start_incremental
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
+}
+
+if {[info exists ::env(ECO_CLOCK_PORT_REACH)] && $::env(ECO_CLOCK_PORT_REACH) ne ""} {
+  clock_port_buffer $block clk $::env(ECO_CLOCK_PORT_REACH)
+  global_connect
 }
 
 estimate_parasitics -placement

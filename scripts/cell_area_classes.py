@@ -10,7 +10,7 @@ import sys
 # Instance name patterns of the cells that the layout flow adds, first match
 # wins. Everything else came from synthesis or the scan and tie steps.
 CLASSES = [
-    ("clock tree",         r"^(clkbuf_|clkload|cts_|sram_clock_|clock_skew_)"),
+    ("clock tree",         r"^(clkbuf_|clkload|cts_|sram_clock_|clock_skew_|(eco_)?clock_balance_|clk_root|reg_clk_delay)"),
     ("hold cells",         r"^hold"),
     ("buffers and repair", r"^(rebuffer|fanout|input|output|load_slew|split|wire|max_cap|max_length|remap|gate_sizing)"),
     ("spares",             r"^spare_"),
