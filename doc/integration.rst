@@ -2213,7 +2213,7 @@ Specification, section 18). Its cell is named ``thrift_bf`` and it reads ID
 function, so a chip holds one of the two and its software sees no
 difference. ``make signoff-u65`` writes its views into ``build/u65/views``
 with release 2.1's file names. The figures of this section come from the
-derivative's layout ur-4 and its views, described in "Runs ut-1 to
+derivative's layout ur-6 and its views, described in "Runs ut-1 to
 rel-u1: compact derivative, outline to sign-off". Release 2.1's figures
 are those of the committed reference views of release 2.0, whose LEF
 release 2.1 keeps, and of release 2.1's sign-off.
@@ -2282,11 +2282,11 @@ prints it (``make u65-signoff-step-u65-views-compare``).
      - Release 2.1, min to max (ns)
    * - clk
      - slow
-     - 0.956 to 1.247
+     - 1.122 to 1.412
      - 1.162 to 1.388
    * - clk
      - fast
-     - 0.455 to 0.601
+     - 0.519 to 0.665
      - 0.492 to 0.611
    * - reg_clk
      - slow
@@ -2297,10 +2297,12 @@ prints it (``make u65-signoff-step-u65-views-compare``).
      - 0.545 to 0.559
      - 0.566 to 0.590
 
-The registers alone see 1.261 to 1.403 ns of insertion at the slow corner
-(skew 0.143 ns) and 0.537 to 0.644 ns at the fast corner, by the project's
-clock tree check of the routed layout, and the SRAM pins 1.112 to 1.252 ns
-and 0.498 to 0.571 ns. A chip that balances its own tree against the block
+The registers alone see 1.308 to 1.448 ns of insertion at the slow corner
+(skew 0.140 ns) and 0.571 to 0.678 ns at the fast corner, by the project's
+clock tree check of the routed layout, and the SRAM pins 1.156 to 1.296 ns
+and 0.532 to 0.605 ns. The clk port drives a buffer at its pin, which
+drives the wire to the tree's root about 500 um away, so the chip's clock
+driver sees one buffer input on a short wire. A chip that balances its own tree against the block
 must take the register figures.
 
 18.3 Port arcs against release 2.1
@@ -2321,44 +2323,44 @@ value in the derivative. Both views hold the same 627 tables.
      - Fast (ps)
    * - stave_*
      - setup
-     - -1,024 to +1,337
-     - -443 to +521
+     - -1,182 to +1,179
+     - -504 to +459
    * - stave_*
      - hold
-     - -763 to +555
-     - -253 to +196
+     - -600 to +718
+     - -148 to +302
    * - stave_tready
      - output
-     - +159 to +220
-     - +101 to +120
+     - +314 to +375
+     - +202 to +220
    * - beam_*
      - output
-     - -606 to +63
-     - -170 to +67
+     - -447 to +221
+     - -69 to +169
    * - beam_tready
      - setup, hold
-     - -345 to +236
-     - -59 to +30
+     - -178 to +79
+     - -50 to +83
    * - reg_*
      - setup
-     - +26 to +223
-     - +6 to +88
+     - +26 to +222
+     - +6 to +87
    * - reg_*
      - hold
-     - -198 to -43
+     - -201 to -43
      - -61 to -15
    * - reg_*
      - output
-     - -207 to +61
+     - -207 to +62
      - -70 to +18
    * - scan_*
      - setup, hold, output
-     - -975 to +1,009
-     - -309 to +324
+     - -812 to +852
+     - -268 to +263
    * - rst_n, test_mode
      - setup
-     - +111 to +1,605
-     - +38 to +654
+     - +111 to +1,448
+     - +38 to +593
 
 Every arc stays within the port budgets of the specification, which the
 sign-off checks.
