@@ -1529,9 +1529,9 @@ sign-off".
      - The floorplan check on the derivative's layouts;
        ``make u65-floorplan-rule-check``; md5s of the five earlier final
        DEFs in a clean clone
-     - 14 of 14 on the routed layout (ur-4); release 2.1's rule fails it
-       (65.79% against 46% +- 1); five final DEFs byte for byte (section 8
-       of the record).
+     - 14 of 14 on the routed layouts (ur-4, ur-6); release 2.1's rule
+       fails it (65.79% against 46% +- 1); five final DEFs byte for byte
+       (section 8 of the record).
    * - U2
      - Register skew read 0.142 to 0.152 ns routed on every product against
        tree estimates of 0.058 to 0.111 ns, so a tighter target than
@@ -1540,9 +1540,9 @@ sign-off".
      - The limit stays 0.15 ns, reported beside the tree builder's
        estimate, with the source of the difference.
      - The clock tree check of the routed derivative at both corners
-     - 0.143 ns routed against a 0.121 ns estimate (ur-4); the difference
-       arises in the leaf wires, which the routed leaf balance (V3)
-       answers. 7 ps of margin, open across products.
+     - 0.140 ns routed against a 0.121 ns estimate (ur-6; 0.143 ns in
+       ur-4); the difference arises in the leaf wires, which the routed
+       leaf balance (V3) answers. 10 ps of margin, open across products.
    * - U3
      - A first routed cell area above 652,940 um^2 breaks the die goal at
        65%, and above 673,031 um^2 even the goal's largest outline is over
@@ -1554,7 +1554,7 @@ sign-off".
      - The trial's cell area by class; the utilization check of the routed
        derivative
      - 625,463.6 um^2 in the trial (ut-1), 1,506 um^2 under release 2.1;
-       routed 65.56% against 66.9% (ur-4).
+       routed 65.57% against 66.9% (ur-6).
    * - V1
      - With the data paths in view, the tree builder stopped on the trial
        placement with CTS-0900 (the tree does not reach its root) when
@@ -1584,15 +1584,16 @@ sign-off".
        arrivals, a buffer on each leaf more than 0.13 ns before the latest
        register, only the changed nets routed again.
      - The clock tree check of the routed layout
-     - 45 leaf buffers, 0.143 ns routed (ur-4).
+     - 45 leaf buffers, 0.143 ns routed (ur-4), 0.140 ns with the clk
+       port buffer (ur-6).
    * - V4
-     - The routed cell area grew 6,236 um^2 over the frozen area, most of
-       it clock tree (SRAM branches, leaf buffers), so 1.34 of the two
-       points of growth are left for later ECOs.
+     - The routed cell area grew 6,367 um^2 over the frozen area, most of
+       it clock tree (SRAM branches, balance buffers, clk port buffer), so
+       1.33 of the two points of growth are left for later ECOs.
      - Low
      - None: the outline never grows, and the limit holds.
      - The utilization check
-     - 65.56% against 66.9% (ur-4).
+     - 65.57% against 66.9% (ur-6).
    * - V5
      - The skew pass and the ECO's start database changed the shared ECO
        script and the flow's make include, which every product's ECO stage
@@ -1618,4 +1619,30 @@ sign-off".
        status in a few lines and how to build; the full tables moved to
        each product's run record.
      - Reading
-     - 266 lines.
+     - README.rst
+   * - V8
+     - The whole sign-off's own views check failed on layout ur-4 (run
+       rel-u1): the Liberty model's setup at stave_tdata and earliest
+       output at beam_tdata were 11 to 16 ps optimistic against the routed
+       design, both corners. The clk tree's root stood 507 um from the clk
+       pin, so the port drove 57.8 fF of wire itself, which the model
+       lumps into the pin, and its clk insertion came out late.
+     - High
+     - The routed skew pass puts a buffer at the clk pin where the root
+       stands more than 50 um from it (``ECO_CLOCK_PORT_REACH``). A first
+       try at the tree stage (ur-5) passed the views check but left the
+       register skew at 0.155 ns, as the tree and its leaf balance came out
+       differently.
+     - ``make check-views`` on ur-6; the clock tree check
+     - Every port arc within 2.2 ps of the routed design; skew 0.140 ns
+       (ur-6).
+   * - V9
+     - The cell area classes named the tree builder's and the SRAM
+       branches' cells but not the routed balance buffers or the reg_clk
+       delay chain, so ur-4's table put 611.5 um^2 of clock tree under
+       logic.
+     - Low
+     - The clock tree class names them and the clk port buffer.
+     - ``scripts/cell_area_classes.py`` on ur-4 and ur-6
+     - Clock tree 26,884.0 um^2 on ur-4 (26,272.5 before), 26,907.6 on
+       ur-6.

@@ -2301,9 +2301,14 @@ corner, as in the deep-history derivative, and leaves more than 0.08 ns
 before the latest register get a buffer. Routing then moves single leaves
 by up to about 50 ps, so the ECO stage opens with a pass on the routed and
 extracted layout that buffers each leaf more than 0.13 ns before the latest
-register (``ECO_CLOCK_SKEW_AIM``) and routes only the changed nets. The
-register skew is reported at the slow corner beside the tree builder's
-estimate, and the insertion at both corners beside release 2.1's.
+register (``ECO_CLOCK_SKEW_AIM``) and routes only the changed nets. A tree
+built for skew alone has its root at its centre, about 500 um from the clk
+pin in this outline, so the same pass puts a buffer at the clk pin where the
+root stands more than 50 um from it (``ECO_CLOCK_PORT_REACH``): the port
+then drives one buffer input on a short wire, which the Liberty model
+states as it is, and every sink is delayed alike. The register skew is
+reported at the slow corner beside the tree builder's estimate, and the
+insertion at both corners beside release 2.1's.
 
 18.4 Sources and builds
 -----------------------

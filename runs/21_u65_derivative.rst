@@ -253,6 +253,11 @@ beside the routed figure of the check (``make u65-signoff-step-check-clock-tree`
      - 0.121
      - 0.143
      - 0.088 to 0.290
+   * - ur-6
+     - as ur-4, and the clk port buffer (section 9)
+     - 0.121
+     - 0.140
+     - 0.088 to 0.290
    * - hr-3 (thrift_bf_h64)
      - SRAM branches, leaf buffers
      - 0.090
@@ -268,14 +273,28 @@ ns at the fast corner (0.106 ns). The SRAM pins see 1.112 to 1.252 ns and
 0.498 to 0.571 ns, and every SRAM comes at least 0.088 ns (slow) and
 0.034 ns (fast) before its output registers. The tree has 1,795 inverters,
 64 buffers and 190 clock gates on 260,006 um of wire. The Liberty views
-give clk 0.956 to 1.247 ns (slow) and 0.455 to 0.601 ns (fast), against
-release 2.1's 1.162 to 1.388 ns and 0.492 to 0.611 ns.
+gave clk 0.956 to 1.247 ns (slow) and 0.455 to 0.601 ns (fast), against
+release 2.1's 1.162 to 1.388 ns and 0.492 to 0.611 ns; those views lumped
+the clk port's 507 um wire into the pin (section 9).
 
-6 Route and ECO (ur-4)
-======================
+Layout ur-6 is ur-4 with a buffer at the clk pin, put in by the same skew
+pass (section 9). It delays every sink alike: the pass read 0.1709 ns
+before and 0.1485 ns after its 45 leaf buffers, as in ur-4, and the clock
+tree check reads the registers at 1.308 to 1.448 ns (skew 0.140 ns) at the
+slow corner and 0.571 to 0.678 ns (0.106 ns) at the fast corner, the SRAM
+pins at 1.156 to 1.296 ns and 0.532 to 0.605 ns, every SRAM again at least
+0.088 ns (slow) and 0.034 ns (fast) before its output registers. The tree
+then has 1,795 inverters, 65 buffers and 190 clock gates. Its Liberty
+views give clk 1.122 to 1.412 ns (slow) and 0.519 to 0.665 ns (fast)
+(``make u65-signoff-step-u65-views-compare``).
 
-The ECO stage's functional pass added 185 cells (hold cells and their
-repair) and the shift pass 32, each routed with no violation:
+6 Route and ECO (ur-4, ur-6)
+============================
+
+In ur-4 and ur-6 alike, the ECO stage's functional pass added 185 cells
+(hold cells) and resized 3, and the shift pass added 32, each routed with
+no violation. The figures below are ur-4's; ur-6's read setup +1.1772 ns
+and hold +0.1200 ns (fast) after the repair:
 
 .. code-block:: text
 
@@ -283,69 +302,79 @@ repair) and the shift pass 32, each routed with no violation:
    ECO:   slow  corner  setup  +1.1767 ns  hold  +0.3509 ns
    ECO:   fast  corner  setup  +3.0794 ns  hold  +0.1200 ns
 
-The routed standard-cell area is 631,699.7 um^2, 6,236 um^2 over the
-frozen 625,463.6 um^2, most of it in the clock tree (26,272.5 um^2 against
-20,969.0 um^2 in ut-1: the SRAM branches, the leaf buffers and the 45
-routed balance buffers). The project's utilization check reads 65.56%
-against its limit of 66.9% (the frozen 64.91% plus two points). The final
-DEF's md5 is 8e2ce529.
+The routed standard-cell area of ur-4 was 631,699.7 um^2 and that of ur-6
+is 631,830.3 um^2, 6,367 um^2 over the frozen 625,463.6 um^2, most of it in
+the clock tree (the SRAM branches, the 45 routed balance buffers and the
+port buffer). The project's utilization check reads 65.57% for ur-6
+against its limit of 66.9% (the frozen 64.91% plus two points). Final DEFs:
+ur-4 8e2ce529, ur-6 4a6b3224.
+
+``scripts/cell_area_classes.py`` counted the routed balance buffers
+(``eco_clock_balance_*``) and the reg_clk delay chain as logic until commit
+17dd61c, which puts them, and the port buffer, in the clock tree. The table
+gives ur-4 and ur-6 under the corrected classes; ut-1's figures are those
+of the earlier classes (its layout had no balance buffers, and its reg_clk
+delay chain, about 60 um^2, counts as logic there).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18
 
    * - Class
-     - ur-4 (um^2)
      - ut-1 (um^2)
-     - Change (um^2)
+     - ur-4 (um^2)
+     - ur-6 (um^2)
    * - Logic
-     - 569,251.7
      - 568,034.2
-     - +1,217.5
+     - 568,640.2
+     - 568,640.2
    * - Buffers and repair
-     - 27,388.4
      - 27,225.1
-     - +163.3
+     - 27,388.4
+     - 27,388.4
    * - Hold cells
-     - 3,957.2
      - 4,405.4
-     - -448.2
+     - 3,957.2
+     - 4,064.3
    * - Spares
      - 4,829.9
      - 4,829.9
-     - 0
+     - 4,829.9
    * - Clock tree
-     - 26,272.5
      - 20,969.0
-     - +5,303.5
+     - 26,884.0
+     - 26,907.6
    * - Total
-     - 631,699.7
      - 625,463.6
-     - +6,236.1
+     - 631,699.7
+     - 631,830.3
 
-The sign-off's timing on this layout (run so-u1, ``--only`` the layout and
+The sign-off's timing on ur-4 (run so-u1, ``--only`` the layout and
 timing checks) read setup +1.2536 ns and hold +0.11715 ns, slack 36 of 36,
 electrical 19 of 19, frozen 2 of 2 (ports and pin order against release
 2.1's final DEF), placement, macros, grid, routing, antenna and corners
-passing.
+passing. On ur-6, run so-u3 (``--only
+slack,electrical,clocks,frozen,power,ir``) read setup +1.254 ns and hold
++0.11721 ns, slack 36 of 36, electrical 19 of 19, clocks 16 of 16 and
+frozen 2 of 2.
 
-7 Power (so-u2)
-===============
+7 Power (so-u2, so-u3)
+======================
 
 The sign-off's power check runs the workload's six frames on the routed
 netlist and reads the switching from release 2.1's window, from 20,860 ns
 (``make u65-power-window-final``), against the locked 40.31 mW. Run so-u2
-read 40.061 mW, 0.058 mW below release 2.1's 40.119 mW (run pw-21). The
-figure rests on the SRAMs' typical model (17.981 mW of it) and is an
-estimate. ``make power-units`` splits the cells by unit from the same
-activity:
+read 40.061 mW on ur-4 and run so-u3 40.084 mW on ur-6, against release
+2.1's 40.119 mW (run pw-21, and again in so-21v). The figure rests on the
+SRAMs' typical model (17.981 mW of it) and is an estimate. The table gives
+ur-6 by cell group (``make power-report``):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Unit or group
-     - thrift_bf_u65 (mW)
+   * - Group
+     - thrift_bf_u65, ur-6 (mW)
      - Release 2.1 (mW)
      - Change (mW)
    * - SRAM macros
@@ -353,9 +382,9 @@ activity:
      - 17.982
      - -0.001
    * - Clock tree
-     - 3.673
+     - 3.696
      - 3.600
-     - +0.073
+     - +0.096
    * - Clock gates
      - 0.584
      - 0.583
@@ -369,14 +398,17 @@ activity:
      - 8.632
      - -0.107
    * - Total
-     - 40.061
+     - 40.084
      - 40.119
-     - -0.058
+     - -0.035
 
-The stave writer takes 0.122 mW less and the lanes 0.068 mW less, because
-the stave and hop wires are shorter in the smaller outline; the beam adder
-takes 0.050 mW more, which was not traced further. In the clock tree the
-switching power falls by 0.108 mW with the shorter tree, while the
-internal power rises by 0.181 mW with the SRAM branches and the 62 leaf
-buffers, so the tree costs 0.073 mW more in all. The static IR drop is
-0.0765% on VDD and 0.0563% on VSS against the 3% limit (run so-u2).
+By unit (``make power-units`` on ur-4), the stave writer takes 0.122 mW
+less and the lanes 0.068 mW less, because the stave and hop wires are
+shorter in the smaller outline; the beam adder takes 0.050 mW more, which
+was not traced further. The cells outside the clock tree are the same in
+ur-4 and ur-6 and draw the same power. In the clock tree the switching
+power falls by 0.094 mW (2.738 against 2.832 mW) with the shorter tree,
+while the internal power rises by 0.190 mW (0.957 against 0.767 mW) with
+the SRAM branches, the balance buffers and the clk port buffer, which
+alone adds 0.023 mW (ur-4 to ur-6). The static IR drop is 0.0765% on VDD
+and 0.05625% on VSS against the 3% limit (runs so-u2 and so-u3 alike).

@@ -1453,6 +1453,66 @@ derivative ``thrift_bf_u65`` the prefix u or the suffix u.
      - n/a
      - n/a
      - 21_u65_derivative.rst
+   * - rel-u1
+     - a91470b
+     - make signoff-u65 SIGNOFF_FLAGS=--record in a clean clone without history, empty HOME, final DEF 8e2ce529 (ur-4 rebuilt): SIGNOFF PASS thrift_bf_u65, 31 passed; 12 of 13 own steps, check-views failed (model 11 to 16 ps optimistic at stave_tdata setup and beam_tdata earliest output); --release on the same build SIGNOFF PASS, 32 passed, record 16 of 16
+     - +1.2536 (SO)
+     - 0
+     - +0.11715 (SO)
+     - 0
+     - 0
+     - 631,700
+     - 21_u65_derivative.rst
+   * - ur-5
+     - (working tree)
+     - buffer at the clk pin at the tree stage: views check within 1.4 ps, but register skew 0.155 ns (limit 0.15); a first try named the buffer and its net alike and the views check failed on the missing parasitics; not committed
+     - +1.166 (flow)
+     - 0
+     - +0.1205 (flow)
+     - 0
+     - 0
+     - n/a
+     - 21_u65_derivative.rst
+   * - ur-6
+     - 17dd61c
+     - ur-4 with the clk port buffer in the routed skew pass: views check within 2.2 ps, register skew 0.140 ns slow, 0.106 ns fast; utilization 65.57%; crossbar Metal2 67.9%; floorplan 14 of 14; final DEF 4a6b3224
+     - +1.1772 (flow)
+     - 0
+     - +0.1200 (flow)
+     - 0
+     - 0
+     - 631,830
+     - 21_u65_derivative.rst
+   * - so-u3
+     - 17dd61c
+     - signoff run --only slack,electrical,clocks,frozen,power,ir on ur-6 in the working build: 6 of 6 passed; 40.084 mW; IR 0.0765% VDD, 0.05625% VSS
+     - +1.254 (SO)
+     - 0
+     - +0.11721 (SO)
+     - 0
+     - n/a
+     - 631,830
+     - 21_u65_derivative.rst
+   * - defs-u2
+     - a91470b
+     - the five earlier final DEFs rebuilt in the clean clone others without history: fc61694f, 40368c45, 5c3d4978, e14100ac, f88cbeac, byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21_u65_derivative.rst
+   * - so-21v
+     - a91470b
+     - make signoff in the clone others (empty HOME): SIGNOFF PASS thrift_bf_eco, 32 passed, 12 of 12 own steps, 22 min 19 s with the layouts built before
+     - +0.90524 (SO)
+     - 0
+     - +0.11456 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 21_u65_derivative.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
