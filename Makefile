@@ -1065,6 +1065,12 @@ u65-power-window-final:
 
 # Coupling capacitance on the port nets, from the sign-off's extraction at
 # the slow corner
+# The routed standard-cell area by class (logic, buffers and repair, hold
+# cells, spares, clock tree)
+.PHONY: u65-cell-area
+u65-cell-area:
+	python3 scripts/cell_area_classes.py $(U65_FLOW)/results/final.def $(FLOW_LEFS)
+
 u65-port-coupling:
 	@mkdir -p $(U65_CHECKS)
 	@python3 scripts/port_coupling.py build/signoff/thrift_bf_u65/parasitics/slow_1p08V_125C.spef \

@@ -412,3 +412,29 @@ while the internal power rises by 0.190 mW (0.957 against 0.767 mW) with
 the SRAM branches, the balance buffers and the clk port buffer, which
 alone adds 0.023 mW (ur-4 to ur-6). The static IR drop is 0.0765% on VDD
 and 0.05625% on VSS against the 3% limit (runs so-u2 and so-u3 alike).
+
+8 Other products unchanged (defs-u2, defs-u3, so-21v, so-h64v, so-g150v, so-l4v, so-20v)
+==========================================================================================
+
+The outline rule as settings (section 1) and the skew pass's options
+touch files that every product's layout reads, so the other products'
+final DEFs were rebuilt in clean clones without history, with an empty
+HOME, and compared by md5: in the clone ``others`` at commit a91470b (run
+defs-u2), and in the clone ``relu2`` at commit 676e60e, which holds the
+clk port buffer (run defs-u3). Run defs-u1 at commit 518302b had found the
+same five.
+
+.. code-block:: text
+
+   fc61694f105e74f1388bc4d1f83f3964  build/flow/results/final.def          release 2.0
+   40368c452d1ea2d3f6efdd053a9f619c  build/eco/flow/results/final.def      release 2.1
+   5c3d4978d36103d606ce5297cc6a31df  build/g150/flow/results/final.def     thrift_bf_g150
+   e14100acb4cb0b68f97bf394a97c10e4  build/l4/flow/results/final.def       thrift_bf_l4
+   f88cbeac58237565f37c830ec5e53837  build/h64/flow/results/final.def      thrift_bf_h64
+   4a6b3224184abfc267aabaa6783625a5  build/u65/flow/results/final.def      thrift_bf_u65 (defs-u3)
+
+The other products' whole sign-offs then ran one at a time in the clone
+``others`` at commit a91470b, whose flow files for those products equal
+the final commit's (the later flow changes are in the derivative's skew
+pass and settings alone, and defs-u3 rebuilt their DEFs). Each row is the
+make target's last lines.
