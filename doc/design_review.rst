@@ -1502,7 +1502,7 @@ frozen pin order against release 2.1, the bank output registers, the hop
 lengths, the crossbar congestion estimate (about 75% on Metal2), IR drop,
 setup against +0.43 ns, or power with the same RTL, bench and window; these
 were read, not run. Findings from the work on the derivative follow as V
-rows. The runs are in "Runs ut-1 to rel-u1: compact derivative, outline to
+rows. The runs are in "Runs ut-1 to rel-u2: compact derivative, outline to
 sign-off".
 
 .. list-table::

@@ -2214,7 +2214,7 @@ function, so a chip holds one of the two and its software sees no
 difference. ``make signoff-u65`` writes its views into ``build/u65/views``
 with release 2.1's file names. The figures of this section come from the
 derivative's layout ur-6 and its views, described in "Runs ut-1 to
-rel-u1: compact derivative, outline to sign-off". Release 2.1's figures
+rel-u2: compact derivative, outline to sign-off". Release 2.1's figures
 are those of the committed reference views of release 2.0, whose LEF
 release 2.1 keeps, and of release 2.1's sign-off.
 

@@ -1,5 +1,5 @@
 =================================================================
-Runs ut-1 to rel-u1: compact derivative, outline to sign-off
+Runs ut-1 to rel-u2: compact derivative, outline to sign-off
 =================================================================
 
 These runs lay out the compact derivative ``thrift_bf_u65`` (Thrift-BF
