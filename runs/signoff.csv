@@ -69,3 +69,17 @@ thrift_bf_l4,setup_slack_ns,1.35953
 thrift_bf_l4,synth_cells,17948
 thrift_bf_l4,timed_endpoints,21200
 thrift_bf_l4,wire_length_um,1.34012e+06
+thrift_bf_u65,bench_frame_cycles,1048
+thrift_bf_u65,cell_area_um2,631830
+thrift_bf_u65,core_area_um2,1.7457e+06
+thrift_bf_u65,die_area_um2,1.79234e+06
+thrift_bf_u65,excepted_endpoints,144
+thrift_bf_u65,exceptions,19
+thrift_bf_u65,hold_slack_ns,0.117211
+thrift_bf_u65,max_delays_ns,8.51
+thrift_bf_u65,period_ns,8.51
+thrift_bf_u65,power_mw,40.0839
+thrift_bf_u65,setup_slack_ns,1.254
+thrift_bf_u65,synth_cells,27648
+thrift_bf_u65,timed_endpoints,24399
+thrift_bf_u65,wire_length_um,1.6575e+06
