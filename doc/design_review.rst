@@ -1618,8 +1618,9 @@ sign-off".
      - The README keeps one short table a product, the releases, the
        status in a few lines and how to build; the full tables moved to
        each product's run record.
-     - Reading
-     - README.rst
+     - Reading the README
+     - About 280 lines at commit b1d387b and after, against over 800
+       before (the line count).
    * - V8
      - The whole sign-off's own views check failed on layout ur-4 (run
        rel-u1): the Liberty model's setup at stave_tdata and earliest

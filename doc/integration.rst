@@ -2371,7 +2371,7 @@ sign-off checks.
 The derivative may spend at most 40.31 mW in release 2.1's frames window
 (from 20,860 ns), release 2.1's goal. The table gives the sign-off's
 figures by cell group beside release 2.1's, both from the workload's six
-frames (runs so-u2 and pw-21). The SRAM figures rest on the macros' typical
+frames, on layout ur-6 (runs rel-u2 and pw-21). The SRAM figures rest on the macros' typical
 model and are estimates.
 
 .. list-table::
@@ -2387,9 +2387,9 @@ model and are estimates.
      - 17.982
      - -0.001
    * - Clock tree
-     - 3.673
+     - 3.696
      - 3.600
-     - +0.073
+     - +0.096
    * - Clock gates
      - 0.584
      - 0.583
@@ -2403,26 +2403,27 @@ model and are estimates.
      - 8.632
      - -0.107
    * - Total
-     - 40.061
+     - 40.084
      - 40.119
-     - -0.058
+     - -0.035
 
 By unit (``make power-units``), the stave writer takes 0.122 mW less and
 the lanes 0.068 mW less, because the stave and hop wires are shorter. The
-beam adder takes 0.050 mW more. The clock tree's switching power falls by
-0.108 mW with the shorter tree, while its internal power rises by 0.181
-mW with the SRAM branches and the 62 leaf buffers. The sign-off's static IR
-drop is 0.0765% on VDD and 0.0563% on VSS against the 3% limit, with ideal
-supplies at the 26 and 24 pin shapes of the rails on TopMetal1 (run
-so-u2). A chip adds its own drop to the block's.
+beam adder takes 0.050 mW more (not traced further). The clock tree's
+switching power falls by 0.094 mW with the shorter tree, while its
+internal power rises by 0.190 mW with the SRAM branches, the balance
+buffers and the clk port buffer. The sign-off's static IR drop is 0.0765% on VDD and 0.0563% on VSS
+against the 3% limit, with ideal supplies at the 26 and 24 pin shapes of
+the rails on TopMetal1 (run rel-u2r). A chip adds its own drop to the
+block's.
 
 18.5 Coupling on the port nets
 ------------------------------
 
 ``make u65-port-coupling`` lists the coupling capacitance of each port net
 and of the net one cell in, from the sign-off's extraction at the slow
-corner. The table gives the largest of each interface beside release
-2.1's (runs so-u1 and so-21u).
+corner. The table gives the largest of each interface on layout ur-6
+(run rel-u2) beside release 2.1's (run so-21u).
 
 .. list-table::
    :header-rows: 1
@@ -2441,7 +2442,7 @@ corner. The table gives the largest of each interface beside release
      - 14.87, scan_out[3], one cell in
      - 13.19, 6.14 and 4.01
    * - reg_*
-     - 7.11, reg_wdata[11], one cell in
+     - 7.02, reg_wdata[11], one cell in
      - 7.00, reg_rdata[12], one cell in
      - 6.77
    * - beam_*
