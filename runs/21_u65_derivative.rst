@@ -422,7 +422,9 @@ final DEFs were rebuilt in clean clones without history, with an empty
 HOME, and compared by md5: in the clone ``others`` at commit a91470b (run
 defs-u2), and in the clone ``relu2`` at commit 676e60e, which holds the
 clk port buffer (run defs-u3). Run defs-u1 at commit 518302b had found the
-same five.
+same five. At commit b1d387b the clone ``relu2`` rebuilt fc61694f,
+40368c45 and 4a6b3224 (run rel-u2), and the clone ``others2`` fc61694f and
+e14100ac (runs so-l4v and so-20v).
 
 .. code-block:: text
 
@@ -433,8 +435,246 @@ same five.
    f88cbeac58237565f37c830ec5e53837  build/h64/flow/results/final.def      thrift_bf_h64
    4a6b3224184abfc267aabaa6783625a5  build/u65/flow/results/final.def      thrift_bf_u65 (defs-u3)
 
-The other products' whole sign-offs then ran one at a time in the clone
+The other products' whole sign-offs then ran one at a time, with an empty
+HOME: release 2.1, the deep-history derivative and the grade in the clone
 ``others`` at commit a91470b, whose flow files for those products equal
 the final commit's (the later flow changes are in the derivative's skew
-pass and settings alone, and defs-u3 rebuilt their DEFs). Each row is the
-make target's last lines.
+pass and settings alone, and defs-u3 rebuilt their DEFs); the four-lane
+derivative and release 2.0 in the clone ``others2`` at commit b1d387b,
+after a first try of both at a91470b was cut off with its machine. The
+logs of the runs at a91470b were lost with that machine; their rows give
+the figures read from them before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 40 12 12 10
+
+   * - Run
+     - Target
+     - Verdict and own steps
+     - Setup (ns)
+     - Hold (ns)
+     - Time
+   * - so-21v
+     - ``make signoff``
+     - SIGNOFF PASS thrift_bf_eco, 32 passed; 12 of 12 own steps; power
+       40.119 mW
+     - +0.90524
+     - +0.11456
+     - 22 min 19 s
+   * - so-h64v
+     - ``make signoff-h64``
+     - SIGNOFF PASS thrift_bf_h64, 31 passed, with the locked die goal of
+       at most 2,689,751 um^2 (2,689,750 um^2); 12 of 12 own steps; power
+       47.096 mW
+     - +0.47626
+     - +0.11754
+     - 23 min 16 s
+   * - so-g150v
+     - ``make signoff-g150``
+     - SIGNOFF PASS thrift_bf_g150, 32 passed; 13 of 13 own steps; power
+       51.73 mW
+     - +0.1766
+     - +0.11701
+     - 23 min 10 s
+   * - so-l4v
+     - ``make signoff-l4``
+     - SIGNOFF PASS thrift_bf_l4, 31 passed, record 16 of 16; 9 of 9
+       own steps; final DEF e14100ac; power 20.315 mW
+     - +1.3595
+     - +0.11496
+     - 33 min 50 s
+   * - so-20v
+     - ``make signoff-2.0``
+     - SIGNOFF OPEN thrift_bf, 30 passed, open on the power goal alone
+       (40.112 mW against 36.73 mW), record 16 of 16; 14 of 14 own
+       steps; final DEF fc61694f
+     - +0.90519
+     - +0.11492
+     - 48 min 42 s
+
+9 Sign-off, release and targets (rel-u1, rel-u2, rel-u2r)
+=========================================================
+
+9.1 First whole sign-off (rel-u1)
+---------------------------------
+
+Run rel-u1 ran ``make signoff-u65 SIGNOFF_FLAGS=--record`` in a clean
+clone without history at commit a91470b, with an empty HOME. It rebuilt
+ur-4's final DEF (8e2ce529) and gave SIGNOFF PASS of ``thrift_bf_u65``
+with 31 checks passed, and ``--release`` on the same build gave SIGNOFF
+PASS with 32 passed and the record check 16 of 16 (setup +1.2536 ns, hold
++0.11715 ns, power 40.061 mW). Of the 13 own steps, 12 passed and the
+views check failed: the Liberty model read the setup at ``stave_tdata[26]``
+15.8 ps and the earliest output at ``beam_tdata[20]`` 15.4 ps better than
+the routed design at the slow corner, and 11.4 and 11.1 ps at the fast
+corner, against the check's 10 ps limit on the optimistic side.
+
+The cause was the clk port's wire. The tree's root buffer stood 507 um
+from the clk pin, so the port drove 57.8 fF of wire itself. The model
+lumps that wire into the pin, so its clk insertion came out late against
+the routed design, and every register arc measured from clk moved with it.
+The fix (commit 17dd61c, layout ur-6) puts a buffer at the clk pin in the
+routed skew pass wherever the root stands more than 50 um from it
+(``ECO_CLOCK_PORT_REACH`` in the derivative's flow settings); the pin then
+drives one cell input over a few microns. A first try that placed the
+buffer before the tree (ur-5) passed the views check but left the register
+skew at 0.155 ns. On ur-6 every port arc of the model is within 2.2 ps of
+the routed design at both corners and the register skew is 0.140 ns
+(sections 5 and 6).
+
+9.2 Whole sign-off of the final layout (rel-u2)
+-----------------------------------------------
+
+Run rel-u2 ran ``make signoff-u65 SIGNOFF_FLAGS=--record`` in the clean
+clone ``relu2`` without history at commit b1d387b, with an empty HOME and
+the locked limits where the sign-off command reads them. It built release 2.0 and
+2.1 (final DEFs fc61694f and 40368c45) and the derivative's layout, whose
+final DEF came out as ur-6's 4a6b3224, byte for byte. The make target took
+63 min 5 s, 38 min of them in the sign-off's DRC. Excerpts of its log:
+
+.. code-block:: text
+
+   signoff 1.6d: thrift_bf_u65 (block, ihp-sg13g2); logs in build/signoff/thrift_bf_u65
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  coverage     3 of 3 items passed, 252 s
+   PASS  bench        16 of 16 items passed, 255 s
+   PASS  electrical   19 of 19 items passed, 309 s
+   PASS  slack        36 of 36 items passed, 316 s
+   PASS  frozen       2 of 2 items passed, 366 s
+   PASS  clocks       16 of 16 items passed, 532 s
+   PASS  power        4 of 4 items passed, 545 s
+   PASS  ir           2 of 2 items passed, 810 s
+   PASS  lvs          10 of 10 items passed, 817 s
+   PASS  routing      6 of 6 items passed, 904 s
+   PASS  gatesim      24 of 24 items passed, 933 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+   PASS  rtl          7 of 7 items passed, 1096 s
+           note: not a full proof: 620 of 17470 compare points rest on 20000 random cycles (...)
+   PASS  drc          3 of 3 items passed, 2282 s
+           note: density was not checked
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 192 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS thrift_bf_u65: 31 passed; not applicable: rebuilt, levels, record
+   ...
+   PASS  utilization  65.57 % = 631830 / 963587 um2 (limit 66.9 %, sized for 65 %)
+   PASS  clk slow skew limit      register skew 0.140 ns, at most 0.150 ns (CHECK_SKEW_MAX_NS)
+   PASS  clk fast registers       5484 pins, insertion min 0.571, mean 0.621, max 0.678 ns, skew 0.106 ns
+   PASS  Metal2       region 24287 / 35779 tracks = 67.9 % (limit 90 %), ...
+   scan chain 3  ok   1389 flops and 0 lockup latches in the chain file, walking one out after 1389 cycles, ...
+   PASS  fast output_min beam_tdata   32 bits, model 0.858 to 0.975 ns, worst beam_tdata[1] ..., +0.6 ps optimistic (limit 10 ps)
+   check-views: PASS, 6 sessions
+   POWER WINDOW PASS
+   stave_      69.90 fF at stave_tdata[14] (inner net net4994): net5004 23.06, net5400 22.47, net5202 12.19
+   signoff-u65: 13 passed, 0 failed
+
+Its figures: setup +1.254 ns, hold +0.11721 ns, power 40.084 mW in the
+frames window, 1,048 frame cycles, 27,648 cells at synthesis, routed cell
+area 631,830 um^2, die 1,792,337 um^2 (the sign-off rounds it to
+1.7923e+06). The record wrote the 14 rows of ``thrift_bf_u65`` into
+``runs/signoff.csv``. All 13 own steps passed on the derivative's layout:
+views, the sign-off run, the floorplan and scan check, equivalence of the
+routed netlist with its chains, scan shift through the four chains, the
+four-state, reset edge and STALL checks, the hold gate, the layout checks
+(congestion, utilization, clock tree at both corners, exceptions), the
+views check in six sessions of one corner each, the views against
+release 2.1's, the power window, the power report and the port coupling.
+The views check reads every port arc of the model within 2.2 ps of the
+routed design at both corners; the most optimistic is stave_tdata[26]'s
+setup at the slow corner, 1.5 ps (15.8 ps in rel-u1).
+
+9.3 Release bars on the same build (rel-u2r)
+--------------------------------------------
+
+Run rel-u2r ran ``signoff run signoff/thrift_bf_u65.toml --release -j 8``
+in the same clone on rel-u2's build, right after it, with the record rows
+that rel-u2 had written. It took 15 min 58 s (the DRC 12 min 55 s):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 638 s
+           note: static, with ideal supplies: VDD over its 26 pin shapes on TopMetal1; VSS over its 24 pin shapes on TopMetal1
+   PASS  drc          3 of 3 items passed, 775 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_frame_cycles=1048 synth_cells=27648 die_area_um2=1.7923e+06 core_area_um2=1.7457e+06 cell_area_um2=6.3183e+05 wire_length_um=1.6575e+06 power_mw=40.084 period_ns=8.51 setup_slack_ns=1.254 hold_slack_ns=0.11721 timed_endpoints=24399 exceptions=19 excepted_endpoints=144 max_delays_ns=8.51
+   SIGNOFF PASS thrift_bf_u65: 32 passed; not applicable: rebuilt, levels
+
+The IR analysis wrote a worst drop of 0.918 mV on VDD (0.0765%) and
+0.675 mV on VSS (0.0563%) at 1.2 V, and the shift mode's worst setup
+slack at the slow corner is +16.58 ns (``timing/shift`` of the run).
+
+9.4 Targets
+-----------
+
+The table holds each target of the job against its measured figure,
+with the commit and run that gave it. The README's table of the derivative
+is taken from it.
+
+.. csv-table::
+   :header: Target, Limit, Measured, Commit, Run, Status
+
+   Die area, "at most 1,849,564 um2 (locked); the frozen outline as a goal that never grows", "1,792,337 um2, 1,693.44 x 1,058.40 um, 22.5% under release 2.1's 2,311,956 um2", "9d07e18, b1d387b", "ur-1, rel-u2", closed
+   "Notch and free area, for the chip", reported, "notch 677.28 x 476.28 um from 1,016.16, 582.12 um; free area 963,587 um2", 9d07e18, "ur-1, rel-u2", closed
+   "Trial routed cell area, by class", "under about 652,940 um2", "625,463.6 um2: logic 568,034.2, buffers and repair 27,225.1, hold 4,405.4, spares 4,829.9, clock tree 20,969.0 (the earlier classes)", 9d07e18, ut-1, closed
+   "Outline rule and floorplan check as level settings (U1)", "release 2.1's values as defaults; fails once with them on the derivative", "check prints its rule; release 2.1's rule fails the derivative at 65.79% against 46% +- 1", b1d387b, "ci-u2 (make u65-floorplan-rule-check)", closed
+   "Synthesized netlist against release 2.1's", "byte for byte or equivalent; no RTL, bench or test file changes", "byte for byte, md5 3c77cd3d (make u65-netlist-check)", b1d387b, ci-u2, closed
+   "Five earlier final DEFs after the change", byte for byte, "fc61694f, 40368c45, 5c3d4978, e14100ac, f88cbeac; fc61694f and e14100ac again at b1d387b", "a91470b, 676e60e, b1d387b", "defs-u2, defs-u3, so-l4v, so-20v", closed
+   "Placed timing, slow corner, every path group, before the first routing", at least +0.40 ns, "+1.375 ns (lane) worst; SRAM read +1.335 ns with ideal clocks", 9d07e18, ur-1, closed
+   "Floorplan: banks, output registers, pins by edge in release 2.1's order", "3 on top in R0, 5 on the bottom in MX; within 30 um; frozen ports and pin order, no except", "14 of 14; farthest register 27.3 um; frozen 2 of 2", b1d387b, rel-u2, closed
+   "Scan: four chains, lockup latch, shift through every chain", "balanced within one flop", "1,388 to 1,389 flops, one lockup latch; 4 of 4 chains shift with 0 wrong and 0 unknown bits", b1d387b, rel-u2, closed
+   "Register skew, slow corner, beside the tree builder's estimate (U2)", at most 0.15 ns, "0.140 ns (estimate 0.121 ns); fast 0.106 ns", "17dd61c, b1d387b", "ur-6, rel-u2", "closed, 10 ps of margin"
+   "clk insertion at both corners beside release 2.1's", reported; latest register at most 1.8 ns, "registers 1.308 to 1.448 ns slow, 0.571 to 0.678 ns fast; Liberty clk 1.122 to 1.412 ns and 0.519 to 0.665 ns (release 2.1: 1.162 to 1.388 ns and 0.492 to 0.611 ns)", "17dd61c, b1d387b", "ur-6, rel-u2", closed
+   "SRAM rule: each bank output register clocked after its SRAM", "at least 0 ns, both corners", "at least 0.088 ns slow, 0.034 ns fast", b1d387b, rel-u2, closed
+   "Global route, crossbar region per layer", "no overflow; at most 90%", "0; Metal2 67.9% (release 2.1: 53.1%)", b1d387b, rel-u2, closed
+   "Setup slack, func, slow corner; every mode", "at least +0.43 ns; at least 0", "+1.254 ns (SO); shift +16.58 ns", b1d387b, rel-u2, closed
+   "Hold slack, both corners, every mode", "at least 0, and the flow's 0.1 ns margin", +0.11721 ns (SO), b1d387b, rel-u2, closed
+   Spare cells, 352 in 11 clusters, 352 in 11 clusters, b1d387b, rel-u2, closed
+   "Routed utilization over the free area", at most 66.9% (frozen 64.91% plus two points), "65.57% (631,830 um2)", b1d387b, rel-u2, "closed, 1.33 points left"
+   IR drop per rail on the derivative's grid, at most 3%, "0.0765% VDD, 0.0563% VSS (0.918 and 0.675 mV)", b1d387b, rel-u2r, closed
+   "Power in release 2.1's frames window (from 20,860 ns)", "at most 40.31 mW (locked); typical SRAM model", "40.084 mW (release 2.1: 40.119 mW); SRAMs 17.981 mW", b1d387b, rel-u2, closed
+   "Frame, by the workload run", "1,048 cycles; at most 2,350", "1,048", b1d387b, rel-u2, closed
+   "Function on the routed netlist", "locked bench unchanged; coverage and mutant bars; equivalence, gate level, four-state, reset edge, STALL, scan shift, hold gate", "bench 16 of 16, coverage 3 of 3 (100% lines and branches), mutants 2 of 2, faults 4 of 4, equiv 6 of 6, rtl 7 of 7 (620 of 17,470 points by random cycles), gatesim 24 of 24; own steps passed", b1d387b, rel-u2, closed
+   "Hand-off views and their check", "GDS, LEF, Liberty both corners, netlist, SPEF both corners, SDC per mode; model within 10 ps (optimistic)", "written into build/u65/views; every arc within 2.2 ps, six sessions of one corner each", b1d387b, rel-u2, closed
+   "Whole sign-off, clean checkout without history, empty HOME, with the record", "SIGNOFF PASS and every own step", "SIGNOFF PASS thrift_bf_u65, 31 passed; 13 of 13 own steps; 14 record rows written; final DEF 4a6b3224", b1d387b, rel-u2, closed
+   "Release bars on the same build", SIGNOFF PASS with ``--release``, "SIGNOFF PASS thrift_bf_u65, 32 passed, record 16 of 16", b1d387b, rel-u2r, closed
+   "Other products' sign-offs", "release 2.1, the grade, the four-lane and deep-history derivatives PASS; release 2.0 OPEN on power alone", "so-21v, so-g150v, so-h64v SIGNOFF PASS (a91470b); so-l4v SIGNOFF PASS; so-20v SIGNOFF OPEN on power alone (b1d387b)", "a91470b, b1d387b", "so-21v, so-g150v, so-h64v, so-l4v, so-20v", closed
+   README, "short: one table a product, status in a few lines", "from over 800 lines to about 280", b1d387b, "(reading)", closed
+   "Continuous integration, fresh clone, empty HOME", "under 20 minutes; the derivative's synthesis, placement, floorplan, equivalence and early sign-off", "41 passed, 0 failed in 17 min 2 s (1,022 s), only PATH and an empty HOME in the environment, beside a whole sign-off on the same machine", b1d387b, ci-u2, closed
+
+9.5 Status and open items
+-------------------------
+
+The compact derivative is signed off: SIGNOFF PASS with every own step
+(rel-u2) and the release bars on the same build (rel-u2r), from a clean
+checkout without history and with an empty HOME. Items 1 to 14 of the job
+are closed as the table in section 9.4 gives them. These stay open or
+listed:
+
+* Register skew is 0.140 ns against 0.15 ns, 10 ps of margin; the routed
+  figure lies 19 ps above the tree builder's estimate, from the leaf wires
+  (section 5), and every product so far lies between 0.140 and 0.147 ns.
+* Crosstalk is not analysed on any product. The largest port-net coupling
+  is 69.90 fF one cell in from stave_tdata[14], against release 2.1's
+  44.95 fF (Thrift-BF Integration Notes, section 18.5); the timer counts
+  it as load only.
+* The routed skew pass (``flow/eco_skew.tcl``) is a step of the flow that
+  repairs the skew and puts in the clk port buffer; the clock tree check
+  and the views check are what hold the result, and no check of its own
+  tests the pass.
+* The routed cell area is 6,367 um^2 over the frozen 625,463.6 um^2, so
+  1.33 of the two points of growth are left for later ECOs.
+* The beam adder's 0.050 mW more than in release 2.1 was not traced.
+* The trial ut-1's cell classes are under the earlier patterns, which
+  counted its reg_clk delay chain as logic (section 6); ut-1 was not
+  counted again.
+* The power figure rests on the SRAMs' typical model; the SRAMs are black
+  boxes in DRC and LVS; the sign-off's DRC did not check density.
+* 620 of 17,470 compare points of the RTL check rest on 20,000 random
+  cycles, as in release 2.1 (618 there).
+* Carried from release 2.1 and the other products, unchanged by this job:
+  mutant 15 changes no output and is set aside; STALL under backpressure is
+  tested by its own bench alone; release 2.0's power goal stays missed;
+  releases 1.0 and 1.1 are not signed off again; the deep-history
+  derivative's registers run paces STALL at release 2.1's rate.

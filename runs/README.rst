@@ -1513,6 +1513,76 @@ derivative ``thrift_bf_u65`` the prefix u or the suffix u.
      - 0
      - 626,970
      - 21_u65_derivative.rst
+   * - so-h64v
+     - a91470b
+     - make signoff-h64 in the clone others (empty HOME): SIGNOFF PASS thrift_bf_h64, 31 passed, with the locked die goal; 12 of 12 own steps, 23 min 16 s
+     - +0.47626 (SO)
+     - 0
+     - +0.11754 (SO)
+     - 0
+     - 0
+     - 643,526
+     - 21_u65_derivative.rst
+   * - so-g150v
+     - a91470b
+     - make signoff-g150 in the clone others (empty HOME): SIGNOFF PASS thrift_bf_g150, 32 passed, 13 of 13 own steps, 23 min 10 s
+     - +0.1766 (SO)
+     - 0
+     - +0.11701 (SO)
+     - 0
+     - 0
+     - 637,974
+     - 21_u65_derivative.rst
+   * - rel-u2
+     - b1d387b
+     - make signoff-u65 SIGNOFF_FLAGS=--record in the clean clone relu2 without history, empty HOME: final DEF 4a6b3224 (ur-6 rebuilt), SIGNOFF PASS thrift_bf_u65, 31 passed, 14 record rows written, 13 of 13 own steps, 63 min 5 s
+     - +1.254 (SO)
+     - 0
+     - +0.11721 (SO)
+     - 0
+     - 0
+     - 631,830
+     - 21_u65_derivative.rst
+   * - rel-u2r
+     - b1d387b
+     - signoff run --release on rel-u2's build in its clone: SIGNOFF PASS thrift_bf_u65, 32 passed, record 16 of 16, 15 min 58 s
+     - +1.254 (SO)
+     - 0
+     - +0.11721 (SO)
+     - 0
+     - 0
+     - 631,830
+     - 21_u65_derivative.rst
+   * - ci-u2
+     - b1d387b
+     - .ci/run on a fresh clone, only PATH and an empty HOME in the environment: 41 of 41 steps in 17 min 2 s, beside rel-u2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21_u65_derivative.rst
+   * - so-l4v
+     - b1d387b
+     - make signoff-l4 in the clean clone others2 without history (empty HOME): SIGNOFF PASS thrift_bf_l4, 31 passed, record 16 of 16, 9 of 9 own steps, final DEF e14100ac, 33 min 50 s with the layouts built before
+     - +1.3595 (SO)
+     - 0
+     - +0.11496 (SO)
+     - 0
+     - 0
+     - 483,875
+     - 21_u65_derivative.rst
+   * - so-20v
+     - b1d387b
+     - make signoff-2.0 in the clone others2 (empty HOME): SIGNOFF OPEN thrift_bf, 30 passed, open on the power goal alone (40.112 mW against 36.73 mW), record 16 of 16, 14 of 14 own steps, final DEF fc61694f, 48 min 42 s
+     - +0.90519 (SO)
+     - 0
+     - +0.11492 (SO)
+     - 0
+     - 0
+     - 626,970
+     - 21_u65_derivative.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
@@ -1523,7 +1593,9 @@ left those of ``thrift_bf`` as they were. The rows of ``thrift_bf_eco`` were
 written by ``make signoff SIGNOFF_FLAGS=--record`` of release 2.1 (run
 rel-5), those of ``thrift_bf_g150`` by the grade's sign-off with the
 record (run so-g4), and those of ``thrift_bf_h64`` by ``make signoff-h64
-SIGNOFF_FLAGS=--record`` in a clean clone (run rel-h1). At commit 93f75bb the release 1.0
+SIGNOFF_FLAGS=--record`` in a clean clone (run rel-h1), and those of
+``thrift_bf_u65`` by ``make signoff-u65 SIGNOFF_FLAGS=--record`` in a
+clean clone (run rel-u2). At commit 93f75bb the release 1.0
 layout passed the record check against the release 1.1 figures (run so-11),
 and the new layout of run nl-1 did not (setup slack 1.0285 against
 1.2509 ns). Release 2.0's figures differ from release 1.1's by more than the
