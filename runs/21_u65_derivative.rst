@@ -528,10 +528,11 @@ the routed design at both corners and the register skew is 0.140 ns
 
 Run rel-u2 ran ``make signoff-u65 SIGNOFF_FLAGS=--record`` in the clean
 clone ``relu2`` without history at commit b1d387b, with an empty HOME and
-the locked limits where the sign-off command reads them. It built release 2.0 and
-2.1 (final DEFs fc61694f and 40368c45) and the derivative's layout, whose
-final DEF came out as ur-6's 4a6b3224, byte for byte. The make target took
-63 min 5 s, 38 min of them in the sign-off's DRC. Excerpts of its log:
+the locked limits where the sign-off command reads them. It built release
+2.0 and 2.1 (final DEFs fc61694f and 40368c45) and the derivative's
+layout, whose final DEF came out as ur-6's 4a6b3224, byte for byte. The
+make target took 63 min 5 s, 38 min of them in the sign-off's DRC.
+Excerpts of its log:
 
 .. code-block:: text
 
