@@ -642,7 +642,7 @@ is taken from it.
    "Release bars on the same build", SIGNOFF PASS with ``--release``, "SIGNOFF PASS thrift_bf_u65, 32 passed, record 16 of 16", b1d387b, rel-u2r, closed
    "Other products' sign-offs", "release 2.1, the grade, the four-lane and deep-history derivatives PASS; release 2.0 OPEN on power alone", "so-21v, so-g150v, so-h64v SIGNOFF PASS (a91470b); so-l4v SIGNOFF PASS; so-20v SIGNOFF OPEN on power alone (b1d387b)", "a91470b, b1d387b", "so-21v, so-g150v, so-h64v, so-l4v, so-20v", closed
    README, "short: one table a product, status in a few lines", "from over 800 lines to about 280", b1d387b, "(reading)", closed
-   "Continuous integration, fresh clone, empty HOME", "under 20 minutes; the derivative's synthesis, placement, floorplan, equivalence and early sign-off", "41 passed, 0 failed in 17 min 2 s (1,022 s), only PATH and an empty HOME in the environment, beside a whole sign-off on the same machine", b1d387b, ci-u2, closed
+   "Continuous integration, fresh clone, empty HOME", "under 20 minutes; the derivative's synthesis, placement, floorplan, equivalence and early sign-off", "41 passed, 0 failed in 17 min 2 s (1,022 s), only PATH and an empty HOME in the environment, beside a whole sign-off; again 41 of 41 in 15 min 1 s at 132858e", "b1d387b, 132858e", "ci-u2, ci-u3", closed
 
 9.5 Status and open items
 -------------------------

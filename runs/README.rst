@@ -1583,6 +1583,16 @@ derivative ``thrift_bf_u65`` the prefix u or the suffix u.
      - 0
      - 626,970
      - 21_u65_derivative.rst
+   * - ci-u3
+     - 132858e
+     - .ci/run on a fresh clone, only PATH and an empty HOME in the environment: 41 of 41 steps in 15 min 1 s, alone on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21_u65_derivative.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
