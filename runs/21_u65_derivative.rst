@@ -493,6 +493,20 @@ the figures read from them before.
      - +0.11492
      - 48 min 42 s
 
+The two runs in ``others2`` ended with these lines:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS thrift_bf_l4: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff-l4: 9 passed, 0 failed
+
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail power_mw: 40.112 (at most 36.73) [open: ...]
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN thrift_bf (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+   signoff-2.0: 14 passed, 0 failed
+
 9 Sign-off, release and targets (rel-u1, rel-u2, rel-u2r)
 =========================================================
 
