@@ -669,7 +669,8 @@ listed:
 
 * Register skew is 0.140 ns against 0.15 ns, 10 ps of margin; the routed
   figure lies 19 ps above the tree builder's estimate, from the leaf wires
-  (section 5), and every product so far lies between 0.140 and 0.147 ns.
+  (section 5). Release 2.0, the grade and the deep-history derivative read
+  0.142, 0.147 and 0.144 ns.
 * Crosstalk is not analysed on any product. The largest port-net coupling
   is 69.90 fF one cell in from stave_tdata[14], against release 2.1's
   44.95 fF (Thrift-BF Integration Notes, section 18.5); the timer counts
