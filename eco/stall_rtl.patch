@@ -52,16 +52,20 @@
  
    // Bank clear
    output logic             clearing,
-@@ -66,6 +67,9 @@
-   assign framing_error  = store & ((beat_q == 6'd63) ^ stave_tlast);
+@@ -67,6 +68,13 @@
+   assign misplaced      = store & ((beat_q == 6'd63) ^ stave_tlast);
    assign set_ready_next = (set_ready & ~write_last) | complete;
  
-+  // A beat waits while ready is low after the bank clear
-+  assign stave_held = stave_tvalid & ~stave_tready & clear_done;
++  // A beat waits while ready is low after the bank clear. After the bank
++  // clear, ready is low exactly while set_ready is high, as both flops load
++  // from set_ready_next at every edge, so the term is taken from set_ready.
++  // An AND of flops that rst_n clears, it can only fall while their clears
++  // land, so STALL never takes a pulse at the assertion of rst_n.
++  assign stave_held = stave_tvalid & set_ready & clear_done;
 +
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       beat_q     <= '0;
+   // FRAMING is set from a flop that rst_n clears. The misplaced-tlast term
+   // is computed from flops that rst_n clears asynchronously, and their
+   // clears do not land at one instant, so the term can pulse at the
 --- a/rtl/thrift_bf.sv
 +++ b/rtl/thrift_bf.sv
 @@ -75,6 +75,7 @@

@@ -59,12 +59,29 @@ module stave_writer (
   logic       store;
   logic       complete;
   logic       set_ready_next;
+  logic       misplaced;
 
   assign accept         = stave_tvalid & stave_tready;
   assign store          = accept & ~dropping_q;
   assign complete       = store & (beat_q == 6'd63) & stave_tlast;
-  assign framing_error  = store & ((beat_q == 6'd63) ^ stave_tlast);
+  assign misplaced      = store & ((beat_q == 6'd63) ^ stave_tlast);
   assign set_ready_next = (set_ready & ~write_last) | complete;
+
+  // FRAMING is set from a flop that rst_n clears. The misplaced-tlast term
+  // is computed from flops that rst_n clears asynchronously, and their
+  // clears do not land at one instant, so the term can pulse at the
+  // assertion. The register port clears FRAMING only on the third clk edge
+  // after the assertion, through its synchronizer. A pulse that this flop
+  // takes at the assertion is cleared with it and held cleared for the
+  // whole reset, so FRAMING never takes it. FRAMING is set one clk edge
+  // after the beat that ends the set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framing_error <= 1'b0;
+    end else begin
+      framing_error <= misplaced;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
