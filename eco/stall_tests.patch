@@ -126,13 +126,13 @@ index 1484a93..e81cb9f 100644
  
      @property
 diff --git a/tests/reset_edge/reset_edge_checks.sv b/tests/reset_edge/reset_edge_checks.sv
-index ed51aab..62df856 100644
+index 117f425..424d285 100644
 --- a/tests/reset_edge/reset_edge_checks.sv
 +++ b/tests/reset_edge/reset_edge_checks.sv
 @@ -14,12 +14,14 @@ package reset_edge_results;
    localparam int MAX_PRINTED = 4;
  
-   // Index 1 to 6 stands for P1 to P6. A window counts a reset that met the
+   // Index 1 to 7 stands for P1 to P7. A window counts a reset that met the
 -  // state in which its property can be broken. busy_windows counts the P4
 -  // windows in which the read data register's input showed BUSY high.
 +  // state in which its property can be broken. busy_windows and
@@ -190,10 +190,10 @@ index ed51aab..62df856 100644
    end
  
 diff --git a/tests/reset_edge/reset_edge_tb.sv b/tests/reset_edge/reset_edge_tb.sv
-index a8a1e89..cb76bb4 100644
+index 976d1d9..9214861 100644
 --- a/tests/reset_edge/reset_edge_tb.sv
 +++ b/tests/reset_edge/reset_edge_tb.sv
-@@ -618,19 +618,22 @@ module reset_edge_tb;
+@@ -794,19 +794,22 @@ module reset_edge_tb;
    // Sequence
    // ---------------------------------------------------------------------------
  
@@ -221,7 +221,7 @@ index a8a1e89..cb76bb4 100644
      if (verdict != "ok")
        problems.push_back($sformatf("P%0d", number));
    endfunction
-@@ -880,6 +883,22 @@ module reset_edge_tb;
+@@ -1057,6 +1060,22 @@ module reset_edge_tb;
        wait_clear("rst_n in mid-frame");
      end
  
@@ -244,7 +244,7 @@ index a8a1e89..cb76bb4 100644
      // rst_n alone while a COEF write waits for the frame end
      reg_access(1'b1, ADDR_COEF, coef_old, "COEF write of the old delay");
      start_frame(frame_end);
-@@ -916,7 +935,8 @@ module reset_edge_tb;
+@@ -1100,7 +1119,8 @@ module reset_edge_tb;
      report(2, "handshake changes checked", "request resets during an access");
      report(3, "read enable changes checked", "resets during a read");
      report(4, "status and count changes checked", "compute resets with a source set",
@@ -253,7 +253,7 @@ index a8a1e89..cb76bb4 100644
 +           stall_windows, "with STALL high under a STATUS read");
      report(5, "copies checked", "copies after a request reset");
      report(6, "reg_clk edges in request reset checked", "with other values on the port");
-     if (problems.size() == 0) begin
+     report(7, "STATUS reads checked", "resets while a beat is taken",
 diff --git a/tests/xcheck/xcheck_tb.sv b/tests/xcheck/xcheck_tb.sv
 index 5662712..591fbf1 100644
 --- a/tests/xcheck/xcheck_tb.sv

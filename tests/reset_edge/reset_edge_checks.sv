@@ -10,10 +10,10 @@
 
 package reset_edge_results;
 
-  localparam int PROPERTIES  = 6;
+  localparam int PROPERTIES  = 7;
   localparam int MAX_PRINTED = 4;
 
-  // Index 1 to 6 stands for P1 to P6. A window counts a reset that met the
+  // Index 1 to 7 stands for P1 to P7. A window counts a reset that met the
   // state in which its property can be broken. busy_windows counts the P4
   // windows in which the read data register's input showed BUSY high.
   int checked    [PROPERTIES + 1];

@@ -61,6 +61,20 @@ module reset_edge_tb;
   localparam int          BUS_TRIALS = 4;
   localparam real         BUS_LEAD [BUS_TRIALS] = '{0.05, 0.3, 1.0, -0.05};
 
+  // rst_n trials LATE_LEAD ns before the clk edge E1 that takes a beat, in
+  // mid-set or the last of a set with stave_tlast, while one stave writer
+  // flop is cleared LATE_CLEAR ns after the others. A STATUS read is
+  // applied at E1 plus each of LATE_OFFSETS edges. The read's capture lies
+  // at least CAPTURE_CLEAR ns from a clk edge.
+  localparam real         LATE_LEAD     = 0.1;
+  localparam real         LATE_CLEAR    = 0.3;
+  localparam int          LATE_BEATS    = 2;
+  localparam int          LATE_BEAT [LATE_BEATS] = '{31, 63};
+  localparam int          LATE_FLOPS    = 7;
+  localparam int          LATE_OFFSETS  = 3;
+  localparam int          LATE_TRIALS   = LATE_BEATS * LATE_FLOPS * LATE_OFFSETS;
+  localparam real         CAPTURE_CLEAR = 0.5;
+
   // The captures of the reg_rst_n trials above and of those while a request
   // is synchronized lie AHEAD_LOW to AHEAD_HIGH ns ahead of a clk edge where
   // the trial's arrangement allows that at the clk period (always at
@@ -615,6 +629,168 @@ module reset_edge_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Late clear of one stave writer flop
+  // ---------------------------------------------------------------------------
+
+  // RTL simulation clears every flop at the instant rst_n falls. A clear
+  // that lands late is emulated by forcing the flop to its old value at the
+  // fall and to 0 LATE_CLEAR ns later. It is released after the next clk
+  // edge, where its own reset branch holds it at 0.
+  logic       late_bit;
+  logic [5:0] late_beat;
+  int         late_after = 0;
+
+  function automatic string late_name(int flop);
+    case (flop)
+      1:       return "stave_tready";
+      2:       return "clear_done";
+      3:       return "set_ready";
+      4:       return "beat_q";
+      5:       return "dropping_q";
+      6:       return "framing_error";
+      default: return "no flop";
+    endcase
+  endfunction
+
+  function automatic logic late_value(int flop);
+    case (flop)
+      1:       return dut.u_stave_writer.stave_tready;
+      2:       return dut.u_stave_writer.clear_done;
+      3:       return dut.u_stave_writer.set_ready;
+      5:       return dut.u_stave_writer.dropping_q;
+      6:       return dut.u_stave_writer.framing_error;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic late_force(int flop);
+    case (flop)
+      1:       force dut.u_stave_writer.stave_tready  = late_bit;
+      2:       force dut.u_stave_writer.clear_done    = late_bit;
+      3:       force dut.u_stave_writer.set_ready     = late_bit;
+      4:       force dut.u_stave_writer.beat_q        = late_beat;
+      5:       force dut.u_stave_writer.dropping_q    = late_bit;
+      6:       force dut.u_stave_writer.framing_error = late_bit;
+      default: ;
+    endcase
+  endtask
+
+  task automatic late_release(int flop);
+    case (flop)
+      1:       release dut.u_stave_writer.stave_tready;
+      2:       release dut.u_stave_writer.clear_done;
+      3:       release dut.u_stave_writer.set_ready;
+      4:       release dut.u_stave_writer.beat_q;
+      5:       release dut.u_stave_writer.dropping_q;
+      6:       release dut.u_stave_writer.framing_error;
+      default: ;
+    endcase
+  endtask
+
+  // Nothing is set before the reset, so the read must return 0, both as
+  // before the reset and all cleared. The read's capture is placed first
+  // and the set is started so that beat number beat is taken at E1.
+  task automatic late_clear_trial(int beat, int flop, int offset);
+    realtime rise;
+    realtime capture;
+    realtime fall;
+    int      first;
+    int      fall_edge;
+    int      start;
+    int      applied;
+    bit      arranged;
+    string   label;
+
+    reg_access(1'b0, ADDR_STATUS, '0, "STATUS read before a late clear trial");
+    if (read_data !== '0)
+      arrangement_failed($sformatf("STATUS reads %h before a late clear trial", read_data));
+
+    // Capture edge
+    wait (reg_stretch == 0.0);
+    reg_edge();
+    rise    = $realtime - DRIVE_DELAY;
+    capture = rise;
+    do begin
+      capture   = capture + REG_PERIOD;
+      first     = edge_number(clk_edge_after(capture));
+      fall_edge = first + 3 - offset;
+      start     = fall_edge - beat;
+    end while (start <= clk_edges + 2 || ahead_of_clk(capture) < CAPTURE_CLEAR
+               || ahead_of_clk(capture) > period_ns - CAPTURE_CLEAR);
+
+    arranged = 1'b0;
+    fork
+      // Beats 0 to beat, back to back
+      begin
+        wait (clk_edges == start - 1);
+        #(DRIVE_DELAY);
+        for (int number = 0; number <= beat; number++) begin
+          stave_tvalid = 1'b1;
+          stave_tdata  = {16'(number * 5 + 3), 16'(number * 11 - 2)};
+          stave_tlast  = number == BEATS - 1;
+          @(negedge clk);
+          if (stave_tready !== 1'b1)
+            arrangement_failed($sformatf("late clear trial: beat %0d not taken at clk edge %0d",
+                                         number, clk_edges + 1));
+          clk_edge();
+        end
+        stave_tvalid = 1'b0;
+        stave_tlast  = 1'b0;
+      end
+
+      // STATUS read
+      begin
+        #(capture - REG_PERIOD + DRIVE_DELAY - $realtime);
+        reg_addr  = ADDR_STATUS;
+        reg_we    = 1'b0;
+        reg_wdata = '0;
+        reg_req   = 1'b1;
+        finish_request("STATUS read during a late clear");
+      end
+
+      // rst_n and the late clear
+      begin
+        wait (clk_edges == fall_edge - 1);
+        #(period_ns - LATE_LEAD);
+        arranged  = stave_tvalid === 1'b1 && stave_tready === 1'b1
+                    && dut.u_stave_writer.beat_q === 6'(beat);
+        late_bit  = late_value(flop);
+        late_beat = dut.u_stave_writer.beat_q;
+        fall      = $realtime;
+        rst_n     = 1'b0;
+        late_force(flop);
+        #(LATE_CLEAR);
+        late_bit  = 1'b0;
+        late_beat = '0;
+        late_force(flop);
+        clk_edge();
+        late_release(flop);
+        repeat (2)
+          clk_edge();
+        rst_n = 1'b1;
+        wait_clear("rst_n with a late clear");
+      end
+    join
+
+    // Verdict of the read
+    applied = edge_number(apply_at) - fall_edge;
+    label   = $sformatf("rst_n %0.1f ns before beat %0d%s is taken, %s cleared %0.1f ns late, STATUS read applied at E1%s%0d",
+                        LATE_LEAD, beat, beat == BEATS - 1 ? " (stave_tlast)" : "", late_name(flop),
+                        LATE_CLEAR, applied < 0 ? "-" : "+", applied < 0 ? -applied : applied);
+    $display("trial %s returns %h", label, read_data);
+    checked[7]++;
+    if (arranged && applied >= 0 && applied <= 2) begin
+      windows[7]++;
+      late_after += applied > 0;
+    end
+    if (!arranged)
+      arrangement_failed($sformatf("%s: no beat %0d taken at E1", label, beat));
+    if (read_data !== '0)
+      violation(7, fall, "reset_edge_tb", "reg_rdata",
+                $sformatf("%h from a STATUS read, 0 before the reset: %s", read_data, label));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -648,7 +824,8 @@ module reset_edge_tb;
       wait (frame_cycles > 0);
     join_any
     if (frame_cycles > 0)
-      #(SETUP_NS + (WATCHDOG_FRAMES * frame_cycles + WATCHDOG_CLEARS * clear_edge) * period_ns);
+      #(SETUP_NS + (WATCHDOG_FRAMES * frame_cycles + WATCHDOG_CLEARS * clear_edge
+                    + LATE_TRIALS * (clear_edge + 2 * BEATS)) * period_ns);
     $display("reset edge watchdog FAIL no end after %0.0f ns", $realtime);
     finish_failed("watchdog expired");
   end
@@ -909,6 +1086,13 @@ module reset_edge_tb;
     repeat (4)
       clk_edge();
 
+    // rst_n while a beat is taken, with one stave writer flop cleared late
+    // and a STATUS read in flight
+    for (int beat = 0; beat < LATE_BEATS; beat++)
+      for (int flop = 0; flop < LATE_FLOPS; flop++)
+        for (int offset = 0; offset < LATE_OFFSETS; offset++)
+          late_clear_trial(LATE_BEAT[beat], flop, offset);
+
     // Verdict
     foreach (problems[i])
       $display("reset edge scenario FAIL %s", problems[i]);
@@ -919,6 +1103,8 @@ module reset_edge_tb;
            busy_windows, "with BUSY high under a STATUS read");
     report(5, "copies checked", "copies after a request reset");
     report(6, "reg_clk edges in request reset checked", "with other values on the port");
+    report(7, "STATUS reads checked", "resets while a beat is taken",
+           late_after, "reads applied after the assertion");
     if (problems.size() == 0) begin
       $display("RESET EDGE PASS");
     end else begin
