@@ -112,7 +112,7 @@ endif
 RESET_EDGE_RTL    ?= $(SIM_RTL)
 RESET_EDGE_RUN    ?= $(SIM_DIR)/reset_edge$(SIM_PERIOD_RUN)
 RESET_EDGE_BENCH  := tests/reset_edge/reset_edge_checks.sv tests/reset_edge/reset_edge_tb.sv
-RESET_EDGE_CHECKS := P1 P2 P3 P4 P5 P6
+RESET_EDGE_CHECKS := P1 P2 P3 P4 P5 P6 P7
 RESET_EDGE_NAME   := $(if $(filter-out $(SIM_RTL),$(RESET_EDGE_RTL)),RESET_EDGE_RTL,RTL)
 
 .PHONY: reset-edge
