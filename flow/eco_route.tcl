@@ -13,6 +13,11 @@ read_db $::env(RESULTS_DIR)/eco_edit.odb
 
 set block [ord::get_db_block]
 
+# Wiring faults of the start, such as a loop that its own route left on a
+# net that the ECO does not touch, stay as they are. The route may add none.
+set start_faults [check_wiring]
+puts "ECO: $start_faults wiring faults before the route"
+
 set changed [dict create]
 set channel [open $::env(RESULTS_DIR)/eco_changed_nets.txt]
 while {[gets $channel name] >= 0} {
@@ -86,8 +91,8 @@ if {$violations != 0 || [llength $open] > 0} {
 
 set faults [check_wiring]
 puts "ECO: $faults wiring faults after the route"
-if {$faults != 0} {
-  utl::error FLW 998 "ECO: the routed layout has wiring faults."
+if {$faults > $start_faults} {
+  utl::error FLW 998 "ECO: the route added wiring faults."
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "ECO: wrote 6_1_fill.odb"

@@ -335,9 +335,21 @@ proc eco_clock {flop clock max_sinks} {
   return $best
 }
 
+# The scan enable net of the following flop, else of the previous one, if
+# it has fewer than eight loads
+proc eco_enable_beside {previous following} {
+  foreach name [list $following $previous] {
+    set enable [[[eco_find_inst $name] findITerm SCE] getNet]
+    if {[eco_loads $enable] < 8} {
+      return $enable
+    }
+  }
+  return ""
+}
+
 # The flop joins the chain between the neighbours on the same clock that
-# add the least wire. The chain order of the start is read from its file,
-# and the new order is written.
+# add the least wire and have a scan enable net with room. The chain order
+# of the start is read from its file, and the new order is written.
 proc eco_scan_insert {flop chains_in chains_out} {
   # Lines are kept as text, since the names hold escaped brackets
   set channel [open $chains_in]
@@ -362,6 +374,9 @@ proc eco_scan_insert {flop chains_in chains_out} {
     if {$chain ne $next_chain || $position eq "-" || $next_position eq "-" || $clock ne "clk" || $next_clock ne "clk"} {
       continue
     }
+    if {[eco_enable_beside $name $next_name] eq ""} {
+      continue
+    }
     set previous [eco_centre [eco_find_inst $name]]
     set following [eco_centre [eco_find_inst $next_name]]
     set added [expr {[eco_distance $previous $point] + [eco_distance $point $following] \
@@ -379,13 +394,7 @@ proc eco_scan_insert {flop chains_in chains_out} {
   set next_name [lindex [lindex $rows [expr {$best + 1}]] 2]
   set next [eco_find_inst $next_name]
   set link [[$next findITerm SCD] getNet]
-  set enable [[$next findITerm SCE] getNet]
-  if {[eco_loads $enable] >= 8} {
-    set enable [[[eco_find_inst $name] findITerm SCE] getNet]
-  }
-  if {[eco_loads $enable] >= 8} {
-    utl::error FLW 992 "ECO: the scan enable nets beside [$flop getName] have no room."
-  }
+  set enable [eco_enable_beside $name $next_name]
   eco_connect $flop SCD $link
   eco_connect $flop SCE $enable
   eco_connect $next SCD [[$flop findITerm Q] getNet]
