@@ -271,7 +271,7 @@ ECO_RESULTS     := $(ECO_WORK)/results/ihp-sg13g2/thrift_bf/eco
 ECO_LOGS        := $(ECO_WORK)/logs/ihp-sg13g2/thrift_bf/eco
 ECO_FINAL       := $(ECO_WORK)/results
 ECO_LOG         := $(ECO_WORK)/eco.log
-ECO_START_MD5   := fc61694f105e74f1388bc4d1f83f3964
+ECO_START_MD5   := 8426a63a55e04794e8489a7f4c79b3bc
 ECO_SCRIPTS      = $(FLOW_ROOT)/flow/eco_metal.tcl $(FLOW_ROOT)/flow/eco_spares_use.tcl \
   $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_timing.tcl \
   $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/scripts/def_changes.py $(FLOW_ROOT)/scripts/gds_layer_changes.py \
