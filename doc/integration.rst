@@ -416,10 +416,12 @@ clock with balanced branches. A skew between the two pins was not budgeted.
 
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-flop reset synchronizer in its clock. Both clocks must
-run while their resets are asserted. The table summarizes the effect of each
-reset alone, after the Thrift-BF Specification, section 6.2, where the edges
-are defined. Release edges are counted from 1 at the first rising edge of the
-reset's clock at which the reset is high.
+run while their resets are asserted. Outside its reset, either clock may be
+held low for any time, as between pings, and its domain carries on where it
+stopped. The table summarizes the effect of each reset alone, after the
+Thrift-BF Specification, section 6.2, where the edges are defined. Release
+edges are counted from 1 at the first rising edge of the reset's clock at
+which the reset is high.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +441,9 @@ reset's clock at which the reset is high.
    * - reg_rst_n
      - reg_ack is low and the request register is cleared. An access that
        the compute side has not started by the second clk edge after that is
-       abandoned. Frames, streams, STATUS and FRAME_COUNT are not affected.
+       abandoned. A COEF write that waits for a frame end can delay the next
+       frame by up to 5 clk cycles, whether it is applied or abandoned.
+       Otherwise frames, streams, STATUS and FRAME_COUNT are not affected.
      - The request register first takes reg_req at reg_clk edge 4, one
        reg_clk cycle later than other requests, because the capture flag is
        set one edge after the synchronizer releases. A request held through

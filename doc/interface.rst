@@ -221,8 +221,9 @@ staging array still accepts the next set during that time.
 
 With sets offered back to back and beam_tready held high, the beam_tlast
 transfers of consecutive frames are exactly 16 + 8,192/LANES + 8 clk cycles
-apart (1,048 at LANES = 8). A COEF write applied between two frames adds 5
-cycles to that interval (section 5).
+apart (1,048 at LANES = 8). A COEF write that waits for the end of a frame
+adds 5 cycles to that interval, or up to 5 where reg_rst_n cuts its request
+(section 5).
 
 4 Register port
 ===============
@@ -414,15 +415,16 @@ must accept either.
        included, uses the old coefficient, and the next frame uses the new
        one.
    * - COEF write pending when a frame could start
-     - The write applies first and the frame starts 5 clk cycles later than
-       it would without the write, so writes are never starved by sustained
-       traffic. With sets back to back, at most one COEF write applies
-       between two frames, because its acknowledge follows the start of the
-       next frame.
+     - The write applies first and the frame starts up to 5 clk cycles later
+       than it would without the write, exactly 5 at a frame end, so writes
+       are never starved by sustained traffic. With sets back to back, at
+       most one COEF write applies between two frames, because its
+       acknowledge follows the start of the next frame.
    * - COEF write with d = 31 and f > 0, also during a frame
      - Whether the refusal is made at once or when BUSY falls is free, and so
-       is whether it delays the next frame by 5 cycles. When reg_ack rises,
-       STATUS.COEF_RANGE reads 1 and the coefficient is unchanged.
+       is whether it delays the next frame as an applied write does. When
+       reg_ack rises, STATUS.COEF_RANGE reads 1 unless rst_n has been
+       asserted since the refusal, and the coefficient is unchanged.
    * - Two writes to one address
      - The handshake allows one outstanding access, so they apply in the
        order of the requests and the second one stays. Two COEF writes to
@@ -459,7 +461,9 @@ must accept either.
        fall, is abandoned, and one applied by then is applied whole. A write
        applied stays applied and its acknowledge is discarded. reg_addr,
        reg_we and reg_wdata are not captured until the reset is released, so
-       values driven during the reset never reach the compute side. Frames,
+       values driven during the reset never reach the compute side. A COEF
+       write that waits for a frame end can delay the next frame by up to 5
+       clk cycles, whether it is applied or abandoned. Otherwise frames,
        streams, STATUS and FRAME_COUNT are not affected.
    * - reg_req high when reg_rst_n is released
      - The reset synchronizer releases the request register after two reg_clk
@@ -550,8 +554,10 @@ No port accepts a transfer while the logic behind it is in reset.
        high, so a request held through the release is served as a new
        request. The registers of the map keep their values.
 
-When rst_n and reg_rst_n are asserted together, the effects of both apply, and
-the access in progress is abandoned (section 5).
+A COEF write that reg_rst_n cuts while it waits for a frame end can still
+delay the next frame (section 5). When rst_n and reg_rst_n are asserted
+together, the effects of both apply, and the access in progress is abandoned
+(section 5).
 
 7 Deep-history derivative thrift_bf_h64
 =======================================

@@ -238,12 +238,13 @@ The drain cycles belong to the frame because the lanes read the coefficients
 until the last beam has left them. The next frame starts in the cycle after
 the drain when its set is complete and no coefficient write is pending
 (section 5.1). The first beam_tvalid follows the start of a frame by about 30
-cycles. The end of a frame fixes the beam latency N, which the testbench
-uses: with beam_tready held high, beam_tvalid rises with beam 127 of a frame
-at the N-th clk edge after the edge at which BUSY falls at the end of that
-frame. N is 2 at LANES = 8 and 1 at LANES = 4, where the adder tree has one
-level fewer. The testbench takes N from its ``+beam_latency`` setting, 2 by
-default, which a product's design description gives where it differs.
+cycles at LANES = 8 and about 40 at LANES = 4. The end of a frame fixes the
+beam latency N, which the testbench uses: with beam_tready held high,
+beam_tvalid rises with beam 127 of a frame at the N-th clk edge after the edge
+at which BUSY falls at the end of that frame. N is 2 at LANES = 8 and 1 at
+LANES = 4, where the adder tree has one level fewer. The testbench takes N
+from its ``+beam_latency`` setting, 2 by default, which a product's design
+description gives where it differs.
 
 5 Frame control and flow control
 ================================
@@ -257,9 +258,14 @@ pending in the same cycle, the write is applied first and the frame starts
 afterwards, so writes are never starved by sustained traffic. If the frame
 before ends at clk edge F, the write loads at edge F + 2 (section 6.3), the
 handshake raises its acknowledge level at edge F + 4, and the next frame's
-first write cycle begins at edge F + 5 instead of F. With sets back to back, at most one
-coefficient write is applied between two frames, because the next request can
-only follow the acknowledge, which comes after the next frame has started.
+first write cycle begins at edge F + 5 instead of F. With sets back to back,
+at most one coefficient write is applied between two frames, because the next
+request can only follow the acknowledge, which comes after the next frame has
+started. On an idle block the write may already be under way when the set
+completes, and the frame then waits only for the rest of it. A write that the
+compute side sees 2, 3, 4 or 5 clk cycles before the set completes delays the
+frame by 4, 3, 2 or 1 cycles, and one seen 6 or more cycles before does not
+delay it.
 
 A frame runs (STATUS.BUSY high) for exactly its cycles, from its first write
 cycle until its last beam has left the lanes. The slot w of the newest sample
@@ -307,9 +313,10 @@ has left the lanes.
 
 With sets offered back to back (stave_tvalid held high with data) and
 beam_tready held high, consecutive frames follow with no idle cycle, except
-for the 5 cycles of a coefficient write applied between them. The
-beam_tlast transfers of consecutive frames are then exactly
-16 + 8,192/LANES + 8 cycles apart.
+for the 5 cycles of a coefficient write that waits for the end of a frame, or
+up to 5 where reg_rst_n cuts its request (section 6.2). The beam_tlast
+transfers of consecutive frames are then exactly 16 + 8,192/LANES + 8 cycles
+apart.
 
 6 Clocks, resets and crossings
 ==============================
@@ -372,21 +379,28 @@ reset. The effect of each reset asserted alone is given below.
        the request register is cleared. An access that starts at that edge
        or earlier is applied whole, and one that would start later, such as
        a coefficient write waiting for BUSY to fall, is abandoned. A
-       coefficient write starts at the edge before its register loads. A write that
-       has been applied stays applied, and its acknowledge is discarded.
-       Frames and streams carry on unaffected, and the first request after
-       release is served normally, one reg_clk cycle later than other
-       requests (see below). STATUS and FRAME_COUNT keep their values.
+       coefficient write starts at the edge before its register loads. A
+       write that has been applied stays applied, and its acknowledge is
+       discarded. A coefficient write that waits for a frame end can delay
+       the next frame by up to 5 clk cycles, whether it is applied or
+       abandoned. With sets back to back and the frame ending at edge F, a
+       request that the compute side sees fall at an edge X from F to F + 4
+       makes the next frame start at edge X + 1 instead of F. Otherwise
+       frames and streams carry on unaffected, and the first request after release is served
+       normally, one reg_clk cycle later than other requests (see below).
+       STATUS and FRAME_COUNT keep their values.
 
 With both resets asserted together, the effects of both apply. reg_rst_n
 abandons the access in progress, a coefficient write waiting for BUSY to fall
 included, so rst_n leaves every coefficient cleared. A request raised after
 both releases, in either order, is served after the bank clear.
 
-Both clocks must run while their resets are asserted. The compute side of the
-handshake reaches its idle state within three clk edges of reg_rst_n, and
-STATUS.FRAMING, STATUS.COEF_RANGE, STATUS.STALL (release 2.1) and FRAME_COUNT
-are cleared within three clk edges of rst_n.
+Both clocks must run while their resets are asserted. Outside its reset,
+either clock may be held low for any time, and its domain carries on where it
+stopped. The compute side of the handshake reaches its idle state within
+three clk edges of reg_rst_n, and STATUS.FRAMING, STATUS.COEF_RANGE,
+STATUS.STALL (release 2.1) and FRAME_COUNT are cleared within three clk edges
+of rst_n.
 
 The release of rst_n is counted in rising edges of clk at which rst_n is
 already high, the first of them being edge 1. With test_mode low, the reset
