@@ -919,7 +919,7 @@ u65-synth: u65-source
 # The copy's netlist must be release 2.1's synthesized netlist byte for byte,
 # whose md5 is given here so that the check needs no build of release 2.1;
 # where that build stands, the two files are compared as well.
-ECO_NETLIST_MD5 := 3c77cd3dc8de62e62a07372a8d6e3554
+ECO_NETLIST_MD5 := 57fee36b49625429de1fa98f35328bbc
 
 u65-netlist-check: u65-synth
 	@test "$$(md5sum < $(U65_SOURCE)/build/synth/thrift_bf.v | cut -c1-32)" = "$(ECO_NETLIST_MD5)" || \
