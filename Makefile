@@ -15,6 +15,9 @@ SIGNOFF_J  := 8
 # Hooks of the level's flow settings beyond the shared ones: the spare cells
 FLOW_LEVEL_HOOKS ?= flow/place_spares.tcl flow/eco_spares.tcl
 
+# The routed clock leaves are balanced before the ECO's repair
+FLOW_ECO_PASSES ?= skew func shift
+
 # Tool-specific recipes
 include tools/synth.mk
 include tools/flow.mk
@@ -380,7 +383,7 @@ L4_CONFIG   := signoff/thrift_bf_l4.toml
 L4_FLOW     := $(abspath $(L4_DIR)/flow)
 L4_NETLIST  := $(abspath $(L4_SOURCE))/build/synth/thrift_bf.v
 L4_VARS      = CONFIG=$(L4_CONFIG) FLOW_WORK=$(L4_FLOW) FLOW_VARIANT=l4 \
-               FLOW_SETTINGS="flow/config.mk flow/config_l4.mk" \
+               FLOW_SETTINGS="flow/config.mk flow/config_l4.mk" FLOW_ECO_PASSES="func shift" \
                FLOW_NETLIST=$(L4_NETLIST) EQUIVALENCE_SOURCE=$(L4_SOURCE) \
                CHECK_WORK=$(L4_DIR)/checks CHECK_LAYOUT=$(L4_FLOW)/results/final.def \
                HOLD_GATE_NETLIST=$(L4_NETLIST) VIEWS_DIR=$(abspath $(L4_DIR)/views) \
@@ -556,7 +559,7 @@ G150_VARS      = CONFIG=$(G150_CONFIG) FLOW_WORK=$(G150_FLOW) FLOW_VARIANT=g150 
                  FLOW_SETTINGS="flow/config.mk flow/config_g150.mk" \
                  FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl flow/pins_kept.tcl flow/place_advance.tcl $(wildcard g150/constraints/*.sdc)" \
                  FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl flow/cts_leaves.tcl" \
-                 FLOW_ECO_EXTRA="$(wildcard $(G150_SDC)/*.sdc)" \
+                 FLOW_ECO_EXTRA="$(wildcard $(G150_SDC)/*.sdc)" FLOW_ECO_PASSES="skew func shift" \
                  FLOW_NETLIST=$(G150_NETLIST) FLOW_SDC=$(G150_SDC)/thrift_bf_flow.sdc \
                  EQUIVALENCE_SOURCE=$(G150_SOURCE) CHECK_WORK=$(G150_DIR)/checks \
                  CHECK_LAYOUT=$(G150_FLOW)/results/final.def CHECK_FUNC_SDC=$(G150_SDC)/thrift_bf_func.sdc \
@@ -776,7 +779,7 @@ H64_VARS       = CONFIG=$(H64_CONFIG) FLOW_WORK=$(H64_FLOW) FLOW_VARIANT=h64 FLO
                  FLOW_SETTINGS="$(H64_SETTINGS)" \
                  FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl $(wildcard $(H64_SDC)/*.sdc)" \
                  FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl flow/cts_leaves.tcl" \
-                 FLOW_ECO_EXTRA="$(wildcard $(H64_SDC)/*.sdc)" \
+                 FLOW_ECO_EXTRA="$(wildcard $(H64_SDC)/*.sdc)" FLOW_ECO_PASSES="func shift" \
                  FLOW_NETLIST=$(H64_NETLIST) FLOW_SDC=$(H64_SDC)/thrift_bf_flow.sdc \
                  EQUIVALENCE_SOURCE=$(H64_SOURCE) CHECK_WORK=$(H64_CHECKS) \
                  CHECK_LAYOUT=$(H64_LAYOUT) CHECK_FUNC_SDC=$(H64_SDC)/thrift_bf_func.sdc \
@@ -949,7 +952,7 @@ U65_VARS       = CONFIG=$(U65_CONFIG) FLOW_WORK=$(U65_FLOW) FLOW_VARIANT=u65 FLO
                  FLOW_SETTINGS="$(U65_SETTINGS)" \
                  FLOW_LEVEL_HOOKS="flow/place_spares.tcl flow/eco_spares.tcl $(wildcard $(U65_SDC)/*.sdc)" \
                  FLOW_CTS_HOOKS="flow/cts_repair.tcl flow/cts_advance.tcl flow/cts_leaves.tcl" \
-                 FLOW_ECO_EXTRA="$(wildcard $(U65_SDC)/*.sdc) $(abspath flow/eco_skew.tcl)" \
+                 FLOW_ECO_EXTRA="$(wildcard $(U65_SDC)/*.sdc)" \
                  FLOW_ECO_PASSES="skew func shift" \
                  FLOW_NETLIST=$(U65_NETLIST) FLOW_SDC=$(U65_SDC)/thrift_bf_flow.sdc \
                  EQUIVALENCE_SOURCE=$(U65_SOURCE) CHECK_WORK=$(U65_CHECKS) \

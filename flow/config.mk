@@ -105,6 +105,12 @@ export FLOW_CONSTRAINTS       = $(SDC_FILE)
 
 export HOLD_SLACK_MARGIN      = 0.1
 
+# The tree is balanced on placement estimates, and the routed wires move
+# single leaves by up to about 50 ps either way. Routed leaves whose
+# registers come more than this before the latest register get a buffer
+# (eco_skew.tcl), which keeps the register skew inside 0.15 ns.
+export ECO_CLOCK_SKEW_AIM     = 0.135
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

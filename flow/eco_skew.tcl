@@ -27,7 +27,11 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set input  5_3_fillcell.odb
 set output 5_3_skew.odb
 set aim    $::env(ECO_CLOCK_SKEW_AIM)
-puts "ECO: skew pass, $input to $output, aim $aim ns"
+set over   0.0
+if {[info exists ::env(ECO_CLOCK_SKEW_OVER)] && $::env(ECO_CLOCK_SKEW_OVER) ne ""} {
+  set over $::env(ECO_CLOCK_SKEW_OVER)
+}
+puts "ECO: skew pass, $input to $output, aim $aim ns, over $over ns"
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -212,7 +216,7 @@ dict for {net entries} $extracted {
   }
   set before [lmap entry [dict get $estimated $net] {lindex $entry 1}]
   set best {}
-  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     set balance [leaf_balance $block $pins $cell eco_clock_balance_$balanced]
     estimate_parasitics -placement
     set after [lmap pin $pins {get_property $pin arrival_max_rise}]
@@ -221,13 +225,13 @@ dict for {net entries} $extracted {
       + [tcl::mathfunc::max {*}$after] - [tcl::mathfunc::max {*}$before]) / 2.0}]
     set new_low  [expr {$earliest + $shift}]
     set new_high [expr {$last + $shift}]
-    if {$new_high <= $latest && ([llength $best] == 0 || $new_low > [lindex $best 1])} {
+    if {$new_high <= $latest + $over && ([llength $best] == 0 || $new_low > [lindex $best 1])} {
       set best [list $cell $new_low $shift]
     }
   }
   if {[llength $best] == 0} {
-    puts [format "ECO:   %s stays %.4f ns early, no buffer keeps it within the latest register" \
-      $net [expr {$latest - $earliest}]]
+    puts [format "ECO:   %s stays %.4f ns early, no buffer keeps it within %.4f ns of the latest register" \
+      $net [expr {$latest - $earliest}] $over]
     continue
   }
   leaf_balance $block $pins [lindex $best 0] eco_clock_balance_$balanced
