@@ -167,7 +167,8 @@ FLOW_ECO_PASSES     ?= func shift
 FLOW_ECO_FUNC_INPUT  = $(if $(filter skew,$(FLOW_ECO_PASSES)),5_3_skew.odb)
 FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_ROOT)/flow/eco.tcl \
   $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_SDC) \
-  $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ECO_EXTRA)
+  $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ECO_EXTRA) \
+  $(if $(filter skew,$(FLOW_ECO_PASSES)),$(FLOW_ROOT)/flow/eco_skew.tcl)
 FLOW_ECO_LOGS   = $(FLOW_WORK)/logs/ihp-sg13g2/thrift_bf/$(FLOW_VARIANT)
 
 eco: route
@@ -271,7 +272,7 @@ ECO_RESULTS     := $(ECO_WORK)/results/ihp-sg13g2/thrift_bf/eco
 ECO_LOGS        := $(ECO_WORK)/logs/ihp-sg13g2/thrift_bf/eco
 ECO_FINAL       := $(ECO_WORK)/results
 ECO_LOG         := $(ECO_WORK)/eco.log
-ECO_START_MD5   := 8426a63a55e04794e8489a7f4c79b3bc
+ECO_START_MD5   := b01a45b196d7dd155f3531b2550d3845
 ECO_SCRIPTS      = $(FLOW_ROOT)/flow/eco_metal.tcl $(FLOW_ROOT)/flow/eco_spares_use.tcl \
   $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_timing.tcl \
   $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/scripts/def_changes.py $(FLOW_ROOT)/scripts/gds_layer_changes.py \
