@@ -13,6 +13,13 @@ set block [ord::get_db_block]
 set ::eco_dbu [$block getDbUnitsPerMicron]
 eco_spares_survey $block
 
+# The start's own wiring faults, which the route may keep but not add to
+set start_faults [check_wiring]
+set channel [open $::env(RESULTS_DIR)/eco_start_faults.txt w]
+puts $channel $start_faults
+close $channel
+puts "ECO: $start_faults wiring faults in the start"
+
 
 # ------------------------------------------------------------------------------
 # Nets of the start database

@@ -15,8 +15,9 @@ set block [ord::get_db_block]
 
 # Wiring faults of the start, such as a loop that its own route left on a
 # net that the ECO does not touch, stay as they are. The route may add none.
-set start_faults [check_wiring]
-puts "ECO: $start_faults wiring faults before the route"
+set channel [open $::env(RESULTS_DIR)/eco_start_faults.txt]
+set start_faults [string trim [read $channel]]
+close $channel
 
 set changed [dict create]
 set channel [open $::env(RESULTS_DIR)/eco_changed_nets.txt]
