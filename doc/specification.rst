@@ -462,6 +462,13 @@ the read data register loads it. The rules below follow from this.
        whichever of the flag and the request register it reaches first.
    * - STATUS.FRAMING, STATUS.COEF_RANGE, STATUS.STALL and FRAME_COUNT
      - Cleared on one clk edge by rst_n through a two-flop synchronizer.
+       No set term can pulse while rst_n clears the stave writer's flops,
+       whose clears land at different instants. FRAMING's term is a flop
+       that rst_n clears, so FRAMING is set one clk edge after the edge
+       that takes the misplaced beat, and a pulse that this flop takes at
+       the assertion is cleared with it. STALL's term is an AND of flops that
+       rst_n clears, so it can only fall. COEF_RANGE and FRAME_COUNT take
+       terms from clk flops without an asynchronous clear.
    * - STATUS.BUSY
      - None. BUSY is read from a copy of the sequencer's frame state taken
        at every clk edge. rst_n clears the frame state at once, and the copy
@@ -677,8 +684,8 @@ is accepted while all of them hold:
 
 Releases 1.0 and 1.1 were signed off when the last two conditions read
 "setup keeps at least 1 ns", with no upper bound. The spread of clk arrivals
-over its flip-flops is larger at the slow corner (0.142 ns in release 2.0,
-without OCV) than at the fast corner (0.086 ns), where hold binds. The clock
+over its flip-flops is larger at the slow corner (0.136 ns in release 2.0,
+without OCV) than at the fast corner (0.082 ns), where hold binds. The clock
 report (``make check-clock-tree``) judges the skew at the slow corner against
 the 0.15 ns target, the latest register against 1.8 ns, and each SRAM's
 clock against its output registers at both corners. Section 14.2 describes
@@ -1289,8 +1296,15 @@ the fast corner, is moved up to the nearest net of its own polarity, two
 inverters earlier, and tree cells left without loads are removed. The reg_clk
 tree is delayed to the clk tree's mean insertion, as before.
 
-The table gives the tree of release 2.0 (runs r20-2 and so-20-2) beside that of release
-1.1.
+The tree is balanced on placement estimates, and the routed wires move
+single leaves by up to about 50 ps either way. After the route, a leaf whose
+registers come more than 0.135 ns before the latest register at the slow
+corner gets a buffer between it and its registers, of the size (sg13g2_buf_1
+to sg13g2_buf_16) that brings them latest without passing the latest
+register. Release 2.0 takes 155 such buffers.
+
+The table gives the tree of release 2.0 (run st-20) beside that of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1300,22 +1314,22 @@ The table gives the tree of release 2.0 (runs r20-2 and so-20-2) beside that of 
      - Release 2.0
      - Release 1.1
    * - Tree cells of clk, besides 190 clock gates
-     - 1,752 inverters
+     - 1,668 inverters, 155 leaf buffers
      - 284 buffers, 1,828 inverters
    * - Levels from the port to a register
-     - 11 to 18
+     - 11 to 15
      - 21 to 25
    * - Routed clock wire
-     - 263 mm
+     - 279 mm
      - 264 mm
    * - clk insertion at the registers, slow corner
-     - 1.291 to 1.433 ns, skew 0.142 ns
+     - 1.238 to 1.374 ns, skew 0.136 ns
      - 2.119 to 2.303 ns, skew 0.184 ns
    * - clk insertion at the registers, fast corner
-     - 0.540 to 0.626 ns, skew 0.086 ns
+     - 0.556 to 0.638 ns, skew 0.082 ns
      - 0.862 to 0.942 ns, skew 0.080 ns
    * - SRAM clock ahead of its output registers
-     - at least 0.036 ns slow, 0.027 ns fast
+     - at least 0.137 ns slow, 0.067 ns fast
      - at least 0.076 ns slow, 0.012 ns fast
 
 14.3 Power window and figures
@@ -1390,7 +1404,7 @@ on ``power_mw``. Everything else is as in section 11.
 
 Release 2.1 adds STATUS.STALL and the identifier 0x5442_4602 to release 2.0
 by a change of the metal and via layers alone. It is made on the routed
-database of release 2.0 (commit 1ea082f, final DEF md5 fc61694f) from the
+database of release 2.0 (final DEF md5 b01a45b1) from the
 spare cells of section 14.4, so every base layer of release 2.0 is reused:
 wells, diffusion, implants, poly, contacts, and the fill and filler cells on
 them. Nothing changes at the pins, and the LEF is equal to release 2.0's.
@@ -1408,11 +1422,15 @@ register process, from ``stave_held`` of the stave writer:
 
 .. code-block:: systemverilog
 
-   assign stave_held = stave_tvalid & ~stave_tready & clear_done;
+   assign stave_held = stave_tvalid & set_ready & clear_done;
    stall_q <= (stall_q & ~(status_write & access_data[3])) | stave_held;
 
-``clear_done`` is low during rst_n and the bank clear, so STALL is not set
-there, and rises at the clk edge at which stave_tready first rises. STALL has
+After the bank clear, stave_tready is low exactly while set_ready is high,
+since both load from the same next value at every clk edge. The term is
+taken from set_ready so that it is an AND of flops that rst_n clears, which
+can only fall while their clears land (section 6.3). ``clear_done`` is low
+during rst_n and the bank clear, so STALL is not set there, and rises at
+the clk edge at which stave_tready first rises. STALL has
 no asynchronous reset, so no STATUS bit changes between clk edges and a read
 across rst_n returns the register whole. At the nominal stave rate a beat
 waits only when beam_tready has stretched frames past a stave period, so
@@ -1457,25 +1475,28 @@ are those of release 2.0's database, which the edit step checks.
 
    * - Net of the start
      - Signal
-   * - ``_03020_``
+   * - ``_03115_``
      - access address is 0x02 (STATUS)
-   * - ``_02717_``
+   * - ``_02791_``
      - apply, the enable of the read data register's clock gate
    * - ``u_reg_port.access_write``, ``u_reg_port.access_data[3]``
      - write flag and data bit 3 of the access
-   * - ``net5656``
+   * - ``net5679``
      - the status reset, inverted (the status flags' clear)
-   * - ``net5134``, ``net5200``, ``u_stave_writer.clear_done``
-     - stave_tvalid after its input buffer, stave_tready, bank clear done
-   * - ``_03024_``
-     - access address is not 0x00
-   * - ``_03023_``, ``_03026_``, ``_03031_``
-     - read value bits 0, 1 and 3 of release 2.0, before their last gate
+   * - ``net5128``, ``u_stave_writer.set_ready``,
+       ``u_stave_writer.clear_done``
+     - stave_tvalid after its input buffer, set ready, bank clear done
+   * - ``_03116_``
+     - access address is 0x00
+   * - ``_03122_``, ``_03128_``
+     - read value bits 1 and 3 of release 2.0, before their last gate
+   * - ``spare_reg_port_low_6``
+     - logic 0, the tie-low net of one of the register port's spares
 
 15.3 Spare cells used
 ---------------------
 
-The ECO uses 13 of the 352 spare cells. The set term is built in the
+The ECO uses 17 of the 352 spare cells. The set term is built in the
 sequencer's cluster, the nearest to the stave writer's nets once the way on
 to the register port is counted, and the rest beside the register port.
 
@@ -1486,25 +1507,28 @@ to the register port is counted, and the rest beside the register port.
    * - Spare cells
      - Function
    * - flop (reg_port)
-     - STALL, D from the next-state logic, clock from clknet_leaf_55_clk,
-       scan between ``u_reg_port.access_data[2]`` and ``[5]`` in chain 0
+     - STALL, D from the next-state logic, clock from clknet_leaf_66_clk,
+       scan between ``u_reg_port.read_data_q[28]`` and
+       ``u_reg_port.frame_count_q[28]`` in chain 0
    * - inv (reg_port)
-     - Logic 1 from the cluster's tie-low net, for the flop's RESET_B and
-       for ID bit 0
-   * - 2 nand, 1 nor (reg_port)
-     - Clear term: STATUS write of 1 to bit 3
+     - Logic 1 from the cluster's tie-low net, for the flop's RESET_B
+   * - 3 nand, 2 inv (reg_port)
+     - Keep term, low for a STATUS write of 1 to bit 3
    * - mux, 2 nor (reg_port)
-     - Next state: status reset, or STALL held and not cleared, or set
-   * - nand, nor, buf (sequencer)
-     - Set term: stave_tvalid, not stave_tready, clear done, buffered for
-       the 800 um way to the register port
-   * - nand (reg_port)
+     - Next state: status reset, or STALL kept, or set
+   * - nand, inv, nor, buf (sequencer)
+     - Set term: stave_tvalid, set_ready, clear done, buffered for the
+       800 um way to the register port
+   * - inv, nand (reg_port)
      - Read value bit 1: ID bit 1 for address 0x00
    * - mux (reg_port)
      - Read value bit 3: STALL for address 0x02
 
-ID bit 0 takes no spare: the NAND gate that gave it its 1 for address 0x00
-has that input moved to logic 1. The inverter that gave read value bit 1 is
+Three of the register port cluster's five NOR2 spares have a pin under
+another net's Metal2 wire, so the keep term is built from NAND2s and
+inverters, and the multiplexer passes STALL while it is high. ID bit 0
+takes no spare: the input of the AND-OR gate that gave it its 1 for
+address 0x00 moves to the cluster's tie-low net. The inverter that gave read value bit 1 is
 left without a load. A spare whose pin lies under another net's Metal2 wire
 is passed over, since that wire may not move and the pin may have no way in.
 The clock leaf is the nearest ungated leaf of clk of the root's polarity
@@ -1520,7 +1544,7 @@ The sign-off's ``[frozen]`` table compares the final layout with release
 2.0's final DEF. It keeps the base layers (the same cells in the same
 places, fill included), the pins' shapes, their order on the edges, the
 outline and the ports, with no exception. The ECO adds, removes, resizes
-and moves no cell. It routes again only the 37 nets whose pins changed, 13
+and moves no cell. It routes again only the 42 nets whose pins changed, 17
 of them new, and no other net's wires change. No metal fill is drawn in
 release 2.0 (the fill is filler cells on the base layers), so none is redone.
 
