@@ -58,7 +58,14 @@ export CLOCK_SKEW_AIM     = 0.08
 # The routed clock leaves are balanced before the ECO's repair (eco_skew.tcl):
 # leaves whose registers come more than this before the latest register get
 # a buffer.
-export ECO_CLOCK_SKEW_AIM = 0.13
+export ECO_CLOCK_SKEW_AIM = 0.14
+
+# The derivative has little power or area to spare. At an aim of 0.13 ns
+# with the latest-bringing buffer, 245 leaves took a buffer, 65 of them
+# sg13g2_buf_8 or _16 (run so-stu65: 40.773 mW, 66.10% placed against 66%).
+# Each leaf takes the smallest buffer that brings it within the aim, and
+# the aim is 0.14 ns: 154 buffers, 65.87% placed, 0.141 ns of skew.
+export ECO_CLOCK_SKEW_PICK = smallest
 
 # The clk root stands about 500 um from the clk pin in this outline, and the
 # port then drove that wire itself: the Liberty model lumped it into the pin

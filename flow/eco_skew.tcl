@@ -27,11 +27,17 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set input  5_3_fillcell.odb
 set output 5_3_skew.odb
 set aim    $::env(ECO_CLOCK_SKEW_AIM)
-set over   0.0
-if {[info exists ::env(ECO_CLOCK_SKEW_OVER)] && $::env(ECO_CLOCK_SKEW_OVER) ne ""} {
-  set over $::env(ECO_CLOCK_SKEW_OVER)
+
+# A level short of power takes the smallest buffer that brings a leaf within
+# the aim, and the latest-bringing one only where none does
+set pick latest
+if {[info exists ::env(ECO_CLOCK_SKEW_PICK)] && $::env(ECO_CLOCK_SKEW_PICK) ne ""} {
+  set pick $::env(ECO_CLOCK_SKEW_PICK)
 }
-puts "ECO: skew pass, $input to $output, aim $aim ns, over $over ns"
+if {$pick ni {latest smallest}} {
+  utl::error FLW 959 "ECO: ECO_CLOCK_SKEW_PICK is $pick, not latest or smallest."
+}
+puts "ECO: skew pass, $input to $output, aim $aim ns, $pick buffer"
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -216,6 +222,7 @@ dict for {net entries} $extracted {
   }
   set before [lmap entry [dict get $estimated $net] {lindex $entry 1}]
   set best {}
+  set within {}
   foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     set balance [leaf_balance $block $pins $cell eco_clock_balance_$balanced]
     estimate_parasitics -placement
@@ -225,13 +232,22 @@ dict for {net entries} $extracted {
       + [tcl::mathfunc::max {*}$after] - [tcl::mathfunc::max {*}$before]) / 2.0}]
     set new_low  [expr {$earliest + $shift}]
     set new_high [expr {$last + $shift}]
-    if {$new_high <= $latest + $over && ([llength $best] == 0 || $new_low > [lindex $best 1])} {
+    if {$new_high > $latest} {
+      continue
+    }
+    if {[llength $best] == 0 || $new_low > [lindex $best 1]} {
       set best [list $cell $new_low $shift]
     }
+    if {[llength $within] == 0 && $new_low >= $latest - $aim} {
+      set within [list $cell $new_low $shift]
+    }
+  }
+  if {$pick eq "smallest" && [llength $within] > 0} {
+    set best $within
   }
   if {[llength $best] == 0} {
-    puts [format "ECO:   %s stays %.4f ns early, no buffer keeps it within %.4f ns of the latest register" \
-      $net [expr {$latest - $earliest}] $over]
+    puts [format "ECO:   %s stays %.4f ns early, no buffer keeps it within the latest register" \
+      $net [expr {$latest - $earliest}]]
     continue
   }
   leaf_balance $block $pins [lindex $best 0] eco_clock_balance_$balanced
