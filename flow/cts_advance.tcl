@@ -164,8 +164,16 @@ foreach sram [get_cells -filter "ref_name == $::sram_master" *] {
     [$pin_box yMin] - 2 * [$master getHeight] : [$pin_box yMax] + [$master getHeight]}]
   $pin_buffer setPlacementStatus PLACED
 
+  # A net that already drives the kit's fanout limit of 8 takes no tap, so
+  # the branch stops one level lower. With a 0.72 ns advance every SRAM of
+  # the grade reached the clk port's net, which then drove 9 pins.
   set chosen ""
   foreach tap $taps {
+    if {[llength [net_loads $tap]] >= 8} {
+      puts [format "SRAM clocks: %s passes over %s, which drives %d pins" $name [$tap getName] \
+        [llength [net_loads $tap]]]
+      continue
+    }
     set tap_driver [lindex [tree_driver $tap] 0]
     if {$tap_driver ne ""} {
       lassign [$tap_driver getLocation] x y
