@@ -1647,3 +1647,68 @@ sign-off".
      - ``scripts/cell_area_classes.py`` on ur-4 and ur-6
      - Clock tree 26,884.0 um^2 on ur-4 (26,272.5 before), 26,907.6 on
        ur-6.
+
+13 STATUS set terms at rst_n
+============================
+
+Finding S1 came from a simulation of release 2.1's synthesized netlist in
+which one flop's asynchronous clear was delayed by 0.3 ns, and S2 and S3
+from the work that mended it, in "Runs st-0 to so-st20: STATUS set terms at
+rst_n, every product again".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - The set terms of FRAMING and STALL were combinational functions of
+       stave writer flops that rst_n clears asynchronously. With one
+       source flop cleared a fraction of a nanosecond after the others,
+       the term pulsed across the first clk edge after the assertion, and
+       a STATUS read in flight returned 00000001 or 00000008, neither bit
+       being set before or after the reset. FRAMING in every product,
+       STALL in release 2.1, the grade, the deep-history and the compact
+       derivatives.
+     - High
+     - FRAMING is set through a flop that rst_n clears, one clk edge
+       later than before. STALL's term is taken from set_ready, which
+       after the bank clear equals ~stave_tready, so that it is an AND of
+       flops that rst_n clears.
+     - Reset edge check P7 in every product's copy; bench, coverage and
+       mutants of the sign-off
+     - P7 failed in all six copies before the mend and passes after it
+       (run st-fc and every sign-off of section 5 of the record).
+   * - S2
+     - The new synthesis left the routed register skew at 0.177 ns in
+       release 2.0, 0.158 ns in the grade and 0.174 ns in the compact
+       derivative, over the 0.15 ns target. Release 2.0's tree was bound
+       to 0.15 ns on placement estimates alone, and the routed leaf
+       balance found no buffer for leaves whose registers lie apart.
+     - High
+     - The routed leaf balance runs on release 2.0 and the grade as well,
+       with an aim of 0.135 ns, and tries sg13g2_buf_8 and _16 as well.
+       A tree bound of 0.07 ns gave 0.201 ns and was not kept.
+     - The clock report on every routed layout, both corners
+     - 0.136 ns (2.0), 0.132 ns (grade), 0.141 ns (compact) at the slow
+       corner (st-20, st-g150, st-u65).
+   * - S3
+     - Release 2.1's ECO script named the start's nets by cells of the
+       earlier synthesis, needed three NOR2 spares of a cluster in which
+       three of five lie under other nets' wires, and required a route
+       without wiring faults in a start that has one (a Metal1 loop on
+       net8031, away from the change).
+     - Medium
+     - The script names the new start's nets, builds the keep term from
+       NAND2s and inverters, passes over scan places with full enable
+       nets and holds the route to the start's fault count, taken before
+       the edits.
+     - The ECO stage's own report; equivalence with release 2.1's RTL;
+       the sign-off's frozen check
+     - Cells added, removed, resized, moved 0; 42 nets routed; eqcheck
+       exit 0 (st-21).

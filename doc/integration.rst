@@ -1109,10 +1109,9 @@ The derivative is the same block at LANES = 4, hardened in an L of its own
 (Thrift-BF Specification, section 13). It has the cell name ``thrift_bf``
 and the ports, registers, clocks, modes, port budgets, grid and scan of the
 block, so a chip holds one of the two products, never both. Its figures
-come from run so-l4-1 (commit 3bca046, SIGNOFF PASS), whose own steps wrote
-the views with ``make l4-views`` into ``build/l4/views`` and read them back
-in six fresh sessions. Sections 1 to 11 apply to it except where this
-section differs.
+come from the layout of run st-l4, whose views were written with ``make
+l4-views`` into ``build/l4/views`` and read back in six fresh sessions.
+Sections 1 to 11 apply to it except where this section differs.
 
 13.1 What differs for the chip
 ------------------------------
@@ -1143,13 +1142,13 @@ The differences from release 1.1 of ``thrift_bf`` are listed below.
      - 3 and 5
    * - Standard cells, routed
      - 34,356 (release 1.1)
-     - 23,130
+     - 23,128
    * - clk insertion, slow corner, mean
      - 2.212 ns
-     - 1.548 ns
+     - 1.505 ns
    * - Power on the workload
      - 31.53 mW
-     - 20.31 mW
+     - 20.35 mW
    * - Spare cells
      - 352 in 11 clusters
      - 224 in 7 clusters
@@ -1189,7 +1188,7 @@ and free layers of sections 2.3 and 2.4 are unchanged.
 ---------
 
 The pins have the shapes, layers and order of section 3 on the derivative's
-edges. Their spans of pin centres are listed below (from the LEF of so-l4-1).
+edges. Their spans of pin centres are listed below (from the LEF of st-l4).
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1235,7 @@ pitch of 75.6 um, VDD from x = 60.38 um and VSS from x = 22.58 um (left
 edges), and three short straps over the SRAM rows, 26 pin shapes in all. The
 straps of the right arm end at y = 603.16 um, below the notch. The block's
 static drop and power on the workload, with the same conditions and caveats
-as sections 4.3 and 4.4, are listed below (run so-l4-1).
+as sections 4.3 and 4.4, are listed below (run st-l4).
 
 .. list-table::
    :header-rows: 1
@@ -1245,21 +1244,21 @@ as sections 4.3 and 4.4, are listed below (run so-l4-1).
    * - Figure
      - Value
    * - IR drop, VDD
-     - 0.051% (0.612 mV) of the 3% share
+     - 0.047% (0.567 mV) of the 3% share
    * - IR drop, VSS
-     - 0.057% (0.681 mV) of the 3% share
+     - 0.051% (0.614 mV) of the 3% share
    * - Power: SRAMs, sequential, combinational, clock trees
-     - 8.50, 4.69, 4.02, 3.11 mW
+     - 8.50, 4.71, 4.05, 3.10 mW
    * - Power, total (leakage)
-     - 20.31 mW (0.007 mW)
+     - 20.35 mW (0.007 mW)
 
 13.5 Clocks
 -----------
 
-The clock tree report of the routed design (so-l4-1, the sign-off's
-extraction, the constraints' driver on the clock pin, no OCV) is listed
-below. The chip's tree is balanced to these figures in place of those of
-section 5.1.
+The clock tree report of the routed design (run st-l4, ``make
+l4-check-clock-tree`` with its own extraction, the constraints' driver on
+the clock pin, no OCV) is listed below. The chip's tree is balanced to these
+figures in place of those of section 5.1.
 
 .. list-table::
    :header-rows: 1
@@ -1272,35 +1271,35 @@ section 5.1.
      - Skew over the registers (ns)
    * - clk
      - Slow
-     - 1.457 to 1.609, mean 1.548
-     - 1.341 to 1.383
-     - 0.152
+     - 1.444 to 1.568, mean 1.505
+     - 1.165 to 1.374
+     - 0.124
    * - clk
      - Fast
-     - 0.608 to 0.688, mean 0.659
-     - 0.564 to 0.596
-     - 0.080
+     - 0.615 to 0.679, mean 0.648
+     - 0.512 to 0.599
+     - 0.064
    * - reg_clk
      - Slow
-     - 1.534 to 1.595, mean 1.585
+     - 1.532 to 1.558, mean 1.552
      - None
-     - 0.061
+     - 0.026
    * - reg_clk
      - Fast
-     - 0.652 to 0.682, mean 0.677
+     - 0.655 to 0.668, mean 0.664
      - None
-     - 0.029
+     - 0.013
 
-The insertion delay is 0.66 ns lower than that of ``thrift_bf`` at the slow
-corner, because the tree is 7 to 9 levels deep against 21 to 25. Each bank
-output register is clocked 0.167 to 0.239 ns after its SRAM at the slow
-corner and 0.072 to 0.096 ns at the fast corner.
+The insertion delay is 0.71 ns lower than that of ``thrift_bf`` at the slow
+corner, because the tree is 8 to 9 levels deep against 21 to 25. Each bank
+output register is clocked 0.150 to 0.357 ns after its SRAM at the slow
+corner and 0.046 to 0.140 ns at the fast corner.
 
 13.6 Port timing
 ----------------
 
 The budgets and their reference are those of sections 7.1 and 7.2. The
-worst slack of each group of ports in the sign-off is listed below (so-l4-1,
+worst slack of each group of ports in the sign-off is listed below (st-l4,
 mode ``func``, with the clock uncertainties and the 5% OCV).
 
 .. list-table::
@@ -1312,44 +1311,44 @@ mode ``func``, with the clock uncertainties and the 5% OCV).
      - Hold, fast (ns)
      - Worst hold at
    * - stave_tdata
-     - +2.089
-     - +0.134
-     - stave_tdata[24]
+     - +2.299
+     - +0.109
+     - stave_tdata[18]
    * - stave_tvalid, stave_tlast
-     - +1.571
-     - +0.174
-     - stave_tvalid
+     - +1.621
+     - +0.215
+     - stave_tlast
    * - stave_tready
-     - +4.259
-     - +0.265
+     - +4.278
+     - +0.264
      - stave_tready
    * - beam_tready
-     - +1.846
-     - +0.168
+     - +1.619
+     - +0.186
      - beam_tready
    * - beam_tvalid, beam_tlast, beam_tdata, beam_tuser
-     - +1.762
-     - +0.178
-     - beam_tuser[4]
+     - +1.724
+     - +0.188
+     - beam_tuser[6]
    * - reg_req, reg_we, reg_addr, reg_wdata
-     - +9.414
-     - +0.115
-     - reg_wdata[11]
+     - +9.387
+     - +0.120
+     - reg_addr[0]
    * - reg_ack, reg_rdata
-     - +9.758
-     - +0.137
-     - reg_rdata[7]
+     - +9.754
+     - +0.136
+     - reg_rdata[6]
    * - scan_in
-     - +2.335
-     - +0.127
-     - scan_in[2]
+     - +2.407
+     - +0.122
+     - scan_in[1]
    * - scan_out
-     - +3.602
-     - +0.195
-     - scan_out[0]
+     - +2.954
+     - +0.263
+     - scan_out[1]
 
 Every hold slack at the ports lies beyond the hold repair's margin of 0.1 ns.
-The least is +115.0 ps at reg_wdata[11]. The Liberty models give the port
+The least is +109.5 ps at stave_tdata[18]. The Liberty models give the port
 arcs below, as the views check reads them against the edge at the block's
 clock pin.
 
@@ -1363,45 +1362,45 @@ clock pin.
      - Fast (ns)
    * - stave_tdata
      - Setup
-     - 0.299 to 1.557
-     - 0.007 to 0.524
+     - 0.260 to 1.394
+     - -0.019 to 0.432
    * - stave_tdata
      - Hold
-     - 0.358 to 0.947
-     - 0.249 to 0.445
+     - 0.068 to 0.997
+     - 0.158 to 0.458
    * - reg_addr
      - Setup
-     - -0.768 to -0.678
-     - -0.355 to -0.313
+     - -0.726 to -0.648
+     - -0.340 to -0.301
    * - reg_addr
      - Hold
-     - 1.002 to 1.076
-     - 0.441 to 0.477
+     - 0.968 to 1.030
+     - 0.428 to 0.461
    * - beam_tdata
      - Clock to output, latest
-     - 3.403 to 3.862
-     - 1.378 to 1.568
+     - 3.532 to 3.852
+     - 1.427 to 1.568
    * - beam_tdata
      - Clock to output, earliest
-     - 2.115 to 2.493
-     - 0.883 to 1.026
+     - 2.046 to 2.366
+     - 0.860 to 0.981
    * - reg_ack
      - Clock to output, latest
-     - 2.307
-     - 0.958
+     - 2.268
+     - 0.946
    * - reg_ack
      - Clock to output, earliest
-     - 2.066
-     - 0.859
+     - 2.034
+     - 0.849
 
-Each model arc agrees with flat timing of the routed design within 4.7 ps
+Each model arc agrees with flat timing of the routed design within 3.5 ps
 at the worst bit, inside the check's limits of 10 ps optimistic and 25 ps
 pessimistic.
 
 13.7 Scan and views
 -------------------
 
-The four chains hold 1,190, 1,191, 1,190 and 1,191 flip-flops, with the
+The four chains hold 1,190, 1,191, 1,191 and 1,191 flip-flops, with the
 lockup latch of section 8 where a chain passes from reg_clk to clk. The 21
 spare flip-flops are in no chain. The views are the files of section 1 with
 the same names, written to ``build/l4/views``. Their names alone do not tell
@@ -1413,18 +1412,18 @@ the two products apart, so the chip must take them from the one build root.
 Release 2.0 is a new layout of ``thrift_bf`` from the RTL of release 1.1, in
 the outline of release 1.0 (Thrift-BF Specification, section 14). Its views
 are written by ``make signoff`` into ``build/views``. The figures of this
-section come from the views of runs r20-2 (commit 5f75f37) and so-20-2, which
-are the same layout, compared by
+section come from the layout and views of run st-20, compared by
 ``make views-compare`` with release 1.1's views, which are kept in
 ``signoff/reference/release_1_1``.
 
 14.1 What changed for the chip
 ------------------------------
 
-Nothing changes at the pins, but the block's clock insertion falls by about
-0.8 ns at the slow corner and 0.3 ns at the fast corner. The chip must
-rebalance its clock tree to the new figures and re-time the stave, beam and
-register interfaces with the new Liberty views. The table lists each item.
+Nothing changes at the pins, but the block's clock insertion falls by 0.8 to
+1.1 ns at the slow corner and about 0.35 ns at the fast corner. The chip
+must rebalance its clock tree to the new figures and re-time the stave, beam
+and register interfaces with the new Liberty views. The table lists each
+item.
 
 .. list-table::
    :header-rows: 1
@@ -1437,10 +1436,10 @@ register interfaces with the new Liberty views. The table lists each item.
      - None. The LEF's geometry equals release 1.1's line for line.
      - None
    * - Antenna figures of the pins in the LEF
-     - 854 lines differ, because they follow the wires behind each pin
+     - 908 lines differ, because they follow the wires behind each pin
      - Run the chip's antenna check with the new LEF
    * - Clock insertion of clk and reg_clk
-     - Lower, by 0.63 to 0.87 ns at the slow corner and 0.25 to 0.37 ns at
+     - Lower, by 0.77 to 1.10 ns at the slow corner and 0.32 to 0.38 ns at
        the fast corner (section 14.2)
      - Rebalance the chip's tree to the new figures
    * - Port arcs
@@ -1448,8 +1447,8 @@ register interfaces with the new Liberty views. The table lists each item.
        (section 14.3)
      - Re-time the stave, beam and register interfaces
    * - Minimum period of clk
-     - 7.610 ns at the slow corner, against 7.260 ns, because the block
-       keeps less setup margin (sign-off setup slack about 0.8 ns, against
+     - 7.297 ns at the slow corner, against 7.260 ns, because the block
+       keeps less setup margin (sign-off setup slack 1.21 ns, against
        1.25 ns)
      - None at 8.51 ns
    * - Spare cells
@@ -1476,19 +1475,19 @@ Section 5.1 describes the figures.
      - Release 1.1, min to max (ns)
    * - clk
      - slow
-     - 1.162 to 1.388
+     - 0.858 to 1.267
      - 1.961 to 2.242
    * - clk
      - fast
-     - 0.492 to 0.611
+     - 0.420 to 0.601
      - 0.801 to 0.924
    * - reg_clk
      - slow
-     - 1.326 to 1.351
+     - 1.376 to 1.408
      - 2.162 to 2.174
    * - reg_clk
      - fast
-     - 0.566 to 0.590
+     - 0.582 to 0.597
      - 0.919 to 0.934
 
 14.3 Port arcs against release 1.1
@@ -1509,44 +1508,44 @@ A negative figure is a smaller value in release 2.0.
      - Fast corner (ps)
    * - stave_*
      - Setup
-     - -191 to +1,777
-     - -157 to +738
+     - -34 to +1,493
+     - -94 to +518
    * - stave_*
      - Hold
-     - -1,805 to -261
-     - -600 to -121
+     - -1,690 to -349
+     - -558 to -123
    * - stave_tready
      - Clock to output
-     - -973 to -928
-     - -362 to -350
+     - -1,211 to -1,168
+     - -409 to -397
    * - beam_*
      - Clock to output
-     - -1,005 to -303
-     - -391 to -142
+     - -1,179 to -228
+     - -442 to -70
    * - beam_tready
      - Setup, hold
-     - +567 to +750, -642 to -494
-     - +255 to +273, -255 to -199
+     - +526 to +554, -816 to -772
+     - +160 to +184, -276 to -262
    * - reg_*
      - Setup, hold
-     - +373 to +786, -861 to -500
-     - +154 to +325, -354 to -215
+     - +339 to +779, -836 to -456
+     - +147 to +331, -345 to -200
    * - reg_ack, reg_rdata
      - Clock to output
-     - -942 to -773
-     - -382 to -327
+     - -903 to -673
+     - -384 to -293
    * - scan_in, scan_en
      - Setup, hold
-     - +660 to +1,429, -881 to -771
-     - +216 to +559, -347 to -277
+     - +579 to +1,399, -1,171 to -673
+     - +183 to +514, -422 to -288
    * - scan_out
      - Clock to output
-     - -885 to -747
-     - -326 to -262
+     - -1,212 to -810
+     - -419 to -272
 
 The hold arcs of the stave inputs move by more than the insertion, up to
-1.8 ns at the slow corner. The routed netlist of release 1.1 holds 634 hold
-buffers and that of release 2.0 holds 308, so less padding stands on the
+1.7 ns at the slow corner. The routed netlist of release 1.1 holds 634 hold
+buffers and that of release 2.0 holds 486, so less padding stands on the
 input paths against the earlier clock, but the arcs were not traced path by
 path. The port budgets of section 7 are unchanged.
 
@@ -1558,7 +1557,7 @@ cell ``thrift_bf`` with the same file names, ``make signoff`` into
 ``build/views`` and ``make signoff-l4`` into ``build/l4/views``. A chip
 holds one of them. The LEF's SIZE line tells them apart (1923.36 by 1202.04
 for ``thrift_bf``, 1753.92 by 1096.2 for the derivative), as does the
-Liberty's area (1,745,497 against 1,431,674 um2), and the release records
+Liberty's area (1,745,410 against 1,431,644 um2), and the release records
 give the md5 of each final DEF.
 
 14.5 Power and IR drop
@@ -1566,7 +1565,7 @@ give the md5 of each final DEF.
 
 Release 2.0's power is taken over the workload's six frames, from 20,860 ns
 of the run to its end, and not over the whole run as in section 4.4 and for
-the derivative. The table gives it by group (run so-20-2, ``make
+the derivative. The table gives it by group (run st-20, ``make
 power-report``), beside release 1.1 in the same window (run pw-1). Like
 those of section 4.4, the figures rest on the typical-corner views and are
 estimates.
@@ -1585,19 +1584,19 @@ estimates.
      - 9.90
      - 9.94
    * - Combinational cells
-     - 8.63
+     - 8.65
      - 8.59
    * - Clock tree
-     - 3.60
+     - 3.55
      - 4.31
    * - Total
-     - 40.11
+     - 40.08
      - 40.82
 
 The chip should budget the frames' figure, since it is what the block draws
 while it forms beams. The static drop at this power, with the feed at the
-TopMetal1 pins, is 0.070% (0.844 mV) on VDD and 0.070% (0.838 mV) on VSS,
-within the block's 3% share (run so-20-2).
+TopMetal1 pins, is 0.069% (0.831 mV) on VDD and 0.064% (0.769 mV) on VSS,
+within the block's 3% share (run st-20).
 
 15 Release 2.1
 ==============
@@ -1606,7 +1605,8 @@ Release 2.1 is a metal-only ECO of release 2.0 (Thrift-BF Specification,
 section 15). Its views are written by ``make signoff`` into
 ``build/eco/views`` and compared by ``make views-compare`` with release
 2.0's, which are kept in ``signoff/reference/release_2_0``. The figures of
-this section come from the ECO stage eco-1 and the release run rel-5.
+this section come from the layout and views of run st-21, compared with
+those of release 2.0's run st-20.
 
 15.1 Masks
 ----------
@@ -1614,7 +1614,7 @@ this section come from the ECO stage eco-1 and the release run rel-5.
 Every base layer of release 2.0 is reused: the ECO adds, removes, resizes
 and moves no cell, and the sign-off's frozen check holds the base layers,
 fill cells included, with no exception. The GDS differs from release 2.0's
-on the layers below only, where the 37 nets whose pins changed are routed
+on the layers below only, where the 42 nets whose pins changed are routed
 again. No other net's wires change.
 
 .. list-table::
@@ -1624,7 +1624,7 @@ again. No other net's wires change.
    * - Layers
      - Change
    * - Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0)
-     - Wires of the changed nets, 4.99 mm in all
+     - Wires of the changed nets, 4.07 mm in all
    * - Via1 to Via4 (19/0, 29/0, 49/0, 66/0)
      - Vias of the changed nets
    * - TopMetal1, TopMetal2, TopVia1, TopVia2 and every base layer
@@ -1647,10 +1647,10 @@ clear it also clears STALL.
 Nothing changes at the pins: the LEF equals release 2.0's line for line,
 antenna figures included, and the ports, their order and the outline are
 those of release 2.0. The clock insertion of clk and reg_clk in the Liberty
-views moves by at most 1 ps. Three stave ports' arcs move, because the
-stave_tvalid net and the stave_tready register's output net were routed
-again to reach the new set term. The chip's timing of the stave interface
-should be redone with the new views.
+views moves by at most 1 ps. The arcs of stave_tvalid and of four reg_wdata
+bits move. The stave_tvalid net after its input buffer (net5128) was routed
+again to reach the new set term. The chip's timing of the stave and
+register interfaces should be redone with the new views.
 
 .. list-table::
    :header-rows: 1
@@ -1661,46 +1661,45 @@ should be redone with the new views.
      - Release 2.1, slow (ns)
      - Release 2.1, fast, change (ps)
    * - stave_tvalid setup, rise
-     - 2.835
-     - 2.906
-     - +30
+     - 3.058
+     - 3.109
+     - +23
    * - stave_tvalid hold, rise
-     - 1.304
-     - 1.254
-     - -20
-   * - stave_tready clock to output, rise
-     - 3.821
-     - 3.907
-     - +27
-   * - stave_tdata[24] setup, rise
-     - 1.185
-     - 1.299
-     - +33
-   * - stave_tdata[24] hold, rise
-     - 0.712
-     - 0.608
-     - -32
+     - 1.018
+     - 0.981
+     - -15
+   * - reg_wdata[1] setup, rise
+     - -0.121
+     - -0.093
+     - +15
+   * - reg_wdata[1] hold, rise
+     - 1.347
+     - 1.318
+     - -9
+   * - reg_wdata[7] setup, rise
+     - -0.122
+     - -0.148
+     - -10
+   * - reg_wdata[11] setup, rise
+     - -0.161
+     - -0.135
+     - +10
 
-stave_tdata[24]'s own nets and cells are unchanged. Its arcs move because
-the rerouted stave_tvalid net (net5134, after its input buffer) now runs on
-Metal4 for 168 um on the track next to net5117, the 365 um output net of
-stave_tdata[24]'s input buffer (sg13g2_buf_1), where release 2.0 left both
-neighbouring tracks empty. The 14.7 fF of coupling at the slow corner raises
-the buffer's load from 69.9 fF to 84.1 fF, which makes the buffer 63 ps and,
-through its slower edge, the next two inverters 48 ps slower (run at-1). With that coupling taken out
-of release 2.1's extraction, the arrival comes back within 3 ps of release
-2.0's. The timer counts the coupling as load only. Crosstalk between the two
-nets, which switch in the same cycles, was not analysed and could move the
-arc further. Every other arc moves by less than 5 ps.
+The other arcs of reg_wdata[1], [7], [11] and [15] move by 10 to 27 ps at
+the slow corner. The reg_wdata arcs were not traced to their cause. The
+stave_tready and stave_tdata[24] arcs, which moved in the earlier layout,
+move by less than 1 ps. Every other arc moves by less than 5 ps. The timer
+counts coupling as load only. Crosstalk between the changed nets and their
+neighbours was not analysed.
 
 15.4 Power
 ----------
 
 Power in the frames window is measured by the sign-off as for release 2.0
-(section 14.5), and the IR drop with it. Release 2.1 reads 40.119 mW against
-release 2.0's 40.112 mW, and 0.070% of static drop on each rail, as before
-(run rel-5). The new register and its long set net draw little, because
-STALL rarely changes.
+(section 14.5), and the IR drop with it. Release 2.1 reads 40.088 mW against
+release 2.0's 40.081 mW, and 0.069% of static drop on VDD and 0.064% on VSS,
+as release 2.0 (runs st-21 and st-20). The new register and its long set net
+draw little, because STALL rarely changes.
 
 16 Speed grade thrift_bf_g150
 =============================
@@ -1709,18 +1708,20 @@ The speed grade is release 2.1's function with clk at 150 MHz (6.667 ns), in
 release 2.1's outline and pins (Thrift-BF Specification, section 16). A chip
 takes it in place of release 2.1's abstract. ``make signoff-g150`` writes its
 views into ``build/g150/views`` with release 2.1's file names. The figures
-of this section come from the grade's layout gr-5 and its sign-off run
-so-g4, described in the run record "Runs gs-2 to rel-8: speed grade, RTL,
-layout, closure, release". Release 2.1's figures are those of its views as
-run rel-7 rebuilt them.
+of this section come from the grade's layout and views of run st-g150. The
+earlier layout gr-5 and its sign-off run so-g4 are described in the run
+record "Runs gs-2 to rel-8: speed grade, RTL, layout, closure, release".
+Release 2.1's timing figures are those of the committed reference views of
+release 2.0, whose LEF geometry release 2.1 keeps, and its power that of
+run st-21.
 
 16.1 What a chip changes
 ------------------------
 
 The cell, its ports, pin shapes, pin order, outline, notch and supply pins
 are those of release 2.1. The LEF's geometry equals release 2.0's reference
-LEF, which release 2.1's LEF equals line for line. Only the antenna figures
-of 759 LEF lines differ, because the wires behind the pins are new. A chip
+LEF, as release 2.1's does. Only the antenna figures
+of 543 LEF lines differ, because the wires behind the pins are new. A chip
 that takes the grade changes the following:
 
 * clk runs at up to 150 MHz. The port budgets are the same shares of the
@@ -1784,23 +1785,23 @@ as ``scripts/liberty_insertion.py`` prints it.
      - Release 2.1, min to max (ns)
    * - clk
      - slow
-     - 0.383 to 1.314
+     - 0.331 to 1.245
      - 1.162 to 1.388
    * - clk
      - fast
-     - 0.182 to 0.594
-     - 0.493 to 0.611
+     - 0.148 to 0.590
+     - 0.492 to 0.611
    * - reg_clk
      - slow
-     - 1.346 to 1.359
-     - 1.327 to 1.351
+     - 1.436 to 1.448
+     - 1.326 to 1.351
    * - reg_clk
      - fast
-     - 0.580 to 0.590
+     - 0.617 to 0.623
      - 0.566 to 0.590
 
-The registers alone see 1.298 to 1.445 ns of insertion at the slow corner
-(skew 0.147 ns) and 0.562 to 0.644 ns at the fast corner, by the project's
+The registers alone see 1.304 to 1.436 ns of insertion at the slow corner
+(skew 0.132 ns) and 0.583 to 0.663 ns at the fast corner, by the project's
 clock tree check of the routed layout. A chip that balances its own tree
 against the block must take the register figures, not the minimum, which
 is an SRAM pin.
@@ -1809,7 +1810,7 @@ is an SRAM pin.
 ----------------------------------
 
 The table gives the range of the change of each Liberty table's largest
-value, by interface and arc, against release 2.1's views (run rel-7's), as
+value, by interface and arc, against the reference views, as
 ``scripts/compare_liberty.py`` lists them. A negative figure is a smaller
 value in the grade.
 
@@ -1823,59 +1824,59 @@ value in the grade.
      - Fast corner (ps)
    * - stave_* inputs
      - Setup
-     - -1,200 to +819
-     - -526 to +213
+     - -934 to +873
+     - -463 to +288
    * - stave_* inputs
      - Hold
-     - -574 to +711
-     - -152 to +254
+     - -899 to +483
+     - -270 to +180
    * - stave_tready
      - Clock to output
-     - +224 to +272
-     - +123 to +140
+     - +365 to +437
+     - +166 to +190
    * - beam_* outputs
      - Clock to output
-     - -397 to +326
-     - -110 to +155
+     - -430 to +895
+     - -114 to +385
    * - beam_tready
      - Setup, hold
-     - -330 to -26, -48 to -46
-     - -119 to -54, +7 to +8
+     - -270 to +14, -64 to -59
+     - -100 to -42, +14 to +14
    * - reg_* inputs
      - Setup, hold
-     - -25 to +125, -94 to +29
-     - -20 to +44, -26 to +24
+     - -131 to +29, +9 to +131
+     - -55 to +2, +11 to +54
    * - reg_ack, reg_rdata
      - Clock to output
-     - -49 to +175
-     - -25 to +58
+     - -2 to +256
+     - +3 to +86
    * - scan_in, scan_en
      - Setup, hold
-     - -352 to +276, -98 to +239
-     - -170 to +105, -4 to +69
+     - -230 to +176, -292 to +164
+     - -140 to +110, -91 to +52
    * - scan_out
      - Clock to output
-     - -224 to +314
-     - -85 to +91
+     - -235 to +25
+     - -30 to +18
    * - rst_n
      - Recovery
-     - +869 to +1,501
-     - +319 to +576
+     - +332 to +618
+     - +95 to +218
 
 The stave inputs move most, because each stave data bit drives 64 staging
 registers through a buffer tree that placement and repair build anew. Every
 arc still lies within the budget of section 16.2 at the block's pins, which
 the sign-off's port budgets check. rst_n's recovery arc grows by up to
-1.5 ns, because the reset synchronizer's flip-flops were placed anew; rst_n
+0.6 ns, because the reset synchronizer's flip-flops were placed anew; rst_n
 is asynchronous and released through the synchronizer, so the arc bounds
 only the release edge against clk.
 
 16.5 Power and IR drop
 ----------------------
 
-The sign-off measures 51.73 mW in the grade's frames window (from
+The sign-off measures 51.55 mW in the grade's frames window (from
 19,260 ns), against the target of 53.7 mW. The table gives it by group
-beside release 2.1's 40.119 mW (run rel-7) scaled by 8.51/6.667.
+beside release 2.1's 40.088 mW (run st-21) scaled by 8.51/6.667.
 
 .. list-table::
    :header-rows: 1
@@ -1886,31 +1887,32 @@ beside release 2.1's 40.119 mW (run rel-7) scaled by 8.51/6.667.
      - thrift_bf_g150 (mW)
      - Change (mW)
    * - SRAMs
-     - 22.953
-     - 22.936
-     - -0.017
+     - 22.951
+     - 22.935
+     - -0.016
    * - Sequential
-     - 11.900
-     - 12.285
-     - +0.385
+     - 11.901
+     - 12.315
+     - +0.414
    * - Combinational
-     - 11.018
-     - 11.247
-     - +0.229
+     - 11.041
+     - 10.663
+     - -0.378
    * - Clock tree and gates
-     - 5.339
-     - 5.262
-     - -0.077
+     - 5.277
+     - 5.639
+     - +0.362
    * - Total
-     - 51.209
-     - 51.730
-     - +0.521
+     - 51.170
+     - 51.553
+     - +0.383
 
-The lanes take +0.433 mW of the change: the weight registers beside each
-lane input register and the wider carry networks that synthesis built for
-the lane paths. The 319 hold cells draw 0.002 mW, and the SRAM clock
-branches 0.40 mW. The static IR drop is 0.11% on VDD and 0.10% on VSS
-(run so-g4), against 0.070% for release 2.1 and the limit of 3% per rail.
+The lanes take 0.440 mW more: the weight registers beside each lane input
+register and the wider carry networks that synthesis built for the lane
+paths. The 121 hold cells draw 0.001 mW, and the SRAM clock branches
+0.40 mW. The static IR drop is 0.14% on VDD and 0.10% on VSS (run
+st-g150), against 0.069% and 0.064% for release 2.1 and the limit of 3% per
+rail.
 
 16.6 Coupling on the port nets
 ------------------------------
@@ -1929,30 +1931,30 @@ largest of each interface.
      - Net
      - Largest neighbours (fF)
    * - stave_*
-     - 40.3
-     - stave_tdata[24], one cell in (108.3 fF in all)
-     - the inner nets of stave_tdata[26] 21.3 and stave_tdata[9] 16.4
+     - 54.6
+     - stave_tdata[12], one cell in (102.9 fF in all)
+     - the inner nets of stave_tdata[5] 23.3 and stave_tdata[17] 15.5
    * - reg_*
-     - 9.2
-     - reg_wdata[14], one cell in (22.7 fF in all)
-     - the inner net of reg_wdata[19] 9.2
+     - 6.3
+     - reg_ack, one cell in (19.3 fF in all)
+     - the inner net of reg_rdata[28] 2.8
    * - scan_*
-     - 5.7
-     - scan_in[3], one cell in
-     - a repair buffer's output net 5.6
+     - 9.7
+     - scan_out[3], one cell in
+     - a repair buffer's output net 9.1
    * - beam_*
-     - 3.5
-     - beam_tdata[15], the port net (14.1 fF in all)
-     - an internal net 1.9
+     - 2.3
+     - beam_tdata[10], one cell in (5.2 fF in all)
+     - the inner net of beam_tdata[5] 2.3
    * - clk, rst_n, test_mode
-     - 0.1 or less
+     - 0.4 or less
      -
      -
 
 The stave inputs' inner nets are long, because each bit feeds 64 staging
-registers, and they run beside each other. stave_tvalid and stave_tlast
-carry 21.3 and 13.4 fF of coupling one cell in. The timer counts coupling as
-load only. Crosstalk on these nets was not analysed.
+registers, and they run beside each other. stave_tlast carries 6.2 fF of
+coupling one cell in, and stave_tvalid less than 0.1 fF. The timer counts
+coupling as load only. Crosstalk on these nets was not analysed.
 
 17 Deep-history derivative thrift_bf_h64
 ========================================
@@ -1963,11 +1965,12 @@ front end that streams 100 kS/s per channel (Thrift-BF Specification,
 section 17). Its cell is named ``thrift_bf`` like release 2.1's, so a chip
 holds one of the two products. ``make signoff-h64`` writes its views into
 ``build/h64/views`` with release 2.1's file names. The figures of this
-section come from the derivative's layout hr-3 and the views built from it
-(run vw-h1), described in the run record "Runs fc-h1 to rel-h1:
-deep-history derivative, function to sign-off". Release 2.1's figures are
-those of the committed reference views of release 2.0, whose LEF release
-2.1 keeps.
+section come from the derivative's layout and views of run st-h64. The
+earlier layout hr-3 and its views (run vw-h1) are described in the run
+record "Runs fc-h1 to rel-h1: deep-history derivative, function to
+sign-off". Release 2.1's figures are
+those of the committed reference views of release 2.0, whose LEF geometry
+release 2.1 keeps.
 
 17.1 What a chip changes
 ------------------------
@@ -2040,25 +2043,25 @@ as ``scripts/liberty_insertion.py`` prints it.
      - Release 2.1, min to max (ns)
    * - clk
      - slow
-     - 0.953 to 1.246
+     - 0.924 to 1.254
      - 1.162 to 1.388
    * - clk
      - fast
-     - 0.457 to 0.589
+     - 0.448 to 0.586
      - 0.492 to 0.611
    * - reg_clk
      - slow
-     - 1.324 to 1.351
+     - 1.229 to 1.252
      - 1.326 to 1.351
    * - reg_clk
      - fast
-     - 0.583 to 0.607
+     - 0.532 to 0.539
      - 0.566 to 0.590
 
-The registers alone see 1.195 to 1.339 ns of insertion at the slow corner
-(skew 0.144 ns) and 0.549 to 0.622 ns at the fast corner, by the project's
-clock tree check of the routed layout, and the SRAM pins 1.046 to 1.186 ns
-and 0.489 to 0.536 ns. A chip that balances its own tree against the block
+The registers alone see 1.190 to 1.311 ns of insertion at the slow corner
+(skew 0.120 ns) and 0.530 to 0.605 ns at the fast corner, by the project's
+clock tree check of the routed layout, and the SRAM pins 0.981 to 1.164 ns
+and 0.467 to 0.538 ns. A chip that balances its own tree against the block
 must take the register figures.
 
 17.3 Port arcs against release 2.1
@@ -2080,36 +2083,36 @@ the setup and hold arcs of reg_wdata[21], which is now read.
      - Fast (ps)
    * - stave_*
      - setup
-     - -1,156 to +1,391
-     - -546 to +567
+     - -751 to +2,155
+     - -324 to +834
    * - stave_*
      - hold
-     - -1,241 to +625
-     - -383 to +221
+     - -1,086 to +494
+     - -331 to +188
    * - beam_*
      - output
-     - -531 to +472
-     - -139 to +226
+     - -386 to +512
+     - -111 to +229
    * - reg_*
      - setup
-     - -49 to +140
-     - -31 to +32
+     - -1 to +208
+     - +3 to +80
    * - reg_*
      - hold
-     - -118 to +20
-     - -16 to +26
+     - -188 to -26
+     - -70 to -19
    * - reg_*
      - output
-     - -109 to +87
-     - -23 to +50
+     - -194 to +1
+     - -76 to -11
    * - scan_*
      - setup, hold, output
-     - -430 to +524
-     - -125 to +196
+     - -449 to +410
+     - -145 to +158
    * - rst_n, test_mode
      - setup
-     - +3 to +1,445
-     - -50 to +521
+     - +131 to +1,687
+     - +50 to +637
 
 The stave and beam interfaces must be timed again with the derivative's
 views, because their registers stand in other places. Every arc stays
@@ -2122,7 +2125,7 @@ The derivative may spend at most 48.9 mW in its frames window, release
 2.1's 40.119 mW plus the 1024x16's larger read and write energies (+6.49
 mW), with 5% more (Thrift-BF Specification, section 17.6). The table gives
 the sign-off's figures by cell group beside release 2.1's in its own
-window, both from the workload's six frames (runs rel-h1 and pw-21). The
+window, both from the workload's six frames (runs st-h64 and st-21). The
 SRAM figures rest on the macros' typical model and are estimates.
 
 .. list-table::
@@ -2135,37 +2138,37 @@ SRAM figures rest on the macros' typical model and are estimates.
      - Change (mW)
    * - SRAM macros
      - 24.212
-     - 17.982
-     - +6.230
+     - 17.981
+     - +6.231
    * - Clock tree
-     - 4.198
-     - 3.600
-     - +0.598
+     - 3.809
+     - 3.549
+     - +0.260
    * - Clock gates
-     - 0.604
-     - 0.583
-     - +0.021
+     - 0.595
+     - 0.585
+     - +0.010
    * - Sequential cells
-     - 9.420
+     - 9.419
      - 9.323
-     - +0.097
+     - +0.096
    * - Combinational cells
-     - 8.663
-     - 8.632
-     - +0.031
+     - 8.339
+     - 8.650
+     - -0.311
    * - Total
-     - 47.096
-     - 40.119
-     - +6.977
+     - 46.373
+     - 40.088
+     - +6.285
 
 The SRAMs take 6.23 mW more, against the 6.49 mW of the estimate from the
-Liberty's access energies. The clock tree takes 0.60 mW more, because it
-spans a larger die (283,958 um of clock wire) and carries the SRAM
-branches. The lanes, sequencer and register port change by less than
-0.05 mW each. The sign-off's static IR drop is 0.067% on VDD and 0.092%
-on VSS, against the 3% limit, with ideal supplies at the 30 pin shapes of
-each rail on TopMetal1 (run rel-h1r). A chip adds its own drop to the
-block's.
+Liberty's access energies. The clock tree takes 0.26 mW more. It carries the
+SRAM branches, while its 219,048 um of clock wire is less than release 2.0's
+279 mm, and the rise was not traced further. The lanes, sequencer and
+register port change by less than 0.06 mW each. The sign-off's static IR
+drop is 0.065% on VDD and 0.087% on VSS, against the 3% limit, with ideal
+supplies at the 30 pin shapes of each rail on TopMetal1 (run st-h64). A chip
+adds its own drop to the block's.
 
 17.5 Coupling on the port nets
 ------------------------------
@@ -2183,23 +2186,24 @@ corner. The table gives the largest of each interface.
      - Net
      - Largest neighbours (fF)
    * - stave_*
-     - 39.19
-     - stave_tdata[14], one cell in
-     - 13.69, 12.96 and 9.73 on three inner stave nets
+     - 35.67
+     - stave_tdata[23], one cell in
+     - 23.74 and 6.91 on two inner stave nets, 2.61 on a repair buffer's
+       net
    * - reg_*
-     - 8.92
-     - reg_wdata[19], one cell in
-     - 8.69 on one net
+     - 9.28
+     - reg_rdata[16], one cell in
+     - 9.28 on one net
    * - scan_*
-     - 6.54
-     - scan_out[0], one cell in
-     - 3.23 and 3.04
+     - 6.26
+     - scan_in[2], one cell in
+     - 5.02 and 0.74
    * - beam_*
-     - 4.76
+     - 3.51
      - beam_tdata[4], one cell in
-     - 1.07 on an output buffer's net
+     - 1.99 on a FIFO register's net
    * - clk, rst_n, test_mode
-     - 0.05 or less
+     - 0.20 or less
      -
      -
 
@@ -2217,10 +2221,11 @@ Specification, section 18). Its cell is named ``thrift_bf`` and it reads ID
 function, so a chip holds one of the two and its software sees no
 difference. ``make signoff-u65`` writes its views into ``build/u65/views``
 with release 2.1's file names. The figures of this section come from the
-derivative's layout ur-6 and its views, described in "Runs ut-1 to
-rel-u2: compact derivative, outline to sign-off". Release 2.1's figures
+derivative's layout and views of run st-u65. The earlier layouts are
+described in "Runs ut-1 to rel-u2: compact derivative, outline to
+sign-off". Release 2.1's figures
 are those of the committed reference views of release 2.0, whose LEF
-release 2.1 keeps, and of release 2.1's sign-off.
+geometry release 2.1 keeps, and of release 2.1's sign-off.
 
 18.1 What a chip changes
 ------------------------
@@ -2286,25 +2291,25 @@ prints it (``make u65-signoff-step-u65-views-compare``).
      - Release 2.1, min to max (ns)
    * - clk
      - slow
-     - 1.122 to 1.412
+     - 1.308 to 1.645
      - 1.162 to 1.388
    * - clk
      - fast
-     - 0.519 to 0.665
+     - 0.610 to 0.765
      - 0.492 to 0.611
    * - reg_clk
      - slow
-     - 1.260 to 1.273
+     - 1.508 to 1.525
      - 1.326 to 1.351
    * - reg_clk
      - fast
-     - 0.545 to 0.559
+     - 0.647 to 0.655
      - 0.566 to 0.590
 
-The registers alone see 1.308 to 1.448 ns of insertion at the slow corner
-(skew 0.140 ns) and 0.571 to 0.678 ns at the fast corner, by the project's
-clock tree check of the routed layout, and the SRAM pins 1.156 to 1.296 ns
-and 0.532 to 0.605 ns. The clk port drives a buffer at its pin, which
+The registers alone see 1.538 to 1.680 ns of insertion at the slow corner
+(skew 0.141 ns) and 0.696 to 0.777 ns at the fast corner, by the project's
+clock tree check of the routed layout, and the SRAM pins 1.343 to 1.481 ns
+and 0.622 to 0.687 ns. The clk port drives a buffer at its pin, which
 drives the wire to the tree's root about 500 um away, so the chip's clock
 driver sees one buffer input on a short wire. A chip that balances its own tree against the block
 must take the register figures.
@@ -2327,44 +2332,44 @@ value in the derivative. Both views hold the same 627 tables.
      - Fast (ps)
    * - stave_*
      - setup
-     - -1,182 to +1,179
-     - -504 to +459
+     - -1,762 to +630
+     - -802 to +271
    * - stave_*
      - hold
-     - -600 to +718
-     - -148 to +302
+     - -276 to +976
+     - +15 to +417
    * - stave_tready
      - output
-     - +314 to +375
-     - +202 to +220
+     - +340 to +355
+     - +228 to +232
    * - beam_*
      - output
-     - -447 to +221
-     - -69 to +169
+     - -169 to +835
+     - +70 to +408
    * - beam_tready
      - setup, hold
-     - -178 to +79
-     - -50 to +83
+     - -307 to +247
+     - -184 to +169
    * - reg_*
      - setup
-     - +26 to +222
-     - +6 to +87
+     - -208 to -20
+     - -84 to -8
    * - reg_*
      - hold
-     - -201 to -43
-     - -61 to -15
+     - +61 to +215
+     - +31 to +86
    * - reg_*
      - output
-     - -207 to +62
-     - -70 to +18
+     - +113 to +270
+     - +47 to +104
    * - scan_*
      - setup, hold, output
-     - -812 to +852
-     - -268 to +263
+     - -772 to +816
+     - -367 to +355
    * - rst_n, test_mode
      - setup
-     - +111 to +1,448
-     - +38 to +593
+     - -216 to -82
+     - -148 to -59
 
 Every arc stays within the port budgets of the specification, which the
 sign-off checks.
@@ -2373,10 +2378,10 @@ sign-off checks.
 ----------------------
 
 The derivative may spend at most 40.31 mW in release 2.1's frames window
-(from 20,860 ns), release 2.1's goal. The table gives the sign-off's
-figures by cell group beside release 2.1's, both from the workload's six
-frames, on layout ur-6 (runs rel-u2 and pw-21). The SRAM figures rest on the macros' typical
-model and are estimates.
+(from 20,860 ns), release 2.1's goal. The table gives the sign-off's figures
+by cell group beside release 2.1's, both from the workload's six frames, on
+the layouts of runs st-u65 and st-21. The SRAM figures rest on the macros'
+typical model and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -2387,38 +2392,38 @@ model and are estimates.
      - Release 2.1 (mW)
      - Change (mW)
    * - SRAM macros
-     - 17.981
      - 17.982
-     - -0.001
-   * - Clock tree
-     - 3.696
-     - 3.600
-     - +0.096
-   * - Clock gates
-     - 0.584
-     - 0.583
+     - 17.981
      - +0.001
+   * - Clock tree
+     - 4.163
+     - 3.549
+     - +0.614
+   * - Clock gates
+     - 0.592
+     - 0.585
+     - +0.007
    * - Sequential cells
-     - 9.298
+     - 9.365
      - 9.323
-     - -0.025
+     - +0.042
    * - Combinational cells
-     - 8.525
-     - 8.632
-     - -0.107
+     - 8.672
+     - 8.650
+     - +0.022
    * - Total
-     - 40.084
-     - 40.119
-     - -0.035
+     - 40.773
+     - 40.088
+     - +0.685
 
-By unit (``make power-units``), the stave writer takes 0.122 mW less and
-the lanes 0.068 mW less, because the stave and hop wires are shorter. The
-beam adder takes 0.050 mW more (not traced further). The clock tree's
-switching power falls by 0.094 mW with the shorter tree, while its
-internal power rises by 0.190 mW with the SRAM branches, the balance
-buffers and the clk port buffer. The sign-off's static IR drop is 0.0765% on VDD and 0.0563% on VSS
+The total is 0.463 mW above the goal of 40.31 mW. Most of the change lies
+in the clock tree, whose switching power rises by 0.345 mW and internal
+power by 0.269 mW, with 1,935 cells against release 2.1's 1,853. By unit
+(``make power-units``), the stave writer takes 0.054 mW less and the
+crossbar 0.032 mW less, while the lanes take 0.159 mW more (not traced
+further). The sign-off's static IR drop is 0.0674% on VDD and 0.0602% on VSS
 against the 3% limit, with ideal supplies at the 26 and 24 pin shapes of
-the rails on TopMetal1 (run rel-u2r). A chip adds its own drop to the
+the rails on TopMetal1 (run st-u65). A chip adds its own drop to the
 block's.
 
 18.5 Coupling on the port nets
@@ -2426,8 +2431,8 @@ block's.
 
 ``make u65-port-coupling`` lists the coupling capacitance of each port net
 and of the net one cell in, from the sign-off's extraction at the slow
-corner. The table gives the largest of each interface on layout ur-6
-(run rel-u2) beside release 2.1's (run so-21u).
+corner. The table gives the largest of each interface on the layout of
+run st-u65 beside release 2.1's (run st-21).
 
 .. list-table::
    :header-rows: 1
@@ -2438,27 +2443,28 @@ corner. The table gives the largest of each interface on layout ur-6
      - Release 2.1 (fF)
      - Largest neighbours in the derivative (fF)
    * - stave_*
-     - 69.90, stave_tdata[14], one cell in
-     - 44.95, stave_tdata[24], one cell in
-     - 23.06, 22.47 and 12.19
+     - 35.95, stave_tdata[24], one cell in
+     - 39.80, stave_tdata[15], one cell in
+     - 16.78, 13.17 and 3.38
    * - scan_*
-     - 29.55, scan_in[3], one cell in
-     - 14.87, scan_out[3], one cell in
-     - 13.19, 6.14 and 4.01
+     - 15.65, scan_en, one cell in
+     - 0.80, scan_en, one cell in
+     - 5.75, 5.41 and 2.73
    * - reg_*
-     - 7.02, reg_wdata[11], one cell in
-     - 7.00, reg_rdata[12], one cell in
-     - 6.77
+     - 9.75, reg_wdata[16], one cell in
+     - 7.46, reg_rdata[15], one cell in
+     - 7.12
    * - beam_*
-     - 4.47, beam_tready, one cell in
-     - 3.94, beam_tdata[8], one cell in
-     - 1.29 and 0.99
+     - 11.21, beam_tdata[14], one cell in
+     - 3.88, beam_tdata[2], one cell in
+     - 10.56 and 0.38
    * - clk, rst_n, test_mode
-     - 0.76 or less
-     - 0.90 or less
+     - less than 0.01
+     - 0.16 or less
      -
 
 The stave inputs' inner nets are long, because each bit feeds 64 staging
-registers, and the denser routing puts more neighbours beside them: the
-largest coupling grows by 1.56 times. The timer counts coupling as load
+registers. The largest stave coupling is 0.90 times release 2.1's, while
+that of the scan and beam interfaces grows to 15.65 and 11.21 fF (not
+traced further). The timer counts coupling as load
 only. Crosstalk on these nets was not analysed.

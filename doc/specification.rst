@@ -1212,7 +1212,7 @@ as in ``thrift_bf``, the trunk to the far leaves took 19 stages of
 single-fanout inverters and a mean clk insertion delay of 2.43 ns at the slow
 corner at the tree stage (run l4-rt-1). Without that distance the same stage
 gave 1.68 ns (run l4-rt-2). The insertion delay is then set by the depth of
-the clustered tree, 7 to 9 levels over 4,701 clk sinks at a fanout of 8, and
+the clustered tree, 8 to 9 levels over 4,702 clk sinks at a fanout of 8, and
 by the trunk across the 1.75 mm die from the bottom-edge clock pin. The reg_clk tree is delayed to the clk
 tree's insertion, as in ``thrift_bf``, so that scan shift sees both in
 phase.
@@ -1222,7 +1222,7 @@ phase.
 
 The derivative carries the spare clusters of section 12.3, one for the
 register port, the sequencer and the crossbar and one for each lane found in
-the netlist, so 7 clusters and 224 cells, about 1% of its 23,130 standard
+the netlist, so 7 clusters and 224 cells, about 1% of its 23,128 standard
 cells. They are added in the derivative's own flow after the repair of the
 detailed placement and before the clock tree and fill, tied low and
 dont_touch, and the legalizer spreads each cluster around its target. They
@@ -1344,8 +1344,8 @@ figure: release 1.1 reads 31.53 mW over the run and 40.817 mW in the window.
 The goal of release 2.0 is at most 36.73 mW, 10% below release 1.1 in the
 window.
 
-Release 2.0 reads 40.112 mW (runs r20-2 and so-20-2), 1.7% below release
-1.1, and misses the goal. The table gives the groups.
+Release 2.0 reads 40.081 mW (run st-20), 1.8% below release 1.1, and
+misses the goal. The table gives the groups.
 
 .. list-table::
    :header-rows: 1
@@ -1361,16 +1361,16 @@ Release 2.0 reads 40.112 mW (runs r20-2 and so-20-2), 1.7% below release
      - 9.32
      - 9.37
    * - Combinational cells
-     - 8.63
+     - 8.65
      - 8.59
    * - Clock tree
-     - 3.60
+     - 3.55
      - 4.31
    * - Clock gates
      - 0.58
      - 0.57
    * - Total
-     - 40.11
+     - 40.08
      - 40.82
 
 The SRAMs take 45% in reads, one per bank in 1,024 of the 1,048 cycles of a
@@ -1690,8 +1690,8 @@ of the advance. Neither setting outlives the placement stage.
 The advance is reported at both corners by the clock tree stage
 (``4_cts_banks.rpt``), by ``make g150-timing-groups`` and by the clock tree
 check of the routed layout. Routed and extracted, the advance lies between
-0.705 and 0.857 ns at the slow corner and between 0.324 and 0.380 ns at the
-fast corner, and the registers' skew is 0.147 ns (run gr-5).
+0.677 and 0.822 ns at the slow corner and between 0.313 and 0.383 ns at the
+fast corner, and the registers' skew is 0.132 ns (run st-g150).
 
 16.3 Pipeline rule
 ------------------
@@ -1849,7 +1849,7 @@ place and size from release 2.1's final DEF and checks each placed shape
 against it, so that no rule of the pin script can move a pin. The sign-off's
 ``[frozen]`` table keeps pins, pin_order, outline and ports against release
 2.1's final DEF with no exception. Utilization may rise above release 2.0's
-45.3%, and it is reported.
+45.7%, and it is reported.
 
 16.6 Power
 ----------
@@ -2112,8 +2112,8 @@ flow sizes the outline from that area, and the table gives the result.
 The banks of the top row stand at y = 952.52 um with their pins down, and
 those of the bottom row at y = 7.56 um, right of the pin field, with their
 pins up. The bottom arm leaves about 350 um of core between the bottom
-row's halo and the notch. The farthest bank output register stands 29.7 um
-from its data pin.
+row's halo and the notch. The farthest bank output register stands 29.6 um
+from its data pin (run st-h64).
 
 17.6 Power
 ----------

@@ -378,6 +378,24 @@ of CI.
      - Not run on a bad input: its failure on routing violations or
        unrouted nets after the balance was not provoked
      - not seen to fail
+   * - Reset edge check, property P7 (``make reset-edge`` in every
+       product's copy)
+     - The stave writer of commit e7de556, before the STATUS set-term mend
+     - "reset edge P7 FAIL (1 events)" in the checkout and the four-lane
+       copy (STATUS 00000001), "(5 events)" in the copies of release 2.1,
+       the grade, the deep-history and the compact derivatives (00000008
+       and 00000001); RESET EDGE FAIL
+   * - Release 2.1's ECO route against the start's wiring faults
+       (``flow/eco_route.tcl``)
+     - The start of run st-21, whose route left a Metal1 loop on net8031,
+       against a bound of 0 faults
+     - "ECO: 1 wiring faults after the route", FLW-0998, eco-layout FAIL
+   * - Release 2.1's views against release 2.0's (``make views-compare``
+       with ``VIEWS_LEF_EQUAL=1``)
+     - The reference views of the earlier release 2.0 layout (DEF
+       fc61694f) against release 2.1's on the new one (run so-st21)
+     - "576 antenna lines differ from the reference
+       signoff/reference/release_2_0", exit 2
 
 The make steps of ``make ci`` and ``make signoff`` count a step that is
 missing or fails as failed and go on with the next; ``make ci
