@@ -1708,7 +1708,7 @@ The speed grade is release 2.1's function with clk at 150 MHz (6.667 ns), in
 release 2.1's outline and pins (Thrift-BF Specification, section 16). A chip
 takes it in place of release 2.1's abstract. ``make signoff-g150`` writes its
 views into ``build/g150/views`` with release 2.1's file names. The figures
-of this section come from the grade's layout and views of run st-g150. The
+of this section come from the grade's layout and views of run st-g150b. The
 earlier layout gr-5 and its sign-off run so-g4 are described in the run
 record "Runs gs-2 to rel-8: speed grade, RTL, layout, closure, release".
 Release 2.1's timing figures are those of the committed reference views of
@@ -1721,7 +1721,7 @@ run st-21.
 The cell, its ports, pin shapes, pin order, outline, notch and supply pins
 are those of release 2.1. The LEF's geometry equals release 2.0's reference
 LEF, as release 2.1's does. Only the antenna figures
-of 543 LEF lines differ, because the wires behind the pins are new. A chip
+of 638 LEF lines differ, because the wires behind the pins are new. A chip
 that takes the grade changes the following:
 
 * clk runs at up to 150 MHz. The port budgets are the same shares of the
@@ -1785,23 +1785,23 @@ as ``scripts/liberty_insertion.py`` prints it.
      - Release 2.1, min to max (ns)
    * - clk
      - slow
-     - 0.331 to 1.245
-     - 1.162 to 1.388
+     - 0.336 to 1.231
+     - 0.858 to 1.267
    * - clk
      - fast
-     - 0.148 to 0.590
-     - 0.492 to 0.611
+     - 0.154 to 0.574
+     - 0.420 to 0.601
    * - reg_clk
      - slow
-     - 1.436 to 1.448
-     - 1.326 to 1.351
+     - 1.431 to 1.438
+     - 1.376 to 1.408
    * - reg_clk
      - fast
-     - 0.617 to 0.623
-     - 0.566 to 0.590
+     - 0.615 to 0.619
+     - 0.582 to 0.597
 
-The registers alone see 1.304 to 1.436 ns of insertion at the slow corner
-(skew 0.132 ns) and 0.583 to 0.663 ns at the fast corner, by the project's
+The registers alone see 1.274 to 1.401 ns of insertion at the slow corner
+(skew 0.126 ns) and 0.566 to 0.638 ns at the fast corner, by the project's
 clock tree check of the routed layout. A chip that balances its own tree
 against the block must take the register figures, not the minimum, which
 is an SRAM pin.
@@ -1824,44 +1824,44 @@ value in the grade.
      - Fast corner (ps)
    * - stave_* inputs
      - Setup
-     - -934 to +873
-     - -463 to +288
+     - -1,069 to +1,131
+     - -469 to +438
    * - stave_* inputs
      - Hold
-     - -899 to +483
-     - -270 to +180
+     - -476 to +510
+     - -190 to +200
    * - stave_tready
      - Clock to output
-     - +365 to +437
-     - +166 to +190
+     - +413 to +477
+     - +144 to +165
    * - beam_* outputs
      - Clock to output
-     - -430 to +895
-     - -114 to +385
+     - -425 to +965
+     - -149 to +369
    * - beam_tready
      - Setup, hold
-     - -270 to +14, -64 to -59
-     - -100 to -42, +14 to +14
+     - -114 to +14, +147 to +250
+     - -21 to +39, +42 to +85
    * - reg_* inputs
      - Setup, hold
-     - -131 to +29, +9 to +131
-     - -55 to +2, +11 to +54
+     - -133 to +68, -49 to +126
+     - -68 to +24, -12 to +65
    * - reg_ack, reg_rdata
      - Clock to output
-     - -2 to +256
-     - +3 to +86
+     - -41 to +105
+     - -3 to +48
    * - scan_in, scan_en
      - Setup, hold
-     - -230 to +176, -292 to +164
-     - -140 to +110, -91 to +52
+     - -442 to +210, -3 to +298
+     - -190 to +139, +9 to +120
    * - scan_out
      - Clock to output
-     - -235 to +25
-     - -30 to +18
+     - -21 to +397
+     - +28 to +149
    * - rst_n
      - Recovery
-     - +332 to +618
-     - +95 to +218
+     - -97 to +629
+     - -10 to +299
 
 The stave inputs move most, because each stave data bit drives 64 staging
 registers through a buffer tree that placement and repair build anew. Every
@@ -1874,7 +1874,7 @@ only the release edge against clk.
 16.5 Power and IR drop
 ----------------------
 
-The sign-off measures 51.55 mW in the grade's frames window (from
+The sign-off measures 51.57 mW in the grade's frames window (from
 19,260 ns), against the target of 53.7 mW. The table gives it by group
 beside release 2.1's 40.088 mW (run st-21) scaled by 8.51/6.667.
 
@@ -1892,26 +1892,26 @@ beside release 2.1's 40.088 mW (run st-21) scaled by 8.51/6.667.
      - -0.016
    * - Sequential
      - 11.901
-     - 12.315
-     - +0.414
+     - 12.319
+     - +0.418
    * - Combinational
      - 11.041
-     - 10.663
-     - -0.378
+     - 10.708
+     - -0.333
    * - Clock tree and gates
      - 5.277
-     - 5.639
-     - +0.362
+     - 5.604
+     - +0.328
    * - Total
      - 51.170
-     - 51.553
-     - +0.383
+     - 51.566
+     - +0.397
 
-The lanes take 0.440 mW more: the weight registers beside each lane input
+The lanes take 0.441 mW more: the weight registers beside each lane input
 register and the wider carry networks that synthesis built for the lane
-paths. The 121 hold cells draw 0.001 mW, and the SRAM clock branches
-0.40 mW. The static IR drop is 0.14% on VDD and 0.10% on VSS (run
-st-g150), against 0.069% and 0.064% for release 2.1 and the limit of 3% per
+paths. The 175 hold cells draw 0.008 mW, and the SRAM clock branches
+0.39 mW. The static IR drop is 0.14% on VDD and 0.080% on VSS (run
+st-g150b), against 0.069% and 0.064% for release 2.1 and the limit of 3% per
 rail.
 
 16.6 Coupling on the port nets
@@ -1931,29 +1931,29 @@ largest of each interface.
      - Net
      - Largest neighbours (fF)
    * - stave_*
-     - 54.6
-     - stave_tdata[12], one cell in (102.9 fF in all)
-     - the inner nets of stave_tdata[5] 23.3 and stave_tdata[17] 15.5
+     - 45.2
+     - stave_tdata[15], one cell in (90.6 fF in all)
+     - the inner nets of stave_tdata[23] 24.0 and stave_tdata[30] 17.5
    * - reg_*
-     - 6.3
-     - reg_ack, one cell in (19.3 fF in all)
-     - the inner net of reg_rdata[28] 2.8
+     - 10.2
+     - reg_rdata[0], one cell in (29.0 fF in all)
+     - the inner nets of reg_rdata[18] 5.3 and reg_rdata[25] 3.9
    * - scan_*
-     - 9.7
-     - scan_out[3], one cell in
-     - a repair buffer's output net 9.1
+     - 17.0
+     - scan_out[3], one cell in (109.8 fF in all)
+     - a repair inverter's output net 7.9
    * - beam_*
-     - 2.3
-     - beam_tdata[10], one cell in (5.2 fF in all)
-     - the inner net of beam_tdata[5] 2.3
+     - 3.1
+     - beam_tdata[0], one cell in (15.9 fF in all)
+     - the inner net of beam_tdata[1] 3.0
    * - clk, rst_n, test_mode
-     - 0.4 or less
+     - less than 0.01
      -
      -
 
 The stave inputs' inner nets are long, because each bit feeds 64 staging
-registers, and they run beside each other. stave_tlast carries 6.2 fF of
-coupling one cell in, and stave_tvalid less than 0.1 fF. The timer counts
+registers, and they run beside each other. stave_tlast carries 1.2 fF of
+coupling one cell in, and stave_tvalid 19.5 fF. The timer counts
 coupling as load only. Crosstalk on these nets was not analysed.
 
 17 Deep-history derivative thrift_bf_h64
@@ -1968,9 +1968,9 @@ holds one of the two products. ``make signoff-h64`` writes its views into
 section come from the derivative's layout and views of run st-h64. The
 earlier layout hr-3 and its views (run vw-h1) are described in the run
 record "Runs fc-h1 to rel-h1: deep-history derivative, function to
-sign-off". Release 2.1's figures are
-those of the committed reference views of release 2.0, whose LEF geometry
-release 2.1 keeps.
+sign-off". Release 2.1's timing figures are those of the committed
+reference views of release 2.0 (run st-20), whose LEF geometry release 2.1's
+metal-only ECO of run st-21 keeps, and its power that of run st-21.
 
 17.1 What a chip changes
 ------------------------
@@ -2031,7 +2031,8 @@ The chip changes the following beyond the outline:
 The SRAMs' clock pins are clocked ahead of their bank output registers on
 branches of their own, so the clk insertion that the Liberty states spans
 from the SRAM pins to the latest register. The table gives it at zero slew,
-as ``scripts/liberty_insertion.py`` prints it.
+as ``scripts/liberty_insertion.py`` prints it for the views of run st-h64
+and the committed reference views that stand for release 2.1 (run st-21).
 
 .. list-table::
    :header-rows: 1
@@ -2044,19 +2045,19 @@ as ``scripts/liberty_insertion.py`` prints it.
    * - clk
      - slow
      - 0.924 to 1.254
-     - 1.162 to 1.388
+     - 0.858 to 1.267
    * - clk
      - fast
      - 0.448 to 0.586
-     - 0.492 to 0.611
+     - 0.420 to 0.601
    * - reg_clk
      - slow
      - 1.229 to 1.252
-     - 1.326 to 1.351
+     - 1.376 to 1.408
    * - reg_clk
      - fast
      - 0.532 to 0.539
-     - 0.566 to 0.590
+     - 0.582 to 0.597
 
 The registers alone see 1.190 to 1.311 ns of insertion at the slow corner
 (skew 0.120 ns) and 0.530 to 0.605 ns at the fast corner, by the project's
@@ -2068,10 +2069,11 @@ must take the register figures.
 ----------------------------------
 
 The table gives the range of the change of each Liberty table's largest
-value, by interface and arc, against the reference views, as
+value, by interface and arc, between the views of run st-h64 and the
+committed reference views that stand for release 2.1 (run st-21), as
 ``scripts/compare_liberty.py`` lists them. A negative figure is a smaller
-value in the derivative. The derivative's views hold four tables more:
-the setup and hold arcs of reg_wdata[21], which is now read.
+value in the derivative. The derivative's views hold four tables more: the
+setup and hold arcs of reg_wdata[21], which is now read.
 
 .. list-table::
    :header-rows: 1
@@ -2083,36 +2085,36 @@ the setup and hold arcs of reg_wdata[21], which is now read.
      - Fast (ps)
    * - stave_*
      - setup
-     - -751 to +2,155
-     - -324 to +834
+     - -652 to +1,678
+     - -357 to +723
    * - stave_*
      - hold
-     - -1,086 to +494
-     - -331 to +188
+     - -749 to +729
+     - -222 to +274
    * - beam_*
      - output
-     - -386 to +512
-     - -111 to +229
+     - -440 to +616
+     - -148 to +239
    * - reg_*
      - setup
-     - -1 to +208
-     - +3 to +80
+     - +7 to +207
+     - -4 to +85
    * - reg_*
      - hold
-     - -188 to -26
-     - -70 to -19
+     - -216 to -52
+     - -88 to -17
    * - reg_*
      - output
-     - -194 to +1
-     - -76 to -11
+     - -274 to -39
+     - -89 to -12
    * - scan_*
      - setup, hold, output
-     - -449 to +410
-     - -145 to +158
+     - -429 to +501
+     - -168 to +265
    * - rst_n, test_mode
      - setup
-     - +131 to +1,687
-     - +50 to +637
+     - +144 to +1,529
+     - +57 to +625
 
 The stave and beam interfaces must be timed again with the derivative's
 views, because their registers stand in other places. Every arc stays
@@ -2221,7 +2223,7 @@ Specification, section 18). Its cell is named ``thrift_bf`` and it reads ID
 function, so a chip holds one of the two and its software sees no
 difference. ``make signoff-u65`` writes its views into ``build/u65/views``
 with release 2.1's file names. The figures of this section come from the
-derivative's layout and views of run st-u65. The earlier layouts are
+derivative's layout and views of run st-u65b. The earlier layouts are
 described in "Runs ut-1 to rel-u2: compact derivative, outline to
 sign-off". Release 2.1's figures
 are those of the committed reference views of release 2.0, whose LEF
@@ -2291,23 +2293,23 @@ prints it (``make u65-signoff-step-u65-views-compare``).
      - Release 2.1, min to max (ns)
    * - clk
      - slow
-     - 1.308 to 1.645
-     - 1.162 to 1.388
+     - 1.308 to 1.633
+     - 0.858 to 1.267
    * - clk
      - fast
      - 0.610 to 0.765
-     - 0.492 to 0.611
+     - 0.420 to 0.601
    * - reg_clk
      - slow
      - 1.508 to 1.525
-     - 1.326 to 1.351
+     - 1.376 to 1.408
    * - reg_clk
      - fast
      - 0.647 to 0.655
-     - 0.566 to 0.590
+     - 0.582 to 0.597
 
-The registers alone see 1.538 to 1.680 ns of insertion at the slow corner
-(skew 0.141 ns) and 0.696 to 0.777 ns at the fast corner, by the project's
+The registers alone see 1.528 to 1.668 ns of insertion at the slow corner
+(skew 0.141 ns) and 0.693 to 0.777 ns at the fast corner, by the project's
 clock tree check of the routed layout, and the SRAM pins 1.343 to 1.481 ns
 and 0.622 to 0.687 ns. The clk port drives a buffer at its pin, which
 drives the wire to the tree's root about 500 um away, so the chip's clock
@@ -2332,44 +2334,44 @@ value in the derivative. Both views hold the same 627 tables.
      - Fast (ps)
    * - stave_*
      - setup
-     - -1,762 to +630
-     - -802 to +271
+     - -1,670 to +697
+     - -732 to +287
    * - stave_*
      - hold
-     - -276 to +976
-     - +15 to +417
+     - +134 to +1,358
+     - +117 to +511
    * - stave_tready
      - output
-     - +340 to +355
-     - +228 to +232
+     - +580 to +592
+     - +275 to +279
    * - beam_*
      - output
-     - -169 to +835
-     - +70 to +408
+     - -152 to +971
+     - +25 to +432
    * - beam_tready
      - setup, hold
-     - -307 to +247
-     - -184 to +169
+     - -249 to +482
+     - -120 to +255
    * - reg_*
      - setup
-     - -208 to -20
-     - -84 to -8
+     - -211 to +27
+     - -95 to +5
    * - reg_*
      - hold
-     - +61 to +215
-     - +31 to +86
+     - +8 to +200
+     - +15 to +90
    * - reg_*
      - output
-     - +113 to +270
-     - +47 to +104
+     - -53 to +233
+     - -2 to +107
    * - scan_*
      - setup, hold, output
-     - -772 to +816
-     - -367 to +355
+     - -685 to +1,075
+     - -289 to +434
    * - rst_n, test_mode
      - setup
-     - -216 to -82
-     - -148 to -59
+     - -374 to -136
+     - -152 to -61
 
 Every arc stays within the port budgets of the specification, which the
 sign-off checks.
@@ -2380,7 +2382,7 @@ sign-off checks.
 The derivative may spend at most 40.31 mW in release 2.1's frames window
 (from 20,860 ns), release 2.1's goal. The table gives the sign-off's figures
 by cell group beside release 2.1's, both from the workload's six frames, on
-the layouts of runs st-u65 and st-21. The SRAM figures rest on the macros'
+the layouts of runs st-u65b and st-21. The SRAM figures rest on the macros'
 typical model and are estimates.
 
 .. list-table::
@@ -2396,35 +2398,41 @@ typical model and are estimates.
      - 17.981
      - +0.001
    * - Clock tree
-     - 4.163
+     - 4.079
      - 3.549
-     - +0.614
+     - +0.530
    * - Clock gates
      - 0.592
      - 0.585
      - +0.007
    * - Sequential cells
-     - 9.365
+     - 9.366
      - 9.323
      - +0.042
    * - Combinational cells
      - 8.672
      - 8.650
-     - +0.022
+     - +0.023
    * - Total
-     - 40.773
+     - 40.690
      - 40.088
-     - +0.685
+     - +0.602
 
-The total is 0.463 mW above the goal of 40.31 mW. Most of the change lies
-in the clock tree, whose switching power rises by 0.345 mW and internal
-power by 0.269 mW, with 1,935 cells against release 2.1's 1,853. By unit
-(``make power-units``), the stave writer takes 0.054 mW less and the
-crossbar 0.032 mW less, while the lanes take 0.159 mW more (not traced
-further). The sign-off's static IR drop is 0.0674% on VDD and 0.0602% on VSS
-against the 3% limit, with ideal supplies at the 26 and 24 pin shapes of
-the rails on TopMetal1 (run st-u65). A chip adds its own drop to the
-block's.
+The derivative misses its goal: 40.690 mW is 0.380 mW over 40.31 mW, and
+this is an open item. The cause lies in the trunk of the clock tree. The
+clock tree takes 0.530 mW more than in release 2.1 (switching 0.327 mW,
+internal power 0.202 mW) with 1,844 cells against 1,853. Its trunk, which
+the tree builder makes above the leaves, holds 27 sg13g2_inv_16 and 164
+sg13g2_inv_8 against release 2.1's 19 and 152, and switches 1.747 mW
+against 1.348 mW. The leaf buffers are not the main cost: the routed leaf
+balance takes 154 buffers in place of 245, and the 91 fewer saved only
+0.072 mW. Why the tree builder makes the larger trunk was not traced
+further. By unit (``make power-units``), the stave writer takes 0.054 mW
+less and the crossbar 0.032 mW less, while the lanes take 0.160 mW more.
+
+The sign-off's static IR drop is 0.0674% on VDD and 0.0602% on VSS against
+the 3% limit, with ideal supplies at the 26 and 24 pin shapes of the rails
+on TopMetal1 (run st-u65b). A chip adds its own drop to the block's.
 
 18.5 Coupling on the port nets
 ------------------------------
@@ -2432,7 +2440,7 @@ block's.
 ``make u65-port-coupling`` lists the coupling capacitance of each port net
 and of the net one cell in, from the sign-off's extraction at the slow
 corner. The table gives the largest of each interface on the layout of
-run st-u65 beside release 2.1's (run st-21).
+run st-u65b beside release 2.1's (run st-21).
 
 .. list-table::
    :header-rows: 1
@@ -2443,11 +2451,11 @@ run st-u65 beside release 2.1's (run st-21).
      - Release 2.1 (fF)
      - Largest neighbours in the derivative (fF)
    * - stave_*
-     - 35.95, stave_tdata[24], one cell in
+     - 41.17, stave_tdata[0], one cell in
      - 39.80, stave_tdata[15], one cell in
-     - 16.78, 13.17 and 3.38
+     - 19.09, 17.64 and 0.62
    * - scan_*
-     - 15.65, scan_en, one cell in
+     - 15.69, scan_en, one cell in
      - 0.80, scan_en, one cell in
      - 5.75, 5.41 and 2.73
    * - reg_*
@@ -2455,16 +2463,16 @@ run st-u65 beside release 2.1's (run st-21).
      - 7.46, reg_rdata[15], one cell in
      - 7.12
    * - beam_*
-     - 11.21, beam_tdata[14], one cell in
+     - 11.20, beam_tdata[14], one cell in
      - 3.88, beam_tdata[2], one cell in
-     - 10.56 and 0.38
+     - 10.55 and 0.38
    * - clk, rst_n, test_mode
      - less than 0.01
      - 0.16 or less
      -
 
 The stave inputs' inner nets are long, because each bit feeds 64 staging
-registers. The largest stave coupling is 0.90 times release 2.1's, while
-that of the scan and beam interfaces grows to 15.65 and 11.21 fF (not
+registers. The largest stave coupling is 1.03 times release 2.1's, while
+that of the scan and beam interfaces grows to 15.69 and 11.20 fF (not
 traced further). The timer counts coupling as load
 only. Crosstalk on these nets was not analysed.

@@ -1648,7 +1648,9 @@ tap, so that the tap net keeps its load, and one beside the SRAM, so that
 A_CLK gets a sharp edge, because a slow clock edge lengthens the SRAM's
 access time (0.66 ns of slew cost about 0.2 ns in run gc-1). The tap is the
 nearest net of the leaf's polarity above it whose arrival leaves the SRAM at
-least the advance ahead, up to the clk port's own net. A tap steps the
+least the advance ahead, up to the clk port's own net. A net that already
+drives 8 pins, the kit's fanout limit, takes no tap, and the branch then
+stops one level lower. A tap steps the
 advance by one buffer or two inverters of the tree, so a branch that comes
 out more than 0.06 ns past the advance is trimmed towards the middle of
 that band: small buffers (sg13g2_buf_1, _2 or _4) between its two buffers,
@@ -1690,8 +1692,8 @@ of the advance. Neither setting outlives the placement stage.
 The advance is reported at both corners by the clock tree stage
 (``4_cts_banks.rpt``), by ``make g150-timing-groups`` and by the clock tree
 check of the routed layout. Routed and extracted, the advance lies between
-0.677 and 0.822 ns at the slow corner and between 0.313 and 0.383 ns at the
-fast corner, and the registers' skew is 0.132 ns (run st-g150).
+0.635 and 0.829 ns at the slow corner and between 0.274 and 0.373 ns at the
+fast corner, and the registers' skew is 0.126 ns (run st-g150b).
 
 16.3 Pipeline rule
 ------------------
@@ -2338,8 +2340,10 @@ trimmed to come 0.10 to 0.16 ns ahead of its output registers at the slow
 corner, as in the deep-history derivative, and leaves more than 0.08 ns
 before the latest register get a buffer. Routing then moves single leaves
 by up to about 50 ps, so the ECO stage opens with a pass on the routed and
-extracted layout that buffers each leaf more than 0.13 ns before the latest
-register (``ECO_CLOCK_SKEW_AIM``) and routes only the changed nets. A tree
+extracted layout that buffers each leaf more than 0.14 ns before the latest
+register (``ECO_CLOCK_SKEW_AIM``) with the smallest buffer that brings it
+within that aim (``ECO_CLOCK_SKEW_PICK``), since the derivative has little
+power and area to spare, and routes only the changed nets. A tree
 built for skew alone has its root at its centre, about 500 um from the clk
 pin in this outline, so the same pass puts a buffer at the clk pin where the
 root stands more than 50 um from it (``ECO_CLOCK_PORT_REACH``): the port
