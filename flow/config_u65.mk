@@ -44,8 +44,15 @@ export PLACE_DENSITY = 0.72
 # trimmed to come 0.10 to 0.16 ns ahead of its output registers at the slow
 # corner, and leaves more than CLOCK_SKEW_AIM ahead of the latest register
 # get a buffer.
+#
+# The tree takes no sg13g2_inv_16. With it, the builder put 27 of them and
+# 164 sg13g2_inv_8 into the trunk, which switched 1.747 mW against release
+# 2.1's 1.348 mW, left 0.207 ns of routed skew for 154 leaf buffers to take
+# up and the block at 40.690 mW against the 40.31 mW goal (run st-u65b).
+# Without it: 1,545 inverters, 13 to 17 levels, 0.145 ns routed before the
+# leaf balance and one leaf buffer, 39.749 mW (run st-u65c).
 export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.07 -no_timing \
-                            -buf_list {$(CLOCK_TREE_CELLS)}
+                            -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 export POST_CTS_TCL       = $(FLOW_SETUP)/cts_advance.tcl
 export SRAM_CLOCK_ADVANCE = 0.10
 export SRAM_CLOCK_BAND    = 0.06
@@ -60,11 +67,10 @@ export CLOCK_SKEW_AIM     = 0.08
 # a buffer.
 export ECO_CLOCK_SKEW_AIM = 0.14
 
-# The derivative has little power or area to spare. At an aim of 0.13 ns
-# with the latest-bringing buffer, 245 leaves took a buffer, 65 of them
-# sg13g2_buf_8 or _16 (run so-stu65: 40.773 mW, 66.10% placed against 66%).
-# Each leaf takes the smallest buffer that brings it within the aim, and
-# the aim is 0.14 ns: 154 buffers, 65.87% placed, 0.141 ns of skew.
+# The derivative has little power or area to spare, so each leaf takes the
+# smallest buffer that brings it within the aim. On a tree with sg13g2_inv_16
+# the latest-bringing one at 0.13 ns took 245 buffers, 65 of them
+# sg13g2_buf_8 or _16, and 66.10% placed against 66% (run so-stu65).
 export ECO_CLOCK_SKEW_PICK = smallest
 
 # The clk root stands about 500 um from the clk pin in this outline, and the
