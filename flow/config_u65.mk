@@ -73,9 +73,10 @@ export ECO_CLOCK_SKEW_AIM = 0.14
 # sg13g2_buf_8 or _16, and 66.10% placed against 66% (run so-stu65).
 export ECO_CLOCK_SKEW_PICK = smallest
 
-# The clk root stands about 500 um from the clk pin in this outline, and the
-# port then drove that wire itself: the Liberty model lumped it into the pin
-# and read every clk port arc 11 to 16 ps optimistic against the routed
-# design (run rel-u1's views check). The skew pass puts a buffer at the pin
-# where the root stands farther than this, in um.
+# Where the clk root stands far from the clk pin, the port drives that wire
+# itself, the Liberty model lumps it into the pin, and every clk port arc
+# reads optimistic: 11 to 16 ps with the root 507 um away (run rel-u1's
+# views check). The skew pass puts a buffer at the pin where the root stands
+# farther than this, in um. The tree of run st-u65c has its root 10.4 um
+# from the pin and takes none.
 export ECO_CLOCK_PORT_REACH = 50
