@@ -1652,9 +1652,9 @@ sign-off".
 ============================
 
 Finding S1 came from a simulation of release 2.1's synthesized netlist in
-which one flop's asynchronous clear was delayed by 0.3 ns, and S2 and S3
-from the work that mended it, in "Runs st-0 to so-st20: STATUS set terms at
-rst_n, every product again".
+which one flop's asynchronous clear was delayed by 0.3 ns, and S2 to S5
+from the work that mended it, in "Runs st-0 to so-stu65b: STATUS set terms
+at rst_n, every product again".
 
 .. list-table::
    :header-rows: 1
@@ -1693,10 +1693,11 @@ rst_n, every product again".
      - High
      - The routed leaf balance runs on release 2.0 and the grade as well,
        with an aim of 0.135 ns, and tries sg13g2_buf_8 and _16 as well.
-       A tree bound of 0.07 ns gave 0.201 ns and was not kept.
+       A tree bound of 0.07 ns gave 0.201 ns and was not kept. The compact
+       derivative's tree is built without sg13g2_inv_16 (S5).
      - The clock report on every routed layout, both corners
-     - 0.136 ns (2.0), 0.132 ns (grade), 0.141 ns (compact) at the slow
-       corner (st-20, st-g150, st-u65).
+     - 0.136 ns (2.0 and 2.1), 0.126 ns (grade), 0.130 ns (compact) at the
+       slow corner (st-20, st-g150b, st-u65c).
    * - S3
      - Release 2.1's ECO script named the start's nets by cells of the
        earlier synthesis, needed three NOR2 spares of a cluster in which
@@ -1712,3 +1713,26 @@ rst_n, every product again".
        the sign-off's frozen check
      - Cells added, removed, resized, moved 0; 42 nets routed; eqcheck
        exit 0 (st-21).
+   * - S4
+     - With the 0.72 ns SRAM clock advance, all eight of the grade's SRAM
+       clock taps walked up to the clk port's net, which then drove 9 pins
+       against the kit's fanout limit of 8, and the sign-off's fanout items
+       failed at every corner (run so-stg150).
+     - High
+     - A tap passes over a tree net that already drives 8 pins, so bank
+       7's branch stops one level lower.
+     - The sign-off's electrical check; the clock report's SRAM advance
+     - Electrical 19 of 19; advance 0.635 to 0.829 ns at the slow corner,
+       a band of 0.19 ns against the earlier 0.15 ns (st-g150b).
+   * - S5
+     - The compact derivative's new tree held 27 sg13g2_inv_16 and 164
+       _inv_8 in its trunk, which switched 0.4 mW more than release 2.1's,
+       left 0.207 ns of routed skew for 154 to 245 leaf buffers, and put
+       the block at 40.690 to 40.773 mW against the 40.31 mW goal and over
+       its 66% placed ceiling (run so-stu65).
+     - High
+     - The tree is built from sg13g2_inv_2 to _inv_8 alone, and the leaf
+       balance takes the smallest buffer within an aim of 0.14 ns.
+     - The sign-off's power goal; the floorplan and clock tree checks
+     - 39.749 mW, 64.72% placed, 0.130 ns of skew with one leaf buffer
+       (st-u65c).

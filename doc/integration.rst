@@ -2223,7 +2223,7 @@ Specification, section 18). Its cell is named ``thrift_bf`` and it reads ID
 function, so a chip holds one of the two and its software sees no
 difference. ``make signoff-u65`` writes its views into ``build/u65/views``
 with release 2.1's file names. The figures of this section come from the
-derivative's layout and views of run st-u65b. The earlier layouts are
+derivative's layout and views of run st-u65c. The earlier layouts are
 described in "Runs ut-1 to rel-u2: compact derivative, outline to
 sign-off". Release 2.1's figures
 are those of the committed reference views of release 2.0, whose LEF
@@ -2293,28 +2293,29 @@ prints it (``make u65-signoff-step-u65-views-compare``).
      - Release 2.1, min to max (ns)
    * - clk
      - slow
-     - 1.308 to 1.633
+     - 1.105 to 1.347
      - 0.858 to 1.267
    * - clk
      - fast
-     - 0.610 to 0.765
+     - 0.459 to 0.566
      - 0.420 to 0.601
    * - reg_clk
      - slow
-     - 1.508 to 1.525
+     - 1.295 to 1.314
      - 1.376 to 1.408
    * - reg_clk
      - fast
-     - 0.647 to 0.655
+     - 0.560 to 0.569
      - 0.582 to 0.597
 
-The registers alone see 1.528 to 1.668 ns of insertion at the slow corner
-(skew 0.141 ns) and 0.693 to 0.777 ns at the fast corner, by the project's
-clock tree check of the routed layout, and the SRAM pins 1.343 to 1.481 ns
-and 0.622 to 0.687 ns. The clk port drives a buffer at its pin, which
-drives the wire to the tree's root about 500 um away, so the chip's clock
-driver sees one buffer input on a short wire. A chip that balances its own tree against the block
-must take the register figures.
+The registers alone see 1.276 to 1.405 ns of insertion at the slow corner
+(skew 0.130 ns) and 0.526 to 0.587 ns at the fast corner, by the project's
+clock tree check of the routed layout, and the SRAM pins 1.164 to 1.239 ns
+and 0.479 to 0.510 ns. The clk port drives the tree's root inverter
+(sg13g2_inv_8) about 10 um from its pin, so no port buffer is added and the
+chip's clock driver sees one inverter input on a short wire.
+A chip that balances its own tree against the block must take the register
+figures.
 
 18.3 Port arcs against release 2.1
 ----------------------------------
@@ -2334,44 +2335,44 @@ value in the derivative. Both views hold the same 627 tables.
      - Fast (ps)
    * - stave_*
      - setup
-     - -1,670 to +697
-     - -732 to +287
+     - -1,077 to +1,187
+     - -367 to +523
    * - stave_*
      - hold
-     - +134 to +1,358
-     - +117 to +511
+     - -265 to +905
+     - -162 to +238
    * - stave_tready
      - output
-     - +580 to +592
-     - +275 to +279
+     - +358 to +407
+     - +66 to +79
    * - beam_*
      - output
-     - -152 to +971
-     - +25 to +432
+     - -207 to +469
+     - -140 to +128
    * - beam_tready
      - setup, hold
-     - -249 to +482
-     - -120 to +255
+     - +67 to +512
+     - -35 to +334
    * - reg_*
      - setup
-     - -211 to +27
-     - -95 to +5
+     - -15 to +164
+     - -21 to +60
    * - reg_*
      - hold
-     - +8 to +200
-     - +15 to +90
+     - -168 to -18
+     - -61 to +3
    * - reg_*
      - output
-     - -53 to +233
-     - -2 to +107
+     - -260 to -35
+     - -84 to -6
    * - scan_*
      - setup, hold, output
-     - -685 to +1,075
-     - -289 to +434
+     - -253 to +760
+     - -105 to +223
    * - rst_n, test_mode
      - setup
-     - -374 to -136
-     - -152 to -61
+     - +49 to +1,092
+     - +15 to +507
 
 Every arc stays within the port budgets of the specification, which the
 sign-off checks.
@@ -2382,7 +2383,7 @@ sign-off checks.
 The derivative may spend at most 40.31 mW in release 2.1's frames window
 (from 20,860 ns), release 2.1's goal. The table gives the sign-off's figures
 by cell group beside release 2.1's, both from the workload's six frames, on
-the layouts of runs st-u65b and st-21. The SRAM figures rest on the macros'
+the layouts of runs st-u65c and st-21. The SRAM figures rest on the macros'
 typical model and are estimates.
 
 .. list-table::
@@ -2394,45 +2395,41 @@ typical model and are estimates.
      - Release 2.1 (mW)
      - Change (mW)
    * - SRAM macros
-     - 17.982
      - 17.981
-     - +0.001
+     - 17.981
+     - +0.000
    * - Clock tree
-     - 4.079
+     - 3.220
      - 3.549
-     - +0.530
+     - -0.329
    * - Clock gates
-     - 0.592
+     - 0.590
      - 0.585
-     - +0.007
+     - +0.005
    * - Sequential cells
-     - 9.366
+     - 9.377
      - 9.323
-     - +0.042
+     - +0.053
    * - Combinational cells
-     - 8.672
+     - 8.581
      - 8.650
-     - +0.023
+     - -0.069
    * - Total
-     - 40.690
+     - 39.749
      - 40.088
-     - +0.602
+     - -0.339
 
-The derivative misses its goal: 40.690 mW is 0.380 mW over 40.31 mW, and
-this is an open item. The cause lies in the trunk of the clock tree. The
-clock tree takes 0.530 mW more than in release 2.1 (switching 0.327 mW,
-internal power 0.202 mW) with 1,844 cells against 1,853. Its trunk, which
-the tree builder makes above the leaves, holds 27 sg13g2_inv_16 and 164
-sg13g2_inv_8 against release 2.1's 19 and 152, and switches 1.747 mW
-against 1.348 mW. The leaf buffers are not the main cost: the routed leaf
-balance takes 154 buffers in place of 245, and the 91 fewer saved only
-0.072 mW. Why the tree builder makes the larger trunk was not traced
-further. By unit (``make power-units``), the stave writer takes 0.054 mW
-less and the crossbar 0.032 mW less, while the lanes take 0.160 mW more.
+The derivative now spends 39.749 mW, under the goal of 40.31 mW, because
+its clock tree is built without sg13g2_inv_16. The earlier layout st-u65b,
+whose tree held 27 of them, read 40.690 mW. The clock tree takes 0.329 mW
+less than in release 2.1 (switching 0.208 mW, internal power 0.121 mW) with
+1,613 cells against 1,853, and by unit (``make power-units``) the stave
+writer takes 0.085 mW less and the crossbar 0.033 mW less, while the lanes
+take 0.113 mW more.
 
-The sign-off's static IR drop is 0.0674% on VDD and 0.0602% on VSS against
+The sign-off's static IR drop is 0.0671% on VDD and 0.0938% on VSS against
 the 3% limit, with ideal supplies at the 26 and 24 pin shapes of the rails
-on TopMetal1 (run st-u65b). A chip adds its own drop to the block's.
+on TopMetal1 (run st-u65c). A chip adds its own drop to the block's.
 
 18.5 Coupling on the port nets
 ------------------------------
@@ -2440,7 +2437,7 @@ on TopMetal1 (run st-u65b). A chip adds its own drop to the block's.
 ``make u65-port-coupling`` lists the coupling capacitance of each port net
 and of the net one cell in, from the sign-off's extraction at the slow
 corner. The table gives the largest of each interface on the layout of
-run st-u65b beside release 2.1's (run st-21).
+run st-u65c beside release 2.1's (run st-21).
 
 .. list-table::
    :header-rows: 1
@@ -2451,28 +2448,28 @@ run st-u65b beside release 2.1's (run st-21).
      - Release 2.1 (fF)
      - Largest neighbours in the derivative (fF)
    * - stave_*
-     - 41.17, stave_tdata[0], one cell in
+     - 50.00, stave_tdata[15], one cell in
      - 39.80, stave_tdata[15], one cell in
-     - 19.09, 17.64 and 0.62
+     - 18.44, 17.14 and 3.74
    * - scan_*
-     - 15.69, scan_en, one cell in
+     - 19.53, scan_out[2], one cell in
      - 0.80, scan_en, one cell in
-     - 5.75, 5.41 and 2.73
+     - 14.23, 5.10 and 0.20
    * - reg_*
-     - 9.75, reg_wdata[16], one cell in
+     - 4.98, reg_wdata[16], one cell in
      - 7.46, reg_rdata[15], one cell in
-     - 7.12
+     - 2.59, 1.95 and 0.44
    * - beam_*
-     - 11.20, beam_tdata[14], one cell in
+     - 9.72, beam_tdata[15], one cell in
      - 3.88, beam_tdata[2], one cell in
-     - 10.55 and 0.38
+     - 6.80 and 2.92
    * - clk, rst_n, test_mode
-     - less than 0.01
+     - 0.63 or less
      - 0.16 or less
      -
 
 The stave inputs' inner nets are long, because each bit feeds 64 staging
-registers. The largest stave coupling is 1.03 times release 2.1's, while
-that of the scan and beam interfaces grows to 15.69 and 11.20 fF (not
+registers. The largest stave coupling is 1.26 times release 2.1's, while
+that of the scan and beam interfaces grows to 19.53 and 9.72 fF (not
 traced further). The timer counts coupling as load
 only. Crosstalk on these nets was not analysed.

@@ -2328,14 +2328,18 @@ crossbar region read 63.4% on Metal2, its busiest layer, and the 95th
 percentile of signal pins per um^2 (20 um bins) was 0.285, against 0.253 in
 release 2.1. No cell padding is set, because no GCell ran over capacity.
 
-The clock tree keeps release 2.1's rule: inverters, clusters of at most
-eight sinks, and each bank output register clocked after its SRAM. The
-tree is built for skew alone (``-no_timing``), to 0.07 ns. With the data
-paths in view, the tree builder could not join an inverter tree to the clk
-port on the trial placement, while the same inverters built for skew alone
-reached it. Release 2.1's repair, which moves each SRAM's clock pin up the
-tree, hung three SRAMs on one net in this outline and left the registers
-below it late, so each SRAM gets a branch of its own instead, tapped and
+The clock tree keeps release 2.1's clusters of at most eight sinks, with
+each bank output register clocked after its SRAM, but it is built of
+inverters from sg13g2_inv_2 to sg13g2_inv_8 only, without the sg13g2_inv_16
+of section 14.2. With sg13g2_inv_16 allowed, the tree builder put 27 of them
+into the trunk (run st-u65b), and the block drew 40.690 mW against its goal
+of 40.31 mW. The tree is built for skew alone (``-no_timing``), to 0.07 ns.
+With the data paths in view, the tree builder could not join an inverter
+tree to the clk port on the trial placement, while the same inverters
+built for skew alone reached it. Release 2.1's repair, which moves each
+SRAM's clock pin up the tree, hung three SRAMs on one net in this outline
+and left the registers below it late, so each SRAM gets a branch of its own
+instead, tapped and
 trimmed to come 0.10 to 0.16 ns ahead of its output registers at the slow
 corner, as in the deep-history derivative, and leaves more than 0.08 ns
 before the latest register get a buffer. Routing then moves single leaves
@@ -2344,11 +2348,13 @@ extracted layout that buffers each leaf more than 0.14 ns before the latest
 register (``ECO_CLOCK_SKEW_AIM``) with the smallest buffer that brings it
 within that aim (``ECO_CLOCK_SKEW_PICK``), since the derivative has little
 power and area to spare, and routes only the changed nets. A tree
-built for skew alone has its root at its centre, about 500 um from the clk
-pin in this outline, so the same pass puts a buffer at the clk pin where the
-root stands more than 50 um from it (``ECO_CLOCK_PORT_REACH``): the port
-then drives one buffer input on a short wire, which the Liberty model
-states as it is, and every sink is delayed alike. The register skew is
+built for skew alone can have its root at its centre, about 500 um from the
+clk pin in this outline (run st-u65b), so the same pass puts a buffer at the
+clk pin where the root stands more than 50 um from it
+(``ECO_CLOCK_PORT_REACH``). The port then drives one buffer input on a short
+wire, which the Liberty model states as it is, and every sink is delayed
+alike. The tree of sg13g2_inv_2 to _inv_8 has its root about 10 um from the
+pin, which needs no buffer (run st-u65c). The register skew is
 reported at the slow corner beside the tree builder's estimate, and the
 insertion at both corners beside release 2.1's.
 
