@@ -15,7 +15,10 @@ the metal-only ECO of release 2.0 at commit 90a2d1d (run rel-5), signed off
 as ``thrift_bf_eco``. The runs of the speed grade ``thrift_bf_g150`` carry
 the prefix g or name it, those of the deep-history derivative
 ``thrift_bf_h64`` the suffix h or name it, and those of the compact
-derivative ``thrift_bf_u65`` the prefix u or the suffix u.
+derivative ``thrift_bf_u65`` the prefix u or the suffix u. After the
+STATUS set-term mend every product was laid out and signed off again, in
+the runs with the prefix st or so-st, and their layouts are the products'
+current ones.
 
 .. list-table::
    :header-rows: 1
@@ -1593,6 +1596,256 @@ derivative ``thrift_bf_u65`` the prefix u or the suffix u.
      - n/a
      - n/a
      - 21_u65_derivative.rst
+   * - st-fc
+     - cd2025d
+     - sign-off function items on the mended RTL (make function-check, eco-function-check): lock, design, bench 16 of 16, coverage 3 of 3, mutants 2 of 2, releases 2.0 and 2.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22_status_set_terms.rst
+   * - st-0
+     - 29fd74c
+     - every product laid out again on the mended netlists; register skew 0.177 ns (release 2.0), 0.158 ns (grade), 0.174 ns (compact) over 0.15 ns
+     - +1.1773 (flow, 2.0)
+     - 0
+     - +0.1186 (flow, 2.0)
+     - 0
+     - 0
+     - n/a
+     - 22_status_set_terms.rst
+   * - st-t1
+     - daffd24
+     - release 2.0 with a tree bound of 0.07 ns: register skew 0.201 ns, not kept
+     - +0.9140 (flow)
+     - 0
+     - +0.1197 (flow)
+     - 0
+     - 0
+     - n/a
+     - 22_status_set_terms.rst
+   * - st-t2
+     - daffd24
+     - release 2.0 with the routed leaf balance at 0.13 ns, buffers _1 to _4: 176 buffers, skew 0.165 ns, not kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 22_status_set_terms.rst
+   * - st-t3
+     - daffd24
+     - release 2.0, aim 0.12 ns and 15 ps allowed past the latest register: 245 buffers, skew 0.154 ns, not kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 22_status_set_terms.rst
+   * - st-20
+     - 15101bc
+     - release 2.0 with the leaf balance at 0.135 ns, buffers _1 to _16: 155 buffers, skew 0.136 ns slow, 0.082 ns fast, final DEF b01a45b1
+     - +1.1221 (flow)
+     - 0
+     - +0.1197 (flow)
+     - 0
+     - 0
+     - 631,901
+     - 22_status_set_terms.rst
+   * - st-21
+     - 2323a8d
+     - release 2.1's metal-only ECO on b01a45b1: 17 spares, 42 nets routed, cells added, removed, resized, moved 0, eqcheck exit 0, final DEF e9331823
+     - +1.1221 (flow)
+     - 0
+     - +0.1201 (flow)
+     - 0
+     - 0
+     - 631,901
+     - 22_status_set_terms.rst
+   * - st-l4
+     - 29fd74c
+     - four-lane derivative: skew 0.124 ns slow, 0.064 ns fast, final DEF 4a23a74f
+     - +1.2420 (flow)
+     - 0
+     - +0.1186 (flow)
+     - 0
+     - 0
+     - 485,666
+     - 22_status_set_terms.rst
+   * - st-h64
+     - 29fd74c
+     - deep-history derivative: skew 0.120 ns slow, 0.075 ns fast, final DEF 7f042cd6
+     - +0.4355 (flow)
+     - 0
+     - +0.1203 (flow)
+     - 0
+     - 0
+     - 633,452
+     - 22_status_set_terms.rst
+   * - st-g150
+     - 15101bc
+     - grade with the leaf balance at 0.135 ns: 21 buffers, skew 0.132 ns, final DEF 4117a732
+     - +0.1311 (flow)
+     - 0
+     - +0.1204 (flow)
+     - 0
+     - 0
+     - n/a
+     - 22_status_set_terms.rst
+   * - st-u65
+     - 15101bc
+     - compact derivative, leaf balance at 0.13 ns with buffers _1 to _16: 245 buffers, skew 0.141 ns, final DEF d3219542
+     - +1.1542 (flow)
+     - 0
+     - +0.1188 (flow)
+     - 0
+     - 0
+     - 636,883
+     - 22_status_set_terms.rst
+   * - st-g150b
+     - 7093d44
+     - grade, SRAM taps pass over full nets: 13 buffers, skew 0.126 ns slow, 0.072 ns fast, advance 0.635 to 0.829 ns, final DEF 2fd6f72b
+     - +0.1303 (flow)
+     - 0
+     - +0.1203 (flow)
+     - 0
+     - 0
+     - n/a
+     - 22_status_set_terms.rst
+   * - st-u65b
+     - 3e1eb77
+     - compact derivative, smallest leaf buffer within 0.14 ns: 154 buffers, skew 0.141 ns, 40.690 mW, final DEF 4d856516
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 634,715
+     - 22_status_set_terms.rst
+   * - st-u65c
+     - d74c2eb
+     - compact derivative, tree without sg13g2_inv_16: 1 leaf buffer, skew 0.130 ns slow, 0.061 ns fast, 39.749 mW, final DEF 1981aba6
+     - +1.0725 (flow)
+     - 0
+     - +0.1208 (flow)
+     - 0
+     - 0
+     - 623,649
+     - 22_status_set_terms.rst
+   * - so-stl4
+     - 16930b1
+     - make signoff-l4 in a clean clone (empty HOME): SIGNOFF PASS thrift_bf_l4, 30 passed, 9 of 9 own steps, 19 min 31 s, final DEF 4a23a74f
+     - +1.3149 (SO)
+     - 0
+     - +0.10945 (SO)
+     - 0
+     - 0
+     - 485,666
+     - 22_status_set_terms.rst
+   * - so-st21
+     - 4ebafb6
+     - make signoff in a clean clone: SIGNOFF PASS thrift_bf_eco, 31 passed, 11 of 12 own steps (views-compare against the earlier release 2.0's views failed), 27 min 28 s
+     - +1.214 (SO)
+     - 0
+     - +0.1176 (SO)
+     - 0
+     - 0
+     - 631,901
+     - 22_status_set_terms.rst
+   * - ci-st1
+     - b32c432
+     - .ci/run on a fresh clone, only PATH and an empty HOME: 41 of 41 steps in 10 min 13 s, beside a whole sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22_status_set_terms.rst
+   * - so-stu65
+     - b32c432
+     - make signoff-u65 in a clean clone: SIGNOFF FAIL thrift_bf_u65 on its power goal (40.773 mW), 11 of 13 own steps (floorplan check: 66.10% placed), 27 min 19 s, final DEF d3219542
+     - +1.2336 (SO)
+     - 0
+     - +0.11797 (SO)
+     - 0
+     - 0
+     - 636,883
+     - 22_status_set_terms.rst
+   * - so-stg150
+     - 30c7dcd
+     - make signoff-g150 in a clean clone: SIGNOFF FAIL thrift_bf_g150 on electrical (fanout of clk 9), 12 of 13 own steps, 27 min 11 s, final DEF 4117a732
+     - +0.12388 (SO)
+     - 0
+     - +0.11604 (SO)
+     - 0
+     - 0
+     - 631,530
+     - 22_status_set_terms.rst
+   * - so-sth64
+     - 30c7dcd
+     - make signoff-h64 in a clean clone: SIGNOFF PASS thrift_bf_h64, 30 passed, 12 of 12 own steps, 24 min 42 s, final DEF 7f042cd6
+     - +0.4313 (SO)
+     - 0
+     - +0.11847 (SO)
+     - 0
+     - 0
+     - 633,452
+     - 22_status_set_terms.rst
+   * - so-st20
+     - 30c7dcd
+     - make signoff-2.0 in a clean clone: SIGNOFF OPEN thrift_bf, 29 passed, open on the power goal alone (40.081 mW against 36.73 mW), 14 of 14 own steps, 22 min 46 s, final DEF b01a45b1
+     - +1.214 (SO)
+     - 0
+     - +0.1176 (SO)
+     - 0
+     - 0
+     - 631,901
+     - 22_status_set_terms.rst
+   * - so-st21b
+     - 30c7dcd
+     - make signoff in a clean clone: SIGNOFF PASS thrift_bf_eco, 31 passed, 12 of 12 own steps, 25 min 34 s, final DEFs b01a45b1 and e9331823
+     - +1.214 (SO)
+     - 0
+     - +0.1176 (SO)
+     - 0
+     - 0
+     - 631,901
+     - 22_status_set_terms.rst
+   * - ci-st2
+     - d74c2eb
+     - .ci/run on a fresh clone, only PATH and an empty HOME: 41 of 41 steps in 8 min 30 s, beside a whole sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22_status_set_terms.rst
+   * - so-stg150b
+     - 7093d44
+     - make signoff-g150 in a clean clone: SIGNOFF PASS thrift_bf_g150, 31 passed, 13 of 13 own steps, 26 min 54 s, final DEF 2fd6f72b
+     - +0.11729 (SO)
+     - 0
+     - +0.11827 (SO)
+     - 0
+     - 0
+     - 632,132
+     - 22_status_set_terms.rst
+   * - so-stu65b
+     - d74c2eb
+     - make signoff-u65 in a clean clone: SIGNOFF PASS thrift_bf_u65, 31 passed, 13 of 13 own steps, 25 min 18 s, final DEF 1981aba6
+     - +1.155 (SO)
+     - 0
+     - +0.11798 (SO)
+     - 0
+     - 0
+     - 623,649
+     - 22_status_set_terms.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
@@ -1605,7 +1858,12 @@ rel-5), those of ``thrift_bf_g150`` by the grade's sign-off with the
 record (run so-g4), and those of ``thrift_bf_h64`` by ``make signoff-h64
 SIGNOFF_FLAGS=--record`` in a clean clone (run rel-h1), and those of
 ``thrift_bf_u65`` by ``make signoff-u65 SIGNOFF_FLAGS=--record`` in a
-clean clone (run rel-u2). At commit 93f75bb the release 1.0
+clean clone (run rel-u2). The rows of every product were renewed by the
+sign-offs of the new layouts in clean clones: thrift_bf by so-st20,
+thrift_bf_eco by so-st21b, thrift_bf_l4 by so-stl4, thrift_bf_g150 by
+so-stg150b, thrift_bf_h64 by so-sth64 and thrift_bf_u65 by so-stu65b,
+each clone's rows of its own product taken into this file. At commit
+93f75bb the release 1.0
 layout passed the record check against the release 1.1 figures (run so-11),
 and the new layout of run nl-1 did not (setup slack 1.0285 against
 1.2509 ns). Release 2.0's figures differ from release 1.1's by more than the
