@@ -8,8 +8,8 @@ sign off every product again. Timing figures are at the slow corner with
 OCV and uncertainty unless a corner is named. "Flow" marks the layout
 flow's own timer (the ECO stage's extraction), "clock report" ``make
 check-clock-tree`` and its product forms, and "SO" the sign-off command.
-Release 2.0, release 2.1's ECO and the four-lane derivative ran on 8
-threads, the grade on 8, the deep-history and compact derivatives on 4.
+Release 2.0, release 2.1's ECO, the four-lane derivative and the grade ran
+on 8 threads, the deep-history and compact derivatives on 4.
 
 1 Cause and mend
 ================
@@ -56,7 +56,7 @@ flop, and one trial in seven delays none. 42 trials run in every copy.
    :widths: 28 36 36
 
    * - Copy
-     - Before the mend (HEAD e7de556 sources)
+     - Before the mend (sources of e7de556)
      - After the mend
    * - Checkout (release 2.0), four-lane
      - P7 FAIL, 1 event: beat 63, stave_tready late, read at E1 + 1
@@ -79,7 +79,7 @@ RTL, not on a netlist with delayed clears.
 ======================================================
 
 The new synthesis changed every netlist, so every product was laid out
-again from its unchanged flow (run st-0, commit 2ae57f2). Setup and hold
+again from its unchanged flow (run st-0, commit 29fd74c). Setup and hold
 closed everywhere, but the routed register skew of three products moved
 past the 0.15 ns target of the clock report.
 
@@ -263,7 +263,11 @@ The routed netlist is equivalent to release 2.1's RTL (eqcheck exit 0 in
 Each product's whole sign-off ran alone on the machine, in a clean clone
 without history, with only PATH and an empty HOME, and with
 ``SIGNOFF_FLAGS=--record``. The final DEF of every clone equals the one
-built in the working checkout byte for byte. The table gives them in the
+built in the working checkout byte for byte. Release 2.0 and 2.1 came out
+as b01a45b1 and e9331823 again in the clean clones of 7093d44 and d74c2eb,
+the deep-history derivative as 7f042cd6 at 7093d44 and the four-lane
+derivative as 4a23a74f at 15101bc in the working checkout; no later commit
+touches the four-lane derivative's inputs. The table gives the runs in the
 order they ran.
 
 .. list-table::
