@@ -356,6 +356,10 @@ The last lines of the passing runs:
    SIGNOFF PASS thrift_bf_u65: 31 passed; not applicable: rebuilt, levels, record
    signoff-u65: 13 passed, 0 failed
 
+Continuous integration passed on fresh clones with only PATH and an empty
+HOME: ci-st1 at b32c432 (41 of 41, 10 min 13 s), ci-st2 at d74c2eb (41 of
+41, 8 min 30 s) and ci-st3 at ce03231 (41 of 41, 7 min 37 s).
+
 The record rows of ``runs/signoff.csv`` come from these clones: thrift_bf
 from so-st20, thrift_bf_l4 from so-stl4, thrift_bf_h64 from so-sth64,
 thrift_bf_eco from so-st21b, thrift_bf_g150 from so-stg150b and
