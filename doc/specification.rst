@@ -263,9 +263,9 @@ at most one coefficient write is applied between two frames, because the next
 request can only follow the acknowledge, which comes after the next frame has
 started. On an idle block the write may already be under way when the set
 completes, and the frame then waits only for the rest of it. A write that the
-compute side sees 2, 3, 4 or 5 clk cycles before the set completes delays the
-frame by 4, 3, 2 or 1 cycles, and one seen 6 or more cycles before does not
-delay it.
+compute side sees 1, 2, 3 or 4 clk cycles before the edge that takes beat 63
+delays the frame by 4, 3, 2 or 1 cycles, and one seen 5 or more cycles before
+does not delay it.
 
 A frame runs (STATUS.BUSY high) for exactly its cycles, from its first write
 cycle until its last beam has left the lanes. The slot w of the newest sample
@@ -1344,7 +1344,7 @@ figure: release 1.1 reads 31.53 mW over the run and 40.817 mW in the window.
 The goal of release 2.0 is at most 36.73 mW, 10% below release 1.1 in the
 window.
 
-Release 2.0 reads 40.081 mW (run st-20), 1.8% below release 1.1, and
+Release 2.0 reads 40.081 mW (run so-st20), 1.8% below release 1.1, and
 misses the goal. The table gives the groups.
 
 .. list-table::
@@ -1375,7 +1375,7 @@ misses the goal. The table gives the groups.
 
 The SRAMs take 45% in reads, one per bank in 1,024 of the 1,048 cycles of a
 frame, which the read schedule of section 3 fixes. The combinational cells
-are at their smallest drive. Of the 5,552 registers, 5,401 are behind clock
+are at their smallest drive. Of the 5,553 registers, 5,401 are behind clock
 gates already, and their clock pins draw 2.59 mW of the sequential group at
 the workload's activity, so most of it goes with data and output
 transitions. Gating every register bit at each edge at which it keeps its
