@@ -1856,6 +1856,16 @@ current ones.
      - n/a
      - n/a
      - 22_status_set_terms.rst
+   * - ci-st4
+     - 9485dee
+     - .ci/run on a fresh clone, only PATH and an empty HOME: 41 of 41 steps in 7 min 21 s, alone on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22_status_set_terms.rst
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares
 with; it is written by ``make signoff SIGNOFF_FLAGS=--record`` and is not
